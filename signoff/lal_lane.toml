@@ -1,0 +1,2 @@
+include = "signoff/lal_lane.limits.toml"
+design = "designs/lal_lane.json"
