@@ -1,0 +1,187 @@
+Design review
+=============
+
+The implementation plan was reviewed before any design work by working
+concrete cases through it. Rows DR1 to DR11 are the findings of the Design
+review of the implementation plan. Rows R1 to R6 came from a second reading
+of the plan, also taken into the specification. All of them were found by
+reading, and nothing was run to find them. Every fix is written into the
+Hauerite-LAL specification or the Hauerite-LAL interface specification. The
+status column records how far each row has been closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 18 10
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+     - Status
+   * - DR1
+     - high
+     - Lane 1 is in the group with both pointers at 200 when its clock stops.
+       The receive reset clears the write pointer but not the read pointer,
+       so after release the read side sees 312 entries in a 256-entry buffer
+       and pops stale entries for good.
+     - The sequencer holds the read side clear (``seq_rd_clear``) while the
+       lane is down and releases it with ``seq_rx_reset``.
+     - restart run stopping a lane that holds over 100 entries past the
+       pointer midpoint (planned), Murphi handshake model (planned)
+     - fixed in specification
+   * - DR2
+     - high
+     - Lane 2's coding is written while it is down for a rate change. The
+       plan froze the configuration during reset, so the write lands after
+       release on running rxclk flops, bit by bit, and the lane never finds an
+       align set.
+     - The applied configuration is loaded only while the receive side is in
+       reset and is held from release. The join rule compares the applied
+       copy.
+     - restart run with the rate written while down (planned), register run
+       writing a running lane (planned)
+     - fixed in specification
+   * - DR3
+     - high
+     - At 2.5 Gbaud with three symbols of skew, lane 1's align set starts at
+       byte 3 of its entry and lane 0's at byte 0, so every lane 1 byte is
+       merged 12 stream bytes early.
+     - The writer starts a new entry at every align set, pads the previous
+       one and drops skip sets.
+     - codings run with one to three symbols and several entries of skew
+       (planned)
+     - fixed in specification
+   * - DR4
+     - high
+     - A packet starting at merged byte 9 needs bytes of the next entry for
+       its first beat. Counted from the first entry's read, the beat takes 7
+       to 16 cycles depending on the line rate.
+     - The latency is counted from the read of the entry that completes the
+       beat, and the rotator combines the merge register with the previous
+       beat. The wait for the link is not bounded by any streaming design.
+     - stage count from SRAM port B to ``pkt_*`` on the final netlist
+       (planned), back-pressure run assertion of the bound (planned)
+     - fixed in specification
+   * - DR5
+     - high
+     - The top's rows alternate supplies every 3.78 um, and horizontal
+       TopMetal2 stripes need at least 4 um for a pair, so some rail of every
+       top row floats.
+     - TopMetal1 straps over the top's own rows tie the Metal1 rails to
+       TopMetal2.
+     - power-grid check at floorplan in CI (planned), sign-off grid and IR
+       checks (planned)
+     - fixed in specification
+   * - DR6
+     - medium
+     - Lanes 1,295 um tall starting at 15.12 um ended 0.12 um inside the band
+       and past the die, at 52.5% against the 52% target.
+     - Lanes of 900 x 1,311.66 um (347 rows, 51.9%), a port strip of two
+       rows, die 3,720 x 1,500 um. Dropping the strip was not taken, because
+       every switching top-level port needs a buffer of the top's own.
+     - CI floorplan check of utilization, channels, origins and pin sides
+       (planned)
+     - fixed in specification
+   * - DR7
+     - medium
+     - Origins at x = 30 and 1,890 um are 62.5 and 3,937.5 pitches of
+       0.48 um, so lanes 0 and 2 sit half a track off the top's grid.
+     - Channels of 29.76 um, giving origins 29.76, 959.52, 1,889.28 and
+       2,819.04 um.
+     - CI floorplan check of lane origins (planned)
+     - fixed in specification
+   * - DR8
+     - medium
+     - The activity divider is frozen in reset, so at 26.6 MHz the 16-cycle
+       rule still flags the lane as stopped for about 6 cycles after release
+       and sends it down on every attempt. A divide-by-8 would also flag a
+       running 26.6 MHz lane.
+     - A toggle flop changes on every rxclk edge. The stop timer restarts at
+       release, and handover needs ``sts_rx_up`` and one observed toggle.
+     - restart runs at the slowest and fastest lane clocks (planned)
+     - fixed in specification
+   * - DR9
+     - medium
+     - Slow-corner hold on ``B_ADDR`` is 1.02, 1.16 and 1.38 ns at 0.19, 0.35
+       and 0.6 ns of clock slew at the macro, against the 1.0 ns the plan
+       stated.
+     - SRAM clock leaves are built for under 0.2 ns of slew at the slow
+       corner, and hold repair plans for about 1.1 ns.
+     - sign-off hold at both corners (planned), clock-slew figures at the SRAM
+       clock pins (planned)
+     - fixed in specification
+   * - DR10
+     - medium
+     - With 8 rotator positions the first data byte after a start code at
+       merged byte 4i+1 cannot reach bus byte 0.
+     - The landing byte for P positions is (offset mod 32/P), with the
+       enables below it low.
+     - rotator run through every start offset (planned)
+     - fixed in specification
+   * - DR11
+     - medium
+     - A run that drops one byte of every 2,048-byte packet still gives 64
+       beats a packet and the same figure. The minimum align spacing of 128
+       entries alone puts 0.78% of a 64b/66b stream in align sets, over the
+       0.5% ceiling.
+     - The workload sends 1,024 to 2,048-byte packets with an align set every
+       1,024 entries and compares the data bytes delivered with those sent.
+     - workload run (planned)
+     - fixed in specification
+   * - R1
+     - high
+     - The group pops align set S at once. Lane 3, restarted and 5 entries
+       late, holds S after the group has passed it. At the next set lane 3
+       has over 123 entries behind it while the group has about 0, so the
+       join is refused at every set.
+     - While a lane of the group's coding and rate is acquiring, the group
+       holds at each align set until that lane presents its set or the group
+       has more than 32 entries behind it. Group forming waits the same way.
+     - restart run with a lane rejoining late (planned), Murphi deskew model
+       (planned)
+     - fixed in specification
+   * - R2
+     - high
+     - Two holding lanes fill their 256-entry buffers on sets 2,048 entries
+       apart. Both show about 255 entries behind and form a wrong group.
+     - A full buffer is lost alignment. The lane leaves the group or HOLD and
+       is restarted through the sequencer, and a full lane is never matched.
+     - errors run filling holding lanes (planned), Murphi deskew model
+       (planned)
+     - fixed in specification
+   * - R3
+     - high
+     - A packet starting at merged byte 8 and ending at byte 31 of entry n
+       gets two output beats from entry n, and the second loads at E7.
+     - The transport register is removed (E0 address to E5 output register),
+       so the second beat loads at E6, and the pop control keeps the
+       following beats within six cycles.
+     - back-pressure run assertion of the bound (planned), stage count on the
+       final netlist (planned)
+     - fixed in specification
+   * - R4
+     - medium
+     - At 26.6 MHz the first toggle becomes visible about 17 core cycles after
+       release, past the 16-cycle limit, and a fixed phase relation can repeat
+       the failure on every attempt.
+     - 48 core cycles are allowed for ``sts_rx_up`` and the first observed
+       toggle after each release, then the 16-cycle rule applies.
+     - restart run at 26.5625 MHz over release phases (planned)
+     - fixed in specification
+   * - R5
+     - high
+     - One corrupted align set leaves a lane misaligned for good, and nothing
+       detects it.
+     - At every align set all group lanes must present it in the same pop.
+       Lanes that differ leave the group (the minority, or all on a tie) and
+       reacquire.
+     - errors run with a corrupted align set on one lane (planned)
+     - fixed in specification
+   * - R6
+     - medium
+     - Packet framing is undefined when the stopped lane carried the start or
+       the end code.
+     - The framing rules of the specification also frame a partial group.
+     - restart run stopping a lane on a start and on an end code (planned)
+     - fixed in specification
