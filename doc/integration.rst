@@ -1,0 +1,203 @@
+Integration notes
+=================
+
+Hauerite-LAL is delivered as one hard block (``lal_top``) of 3,720 x 1,500 um
+that contains four copies of the lane partition. One block serves one 4x
+port, so an adapter with two ports places it twice, and the two copies share
+nothing. The ports, registers and reset behaviour that these notes refer to
+are given in the Hauerite-LAL interface specification.
+
+Placement
+---------
+
+The block is placed with the four SerDes interfaces on its south edge, lane 0
+at the west end, so that each SerDes sits under its own lane. The packet bus
+leaves the centre of the north edge toward the frame engine, and the scan
+ports lie on the north edge west of the bus. AHB-Lite, ``irq``, ``hclk`` and
+``hresetn`` are on the west edge at the north end, and ``clk_core`` enters at
+the southwest corner with ``rst_n`` beside it on the west edge.
+
+The block uses every layer up to TopMetal2. Its signals stay below
+TopMetal2, and TopMetal2 carries its power, so chip-level signals must not be
+routed over it. The chip grid joins the block's TopMetal2 supply stripes. The
+block's own static drop is held to 3% of the supply (2.0% inside a lane and
+1.0% at the top level) from its TopMetal2 pins, and any chip-level drop adds
+to it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+   * - ``clk_core``
+     - 133 MHz (timed at 7.518 ns)
+     - adapter clock generator
+   * - ``rxclk0`` to ``rxclk3``
+     - 26.5625 to 128.906 MHz by rate (timed at 7.758 ns)
+     - recovered clock of each SerDes
+   * - ``hclk``
+     - 100 MHz (timed at 10.0 ns)
+     - fabric clock
+
+The six clocks are asynchronous to each other, and no phase or frequency
+relation between them is needed. Every lane clock must stay slower than
+``clk_core``, because the sequencer detects a stopped lane clock by sampling
+a toggle flop on ``clk_core``. A lane clock may stop at any time and may
+restart at another rate. In the shift mode every clock is driven at 25 MHz.
+
+Inside the block ``clk_core`` has up to 5.1 ns of insertion from its pin, and
+each lane clock up to 2.7 ns. The port budgets count from the mean clock
+arrival at the block's registers, so the chip timing uses the block's
+Liberty view, which includes these insertions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block
+   * - SerDes word ``rx_dataN`` to ``rxclkN``
+     - input 3.1 ns
+   * - packet bus outputs
+     - output 3.75 ns
+   * - ``pkt_ready``
+     - input 4.0 ns
+   * - AHB-Lite inputs
+     - input 4.5 ns
+   * - AHB-Lite outputs and ``irq``
+     - output 5.0 ns
+
+``rx_lockN``, ``rst_n`` and ``hresetn`` are asynchronous and are synchronized
+inside the block.
+
+Reset sequencing
+----------------
+
+``rst_n`` and ``hresetn`` may be asserted and released in any order. ``rst_n``
+must be held low for at least 8 ``clk_core`` cycles and ``hresetn`` for at
+least 4 ``hclk`` cycles. ``hclk`` must run while ``rst_n`` is low, so that the
+registers see the core reset, and ``clk_core`` must run while ``hresetn`` is
+low and for the core side to leave reset. Asserting a reset needs no clock.
+
+After ``rst_n`` rises, accesses that need the core side can get an ERROR
+response for two to three ``hclk`` cycles, and the lanes stay down for at
+least 32 ``clk_core`` cycles before the first release. After ``hresetn``
+alone every lane is disabled by the reset value of its configuration, so
+software configures the lanes again in both cases.
+
+SerDes interface
+----------------
+
+Each SerDes delivers a 40-bit word per recovered clock cycle, first bit on
+``rx_data[0]``, and ``rx_lock`` high while its CDR is locked. ``rx_lock`` must
+be low while the recovered clock is not yet stable. The SerDes may stop its
+clock at any time. The lane is then taken down within about 20 ``clk_core``
+cycles of the last clock edge, the other lanes of the group keep running, and
+the lane rejoins at an align set once it is up again.
+
+A rate change proceeds as follows:
+
+1. Software writes the lane's ``LANE_CFG`` with enable 0, and the lane goes
+   down.
+2. The SerDes is moved to the new rate, which may stop its clock for a while.
+3. Software writes ``LANE_CFG`` with the new coding, protocol and rate code
+   and enable 1, in one write.
+4. The lane comes up when ``rx_lock`` is high, takes the new configuration at
+   its release, and joins the group at the next align set.
+
+A configuration written while the lane is down is applied if it reaches the
+core side before the lane's release. If it arrives later, the lane comes up
+with the old values, cannot join the group, is restarted when its buffer
+fills, and then takes the new values. Disabling the lane first, as above,
+avoids that delay.
+
+Software bring-up
+-----------------
+
+1. Release ``hresetn`` and ``rst_n`` with all clocks running.
+2. Read ``ID`` (0x4C41_4C01) and ``PARAMS`` to find the block and its
+   rotator setting.
+3. Write ``IRQ_ENABLE`` with the events to be signalled.
+4. Write each lane's ``LANE_CFG`` with its coding, protocol, rate code and
+   enable 1. Lanes of one port must share coding and rate code to be grouped.
+5. Wait for the group, by polling ``GROUP`` until its member mask shows the
+   expected lanes or by the group-formed interrupt.
+6. Read each ``LANE_STATUS`` to check the sequencer state (UP), the deskew
+   state (GROUP), alignment and the applied configuration.
+7. Write ``LANE_ERRORS`` and ``LANE_EVENTS`` to clear the counts of the
+   bring-up, if wanted.
+
+Status and counter reads take wait states while the value is fetched from the
+core clock domain. Packets are delivered on the bus from the moment the group
+has formed.
+
+Interrupts
+----------
+
+``irq`` is a level, active high, on ``hclk``. It is the OR of the
+``IRQ_STATUS`` bits enabled in ``IRQ_ENABLE``. A handler reads
+``IRQ_STATUS``, reads the lane registers it needs, and writes 1 to the bits
+it has handled. The event counters in ``LANE_EVENTS`` and ``GROUP`` give the
+number of events, since one status bit may stand for several.
+
+Scan
+----
+
+The block has ten scan chains, each inside one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+   * - 2N
+     - lane N, ``rxclkN``
+   * - 2N + 1
+     - lane N, ``clk_core``
+   * - 8
+     - top, ``clk_core``
+   * - 9
+     - top, ``hclk``
+
+For shifting, ``test_mode`` and ``scan_en`` are 1 and every clock runs at
+25 MHz. With ``test_mode`` at 1 the reset synchronizers and clock gates are
+bypassed, so ``rst_n`` drives every flop directly. In the functional mode
+both are held at 0. The SRAMs are not on the chains, and their BIST ports are
+held inactive, so the block offers no memory BIST. Only the shift mode is
+timed for test.
+
+Hand-off views
+--------------
+
+The Makefile builds these views for the lane partition and for the top, from
+the routed layout of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - GDS
+     - layout for the chip merge
+   * - LEF
+     - abstract for chip placement and routing
+   * - Liberty
+     - timing model at the slow and fast corners
+   * - netlist
+     - gate-level Verilog for simulation and equivalence
+   * - SPEF
+     - extracted parasitics
+   * - SDC
+     - constraints of each mode (``func`` and ``shift``)
+
+A chip places and times the top's views. The lane's views come with them,
+because the top's netlist and timing refer to the lane as a hardened block.
+
+Sign-off state
+--------------
+
+The sign-off state of both levels, the measured results and any target that
+is not yet met are given in the README.
