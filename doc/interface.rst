@@ -190,152 +190,179 @@ its internal vectors. Only clk_core signals cross the lane's north edge.
      - Width
      - Clock
      - Edge
+     - Budget
      - Function
    * - ``rxclk``
      - in
      - 1
      -
      - south
+     -
      - recovered clock
    * - ``rx_data``
      - in
      - 40
      - ``rxclk``
      - south
+     - input 3.5 ns
      - SerDes word
    * - ``rx_lock``
      - in
      - 1
      - asynchronous
      - south
+     -
      - CDR lock
    * - ``clk_core``
      - in
      - 1
      -
      - north
+     -
      - core clock
    * - ``rst_n``
      - in
      - 1
      - asynchronous
      - north
+     -
      - core reset, synchronized inside the lane
    * - ``cfg_coding``
      - in
      - 1
      - ``clk_core``
      - north
+     - input 3.0 ns
      - 0 8b/10b, 1 64b/66b
    * - ``cfg_protocol``
      - in
      - 1
      - ``clk_core``
      - north
+     - input 3.0 ns
      - 0 Fibre Channel, 1 InfiniBand
    * - ``cfg_rate``
      - in
      - 2
      - ``clk_core``
      - north
+     - input 3.0 ns
      - rate code
    * - ``seq_rx_reset``
      - in
      - 1
      - ``clk_core``
      - north
+     - input 3.0 ns
      - 1 holds the receive side in reset, asserting it asynchronously
    * - ``seq_rd_clear``
      - in
      - 1
      - ``clk_core``
      - north
+     - input 3.0 ns
      - 1 holds the read side clear and empty
    * - ``sts_rx_up``
      - out
      - 1
      - ``clk_core``
      - north
+     - output 3.5 ns
      - rxclk flop set after release, synchronized
    * - ``sts_rx_toggle``
      - out
      - 1
      - ``clk_core``
      - north
+     - output 3.5 ns
      - rxclk toggle flop, synchronized
    * - ``sts_rx_lock``
      - out
      - 1
      - ``clk_core``
      - north
+     - output 3.5 ns
      - ``rx_lock`` synchronized
    * - ``sts_aligned``
      - out
      - 1
      - ``clk_core``
      - north
+     - output 3.5 ns
      - comma alignment or block lock, synchronized
    * - ``sts_coding``, ``sts_protocol``, ``sts_rate``
      - out
      - 1, 1, 2
      - ``clk_core``
      - north
+     - output 3.5 ns
      - applied configuration
    * - ``sts_code_errors``
      - out
      - 4
      - ``clk_core``
      - north
+     - output 3.5 ns
      - Gray-coded running count of code errors, modulo 16
    * - ``sts_disp_errors``
      - out
      - 4
      - ``clk_core``
      - north
+     - output 3.5 ns
      - Gray-coded running count of disparity errors
    * - ``sts_overflows``
      - out
      - 4
      - ``clk_core``
      - north
+     - output 3.5 ns
      - Gray-coded running count of entries dropped on a full buffer
    * - ``rd_pop``
      - in
      - 1
      - ``clk_core``
      - north
+     - input 3.0 ns
      - read the head entry
    * - ``rd_data``
      - out
      - 80
      - ``clk_core``
      - north
+     - output 3.5 ns
      - read-data register (E1)
    * - ``rd_valid``
      - out
      - 1
      - ``clk_core``
      - north
+     - output 3.5 ns
      - ``rd_data`` holds a popped entry in this cycle
    * - ``rd_count``
      - out
      - 9
      - ``clk_core``
      - north
+     - output 3.5 ns
      - occupancy, 0 to 256
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
      -
      - north
+     -
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
      - 2 each
      - chain clock
      - north
+     -
      - chain 0 rxclk, chain 1 clk_core
 
+Lane budgets are set at the lane's own pins for timing the lane alone, and
+their derivation is in the Hauerite-LAL specification, section Port budgets.
 Every clk_core output of the lane comes from a flop in the lane. The
 configuration inputs are loaded into the applied copy only while
 ``seq_rx_reset`` is 1.
