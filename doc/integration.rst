@@ -82,8 +82,9 @@ least 4 ``hclk`` cycles. ``hclk`` must run while ``rst_n`` is low, so that the
 registers see the core reset, and ``clk_core`` must run while ``hresetn`` is
 low and for the core side to leave reset. Asserting a reset needs no clock.
 
-After ``rst_n`` rises, accesses that need the core side can get an ERROR
-response for two to three ``hclk`` cycles, and the lanes stay down for at
+The AHB-Lite master starts its first transfer at the third ``hclk`` edge
+after ``hresetn`` rises or later. After ``rst_n`` rises, accesses that need
+the core side can get an ERROR response for two to three ``hclk`` cycles, and the lanes stay down for at
 least 32 ``clk_core`` cycles before the first release. After ``hresetn``
 alone every lane is disabled by the reset value of its configuration, so
 software configures the lanes again in both cases.

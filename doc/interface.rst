@@ -561,14 +561,14 @@ word addresses read 0 and ignore writes, with OKAY and no wait state.
      - none
      - OKAY
    * - write of a read-only register (``ID``, ``PARAMS``, ``GROUP``,
-       ``LANE_STATUS``), or of ``LANE_CMD`` with bit 0 at 0
-     - none, ignored (*proposed* for ``LANE_CMD``)
+       ``LANE_STATUS``)
+     - none, ignored
      - OKAY
    * - read of ``GROUP``, ``LANE_STATUS``, ``LANE_ERRORS``, ``LANE_EVENTS``
      - until the clk_core snapshot has arrived
      - ERROR
-   * - write of ``LANE_CMD`` with bit 0 at 1
-     - until the core side has acted
+   * - write of ``LANE_CMD``
+     - until the core side has acted, whatever bit 0 holds (*proposed*)
      - ERROR
    * - write of ``LANE_ERRORS``, ``LANE_EVENTS``
      - until the core side has cleared (*proposed*)
@@ -839,7 +839,7 @@ Requests that meet
      - fixed
    * - a write-clear meeting an increment
      - the clear acts at one clk_core edge, and an increment at that same
-       edge is lost. Later increments count from zero.
+       edge is kept, so the counter then holds that increment alone
      - proposed
    * - a status read in the cycle the status changes
      - the old or the new value. Every field of one register comes from one
@@ -937,11 +937,14 @@ No port accepts a transfer while the logic behind it is in reset.
      - unaffected
      - pops ignored (``seq_rd_clear`` 1)
 
-An AHB-Lite access in the first cycle after ``hresetn`` ends is taken
-normally. One that needs the core side in the first two to three hclk cycles
-after ``rst_n`` rises can still get ERROR. A later one waits for the core
-side, whose reset synchronizers release two clk_core edges after ``rst_n``
-rises.
+The slave's own reset is released through a synchronizer two hclk edges
+after ``hresetn`` rises. A transfer whose address phase ends at one of those
+two edges is not taken (``hreadyout`` stays 1 and nothing is written), so a
+master starts its first transfer at the third edge or later (*proposed*).
+With ``test_mode`` at 1 the raw ``hresetn`` is used instead. An access that
+needs the core side in the first two to three hclk cycles after ``rst_n``
+rises can still get ERROR. A later one waits for the core side, whose reset
+synchronizers release two clk_core edges after ``rst_n`` rises.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
