@@ -111,12 +111,14 @@ module lal_regs #(
   logic address_lane;
   logic [2:0] address_word;
   logic transfer_core;
+  logic transfer_command;
 
   assign transfer = hsel & hready & htrans[1];
   assign transfer_legal = hsize == 3'b010 && haddr[1:0] == 2'b00;
   assign address_global = haddr[11:5] == 7'd0;
   assign address_lane = haddr[11:8] == 4'h1 && !haddr[7];
   assign address_word = haddr[4:2];
+  assign transfer_command = address_lane && address_word == WORD_LANE_CMD;
 
   always_comb begin
     transfer_core = 1'b0;
@@ -143,12 +145,13 @@ module lal_regs #(
   logic local_read_q;
   logic [1:0] confirm_q;
   logic access_request_q;
-  logic [5:0] access_operation_q;
+  logic [4:0] access_operation_q;
   logic access_acknowledge;
   logic access_acknowledge_sync;
   logic [31:0] snapshot;
   logic [31:0] read_data_q;
   logic phase_open;
+  logic command_idle;
   logic start_access;
   logic take_snapshot;
 
@@ -169,13 +172,17 @@ module lal_regs #(
         if (transfer) begin
           if (!transfer_legal) begin
             phase_next = PHASE_ERROR_FIRST;
+          end else if (transfer_core && transfer_command) begin
+            phase_next = PHASE_START;
           end else if (transfer_core) begin
             phase_next = (settled && !core_up) ? PHASE_ERROR_FIRST : PHASE_START;
           end
         end
       end
       PHASE_START: begin
-        if (settled && !core_up) begin
+        if (command_idle) begin
+          phase_next = PHASE_IDLE;
+        end else if (settled && !core_up) begin
           phase_next = PHASE_ERROR_FIRST;
         end else if (settled && !access_acknowledge_sync) begin
           phase_next = PHASE_REQUEST;
@@ -251,6 +258,9 @@ module lal_regs #(
   assign registered_word = address_q[4:2];
   assign core_word = registered_global ? 2'd0 : 2'(registered_word - 3'd1);
 
+  // a command write of 0 does nothing, so it ends after one wait state, when its data is known
+  assign command_idle = write_q && !registered_global && core_word == 2'd0 && !hwdata[0];
+
   always_ff @(posedge hclk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
       access_request_q <= 1'b0;
@@ -259,7 +269,7 @@ module lal_regs #(
     end else begin
       if (start_access) begin
         access_request_q <= 1'b1;
-        access_operation_q <= {write_q, core_word, registered_lane, hwdata[0]};
+        access_operation_q <= {write_q, core_word, registered_lane};
       end else if (phase_q == PHASE_REQUEST && phase_next != PHASE_REQUEST) begin
         access_request_q <= 1'b0;
       end

@@ -4,7 +4,7 @@ module lal_regs_core (
 
   // register access from the bus side
   input  logic         access_request,
-  input  logic [5:0]   access_operation,
+  input  logic [4:0]   access_operation,
   output logic         access_acknowledge,
   output logic [31:0]  snapshot,
 
@@ -56,11 +56,10 @@ module lal_regs_core (
   logic access_seen_q;
   logic access_start;
   logic access_act_q;
-  logic [5:0] operation_q;
+  logic [4:0] operation_q;
   logic operation_write;
   logic [1:0] operation_word;
   logic [1:0] operation_lane;
-  logic operation_restart;
 
   lal_sync #(.WIDTH(1)) u_access_sync (
     .clk(clk_core),
@@ -85,10 +84,9 @@ module lal_regs_core (
     end
   end
 
-  assign operation_write = operation_q[5];
-  assign operation_word = operation_q[4:3];
-  assign operation_lane = operation_q[2:1];
-  assign operation_restart = operation_q[0];
+  assign operation_write = operation_q[4];
+  assign operation_word = operation_q[3:2];
+  assign operation_lane = operation_q[1:0];
 
   // the acknowledge falls with the request, so a request cut short by a bus reset leaves no stale acknowledge
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -113,7 +111,7 @@ module lal_regs_core (
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cmd_restart <= '0;
-    end else if (write_act && operation_word == WORD_GROUP && operation_restart) begin
+    end else if (write_act && operation_word == WORD_GROUP) begin
       cmd_restart <= lane_select;
     end else begin
       cmd_restart <= '0;

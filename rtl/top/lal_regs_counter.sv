@@ -9,15 +9,15 @@ module lal_regs_counter #(
   output logic [WIDTH-1:0]      count
 );
 
-  logic [WIDTH-1:0] base;
   logic [WIDTH:0] sum;
 
-  // a clear keeps the step of its own cycle
-  assign base = clear ? '0 : count;
-  assign sum = {1'b0, base} + {{(WIDTH + 1 - STEP_WIDTH){1'b0}}, step};
+  assign sum = {1'b0, count} + {{(WIDTH + 1 - STEP_WIDTH){1'b0}}, step};
 
+  // a clear drops the step of its own cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      count <= '0;
+    end else if (clear) begin
       count <= '0;
     end else if (sum[WIDTH]) begin
       count <= '1;
