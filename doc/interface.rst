@@ -3,13 +3,12 @@ Hauerite-LAL interface specification
 
 Hauerite-LAL is seen from outside through four SerDes lane interfaces, the
 256-bit packet bus, an AHB-Lite slave with one interrupt, the core clock and
-reset, and the scan ports. This document gives every port of both levels,
-the word formats, the bus and register behaviour, the outcome wherever two
-requests meet on one register or resource, and what each reset does. The
-design behind it is in the Hauerite-LAL specification.
+reset, and the scan ports. Inside, the top meets its four lane partitions at
+their north edges. The design behind these interfaces is in the Hauerite-LAL
+specification.
 
-Outcomes marked *proposed* in this document are the current choice of the
-register and datapath design and may still change. Everything else is fixed.
+Outcomes marked *proposed* are the current choice of the register and
+datapath design and may still change. Everything else is fixed.
 
 Top-level ports
 ---------------
