@@ -881,7 +881,7 @@ Reset of one domain alone
    DOWN and asserts ``seq_rx_reset`` and ``seq_rd_clear``, so every lane's
    receive side is reset asynchronously and every read side is cleared. The
    group empties, the beat on the bus is withdrawn (``pkt_valid`` 0), and the
-   core-side copies of ``LANE_CFG`` and every counter read 0. A reset entry
+   core-side copies of ``LANE_CFG`` and every counter are cleared. A reset entry
    into DOWN raises no lane-down event. The hclk side keeps running. Its
    configuration, ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values, and
    accesses that need the core side get ERROR, including one that was waiting
