@@ -566,8 +566,11 @@ word addresses read 0 and ignore writes, with OKAY and no wait state.
    * - read of ``GROUP``, ``LANE_STATUS``, ``LANE_ERRORS``, ``LANE_EVENTS``
      - until the clk_core snapshot has arrived
      - ERROR
-   * - write of ``LANE_CMD``
-     - until the core side has acted, whatever bit 0 holds (*proposed*)
+   * - write of ``LANE_CMD`` with bit 0 at 0
+     - one, then ignored (*proposed*)
+     - OKAY
+   * - write of ``LANE_CMD`` with bit 0 at 1
+     - until the core side has acted
      - ERROR
    * - write of ``LANE_ERRORS``, ``LANE_EVENTS``
      - until the core side has cleared (*proposed*)
@@ -838,7 +841,7 @@ Requests that meet
      - fixed
    * - a write-clear meeting an increment
      - the clear acts at one clk_core edge, and an increment at that same
-       edge is kept, so the counter then holds that increment alone
+       edge is lost. Later increments count from zero.
      - proposed
    * - a status read in the cycle the status changes
      - the old or the new value. Every field of one register comes from one
