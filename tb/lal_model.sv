@@ -1,0 +1,1385 @@
+package lal_model_pkg;
+
+  import lal_line_pkg::*;
+
+  // control codes of the lane buffer, as the lanes write them
+  localparam logic [7:0] CODE_IDLE = 8'h07;
+  localparam logic [7:0] CODE_START = 8'hFB;
+  localparam logic [7:0] CODE_END = 8'hFD;
+  localparam logic [7:0] CODE_ERROR = 8'hFE;
+  localparam logic [7:0] CODE_ALIGN = 8'h7C;
+  localparam logic [7:0] CODE_PAD = 8'hF7;
+
+  // faults that a test can ask a link to put on one lane
+  typedef enum int {
+    FAULT_CODE_GAP,
+    FAULT_DISPARITY_GAP,
+    FAULT_DISPARITY_DATA,
+    FAULT_UNKNOWN_GAP,
+    FAULT_UNKNOWN_DATA,
+    FAULT_HEADER_IDLE,
+    FAULT_HEADER_DATA,
+    FAULT_TYPE_IDLE,
+    FAULT_LOCK,
+    FAULT_ALIGN_SET
+  } lane_fault_t;
+
+  int unsigned failures = 0;
+  bit soft_failures = 0;
+
+  function automatic void fail(string text);
+    failures++;
+    if (soft_failures) begin
+      return;
+    end
+    $display("error: %s", text);
+    $display("BENCH FAIL: %s (at %0.3f ns)", text, $realtime);
+    $finish;
+  endfunction
+
+  function automatic int lane_of(bit coding, int merged_byte);
+    return coding ? merged_byte / 8 : merged_byte % 4;
+  endfunction
+
+  function automatic int entry_byte_of(bit coding, int merged_byte);
+    return coding ? merged_byte % 8 : merged_byte / 4;
+  endfunction
+
+  function automatic int merged_byte_of(bit coding, int lane, int entry_byte);
+    return coding ? 8 * lane + entry_byte : 4 * entry_byte + lane;
+  endfunction
+
+  // the transmitter of one link: a byte stream striped over four lanes, and the entries that every lane writer
+  // must produce from it, merged in group-beat order
+  class lal_link;
+    string name;
+    bit coding;
+    bit protocol;
+    int rate;
+    lal_rng rng;
+
+    // traffic settings
+    bit traffic;
+    int min_length;
+    int max_length;
+    int gap_min;
+    int gap_max;
+    int align_spacing;
+    int skip_percent;
+    int offsets[$];
+    int lengths[$];
+
+    // units waiting for each lane's serializer
+    line_unit_t pending[4][$];
+    bit attached[4];
+
+    // stream state
+    int data_left;
+    bit end_due;
+    int gap_left;
+    bit skip_due;
+    bit align_request;
+    int entries_since_align;
+    int set_column;
+    bit set_is_align;
+    int packets;
+    int data_bytes;
+
+    // lane faults
+    lane_fault_t fault_queue[4][$];
+    int lock_left[4];
+    bit last_idle[4];
+    int code_faults[4];
+    int disparity_faults[4];
+
+    // writer model: the beat under construction, then the finished beats from beat_base on
+    int entry_byte;
+    logic [255:0] merged_data;
+    logic [31:0] merged_control;
+    logic [3:0] merged_align;
+    logic [255:0] beat_data[$];
+    logic [31:0] beat_control[$];
+    int beat_base;
+    int align_beats[4][$];
+
+    // scoreboard state of each lane on this link
+    bit lane_in[4];
+    int last_missing[4];
+    bit strict[4];
+    int entry_beat[4];
+    bit entry_delivered[4];
+    int delivered_bytes[4];
+    int joins[4];
+    int leaves[4];
+    int packets_delivered;
+
+    function new(string link_name, bit link_coding, bit link_protocol, int link_rate, int seed);
+      name = link_name;
+      coding = link_coding;
+      protocol = link_protocol;
+      rate = link_rate;
+      rng = new(seed);
+      traffic = 0;
+      min_length = 64;
+      max_length = 256;
+      gap_min = coding ? 0 : 4;
+      gap_max = coding ? 2 : 24;
+      align_spacing = 128;
+      skip_percent = 0;
+      data_left = 0;
+      end_due = 0;
+      gap_left = 0;
+      skip_due = 0;
+      align_request = 0;
+      entries_since_align = 0;
+      set_column = 0;
+      set_is_align = 0;
+      packets = 0;
+      data_bytes = 0;
+      entry_byte = 0;
+      merged_data = '0;
+      merged_control = '0;
+      merged_align = '0;
+      beat_base = 0;
+      packets_delivered = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        attached[lane] = 0;
+        lock_left[lane] = 0;
+        last_idle[lane] = 0;
+        code_faults[lane] = 0;
+        disparity_faults[lane] = 0;
+        lane_in[lane] = 0;
+        last_missing[lane] = -1;
+        strict[lane] = 1;
+        entry_beat[lane] = -1;
+        entry_delivered[lane] = 0;
+        delivered_bytes[lane] = 0;
+        joins[lane] = 0;
+        leaves[lane] = 0;
+      end
+    endfunction
+
+    // first align set after this many entries, then one every align_spacing
+    function void first_align_after(int entries);
+      entries_since_align = align_spacing - 1 - entries;
+    endfunction
+
+    function int beats_end();
+      return beat_base + beat_data.size();
+    endfunction
+
+    function int positions_end();
+      return 32 * beats_end();
+    endfunction
+
+    function int next_position(int merged_byte);
+      return 32 * beats_end() + merged_byte;
+    endfunction
+
+    function bit set_wanted();
+      return entries_since_align >= align_spacing - 1 || align_request || skip_due;
+    endfunction
+
+    function bit between_packets();
+      return data_left == 0 && !end_due;
+    endfunction
+
+    function bit offset_fits(int first_data_position);
+      if (offsets.size() == 0) begin
+        return 1;
+      end
+      return first_data_position % 32 == offsets[0];
+    endfunction
+
+    function int next_length();
+      if (lengths.size() > 0) begin
+        return lengths.pop_front();
+      end
+      return rng.range(min_length, max_length);
+    endfunction
+
+    function void attach(int lane, int filler);
+      attached[lane] = 1;
+      pending[lane].delete();
+      for (int i = 0; i < filler; i++) begin
+        pending[lane].push_back(idle_unit());
+      end
+    endfunction
+
+    function void detach(int lane);
+      attached[lane] = 0;
+      pending[lane].delete();
+    endfunction
+
+    function line_unit_t idle_unit();
+      line_unit_t unit;
+      unit = '0;
+      if (coding) begin
+        unit.header = HEADER_CONTROL;
+        unit.payload = {56'd0, TYPE_IDLE};
+      end else begin
+        unit.control = 1;
+        unit.value = K28_5;
+      end
+      return unit;
+    endfunction
+
+    function line_unit_t pull(int lane);
+      if (!attached[lane]) begin
+        return idle_unit();
+      end
+      while (pending[lane].size() == 0) begin
+        if (coding) begin
+          row();
+        end else begin
+          column();
+        end
+      end
+      return pending[lane].pop_front();
+    endfunction
+
+    function void put(int lane, line_unit_t unit);
+      if (attached[lane]) begin
+        pending[lane].push_back(unit);
+      end
+    endfunction
+
+    function void set_byte(int merged_byte, logic [7:0] value, logic control);
+      merged_data[8 * merged_byte +: 8] = value;
+      merged_control[merged_byte] = control;
+    endfunction
+
+    function void finish_beat();
+      int beat;
+      beat = beats_end();
+      beat_data.push_back(merged_data);
+      beat_control.push_back(merged_control);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (merged_align[lane]) begin
+          align_beats[lane].push_back(beat);
+        end
+      end
+      if (merged_align != 0) begin
+        entries_since_align = 0;
+      end else begin
+        entries_since_align++;
+      end
+      merged_data = '0;
+      merged_control = '0;
+      merged_align = '0;
+    endfunction
+
+    function logic [7:0] random_byte();
+      data_bytes++;
+      return rng.next() & 8'hFF;
+    endfunction
+
+    // 8b/10b: one symbol a lane
+    function void column();
+      line_unit_t unit;
+      logic [7:0] code;
+      logic code_control;
+
+      if (set_column == 0 && between_packets() && set_wanted()) begin
+        set_is_align = !skip_due || entries_since_align >= align_spacing - 1 || align_request;
+        if (set_is_align) begin
+          if (entry_byte > 0) begin
+            for (int position = entry_byte; position < 8; position++) begin
+              for (int lane = 0; lane < 4; lane++) begin
+                set_byte(merged_byte_of(0, lane, position), CODE_PAD, 1);
+              end
+            end
+            finish_beat();
+          end
+          for (int position = 0; position < 4; position++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+              set_byte(merged_byte_of(0, lane, position), CODE_ALIGN, 1);
+            end
+          end
+          merged_align = 4'hF;
+          entry_byte = 4;
+          align_request = 0;
+        end else begin
+          skip_due = 0;
+        end
+        set_column = 1;
+      end
+
+      if (set_column > 0) begin
+        unit = '0;
+        unit.control = 1;
+        unit.value = set_column == 1 ? K28_5 : (set_is_align ? K28_3 : K28_0);
+        for (int lane = 0; lane < 4; lane++) begin
+          put(lane, unit);
+          last_idle[lane] = 0;
+        end
+        set_column = set_column == 4 ? 0 : set_column + 1;
+        return;
+      end
+
+      for (int lane = 0; lane < 4; lane++) begin
+        unit = '0;
+        next_character(lane, unit, code, code_control);
+        apply_symbol_fault(lane, unit, code, code_control);
+        set_byte(merged_byte_of(0, lane, entry_byte), code, code_control);
+        put(lane, unit);
+      end
+      entry_byte++;
+      if (entry_byte == 8) begin
+        entry_byte = 0;
+        finish_beat();
+      end
+    endfunction
+
+    function void next_character(int lane, inout line_unit_t unit, output logic [7:0] code, output logic code_control);
+      int position;
+      position = next_position(merged_byte_of(0, lane, entry_byte));
+      if (data_left > 0) begin
+        unit.value = random_byte();
+        code = unit.value;
+        code_control = 0;
+        data_left--;
+        if (data_left == 0) begin
+          end_due = 1;
+        end
+      end else if (end_due) begin
+        unit.control = 1;
+        unit.value = K29_7;
+        unit.mark = MARK_END;
+        code = CODE_END;
+        code_control = 1;
+        end_due = 0;
+        gap_left = rng.range(gap_min, gap_max);
+        skip_due = rng.chance(skip_percent);
+      end else if (gap_left == 0 && traffic && !set_wanted() && offset_fits(position + 1)) begin
+        unit.control = 1;
+        unit.value = protocol ? K28_2 : K27_7;
+        unit.mark = MARK_START;
+        code = CODE_START;
+        code_control = 1;
+        data_left = next_length();
+        packets++;
+        if (offsets.size() > 0) begin
+          void'(offsets.pop_front());
+        end
+      end else begin
+        unit.control = 1;
+        unit.value = K28_5;
+        code = CODE_IDLE;
+        code_control = 1;
+        if (gap_left > 0) begin
+          gap_left--;
+        end
+      end
+    endfunction
+
+    function void apply_symbol_fault(int lane, inout line_unit_t unit, inout logic [7:0] code, inout logic code_control);
+      bit idle;
+      bit in_gap;
+      bit applied;
+      idle = unit.control && unit.value == K28_5;
+      // a gap fault needs K28.5 on both sides, so that no comma can form across it
+      in_gap = idle && last_idle[lane] && gap_left >= 4 && between_packets();
+      applied = 0;
+      if (fault_queue[lane].size() > 0) begin
+        case (fault_queue[lane][0])
+          FAULT_CODE_GAP: begin
+            if (in_gap) begin
+              unit.fault = FAULT_CODE;
+              code_faults[lane]++;
+              applied = 1;
+            end
+          end
+          FAULT_DISPARITY_GAP: begin
+            if (in_gap) begin
+              unit.fault = FAULT_DISPARITY;
+              disparity_faults[lane]++;
+              applied = 1;
+            end
+          end
+          FAULT_DISPARITY_DATA: begin
+            if (!unit.control && data_left >= 4) begin
+              unit.fault = FAULT_DISPARITY;
+              disparity_faults[lane]++;
+              applied = 1;
+            end
+          end
+          FAULT_UNKNOWN_GAP: begin
+            if (in_gap) begin
+              unit.control = 1;
+              unit.value = K28_1;
+              applied = 1;
+            end
+          end
+          FAULT_UNKNOWN_DATA: begin
+            if (!unit.control && data_left >= 4) begin
+              unit.control = 1;
+              unit.value = K28_1;
+              applied = 1;
+            end
+          end
+          default: begin
+            void'(fault_queue[lane].pop_front());
+          end
+        endcase
+      end
+      if (applied) begin
+        void'(fault_queue[lane].pop_front());
+        code = CODE_ERROR;
+        code_control = 1;
+      end
+      last_idle[lane] = idle && !applied;
+    endfunction
+
+    // 64b/66b: one block a lane
+    function void row();
+      line_unit_t unit;
+      logic [63:0] entry;
+      logic [7:0] control;
+
+      if (between_packets() && set_wanted()) begin
+        set_is_align = !skip_due || entries_since_align >= align_spacing - 1 || align_request;
+        for (int lane = 0; lane < 4; lane++) begin
+          unit = '0;
+          unit.header = HEADER_CONTROL;
+          unit.payload = {48'd0, set_is_align ? 8'h7C : 8'h1C, TYPE_ORDERED};
+          if (set_is_align) begin
+            if (fault_queue[lane].size() > 0 && fault_queue[lane][0] == FAULT_ALIGN_SET) begin
+              void'(fault_queue[lane].pop_front());
+              unit.payload[15:8] = 8'h00;
+              for (int position = 0; position < 8; position++) begin
+                set_byte(merged_byte_of(1, lane, position), CODE_IDLE, 1);
+              end
+            end else begin
+              for (int position = 0; position < 8; position++) begin
+                set_byte(merged_byte_of(1, lane, position), CODE_ALIGN, 1);
+              end
+              merged_align[lane] = 1;
+            end
+          end
+          put(lane, unit);
+        end
+        if (set_is_align) begin
+          align_request = 0;
+          finish_beat();
+        end else begin
+          skip_due = 0;
+        end
+        return;
+      end
+
+      for (int lane = 0; lane < 4; lane++) begin
+        next_block(lane, unit, entry, control);
+        apply_block_fault(lane, unit, entry, control);
+        for (int position = 0; position < 8; position++) begin
+          set_byte(merged_byte_of(1, lane, position), entry[8 * position +: 8], control[position]);
+        end
+        put(lane, unit);
+      end
+      finish_beat();
+    endfunction
+
+    function void next_block(int lane, output line_unit_t unit, output logic [63:0] entry, output logic [7:0] control);
+      int first_data;
+      int ending;
+      unit = '0;
+      entry = '0;
+      control = '0;
+      first_data = next_position(merged_byte_of(1, lane, 1));
+      if (data_left >= 8) begin
+        unit.header = HEADER_DATA;
+        for (int position = 0; position < 8; position++) begin
+          unit.payload[8 * position +: 8] = random_byte();
+        end
+        entry = unit.payload;
+        data_left -= 8;
+        if (data_left == 0) begin
+          end_due = 1;
+        end
+      end else if (data_left > 0 || end_due) begin
+        ending = data_left;
+        unit.header = HEADER_CONTROL;
+        unit.mark = MARK_END;
+        unit.payload[7:0] = terminate_type(ending);
+        for (int position = 0; position < ending; position++) begin
+          unit.payload[8 * (position + 1) +: 8] = random_byte();
+          entry[8 * position +: 8] = unit.payload[8 * (position + 1) +: 8];
+        end
+        entry[8 * ending +: 8] = CODE_END;
+        control[ending] = 1;
+        for (int position = ending + 1; position < 8; position++) begin
+          entry[8 * position +: 8] = CODE_IDLE;
+          control[position] = 1;
+        end
+        data_left = 0;
+        end_due = 0;
+        gap_left = rng.range(gap_min, gap_max);
+        skip_due = rng.chance(skip_percent);
+      end else if (gap_left == 0 && traffic && !set_wanted() && offset_fits(first_data)) begin
+        unit.header = HEADER_CONTROL;
+        unit.mark = MARK_START;
+        unit.payload[7:0] = TYPE_START;
+        entry[7:0] = CODE_START;
+        control[0] = 1;
+        for (int position = 1; position < 8; position++) begin
+          unit.payload[8 * position +: 8] = random_byte();
+          entry[8 * position +: 8] = unit.payload[8 * position +: 8];
+        end
+        data_left = next_length() - 7;
+        end_due = data_left == 0;
+        packets++;
+        if (offsets.size() > 0) begin
+          void'(offsets.pop_front());
+        end
+      end else begin
+        unit = idle_unit();
+        for (int position = 0; position < 8; position++) begin
+          entry[8 * position +: 8] = CODE_IDLE;
+        end
+        control = 8'hFF;
+        if (gap_left > 0) begin
+          gap_left--;
+        end
+      end
+    endfunction
+
+    function void apply_block_fault(int lane, inout line_unit_t unit, inout logic [63:0] entry, inout logic [7:0] control);
+      bit idle;
+      bit data;
+      bit applied;
+      idle = unit.header == HEADER_CONTROL && unit.payload[7:0] == TYPE_IDLE;
+      data = unit.header == HEADER_DATA;
+      applied = 0;
+      if (fault_queue[lane].size() > 0) begin
+        case (fault_queue[lane][0])
+          FAULT_HEADER_IDLE: begin
+            if (idle) begin
+              unit.header = 2'b00;
+              applied = 1;
+            end
+          end
+          FAULT_HEADER_DATA: begin
+            if (data) begin
+              unit.header = 2'b11;
+              applied = 1;
+            end
+          end
+          FAULT_TYPE_IDLE: begin
+            if (idle) begin
+              unit.payload[7:0] = 8'h55;
+              applied = 1;
+            end
+          end
+          FAULT_LOCK: begin
+            if (idle) begin
+              if (lock_left[lane] == 0) begin
+                lock_left[lane] = 16;
+              end
+              unit.header = lock_left[lane] % 2 ? 2'b11 : 2'b00;
+              lock_left[lane]--;
+              applied = 1;
+            end
+          end
+          FAULT_ALIGN_SET: begin
+          end
+          default: begin
+            void'(fault_queue[lane].pop_front());
+          end
+        endcase
+      end
+      if (applied) begin
+        if (fault_queue[lane][0] != FAULT_LOCK || lock_left[lane] == 0) begin
+          void'(fault_queue[lane].pop_front());
+        end
+        code_faults[lane]++;
+        for (int position = 0; position < 8; position++) begin
+          entry[8 * position +: 8] = CODE_ERROR;
+        end
+        control = 8'hFF;
+      end
+    endfunction
+
+    // scoreboard access
+    function void byte_at(int position, output logic [7:0] value, output logic control);
+      int beat;
+      int merged_byte;
+      beat = position / 32 - beat_base;
+      merged_byte = position % 32;
+      value = beat_data[beat][8 * merged_byte +: 8];
+      control = beat_control[beat][merged_byte];
+    endfunction
+
+    function bit align_between(int lane, int after_beat, int upto_beat);
+      foreach (align_beats[lane][i]) begin
+        if (align_beats[lane][i] > after_beat && align_beats[lane][i] <= upto_beat) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void trim(int beat);
+      while (beat_base < beat && beat_data.size() > 0) begin
+        void'(beat_data.pop_front());
+        void'(beat_control.pop_front());
+        beat_base++;
+      end
+    endfunction
+
+    function int data_count(int lane);
+      return delivered_bytes[lane];
+    endfunction
+  endclass
+
+  // one lane of the transmitter and its SerDes, at word level
+  class lal_lane_tx;
+    int lane;
+    lal_link link;
+    lal_serializer serializer;
+    lal_rng rng;
+    logic [1:0] watch;
+    bit watch_hit;
+
+    function new(int lane_index, int seed);
+      lane = lane_index;
+      link = null;
+      serializer = new();
+      rng = new(seed * 7 + lane_index);
+      watch = MARK_NONE;
+      watch_hit = 0;
+    endfunction
+
+    function void connect(lal_link next, int skew_units, int bit_offset);
+      if (link != null) begin
+        link.detach(lane);
+      end
+      link = next;
+      link.attach(lane, skew_units);
+      serializer.restart({rng.next(), rng.next()}, bit_offset);
+    endfunction
+
+    function logic [39:0] next_word();
+      line_unit_t unit;
+      if (link == null) begin
+        return {20{2'b01}};
+      end
+      while (serializer.count < 40) begin
+        unit = link.pull(lane);
+        if (watch != MARK_NONE && unit.mark == watch) begin
+          watch_hit = 1;
+          watch = MARK_NONE;
+        end
+        if (link.coding) begin
+          serializer.send_block(unit);
+        end else begin
+          serializer.send_symbol(unit);
+        end
+      end
+      if (serializer.comma_fault) begin
+        fail($sformatf("bench fault: lane %0d sent a comma off the symbol boundary", lane));
+      end
+      return serializer.word();
+    endfunction
+  endclass
+
+  // checks the packet bus against the links' merged streams
+  class lal_scoreboard;
+    lal_link links[$];
+    int current;
+    int rot_positions;
+    int cursor;
+    bit open;
+    int window;
+    int first_position;
+    int last_position;
+    int closed_at;
+    bit ended_by_control;
+    bit rearm[4];
+    int beats;
+    int packets;
+    int bytes;
+    int first_offsets[32];
+
+    function new();
+      current = -1;
+      rot_positions = 32;
+      cursor = 0;
+      open = 0;
+      window = 0;
+      first_position = 0;
+      last_position = -1;
+      closed_at = -1;
+      ended_by_control = 0;
+      beats = 0;
+      packets = 0;
+      bytes = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        rearm[lane] = 0;
+      end
+      for (int offset = 0; offset < 32; offset++) begin
+        first_offsets[offset] = 0;
+      end
+    endfunction
+
+    function void add(lal_link link);
+      links.push_back(link);
+    endfunction
+
+    // a disturbed lane may leave every link's group; the strict check returns once it has rejoined
+    function void allow_leave(int lane);
+      foreach (links[i]) begin
+        links[i].strict[lane] = 0;
+      end
+      rearm[lane] = 0;
+    endfunction
+
+    function void forbid_leave(int lane);
+      rearm[lane] = 1;
+    endfunction
+
+    function void delivered(lal_link link, int lane, int beat);
+      if (link.entry_beat[lane] == beat && !link.entry_delivered[lane]) begin
+        fail($sformatf("%s: entry %0d of lane %0d is only partly delivered", link.name, beat, lane));
+      end
+      link.entry_beat[lane] = beat;
+      link.entry_delivered[lane] = 1;
+      if (!link.lane_in[lane]) begin
+        if (!link.align_between(lane, link.last_missing[lane], beat)) begin
+          fail($sformatf("%s: lane %0d is back at beat %0d without an align set since its bytes were missing at beat %0d",
+                         link.name, lane, beat, link.last_missing[lane]));
+        end
+        link.lane_in[lane] = 1;
+        link.joins[lane]++;
+        if (rearm[lane]) begin
+          link.strict[lane] = 1;
+          rearm[lane] = 0;
+        end
+      end
+      link.delivered_bytes[lane]++;
+    endfunction
+
+    function void missing(lal_link link, int lane, int beat);
+      if (link.entry_beat[lane] == beat && link.entry_delivered[lane]) begin
+        fail($sformatf("%s: entry %0d of lane %0d is only partly delivered", link.name, beat, lane));
+      end
+      link.entry_beat[lane] = beat;
+      link.entry_delivered[lane] = 0;
+      if (link.lane_in[lane]) begin
+        if (link.strict[lane]) begin
+          fail($sformatf("%s: data of lane %0d lost at beat %0d while the lane kept running", link.name, lane, beat));
+        end
+        link.lane_in[lane] = 0;
+        link.leaves[lane]++;
+      end
+      link.last_missing[lane] = beat;
+    endfunction
+
+    // every data byte in [from, upto) that was not delivered
+    function bit skip_range(lal_link link, int from, int upto);
+      logic [7:0] value;
+      logic control;
+      bit control_seen;
+      control_seen = 0;
+      for (int position = from; position < upto; position++) begin
+        link.byte_at(position, value, control);
+        if (control) begin
+          control_seen = 1;
+        end else begin
+          missing(link, lane_of(link.coding, position % 32), position / 32);
+        end
+      end
+      return control_seen;
+    endfunction
+
+    function bit fits_at(lal_link link, int candidate, logic [255:0] data, logic [31:0] enables, int landing);
+      logic [7:0] value;
+      logic control;
+      int ending;
+      bit closed;
+      ending = link.positions_end();
+      closed = 0;
+      for (int bus_byte = landing; bus_byte < 32; bus_byte++) begin
+        int position;
+        position = candidate - landing + bus_byte;
+        if (position >= ending) begin
+          if (enables[bus_byte]) begin
+            return 0;
+          end
+          continue;
+        end
+        link.byte_at(position, value, control);
+        if (control) begin
+          closed = 1;
+        end
+        if (enables[bus_byte] && (control || closed || value !== data[8 * bus_byte +: 8])) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function bit find_start(logic [255:0] data, logic [31:0] enables);
+      int landing;
+      int step;
+      int from;
+      logic [7:0] value;
+      logic control;
+      landing = 0;
+      while (!enables[landing]) begin
+        landing++;
+      end
+      step = 32 / rot_positions;
+      for (int index = current < 0 ? 0 : current; index < links.size(); index++) begin
+        from = index == current ? cursor : 32 * links[index].beat_base;
+        for (int candidate = from; candidate < links[index].positions_end(); candidate++) begin
+          links[index].byte_at(candidate, value, control);
+          if (control || (candidate % 32) % step != landing || value !== data[8 * landing +: 8]) begin
+            continue;
+          end
+          if (!fits_at(links[index], candidate, data, enables, landing)) begin
+            continue;
+          end
+          if (index != current) begin
+            retire();
+            current = index;
+            cursor = from;
+            last_position = -1;
+          end
+          if (!skip_range(links[current], cursor, candidate) && last_position >= 0 && !ended_by_control) begin
+            fail($sformatf("%s: a packet starts at position %0d with no control byte since the previous one ended at %0d",
+                           links[current].name, candidate, last_position));
+          end
+          first_position = candidate;
+          window = candidate - landing;
+          first_offsets[candidate % 32]++;
+          return 1;
+        end
+      end
+      fail($sformatf("a packet starts with bytes that match no data sent after the last delivered byte (first enabled byte %0d = %02h)",
+                     landing, data[8 * landing +: 8]));
+      return 0;
+    endfunction
+
+    // the data left on the group's link is lost from here on
+    function void retire();
+      if (current >= 0) begin
+        void'(skip_range(links[current], cursor, links[current].positions_end()));
+        cursor = links[current].positions_end();
+      end
+    endfunction
+
+    function void check_window(logic [255:0] data, logic [31:0] enables);
+      lal_link link;
+      logic [7:0] value;
+      logic control;
+      int ending;
+      link = links[current];
+      ending = link.positions_end();
+      for (int bus_byte = 0; bus_byte < 32; bus_byte++) begin
+        int position;
+        int lane;
+        position = window + bus_byte;
+        if (position < first_position) begin
+          if (enables[bus_byte]) begin
+            fail($sformatf("%s: byte enable %0d is set below the first data byte", link.name, bus_byte));
+          end
+          continue;
+        end
+        if (position >= ending) begin
+          if (enables[bus_byte]) begin
+            fail($sformatf("%s: bus byte %0d carries a byte that was never sent (position %0d)", link.name, bus_byte, position));
+          end
+          continue;
+        end
+        link.byte_at(position, value, control);
+        lane = lane_of(link.coding, position % 32);
+        if (control) begin
+          if (enables[bus_byte]) begin
+            fail($sformatf("%s: control byte %02h at position %0d delivered on bus byte %0d", link.name, value, position, bus_byte));
+          end
+          if (closed_at < 0) begin
+            closed_at = position;
+          end
+          continue;
+        end
+        if (closed_at >= 0) begin
+          if (enables[bus_byte]) begin
+            fail($sformatf("%s: bus byte %0d carries position %0d, after the control byte at %0d that ends the packet",
+                           link.name, bus_byte, position, closed_at));
+          end
+          continue;
+        end
+        if (enables[bus_byte]) begin
+          if (data[8 * bus_byte +: 8] !== value) begin
+            fail($sformatf("%s: bus byte %0d is %02h, expected %02h (position %0d, lane %0d, beat %0d)",
+                           link.name, bus_byte, data[8 * bus_byte +: 8], value, position, lane, position / 32));
+          end
+          delivered(link, lane, position / 32);
+          last_position = position;
+          bytes++;
+        end else begin
+          missing(link, lane, position / 32);
+        end
+      end
+    endfunction
+
+    function void beat(logic [255:0] data, logic [31:0] enables, logic sop, logic eop);
+      beats++;
+      if (enables == 0) begin
+        fail("a beat with no enabled byte was sent");
+        return;
+      end
+      if (sop) begin
+        if (open) begin
+          fail("a start of packet arrived while the previous packet had no end");
+        end
+        if (!find_start(data, enables)) begin
+          return;
+        end
+        open = 1;
+        closed_at = -1;
+        packets++;
+        links[current].packets_delivered++;
+      end else if (!open) begin
+        fail("a beat arrived outside a packet");
+        return;
+      end
+      check_window(data, enables);
+      window += 32;
+      if (eop) begin
+        open = 0;
+        ended_by_control = closed_at >= 0;
+        if (closed_at >= 0) begin
+          cursor = closed_at;
+        end else begin
+          cursor = window < links[current].positions_end() ? window : links[current].positions_end();
+        end
+        trim();
+      end
+    endfunction
+
+    function void trim();
+      int keep;
+      keep = last_position < cursor ? last_position : cursor;
+      if (keep > 64) begin
+        links[current].trim(keep / 32 - 1);
+      end
+    endfunction
+
+    // after traffic has drained: nothing may be left undelivered by a running lane
+    function void finish();
+      if (open) begin
+        fail("the last packet never ended");
+      end
+      retire();
+    endfunction
+  endclass
+
+
+  // the lane from its SerDes word to its buffer entries, bit by bit, for checking the transmitter
+  class lal_lane_model;
+    bit coding;
+    bit protocol;
+
+    // 8b/10b
+    logic [6:0] window;
+    logic [9:0] symbol;
+    int fill;
+    bit aligned;
+    logic disparity;
+    logic [8:0] table_minus[int];
+    logic [8:0] table_plus[int];
+    logic [8:0] held[$];
+    int set_left;
+
+    // 64b/66b
+    logic [65:0] block;
+    int block_fill;
+    bit slip;
+    bit locked;
+    int valid_run;
+    int window_blocks;
+    int window_invalid;
+    logic [57:0] descrambler;
+
+    // writer
+    logic [63:0] entry;
+    logic [7:0] entry_control;
+    int entry_fill;
+    logic [63:0] entries[$];
+    logic [7:0] entry_controls[$];
+    int code_errors;
+    int disparity_errors;
+
+    function new(bit lane_coding, bit lane_protocol);
+      logic next_disparity;
+      logic [9:0] code;
+      coding = lane_coding;
+      protocol = lane_protocol;
+      window = '0;
+      symbol = '0;
+      fill = 0;
+      aligned = 0;
+      disparity = 0;
+      set_left = 0;
+      block = '0;
+      block_fill = 0;
+      slip = 0;
+      locked = 0;
+      valid_run = 0;
+      window_blocks = 0;
+      window_invalid = 0;
+      descrambler = '0;
+      entry = '0;
+      entry_control = '0;
+      entry_fill = 0;
+      code_errors = 0;
+      disparity_errors = 0;
+      for (int value = 0; value < 256; value++) begin
+        for (int control = 0; control < 2; control++) begin
+          if (control && !is_valid_control(value)) begin
+            continue;
+          end
+          code = encode_8b10b(value, control, 1'b0, next_disparity);
+          table_minus[code] = {control[0], value[7:0]};
+          code = encode_8b10b(value, control, 1'b1, next_disparity);
+          table_plus[code] = {control[0], value[7:0]};
+        end
+      end
+    endfunction
+
+    function void push_word(logic [39:0] word);
+      for (int i = 0; i < 40; i++) begin
+        if (coding) begin
+          push_block_bit(word[i]);
+        end else begin
+          push_symbol_bit(word[i]);
+        end
+      end
+    endfunction
+
+    function void push_symbol_bit(logic value);
+      window = {value, window[6:1]};
+      if (is_comma(window)) begin
+        symbol = '0;
+        symbol[6:0] = window;
+        fill = 7;
+        aligned = 1;
+        return;
+      end
+      symbol[fill] = value;
+      fill++;
+      if (fill == 10) begin
+        fill = 0;
+        if (aligned) begin
+          decode_symbol(symbol);
+        end
+      end
+    endfunction
+
+    function void decode_symbol(logic [9:0] code);
+      logic [8:0] character;
+      bit error;
+      error = 0;
+      if (disparity == 0 && table_minus.exists(code)) begin
+        character = table_minus[code];
+      end else if (disparity == 1 && table_plus.exists(code)) begin
+        character = table_plus[code];
+      end else if (table_minus.exists(code) || table_plus.exists(code)) begin
+        disparity_errors++;
+        error = 1;
+      end else begin
+        code_errors++;
+        error = 1;
+      end
+      disparity = disparity_after(code, disparity);
+      if (error) begin
+        character = {1'b1, 8'h00};
+        ordered(character, 1);
+      end else begin
+        ordered(character, 0);
+      end
+    endfunction
+
+    // ordered sets are recognised from their first two symbols
+    function void ordered(logic [8:0] character, bit error);
+      if (set_left > 0) begin
+        set_left--;
+        return;
+      end
+      if (held.size() > 0) begin
+        if (!error && character == {1'b1, K28_3}) begin
+          held.delete();
+          align_entry();
+          set_left = 2;
+          return;
+        end
+        if (!error && character == {1'b1, K28_0}) begin
+          held.delete();
+          set_left = 2;
+          return;
+        end
+        write_byte(CODE_IDLE, 1);
+        held.delete();
+      end
+      if (!error && character == {1'b1, K28_5}) begin
+        held.push_back(character);
+        return;
+      end
+      if (error) begin
+        write_byte(CODE_ERROR, 1);
+      end else if (!character[8]) begin
+        write_byte(character[7:0], 0);
+      end else if (character[7:0] == K27_7 || (protocol && character[7:0] == K28_2)) begin
+        write_byte(CODE_START, 1);
+      end else if (character[7:0] == K29_7) begin
+        write_byte(CODE_END, 1);
+      end else begin
+        write_byte(CODE_ERROR, 1);
+      end
+    endfunction
+
+    function void write_byte(logic [7:0] value, logic control);
+      entry[8 * entry_fill +: 8] = value;
+      entry_control[entry_fill] = control;
+      entry_fill++;
+      if (entry_fill == 8) begin
+        write_entry();
+      end
+    endfunction
+
+    function void write_entry();
+      entries.push_back(entry);
+      entry_controls.push_back(entry_control);
+      entry = '0;
+      entry_control = '0;
+      entry_fill = 0;
+    endfunction
+
+    function void align_entry();
+      if (entry_fill > 0) begin
+        while (entry_fill > 0) begin
+          write_byte(CODE_PAD, 1);
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        write_byte(CODE_ALIGN, 1);
+      end
+    endfunction
+
+    function void push_block_bit(logic value);
+      if (slip) begin
+        slip = 0;
+        return;
+      end
+      block[block_fill] = value;
+      block_fill++;
+      if (block_fill == 66) begin
+        block_fill = 0;
+        take_block(block);
+      end
+    endfunction
+
+    function void take_block(logic [65:0] received);
+      logic [63:0] payload;
+      bit valid;
+      logic in_bit;
+      valid = received[1:0] == HEADER_DATA || received[1:0] == HEADER_CONTROL;
+      for (int n = 0; n < 64; n++) begin
+        in_bit = received[n + 2];
+        payload[n] = in_bit ^ descrambler[38] ^ descrambler[57];
+        descrambler = {descrambler[56:0], in_bit};
+      end
+      if (!locked) begin
+        if (!valid) begin
+          valid_run = 0;
+          slip = 1;
+          return;
+        end
+        valid_run++;
+        if (valid_run == 64) begin
+          locked = 1;
+          window_blocks = 0;
+          window_invalid = 0;
+        end
+        return;
+      end
+      window_blocks++;
+      if (!valid) begin
+        window_invalid++;
+        code_errors++;
+        if (window_invalid == 16) begin
+          locked = 0;
+          valid_run = 0;
+          return;
+        end
+        block_entry(64'hFEFE_FEFE_FEFE_FEFE, 8'hFF);
+      end else begin
+        decode_block(received[1:0], payload);
+      end
+      if (window_blocks == 64) begin
+        window_blocks = 0;
+        window_invalid = 0;
+      end
+    endfunction
+
+    function void block_entry(logic [63:0] data, logic [7:0] control);
+      entries.push_back(data);
+      entry_controls.push_back(control);
+    endfunction
+
+    function void decode_block(logic [1:0] header, logic [63:0] payload);
+      logic [63:0] data;
+      logic [7:0] control;
+      int ending;
+      data = '0;
+      control = '0;
+      if (header == HEADER_DATA) begin
+        block_entry(payload, 8'h00);
+        return;
+      end
+      case (payload[7:0])
+        TYPE_IDLE: begin
+          for (int i = 0; i < 8; i++) begin
+            data[8 * i +: 8] = payload[8 + 7 * i +: 7] == 0 ? CODE_IDLE : CODE_ERROR;
+          end
+          block_entry(data, 8'hFF);
+        end
+        TYPE_START: begin
+          data = {payload[63:8], CODE_START};
+          block_entry(data, 8'h01);
+        end
+        TYPE_ORDERED: begin
+          if (payload[15:8] == 8'h7C) begin
+            block_entry({8{CODE_ALIGN}}, 8'hFF);
+          end else if (payload[15:8] != 8'h1C) begin
+            block_entry({8{CODE_IDLE}}, 8'hFF);
+          end
+        end
+        8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF: begin
+          for (ending = 0; ending < 8; ending++) begin
+            if (terminate_type(ending) == payload[7:0]) begin
+              break;
+            end
+          end
+          for (int i = 0; i < 8; i++) begin
+            if (i < ending) begin
+              data[8 * i +: 8] = payload[8 * (i + 1) +: 8];
+            end else begin
+              data[8 * i +: 8] = i == ending ? CODE_END : CODE_IDLE;
+              control[i] = 1;
+            end
+          end
+          block_entry(data, control);
+        end
+        default: begin
+          code_errors++;
+          block_entry({8{CODE_ERROR}}, 8'hFF);
+        end
+      endcase
+    endfunction
+  endclass
+
+  // the bus that a correct design delivers from a link, for lanes present between given beats
+  class lal_reference;
+    lal_link link;
+    int rot_positions;
+    int present_from[4];
+    int absent_from[4];
+    int absent_until[4];
+    logic [255:0] out_data[$];
+    logic [31:0] out_enables[$];
+    bit out_sop[$];
+    bit out_eop[$];
+    int framing_errors;
+
+    function new(lal_link source, int positions);
+      link = source;
+      rot_positions = positions;
+      framing_errors = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        present_from[lane] = 0;
+        absent_from[lane] = -1;
+        absent_until[lane] = -1;
+      end
+    endfunction
+
+    function bit present(int lane, int beat);
+      if (beat < present_from[lane]) begin
+        return 0;
+      end
+      return !(beat >= absent_from[lane] && beat < absent_until[lane]);
+    endfunction
+
+    function void run(int from_beat, int upto_beat);
+      logic [7:0] value;
+      logic control;
+      bit in_packet;
+      bit after_start;
+      bit first;
+      int window;
+      logic [255:0] data;
+      logic [31:0] enables;
+      in_packet = 0;
+      after_start = 0;
+      first = 0;
+      window = 0;
+      data = '0;
+      enables = '0;
+      for (int position = 32 * from_beat; position < 32 * upto_beat; position++) begin
+        if (!present(lane_of(link.coding, position % 32), position / 32)) begin
+          continue;
+        end
+        link.byte_at(position, value, control);
+        if (in_packet && position >= window + 32) begin
+          emit(data, enables, first, 0);
+          first = 0;
+          data = '0;
+          enables = '0;
+          while (position >= window + 32) begin
+            window += 32;
+          end
+        end
+        if (control) begin
+          if (in_packet) begin
+            if (value != CODE_END) begin
+              framing_errors++;
+            end
+            emit(data, enables, first, 1);
+            data = '0;
+            enables = '0;
+            in_packet = 0;
+          end
+          after_start = value == CODE_START;
+          continue;
+        end
+        if (!in_packet) begin
+          if (!after_start) begin
+            framing_errors++;
+          end
+          in_packet = 1;
+          first = 1;
+          window = position - (position % 32) % (32 / rot_positions);
+        end
+        after_start = 0;
+        data[8 * (position - window) +: 8] = value;
+        enables[position - window] = 1;
+      end
+    endfunction
+
+    function void emit(logic [255:0] data, logic [31:0] enables, bit sop, bit eop);
+      if (enables == 0) begin
+        // an end with nothing left in its window marks the beat before
+        if (eop && out_eop.size() > 0) begin
+          out_eop[out_eop.size() - 1] = 1;
+        end
+        return;
+      end
+      out_data.push_back(data);
+      out_enables.push_back(enables);
+      out_sop.push_back(sop);
+      out_eop.push_back(eop);
+    endfunction
+  endclass
+
+endpackage
