@@ -1,0 +1,61 @@
+export DESIGN_NAME = lal_lane
+export DESIGN_NICKNAME = lal_lane
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export COMMON_DIR := $(abspath $(FLOW_DIR)/../common)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# inputs from synthesis
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/lal_lane/synth/lal_lane.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/lal_lane.func.sdc
+
+# libraries and macros
+export ADDITIONAL_LEFS = $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan: 1,875 sites by 347 rows, the core filling the die
+export DIE_AREA = 0 0 900 1311.66
+export CORE_AREA = 0 0 900 1311.66
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export SCAN_CLOCK_GATES = sg13g2_slgcp_1
+
+# macros: halos of 20 um, channels measured from macro edge to macro or die edge
+export MACRO_PLACE_HALO = 20 20
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export LANE_AB_CHANNEL = 100
+export LANE_NORTH_CHANNEL = 100
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(COMMON_DIR)/check_supplies.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS = rxclk clk_core
+export SCAN_SYNC_FIRST_STAGE = *meta_q*
+export SCAN_BAND_HEIGHT = 15.12
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_placed.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,1 @@
+source $::env(COMMON_DIR)/scan_swap.tcl
