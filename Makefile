@@ -1,0 +1,151 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+LEVELS := lal_lane lal_top
+
+# sources and constraints of a level, as its design description lists them
+design_key = $(shell python3 -c 'import json,sys; d=json.load(open("designs/$(1).json")); v=eval("d"+sys.argv[1]); print(" ".join(v) if isinstance(v,list) else (v or ""))' '$(2)')
+RTL_lal_lane ?= $(call design_key,lal_lane,["files"])
+RTL_lal_top ?= $(call design_key,lal_top,["files"])
+SDC_lal_lane ?= constraints/lal_lane.func.sdc
+SDC_lal_top ?= constraints/lal_top.func.sdc
+
+.PHONY: all synth lane floorplan place cts route final views model signoff ci clean-lane
+all: place
+
+# synthesis, either level
+define synth_rule
+build/$(1)/synth/$(1).v: $$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl tools/tools.mk
+	mkdir -p build/$(1)/synth
+	$$(call synthesize,$(1),$$(RTL_$(1)),$$(SDC_$(1)))
+	grep -E 'FLOW-040|cells' build/$(1)/synth/synth.log | tail -2
+
+.PHONY: synth-$(1)
+synth-$(1): build/$(1)/synth/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+synth: synth-lal_lane
+
+# lane layout, one database per stage
+LANE := build/lal_lane
+LANE_RESULTS := $(LANE)/flow/results/ihp-sg13g2/lal_lane/base
+LANE_LOGS := $(LANE)/flow/logs/ihp-sg13g2/lal_lane/base
+LANE_FLOORPLAN_FILES := flow/lal_lane/config.mk flow/lal_lane/tracks.tcl flow/lal_lane/routing_layers.tcl \
+  flow/lal_lane/post_floorplan.tcl flow/lal_lane/macro_place.tcl flow/lal_lane/rows.tcl flow/lal_lane/pdn.tcl \
+  flow/common/scan_swap.tcl flow/common/check_supplies.tcl tools/tools.mk
+LANE_PLACE_FILES := flow/lal_lane/pins.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl \
+  tools/check_constraints.tcl
+LANE_CTS_FILES :=
+LANE_ROUTE_FILES :=
+
+$(LANE_RESULTS)/1_synth.odb: $(LANE)/synth/lal_lane.v $(SDC_lal_lane) flow/lal_lane/config.mk
+	mkdir -p $(LANE_RESULTS)
+	cp $(LANE)/synth/lal_lane.v $(LANE_RESULTS)/1_2_yosys.v
+	cp $(SDC_lal_lane) $(LANE_RESULTS)/1_2_yosys.sdc
+	$(call layout,lal_lane,do-1_synth)
+	$(call check_layout_log,$(LANE_LOGS)/1_synth.log)
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_FLOORPLAN_FILES)
+	$(call layout,lal_lane,do-floorplan)
+	$(call check_layout_log,$(LANE_LOGS)/2_*.log)
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_PLACE_FILES)
+	$(call layout,lal_lane,do-place)
+	$(call check_layout_log,$(LANE_LOGS)/3_*.log)
+
+$(LANE)/place/lal_lane.def: $(LANE_RESULTS)/3_place.odb flow/common/write_views.tcl
+	mkdir -p $(@D)
+	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(@D)/lal_lane.v $(call layout_script,flow/common/write_views.tcl)
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_CTS_FILES)
+	$(call layout,lal_lane,do-cts)
+	$(call check_layout_log,$(LANE_LOGS)/4_*.log)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_ROUTE_FILES)
+	$(call layout,lal_lane,do-route)
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
+	$(call layout,lal_lane,do-finish)
+
+$(LANE)/lal_lane.def: $(LANE_RESULTS)/6_final.odb flow/common/write_views.tcl
+	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(LANE)/lal_lane.v $(call layout_script,flow/common/write_views.tcl)
+	cp $(LANE_RESULTS)/6_final.gds $(LANE)/lal_lane.gds
+
+synth lane: $(LANE)/synth/lal_lane.v
+floorplan: $(LANE_RESULTS)/2_floorplan.odb
+place: $(LANE)/place/lal_lane.def
+cts: $(LANE_RESULTS)/4_cts.odb
+route: $(LANE_RESULTS)/5_route.odb
+final: $(LANE)/lal_lane.def
+
+# lane views for the top: abstract and one timing view per corner, each
+# from the functional constraints without their driving cells
+LANE_VIEWS := $(LANE)/views
+VIEW_CORNERS := slow typ fast
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_typ = $(TYP_LIBS)
+VIEW_LIBS_fast = $(FAST_LIBS)
+
+$(LANE_VIEWS)/lal_lane.sdc: $(SDC_lal_lane)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_VIEWS)/lal_lane.lef: $(LANE_RESULTS)/6_final.odb flow/lal_lane/abstract.tcl
+	VIEW_ODB=$< VIEW_LEF=$@ $(call layout_script,flow/lal_lane/abstract.tcl)
+
+$(LANE_VIEWS)/lal_lane_%.lib: $(LANE_RESULTS)/6_final.odb $(LANE_VIEWS)/lal_lane.sdc flow/lal_lane/timing_view.tcl
+	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_ODB=$< VIEW_SDC=$(LANE_VIEWS)/lal_lane.sdc \
+	  VIEW_SPEF=$(LANE_RESULTS)/6_final.spef VIEW_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call layout_script,flow/lal_lane/timing_view.tcl)
+
+views: $(LANE_VIEWS)/lal_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lal_lane_$(corner).lib)
+
+-include flow/lal_top/top.mk
+
+# equivalence of the placed lane with its RTL
+$(LANE)/equiv/pass: $(LANE)/place/lal_lane.def $(RTL_lal_lane) tools/prove_placed.sh tools/equiv_netlist.tcl
+	$(call prove_placed,lal_lane,$(RTL_lal_lane),$(LANE_RESULTS)/3_place.odb,clk_core rxclk)
+	touch $@
+
+# floorplan and scan targets of the placed lane
+$(LANE)/place/floorplan.pass: $(LANE)/place/lal_lane.def scripts/check_floorplan.py flow/lal_lane/config.mk
+	python3 scripts/check_floorplan.py --def $< --netlist $(LANE)/place/lal_lane.v --config flow/lal_lane/config.mk
+	touch $@
+
+# checks of every landing
+SIGNOFF := signoff
+ci: $(LANE)/place/lal_lane.def
+	$(SIGNOFF) run signoff/lal_lane.toml --only lock,design,bench --out build/signoff/ci-lal_lane-bench
+	$(SIGNOFF) run signoff/lal_top.toml --only lock,design,bench --out build/signoff/ci-lal_top-bench
+	$(SIGNOFF) run signoff/lal_lane.toml --early $(LANE)/place/lal_lane.def --out build/signoff/ci-lal_lane-early
+	$(MAKE) --no-print-directory top-early
+	$(MAKE) --no-print-directory $(LANE)/place/floorplan.pass $(LANE)/equiv/pass
+
+# the top's early run, on what its flow gives; its own make include may
+# name a placed DEF in TOP_EARLY_INPUT
+TOP_EARLY_INPUT ?= build/lal_top/synth/lal_top.v
+.PHONY: top-early
+top-early: $(TOP_EARLY_INPUT)
+	$(SIGNOFF) run signoff/lal_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff/ci-lal_top-early
+
+model:
+	bash model/run_models.sh
+
+# full rebuild of both levels and sign-off, outside CI
+TOP_FINAL_TARGET ?= top-final
+signoff:
+	rm -rf build/lal_lane build/lal_top
+	$(MAKE) --no-print-directory final views
+	$(MAKE) --no-print-directory $(TOP_FINAL_TARGET)
+	$(SIGNOFF) run signoff/lal_lane.toml --out build/signoff/lal_lane
+	$(SIGNOFF) run signoff/lal_top.toml --out build/signoff/lal_top
+
+.PHONY: top-final
+top-final:
+	@echo "the top level has no layout flow yet (flow/lal_top/top.mk names none)"; exit 1
+
+clean-lane:
+	rm -rf $(LANE)
