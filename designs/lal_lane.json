@@ -31,7 +31,7 @@
     "RM_IHPSG13_2P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {"config": "flow/lal_lane/config.mk", "sdc": ["constraints/lal_lane.func.sdc"]},
   "goal": {
     "figure": "bench_beats_per_kcycle",
     "claimed": null

@@ -21,7 +21,7 @@
   "model": null,
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {"config": "flow/lal_top/config.mk", "sdc": ["constraints/lal_top.func.sdc"]},
   "goal": {"figure": "bench_beats_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
