@@ -2,6 +2,8 @@
 # checker. Everything that names them or holds their options is here.
 
 TOOL_THREADS = 4
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 SYNTH_EXE = gatesyn
