@@ -4,16 +4,18 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+PYTHON ?= /usr/bin/python3
+
 LEVELS := lal_lane lal_top
 
 # sources and constraints of a level, as its design description lists them
-design_key = $(shell python3 -c 'import json,sys; d=json.load(open("designs/$(1).json")); v=eval("d"+sys.argv[1]); print(" ".join(v) if isinstance(v,list) else (v or ""))' '$(2)')
+design_key = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open("designs/$(1).json")); v=eval("d"+sys.argv[1]); print(" ".join(v) if isinstance(v,list) else (v or ""))' '$(2)')
 RTL_lal_lane ?= $(call design_key,lal_lane,["files"])
 RTL_lal_top ?= $(call design_key,lal_top,["files"])
 SDC_lal_lane ?= constraints/lal_lane.func.sdc
 SDC_lal_top ?= constraints/lal_top.func.sdc
 
-.PHONY: all synth lane floorplan place cts route final views model signoff ci clean-lane
+.PHONY: all synth lane floorplan place cts route final views model signoff ci clean-lane top-final
 all: place
 
 # synthesis, either level
@@ -112,23 +114,35 @@ $(LANE)/equiv/pass: $(LANE)/place/lal_lane.def $(RTL_lal_lane) tools/prove_place
 
 # floorplan and scan targets of the placed lane
 $(LANE)/place/floorplan.pass: $(LANE)/place/lal_lane.def scripts/check_floorplan.py flow/lal_lane/config.mk
-	python3 scripts/check_floorplan.py --def $< --netlist $(LANE)/place/lal_lane.v --config flow/lal_lane/config.mk
+	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(LANE)/place/lal_lane.v --config flow/lal_lane/config.mk
 	touch $@
 
-# checks of every landing
+# checks of every landing; every step runs, also after one has failed
 SIGNOFF := signoff
-ci: $(LANE)/place/lal_lane.def
-	$(SIGNOFF) run signoff/lal_lane.toml --only lock,design,bench --out build/signoff/ci-lal_lane-bench
-	$(SIGNOFF) run signoff/lal_top.toml --only lock,design,bench --out build/signoff/ci-lal_top-bench
-	$(SIGNOFF) run signoff/lal_lane.toml --early $(LANE)/place/lal_lane.def --out build/signoff/ci-lal_lane-early
-	$(MAKE) --no-print-directory top-early
-	$(MAKE) --no-print-directory $(LANE)/place/floorplan.pass $(LANE)/equiv/pass
+CI_STEPS := ci-lane-bench ci-top-bench ci-lane-place ci-lane-early ci-top-early ci-lane-floorplan ci-lane-equiv
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# the top's early run, on what its flow gives; its own make include may
-# name a placed DEF in TOP_EARLY_INPUT
+.PHONY: $(CI_STEPS)
+ci-lane-bench:
+	$(SIGNOFF) run signoff/lal_lane.toml --only lock,design,bench --out build/signoff/ci-lal_lane-bench
+ci-top-bench:
+	$(SIGNOFF) run signoff/lal_top.toml --only lock,design,bench --out build/signoff/ci-lal_top-bench
+ci-lane-place: $(LANE)/place/lal_lane.def
+ci-lane-early: $(LANE)/place/lal_lane.def
+	$(SIGNOFF) run signoff/lal_lane.toml --early $< --out build/signoff/ci-lal_lane-early
+ci-lane-floorplan: $(LANE)/place/floorplan.pass
+ci-lane-equiv: $(LANE)/equiv/pass
+
+# the top's early run, on its synthesised netlist unless its own make
+# include names a placed DEF in TOP_EARLY_INPUT
 TOP_EARLY_INPUT ?= build/lal_top/synth/lal_top.v
-.PHONY: top-early
-top-early: $(TOP_EARLY_INPUT)
+ci-top-early: $(TOP_EARLY_INPUT)
 	$(SIGNOFF) run signoff/lal_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff/ci-lal_top-early
 
 model:
@@ -140,10 +154,10 @@ signoff:
 	rm -rf build/lal_lane build/lal_top
 	$(MAKE) --no-print-directory final views
 	$(MAKE) --no-print-directory $(TOP_FINAL_TARGET)
+	$(PYTHON) scripts/check_floorplan.py --def $(LANE)/lal_lane.def --netlist $(LANE)/lal_lane.v --config flow/lal_lane/config.mk
 	$(SIGNOFF) run signoff/lal_lane.toml --out build/signoff/lal_lane
 	$(SIGNOFF) run signoff/lal_top.toml --out build/signoff/lal_top
 
-.PHONY: top-final
 top-final:
 	@echo "the top level has no layout flow yet (flow/lal_top/top.mk names none)"; exit 1
 
