@@ -62,6 +62,16 @@ $(LANE)/place/lal_lane.def: $(LANE_RESULTS)/3_place.odb flow/common/write_views.
 	mkdir -p $(@D)
 	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(@D)/lal_lane.v $(call layout_script,flow/common/write_views.tcl)
 
+$(LANE)/place/timing.txt: $(LANE_RESULTS)/3_place.odb flow/common/report_timing.tcl
+	REPORT_CORNERS="slow fast" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" REPORT_ODB=$< \
+	  REPORT_SDC=$(LANE_RESULTS)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call layout_script,flow/common/report_timing.tcl) > $@
+	grep -E '^(slow|fast) ' $@
+
+$(LANE)/place/lal_lane.png: $(LANE)/place/lal_lane.def flow/common/picture.tcl
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=600 \
+	  PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl
+
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_CTS_FILES)
 	$(call layout,lal_lane,do-cts)
 	$(call check_layout_log,$(LANE_LOGS)/4_*.log)
@@ -78,7 +88,7 @@ $(LANE)/lal_lane.def: $(LANE_RESULTS)/6_final.odb flow/common/write_views.tcl
 
 synth lane: $(LANE)/synth/lal_lane.v
 floorplan: $(LANE_RESULTS)/2_floorplan.odb
-place: $(LANE)/place/lal_lane.def
+place: $(LANE)/place/lal_lane.def $(LANE)/place/timing.txt
 cts: $(LANE_RESULTS)/4_cts.odb
 route: $(LANE_RESULTS)/5_route.odb
 final: $(LANE)/lal_lane.def
@@ -133,7 +143,7 @@ ci-lane-bench:
 	$(SIGNOFF) run signoff/lal_lane.toml --only lock,design,bench --out build/signoff/ci-lal_lane-bench
 ci-top-bench:
 	$(SIGNOFF) run signoff/lal_top.toml --only lock,design,bench --out build/signoff/ci-lal_top-bench
-ci-lane-place: $(LANE)/place/lal_lane.def
+ci-lane-place: $(LANE)/place/lal_lane.def $(LANE)/place/timing.txt
 ci-lane-early: $(LANE)/place/lal_lane.def
 	$(SIGNOFF) run signoff/lal_lane.toml --early $< --out build/signoff/ci-lal_lane-early
 ci-lane-floorplan: $(LANE)/place/floorplan.pass
