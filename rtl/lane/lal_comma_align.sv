@@ -1,0 +1,88 @@
+module lal_comma_align (
+  input  logic        rxclk,
+  input  logic        rx_rst_n,
+  input  logic [8:0]  word_head_q,
+  input  logic [39:0] word_prev_q,
+  output logic [39:0] symbols_q,
+  output logic        symbols_valid_q,
+  output logic        aligned_q
+);
+
+  logic [48:0] window;
+  logic [39:0] hit;
+  logic [39:0] hit_q;
+  logic [48:0] window_q;
+  logic [39:0] earlier;
+  logic [39:0] first;
+  logic [9:0]  first_offset;
+  logic        found;
+  logic [9:0]  offset_q;
+  logic [48:0] window_delay_q;
+  logic [39:0] extracted;
+
+  // a symbol may start at any bit of the older word and run into the newer one
+  assign window = {word_head_q, word_prev_q};
+
+  // comma search, abcdeif = 0011111 or 1100000
+  always_comb begin
+    for (int p = 0; p < 40; p++) begin
+      hit[p] = (window[p +: 7] == 7'b1111100) || (window[p +: 7] == 7'b0000011);
+    end
+  end
+
+  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      hit_q <= '0;
+      window_q <= '0;
+    end else begin
+      hit_q <= hit;
+      window_q <= window;
+    end
+  end
+
+  // the earliest comma of the word sets the boundary
+  always_comb begin
+    for (int p = 0; p < 40; p++) begin
+      earlier[p] = |(hit_q & ~({40{1'b1}} << p));
+    end
+    first = hit_q & ~earlier;
+    for (int k = 0; k < 10; k++) begin
+      first_offset[k] = first[k] | first[k + 10] | first[k + 20] | first[k + 30];
+    end
+  end
+
+  assign found = |hit_q;
+
+  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      offset_q <= '0;
+      aligned_q <= 1'b0;
+      window_delay_q <= '0;
+    end else begin
+      if (found) begin
+        offset_q <= first_offset;
+      end
+      aligned_q <= aligned_q | found;
+      window_delay_q <= window_q;
+    end
+  end
+
+  // extraction at the one-hot offset
+  always_comb begin
+    extracted = '0;
+    for (int k = 0; k < 10; k++) begin
+      extracted = extracted | (window_delay_q[k +: 40] & {40{offset_q[k]}});
+    end
+  end
+
+  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      symbols_q <= '0;
+      symbols_valid_q <= 1'b0;
+    end else begin
+      symbols_q <= extracted;
+      symbols_valid_q <= aligned_q;
+    end
+  end
+
+endmodule

@@ -1,0 +1,40 @@
+module lal_descrambler (
+  input  logic        rxclk,
+  input  logic        rx_rst_n,
+  input  logic [65:0] block_q,
+  input  logic        block_valid_q,
+  output logic [63:0] payload_q,
+  output logic [1:0]  header_q,
+  output logic        payload_valid_q
+);
+
+  logic [57:0]  history_q;
+  logic [121:0] stream;
+  logic [63:0]  descrambled;
+
+  // received bits: the last 58 of the previous block, then this block's payload
+  assign stream = {block_q[65:2], history_q};
+
+  always_comb begin
+    for (int n = 0; n < 64; n++) begin
+      descrambled[n] = stream[n + 58] ^ stream[n + 19] ^ stream[n];
+    end
+  end
+
+  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      history_q <= '0;
+      payload_q <= '0;
+      header_q <= 2'b00;
+      payload_valid_q <= 1'b0;
+    end else begin
+      if (block_valid_q) begin
+        history_q <= block_q[65:8];
+        payload_q <= descrambled;
+        header_q <= block_q[1:0];
+      end
+      payload_valid_q <= block_valid_q;
+    end
+  end
+
+endmodule
