@@ -1,0 +1,107 @@
+Lane port budgets
+=================
+
+The lane is hardened alone and timed against budgets at its own pins. Every
+budget counts from the mean clock arrival at the lane's registers, as
+``at_mean_arrival`` of the sign-off command gives it, with minimum delays of 0.
+The budgets come from the top's paths through each pin, so the lane and the top
+together meet the top's own port budgets of the specification (section Port
+budgets of the Hauerite-LAL implementation plan). The figures for buffer, wire
+and skew below are estimates and are confirmed at the first top-level timing
+with the lane's Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane pins
+     - Clock
+     - Budget at the lane pin
+     - Left inside the lane
+   * - ``rx_data``
+     - ``rxclk``
+     - input 3.5 ns
+     - 4.025 ns
+   * - ``cfg_*``, ``seq_*``, ``rd_pop``
+     - ``clk_core``
+     - input 3.0 ns
+     - 4.292 ns
+   * - ``rd_data``, ``rd_valid``, ``rd_count``, ``sts_*``
+     - ``clk_core``
+     - output 3.5 ns
+     - 3.792 ns
+   * - ``scan_en``, ``scan_in``
+     - ``clk_core`` and ``rxclk`` (``scan_in[0]`` on ``rxclk``, ``scan_in[1]`` on ``clk_core``)
+     - input 3.0 ns
+     - at least 4.292 ns
+   * - ``scan_out``
+     - ``scan_out[0]`` on ``rxclk``, ``scan_out[1]`` on ``clk_core``
+     - output 3.5 ns
+     - at least 3.792 ns
+   * - ``rx_lock``, ``rst_n``
+     - none (asynchronous)
+     - ``set_max_delay`` 7.5 ns to the synchronizer
+     -
+
+The time left inside is the period less the setup uncertainty and the budget
+(7.758 - 0.233 - 3.5 = 4.025 ns on ``rxclk`` and 7.518 - 0.226 - 3.0 = 4.292 ns
+on ``clk_core``).
+
+SerDes word
+-----------
+
+At the top, ``rx_dataN`` arrives 3.1 ns after the mean arrival of ``rxclkN``.
+Each bit passes the top's buffer in the port strip under the lane and about
+10 um of wire to the lane pin. At the slow corner with the 5% late derate one
+buffer stage into a lane pin takes about 0.15 to 0.2 ns. The clock passes its
+own strip buffer, which a data buffer of another drive strength or load does
+not match exactly. The lane therefore takes 3.1 + 0.4 = 3.5 ns, which covers
+the data buffer and up to 0.2 ns of difference between the clock and data
+strip buffers. The lane's pins lie in bus order at a pitch of 4.8 um with
+``rxclk`` at the middle of the south edge, so the 42 strip buffers sit side by
+side under their pins.
+
+Core inputs
+-----------
+
+``cfg_*``, ``seq_*`` and ``rd_pop`` come straight from top flops in the band
+above the lane (readers, sequencers and the register core side). The top's
+part of such a path is the flop's clock-to-output (about 0.4 ns at the slow
+corner), the wire from the band down to the lane's north edge (about 0.5 ns
+with buffers for up to 400 um) and the clock skew between the top's
+registers and the lane's, capped at 0.7 ns across partitions (Hauerite-LAL requirements, Targets). That is
+about 1.6 ns. The budget of 3.0 ns leaves the top 1.4 ns for repair and for
+the distance from the band's far end, and leaves the lane 4.292 ns. The
+longest lane path from these pins is ``rd_pop`` to the SRAM port B enables,
+whose setup at the slow corner is up to 0.85 ns.
+
+Core outputs
+------------
+
+Every ``rd_*`` and ``sts_*`` output comes from a lane flop. The top's part is
+the wire from the lane pin to the reader register in the band (about 0.5 ns),
+that register's setup (about 0.15 ns) and the 0.7 ns of skew, about 1.4 ns.
+The budget of 3.5 ns keeps 2.1 ns of that for the top, because ``rd_data``
+feeds the reader's bypass multiplexer before its register. Inside the lane
+3.792 ns remain for the flop and the wire from the A/B channel to the north
+edge, about 500 um round the SRAMs.
+
+Test ports
+----------
+
+``scan_en`` switches between shift and capture on both clocks and is
+constrained on both, so that the flow repairs the scan enable tree for the
+functional clocks as well. The scan ports take the same budgets as the core
+ports in both modes, although the shift mode runs every clock at 40 ns.
+In the shift mode ``rst_n`` drives every flop through the synchronizer bypass
+and is timed on both clocks with an input budget of 3.0 ns.
+
+Asynchronous inputs and crossings
+---------------------------------
+
+``rx_lock`` and ``rst_n`` (in the functional mode) have no clock outside the
+lane. Each enters a two-flop synchronizer, and its wire is bounded by a
+``set_max_delay`` of 7.5 ns with ``-ignore_clock_latency``, with hold left
+out. Every path between ``rxclk`` and ``clk_core`` carries the same bound.
+7.5 ns lies under both periods, so the bits of one Gray pointer or count
+arrive within one source cycle of each other, and it is the longest bound
+that the locked limits allow.
