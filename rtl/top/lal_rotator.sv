@@ -1,0 +1,286 @@
+module lal_rotator #(
+  parameter int ROT_POSITIONS = 32
+) (
+  input  logic         clk_core,
+  input  logic         rst_n,
+  input  logic         merge_valid,
+  input  logic [255:0] merge_data,
+  input  logic [31:0]  merge_present,
+  input  logic [31:0]  merge_is_data,
+  input  logic [31:0]  merge_close,
+  input  logic [31:0]  merge_start,
+  output logic         merge_ready,
+  input  logic         window_ready,
+  output logic         window_valid,
+  output logic [255:0] window_data,
+  output logic [31:0]  window_be,
+  output logic         window_sop,
+  output logic         window_eop,
+  output logic         window_pending,
+  output logic         release_now,
+  output logic         release_eop,
+  input  logic [3:0]   merge_age,
+  input  logic         latency_exempt,
+  output logic [3:0]   window_age,
+  output logic [3:0]   release_age,
+  output logic         latency_miss
+);
+
+  // landing granularity in bytes, and the shift in units of it
+  localparam int GRAIN = 32 / ROT_POSITIONS;
+  localparam int SHIFT_BITS = ROT_POSITIONS == 32 ? 5 : ROT_POSITIONS == 16 ? 4 : 3;
+
+  function automatic logic [31:0] below_or(input logic [31:0] value);
+    logic [31:0] result;
+    result = value << 1;
+    for (int step = 1; step < 32; step = step * 2) begin
+      result = result | (result << step);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] first_one(input logic [31:0] value);
+    return value & ~below_or(value);
+  endfunction
+
+  function automatic logic [4:0] position(input logic [31:0] one_hot);
+    logic [4:0] result;
+    result = '0;
+    for (int p = 0; p < 32; p++) begin
+      result = result | (one_hot[p] ? 5'(p) : 5'd0);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] age_step(input logic [3:0] age);
+    return age >= 4'd14 ? age : age + 4'd1;
+  endfunction
+
+  logic         busy_q;
+  logic         open_q;
+  logic         first_q;
+  logic         pending_q;
+  logic [4:0]   start_q;
+  logic [31:0]  live_q;
+  logic [255:0] prev_data_q;
+  logic [31:0]  prev_is_data_q;
+  logic [31:0]  prev_close_q;
+  logic [31:0]  prev_start_q;
+  logic [3:0]   prev_age_q;
+  logic [1:0]   since_double_q;
+
+  logic                  step;
+  logic                  merge_step;
+  logic                  busy_step;
+  logic [SHIFT_BITS-1:0] shift;
+  logic [4:0]            base;
+  logic [4:0]            landing;
+  logic [31:0]           at_or_above_base;
+  logic [31:0]           merge_before_close;
+  logic                  close_below_base;
+  logic [31:0]           present_above;
+  logic                  nothing_above;
+  logic                  close_decides;
+  logic [31:0]           busy_close;
+  logic [31:0]           busy_start;
+  logic [31:0]           busy_before_close;
+  logic [511:0]          pair_data;
+  logic [63:0]           pair_be;
+  logic [511:0]          shifted_data;
+  logic [63:0]           shifted_be;
+  logic [31:0]           landing_mask;
+  logic [31:0]           next_be;
+  logic                  has_data;
+  logic                  emit;
+  logic                  emit_eop;
+  logic                  emit_pending;
+  logic                  closes;
+  logic                  doubles;
+  logic [31:0]           start_mask;
+  logic [31:0]           close_mask;
+  logic                  opens;
+  logic [31:0]           first_start;
+  logic [4:0]            start_position;
+  logic                  more_closes;
+  logic                  next_busy;
+
+  assign step = (!window_valid || window_ready) && (busy_q || merge_valid);
+  assign merge_step = step && !busy_q;
+  assign busy_step = step && busy_q;
+  assign merge_ready = (!window_valid || window_ready) && !busy_q;
+
+  // window base of the open packet
+  assign shift = SHIFT_BITS'(start_q / 5'(GRAIN));
+  assign base = 5'(shift * GRAIN);
+  assign landing = start_q - base;
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      at_or_above_base[p] = 5'(p) >= base;
+      landing_mask[p] = !first_q || 5'(p) >= landing;
+    end
+  end
+
+  // end of the window in a merge step
+  assign merge_before_close = ~(below_or(merge_close) | merge_close);
+  assign close_below_base = |(merge_close & ~at_or_above_base);
+  assign present_above = merge_present & at_or_above_base;
+  assign nothing_above = !(|present_above);
+  assign close_decides = |(first_one(present_above) & merge_close);
+
+  // end of the window in a busy step, which finishes the previous beat
+  assign busy_close = prev_close_q & live_q;
+  assign busy_start = prev_start_q & live_q;
+  assign busy_before_close = ~(below_or(busy_close) | busy_close);
+
+  // two-beat window: the previous beat below, the merge register above
+  assign pair_data = {merge_data, prev_data_q};
+  assign pair_be[31:0] = busy_q ? prev_is_data_q & busy_before_close : prev_is_data_q;
+  assign pair_be[63:32] = busy_q ? 32'd0 : merge_is_data & merge_before_close;
+
+  always_comb begin
+    shifted_data = pair_data;
+    shifted_be = pair_be;
+    for (int level = 0; level < SHIFT_BITS; level++) begin
+      if (shift[level]) begin
+        shifted_data = shifted_data >> (8 * GRAIN * (2 ** level));
+        shifted_be = shifted_be >> (GRAIN * (2 ** level));
+      end
+    end
+  end
+
+  assign next_be = shifted_be[31:0] & landing_mask;
+  assign has_data = |next_be;
+
+  // what the step emits and how the packet goes on
+  always_comb begin
+    if (busy_q) begin
+      emit = has_data;
+      emit_eop = 1'b1;
+      emit_pending = 1'b0;
+      closes = 1'b1;
+      doubles = 1'b0;
+      start_mask = busy_start;
+      close_mask = busy_close;
+    end else begin
+      emit = open_q && has_data;
+      emit_eop = close_below_base || (!nothing_above && close_decides);
+      emit_pending = !close_below_base && nothing_above;
+      closes = open_q && (close_below_base || (!nothing_above && close_decides));
+      doubles = open_q && !close_below_base && !nothing_above && !close_decides && |merge_close;
+      start_mask = merge_start;
+      close_mask = merge_close;
+    end
+  end
+
+  // after a close every remaining start follows it, so the first start is the next packet
+  assign opens = (closes || !open_q) && |start_mask;
+  assign first_start = first_one(start_mask);
+  assign start_position = position(first_start);
+  assign more_closes = closes ? |(close_mask & below_or(close_mask)) : |close_mask;
+  assign next_busy = doubles || (opens && more_closes);
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+      open_q <= 1'b0;
+      first_q <= 1'b0;
+      start_q <= '0;
+      live_q <= '1;
+      prev_data_q <= '0;
+      prev_is_data_q <= '0;
+      prev_close_q <= '0;
+      prev_start_q <= '0;
+    end else if (step) begin
+      busy_q <= next_busy;
+      if (opens) begin
+        open_q <= 1'b1;
+        first_q <= 1'b1;
+        start_q <= start_position;
+        live_q <= below_or(first_start);
+      end else begin
+        open_q <= doubles || (open_q && !closes);
+        first_q <= first_q && !emit;
+        live_q <= '1;
+      end
+      if (merge_step) begin
+        prev_data_q <= merge_data;
+        prev_is_data_q <= merge_is_data;
+        prev_close_q <= merge_close;
+        prev_start_q <= merge_start;
+      end
+    end
+  end
+
+  // a window whose end is decided by the next present byte waits in the output stage
+  assign release_now = merge_step && pending_q && |merge_present;
+  assign release_eop = |(first_one(merge_present) & merge_close);
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q <= 1'b0;
+    end else if (merge_step) begin
+      if (emit && emit_pending) begin
+        pending_q <= 1'b1;
+      end else if (release_now) begin
+        pending_q <= 1'b0;
+      end
+    end
+  end
+
+  // rotator register
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
+      window_data <= '0;
+      window_be <= '0;
+      window_sop <= 1'b0;
+      window_eop <= 1'b0;
+      window_pending <= 1'b0;
+    end else if (!window_valid || window_ready) begin
+      window_valid <= step && emit;
+      if (step && emit) begin
+        window_data <= shifted_data[255:0];
+        window_be <= next_be;
+        window_sop <= first_q;
+        window_eop <= emit_eop;
+        window_pending <= emit_pending;
+      end
+    end
+  end
+
+  // read age of the beat that decided each window, for the latency assertion
+  assign release_age = latency_exempt ? 4'd15 : age_step(merge_age);
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_age_q <= '0;
+      window_age <= '0;
+      since_double_q <= 2'd3;
+    end else begin
+      if (latency_exempt) begin
+        prev_age_q <= 4'd15;
+      end else if (merge_step) begin
+        prev_age_q <= age_step(merge_age);
+      end else begin
+        prev_age_q <= age_step(prev_age_q);
+      end
+      if (latency_exempt) begin
+        window_age <= 4'd15;
+      end else if (step && emit && (!window_valid || window_ready)) begin
+        window_age <= age_step(busy_q ? prev_age_q : merge_age);
+      end else begin
+        window_age <= age_step(window_age);
+      end
+      if (merge_step && next_busy) begin
+        since_double_q <= '0;
+      end else if (merge_step && since_double_q != 2'd3) begin
+        since_double_q <= since_double_q + 2'd1;
+      end
+    end
+  end
+
+  // two beats that each need a second step, closer than the bound allows, or a beat that needs a third
+  assign latency_miss = (merge_step && next_busy && since_double_q != 2'd3) || (busy_step && next_busy);
+
+endmodule
