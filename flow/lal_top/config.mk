@@ -1,0 +1,54 @@
+export DESIGN_NAME = lal_top
+export DESIGN_NICKNAME = lal_top
+export PLATFORM = ihp-sg13g2
+
+export LAL_TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export COMMON_DIR := $(abspath $(LAL_TOP_FLOW)/../common)
+PROJECT_DIR := $(abspath $(LAL_TOP_FLOW)/../..)
+LANE_VIEWS ?= $(PROJECT_DIR)/build/lal_lane/views
+
+# inputs from synthesis
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/lal_top/synth/lal_top.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/lal_top.func.sdc
+
+# libraries and the four lanes
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/lal_lane.lef
+export ADDITIONAL_SLOW_LIBS = $(LANE_VIEWS)/lal_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(LANE_VIEWS)/lal_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(LANE_VIEWS)/lal_lane_typ.lib
+export CORNERS = slow fast
+
+# floorplan: 7,750 sites across; 396 rows, of which the lanes cover rows 2 to 348
+export DIE_AREA = 0 0 3720 1500
+export CORE_AREA = 0 0 3720 1496.88
+export MAKE_TRACKS = $(LAL_TOP_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(LAL_TOP_FLOW)/route_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(LAL_TOP_FLOW)/floorplan.tcl
+export SCAN_CLOCK_GATES = sg13g2_slgcp_1
+export IO_CONSTRAINTS = $(LAL_TOP_FLOW)/pins.tcl
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(LAL_TOP_FLOW)/rows.tcl
+
+# power grid
+export PDN_TCL = $(LAL_TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(COMMON_DIR)/check_supplies.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAL_TOP_FLOW)/scan_stitch.tcl
+export SCAN_SYNC_FIRST_STAGE = *meta_q*
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LAL_TOP_FLOW)/strip_clocks.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_placed.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+# reports
+export SKIP_REPORT_METRICS = 1

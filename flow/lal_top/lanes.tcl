@@ -1,0 +1,22 @@
+# lanes west to east in name order, on the port strip, one channel apart
+set channel 29.76
+set strip 7.56
+
+set lanes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "lal_lane"} {
+    lappend lanes [list [$inst getName] $inst]
+  }
+}
+if {[llength $lanes] != 4} {
+  utl::error FLW 901 "expected four lal_lane instances, found [llength $lanes]"
+}
+
+set x $channel
+foreach entry [lsort -dictionary -index 0 $lanes] {
+  lassign $entry name inst
+  place_macro -macro_name $name -location [list $x $strip] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  utl::info FLW 910 "$name at [format {%.2f %.2f} $x $strip]"
+  set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $channel}]
+}

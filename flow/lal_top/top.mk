@@ -1,0 +1,53 @@
+TOP := build/lal_top
+TOP_RESULTS := $(TOP)/flow/results/ihp-sg13g2/lal_top/base
+TOP_LOGS := $(TOP)/flow/logs/ihp-sg13g2/lal_top/base
+TOP_REPORTS := $(TOP)/flow/reports/ihp-sg13g2/lal_top/base
+TOP_LANE_VIEWS := $(LANE_VIEWS)/lal_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lal_lane_$(corner).lib)
+
+# synthesis keeps the lanes as black boxes; once the lane flow has written its views, their slow corner times
+# the paths across the lane pins, and until then synthesis gives those pins its default budget
+SYNTH_BLACKBOXES_lal_top = lal_lane
+SYNTH_EXTRA_LIBS_lal_top = $(wildcard $(LANE_VIEWS)/lal_lane_slow.lib)
+SYNTH_EXTRA_LEFS_lal_top = $(wildcard $(LANE_VIEWS)/lal_lane.lef)
+$(TOP)/synth/lal_top.v: $(SYNTH_EXTRA_LIBS_lal_top) $(SYNTH_EXTRA_LEFS_lal_top)
+
+TOP_FLOORPLAN_FILES := flow/lal_top/config.mk flow/lal_top/tracks.tcl flow/lal_top/route_layers.tcl \
+  flow/lal_top/floorplan.tcl flow/lal_top/lanes.tcl flow/lal_top/pins.tcl flow/lal_top/rows.tcl flow/lal_top/pdn.tcl \
+  flow/common/scan_swap.tcl flow/common/check_supplies.tcl tools/tools.mk
+TOP_PLACE_FILES := flow/lal_top/scan_stitch.tcl flow/lal_top/strip_clocks.tcl flow/common/check_placed.tcl \
+  tools/check_constraints.tcl
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP)/synth/lal_top.v $(SDC_lal_top) flow/lal_top/config.mk $(TOP_LANE_VIEWS)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth/lal_top.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(SDC_lal_top) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call layout,lal_top,do-1_synth)
+	$(call check_layout_log,$(TOP_LOGS)/1_synth.log)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_FILES)
+	$(call layout,lal_top,do-floorplan)
+	$(call check_layout_log,$(TOP_LOGS)/2_*.log)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_FILES)
+	$(call layout,lal_top,do-place)
+	$(call check_layout_log,$(TOP_LOGS)/3_*.log)
+
+$(TOP)/place/lal_top.def: $(TOP_RESULTS)/3_place.odb flow/common/write_views.tcl
+	mkdir -p $(@D)
+	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(@D)/lal_top.v $(call layout_script,flow/common/write_views.tcl)
+	cp $(TOP_REPORTS)/scan_chains.txt $(@D)/scan_chains.txt
+
+# picture of the placed top, drawn by OpenROAD from the DEF
+$(TOP)/place/lal_top.png: $(TOP)/place/lal_top.def flow/common/picture.tcl
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/lal_lane.lef" \
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl
+
+.PHONY: top-synth top-floorplan top-place top-early-placed
+top-synth: $(TOP)/synth/lal_top.v
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP)/place/lal_top.def $(TOP)/place/lal_top.png
+
+# constraints and taps against the placed top, beside the netlist run that CI makes
+top-early-placed: $(TOP)/place/lal_top.def
+	$(SIGNOFF) run signoff/lal_top.toml --early $< --out build/signoff/lal_top-early-placed
