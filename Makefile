@@ -40,7 +40,7 @@ LANE_FLOORPLAN_FILES := flow/lal_lane/config.mk flow/lal_lane/tracks.tcl flow/la
   flow/common/scan_swap.tcl flow/common/check_supplies.tcl tools/tools.mk
 LANE_PLACE_FILES := flow/lal_lane/pins.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl \
   tools/check_constraints.tcl
-LANE_CTS_FILES :=
+LANE_CTS_FILES := flow/lal_lane/cts.tcl
 LANE_ROUTE_FILES :=
 
 $(LANE_RESULTS)/1_synth.odb: $(LANE)/synth/lal_lane.v $(SDC_lal_lane) flow/lal_lane/config.mk

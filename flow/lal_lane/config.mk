@@ -55,7 +55,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_placed.tcl
 
-# clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clock tree: leaves within the kit's fanout limit of 8, skew bounded so that
+# port registers sit within 300 ps of the mean arrival, repair after the
+# constraints are read again on the built tree
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 150 -max_skew 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export LANE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
