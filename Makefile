@@ -23,7 +23,7 @@ define synth_rule
 build/$(1)/synth/$(1).v: $$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl tools/tools.mk
 	mkdir -p build/$(1)/synth
 	$$(call synthesize,$(1),$$(RTL_$(1)),$$(SDC_$(1)))
-	grep -E 'FLOW-040|cells' build/$(1)/synth/synth.log | tail -2
+	grep -E 'FLOW-040' build/$(1)/synth/synth.log
 
 .PHONY: synth-$(1)
 synth-$(1): build/$(1)/synth/$(1).v

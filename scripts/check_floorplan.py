@@ -2,9 +2,12 @@
 """Holds a placed lane, and the flow settings that made it, to the floorplan
 and scan rules of the specification (sections Floorplan, Placement rules,
 Pins, Routing layers and Clocks, resets and modes of the Hauerite-LAL
-implementation plan). Exits 1 on any miss and 2 when an input can't be read."""
+implementation plan). A miss whose item has a row 'check_floorplan/ITEM'
+in the pending list is printed as OPEN. Exits 1 on any other miss, or on a
+pending row under which nothing fails, and 2 when an input can't be read."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -178,12 +181,23 @@ class Netlist:
         return None
 
 
+def pending_items(path):
+    """Rows 'check_floorplan/ITEM reason' of the pending list."""
+    items = {}
+    if path and os.path.exists(path):
+        for line in read(path).splitlines():
+            match = re.match(r"check_floorplan/(\w+)\s+(.*)", line.strip())
+            if match:
+                items[match.group(1)] = match.group(2)
+    return items
+
+
 def check(arguments):
     misses = []
     notes = []
 
-    def miss(text):
-        misses.append(text)
+    def miss(item, text):
+        misses.append((item, text))
 
     settings = config_settings(arguments.config)
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
@@ -200,9 +214,9 @@ def check(arguments):
     x0, y0, x1, y1 = layout.die
     width, height = x1 - x0, y1 - y0
     if (round(width, 3), round(height, 3)) != DIE:
-        miss(f"outline {width} x {height} um, planned {DIE[0]} x {DIE[1]}")
+        miss("outline", f"outline {width} x {height} um, planned {DIE[0]} x {DIE[1]}")
     if abs(width / SITE - round(width / SITE)) > 1e-6 or abs(height / ROW - round(height / ROW)) > 1e-6:
-        miss(f"outline {width} x {height} um is not whole sites and rows")
+        miss("outline", f"outline {width} x {height} um is not whole sites and rows")
 
     # macros: count, orientation, channels, halos
     macros = {name: entry for name, entry in layout.components.items() if entry[0] in (SRAM_32, SRAM_16)}
@@ -211,44 +225,44 @@ def check(arguments):
         w, h = sizes[master]
         boxes[name] = (x, y, x + w, y + h)
         if status not in ("FIXED", "FIRM"):
-            miss(f"macro {name} is {status}, not fixed")
+            miss("macros", f"macro {name} is {status}, not fixed")
         if orient not in ("N", "FS"):
-            miss(f"macro {name} is {orient}; only R0 (N) and MX (FS) keep the Metal4 supply pins upright")
+            miss("macros", f"macro {name} is {orient}; only R0 (N) and MX (FS) keep the Metal4 supply pins upright")
         if abs(x / SITE - round(x / SITE)) > 1e-6:
-            miss(f"macro {name} x = {x} is off the 0.48 um site grid")
+            miss("macros", f"macro {name} x = {x} is off the 0.48 um site grid")
     by_kind = {}
     for name, (master, *_rest) in macros.items():
         by_kind.setdefault(master, []).append(name)
     if len(by_kind.get(SRAM_32, [])) != 2 or len(by_kind.get(SRAM_16, [])) != 1:
-        miss(f"SRAMs found: {sorted(macros)}; two {SRAM_32} and one {SRAM_16} expected")
+        miss("macros", f"SRAMs found: {sorted(macros)}; two {SRAM_32} and one {SRAM_16} expected")
     else:
         sram_a = next((name for name in by_kind[SRAM_32] if "sram_a" in name), None)
         sram_b = next((name for name in by_kind[SRAM_32] if "sram_b" in name), None)
         sram_c = by_kind[SRAM_16][0]
         if not sram_a or not sram_b:
-            miss(f"SRAM_A and SRAM_B not found among {by_kind[SRAM_32]}")
+            miss("macros", f"SRAM_A and SRAM_B not found among {by_kind[SRAM_32]}")
         else:
             if macros[sram_a][4] != "N":
-                miss(f"SRAM_A {sram_a} is {macros[sram_a][4]}, planned R0 with its pins down")
+                miss("macros", f"SRAM_A {sram_a} is {macros[sram_a][4]}, planned R0 with its pins down")
             if macros[sram_b][4] != "FS":
-                miss(f"SRAM_B {sram_b} is {macros[sram_b][4]}, planned MX with its pins up")
+                miss("macros", f"SRAM_B {sram_b} is {macros[sram_b][4]}, planned MX with its pins up")
             channel = boxes[sram_a][1] - boxes[sram_b][3]
             if channel < AB_CHANNEL:
-                miss(f"A/B channel {channel:.2f} um, at least {AB_CHANNEL} planned")
+                miss("channels", f"A/B channel {channel:.2f} um, at least {AB_CHANNEL} planned")
             notes.append(f"A/B channel {channel:.2f} um")
             c_pins_up = macros[sram_c][4] == "FS"
             c_channel = (y1 - boxes[sram_c][3]) if c_pins_up else (boxes[sram_c][1] - max(
                 (box[3] for name, box in boxes.items() if name != sram_c and box[3] <= boxes[sram_c][1]), default=y0))
             if c_channel < AB_CHANNEL:
-                miss(f"SRAM_C channel {c_channel:.2f} um, at least {AB_CHANNEL} planned")
+                miss("channels", f"SRAM_C channel {c_channel:.2f} um, at least {AB_CHANNEL} planned")
             notes.append(f"SRAM_C channel {c_channel:.2f} um ({'north edge' if c_pins_up else 'below it'})")
     halo = [float(value) for value in settings.get("MACRO_PLACE_HALO", "0 0").split()]
     if min(halo) < HALO:
-        miss(f"MACRO_PLACE_HALO {halo}, at least {HALO} um planned")
+        miss("halos", f"MACRO_PLACE_HALO {halo}, at least {HALO} um planned")
     for name, box in boxes.items():
         for other, near in boxes.items():
             if other < name and box[0] < near[2] and near[0] < box[2] and box[1] < near[3] and near[1] < box[3]:
-                miss(f"macros {name} and {other} overlap")
+                miss("macros", f"macros {name} and {other} overlap")
 
     # cells: placed, outside every halo; utilisation
     cell_area = 0.0
@@ -266,48 +280,48 @@ def check(arguments):
                 intruders.append(name)
                 break
     if intruders:
-        miss(f"{len(intruders)} cells inside a {HALO} um macro halo, such as {intruders[:3]}")
+        miss("halos", f"{len(intruders)} cells inside a {HALO} um macro halo, such as {intruders[:3]}")
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes.values())
     utilisation = 100.0 * (cell_area + macro_area) / (width * height)
     notes.append(f"utilisation {utilisation:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
     if not UTILISATION_BAND[0] <= utilisation <= UTILISATION_BAND[1]:
-        planned = (cell_area + macro_area) / (UTILISATION / 100.0) / height
-        miss(f"utilisation {utilisation:.1f}% lies outside {UTILISATION_BAND[0]}..{UTILISATION_BAND[1]}% "
-             f"around the {UTILISATION}% target; that area needs a width of {planned:.1f} um at {height} um")
+        rows = math.ceil((cell_area + macro_area) / (UTILISATION / 100.0) / width / ROW)
+        miss("utilisation", f"utilisation {utilisation:.1f}% lies outside {UTILISATION_BAND[0]}..{UTILISATION_BAND[1]}% "
+             f"around the {UTILISATION}% target; at {width} um that area takes {rows} rows ({rows * ROW:.2f} um)")
 
     # pins on their edges, clocks at the middle, supplies on the top supply layer
     for name, shapes in layout.pins.items():
         for layer, place, use in shapes:
             if use in ("POWER", "GROUND"):
                 if layer != SUPPLY_LAYER:
-                    miss(f"supply pin {name} on {layer}, {SUPPLY_LAYER} planned")
+                    miss("pins", f"supply pin {name} on {layer}, {SUPPLY_LAYER} planned")
                 continue
             if place is None:
-                miss(f"pin {name} is not placed")
+                miss("pins", f"pin {name} is not placed")
                 continue
             south = name.split("[")[0] in SOUTH_PORTS
             edge_y = y0 if south else y1
             if abs(place[1] - edge_y) > 1.0:
-                miss(f"pin {name} at {place}, planned on the {'south' if south else 'north'} edge")
+                miss("pins", f"pin {name} at {place}, planned on the {'south' if south else 'north'} edge")
             if layer and not (int(layer[-1]) <= int(ROUTING[1][-1]) and layer.startswith("Metal")):
-                miss(f"pin {name} on {layer}, above the signal layers")
+                miss("pins", f"pin {name} on {layer}, above the signal layers")
     if not any(use == "POWER" for shapes in layout.pins.values() for _layer, _place, use in shapes):
-        miss("no supply pins")
+        miss("pins", "no supply pins")
 
     # routing layers of the flow against the locked limits
     top_layer = limits.get("routing", {}).get("top_layer")
     if settings.get("MAX_ROUTING_LAYER") != top_layer or top_layer != ROUTING[1]:
-        miss(f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, locked top layer {top_layer}")
+        miss("routing", f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, locked top layer {top_layer}")
     if settings.get("MIN_ROUTING_LAYER") != ROUTING[0]:
-        miss(f"MIN_ROUTING_LAYER {settings.get('MIN_ROUTING_LAYER')}, planned {ROUTING[0]}")
+        miss("routing", f"MIN_ROUTING_LAYER {settings.get('MIN_ROUTING_LAYER')}, planned {ROUTING[0]}")
     if limits.get("routing", {}).get("top_supply_layer") != SUPPLY_LAYER:
-        miss(f"locked top supply layer {limits.get('routing', {}).get('top_supply_layer')}, planned {SUPPLY_LAYER}")
+        miss("routing", f"locked top supply layer {limits.get('routing', {}).get('top_supply_layer')}, planned {SUPPLY_LAYER}")
 
     # scan chains
     flops = {name for name, (master, _pins) in netlist.cells.items() if master.startswith("sg13g2_sdf")}
     plain = [name for name, (master, _pins) in netlist.cells.items() if re.match(r"sg13g2_df", master)]
     if plain:
-        miss(f"{len(plain)} flops without scan, such as {plain[:3]}")
+        miss("chains", f"{len(plain)} flops without scan, such as {plain[:3]}")
     on_chain = set()
     for index, clock in enumerate(CHAIN_CLOCKS):
         net = f"scan_in[{index}]"
@@ -318,45 +332,45 @@ def check(arguments):
                 break
             cell, inverted = nexts[0]
             if inverted:
-                miss(f"chain {index} reaches {cell} inverted")
+                miss("chains", f"chain {index} reaches {cell} inverted")
             if cell in chain:
-                miss(f"chain {index} loops at {cell}")
+                miss("chains", f"chain {index} loops at {cell}")
                 break
             chain.append(cell)
             net = netlist.cells[cell][1].get("Q")
         end = chain[-1] if chain else None
         ends = [(pin, inverted) for _cell, pin, inverted in netlist.fanout(net)] if chain else []
         if not chain or (f"scan_out[{index}]", False) not in ends:
-            miss(f"chain {index} does not run from scan_in[{index}] to scan_out[{index}] (last flop {end})")
+            miss("chains", f"chain {index} does not run from scan_in[{index}] to scan_out[{index}] (last flop {end})")
         if end and SYNC_FIRST_STAGE.search(end):
-            miss(f"chain {index} ends on synchronizer first stage {end}")
+            miss("chains", f"chain {index} ends on synchronizer first stage {end}")
         clocks = {netlist.clock_root(netlist.cells[cell][1].get("CLK")) for cell in chain}
         if clocks != {clock}:
-            miss(f"chain {index} holds flops of {sorted(map(str, clocks))}, planned {clock} alone")
+            miss("chains", f"chain {index} holds flops of {sorted(map(str, clocks))}, planned {clock} alone")
         notes.append(f"chain {index} on {clock}: {len(chain)} flops")
         on_chain.update(chain)
     if flops - on_chain:
         left = sorted(flops - on_chain)
-        miss(f"{len(left)} scan flops on no chain, such as {left[:3]}")
+        miss("chains", f"{len(left)} scan flops on no chain, such as {left[:3]}")
     for cell in flops:
         if not SYNC_FIRST_STAGE.search(cell):
             continue
         loads = {load for load, _pin in netlist.loads.get(netlist.cells[cell][1].get("Q"), [])}
         if len(loads) != 1:
-            miss(f"synchronizer first stage {cell} feeds {sorted(loads)}, not its second stage alone")
+            miss("chains", f"synchronizer first stage {cell} feeds {sorted(loads)}, not its second stage alone")
 
     # scan enable through a buffer tree within the fanout limit
     wide = [net for net in netlist.tree_nets("scan_en") if len(netlist.loads.get(net, [])) > 8]
     if wide:
-        miss(f"scan enable nets over the fanout limit of 8: {wide[:3]}")
+        miss("scan_enable", f"scan enable nets over the fanout limit of 8: {wide[:3]}")
     enables = [(cell, pin, inverted) for cell, pin, inverted in netlist.fanout("scan_en")]
     reached = sum(1 for _cell, pin, inverted in enables if pin == "SCE" and not inverted)
     strays = [f"{cell}/{pin}" for cell, pin, inverted in enables if pin != "SCE" or inverted]
     if strays:
-        miss(f"scan enable reaches other pins or arrives inverted: {strays[:3]}")
+        miss("scan_enable", f"scan enable reaches other pins or arrives inverted: {strays[:3]}")
     gates = sum(1 for master, _pins in netlist.cells.values() if master == "sg13g2_slgcp_1")
     if reached != len(flops) + gates:
-        miss(f"scan enable reaches {reached} test pins of {len(flops)} flops and {gates} clock gates")
+        miss("scan_enable", f"scan enable reaches {reached} test pins of {len(flops)} flops and {gates} clock gates")
     notes.append(f"scan enable: {reached} test pins over {len(netlist.tree_nets('scan_en'))} nets")
 
     # lane origins in the top, where its placed design is given
@@ -364,17 +378,22 @@ def check(arguments):
         top = Def(arguments.top_def)
         lanes = sorted((x, y, name) for name, (master, _s, x, y, _o) in top.components.items() if master == "lal_lane")
         if [round(x, 3) for x, _y, _name in lanes] != list(LANE_ORIGINS):
-            miss(f"lane origins {[(name, x) for x, _y, name in lanes]}, planned {LANE_ORIGINS}")
+            miss("lanes", f"lane origins {[(name, x) for x, _y, name in lanes]}, planned {LANE_ORIGINS}")
         for x, y, name in lanes:
             if abs(x / SITE - round(x / SITE)) > 1e-6 or abs(y - LANE_Y) > 1e-6:
-                miss(f"{name} at {x} {y}, off the 0.48 um pitch or the strip")
+                miss("lanes", f"{name} at {x} {y}, off the 0.48 um pitch or the strip")
 
+    pending = pending_items(arguments.pending)
     for note in notes:
         print(f"note: {note}")
-    for text in misses:
-        print(f"MISS: {text}")
-    print(f"check_floorplan: {len(misses)} misses")
-    return 1 if misses else 0
+    for item, text in misses:
+        print(f"{'OPEN' if item in pending else 'MISS'}: {item}: {text}")
+    failed = sorted({item for item, _text in misses} - set(pending))
+    stale = sorted(set(pending) - {item for item, _text in misses})
+    for item in stale:
+        print(f"MISS: {item}: listed as pending ({pending[item]}), but nothing fails under it")
+    print(f"check_floorplan: {len(misses)} misses, {len(failed) + len(stale)} not on the pending list")
+    return 1 if failed or stale else 0
 
 
 def main():
@@ -384,6 +403,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", default="signoff/lal_lane.limits.toml")
     parser.add_argument("--top-def")
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
     try:
         sys.exit(check(arguments))
