@@ -46,8 +46,15 @@ $(TOP)/place/lal_top.png: $(TOP)/place/lal_top.def flow/common/picture.tcl
 .PHONY: top-synth top-floorplan top-place top-early-placed
 top-synth: $(TOP)/synth/lal_top.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-top-place: $(TOP)/place/lal_top.def $(TOP)/place/lal_top.png
+top-place: $(TOP)/place/lal_top.def $(TOP)/place/lal_top.png $(TOP)/place/timing.txt
 
 # constraints and taps against the placed top, beside the netlist run that CI makes
 top-early-placed: $(TOP)/place/lal_top.def
 	$(SIGNOFF) run signoff/lal_top.toml --early $< --out build/signoff/lal_top-early-placed
+
+# setup per clock at the slow corner, the band's use and the worst paths of each clock
+$(TOP)/place/timing.txt: $(TOP_RESULTS)/3_place.odb flow/lal_top/report_place.tcl
+	REPORT_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/lal_lane_slow.lib" \
+	  REPORT_ODB=$< REPORT_SDC=$(TOP_RESULTS)/3_place.sdc REPORT_FILE=$@ REPORT_PATHS=$(@D)/paths.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,flow/lal_top/report_place.tcl)
+	cat $@
