@@ -21,8 +21,9 @@ set_design_rules -same_polarity -keep_tap_names
 set_register_policy keep
 set_keep_registers
 
-# clock gates with a test enable
-set_clock_gating -cells [setting SYNTH_CLOCK_GATE] -min_bits 4
+# Clock gates with a test enable, but none on an enable that reads an
+# asynchronous reset: sign-off allows a reset to reach no clock gate.
+set_clock_gating -cells [setting SYNTH_CLOCK_GATE] -min_bits 4 -not_by_async_resets
 
 read_rtl -top $top -ignore_assertions -unit_per_file {*}[setting SYNTH_FILES]
 link_design $top
