@@ -36,9 +36,11 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# test-enabled clock gates, known by their pins
 set gates 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ni $::env(SCAN_CLOCK_GATES) } {
+  set master [$inst getMaster]
+  if { [$master findMTerm GCLK] == "NULL" || [$master findMTerm SCE] == "NULL" } {
     continue
   }
   set test [$inst findITerm SCE]

@@ -28,7 +28,6 @@ export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
-export SCAN_CLOCK_GATES = sg13g2_slgcp_1
 
 # macros: halos of 20 um, channels measured from macro edge to macro or die edge
 export MACRO_PLACE_HALO = 20 20
