@@ -41,3 +41,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n enters only the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["seq_rx_reset"]
+to = ["u_control.u_rx_reset.*"]
+modes = ["func"]
+reason = "the sequencer's receive reset request asserts the receive reset synchronizer; its other loads, the enables of the applied configuration, are clk_core logic timed by its input budget"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the tester's rst_n drives every flop directly while it holds the clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rx_lock"]
+reason = "the SerDes lock flag is asynchronous to both clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_writer.write_gray_q"]
+gated_by = ["seq_rd_clear"]
+reason = "Gray write pointer into clk_core; the read-side clear holds its synchronizer at zero"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read_port.read_gray_q"]
+reason = "Gray read pointer into rxclk for the full check"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.rx_up_q", "u_control.rx_toggle_q", "u_control.aligned_q", "u_control.u_code_errors.count_gray_q", "u_control.u_disparity_errors.count_gray_q", "u_control.overflows_gray_q"]
+reason = "receive status flags and Gray-coded counts into clk_core"
+
+[[crossing]]
+scheme = "static"
+from = ["u_control.applied_*"]
+reason = "the applied configuration loads only while seq_rx_reset holds the receive side in reset and stays fixed from the release on"
