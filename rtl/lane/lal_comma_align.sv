@@ -3,67 +3,58 @@ module lal_comma_align (
   input  logic        rx_rst_n,
   input  logic [8:0]  word_head_q,
   input  logic [39:0] word_prev_q,
+  input  logic [8:0]  word_prev_head_q,
+  input  logic [39:0] word_prev2_q,
   output logic [39:0] symbols_q,
   output logic        symbols_valid_q,
   output logic        aligned_q
 );
 
-  logic [48:0] window;
+  logic [48:0] search_window;
+  logic [48:0] extract_window;
   logic [39:0] hit;
-  logic [39:0] hit_q;
-  logic [48:0] window_q;
   logic [39:0] earlier;
   logic [39:0] first;
   logic [9:0]  first_offset;
   logic        found;
   logic [9:0]  offset_q;
-  logic [48:0] window_delay_q;
   logic [39:0] extracted;
 
   // a symbol may start at any bit of the older word and run into the newer one
-  assign window = {word_head_q, word_prev_q};
+  assign search_window = {word_head_q, word_prev_q};
+
+  // the same bits one cycle later, when the offset found in them is ready
+  assign extract_window = {word_prev_head_q, word_prev2_q};
 
   // comma search, abcdeif = 0011111 or 1100000
   always_comb begin
     for (int p = 0; p < 40; p++) begin
-      hit[p] = (window[p +: 7] == 7'b1111100) || (window[p +: 7] == 7'b0000011);
-    end
-  end
-
-  always_ff @(posedge rxclk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
-      hit_q <= '0;
-      window_q <= '0;
-    end else begin
-      hit_q <= hit;
-      window_q <= window;
+      hit[p] = (search_window[p +: 7] == 7'b1111100) || (search_window[p +: 7] == 7'b0000011);
     end
   end
 
   // the earliest comma of the word sets the boundary
   always_comb begin
     for (int p = 0; p < 40; p++) begin
-      earlier[p] = |(hit_q & ~({40{1'b1}} << p));
+      earlier[p] = |(hit & ~({40{1'b1}} << p));
     end
-    first = hit_q & ~earlier;
+    first = hit & ~earlier;
     for (int k = 0; k < 10; k++) begin
       first_offset[k] = first[k] | first[k + 10] | first[k + 20] | first[k + 30];
     end
   end
 
-  assign found = |hit_q;
+  assign found = |hit;
 
   always_ff @(posedge rxclk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       offset_q <= '0;
       aligned_q <= 1'b0;
-      window_delay_q <= '0;
     end else begin
       if (found) begin
         offset_q <= first_offset;
       end
       aligned_q <= aligned_q | found;
-      window_delay_q <= window_q;
     end
   end
 
@@ -71,7 +62,7 @@ module lal_comma_align (
   always_comb begin
     extracted = '0;
     for (int k = 0; k < 10; k++) begin
-      extracted = extracted | (window_delay_q[k +: 40] & {40{offset_q[k]}});
+      extracted = extracted | (extract_window[k +: 40] & {40{offset_q[k]}});
     end
   end
 

@@ -136,13 +136,15 @@ module lal_lane (
 
   // 8b/10b path
   lal_comma_align u_comma_align (
-    .rxclk           (rxclk),
-    .rx_rst_n        (rx_rst_n),
-    .word_head_q     (word_q[8:0]),
-    .word_prev_q     (word_prev_q),
-    .symbols_q       (symbols_q),
-    .symbols_valid_q (symbols_valid_q),
-    .aligned_q       (comma_aligned_q)
+    .rxclk            (rxclk),
+    .rx_rst_n         (rx_rst_n),
+    .word_head_q      (word_q[8:0]),
+    .word_prev_q      (word_prev_q),
+    .word_prev_head_q (word_prev_q[8:0]),
+    .word_prev2_q     (word_prev2_q),
+    .symbols_q        (symbols_q),
+    .symbols_valid_q  (symbols_valid_q),
+    .aligned_q        (comma_aligned_q)
   );
 
   lal_decoder_8b10b u_decoder (

@@ -24,13 +24,13 @@ module lal_read_port (
   logic [8:0] occupancy;
   logic       read_issued_q;
 
-  // write pointer into clk_core; the clear holds the synchroniser at zero
+  // write pointer into clk_core; the receive reset, asserted with every clear, holds it at zero
   lal_sync #(
     .WIDTH (9)
   ) u_write_gray_sync (
     .clk   (clk_core),
     .rst_n (core_rst_n),
-    .d     (write_gray_q & {9{!seq_rd_clear}}),
+    .d     (write_gray_q),
     .q     (write_gray_core)
   );
 
