@@ -1,0 +1,47 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Slacks are
+at the slow corner with placement parasitics unless a record says otherwise.
+Before the clock tree the clocks are ideal, so hold at placement is not a
+result and is given only for reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - `lal_lane-place-1 <lal_lane-place-1.rst>`_
+     - lane
+     - placement
+     - clk_core +1.257, rxclk +2.653
+     - 0
+     - -0.580 (ideal clocks)
+     - 0.100 (global placement)
+     - not routed
+     - 149,410 um2 of cells and 250,054 um2 of SRAM, 33.8% of 1,180,494 um2
+   * - `lal_lane-cts-1 <lal_lane-cts-1.rst>`_
+     - lane
+     - clock tree
+     - +1.437 after repair
+     - 0
+     - +0.101 after repair
+     - not routed
+     - not routed
+     - as placed, plus tree and hold buffers
+   * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
+     - lane
+     - check only
+     -
+     -
+     -
+     -
+     -
+     -

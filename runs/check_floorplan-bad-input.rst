@@ -1,0 +1,17 @@
+check_floorplan-bad-input: the floorplan check on a damaged layout
+===================================================================
+
+The placed DEF of run lal_lane-place-1 was copied with three faults put in by
+hand: SRAM_A turned to R90, ``rx_data[5]`` moved to the north edge, and the
+flop ``u_read_port.rd_valid`` moved into the A/B channel's halo. The check
+found all three, beside the utilisation miss that the real layout has::
+
+   MISS: macros: macro u_buffer.u_sram_a.u_macro is E; only R0 (N) and MX (FS) keep the Metal4 supply pins upright
+   MISS: macros: SRAM_A u_buffer.u_sram_a.u_macro is E, planned R0 with its pins down
+   MISS: halos: 1 cells inside a 20.0 um macro halo, such as ['u_read_port.rd_valid$_DFF_PP0_']
+   MISS: utilisation: utilisation 33.8% lies outside 47.0..53.0% around the 52.0% target; at 900.0 um that area takes 226 rows (854.28 um)
+   MISS: pins: pin rx_data[5] at (378.24, 1311.3), planned on the south edge
+   check_floorplan: 5 misses, 4 not on the pending list
+
+The chains, the scan enable tree and the top's lane origins were not damaged
+in this run.
