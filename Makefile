@@ -69,7 +69,7 @@ $(LANE)/place/timing.txt: $(LANE_RESULTS)/3_place.odb flow/common/report_timing.
 	grep -E '^(slow|fast) ' $@
 
 $(LANE)/place/lal_lane.png: $(LANE)/place/lal_lane.def flow/common/picture.tcl
-	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=600 \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=400 \
 	  PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_CTS_FILES)
