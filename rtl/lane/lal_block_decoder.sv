@@ -64,7 +64,7 @@ module lal_block_decoder
     endcase
   end
 
-  // header bits are stored with bit 0 of the block in bit 0
+  // header_q[0] is block bit 0
   always_comb begin
     skip = 1'b0;
     bad_block = 1'b0;

@@ -18,7 +18,7 @@ module lal_block_lock (
   assign lose_lock = locked_q && !header_valid && invalid_count_q == 4'd15;
   assign slip = block_valid_q && !header_valid && (!locked_q || lose_lock);
 
-  // unlocked: 64 valid headers in a row; locked: windows of 64 blocks, 16 invalid headers lose lock
+  // lock after 64 valid headers in a row, and lose it at 16 invalid headers in a window of 64 blocks
   always_ff @(posedge rxclk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       locked_q <= 1'b0;

@@ -15,7 +15,7 @@ module lal_byte_packer
   output logic [2:0]  second_control_q
 );
 
-  // a byte travels with its control flag, flag in bit 8
+  // a byte with its control flag in bit 8
   localparam logic [8:0] ITEM_PAD = {1'b1, CODE_PAD};
   localparam logic [8:0] ITEM_ALIGN = {1'b1, CODE_ALIGN};
 

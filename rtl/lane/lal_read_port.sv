@@ -24,7 +24,7 @@ module lal_read_port (
   logic [8:0] occupancy;
   logic       read_issued_q;
 
-  // write pointer into clk_core; the receive reset, asserted with every clear, holds it at zero
+  // write pointer into clk_core, held at zero by the receive reset that comes with every clear
   lal_sync #(
     .WIDTH (9)
   ) u_write_gray_sync (

@@ -40,7 +40,7 @@ module lal_writer
   assign arriving = coding == CODING_64B66B ? {block_control_q, block_data_q} : {first_control_q, first_data_q};
   assign following_valid = coding == CODING_8B10B && second_valid_q;
 
-  // the packer never delivers two entries while one is pending, so one pending slot is enough
+  // Two packed entries in one cycle need a cycle with none before them, so one pending slot is enough.
   assign head_valid = pending_valid_q || arriving_valid;
   assign head = pending_valid_q ? pending_q : arriving;
 
@@ -49,6 +49,7 @@ module lal_writer
       pending_valid_q <= 1'b0;
       pending_q <= '0;
     end else begin
+      pending_slot_overrun : assert (!(pending_valid_q && arriving_valid && following_valid));
       if (pending_valid_q) begin
         pending_valid_q <= arriving_valid;
         pending_q <= arriving;
