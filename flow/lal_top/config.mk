@@ -43,7 +43,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LAL_TOP_FLOW)/strip_clocks.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(LAL_TOP_FLOW)/place_repair.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
