@@ -91,6 +91,8 @@ package lal_model_pkg;
     bit last_idle[4];
     int code_faults[4];
     int disparity_faults[4];
+    int packet_faults;
+    int fault_spacing[4];
 
     // writer model: the beat under construction, then the finished beats from beat_base on
     int entry_byte;
@@ -136,6 +138,7 @@ package lal_model_pkg;
       set_is_align = 0;
       packets = 0;
       data_bytes = 0;
+      packet_faults = 0;
       entry_byte = 0;
       merged_data = '0;
       merged_control = '0;
@@ -148,6 +151,7 @@ package lal_model_pkg;
         last_idle[lane] = 0;
         code_faults[lane] = 0;
         disparity_faults[lane] = 0;
+        fault_spacing[lane] = 0;
         lane_in[lane] = 0;
         last_missing[lane] = -1;
         strict[lane] = 1;
@@ -381,7 +385,10 @@ package lal_model_pkg;
       // a gap fault needs K28.5 on both sides, so that no comma can form across it
       in_gap = idle && last_idle[lane] && gap_left >= 4 && between_packets();
       applied = 0;
-      if (fault_queue[lane].size() > 0) begin
+      // faults of one lane stay three words apart, because the lane counts at most one error of a kind a word
+      if (fault_spacing[lane] > 0) begin
+        fault_spacing[lane]--;
+      end else if (fault_queue[lane].size() > 0) begin
         case (fault_queue[lane][0])
           FAULT_CODE_GAP: begin
             if (in_gap) begin
@@ -401,6 +408,7 @@ package lal_model_pkg;
             if (!unit.control && data_left >= 4) begin
               unit.fault = FAULT_DISPARITY;
               disparity_faults[lane]++;
+              packet_faults++;
               applied = 1;
             end
           end
@@ -415,6 +423,7 @@ package lal_model_pkg;
             if (!unit.control && data_left >= 4) begin
               unit.control = 1;
               unit.value = K28_1;
+              packet_faults++;
               applied = 1;
             end
           end
@@ -427,6 +436,7 @@ package lal_model_pkg;
         void'(fault_queue[lane].pop_front());
         code = CODE_ERROR;
         code_control = 1;
+        fault_spacing[lane] = 12;
       end
       last_idle[lane] = idle && !applied;
     endfunction
@@ -559,8 +569,10 @@ package lal_model_pkg;
             end
           end
           FAULT_HEADER_DATA: begin
-            if (data) begin
+            // more data follows, so the packet is split in two
+            if (data && data_left >= 8) begin
               unit.header = 2'b11;
+              packet_faults++;
               applied = 1;
             end
           end
@@ -639,6 +651,10 @@ package lal_model_pkg;
     lal_rng rng;
     logic [1:0] watch;
     bit watch_hit;
+    int writer_entries;
+    int writer_fill;
+    bit writer_held;
+    int writer_set_left;
 
     function new(int lane_index, int seed);
       lane = lane_index;
@@ -647,6 +663,49 @@ package lal_model_pkg;
       rng = new(seed * 7 + lane_index);
       watch = MARK_NONE;
       watch_hit = 0;
+      writer_entries = 0;
+      writer_fill = 0;
+      writer_held = 0;
+      writer_set_left = 0;
+    endfunction
+
+    // the lane writer's entry count, from the units sent (faults aside)
+    function void count_entry(line_unit_t unit);
+      if (link.coding) begin
+        if (!(unit.header == HEADER_CONTROL && unit.payload[7:0] == TYPE_ORDERED && unit.payload[15:8] == 8'h1C)) begin
+          writer_entries++;
+        end
+        return;
+      end
+      if (writer_set_left > 0) begin
+        writer_set_left--;
+        return;
+      end
+      if (writer_held) begin
+        writer_held = 0;
+        if (unit.control && (unit.value == K28_3 || unit.value == K28_0)) begin
+          if (unit.value == K28_3) begin
+            writer_entries += writer_fill > 0 ? 1 : 0;
+            writer_fill = 4;
+          end
+          writer_set_left = 2;
+          return;
+        end
+        count_byte();
+      end
+      if (unit.control && unit.value == K28_5) begin
+        writer_held = 1;
+        return;
+      end
+      count_byte();
+    endfunction
+
+    function void count_byte();
+      writer_fill++;
+      if (writer_fill == 8) begin
+        writer_fill = 0;
+        writer_entries++;
+      end
     endfunction
 
     function void connect(lal_link next, int skew_units, int bit_offset);
@@ -656,6 +715,9 @@ package lal_model_pkg;
       link = next;
       link.attach(lane, skew_units);
       serializer.restart({rng.next(), rng.next()}, bit_offset);
+      writer_fill = 0;
+      writer_held = 0;
+      writer_set_left = 0;
     endfunction
 
     function logic [39:0] next_word();
@@ -674,6 +736,7 @@ package lal_model_pkg;
         end else begin
           serializer.send_symbol(unit);
         end
+        count_entry(unit);
       end
       if (serializer.comma_fault) begin
         fail($sformatf("bench fault: lane %0d sent a comma off the symbol boundary", lane));
@@ -963,6 +1026,17 @@ package lal_model_pkg;
       keep = last_position < cursor ? last_position : cursor;
       if (keep > 64) begin
         links[current].trim(keep / 32 - 1);
+      end
+    endfunction
+
+    // a core reset withdraws the packet on the bus; its later bytes are lost with the lanes
+    function void abort();
+      if (open) begin
+        open = 0;
+        ended_by_control = 1;
+        if (current >= 0) begin
+          cursor = window < links[current].positions_end() ? window : links[current].positions_end();
+        end
       end
     endfunction
 

@@ -1,0 +1,1381 @@
+  int release_entries [4] = '{default: 0};
+
+  function automatic void shuffle(ref int order [4]);
+    for (int i = 0; i < 4; i++) begin
+      order[i] = i;
+    end
+    for (int i = 3; i > 0; i--) begin
+      int j;
+      int keep;
+      j = rng.range(0, i);
+      keep = order[i];
+      order[i] = order[j];
+      order[j] = keep;
+    end
+  endfunction
+
+  function automatic int align_sets(lal_link link);
+    return link.align_beats[0].size();
+  endfunction
+
+  // every lane onto one link at once, each with its clock stopped while its configuration is written
+  task automatic switch_all(lal_link link, int filler [4], int offset);
+    for (int lane = 0; lane < 4; lane++) begin
+      scoreboard.allow_leave(lane);
+      rx_lock[lane] = 1'b0;
+      rx_running[lane] = 0;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_sequencer(lane, SEQ_DOWN, 400);
+      reg_write(lane_cfg(lane), cfg_value(link, 1));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      transmitter[lane].connect(link, filler[lane], offset < 0 ? rng.range(0, link.coding ? 65 : 9) : offset);
+      clock_lane(lane, link.rate);
+    end
+    cycles(20);
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_lock[lane] = 1'b1;
+      scoreboard.forbid_leave(lane);
+    end
+  endtask
+
+  // the lane's writer count at its release, for the pointer position of a later stop
+  task automatic note_release(int lane);
+    logic [1:0] sequencer;
+    logic [1:0] deskew;
+    logic [31:0] value;
+    longint start;
+    start = core_cycles;
+    forever begin
+      lane_state(lane, sequencer, deskew, value);
+      if (sequencer != SEQ_DOWN) begin
+        release_entries[lane] = transmitter[lane].writer_entries;
+        return;
+      end
+      if (core_cycles - start > 2000) begin
+        fail($sformatf("lane %0d stays down after its clock restarted", lane));
+      end
+    end
+  endtask
+
+  // the group must be whole again within four align sets of the link after the last restart
+  task automatic wait_realign(lal_link link, int sets_at_restart, longint restart_cycle);
+    logic [31:0] value;
+    int sets;
+    forever begin
+      sets = align_sets(link) - sets_at_restart;
+      reg_read(REG_GROUP, value);
+      if (value[3:0] == 4'hF && value[4] == link.coding && value[9:8] == link.rate[1:0]) begin
+        $display("%s: realigned %0d core cycles and %0d align sets after the last restart", link.name,
+                 core_cycles - restart_cycle, sets);
+        if (sets > 4) begin
+          fail($sformatf("%s: the lanes realigned only after %0d align sets", link.name, sets));
+        end
+        return;
+      end
+      if (sets > 5) begin
+        fail($sformatf("%s: the lanes have not realigned %0d align sets after the last restart (GROUP %08h)", link.name, sets,
+                       value));
+      end
+      cycles(10);
+    end
+  endtask
+
+  function automatic lal_link traffic_link(string name, bit coding, bit protocol, int rate, int min_length, int max_length,
+                                           int spacing);
+    lal_link link;
+    link = new_link(name, coding, protocol, rate);
+    link.traffic = 1;
+    link.min_length = min_length;
+    link.max_length = max_length;
+    link.align_spacing = spacing;
+    link.first_align_after(coding ? 380 : 24);
+    return link;
+  endfunction
+
+  task automatic test_workload();
+    lal_link link;
+    int filler [4];
+    longint start_cycles;
+    longint start_beats;
+    real figure;
+    watchdog_ns = 400000.0;
+    power_on(20 * core_period, 100.0);
+    read_params();
+    link = traffic_link("workload", 1, 0, 3, 1024, 2048, 1024);
+    link.gap_min = 0;
+    link.gap_max = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 3);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    wait_packets(2, 4000);
+
+    start_cycles = core_cycles;
+    start_beats = accepted_beats;
+    cycles(16000);
+    figure = (accepted_beats - start_beats) * 1000.0 / (core_cycles - start_cycles);
+    $display("FIGURE beats_per_kcycle %0.1f", figure);
+
+    drain(link, 300);
+    expect_quiet_lanes(4'hF, "after the workload");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (link.delivered_bytes[lane] == 0 || link.leaves[lane] != 0) begin
+        fail($sformatf("workload: lane %0d delivered %0d bytes and left the group %0d times", lane, link.delivered_bytes[lane],
+                       link.leaves[lane]));
+      end
+    end
+  endtask
+
+  task automatic test_restart();
+    lal_link fast;
+    lal_link slow;
+    lal_link back;
+    int order [4];
+    int filler [4];
+    int keep_lock_lane;
+    int fill_lane;
+    int pointer_lane;
+    int sets;
+    longint last_restart;
+    int restarts_before [4];
+    int code_errors;
+    int disparity_errors;
+    int restarts;
+    int losses;
+    int parity_errors;
+    int overflows;
+    logic [31:0] value;
+    watchdog_ns = 1500000.0;
+    power_on(16 * core_period, 60.0);
+    read_params();
+
+    // all four lanes at 5.15625 Gbaud
+    fast = traffic_link("restart-64b66b", 1, 0, 3, 256, 1024, 256);
+    fast.gap_max = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 3);
+    end
+    bring_up(fast, 4'hF, filler, 8000);
+    wait_packets(4, 6000);
+
+    // to 1.0625 Gbaud one lane at a time; the group of the old rate carries on until its last lane stops
+    slow = traffic_link("restart-1g", 0, 0, 0, 64, 400, 128);
+    shuffle(order);
+    keep_lock_lane = rng.range(0, 3);
+    fill_lane = rng.range(0, 3);
+    for (int lane = 0; lane < 4; lane++) begin
+      // the other lanes trail by 20 entries and a few symbols, so the fill lane's buffer fills first
+      filler[lane] = lane == fill_lane ? 0 : 160 + rng.range(1, 3);
+    end
+    for (int k = 0; k < 4; k++) begin
+      cycles(rng.range(300, 1500));
+      move_lane(order[k], slow, filler[order[k]], order[k] == keep_lock_lane, rng.range(200, 2000));
+      if (order[k] != keep_lock_lane) begin
+        note_release(order[k]);
+      end
+    end
+    last_restart = core_cycles;
+    sets = align_sets(slow);
+    wait_realign(slow, sets, last_restart);
+    wait_packets(10, 20000);
+
+    // hold the sink until the fill lane's buffer is full; the others, 20 entries behind, must not lose a byte
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses, parity_errors, overflows);
+    end
+    reg_write(REG_IRQ_STATUS, 32'h3FFF);
+    scoreboard.allow_leave(fill_lane);
+    ready_low = 1;
+    begin
+      longint start;
+      start = core_cycles;
+      forever begin
+        reg_read(REG_IRQ_STATUS, value);
+        if (value[8 + fill_lane]) begin
+          break;
+        end
+        if (core_cycles - start > 5000) begin
+          fail($sformatf("lane %0d never filled its buffer (IRQ_STATUS %08h)", fill_lane, value));
+        end
+      end
+    end
+    ready_low = 0;
+    scoreboard.forbid_leave(fill_lane);
+    wait_group(4'hF, slow, 8000);
+    reg_read(REG_IRQ_STATUS, value);
+    if ((value[11:8] & ~(4'd1 << fill_lane)) != 0) begin
+      fail($sformatf("other lanes lost alignment with the fill lane %0d (IRQ_STATUS %08h)", fill_lane, value));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      if (lane == fill_lane && (restarts == restarts_before[lane] || losses == 0)) begin
+        fail($sformatf("the full lane %0d counts %0d restarts (%0d before) and %0d alignment losses", lane, restarts,
+                       restarts_before[lane], losses));
+      end
+      if (lane != fill_lane && restarts != restarts_before[lane]) begin
+        fail($sformatf("lane %0d restarted while lane %0d was full", lane, fill_lane));
+      end
+    end
+
+    // back to 5.15625 Gbaud; the first lane stops with over 100 entries held and both pointers past the midpoint
+    back = traffic_link("restart-back", 1, 0, 3, 256, 1024, 256);
+    back.gap_max = 1;
+    shuffle(order);
+    pointer_lane = order[0];
+    if (pointer_lane == keep_lock_lane || pointer_lane == fill_lane) begin
+      for (int k = 1; k < 4; k++) begin
+        if (order[k] != keep_lock_lane && order[k] != fill_lane) begin
+          order[0] = order[k];
+          order[k] = pointer_lane;
+          pointer_lane = order[0];
+          break;
+        end
+      end
+    end
+    keep_lock_lane = order[rng.range(1, 3)];
+    while ((transmitter[pointer_lane].writer_entries - release_entries[pointer_lane]) % 256 != 135) begin
+      cycles(1);
+    end
+    ready_low = 1;
+    while ((transmitter[pointer_lane].writer_entries - release_entries[pointer_lane]) % 256 != 248) begin
+      cycles(1);
+    end
+    reg_read(lane_status(pointer_lane), value);
+    $display("lane %0d stops holding %0d entries, write pointer near %0d", pointer_lane, value[24:16],
+             (transmitter[pointer_lane].writer_entries - release_entries[pointer_lane]) % 256);
+    if (value[24:16] < 100) begin
+      fail($sformatf("lane %0d holds only %0d entries at its stop", pointer_lane, value[24:16]));
+    end
+    fork
+      move_lane(pointer_lane, back, rng.range(0, 3), 0, rng.range(200, 2000));
+      begin
+        cycles(60);
+        ready_low = 0;
+      end
+    join
+    for (int k = 1; k < 4; k++) begin
+      cycles(rng.range(300, 1500));
+      move_lane(order[k], back, rng.range(0, 3), order[k] == keep_lock_lane, rng.range(200, 2000));
+    end
+    last_restart = core_cycles;
+    sets = align_sets(back);
+    wait_realign(back, sets, last_restart);
+    wait_packets(10, 10000);
+    drain(back, 300);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      if (restarts < 2 || back.delivered_bytes[lane] == 0 || parity_errors != 0) begin
+        fail($sformatf("lane %0d: %0d restarts, %0d bytes after the last one, %0d parity errors", lane, restarts,
+                       back.delivered_bytes[lane], parity_errors));
+      end
+    end
+  endtask
+
+  // a core reset of the given length in mid-traffic, with a status read in the first cycle after it
+  task automatic core_reset(real length);
+    logic [31:0] value;
+    logic error;
+    for (int lane = 0; lane < 4; lane++) begin
+      scoreboard.allow_leave(lane);
+    end
+    @(posedge clk_core);
+    #0.5;
+    rst_n = 1'b0;
+    scoreboard.abort();
+    #(length);
+    rst_n = 1'b1;
+    reg_access(0, REG_GROUP, 32'd0, value, error);
+    for (int lane = 0; lane < 4; lane++) begin
+      scoreboard.forbid_leave(lane);
+    end
+  endtask
+
+  // a bus reset of the given length; the master waits out the slave's two-edge release
+  task automatic bus_reset(real length);
+    @(posedge hclk);
+    #0.5;
+    hresetn = 1'b0;
+    irq_enable_shadow = '0;
+    #(length);
+    hresetn = 1'b1;
+    hcycles(3);
+  endtask
+
+  task automatic test_resets();
+    lal_link link;
+    lal_link idle_link;
+    int filler [4];
+    logic [31:0] value;
+    logic error;
+    int restarts_before [4];
+    int code_errors;
+    int disparity_errors;
+    int restarts;
+    int losses;
+    int parity_errors;
+    int overflows;
+    watchdog_ns = 800000.0;
+
+    // both resets together at their minimum lengths, from whatever state the flops started in
+    power_on(8 * core_period, 40.0);
+    read_params();
+    expect_read(REG_GROUP, 0, '1, "GROUP after the first reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_read(lane_cfg(lane), 0, '1, "LANE_CFG after the first reset");
+      expect_read(lane_status(lane), 0, 32'h01FF_F033, "LANE_STATUS after the first reset");
+    end
+
+    // a write whose address phase ends at the first or second edge after hresetn is not taken, one at the third is
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      @(posedge hclk);
+      #0.5;
+      hresetn = 1'b0;
+      #40.0;
+      @(posedge hclk);
+      #0.5;
+      hresetn = 1'b1;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_op(1, lane_cfg(0), 32'h0000_0016));
+      if (edge_index == 1) begin
+        ahb_run(0);
+      end else begin
+        hcycles(edge_index - 2);
+        ahb_run();
+      end
+      if (ahb_ops[0].error) begin
+        fail($sformatf("a write whose address phase ends at edge %0d after hresetn got ERROR", edge_index));
+      end
+      hcycles(3);
+      reg_read(lane_cfg(0), value);
+      if (value != (edge_index == 3 ? 32'h16 : 32'h0)) begin
+        fail($sformatf("a write whose address phase ends at edge %0d after hresetn: LANE_CFG reads %08h", edge_index, value));
+      end
+    end
+    reg_write(lane_cfg(0), 32'd0);
+
+    // traffic
+    link = traffic_link("resets", 1, 0, 3, 128, 800, 256);
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 3);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    wait_packets(5, 6000);
+    reg_write(REG_IRQ_STATUS, 32'h3FFF);
+
+    // rst_n alone at its minimum length: lanes come back by themselves, counters start from zero
+    core_reset(8 * core_period);
+    wait_group(4'hF, link, 8000);
+    expect_read(lane_cfg(2), cfg_value(link, 1), '1, "LANE_CFG after rst_n alone");
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[3:0] != 0 || !value[12]) begin
+      fail($sformatf("IRQ_STATUS after rst_n alone reads %08h: lane-down bits set or no group formed", value));
+    end
+    expect_quiet_lanes(4'hF, "after rst_n alone");
+    wait_packets(4, 6000);
+
+    // a longer core reset: status accesses get ERROR during it, configuration accesses complete
+    for (int lane = 0; lane < 4; lane++) begin
+      scoreboard.allow_leave(lane);
+    end
+    @(posedge clk_core);
+    #0.5;
+    rst_n = 1'b0;
+    scoreboard.abort();
+    hcycles(5);
+    reg_access(0, lane_status(1), 32'd0, value, error);
+    if (!error) begin
+      fail("a LANE_STATUS read while rst_n is low did not get ERROR");
+    end
+    reg_access(1, lane_cmd(1), 32'd1, value, error);
+    if (!error) begin
+      fail("a restart command while rst_n is low did not get ERROR");
+    end
+    reg_access(1, lane_events(1), 32'd0, value, error);
+    if (!error) begin
+      fail("a LANE_EVENTS clear while rst_n is low did not get ERROR");
+    end
+    reg_write(lane_cfg(3), cfg_value(link, 1));
+    expect_read(lane_cfg(3), cfg_value(link, 1), '1, "LANE_CFG while rst_n is low");
+    expect_read(REG_PARAMS, 32'h0100_2000, 32'h0FFF_FF00, "PARAMS while rst_n is low");
+    cycles(10);
+    #0.3;
+    rst_n = 1'b1;
+    reg_access(0, lane_status(3), 32'd0, value, error);
+    for (int lane = 0; lane < 4; lane++) begin
+      scoreboard.forbid_leave(lane);
+    end
+    wait_group(4'hF, link, 8000);
+    wait_packets(4, 6000);
+
+    // hresetn alone at its minimum length: the registers return to zero and the lanes are taken down
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses, parity_errors, overflows);
+      scoreboard.allow_leave(lane);
+    end
+    bus_reset(40.0);
+    expect_read(lane_cfg(0), 0, '1, "LANE_CFG after hresetn alone");
+    expect_read(REG_IRQ_ENABLE, 0, '1, "IRQ_ENABLE after hresetn alone");
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_sequencer(lane, SEQ_DOWN, 400);
+      read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      if (restarts != restarts_before[lane] + 1) begin
+        fail($sformatf("lane %0d counts %0d restarts after hresetn took it down, %0d before", lane, restarts,
+                       restarts_before[lane]));
+      end
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[3:0] != 4'hF || irq) begin
+      fail($sformatf("after hresetn the lane-down bits read %01h and irq is %0d", value[3:0], irq));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write(lane_cfg(lane), cfg_value(link, 1));
+      scoreboard.forbid_leave(lane);
+    end
+    wait_group(4'hF, link, 8000);
+    wait_packets(4, 6000);
+
+    // one lane's receive reset through rx_lock, another's through a restart command; the rest run on
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses, parity_errors, overflows);
+    end
+    scoreboard.allow_leave(2);
+    rx_lock[2] = 1'b0;
+    cycles(50);
+    rx_lock[2] = 1'b1;
+    scoreboard.forbid_leave(2);
+    scoreboard.allow_leave(1);
+    reg_write(lane_cmd(1), 32'd1);
+    scoreboard.forbid_leave(1);
+    wait_group(4'hF, link, 8000);
+    wait_packets(4, 6000);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      if (restarts != restarts_before[lane] + (lane == 1 || lane == 2 ? 1 : 0)) begin
+        fail($sformatf("lane %0d counts %0d restarts, %0d before the lane resets", lane, restarts, restarts_before[lane]));
+      end
+    end
+
+    // both port resets together in mid-traffic
+    for (int lane = 0; lane < 4; lane++) begin
+      scoreboard.allow_leave(lane);
+    end
+    @(posedge hclk);
+    #0.5;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    irq_enable_shadow = '0;
+    scoreboard.abort();
+    #(8 * core_period);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    hcycles(3);
+    expect_read(lane_cfg(1), 0, '1, "LANE_CFG after both resets");
+    drain(link, 300);
+
+    // a reset in each cycle of a handshake between the clocks, with the lanes idle
+    idle_link = new_link("resets-idle", 0, 0, 2);
+    for (int lane = 0; lane < 4; lane++) begin
+      connect_lane(lane, idle_link, 0);
+      clock_lane(lane, 2);
+      rx_lock[lane] = 1'b1;
+    end
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [31:0] written;
+      // rst_n during the carry of a configuration write
+      written = {26'd0, 2'(offset % 4), 1'b0, 1'(offset % 2), 1'(offset / 2 % 2), 1'b0};
+      fork
+        reg_write(lane_cfg(0), written);
+        begin
+          hcycles(1);
+          cycles(offset);
+          #0.3;
+          rst_n = 1'b0;
+          #(8 * core_period);
+          rst_n = 1'b1;
+        end
+      join
+      hcycles(6);
+      expect_read(lane_cfg(0), written, '1, $sformatf("LANE_CFG after rst_n %0d core cycles into its carry", offset));
+      begin
+        longint start;
+        start = core_cycles;
+        forever begin
+          reg_access(0, lane_status(0), 32'd0, value, error);
+          if (!error && value[15:12] == {written[5:4], written[2], written[1]}) begin
+            break;
+          end
+          if (core_cycles - start > 200) begin
+            fail($sformatf("rst_n %0d cycles into a configuration carry: LANE_STATUS %08h never shows LANE_CFG %08h", offset,
+                           value, written));
+          end
+          cycles(4);
+        end
+      end
+
+      // hresetn during the carry: the reset value is carried after it
+      reg_write(lane_cfg(1), written | 32'h2);
+      fork
+        reg_write(lane_cfg(1), written);
+        begin
+          hcycles(1 + offset % 8);
+          #0.3;
+          hresetn = 1'b0;
+          irq_enable_shadow = '0;
+          #40.0;
+          hresetn = 1'b1;
+        end
+      join
+      hcycles(3);
+      expect_read(lane_cfg(1), 0, '1, $sformatf("LANE_CFG after hresetn %0d cycles into its carry", offset % 8));
+      begin
+        longint start;
+        start = core_cycles;
+        forever begin
+          reg_read(lane_status(1), value);
+          if (value[15:12] == 0) begin
+            break;
+          end
+          if (core_cycles - start > 200) begin
+            fail($sformatf("hresetn in a configuration carry: LANE_STATUS %08h keeps an old configuration", value));
+          end
+          cycles(4);
+        end
+      end
+
+      // rst_n while a status read waits: once the bus side has seen the reset, the read ends with ERROR
+      begin
+        realtime fall;
+        realtime done;
+        fall = 0;
+        done = 0;
+        fork
+          begin
+            reg_access(0, lane_status(2), 32'd0, value, error);
+            done = $realtime;
+          end
+          begin
+            hcycles(1);
+            cycles(offset % 8);
+            #0.3;
+            rst_n = 1'b0;
+            fall = $realtime;
+            #(8 * core_period);
+            rst_n = 1'b1;
+          end
+        join
+        if (done > fall + 40.0 && done < fall + 8 * core_period && !error) begin
+          fail($sformatf("a LANE_STATUS read that waited %0.1f ns into rst_n ended with OKAY", done - fall));
+        end
+      end
+      hcycles(6);
+      reg_read(lane_status(2), value);
+
+      // hresetn while a status read waits: the next one still completes
+      fork
+        begin
+          ahb_ops.delete();
+          ahb_ops.push_back(ahb_op(0, lane_status(3), 32'd0));
+          ahb_run();
+        end
+        begin
+          hcycles(2 + offset % 6);
+          #0.3;
+          hresetn = 1'b0;
+          #40.0;
+          hresetn = 1'b1;
+        end
+      join
+      hcycles(3);
+      reg_read(lane_status(3), value);
+      if (value[1:0] != SEQ_DOWN) begin
+        fail($sformatf("after hresetn in a status read lane 3 reads LANE_STATUS %08h", value));
+      end
+    end
+  endtask
+
+  task automatic test_codings();
+    lal_link link;
+    int filler [4];
+    int rates [3] = '{0, 1, 2};
+    watchdog_ns = 1500000.0;
+    power_on(20 * core_period, 60.0);
+    read_params();
+
+    // 1.0625, 2.125 and 2.5 Gbaud Fibre Channel, with skew of one to three symbols and several entries
+    filler = '{0, 1, 2 + 8 * 3, 3 + 8 * 6};
+    link = traffic_link("fc-1g", 0, 0, 0, 64, 300, 128);
+    link.skip_percent = 20;
+    bring_up(link, 4'hF, filler, 8000);
+    wait_packets(12, 20000);
+    for (int step = 1; step < 3; step++) begin
+      filler = '{3 + 8 * rng.range(0, 6), 2, 0, 1 + 8 * rng.range(0, 6)};
+      link = traffic_link(rates[step] == 1 ? "fc-2g" : "fc-2g5", 0, 0, rates[step], 64, 300, 128);
+      link.skip_percent = 20;
+      switch_all(link, filler, -1);
+      wait_group(4'hF, link, 8000);
+      wait_packets(12, 12000);
+    end
+
+    // InfiniBand starts its packets with K28.2
+    filler = '{2, 0, 8 * 4 + 1, 3};
+    link = traffic_link("ib-2g5", 0, 1, 2, 64, 300, 128);
+    link.skip_percent = 20;
+    switch_all(link, filler, -1);
+    wait_group(4'hF, link, 8000);
+    wait_packets(12, 12000);
+    expect_read(lane_status(0), 32'h0000_A000, 32'h0000_F000, "LANE_STATUS of an InfiniBand lane at 2.5 Gbaud");
+
+    // 64b/66b with skip sets
+    filler = '{0, 3, 1, 2};
+    link = traffic_link("64b66b", 1, 0, 3, 64, 600, 128);
+    link.skip_percent = 20;
+    switch_all(link, filler, -1);
+    wait_group(4'hF, link, 8000);
+    wait_packets(12, 8000);
+
+    // the skew tolerance: 31 entries behind joins, 34 behind never does
+    filler = '{0, 0, 0, 31};
+    link = traffic_link("skew-31", 1, 0, 3, 64, 400, 128);
+    switch_all(link, filler, 0);
+    wait_group(4'hF, link, 8000);
+    wait_packets(8, 8000);
+    filler = '{0, 0, 0, 34};
+    link = traffic_link("skew-34", 1, 0, 3, 64, 400, 128);
+    switch_all(link, filler, 0);
+    wait_group(4'h7, link, 8000);
+    begin
+      int sets;
+      logic [31:0] value;
+      sets = align_sets(link);
+      while (align_sets(link) < sets + 4) begin
+        reg_read(REG_GROUP, value);
+        if (value[3:0] != 4'h7) begin
+          fail($sformatf("lane 3, 34 entries behind the others, changed the group to %01h", value[3:0]));
+        end
+        cycles(20);
+      end
+    end
+    if (link.delivered_bytes[3] != 0) begin
+      fail("lane 3, 34 entries behind the others, delivered data");
+    end
+    drain(link, 300);
+  endtask
+
+  task automatic test_backpressure();
+    lal_link link;
+    int filler [4];
+    watchdog_ns = 600000.0;
+    power_on(20 * core_period, 60.0);
+    read_params();
+    link = traffic_link("backpressure", 1, 0, 3, 64, 1500, 256);
+    link.gap_max = 2;
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 3);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    wait_packets(2, 4000);
+    ready_percent = 80;
+    cycles(3000);
+    ready_percent = 100;
+    ready_bursts = 1;
+    cycles(3000);
+    ready_bursts = 0;
+    ready_percent = 50;
+    cycles(400);
+    ready_percent = 97;
+    cycles(1500);
+    ready_percent = 100;
+    drain(link, 300);
+    expect_quiet_lanes(4'hF, "after back-pressure");
+  endtask
+
+  task automatic expect_counts(lal_link link, int lane, int code_base, int disparity_base, string what);
+    logic [31:0] value;
+    reg_read(lane_errors(lane), value);
+    if (value[15:0] != link.code_faults[lane] - code_base || value[31:16] != link.disparity_faults[lane] - disparity_base) begin
+      fail($sformatf("%s: lane %0d counts %0d code and %0d disparity errors, %0d and %0d were sent", what, lane, value[15:0],
+                     value[31:16], link.code_faults[lane] - code_base, link.disparity_faults[lane] - disparity_base));
+    end
+  endtask
+
+  task automatic wait_faults(lal_link link, int limit);
+    longint start;
+    bit pending;
+    start = core_cycles;
+    do begin
+      cycles(20);
+      pending = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        pending |= link.fault_queue[lane].size() > 0;
+      end
+      if (core_cycles - start > limit) begin
+        fail("the link could not place its faults");
+      end
+    end while (pending);
+    cycles(200);
+  endtask
+
+  task automatic test_errors();
+    lal_link link;
+    int filler [4];
+    int code_base [4];
+    int disparity_base [4];
+    int losses_before [4];
+    int restarts_before [4];
+    int code_errors;
+    int disparity_errors;
+    int restarts;
+    int losses;
+    int parity_errors;
+    int overflows;
+    int framing_before;
+    int packet_faults;
+    int overflow_sum;
+    logic [31:0] value;
+    watchdog_ns = 900000.0;
+    power_on(20 * core_period, 60.0);
+    read_params();
+
+    // 8b/10b code and disparity errors, and unknown control characters, in gaps and inside packets
+    link = traffic_link("errors-8b10b", 0, 0, 2, 64, 400, 128);
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 12);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    wait_packets(4, 8000);
+    clear_counts();
+    reg_write(REG_IRQ_STATUS, 32'h3FFF);
+    reg_read(REG_GROUP, value);
+    framing_before = value[31:16];
+    packet_faults = link.packet_faults;
+    for (int lane = 0; lane < 4; lane++) begin
+      code_base[lane] = link.code_faults[lane];
+      disparity_base[lane] = link.disparity_faults[lane];
+      for (int i = 0; i < 3; i++) begin
+        link.fault_queue[lane].push_back(FAULT_CODE_GAP);
+        link.fault_queue[lane].push_back(FAULT_DISPARITY_GAP);
+        link.fault_queue[lane].push_back(FAULT_DISPARITY_DATA);
+        link.fault_queue[lane].push_back(FAULT_UNKNOWN_GAP);
+        link.fault_queue[lane].push_back(FAULT_UNKNOWN_DATA);
+      end
+    end
+    wait_faults(link, 40000);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_counts(link, lane, code_base[lane], disparity_base[lane], "8b/10b errors");
+    end
+    reg_read(REG_GROUP, value);
+    if (value[31:16] - framing_before != 2 * (link.packet_faults - packet_faults)) begin
+      fail($sformatf("%0d framing errors counted for %0d faults inside packets", value[31:16] - framing_before,
+                     link.packet_faults - packet_faults));
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[13]) begin
+      fail("no framing error interrupt");
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      if (restarts || losses || parity_errors || overflows) begin
+        fail($sformatf("lane %0d counts events after line errors alone", lane));
+      end
+    end
+
+    // 64b/66b bad headers and block types
+    link = traffic_link("errors-64b66b", 1, 0, 3, 128, 800, 128);
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 3);
+    end
+    switch_all(link, filler, -1);
+    wait_group(4'hF, link, 8000);
+    wait_packets(4, 8000);
+    clear_counts();
+    reg_read(REG_GROUP, value);
+    framing_before = value[31:16];
+    packet_faults = link.packet_faults;
+    for (int lane = 0; lane < 4; lane++) begin
+      code_base[lane] = link.code_faults[lane];
+      disparity_base[lane] = link.disparity_faults[lane];
+      for (int i = 0; i < 2; i++) begin
+        link.fault_queue[lane].push_back(FAULT_HEADER_IDLE);
+        link.fault_queue[lane].push_back(FAULT_HEADER_DATA);
+        link.fault_queue[lane].push_back(FAULT_TYPE_IDLE);
+      end
+    end
+    wait_faults(link, 40000);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_counts(link, lane, code_base[lane], disparity_base[lane], "64b/66b errors");
+    end
+    reg_read(REG_GROUP, value);
+    if (value[31:16] - framing_before != 2 * (link.packet_faults - packet_faults)) begin
+      fail($sformatf("%0d framing errors counted for %0d bad blocks inside packets", value[31:16] - framing_before,
+                     link.packet_faults - packet_faults));
+    end
+
+    // a corrupted align set on lane 2: it leaves at that set and joins again at a later one
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses_before[lane], parity_errors, overflows);
+    end
+    reg_write(REG_IRQ_STATUS, 32'h3FFF);
+    scoreboard.allow_leave(2);
+    link.fault_queue[2].push_back(FAULT_ALIGN_SET);
+    wait_faults(link, 4000);
+    scoreboard.forbid_leave(2);
+    begin
+      int sets;
+      sets = align_sets(link);
+      while (align_sets(link) < sets + 2) begin
+        cycles(20);
+      end
+    end
+    wait_group(4'hF, link, 4000);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      if (restarts != restarts_before[lane] || losses != losses_before[lane] + (lane == 2 ? 1 : 0)) begin
+        fail($sformatf("corrupted align set on lane 2: lane %0d counts %0d restarts and %0d alignment losses", lane, restarts,
+                       losses));
+      end
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[11:8] != 4'b0100) begin
+      fail($sformatf("corrupted align set on lane 2: IRQ_STATUS reads %08h", value));
+    end
+
+    // lost block lock on lane 1, in a pause of the traffic that lasts past the next align sets
+    wait_packets(2, 4000);
+    link.traffic = 0;
+    begin
+      int sets;
+      sets = align_sets(link);
+      while (align_sets(link) < sets + 1 || !link.between_packets()) begin
+        cycles(10);
+      end
+    end
+    cycles(300);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses_before[lane], parity_errors, overflows);
+      code_base[lane] = code_errors;
+    end
+    scoreboard.allow_leave(1);
+    link.fault_queue[1].push_back(FAULT_LOCK);
+    wait_faults(link, 2000);
+    begin
+      int sets;
+      sets = align_sets(link);
+      while (align_sets(link) < sets + 2) begin
+        cycles(20);
+      end
+    end
+    scoreboard.forbid_leave(1);
+    wait_group(4'hF, link, 4000);
+    link.traffic = 1;
+    read_counts(1, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+    if (code_errors - code_base[1] < 15 || code_errors - code_base[1] > 16 || losses == losses_before[1] ||
+        restarts != restarts_before[1]) begin
+      fail($sformatf("lost block lock on lane 1: %0d code errors, %0d alignment losses (%0d before), %0d restarts (%0d before)",
+                     code_errors - code_base[1], losses, losses_before[1], restarts, restarts_before[1]));
+    end
+    expect_read(lane_status(1), 32'h0000_0200, 32'h0000_0200, "LANE_STATUS aligned after the lock came back");
+    wait_packets(4, 4000);
+
+    // a sink that stops fills every buffer: the lanes drop entries, lose alignment and restart
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses_before[lane], parity_errors, overflows);
+      scoreboard.allow_leave(lane);
+    end
+    reg_write(REG_IRQ_STATUS, 32'h3FFF);
+    ready_low = 1;
+    begin
+      longint start;
+      start = core_cycles;
+      do begin
+        reg_read(REG_IRQ_STATUS, value);
+        if (core_cycles - start > 4000) begin
+          fail($sformatf("the buffers never filled (IRQ_STATUS %08h)", value));
+        end
+      end while (value[11:8] != 4'hF);
+    end
+    ready_low = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      scoreboard.forbid_leave(lane);
+    end
+    wait_group(4'hF, link, 8000);
+    overflow_sum = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      overflow_sum += overflows;
+      if (restarts == restarts_before[lane] || losses == losses_before[lane] || parity_errors != 0) begin
+        fail($sformatf("full buffer: lane %0d counts %0d restarts, %0d alignment losses, %0d parity errors", lane, restarts,
+                       losses, parity_errors));
+      end
+    end
+    if (overflow_sum == 0) begin
+      fail("full buffers: no lane counted a dropped entry");
+    end
+    wait_packets(4, 4000);
+    drain(link, 300);
+  endtask
+
+  task automatic reg_access_waits(logic write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size, logic [1:0] trans,
+                                  output logic [31:0] rdata, output logic error, output int waits);
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(write, address, wdata, size, trans));
+    ahb_run();
+    rdata = ahb_ops[0].rdata;
+    error = ahb_ops[0].error;
+    waits = ahb_ops[0].waits;
+  endtask
+
+  task automatic expect_access(logic write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size, logic [1:0] trans,
+                               logic error_expected, int waits_expected, logic [31:0] rdata_expected, string what);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    reg_access_waits(write, address, wdata, size, trans, rdata, error, waits);
+    if (error !== error_expected) begin
+      fail($sformatf("%s at %03h: response %s", what, address, error ? "ERROR" : "OKAY"));
+    end
+    if (waits_expected >= 0 && waits != waits_expected) begin
+      fail($sformatf("%s at %03h: %0d wait states, expected %0d", what, address, waits, waits_expected));
+    end
+    if (!write && !error && rdata !== rdata_expected) begin
+      fail($sformatf("%s at %03h: reads %08h, expected %08h", what, address, rdata, rdata_expected));
+    end
+  endtask
+
+  task automatic test_registers();
+    lal_link link;
+    int filler [4];
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic error;
+    int waits;
+    int restarts_before;
+    int code_errors;
+    int disparity_errors;
+    int restarts;
+    int losses;
+    int parity_errors;
+    int overflows;
+    logic [11:0] unmapped [$];
+    watchdog_ns = 900000.0;
+    power_on(20 * core_period, 60.0);
+    read_params();
+
+    // reset values, with every lane disabled and its lock low
+    expect_access(0, REG_ID, 0, 2, TRANS_NONSEQ, 0, 0, ID_VALUE, "ID");
+    expect_access(0, REG_IRQ_STATUS, 0, 2, TRANS_NONSEQ, 0, 0, 0, "IRQ_STATUS reset value");
+    expect_access(0, REG_IRQ_ENABLE, 0, 2, TRANS_NONSEQ, 0, 0, 0, "IRQ_ENABLE reset value");
+    expect_access(0, REG_GROUP, 0, 2, TRANS_NONSEQ, 0, -1, 0, "GROUP reset value");
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_access(0, lane_cfg(lane), 0, 2, TRANS_NONSEQ, 0, 0, 0, "LANE_CFG reset value");
+      expect_access(0, lane_cmd(lane), 0, 2, TRANS_NONSEQ, 0, 0, 0, "LANE_CMD reads");
+      expect_access(0, lane_status(lane), 0, 2, TRANS_NONSEQ, 0, -1, 0, "LANE_STATUS reset value");
+      expect_access(0, lane_errors(lane), 0, 2, TRANS_NONSEQ, 0, -1, 0, "LANE_ERRORS reset value");
+      expect_access(0, lane_events(lane), 0, 2, TRANS_NONSEQ, 0, -1, 0, "LANE_EVENTS reset value");
+    end
+
+    // unmapped words read 0 and ignore writes; read-only registers ignore writes
+    unmapped = '{12'h014, 12'h018, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h17C, 12'h180, 12'h1FC, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      expect_access(1, unmapped[i], 32'hFFFF_FFFF, 2, TRANS_NONSEQ, 0, 0, 0, "write of an unmapped word");
+      expect_access(0, unmapped[i], 0, 2, TRANS_NONSEQ, 0, 0, 0, "read of an unmapped word");
+    end
+    reg_read(REG_PARAMS, previous);
+    expect_access(1, REG_ID, 32'h1234_5678, 2, TRANS_NONSEQ, 0, 0, 0, "write of ID");
+    expect_access(1, REG_PARAMS, 32'hFFFF_FFFF, 2, TRANS_NONSEQ, 0, 0, 0, "write of PARAMS");
+    expect_access(1, REG_GROUP, 32'hFFFF_FFFF, 2, TRANS_NONSEQ, 0, 0, 0, "write of GROUP");
+    expect_access(1, lane_status(2), 32'hFFFF_FFFF, 2, TRANS_NONSEQ, 0, 0, 0, "write of LANE_STATUS");
+    expect_read(REG_ID, ID_VALUE, '1, "ID after a write");
+    expect_read(REG_PARAMS, previous, '1, "PARAMS after a write");
+    expect_read(REG_GROUP, 0, '1, "GROUP after a write");
+    expect_read(lane_status(2), 0, '1, "LANE_STATUS after a write");
+
+    // configuration fields and the bits that do not exist
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_access(1, lane_cfg(lane), 32'hFFFF_FFFE, 2, TRANS_NONSEQ, 0, 0, 0, "write of LANE_CFG");
+      expect_access(0, lane_cfg(lane), 0, 2, TRANS_NONSEQ, 0, 0, 32'h36, "LANE_CFG implemented bits");
+    end
+    expect_access(1, REG_IRQ_ENABLE, 32'hFFFF_FFFF, 2, TRANS_NONSEQ, 0, 0, 0, "write of IRQ_ENABLE");
+    irq_enable_shadow = 14'h3FFF;
+    expect_access(0, REG_IRQ_ENABLE, 0, 2, TRANS_NONSEQ, 0, 0, 32'h3FFF, "IRQ_ENABLE implemented bits");
+    reg_write(REG_IRQ_ENABLE, 0);
+    expect_access(1, REG_IRQ_STATUS, 32'hFFFF_FFFF, 2, TRANS_NONSEQ, 0, 0, 0, "write of ones to IRQ_STATUS");
+    expect_read(REG_IRQ_STATUS, 0, '1, "IRQ_STATUS with no event");
+
+    // accesses other than 32 bits get the two-cycle ERROR and change nothing
+    reg_write(lane_cfg(0), 32'h0000_0014);
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        expect_access(1, lane_cfg(0), 32'h0000_0001, size, TRANS_NONSEQ, 1, 1, 0, $sformatf("write of size %0d", size));
+        expect_access(0, lane_cfg(0), 0, size, TRANS_NONSEQ, 1, 1, 0, $sformatf("read of size %0d", size));
+        expect_access(1, 12'h802, 32'h0000_0001, size, TRANS_SEQ, 1, 1, 0, $sformatf("SEQ write of size %0d", size));
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_access(1, lane_cfg(0) + offset, 32'h0000_0001, 2, TRANS_NONSEQ, 1, 1, 0, "misaligned write");
+      expect_access(0, REG_ID + offset, 0, 2, TRANS_NONSEQ, 1, 1, 0, "misaligned read");
+      expect_access(0, REG_GROUP + offset, 0, 2, TRANS_NONSEQ, 1, 1, 0, "misaligned status read");
+    end
+    expect_read(lane_cfg(0), 32'h0000_0014, '1, "LANE_CFG after refused writes");
+
+    // IDLE and BUSY need no wait state; a pipelined mixture completes in order
+    expect_access(1, lane_cfg(1), 32'h1, 2, TRANS_IDLE, 0, 0, 0, "IDLE transfer");
+    expect_access(1, lane_cfg(1), 32'h1, 2, TRANS_BUSY, 0, 0, 0, "BUSY transfer");
+    expect_read(lane_cfg(1), 32'h0000_0000, '1, "LANE_CFG after IDLE and BUSY writes");
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1, lane_cfg(1), 32'h0000_0026));
+    ahb_ops.push_back(ahb_op(0, lane_cfg(1), 0));
+    ahb_ops.push_back(ahb_op(0, REG_GROUP, 0));
+    ahb_ops.push_back(ahb_op(1, lane_cfg(2), 32'h0000_0032, 3'd1));
+    ahb_ops.push_back(ahb_op(1, lane_cfg(2), 32'h0000_0012));
+    ahb_ops.push_back(ahb_op(0, lane_cfg(2), 0, 3'd2, TRANS_SEQ));
+    ahb_ops.push_back(ahb_op(0, lane_status(3), 0));
+    ahb_ops.push_back(ahb_op(0, REG_ID, 0, 3'd2, TRANS_BUSY));
+    ahb_ops.push_back(ahb_op(0, REG_ID, 0));
+    ahb_run();
+    if (ahb_ops[1].rdata != 32'h26 || ahb_ops[1].error || ahb_ops[2].error || ahb_ops[2].rdata != 0 || !ahb_ops[3].error ||
+        ahb_ops[4].error || ahb_ops[5].rdata != 32'h12 || ahb_ops[6].error || ahb_ops[6].rdata != 0 || ahb_ops[7].waits != 0 ||
+        ahb_ops[8].rdata != ID_VALUE) begin
+      fail("a pipelined sequence of transfers returned wrong data or responses");
+    end
+
+    // commands and clears, and the core side in reset
+    expect_access(1, lane_cmd(0), 32'h0, 2, TRANS_NONSEQ, 0, 1, 0, "LANE_CMD write of 0");
+    expect_access(1, lane_errors(0), 32'h0, 2, TRANS_NONSEQ, 0, -1, 0, "LANE_ERRORS clear");
+    @(posedge clk_core);
+    #0.5;
+    rst_n = 1'b0;
+    hcycles(5);
+    expect_access(0, REG_GROUP, 0, 2, TRANS_NONSEQ, 1, -1, 0, "GROUP read in core reset");
+    expect_access(0, lane_errors(0), 0, 2, TRANS_NONSEQ, 1, -1, 0, "LANE_ERRORS read in core reset");
+    expect_access(1, lane_cmd(0), 32'h1, 2, TRANS_NONSEQ, 1, -1, 0, "restart command in core reset");
+    expect_access(1, lane_events(0), 32'h0, 2, TRANS_NONSEQ, 1, -1, 0, "LANE_EVENTS clear in core reset");
+    expect_access(1, lane_cmd(0), 32'h0, 2, TRANS_NONSEQ, 0, 1, 0, "LANE_CMD write of 0 in core reset");
+    expect_access(1, lane_cfg(3), 32'h0000_0020, 2, TRANS_NONSEQ, 0, 0, 0, "LANE_CFG write in core reset");
+    expect_access(0, lane_cfg(3), 0, 2, TRANS_NONSEQ, 0, 0, 32'h20, "LANE_CFG read in core reset");
+    expect_access(0, REG_ID, 0, 2, TRANS_NONSEQ, 0, 0, ID_VALUE, "ID read in core reset");
+    #20.0;
+    rst_n = 1'b1;
+    hcycles(6);
+    begin
+      longint start;
+      start = core_cycles;
+      forever begin
+        reg_read(lane_status(3), value);
+        if (value[15:12] == 4'b1000) begin
+          break;
+        end
+        if (core_cycles - start > 300) begin
+          fail($sformatf("LANE_CFG written during the core reset is not applied after it (LANE_STATUS %08h)", value));
+        end
+      end
+    end
+
+    // a group at 2.5 Gbaud and its status
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write(lane_cfg(lane), 0);
+    end
+    link = traffic_link("registers", 0, 0, 2, 64, 300, 128);
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 9);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    wait_packets(4, 8000);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_read(lane_status(lane), value);
+      if (value[1:0] != SEQ_UP || value[5:4] != DESKEW_GROUP || !value[8] || !value[9] || value[15:12] != 4'b1000 ||
+          value[24:16] > 256 || value[31:25] != 0 || value[11:10] != 0 || value[7:6] != 0 || value[3:2] != 0) begin
+        fail($sformatf("LANE_STATUS of lane %0d in the group reads %08h", lane, value));
+      end
+    end
+    expect_read(REG_GROUP, 32'h0000_020F, 32'hFFFF_FFFF, "GROUP of four lanes at 2.5 Gbaud");
+    reg_read(REG_IRQ_STATUS, value);
+    if (value != 32'h0000_10F0) begin
+      fail($sformatf("IRQ_STATUS after the group formed reads %08h", value));
+    end
+    if (irq) begin
+      fail("irq is high with IRQ_ENABLE at 0");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0000_1000);
+    hcycles(3);
+    if (!irq) begin
+      fail("irq stays low with the group bit set and enabled");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h0000_0000);
+    expect_read(REG_IRQ_STATUS, 32'h0000_10F0, '1, "IRQ_STATUS after writing 0");
+    reg_write(REG_IRQ_STATUS, 32'h0000_1000);
+    hcycles(3);
+    if (irq) begin
+      fail("irq stays high after its status bit was cleared");
+    end
+    expect_read(REG_IRQ_STATUS, 32'h0000_00F0, '1, "IRQ_STATUS after clearing bit 12");
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0000);
+
+    // a configuration write to a running lane waits for its next restart
+    read_counts(1, code_errors, disparity_errors, restarts_before, losses, parity_errors, overflows);
+    reg_write(lane_cfg(1), cfg_value(link, 1) | 32'h4);
+    cycles(60);
+    reg_read(lane_status(1), value);
+    if (value[13] || value[1:0] != SEQ_UP) begin
+      fail($sformatf("a protocol write to running lane 1 acted at once (LANE_STATUS %08h)", value));
+    end
+    wait_packets(6, 8000);
+    scoreboard.allow_leave(1);
+    reg_write(lane_cmd(1), 32'd1);
+    scoreboard.forbid_leave(1);
+    wait_group(4'hF, link, 8000);
+    reg_read(lane_status(1), value);
+    read_counts(1, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+    if (!value[13] || restarts != restarts_before + 1) begin
+      fail($sformatf("after its restart lane 1 reads LANE_STATUS %08h with %0d restarts (%0d before)", value, restarts,
+                     restarts_before));
+    end
+
+    // a configuration write while the sequencer restarts the lane: applied now or at the next restart
+    scoreboard.allow_leave(2);
+    for (int delay = 0; delay < 48; delay += 6) begin
+      logic [31:0] written;
+      reg_read(lane_cfg(2), previous);
+      written = previous ^ 32'h4;
+      reg_write(lane_cmd(2), 32'd1);
+      hcycles(delay);
+      reg_write(lane_cfg(2), written);
+      wait_sequencer(2, SEQ_UP, 1000);
+      reg_read(lane_status(2), value);
+      if (value[13] != written[2]) begin
+        if (value[13] != previous[2]) begin
+          fail($sformatf("lane 2 applied neither configuration (LANE_STATUS %08h)", value));
+        end
+        reg_write(lane_cmd(2), 32'd1);
+        wait_sequencer(2, SEQ_UP, 1000);
+        expect_read(lane_status(2), {written[2], 13'd0}, 32'h0000_2000, "the configuration at the next restart");
+      end
+    end
+    scoreboard.forbid_leave(2);
+    wait_group(4'hF, link, 8000);
+
+    // a restart command meeting a clock stop, from before the stop to after its detection: one restart
+    scoreboard.allow_leave(3);
+    for (int offset = -8; offset <= 20; offset += 4) begin
+      wait_sequencer(3, SEQ_UP, 2000);
+      read_counts(3, code_errors, disparity_errors, restarts_before, losses, parity_errors, overflows);
+      fork
+        begin
+          if (offset > 0) begin
+            cycles(offset);
+          end
+          rx_running[3] = 0;
+          cycles(40);
+          clock_lane(3, link.rate);
+        end
+        begin
+          if (offset < 0) begin
+            cycles(-offset);
+          end
+          reg_write(lane_cmd(3), 32'd1);
+        end
+      join
+      wait_sequencer(3, SEQ_UP, 2000);
+      read_counts(3, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      if (restarts != restarts_before + 1) begin
+        fail($sformatf("a restart command %0d cycles from a clock stop counted %0d restarts", offset, restarts - restarts_before));
+      end
+    end
+
+    // a restart command to a lane that is down changes nothing
+    reg_write(lane_cfg(3), cfg_value(link, 0));
+    wait_sequencer(3, SEQ_DOWN, 400);
+    read_counts(3, code_errors, disparity_errors, restarts_before, losses, parity_errors, overflows);
+    reg_write(lane_cmd(3), 32'd1);
+    cycles(40);
+    read_counts(3, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+    if (restarts != restarts_before) begin
+      fail("a restart command to a lane that is down counted a restart");
+    end
+    reg_write(lane_cfg(3), cfg_value(link, 1));
+    scoreboard.forbid_leave(3);
+    wait_group(4'hF, link, 8000);
+
+    // counter reads meeting increments never go back and miss nothing
+    reg_write(lane_errors(0), 32'd0);
+    begin
+      int base;
+      int last;
+      base = link.disparity_faults[0];
+      last = 0;
+      for (int i = 0; i < 12; i++) begin
+        link.fault_queue[0].push_back(FAULT_DISPARITY_GAP);
+      end
+      while (link.fault_queue[0].size() > 0) begin
+        reg_read(lane_errors(0), value);
+        if (value[31:16] < last || value[31:16] > link.disparity_faults[0] - base) begin
+          fail($sformatf("LANE_ERRORS read %0d disparity errors after %0d, with %0d sent", value[31:16], last,
+                         link.disparity_faults[0] - base));
+        end
+        last = value[31:16];
+      end
+      cycles(200);
+      expect_counts(link, 0, link.code_faults[0], base, "counter reads meeting increments");
+    end
+
+    // a clear among increments: errors sent after it completes all count, errors sent well before it never do
+    begin
+      int base;
+      int sent_early;
+      int sent_at_end;
+      base = link.disparity_faults[0];
+      for (int i = 0; i < 12; i++) begin
+        link.fault_queue[0].push_back(FAULT_DISPARITY_GAP);
+      end
+      while (link.disparity_faults[0] - base < 6) begin
+        cycles(1);
+      end
+      sent_early = link.disparity_faults[0];
+      cycles(60);
+      reg_write(lane_errors(0), 32'd0);
+      sent_at_end = link.disparity_faults[0];
+      while (link.fault_queue[0].size() > 0) begin
+        cycles(20);
+      end
+      cycles(200);
+      reg_read(lane_errors(0), value);
+      if (value[31:16] > link.disparity_faults[0] - sent_early || value[31:16] < link.disparity_faults[0] - sent_at_end) begin
+        fail($sformatf("after a clear among increments LANE_ERRORS counts %0d, expected %0d to %0d", value[31:16],
+                       link.disparity_faults[0] - sent_at_end, link.disparity_faults[0] - sent_early));
+      end
+    end
+    drain(link, 300);
+  endtask
+
+  task automatic test_rotator();
+    lal_link link;
+    int filler [4];
+    int offsets [$];
+    watchdog_ns = 600000.0;
+    power_on(20 * core_period, 60.0);
+    read_params();
+    link = traffic_link("rotator-8b10b", 0, 0, 2, 64, 200, 128);
+    for (int round = 0; round < 2; round++) begin
+      for (int offset = 0; offset < 32; offset++) begin
+        offsets.push_back(offset);
+      end
+    end
+    while (offsets.size() > 0) begin
+      int pick;
+      pick = rng.range(0, offsets.size() - 1);
+      link.offsets.push_back(offsets[pick]);
+      offsets.delete(pick);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 9);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    while (link.offsets.size() > 0) begin
+      cycles(100);
+    end
+    wait_packets(2, 4000);
+    for (int offset = 0; offset < 32; offset++) begin
+      if (scoreboard.first_offsets[offset] == 0) begin
+        fail($sformatf("no packet delivered with its first data byte at merged offset %0d", offset));
+      end
+    end
+
+    // 64b/66b packets start at lane blocks only
+    link = traffic_link("rotator-64b66b", 1, 0, 3, 64, 200, 128);
+    for (int i = 0; i < 24; i++) begin
+      link.offsets.push_back(8 * (i % 4) + 1);
+    end
+    switch_all(link, filler, -1);
+    wait_group(4'hF, link, 8000);
+    while (link.offsets.size() > 0) begin
+      cycles(100);
+    end
+    drain(link, 300);
+  endtask
+
+  // packets that keep their delimiters off the lane, but for one whose start (or end) sits on it
+  function automatic void plan_delimiter(lal_link link, int lane, bit on_start, int leading, int trailing);
+    for (int i = 0; i < leading + 1 + trailing; i++) begin
+      int offset;
+      int length;
+      bit start_on;
+      bit end_on;
+      do begin
+        offset = rng.range(0, 31);
+        length = rng.range(64, 200);
+        start_on = (offset + 31) % 4 == lane;
+        end_on = (offset + length) % 4 == lane;
+      end while (i == leading ? (on_start ? !start_on || end_on : start_on || !end_on) : start_on || end_on);
+      link.offsets.push_back(offset);
+      link.lengths.push_back(length);
+    end
+  endfunction
+
+  task automatic test_framing();
+    lal_link link;
+    int filler [4];
+    int lane;
+    logic [31:0] value;
+    int framing_before;
+    watchdog_ns = 600000.0;
+    power_on(20 * core_period, 60.0);
+    read_params();
+    link = traffic_link("framing", 0, 0, 2, 64, 200, 128);
+    link.gap_min = 64;
+    link.gap_max = 96;
+    for (int i = 0; i < 4; i++) begin
+      filler[i] = rng.range(0, 9);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    wait_packets(3, 8000);
+
+    for (int round = 0; round < 2; round++) begin
+      for (int on_start = 1; on_start >= 0; on_start--) begin
+        // the lane's clock stops just before the word with the delimiter reaches it
+        lane = rng.range(0, 3);
+        while (!link.between_packets()) begin
+          cycles(1);
+        end
+        reg_write(REG_IRQ_STATUS, 32'h3FFF);
+        reg_read(REG_GROUP, value);
+        framing_before = value[31:16];
+        scoreboard.allow_leave(lane);
+        plan_delimiter(link, lane, on_start, 2, 40);
+        transmitter[lane].watch = on_start ? MARK_START : MARK_END;
+        while (rx_running[lane]) begin
+          cycles(1);
+        end
+        rx_lock[lane] = 1'b0;
+        while (link.offsets.size() > 36) begin
+          cycles(10);
+        end
+        cycles(300);
+        reg_read(REG_GROUP, value);
+        if (value[31:16] - framing_before != 1 || value[lane]) begin
+          fail($sformatf("lane %0d stopped before its %s code: %0d framing errors, group %01h", lane, on_start ? "start" : "end",
+                         value[31:16] - framing_before, value[3:0]));
+        end
+        reg_read(REG_IRQ_STATUS, value);
+        if (!value[13] || !value[lane]) begin
+          fail($sformatf("lane %0d stopped on a delimiter: IRQ_STATUS %08h", lane, value));
+        end
+        connect_lane(lane, link, rng.range(0, 9));
+        clock_lane(lane, link.rate);
+        cycles(20);
+        rx_lock[lane] = 1'b1;
+        scoreboard.forbid_leave(lane);
+        wait_group(4'hF, link, 8000);
+        while (link.offsets.size() > 0) begin
+          cycles(20);
+        end
+        cycles(300);
+        reg_read(REG_GROUP, value);
+        if (value[31:16] - framing_before != 1) begin
+          fail($sformatf("lane %0d rejoined after its %s code was lost: %0d framing errors in all", lane,
+                         on_start ? "start" : "end", value[31:16] - framing_before));
+        end
+      end
+    end
+    drain(link, 300);
+  endtask
