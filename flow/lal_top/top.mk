@@ -38,10 +38,10 @@ $(TOP)/place/lal_top.def: $(TOP_RESULTS)/3_place.odb flow/common/write_views.tcl
 	cp $(TOP_REPORTS)/scan_chains.txt $(@D)/scan_chains.txt
 
 # picture of the placed top, drawn by OpenROAD from the DEF
-$(TOP)/place/lal_top.png: $(TOP)/place/lal_top.def flow/common/picture.tcl
+$(TOP)/place/lal_top.png: $(TOP)/place/lal_top.def flow/lal_top/picture.tcl
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/lal_lane.lef" \
-	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/common/picture.tcl
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/lal_top/picture.tcl
 
 .PHONY: top-synth top-floorplan top-place top-early-placed
 top-synth: $(TOP)/synth/lal_top.v
