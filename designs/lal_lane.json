@@ -3,7 +3,25 @@
   "files": [
     "rtl/common/lal_pkg.sv",
     "rtl/common/lal_sync.sv",
-    "rtl/common/lal_reset_sync.sv"
+    "rtl/common/lal_reset_sync.sv",
+    "rtl/lane/lal_block_decoder.sv",
+    "rtl/lane/lal_block_lock.sv",
+    "rtl/lane/lal_byte_packer.sv",
+    "rtl/lane/lal_comma_align.sv",
+    "rtl/lane/lal_decoder_8b10b.sv",
+    "rtl/lane/lal_descrambler.sv",
+    "rtl/lane/lal_error_counter.sv",
+    "rtl/lane/lal_front_end.sv",
+    "rtl/lane/lal_gearbox.sv",
+    "rtl/lane/lal_lane.sv",
+    "rtl/lane/lal_lane_buffer.sv",
+    "rtl/lane/lal_lane_control.sv",
+    "rtl/lane/lal_read_port.sv",
+    "rtl/lane/lal_set_detector.sv",
+    "rtl/lane/lal_sram_256x16.sv",
+    "rtl/lane/lal_sram_256x32.sv",
+    "rtl/lane/lal_symbol_decoder.sv",
+    "rtl/lane/lal_writer.sv"
   ],
   "inc": [],
   "clocks": [
@@ -23,9 +41,39 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "lal_tb",
+    "files": [
+      "rtl/top/lal_merge.sv",
+      "rtl/top/lal_output.sv",
+      "rtl/top/lal_reader.sv",
+      "rtl/top/lal_regs.sv",
+      "rtl/top/lal_regs_core.sv",
+      "rtl/top/lal_regs_counter.sv",
+      "rtl/top/lal_regs_gray_step.sv",
+      "rtl/top/lal_rotator.sv",
+      "rtl/top/lal_top.sv",
+      "tb/lal_line.sv",
+      "tb/lal_model.sv",
+      "tb/lal_tb.sv"
+    ],
+    "inc": ["tb"],
+    "data": [],
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=restart",
+      "+test=resets",
+      "+test=codings",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=registers",
+      "+test=rotator",
+      "+test=framing"
+    ]
+  },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "tb/lal_model.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist"

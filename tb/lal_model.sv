@@ -622,8 +622,11 @@ package lal_model_pkg;
     endfunction
 
     function bit align_between(int lane, int after_beat, int upto_beat);
-      foreach (align_beats[lane][i]) begin
-        if (align_beats[lane][i] > after_beat && align_beats[lane][i] <= upto_beat) begin
+      for (int i = align_beats[lane].size() - 1; i >= 0; i--) begin
+        if (align_beats[lane][i] <= after_beat) begin
+          return 0;
+        end
+        if (align_beats[lane][i] <= upto_beat) begin
           return 1;
         end
       end

@@ -212,7 +212,7 @@ module lal_model_check;
       end
       check(first >= 0, $sformatf("lane %0d: no align entry", lane));
       matched = 0;
-      foreach (link.align_beats[lane][a]) begin
+      for (int a = 0; a < link.align_beats[lane].size(); a++) begin
         int beat;
         bit same;
         beat = link.align_beats[lane][a];
