@@ -80,7 +80,7 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_ROUTE_FILES)
 	$(call layout,lal_lane,do-route)
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
-	$(call layout,lal_lane,do-finish)
+	$(call layout,lal_lane,do-finish do-gds)
 
 $(LANE)/lal_lane.def: $(LANE_RESULTS)/6_final.odb flow/common/write_views.tcl
 	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(LANE)/lal_lane.v $(call layout_script,flow/common/write_views.tcl)
@@ -106,6 +106,7 @@ $(LANE_VIEWS)/lal_lane.sdc: $(SDC_lal_lane)
 	grep -v '^set_driving_cell' $< > $@
 
 $(LANE_VIEWS)/lal_lane.lef: $(LANE_RESULTS)/6_final.odb flow/lal_lane/abstract.tcl
+	mkdir -p $(@D)
 	VIEW_ODB=$< VIEW_LEF=$@ $(call layout_script,flow/lal_lane/abstract.tcl)
 
 $(LANE_VIEWS)/lal_lane_%.lib: $(LANE_RESULTS)/6_final.odb $(LANE_VIEWS)/lal_lane.sdc flow/lal_lane/timing_view.tcl
