@@ -29,6 +29,40 @@ Every figure below is an estimate on those views.
    * - global placement overflow
      - 0.099
 
+Sizing
+------
+
+The lane synthesizes to 6,725 cells (run lal_lane-place-1), so four lanes and
+this top come to about 47,800 cells, far from the 75,000 of the plan. The top
+was therefore also synthesized at 16 and 8 rotator positions. Fewer positions
+only shrink the rotator, so 32 stays nearest 75,000 and is kept, and the
+planned size is what has to change. The stand-ins for the deskew controller
+and the four sequencers account for 610 of the cells in each row below, so the
+figures rise by what the real units add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ROT_POSITIONS``
+     - top cells
+     - registers
+     - with four lanes
+   * - 32
+     - 20,952
+     - 3,530
+     - 47,852
+   * - 16
+     - 19,852
+     - 3,530
+     - 46,752
+   * - 8
+     - 18,916
+     - 3,530
+     - 45,816
+
+Timing
+------
+
 Setup at the slow corner with placement parasitics and ideal clocks, from
 ``build/lal_top/place/timing.txt``::
 
