@@ -38,6 +38,8 @@ export POST_PDN_TCL = $(COMMON_DIR)/check_supplies.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAL_TOP_FLOW)/scan_stitch.tcl
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(LAL_TOP_FLOW)/port_buffers.tcl
 export SCAN_SYNC_FIRST_STAGE = *meta_q*
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

@@ -14,7 +14,7 @@ $(TOP)/synth/lal_top.v: $(SYNTH_EXTRA_LIBS_lal_top) $(SYNTH_EXTRA_LEFS_lal_top)
 TOP_FLOORPLAN_FILES := flow/lal_top/config.mk flow/lal_top/tracks.tcl flow/lal_top/route_layers.tcl \
   flow/lal_top/floorplan.tcl flow/lal_top/lanes.tcl flow/lal_top/pins.tcl flow/lal_top/rows.tcl flow/lal_top/pdn.tcl \
   flow/common/scan_swap.tcl flow/common/check_supplies.tcl tools/tools.mk
-TOP_PLACE_FILES := flow/lal_top/scan_stitch.tcl flow/lal_top/strip_clocks.tcl flow/lal_top/place_repair.tcl flow/common/check_placed.tcl \
+TOP_PLACE_FILES := flow/lal_top/scan_stitch.tcl flow/lal_top/port_buffers.tcl flow/lal_top/strip_clocks.tcl flow/lal_top/place_repair.tcl flow/common/check_placed.tcl \
   tools/check_constraints.tcl
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP)/synth/lal_top.v $(SDC_lal_top) flow/lal_top/config.mk $(TOP_LANE_VIEWS)
