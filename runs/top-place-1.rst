@@ -21,9 +21,9 @@ Every figure below is an estimate on those views.
    * - top cells after synthesis
      - 20,952 (3,530 registers), ``ROT_POSITIONS`` = 32
    * - placed cells
-     - 24,262, with port, strip, repair and fanout buffers
+     - 24,395, with port, strip, repair and fanout buffers
    * - use of the band (47 rows above the lanes)
-     - 58.7% of the row area
+     - 58.9% of the row area
    * - scan chains
      - 3,388 flops on ``clk_core`` (chain 8), 142 on ``hclk`` (chain 9)
    * - global placement overflow
@@ -66,26 +66,26 @@ Timing
 Setup at the slow corner with placement parasitics and ideal clocks, from
 ``build/lal_top/place/timing.txt``::
 
-   clock clk_core  wns -0.471681 ns tns   -14.864 ns failing 67
-   clock rxclk0    wns 1.336532 ns tns     0.000 ns failing 0
-   clock rxclk1    wns 1.808067 ns tns     0.000 ns failing 0
-   clock rxclk2    wns 1.413576 ns tns     0.000 ns failing 0
-   clock rxclk3    wns 1.382564 ns tns     0.000 ns failing 0
-   clock hclk      wns 1.561117 ns tns     0.000 ns failing 0
+   clock clk_core  wns -0.495775 ns tns   -14.844 ns failing 78
+   clock rxclk0    wns 1.117332 ns tns     0.000 ns failing 0
+   clock rxclk1    wns 1.797491 ns tns     0.000 ns failing 0
+   clock rxclk2    wns 1.151344 ns tns     0.000 ns failing 0
+   clock rxclk3    wns 1.265577 ns tns     0.000 ns failing 0
+   clock hclk      wns 1.104535 ns tns     0.000 ns failing 0
 
 The target at placement is 5% of each period (-0.38 ns on ``clk_core`` and
-the lane clocks, -0.50 ns on ``hclk``). ``clk_core`` misses it by 0.09 ns.
+the lane clocks, -0.50 ns on ``hclk``). ``clk_core`` misses it by 0.12 ns.
 
 Failing paths
 -------------
 
-All 67 failing endpoints are counter flops of the register block for lane 3
+All 78 failing endpoints are counter flops of the register block for lane 3
 (``u_regs.u_core.g_lane[3].*``), reached from ``u_lane3/sts_code_errors``,
 ``sts_disp_errors`` and ``sts_overflows``. The register block sits at the west
 end beside the AHB-Lite pins, so lane 3's Gray counts cross about 3,000 um of
 band (six inverter stages, 0.78 ns) and are then decoded and added in the same
 cycle (2.65 ns of logic). With the lane using its whole output budget this
-leaves -0.47 ns. The lane's output budget (Lane port budgets, section Core
+leaves -0.50 ns. The lane's output budget (Lane port budgets, section Core
 outputs) assumes that every ``sts_*`` output ends in a register above its lane,
 which does not hold for the counts. The fix belongs in the RTL: one register stage on ``sts_*``
 above each lane before the decode, which costs a cycle of count latency and
@@ -111,6 +111,9 @@ Decisions
   ``clk_core`` and ``hclk`` only. Timed on every clock, they gave false paths
   from the lane clocks into ``hclk`` flops (-2.63 ns) that repair then worked
   on.
+* The ports are buffered ahead of global placement and each port net is held
+  on its buffer. Timing-driven placement had replaced the buffers of
+  ``scan_in[7]`` and ``scan_out[6]`` by inverter pairs.
 * Setup is repaired once after placement. Without it, weak cells with slews
   above 1 ns left the merge stage's framing path at -1.41 ns and the core
   reset's recovery at the east readers at -1.93 ns.
@@ -134,6 +137,10 @@ Decisions
      - -0.969 ns
      - -26.1 ns
      - 67
+   * - with setup repair and the port nets held (the flow as committed)
+     - -0.496 ns
+     - -14.8 ns
+     - 78
 
 The region was dropped. Regions are closed to every other cell here, and in
 the flat netlist only the flops carry the module name, so the counters' logic
