@@ -151,8 +151,9 @@ had to stay outside the box and the paths grew.
    Placed top of run top-place-1 as a density map: the four lanes, the band
    above them and the TopMetal1 straps (picture of ``make top-place``).
 
-Not run here: the clock tree (the trunk script ``clock_trunk.tcl`` was run on
-this placement alone, giving 2.40 ns at the slow corner from the pin to the
-last trunk buffer ahead of each lane's tap), routing, hold, sign-off timing with extracted parasitics, the power
-grid and drop analysis, and equivalence of the placed top. The constraint
-check of ``signoff run --early`` passed on the placed DEF.
+Not run here: the clock tree, routing, hold, sign-off timing with extracted
+parasitics, the power grid and drop analysis, and equivalence of the placed
+top. The trunk script ``clock_trunk.tcl`` was run on this placement alone and
+gave 2.40 ns at the slow corner from the pin to the last trunk buffer ahead of
+each lane's tap. ``signoff run --early`` on the placed DEF passed lock,
+constrained, exceptions and sdc, and ``--only crossings`` passed on it.
