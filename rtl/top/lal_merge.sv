@@ -16,6 +16,7 @@ module lal_merge
   output logic [31:0]  merge_is_data,
   output logic [31:0]  merge_close,
   output logic [31:0]  merge_start,
+  output logic [31:0]  merge_before_ctrl,
   output logic         ev_framing_error,
   input  logic [15:0]  head_age,
   input  logic         latency_exempt,
@@ -47,6 +48,7 @@ module lal_merge
   logic [31:0] opens;
   logic [31:0] closes;
   logic [31:0] faults;
+  logic [31:0] ctrl_seen;
   logic [3:0]  youngest;
 
   // lane slots to stream order
@@ -114,6 +116,14 @@ module lal_merge
     end
   end
 
+  // positions with no present control byte at or below them
+  always_comb begin
+    ctrl_seen = present & byte_ctrl;
+    for (int step = 1; step < 32; step = step * 2) begin
+      ctrl_seen = ctrl_seen | (ctrl_seen << step);
+    end
+  end
+
   assign merge_free = !merge_valid || merge_ready;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -125,6 +135,7 @@ module lal_merge
       merge_is_data <= '0;
       merge_close <= '0;
       merge_start <= '0;
+      merge_before_ctrl <= '0;
       ev_framing_error <= 1'b0;
     end else begin
       merge_valid <= group_pop || (merge_valid && !merge_ready);
@@ -138,6 +149,7 @@ module lal_merge
         merge_is_data <= is_data;
         merge_close <= closes;
         merge_start <= opens;
+        merge_before_ctrl <= ~ctrl_seen;
       end
     end
   end

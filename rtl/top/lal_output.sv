@@ -97,6 +97,7 @@ module lal_output (
     end
   end
 
+  // the skid entry copies every window it could have to hold, so that pkt_ready reaches only its valid flag
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid_q <= 1'b0;
@@ -106,18 +107,20 @@ module lal_output (
       skid_sop_q <= 1'b0;
       skid_eop_q <= 1'b0;
     end else begin
-      if (hold_window) begin
-        skid_valid_q <= 1'b1;
+      if (take) begin
         skid_data_q <= window_data;
         skid_be_q <= window_be;
         skid_sop_q <= window_sop;
         skid_pending_q <= window_pending && !release_now;
         skid_eop_q <= window_eop || (window_pending && release_now && release_eop);
-      end else if (load_skid) begin
-        skid_valid_q <= 1'b0;
       end else if (skid_valid_q && skid_pending_q && release_now) begin
         skid_pending_q <= 1'b0;
         skid_eop_q <= skid_eop_q || release_eop;
+      end
+      if (skid_valid_q) begin
+        skid_valid_q <= !main_free;
+      end else begin
+        skid_valid_q <= hold_window;
       end
     end
   end

@@ -9,6 +9,7 @@ module lal_rotator #(
   input  logic [31:0]  merge_is_data,
   input  logic [31:0]  merge_close,
   input  logic [31:0]  merge_start,
+  input  logic [31:0]  merge_before_ctrl,
   output logic         merge_ready,
   input  logic         window_ready,
   output logic         window_valid,
@@ -39,8 +40,18 @@ module lal_rotator #(
     return result;
   endfunction
 
-  function automatic logic [31:0] first_one(input logic [31:0] value);
-    return value & ~below_or(value);
+  function automatic logic several(input logic [31:0] value);
+    logic [31:0] any;
+    logic [31:0] many;
+    any = value;
+    many = '0;
+    for (int width = 32; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        many[i] = many[2 * i] || many[2 * i + 1] || (any[2 * i] && any[2 * i + 1]);
+        any[i] = any[2 * i] || any[2 * i + 1];
+      end
+    end
+    return many[0];
   endfunction
 
   function automatic logic [4:0] position(input logic [31:0] one_hot);
@@ -61,9 +72,12 @@ module lal_rotator #(
   logic         first_q;
   logic         pending_q;
   logic [4:0]   start_q;
+  logic [31:0]  start_mask_q;
+  logic [31:0]  base_mask_q;
   logic [31:0]  live_q;
   logic [255:0] prev_data_q;
   logic [31:0]  prev_is_data_q;
+  logic [31:0]  prev_ctrl_q;
   logic [31:0]  prev_close_q;
   logic [31:0]  prev_start_q;
   logic [3:0]   prev_age_q;
@@ -73,23 +87,21 @@ module lal_rotator #(
   logic                  merge_step;
   logic                  busy_step;
   logic [SHIFT_BITS-1:0] shift;
-  logic [4:0]            base;
   logic [4:0]            landing;
-  logic [31:0]           at_or_above_base;
-  logic [31:0]           merge_before_close;
+  logic [31:0]           landing_mask;
+  logic [31:0]           merge_ctrl;
+  logic [31:0]           lower_mask;
   logic                  close_below_base;
-  logic [31:0]           present_above;
   logic                  nothing_above;
   logic                  close_decides;
   logic [31:0]           busy_close;
   logic [31:0]           busy_start;
-  logic [31:0]           busy_before_close;
+  logic [31:0]           busy_ctrl;
+  logic [31:0]           busy_clip;
   logic [511:0]          pair_data;
   logic [63:0]           pair_be;
   logic [511:0]          shifted_data;
   logic [63:0]           shifted_be;
-  logic [31:0]           landing_mask;
-  logic [31:0]           next_be;
   logic                  has_data;
   logic                  emit;
   logic                  emit_eop;
@@ -99,7 +111,11 @@ module lal_rotator #(
   logic [31:0]           start_mask;
   logic [31:0]           close_mask;
   logic                  opens;
+  logic [31:0]           merge_above_start;
+  logic [31:0]           busy_above_start;
+  logic [31:0]           above_start;
   logic [31:0]           first_start;
+  logic [31:0]           start_grain_mask;
   logic [4:0]            start_position;
   logic                  more_closes;
   logic                  next_busy;
@@ -109,34 +125,29 @@ module lal_rotator #(
   assign busy_step = step && busy_q;
   assign merge_ready = (!window_valid || window_ready) && !busy_q;
 
-  // window base of the open packet
+  // the window starts at the open packet's base, and its first beat holds nothing below the first data byte
   assign shift = SHIFT_BITS'(start_q / 5'(GRAIN));
-  assign base = 5'(shift * GRAIN);
-  assign landing = start_q - base;
+  assign landing = start_q % 5'(GRAIN);
+  assign lower_mask = first_q ? start_mask_q : base_mask_q;
 
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      at_or_above_base[p] = 5'(p) >= base;
-      landing_mask[p] = !first_q || 5'(p) >= landing;
-    end
-  end
+  assign landing_mask = first_q ? 32'hFFFF_FFFF << landing : 32'hFFFF_FFFF;
 
-  // end of the window in a merge step
-  assign merge_before_close = ~(below_or(merge_close) | merge_close);
-  assign close_below_base = |(merge_close & ~at_or_above_base);
-  assign present_above = merge_present & at_or_above_base;
-  assign nothing_above = !(|present_above);
-  assign close_decides = |(first_one(present_above) & merge_close);
+  // while a packet is open its close is the first present control byte
+  assign merge_ctrl = merge_present & ~merge_is_data;
+  assign close_below_base = |(merge_ctrl & ~base_mask_q);
+  assign nothing_above = !(|(merge_present & base_mask_q));
+  assign close_decides = |(merge_ctrl & base_mask_q) && !(|(merge_is_data & base_mask_q & merge_before_ctrl));
 
-  // end of the window in a busy step, which finishes the previous beat
+  // a busy step finishes the previous beat, up to its next control byte
   assign busy_close = prev_close_q & live_q;
   assign busy_start = prev_start_q & live_q;
-  assign busy_before_close = ~(below_or(busy_close) | busy_close);
+  assign busy_ctrl = prev_ctrl_q & live_q;
+  assign busy_clip = ~(below_or(busy_ctrl) | busy_ctrl);
 
   // two-beat window: the previous beat below, the merge register above
   assign pair_data = {merge_data, prev_data_q};
-  assign pair_be[31:0] = busy_q ? prev_is_data_q & busy_before_close : prev_is_data_q;
-  assign pair_be[63:32] = busy_q ? 32'd0 : merge_is_data & merge_before_close;
+  assign pair_be[31:0] = busy_q ? prev_is_data_q & busy_clip : prev_is_data_q;
+  assign pair_be[63:32] = busy_q ? 32'd0 : merge_is_data & merge_before_ctrl;
 
   always_comb begin
     shifted_data = pair_data;
@@ -149,8 +160,14 @@ module lal_rotator #(
     end
   end
 
-  assign next_be = shifted_be[31:0] & landing_mask;
-  assign has_data = |next_be;
+  // found from the masks beside the shifter, to keep the shifter off the control paths
+  always_comb begin
+    if (busy_q) begin
+      has_data = |(prev_is_data_q & busy_clip & lower_mask);
+    end else begin
+      has_data = |(prev_is_data_q & lower_mask) || |(merge_is_data & merge_before_ctrl & ~base_mask_q);
+    end
+  end
 
   // what the step emits and how the packet goes on
   always_comb begin
@@ -174,11 +191,21 @@ module lal_rotator #(
   end
 
   // after a close every remaining start follows it, so the first start is the next packet
-  assign opens = (closes || !open_q) && |start_mask;
-  assign first_start = first_one(start_mask);
+  assign merge_above_start = below_or(merge_start);
+  assign busy_above_start = below_or(busy_start);
+  assign above_start = busy_q ? busy_above_start : merge_above_start;
+  assign first_start = start_mask & ~above_start;
   assign start_position = position(first_start);
-  assign more_closes = closes ? |(close_mask & below_or(close_mask)) : |close_mask;
+  assign opens = (closes || !open_q) && |start_mask;
+  assign more_closes = closes ? several(close_mask) : |close_mask;
   assign next_busy = doubles || (opens && more_closes);
+
+  // positions at or above the landing grain of the first start
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      start_grain_mask[p] = above_start[(p / GRAIN) * GRAIN + GRAIN - 1] || start_mask[(p / GRAIN) * GRAIN + GRAIN - 1];
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,9 +213,12 @@ module lal_rotator #(
       open_q <= 1'b0;
       first_q <= 1'b0;
       start_q <= '0;
+      start_mask_q <= '1;
+      base_mask_q <= '1;
       live_q <= '1;
       prev_data_q <= '0;
       prev_is_data_q <= '0;
+      prev_ctrl_q <= '0;
       prev_close_q <= '0;
       prev_start_q <= '0;
     end else if (step) begin
@@ -197,7 +227,9 @@ module lal_rotator #(
         open_q <= 1'b1;
         first_q <= 1'b1;
         start_q <= start_position;
-        live_q <= below_or(first_start);
+        start_mask_q <= first_start | above_start;
+        base_mask_q <= start_grain_mask;
+        live_q <= above_start;
       end else begin
         open_q <= doubles || (open_q && !closes);
         first_q <= first_q && !emit;
@@ -206,6 +238,7 @@ module lal_rotator #(
       if (merge_step) begin
         prev_data_q <= merge_data;
         prev_is_data_q <= merge_is_data;
+        prev_ctrl_q <= merge_ctrl;
         prev_close_q <= merge_close;
         prev_start_q <= merge_start;
       end
@@ -214,7 +247,7 @@ module lal_rotator #(
 
   // a window whose end is decided by the next present byte waits in the output stage
   assign release_now = merge_step && pending_q && |merge_present;
-  assign release_eop = |(first_one(merge_present) & merge_close);
+  assign release_eop = !(|(merge_is_data & merge_before_ctrl));
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,7 +274,7 @@ module lal_rotator #(
       window_valid <= step && emit;
       if (step && emit) begin
         window_data <= shifted_data[255:0];
-        window_be <= next_be;
+        window_be <= shifted_be[31:0] & landing_mask;
         window_sop <= first_q;
         window_eop <= emit_eop;
         window_pending <= emit_pending;

@@ -104,6 +104,7 @@ module lal_top #(
   logic [31:0]  merge_is_data;
   logic [31:0]  merge_close;
   logic [31:0]  merge_start;
+  logic [31:0]  merge_before_ctrl;
   logic [3:0]   merge_age;
   logic         ev_framing_error;
 
@@ -502,53 +503,55 @@ module lal_top #(
 
   // merge, rotator and output under the packet bus pins
   lal_merge u_merge (
-    .clk_core         (clk_core),
-    .rst_n            (core_rst_n),
-    .head_data        (head_data),
-    .head_ctrl        (head_ctrl),
-    .group_mask       (pop_mask),
-    .group_coding     (group_coding),
-    .group_pop        (group_pop),
-    .merge_ready      (merge_ready),
-    .merge_free       (merge_free),
-    .merge_valid      (merge_valid),
-    .merge_data       (merge_data),
-    .merge_present    (merge_present),
-    .merge_is_data    (merge_is_data),
-    .merge_close      (merge_close),
-    .merge_start      (merge_start),
-    .ev_framing_error (ev_framing_error),
-    .head_age         (head_age),
-    .latency_exempt   (latency_exempt),
-    .merge_age        (merge_age)
+    .clk_core          (clk_core),
+    .rst_n             (core_rst_n),
+    .head_data         (head_data),
+    .head_ctrl         (head_ctrl),
+    .group_mask        (pop_mask),
+    .group_coding      (group_coding),
+    .group_pop         (group_pop),
+    .merge_ready       (merge_ready),
+    .merge_free        (merge_free),
+    .merge_valid       (merge_valid),
+    .merge_data        (merge_data),
+    .merge_present     (merge_present),
+    .merge_is_data     (merge_is_data),
+    .merge_close       (merge_close),
+    .merge_start       (merge_start),
+    .merge_before_ctrl (merge_before_ctrl),
+    .ev_framing_error  (ev_framing_error),
+    .head_age          (head_age),
+    .latency_exempt    (latency_exempt),
+    .merge_age         (merge_age)
   );
 
   lal_rotator #(
     .ROT_POSITIONS (ROT_POSITIONS)
   ) u_rotator (
-    .clk_core       (clk_core),
-    .rst_n          (core_rst_n),
-    .merge_valid    (merge_valid),
-    .merge_data     (merge_data),
-    .merge_present  (merge_present),
-    .merge_is_data  (merge_is_data),
-    .merge_close    (merge_close),
-    .merge_start    (merge_start),
-    .merge_ready    (merge_ready),
-    .window_ready   (window_ready),
-    .window_valid   (window_valid),
-    .window_data    (window_data),
-    .window_be      (window_be),
-    .window_sop     (window_sop),
-    .window_eop     (window_eop),
-    .window_pending (window_pending),
-    .release_now    (release_now),
-    .release_eop    (release_eop),
-    .merge_age      (merge_age),
-    .latency_exempt (latency_exempt),
-    .window_age     (window_age),
-    .release_age    (release_age),
-    .latency_miss   (latency_miss)
+    .clk_core          (clk_core),
+    .rst_n             (core_rst_n),
+    .merge_valid       (merge_valid),
+    .merge_data        (merge_data),
+    .merge_present     (merge_present),
+    .merge_is_data     (merge_is_data),
+    .merge_close       (merge_close),
+    .merge_start       (merge_start),
+    .merge_before_ctrl (merge_before_ctrl),
+    .merge_ready       (merge_ready),
+    .window_ready      (window_ready),
+    .window_valid      (window_valid),
+    .window_data       (window_data),
+    .window_be         (window_be),
+    .window_sop        (window_sop),
+    .window_eop        (window_eop),
+    .window_pending    (window_pending),
+    .release_now       (release_now),
+    .release_eop       (release_eop),
+    .merge_age         (merge_age),
+    .latency_exempt    (latency_exempt),
+    .window_age        (window_age),
+    .release_age       (release_age),
+    .latency_miss      (latency_miss)
   );
 
   lal_output u_output (
