@@ -16,6 +16,10 @@ module lal_reader
   output logic        head_align,
   output logic        head_has_data,
   output logic        head_has_ctrl,
+  output logic        next_valid_hold,
+  output logic        next_valid_pop,
+  output logic        next_align_hold,
+  output logic        next_align_pop,
   output logic [8:0]  entry_count_q,
   output logic        buffer_full,
   output logic        ev_parity_error,
@@ -35,20 +39,27 @@ module lal_reader
   logic        pop_late_q;
 
   logic        push;
-  logic [2:0]  write_index;
+  logic [71:0] kept [DEPTH];
   logic [71:0] shifted [DEPTH];
   logic [2:0]  reserved;
   logic        available;
   logic        credit;
   logic [7:0]  odd_bytes;
 
-  // storage: slot 0 is the reader register, and an arriving entry bypasses empty slots
+  // storage: slot 0 is the reader register, and an arriving entry bypasses empty slots;
+  // both outcomes are formed before the late head_pop picks one
   assign push = rd_valid && active;
-  assign write_index = count_q - {2'd0, head_pop};
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (head_pop && i < DEPTH - 1) begin
+      if (push && count_q == 3'(i)) begin
+        kept[i] = rd_data[71:0];
+      end else begin
+        kept[i] = slot_q[i];
+      end
+      if (push && count_q == 3'(i + 1)) begin
+        shifted[i] = rd_data[71:0];
+      end else if (i < DEPTH - 1) begin
         shifted[i] = slot_q[i + 1];
       end else begin
         shifted[i] = slot_q[i];
@@ -67,11 +78,7 @@ module lal_reader
     end else begin
       count_q <= count_q + {2'd0, push} - {2'd0, head_pop};
       for (int i = 0; i < DEPTH; i++) begin
-        if (push && write_index == 3'(i)) begin
-          slot_q[i] <= rd_data[71:0];
-        end else if (head_pop) begin
-          slot_q[i] <= shifted[i];
-        end
+        slot_q[i] <= head_pop ? shifted[i] : kept[i];
       end
     end
   end
@@ -82,6 +89,16 @@ module lal_reader
   assign head_align = head_valid && head_ctrl[0] && head_data[7:0] == CODE_ALIGN;
   assign head_has_data = head_valid && !(&head_ctrl);
   assign head_has_ctrl = head_valid && |head_ctrl;
+
+  // the head of the next cycle, with and without a pop in this one, so that pops can be decided a cycle ahead
+  function automatic logic is_align(input logic ctrl, input logic [7:0] value);
+    return ctrl && value == CODE_ALIGN;
+  endfunction
+
+  assign next_valid_hold = count_q != 3'd0 || push;
+  assign next_valid_pop = count_q > 3'd1 || push;
+  assign next_align_hold = count_q != 3'd0 ? is_align(slot_q[0][64], slot_q[0][7:0]) : is_align(rd_data[64], rd_data[7:0]);
+  assign next_align_pop = count_q > 3'd1 ? is_align(slot_q[1][64], slot_q[1][7:0]) : is_align(rd_data[64], rd_data[7:0]);
 
   // credit: every entry popped from the lane and not yet taken from the reader has a slot
   assign reserved = count_q + {2'd0, rd_pop} + {2'd0, pop_late_q} + {2'd0, rd_valid};
@@ -135,7 +152,7 @@ module lal_reader
       for (int i = 0; i < DEPTH; i++) begin
         if (latency_exempt) begin
           slot_age_q[i] <= 4'd15;
-        end else if (push && write_index == 3'(i)) begin
+        end else if (push && count_q - {2'd0, head_pop} == 3'(i)) begin
           slot_age_q[i] <= arrival_age;
         end else if (head_pop && i < DEPTH - 1) begin
           slot_age_q[i] <= age_step(slot_age_q[i + 1]);

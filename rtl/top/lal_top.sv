@@ -79,6 +79,10 @@ module lal_top #(
   logic [3:0]   head_align;
   logic [3:0]   head_has_data;
   logic [3:0]   head_has_ctrl;
+  logic [3:0]   next_valid_hold;
+  logic [3:0]   next_valid_pop;
+  logic [3:0]   next_align_hold;
+  logic [3:0]   next_align_pop;
   logic [35:0]  entry_count;
   logic [3:0]   buffer_full;
   logic [3:0]   ev_parity_error;
@@ -391,6 +395,10 @@ module lal_top #(
     .head_align      (head_align[0]),
     .head_has_data   (head_has_data[0]),
     .head_has_ctrl   (head_has_ctrl[0]),
+    .next_valid_hold (next_valid_hold[0]),
+    .next_valid_pop  (next_valid_pop[0]),
+    .next_align_hold (next_align_hold[0]),
+    .next_align_pop  (next_align_pop[0]),
     .entry_count_q   (entry_count[8:0]),
     .buffer_full     (buffer_full[0]),
     .ev_parity_error (ev_parity_error[0]),
@@ -415,6 +423,10 @@ module lal_top #(
     .head_align      (head_align[1]),
     .head_has_data   (head_has_data[1]),
     .head_has_ctrl   (head_has_ctrl[1]),
+    .next_valid_hold (next_valid_hold[1]),
+    .next_valid_pop  (next_valid_pop[1]),
+    .next_align_hold (next_align_hold[1]),
+    .next_align_pop  (next_align_pop[1]),
     .entry_count_q   (entry_count[17:9]),
     .buffer_full     (buffer_full[1]),
     .ev_parity_error (ev_parity_error[1]),
@@ -439,6 +451,10 @@ module lal_top #(
     .head_align      (head_align[2]),
     .head_has_data   (head_has_data[2]),
     .head_has_ctrl   (head_has_ctrl[2]),
+    .next_valid_hold (next_valid_hold[2]),
+    .next_valid_pop  (next_valid_pop[2]),
+    .next_align_hold (next_align_hold[2]),
+    .next_align_pop  (next_align_pop[2]),
     .entry_count_q   (entry_count[26:18]),
     .buffer_full     (buffer_full[2]),
     .ev_parity_error (ev_parity_error[2]),
@@ -463,6 +479,10 @@ module lal_top #(
     .head_align      (head_align[3]),
     .head_has_data   (head_has_data[3]),
     .head_has_ctrl   (head_has_ctrl[3]),
+    .next_valid_hold (next_valid_hold[3]),
+    .next_valid_pop  (next_valid_pop[3]),
+    .next_align_hold (next_align_hold[3]),
+    .next_align_pop  (next_align_pop[3]),
     .entry_count_q   (entry_count[35:27]),
     .buffer_full     (buffer_full[3]),
     .ev_parity_error (ev_parity_error[3]),
@@ -482,6 +502,10 @@ module lal_top #(
     .head_align      (head_align),
     .head_has_data   (head_has_data),
     .head_has_ctrl   (head_has_ctrl),
+    .next_valid_hold (next_valid_hold),
+    .next_valid_pop  (next_valid_pop),
+    .next_align_hold (next_align_hold),
+    .next_align_pop  (next_align_pop),
     .entry_count     (entry_count),
     .buffer_full     (buffer_full),
     .merge_free      (merge_free),
