@@ -18,6 +18,9 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 # shift mode: raw rst_n on every flop, clock gates open
 set_case_analysis 1 [get_ports test_mode]
+# shift mode: the tester holds rst_n released while the chains shift and
+# pulses it only with the clocks stopped
+set_case_analysis 1 [get_ports rst_n]
 
 # port loads and drivers
 set_load 0.010 [all_outputs]
@@ -56,12 +59,6 @@ set_input_delay {*}$core_outside -max 3.0 [get_ports {scan_in[1]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[1]}]
 set_output_delay {*}$core_outside -max 3.5 [get_ports {scan_out[1]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[1]}]
-
-# reset from the tester, on both clocks
-set_input_delay {*}$core_outside -max 3.0 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
-set_input_delay {*}$rx_outside -max 3.0 -add_delay [get_ports rst_n]
-set_input_delay {*}$rx_outside -min 0.0 -add_delay [get_ports rst_n]
 
 # asynchronous input
 # rx_lock has no clock outside and enters a synchronizer.

@@ -28,11 +28,6 @@ name = ["cfg_*", "seq_*", "rd_pop", "scan_en", "scan_in*"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
-name = ["rst_n"]
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
 name = ["sts_*", "rd_data*", "rd_valid", "rd_count*", "scan_out*"]
 output_ns = [0.0, 3.5]
 
@@ -54,12 +49,6 @@ from = ["seq_rx_reset"]
 to = ["u_control.u_rx_reset.*"]
 modes = ["func"]
 reason = "the sequencer's receive reset request asserts the receive reset synchronizer; its other loads, the enables of the applied configuration, are clk_core logic timed by its input budget"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, so the tester's rst_n drives every flop directly while it holds the clocks"
 
 [[crossing]]
 scheme = "synchroniser"
