@@ -36,7 +36,25 @@ result and is given only for reference.
      - not routed
      - not routed
      - as placed, plus tree and hold buffers
+   * - `lal_lane-signoff-1 <lal_lane-signoff-1.rst>`_
+     - lane
+     - final, sign-off groups logic, timing and layout
+     - +1.454
+     - 0
+     - +0.053
+     - routed
+     - 0 (router), DRC deck not run
+     - 155,231 um2 of cells, 34.3%
    * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
+     - lane
+     - check only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `lal_lane-stage-checks <lal_lane-stage-checks.rst>`_
      - lane
      - check only
      -
