@@ -1,17 +1,18 @@
 top-place-1: first floorplan and placement of the top
 =====================================================
 
-The top RTL of commit 0d24bdc was synthesized with the lanes as black boxes and
-placed with the flow of ``flow/lal_top`` on the planned outline of 3,720 x
-1,500 um. Two inputs were not yet in the repository, and stood in for by
-throw-away versions kept outside it: the deskew controller and the sequencer
-(not yet written), and the lane's abstract and timing views (the lane was not
-yet routed). The stand-in abstract has the planned size, the SerDes pins on
-the south edge, every other pin on the north edge and TopMetal1 supply pins.
-The stand-in timing view uses each lane pin's whole budget from the
-specification (outputs 3.792 ns after the lane clock, inputs due 4.292 ns
-before it), so paths across the lane pins read as tight as the budgets allow.
-Every figure below is an estimate on those views.
+The top RTL of commit a30216b, with the sequencer of commit 3f87740, was
+synthesized with the lanes as black boxes and placed by ``make top-place`` on
+the planned outline of 3,720 x 1,500 um. Two inputs were not yet in the
+repository and were stood in for by throw-away versions kept outside it: the
+deskew controller (not yet written, 417 cells in its stand-in) and the lane's
+abstract and timing views (the lane was not yet routed). The stand-in abstract
+has the planned size, the SerDes pins on the south edge, every other pin on the
+north edge and TopMetal1 supply pins. The stand-in timing view uses each lane
+pin's whole budget (Lane port budgets, sections Core inputs and Core outputs):
+outputs 3.792 ns after the lane clock, inputs due 4.292 ns before it. Paths
+across the lane pins therefore read as tight as the budgets allow, and every
+figure below is an estimate on those views.
 
 .. list-table::
    :header-rows: 1
@@ -19,13 +20,13 @@ Every figure below is an estimate on those views.
    * - Figure
      - Value
    * - top cells after synthesis
-     - 20,952 (3,530 registers), ``ROT_POSITIONS`` = 32
+     - 21,034 (3,662 registers), ``ROT_POSITIONS`` = 32
    * - placed cells
-     - 24,395, with port, strip, repair and fanout buffers
+     - 24,661, with port, strip, repair and fanout buffers
    * - use of the band (47 rows above the lanes)
-     - 58.9% of the row area
+     - 60.5% of the row area
    * - scan chains
-     - 3,388 flops on ``clk_core`` (chain 8), 142 on ``hclk`` (chain 9)
+     - 3,520 flops on ``clk_core`` (chain 8), 142 on ``hclk`` (chain 9)
    * - global placement overflow
      - 0.099
 
@@ -33,12 +34,11 @@ Sizing
 ------
 
 The lane synthesizes to 6,725 cells (run lal_lane-place-1), so four lanes and
-this top come to about 47,800 cells, far from the 75,000 of the plan. The top
+this top come to about 48,000 cells, far from the 75,000 of the plan. The top
 was therefore also synthesized at 16 and 8 rotator positions. Fewer positions
 only shrink the rotator, so 32 stays nearest 75,000 and is kept, and the
-planned size is what has to change. The stand-ins for the deskew controller
-and the four sequencers account for 610 of the cells in each row below, so the
-figures rise by what the real units add.
+planned size is what has to change. The deskew stand-in's 417 cells are in
+every row below.
 
 .. list-table::
    :header-rows: 1
@@ -48,17 +48,17 @@ figures rise by what the real units add.
      - registers
      - with four lanes
    * - 32
-     - 20,952
-     - 3,530
-     - 47,852
+     - 21,034
+     - 3,662
+     - 47,934
    * - 16
-     - 19,852
-     - 3,530
-     - 46,752
+     - 20,038
+     - 3,662
+     - 46,938
    * - 8
-     - 18,916
-     - 3,530
-     - 45,816
+     - 19,199
+     - 3,662
+     - 46,099
 
 Timing
 ------
@@ -66,30 +66,71 @@ Timing
 Setup at the slow corner with placement parasitics and ideal clocks, from
 ``build/lal_top/place/timing.txt``::
 
-   clock clk_core  wns -0.495775 ns tns   -14.844 ns failing 78
-   clock rxclk0    wns 1.117332 ns tns     0.000 ns failing 0
-   clock rxclk1    wns 1.797491 ns tns     0.000 ns failing 0
-   clock rxclk2    wns 1.151344 ns tns     0.000 ns failing 0
-   clock rxclk3    wns 1.265577 ns tns     0.000 ns failing 0
-   clock hclk      wns 1.104535 ns tns     0.000 ns failing 0
+   clock clk_core  wns -0.551109 ns tns   -21.223 ns failing 124
+   clock rxclk0    wns 1.116462 ns tns     0.000 ns failing 0
+   clock rxclk1    wns 1.788937 ns tns     0.000 ns failing 0
+   clock rxclk2    wns 1.156427 ns tns     0.000 ns failing 0
+   clock rxclk3    wns 1.251918 ns tns     0.000 ns failing 0
+   clock hclk      wns 1.579696 ns tns     0.000 ns failing 0
 
 The target at placement is 5% of each period (-0.38 ns on ``clk_core`` and
-the lane clocks, -0.50 ns on ``hclk``). ``clk_core`` misses it by 0.12 ns.
+the lane clocks, -0.50 ns on ``hclk``). ``clk_core`` misses it by 0.17 ns;
+the recovery checks of the core reset meet with 0.89 ns to spare.
 
 Failing paths
 -------------
 
-All 78 failing endpoints are counter flops of the register block for lane 3
-(``u_regs.u_core.g_lane[3].*``), reached from ``u_lane3/sts_code_errors``,
-``sts_disp_errors`` and ``sts_overflows``. The register block sits at the west
-end beside the AHB-Lite pins, so lane 3's Gray counts cross about 3,000 um of
-band (six inverter stages, 0.78 ns) and are then decoded and added in the same
-cycle (2.65 ns of logic). With the lane using its whole output budget this
-leaves -0.50 ns. The lane's output budget (Lane port budgets, section Core
-outputs) assumes that every ``sts_*`` output ends in a register above its lane,
-which does not hold for the counts. The fix belongs in the RTL: one register stage on ``sts_*``
-above each lane before the decode, which costs a cycle of count latency and
-nothing else.
+Every failing ``clk_core`` endpoint lies on a path between a lane pin and
+logic of the register block or a sequencer. Grouped by start and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Endpoints
+     - Worst (ns)
+   * - ``u_lane3/sts_code_errors``
+     - ``u_regs.u_core.g_lane[3]`` counters
+     - 16
+     - -0.551
+   * - ``u_lane3/sts_rx_toggle``
+     - ``u_seq3.timer_q``
+     - 6
+     - -0.487
+   * - ``u_lane3/sts_overflows``, ``sts_disp_errors``
+     - ``u_regs.u_core.g_lane[3]`` counters
+     - 24
+     - -0.373
+   * - ``u_lane3/sts_rx_toggle``
+     - ``u_seq3`` reset requests
+     - 2
+     - -0.311
+   * - ``u_regs.u_core.config_q``
+     - ``u_lane3/cfg_protocol``, ``cfg_rate``
+     - 3
+     - -0.266
+   * - lanes 0 to 2, ``sts_*``
+     - their counters
+     - 68
+     - -0.183
+   * - ``u_lane2``, ``u_lane3``, ``rd_count``, ``rd_data``
+     - readers, deskew stand-in, snapshot
+     - 5
+     - -0.192
+
+The register block and the sequencers sit at the west end beside the AHB-Lite
+pins, as the plan places them. A lane output arrives 3.79 ns into the cycle
+(3.98 ns with the late derate), and the counters then decode the Gray count
+and add it in the same cycle (2.65 ns of logic), after up to 3,000 um of band
+for lane 3 (0.8 ns). The sequencer's stop timer does the same with the
+toggle. The lane's output budget assumes a register above the lane, and its
+input budget a flop no more than about 400 um away (Lane port budgets,
+sections Core inputs and Core outputs); neither holds for these units. The fix
+belongs in the RTL: one register stage in the top above each lane for
+``sts_*`` and ``rd_count`` on their way to the register block and the
+sequencer, and for ``cfg_*`` on their way to the lane. Each costs one cycle of
+latency on a status or configuration path, where none is counted.
 
 Decisions
 ---------
@@ -116,12 +157,12 @@ Decisions
   ``scan_in[7]`` and ``scan_out[6]`` by inverter pairs.
 * Setup is repaired once after placement. Without it, weak cells with slews
   above 1 ns left the merge stage's framing path at -1.41 ns and the core
-  reset's recovery at the east readers at -1.93 ns.
+  reset's recovery at the east readers at -1.93 ns (RTL of commit 0d24bdc).
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Run (RTL of commit 0d24bdc unless stated)
      - ``clk_core`` WNS
      - ``clk_core`` TNS
      - failing
@@ -137,10 +178,10 @@ Decisions
      - -0.969 ns
      - -26.1 ns
      - 67
-   * - with setup repair and the port nets held (the flow as committed)
-     - -0.496 ns
-     - -14.8 ns
-     - 78
+   * - the flow as committed, RTL of commit a30216b
+     - -0.551 ns
+     - -21.2 ns
+     - 124
 
 The region was dropped. Regions are closed to every other cell here, and in
 the flat netlist only the flops carry the module name, so the counters' logic
