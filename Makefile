@@ -125,7 +125,8 @@ $(LANE)/equiv/pass: $(LANE)/place/lal_lane.def $(RTL_lal_lane) tools/prove_place
 
 # floorplan and scan targets of the placed lane
 $(LANE)/place/floorplan.pass: $(LANE)/place/lal_lane.def scripts/check_floorplan.py flow/lal_lane/config.mk
-	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(LANE)/place/lal_lane.v --config flow/lal_lane/config.mk
+	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(LANE)/place/lal_lane.v --config flow/lal_lane/config.mk \
+	  $(if $(wildcard build/lal_top/place/lal_top.def),--top-def build/lal_top/place/lal_top.def)
 	touch $@
 
 # checks of every landing; every step runs, also after one has failed

@@ -13,5 +13,16 @@ found all three, beside the utilisation miss that the real layout has::
    MISS: pins: pin rx_data[5] at (378.24, 1311.3), planned on the south edge
    check_floorplan: 5 misses, 4 not on the pending list
 
-The chains, the scan enable tree and the top's lane origins were not damaged
-in this run.
+In a second run the top's placed DEF was given as well, with ``u_lane1``
+moved 0.24 um east, off the 0.48 um pitch::
+
+   MISS: lanes: lane origins [('u_lane0', 29.76), ('u_lane1', 959.76), ('u_lane2', 1889.28), ('u_lane3', 2819.04)], planned (29.76, 959.52, 1889.28, 2819.04)
+   MISS: lanes: u_lane1 at 959.76 7.56, off the 0.48 um pitch or the strip
+
+In a third run the placed netlist lost the scan data connection of one flop
+of chain 0::
+
+   MISS: chains: chain 0 does not run from scan_in[0] to scan_out[0] (last flop u_comma_align.window_q[3]$_DFF_PP0_)
+   MISS: chains: 662 scan flops on no chain, such as ['u_block_decoder.code_error_q$_DFF_PP0_', ...]
+
+The scan enable tree was not damaged in any run.
