@@ -80,3 +80,12 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
+# lane receive reset requests
+# seq_rx_reset is a clk_core flop that asserts a lane's receive reset asynchronously, and the lane releases that
+# reset through its own rxclk synchronizer, so the path into each lane clock is bounded to one core period and
+# hold is not timed
+foreach lane {0 1 2 3} {
+  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rxclk$lane]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rxclk$lane]
+}
