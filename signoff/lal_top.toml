@@ -47,6 +47,26 @@ name = ["pkt_valid", "pkt_data*", "pkt_be*", "pkt_sop", "pkt_eop", "hreadyout", 
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# the three crossings into the lanes end in synchronizers inside the lane, which its own sign-off judges
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane*.rst_n"]
+modes = ["func"]
+reason = "the core reset enters each lane, which releases it through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_lock*"]
+to = ["u_lane*.rx_lock"]
+reason = "the SerDes lock pin passes a strip buffer to its lane, which takes it into clk_core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_seq*.seq_rx_reset"]
+to = ["u_lane*.seq_rx_reset"]
+reason = "the sequencer's request asserts the lane's receive reset asynchronously, and the lane releases it through its own rxclk synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
