@@ -74,11 +74,15 @@ Two things surfaced only with the real views.
      - -0.551 ns
      - +1.117 ns
      - 0
-   * - lane views, as before
-     - +0.649 ns
+   * - lane views, constraints and grid of top-place-1
+     - +0.607 ns
      - -1.334 ns
      - 72
-   * - lane views, receive reset bounded and pairs spaced
+   * - receive reset bounded
+     - +0.649 ns
+     - +3.388 ns
+     - 72
+   * - receive reset bounded and pairs spaced (the lane views written again)
      - +0.948 ns
      - +3.437 ns
      - 0
