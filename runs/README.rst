@@ -45,6 +45,24 @@ result and is given only for reference.
      - routed
      - 0 (router), DRC deck not run
      - 155,231 um2 of cells, 34.3%
+   * - lal_lane-place-2 (no record: RTL of commit 939803c, same flow)
+     - lane
+     - placement
+     - clk_core +1.285, rxclk +2.387
+     - 0
+     - not a result (ideal clocks)
+     - not read
+     - not routed
+     - 140,144 um2 of cells and 250,054 um2 of SRAM, 33.1%
+   * - `top-place-1 <top-place-1.rst>`_
+     - top
+     - placement
+     - clk_core -0.551, rxclk0 to rxclk3 +1.116 or better, hclk +1.580
+     - clk_core -21.223
+     - not a result (ideal clocks)
+     - 0.099
+     - not routed
+     - 60.5% of the band's row area
    * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
      - lane
      - check only
@@ -63,3 +81,29 @@ result and is given only for reference.
      -
      -
      -
+
+Cell counts
+-----------
+
+After the first synthesis of each level (lane in run lal_lane-place-1, top in
+run top-place-1, with a stand-in for the deskew controller):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+     - Planned
+   * - ``lal_lane``
+     - 6,725
+     - 1,411
+     - 15,000
+   * - ``lal_top`` own, ``ROT_POSITIONS`` = 32
+     - 21,034
+     - 3,662
+     - 15,000
+   * - whole design (four lanes and the top)
+     - 47,934
+     - 9,306
+     - 75,000
