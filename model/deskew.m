@@ -1,0 +1,425 @@
+-- Deskew pipeline on clk_core at two lanes, one rule firing per core cycle.
+--
+-- Sizes are scaled down from 256 buffer entries, 128 entries between align
+-- sets and a skew tolerance of 32.  DEPTH keeps twice SPACING.  TOLERANCE is
+-- half of SPACING rather than a quarter, because it must exceed what the
+-- reader pipeline holds behind an align entry (up to five entries) before the
+-- group wait can hold the group at all.  The reader (rd_pop flop, SRAM,
+-- rd_data register, four-entry skid FIFO) keeps its real cycle counts.
+--
+-- One transmitter feeds both lanes and a group runs at one rate, so a sent
+-- entry is written to every up lane in the cycle it is sent, and a lane lags
+-- the transmitter by its skew, fixed until it restarts.  Positions are kept
+-- relative to the transmitter (T): an entry sits at T - offset, and only
+-- T mod SPACING is state.  The line sends at most one entry every second
+-- cycle, which covers the 8b/10b rates.  Gray synchronizer lags are cut to
+-- one cycle each way.
+
+const
+  DEPTH: 24;
+  SPACING: 12;
+  TOLERANCE: 6;
+  FIFO_SIZE: 4;
+  SKEW_MAX: 1;
+  STALE_MARGIN: 2;
+  LINE_RUN: 1;
+  DROP_MAX: 4;
+  OFFSET_MAX: 48;
+  SETS_TO_JOIN: 4;
+
+type
+  lane_index: 0..1;
+  deskew_state: enum { OFF, ACQUIRE, HOLD, GROUP };
+  offset: 0..OFFSET_MAX;
+  lane: record
+    up: boolean;
+    fault_pending: boolean;
+    skew: 0..SKEW_MAX;
+    count: 0..DEPTH;
+    written_last: boolean;
+    popped_last: boolean;
+    pop_request: boolean;
+    sram_stage: boolean;
+    data_stage: boolean;
+    fifo: 0..FIFO_SIZE;
+    state: deskew_state;
+    drops: 0..DROP_MAX;
+    gap_ahead: 0..DEPTH+FIFO_SIZE;
+    dropped_last: boolean;
+  end;
+
+var
+  lanes: array [lane_index] of lane;
+  phase: 0..SPACING-1;
+  sent_run: 0..LINE_RUN;
+  expected: offset;
+  settled_sets: 0..SETS_TO_JOIN;
+
+-- entries of a lane between the transmitter and its reader head
+function chain(i: lane_index): 0..DEPTH+FIFO_SIZE;
+begin
+  return lanes[i].count + (lanes[i].sram_stage ? 1 : 0) + (lanes[i].data_stage ? 1 : 0) + lanes[i].fifo;
+end;
+
+-- the head entry sits at T - head_offset
+function head_offset(i: lane_index): offset;
+begin
+  return lanes[i].skew + chain(i) + lanes[i].drops;
+end;
+
+function head_valid(i: lane_index): boolean;
+begin
+  return lanes[i].up & lanes[i].fifo > 0;
+end;
+
+function head_align(i: lane_index): boolean;
+begin
+  return head_valid(i) & (phase + SPACING - head_offset(i) % SPACING) % SPACING = 0;
+end;
+
+function rd_count(i: lane_index): 0..DEPTH;
+begin
+  return lanes[i].count - (lanes[i].written_last ? 1 : 0);
+end;
+
+-- a full read count or a new overflow count from the writer
+function full(i: lane_index): boolean;
+begin
+  return lanes[i].up & (rd_count(i) = DEPTH | lanes[i].dropped_last);
+end;
+
+-- entries held from the head on: buffer, in flight and skid FIFO
+function held(i: lane_index): 0..DEPTH+FIFO_SIZE;
+begin
+  return rd_count(i) + (lanes[i].sram_stage ? 1 : 0) + (lanes[i].data_stage ? 1 : 0) + lanes[i].fifo;
+end;
+
+-- entries behind the align entry at the head
+function count_behind(i: lane_index): 0..DEPTH+FIFO_SIZE;
+begin
+  return held(i) - 1;
+end;
+
+function distance(a: 0..DEPTH+FIFO_SIZE; b: 0..DEPTH+FIFO_SIZE): 0..DEPTH+FIFO_SIZE;
+begin
+  return a >= b ? a - b : b - a;
+end;
+
+procedure consume(i: lane_index);
+begin
+  assert lanes[i].fifo > 0 "consumed an empty reader";
+  if !isundefined(lanes[i].gap_ahead) then
+    assert lanes[i].gap_ahead > 0 "overflow gap reached the reader before the lane was taken down";
+    lanes[i].gap_ahead := lanes[i].gap_ahead - 1;
+  endif;
+  lanes[i].fifo := lanes[i].fifo - 1;
+end;
+
+procedure take_down(i: lane_index);
+begin
+  lanes[i].up := false;
+  lanes[i].fault_pending := false;
+  undefine lanes[i].skew;
+  lanes[i].count := 0;
+  lanes[i].written_last := false;
+  lanes[i].popped_last := false;
+  lanes[i].pop_request := false;
+  lanes[i].sram_stage := false;
+  lanes[i].data_stage := false;
+  lanes[i].fifo := 0;
+  lanes[i].state := OFF;
+  lanes[i].drops := 0;
+  undefine lanes[i].gap_ahead;
+  lanes[i].dropped_last := false;
+end;
+
+procedure cycle(send: boolean; credit: boolean; stop: array [lane_index] of boolean;
+                start: array [lane_index] of boolean; new_skew: array [lane_index] of 0..SKEW_MAX);
+var
+  in_group: array [lane_index] of boolean;
+  members: 0..2;
+  ready: boolean;
+  any_align: boolean;
+  all_align: boolean;
+  acquiring: boolean;
+  group_behind: 0..DEPTH+FIFO_SIZE;
+  group_held: 0..DEPTH+FIFO_SIZE;
+  smallest: 0..DEPTH+FIFO_SIZE;
+  largest: 0..DEPTH+FIFO_SIZE;
+  holders: 0..2;
+  pop_group: boolean;
+  set_passed: boolean;
+  next_state: array [lane_index] of deskew_state;
+  delivered: offset;
+  events: boolean;
+  fault_before: array [lane_index] of boolean;
+  popped_before: boolean;
+  dropped: boolean;
+begin
+  members := 0;
+  ready := true;
+  any_align := false;
+  all_align := true;
+  acquiring := false;
+  holders := 0;
+  pop_group := false;
+  set_passed := false;
+  group_behind := DEPTH + FIFO_SIZE;
+  group_held := DEPTH + FIFO_SIZE;
+  smallest := DEPTH + FIFO_SIZE;
+  largest := 0;
+  for i: lane_index do
+    fault_before[i] := lanes[i].fault_pending;
+    next_state[i] := lanes[i].state;
+  endfor;
+
+  -- full buffer or overflow: lane leaves and is faulted
+  for i: lane_index do
+    if full(i) & lanes[i].state != OFF then
+      cover "fault on an overflow below a full count" rd_count(i) < DEPTH;
+      next_state[i] := ACQUIRE;
+      lanes[i].fault_pending := true;
+    endif;
+  endfor;
+
+  for i: lane_index do
+    in_group[i] := lanes[i].up & lanes[i].state = GROUP & next_state[i] = GROUP;
+    if in_group[i] then
+      members := members + 1;
+      ready := ready & head_valid(i);
+      any_align := any_align | head_align(i);
+      all_align := all_align & head_align(i);
+    endif;
+    if lanes[i].up & lanes[i].state = ACQUIRE then
+      acquiring := true;
+    endif;
+  endfor;
+  ready := ready & members > 0;
+
+  -- a holder whose set the group has already passed acquires again at once
+  for i: lane_index do
+    if in_group[i] & held(i) < group_held then
+      group_held := held(i);
+    endif;
+  endfor;
+  for i: lane_index do
+    if members > 0 & lanes[i].up & lanes[i].state = HOLD & next_state[i] = HOLD
+       & count_behind(i) > group_held + STALE_MARGIN then
+      next_state[i] := ACQUIRE;
+      consume(i);
+    endif;
+  endfor;
+
+  -- acquire
+  for i: lane_index do
+    if lanes[i].up & lanes[i].state = ACQUIRE & head_valid(i) then
+      if head_align(i) then
+        next_state[i] := HOLD;
+      else
+        consume(i);
+      endif;
+    endif;
+  endfor;
+
+  -- group advance
+  if members > 0 then
+    if ready & credit & any_align & !all_align then
+      -- alignment loss; with two lanes every mismatch is a tie
+      for i: lane_index do
+        if in_group[i] then
+          next_state[i] := ACQUIRE;
+        endif;
+      endfor;
+    elsif ready & credit then
+      if all_align then
+        for i: lane_index do
+          if in_group[i] & count_behind(i) < group_behind then
+            group_behind := count_behind(i);
+          endif;
+        endfor;
+      endif;
+      if !(all_align & acquiring & group_behind <= TOLERANCE) then
+        pop_group := true;
+        set_passed := all_align;
+      else
+        cover "group waits for a late lane" true;
+      endif;
+    endif;
+  endif;
+
+  if pop_group then
+    delivered := OFFSET_MAX;
+    for i: lane_index do
+      if in_group[i] then
+        delivered := head_offset(i);
+      endif;
+    endfor;
+    if !isundefined(expected) then
+      assert delivered = expected "group skipped or repeated a stream position";
+    endif;
+    for i: lane_index do
+      if in_group[i] then
+        assert head_offset(i) = delivered "group beat merges different stream positions";
+        consume(i);
+      endif;
+    endfor;
+    -- holders at this set join or go back to acquire
+    if set_passed then
+      for i: lane_index do
+        if lanes[i].up & lanes[i].state = HOLD & next_state[i] = HOLD then
+          if distance(count_behind(i), group_behind) <= TOLERANCE then
+            assert head_offset(i) = delivered "lane joined at another align set";
+            cover "lane joins a running group" true;
+            next_state[i] := GROUP;
+          else
+            next_state[i] := ACQUIRE;
+          endif;
+          consume(i);
+        endif;
+      endfor;
+    endif;
+    expected := delivered - 1;
+  endif;
+
+  -- forming a group when it is empty
+  if members = 0 then
+    for i: lane_index do
+      if lanes[i].up & lanes[i].state = HOLD & next_state[i] = HOLD then
+        holders := holders + 1;
+        if count_behind(i) < smallest then
+          smallest := count_behind(i);
+        endif;
+        if count_behind(i) > largest then
+          largest := count_behind(i);
+        endif;
+      endif;
+    endfor;
+    if holders > 0 & (!acquiring | largest > TOLERANCE) then
+      undefine expected;
+      for i: lane_index do
+        if lanes[i].up & lanes[i].state = HOLD & next_state[i] = HOLD then
+          if count_behind(i) - smallest <= TOLERANCE then
+            if !isundefined(expected) then
+              assert head_offset(i) = expected "group formed across different align sets";
+            endif;
+            expected := head_offset(i);
+            next_state[i] := GROUP;
+          else
+            next_state[i] := ACQUIRE;
+            consume(i);
+          endif;
+        endif;
+      endfor;
+    endif;
+  endif;
+
+  -- readers, read ports and writers
+  for i: lane_index do
+    if lanes[i].up then
+      lanes[i].fifo := lanes[i].fifo + (lanes[i].data_stage ? 1 : 0);
+      lanes[i].data_stage := lanes[i].sram_stage;
+      popped_before := lanes[i].popped_last;
+      lanes[i].sram_stage := lanes[i].pop_request & rd_count(i) > 0;
+      lanes[i].popped_last := lanes[i].sram_stage;
+      lanes[i].pop_request := next_state[i] != OFF
+        & lanes[i].fifo + (lanes[i].data_stage ? 1 : 0) + (lanes[i].sram_stage ? 1 : 0) < FIFO_SIZE;
+      lanes[i].written_last := false;
+      dropped := send & lanes[i].count + (popped_before ? 1 : 0) >= DEPTH;
+      if send & !dropped then
+        lanes[i].count := lanes[i].count + 1;
+        lanes[i].written_last := true;
+      endif;
+      if lanes[i].sram_stage then
+        lanes[i].count := lanes[i].count - 1;
+      endif;
+
+      -- the writer sees the read pointer a cycle late, so it can drop below a full rd_count
+      lanes[i].dropped_last := dropped;
+      if dropped then
+        if isundefined(lanes[i].gap_ahead) then
+          lanes[i].gap_ahead := chain(i);
+        endif;
+        assert lanes[i].drops < DROP_MAX "lane not taken down after overflow";
+        lanes[i].drops := lanes[i].drops + 1;
+      endif;
+      lanes[i].state := next_state[i];
+    endif;
+  endfor;
+
+  -- transmitter
+  if send then
+    phase := (phase + 1) % SPACING;
+    sent_run := sent_run + 1;
+    if !isundefined(expected) then
+      assert expected < OFFSET_MAX "expected offset out of range";
+      expected := expected + 1;
+    endif;
+  else
+    sent_run := 0;
+  endif;
+
+  -- clock stops, faults and restarts
+  events := !credit;
+  for i: lane_index do
+    if lanes[i].up & (stop[i] | fault_before[i]) then
+      take_down(i);
+      events := true;
+    elsif !lanes[i].up & start[i] then
+      lanes[i].up := true;
+      lanes[i].skew := new_skew[i];
+      lanes[i].state := ACQUIRE;
+      events := true;
+    endif;
+  endfor;
+  if !lanes[0].up & !lanes[1].up | lanes[0].state != GROUP & lanes[1].state != GROUP then
+    undefine expected;
+  endif;
+
+  -- align sets sent since the last restart, fault or credit stall
+  if events then
+    settled_sets := 0;
+  elsif send & phase = 0 & settled_sets < SETS_TO_JOIN then
+    settled_sets := settled_sets + 1;
+  endif;
+end;
+
+startstate "reset"
+  for i: lane_index do
+    take_down(i);
+  endfor;
+  phase := 0;
+  sent_run := 0;
+  undefine expected;
+  settled_sets := 0;
+endstartstate;
+
+ruleset send: boolean; credit: boolean;
+        stop0: boolean; stop1: boolean; start0: boolean; start1: boolean;
+        skew0: 0..SKEW_MAX; skew1: 0..SKEW_MAX do
+  rule "core cycle"
+    (send -> sent_run < LINE_RUN)
+    & (stop0 -> lanes[0].up) & (stop1 -> lanes[1].up)
+    & (start0 -> !lanes[0].up) & (start1 -> !lanes[1].up)
+    & (skew0 != 0 -> start0) & (skew1 != 0 -> start1)
+  ==>
+  var
+    stop: array [lane_index] of boolean;
+    start: array [lane_index] of boolean;
+    new_skew: array [lane_index] of 0..SKEW_MAX;
+  begin
+    stop[0] := stop0;
+    stop[1] := stop1;
+    start[0] := start0;
+    start[1] := start1;
+    new_skew[0] := skew0;
+    new_skew[1] := skew1;
+    cycle(send, credit, stop, start, new_skew);
+  endrule;
+endruleset;
+
+invariant "lanes rejoin within a few align sets once nothing changes"
+  settled_sets = SETS_TO_JOIN
+  -> forall i: lane_index do lanes[i].up -> lanes[i].state = GROUP endforall;
+
+liveness "every up lane can reach the group"
+  forall i: lane_index do lanes[i].up -> lanes[i].state = GROUP endforall;
