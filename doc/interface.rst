@@ -7,8 +7,8 @@ reset, and the scan ports. Inside, the top meets its four lane partitions at
 their north edges. The design behind these interfaces is in the Hauerite-LAL
 specification.
 
-Outcomes marked *proposed* are the current choice of the register and
-datapath design and may still change. Everything else is fixed.
+Outcomes marked *proposed* are not yet settled by the RTL and may still
+change. Everything else is fixed.
 
 Top-level ports
 ---------------
@@ -330,7 +330,7 @@ its internal vectors. Only clk_core signals cross the lane's north edge.
      - ``clk_core``
      - north
      - output 3.5 ns
-     - read-data register (E1)
+     - read-data register (E1), meaningful only with ``rd_valid``
    * - ``rd_valid``
      - out
      - 1
@@ -363,23 +363,60 @@ its internal vectors. Only clk_core signals cross the lane's north edge.
 Lane budgets are set at the lane's own pins for timing the lane alone, and
 their derivation is in the Hauerite-LAL specification, section Port budgets.
 Every clk_core output of the lane comes from a flop in the lane. The
-configuration inputs are loaded into the applied copy only while
-``seq_rx_reset`` is 1.
+configuration inputs are loaded into the applied copy in every clk_core cycle
+while ``seq_rx_reset`` is 1. The applied copy resets to 8b/10b, Fibre Channel
+and rate code 0.
 
 Read port timing
 ~~~~~~~~~~~~~~~~
 
 When ``rd_pop`` is high in cycle t, SRAM port B samples the head address at
-the edge that ends cycle t (E0), and ``rd_data`` and ``rd_valid`` are loaded at
-the next edge (E1). ``rd_count`` shows the pop one cycle after it. A pop does
-nothing when ``rd_count`` is 0 or while ``seq_rd_clear`` is 1. A write of the
-lane shows in ``rd_count`` a few cycles later, after the Gray synchronizer.
-While the buffer holds 256 entries the writer drops new entries and counts
-each in ``sts_overflows``.
+the edge that ends cycle t (E0), ``rd_count`` shows the pop at that edge, and
+``rd_data`` and ``rd_valid`` are loaded at the next edge (E1). ``rd_valid`` is
+high for one cycle for each accepted pop. ``rd_data`` loads the SRAM output in
+every cycle and holds the last popped entry, so it has a meaning only with
+``rd_valid``, and in four-state simulation it is unknown until the first pop.
+A pop does nothing when ``rd_count`` is 0 or while ``seq_rd_clear`` is 1. A
+pop accepted in the cycle before ``seq_rd_clear`` rises still completes.
 
-The error and overflow counts advance by at most one in each rxclk cycle, so
-one Gray step at a time crosses into clk_core. The registers turn the steps
-into the saturating counters of ``LANE_ERRORS`` and ``LANE_EVENTS``.
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Latency
+   * - 8b/10b word holding an entry's last byte
+     - SRAM write edge
+     - 11 rxclk edges, 12 when the entry passes the pending slot
+   * - 64b/66b word completing a block
+     - SRAM write edge
+     - 5 or 6 rxclk edges
+   * - SRAM write edge
+     - ``rd_count``
+     - 4th clk_core edge after it, 5th when a synchronizer resolves late
+   * - ``rd_pop`` high in cycle t
+     - ``rd_count``
+     - E0, the edge that ends cycle t
+   * - ``rd_pop`` high in cycle t
+     - ``rd_data``, ``rd_valid``
+     - E1, one edge after E0
+
+``seq_rd_clear`` zeroes ``rd_count``, the read pointer, its Gray copy and the
+read side's copy of the write pointer. The input of the write-pointer
+synchronizer is held at zero only by the receive reset, so ``seq_rd_clear``
+and ``seq_rx_reset`` must be asserted together, and the clear must be
+released no later than the receive reset.
+
+The writer judges the buffer full from a copy of the read pointer that lags
+by a few rxclk cycles, so it can drop an entry while ``rd_count`` shows fewer
+than 256. Every dropped entry is counted in ``sts_overflows``.
+
+Every code or disparity error counts one. A Gray count steps at most once in
+each rxclk cycle, so one Gray step at a time crosses into clk_core. A word
+can hold up to four errors, and the steps still to be taken wait in a backlog
+that saturates at 15, so a count is exact only while its backlog stays
+within 15. The registers turn the steps into the saturating counters of
+``LANE_ERRORS`` and ``LANE_EVENTS``.
 
 SerDes words
 ------------
@@ -395,16 +432,21 @@ not yet stable at the new rate. The recovered clock may stop at any time.
 A 10-bit symbol is ``abcdei fghj`` with bit a received first. The comma
 detector searches for the comma (``abcdeif`` = 0011111 or 1100000, as in
 K28.5) at all 10 positions across the previous word's last bits and the
-current word. The symbol boundary moves to every comma found, the first comma
-after reset sets it, and ``sts_aligned`` is set once a comma has been seen.
+current word. The symbol boundary moves to every comma found, and when one
+word holds commas at several offsets the earliest sets it. A move of the
+boundary can corrupt one symbol. Nothing is written and no error is counted
+before the first comma after reset, and ``sts_aligned`` is set once a comma
+has been seen. The bytes of the comma's word that come before the comma are
+written.
 
-Four decoders follow, one per symbol of the word. Running disparity starts
-negative after reset. A symbol of the wrong disparity is a disparity error,
-and the running disparity continues from the received symbol. A symbol that
-is not a valid 10-bit code is a code error. Either error turns the byte into
-``CODE_ERROR``. A word with one or more code errors adds one to the code
-error count, and likewise for disparity errors (*proposed*, because a Gray
-count can take one step in each rxclk cycle).
+Four decoders follow, one per symbol of the word. Running disparity is held
+negative until the word that holds the first comma, so a first comma of
+positive disparity reports one disparity error. After every symbol, an
+invalid one included, the running disparity follows the ones count of each
+sub-block. A symbol that is not a valid 10-bit code is a code error, and a
+valid symbol of the wrong disparity is a disparity error. A code error is
+never also a disparity error. Either error turns the byte into
+``CODE_ERROR`` and counts one.
 
 .. list-table::
    :header-rows: 1
@@ -423,16 +465,19 @@ count can take one step in each rxclk cycle).
    * - K29.7
      - ``CODE_END``
    * - any other K character
-     - ``CODE_ERROR``
+     - ``CODE_ERROR``, not counted
    * - K28.5 K28.3 K28.3 K28.3
      - align set, four ``CODE_ALIGN`` bytes starting a new entry
    * - K28.5 K28.0 K28.0 K28.0
      - skip set, dropped
 
 A set is recognised from its first two symbols at any symbol position, and
-the four symbols form the set. A data character between packets is a data
-byte and opens a packet with a framing error, so the link sends K28.5 alone
-between packets.
+both must be free of errors. The next two symbols belong to the set whatever
+they are, and their errors are still counted. No new set can start inside a
+set. A data character between packets is a data byte and opens a packet with
+a framing error, so the link sends K28.5 alone between packets. A Fibre
+Channel idle primitive (K28.5 D21.4 D21.5 D21.5) would decode as
+``CODE_IDLE`` and three data bytes.
 
 64b/66b lanes (rate code 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -443,16 +488,21 @@ data block and (1, 0) a control block, and the other two values are invalid.
 
 While unlocked, the gearbox slips one bit on each invalid header. Lock is
 taken after 64 consecutive valid headers. Once locked, 16 invalid headers
-within 64 blocks lose the lock and slipping starts again. ``sts_aligned`` is
-the block lock.
+within one window of 64 blocks lose the lock and slipping starts again. The
+windows are counted from the lock and do not overlap. ``sts_aligned`` is the
+block lock.
 
 The descrambler is the self-synchronising x^58 + x^39 + 1 over the 64 payload
 bits of every block in arrival order (payload bit k is block bit k + 2), with
 out[n] = in[n] ^ in[n-39] ^ in[n-58] on the received bits. Payload byte i is
 payload bits 8i to 8i+7, least significant bit first.
 
-Each block becomes one entry, and blocks are not written while unlocked. The
-type byte of a control block is payload byte 0.
+Each block becomes one entry. Whether a block is written depends on the
+lock state before it, so the block whose header is the 64th valid one takes
+the lock but is not written. The block that loses the lock is written as
+eight ``CODE_ERROR`` with one code error, then one bit is slipped, and the
+block extracted in a slip cycle is dropped. The descrambler runs on every
+block, written or not. The type byte of a control block is payload byte 0.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +513,7 @@ type byte of a control block is payload byte 0.
      - payload bytes 0 to 7 as data
    * - type 0x1E
      - eight 7-bit control characters, each 0x00 as ``CODE_IDLE`` and any
-       other value as ``CODE_ERROR``
+       other value as ``CODE_ERROR``, not counted
    * - type 0x78
      - ``CODE_START``, then payload bytes 1 to 7 as data
    * - types 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF (k = 0 to 7)
@@ -525,9 +575,11 @@ every beat sent holds at least one data byte (*proposed*).
 
 While ``pkt_ready`` is high, each beat loads the output register at most 6
 core cycles after the SRAM read of the entry that completes it, for packets
-of at least 64 data bytes. The last beat of a packet is complete only when
-the byte that closes the packet has been read, so it waits for the link to
-deliver that byte. When every lane leaves the group, an open packet stays
+of at least 64 data bytes. Back-to-back shorter packets read from a backlog
+can take 7 cycles (40-byte packets give six output beats from four merged
+beats), and their bound is open. The last beat of a packet is complete only
+when the byte that closes the packet has been read, so it waits for the link
+to deliver that byte. When every lane leaves the group, an open packet stays
 open, and its last beat waits for the next present byte.
 
 The lane buffers hold 256 entries, which last 436 core cycles at
