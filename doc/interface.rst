@@ -403,7 +403,7 @@ pop accepted in the cycle before ``seq_rd_clear`` rises still completes.
 
 ``seq_rd_clear`` zeroes ``rd_count``, the read pointer, its Gray copy and the
 read side's copy of the write pointer. The input of the write-pointer
-synchronizer is held at zero only by the receive reset, so ``seq_rd_clear``
+synchronizer is held at zero by the receive reset, so ``seq_rd_clear``
 and ``seq_rx_reset`` must be asserted together, and the clear must be
 released no later than the receive reset.
 
@@ -616,29 +616,37 @@ word addresses read 0 and ignore writes, with OKAY and no wait state.
      - none, ignored
      - OKAY
    * - read of ``GROUP``, ``LANE_STATUS``, ``LANE_ERRORS``, ``LANE_EVENTS``
-     - until the clk_core snapshot has arrived
+     - 9 to 10
      - ERROR
    * - write of ``LANE_CMD`` with bit 0 at 0
-     - one, then ignored (*proposed*)
+     - one, then ignored
      - OKAY
    * - write of ``LANE_CMD`` with bit 0 at 1
-     - until the core side has acted
+     - 9 to 10
      - ERROR
    * - write of ``LANE_ERRORS``, ``LANE_EVENTS``
-     - until the core side has cleared (*proposed*)
+     - 9 to 10
      - ERROR
 
-Reads and commands that need the core side pass a four-phase handshake in
-each direction. The number of wait states depends on both clocks and is not
-fixed, so a master waits for ``hreadyout``. ``hrdata`` is valid in the cycle
-that ends a read data phase with OKAY.
+Reads, commands and clears that need the core side pass a four-phase
+handshake in each direction. They take more than 10 wait states while a
+previous handshake is still finishing, so a master waits for ``hreadyout``.
+The bus side answers three hclk cycles after the clk_core snapshot arrives,
+so a core reset that races the capture gives ERROR rather than corrupt data.
+An access issued while the core side is seen in reset gets the two-cycle
+ERROR at once, and one during which ``rst_n`` asserts ends in ERROR after some
+wait states. ``hrdata`` is valid in the cycle that ends a read data phase with
+OKAY. In pipelined transfers the next address phase is sampled at the edge
+that ends the wait states.
 
 A configuration write completes at once on hclk and is carried to the
-clk_core copy by a handshake, which follows within about 10 cycles of each
-clock. The fields of one write arrive together. If a register is written again
-before the previous value has crossed, the last value written always arrives
-and an earlier one may never reach the core side. A read that follows a write
-of the same register returns the written value.
+clk_core copy by a handshake. It reaches the copy about 4 clk_core cycles
+after its data phase, and up to 12 while another transfer is in flight. The
+20-bit copy of the four ``LANE_CFG`` registers updates at one clk_core edge,
+and a lane applies what the copy holds at its release. If a register is
+written again before the previous value has crossed, only the last value
+written is sure to arrive. A read that follows a write of the same register
+returns the written value.
 
 The core side counts as in reset while ``rst_n``, synchronized into hclk, is
 low. That view lags the port by two to three hclk cycles at each edge.
@@ -740,9 +748,11 @@ leaves it. ``IRQ_ENABLE`` has the same bits. ``irq`` is the OR of
 ``IRQ_STATUS & IRQ_ENABLE``, registered on hclk, so it follows a change of
 either register one hclk cycle later. Events are made on clk_core and reach
 ``IRQ_STATUS`` a few hclk cycles later. Events of one bit that arrive before
-the bit is cleared leave it set once, and no event is lost on the way
-(*proposed*). The
-counters in ``LANE_EVENTS`` and ``GROUP`` give the numbers.
+the bit is cleared leave it set once. An event on its way to hclk when
+``hresetn`` asserts is delivered again after the reset, and events waiting
+on the core side when the configuration is reloaded after ``rst_n`` are lost
+(see Resets). No other event is lost on the way (*proposed*). The counters
+in ``LANE_EVENTS`` and ``GROUP`` give the numbers.
 
 GROUP
 ~~~~~
@@ -788,7 +798,8 @@ LANE_CFG
      - 0
 
 Coding, protocol and rate take effect at the lane's next restart. The enable
-acts at once through the sequencer.
+acts at once through the sequencer. Bits [5:4] and [2:0] read back, and the
+other bits read 0.
 
 LANE_CMD
 ~~~~~~~~
@@ -859,11 +870,11 @@ LANE_ERRORS and LANE_EVENTS
      - overflows (entries dropped on a full buffer)
 
 Every counter saturates at its largest value. A write of any value clears
-every counter of the register (*proposed*). The counters live on clk_core and
-are reset by ``rst_n``. While a lane is DOWN the core side takes no count from
-that lane's Gray counts, and it starts again from zero at release, because
-the receive reset clears the lane's counts at once and a synchronizer could
-catch them part way (*proposed*).
+every counter of the register. The counters live on clk_core and are reset
+by ``rst_n``. While a lane is DOWN the core side takes no count from that
+lane's Gray counts, and it starts again from zero at release, because the
+receive reset clears the lane's counts at once and a synchronizer could catch
+them part way.
 
 Requests that meet
 ------------------
@@ -883,9 +894,9 @@ Requests that meet
        DOWN in one cycle
      - one entry into DOWN, one restart counted, one lane-down event
      - fixed
-   * - a restart command while the lane is DOWN
-     - no effect, nothing counted
-     - proposed
+   * - a restart command or a deskew fault while the lane is DOWN
+     - no effect, nothing counted, and the DOWN time is not restarted
+     - fixed
    * - a counter read meeting its increment
      - the snapshot is taken at one clk_core edge and holds the value before
        that edge's increment. The increment is not lost and shows in the next
@@ -894,7 +905,7 @@ Requests that meet
    * - a write-clear meeting an increment
      - the clear acts at one clk_core edge, and an increment at that same
        edge is lost. Later increments count from zero.
-     - proposed
+     - fixed
    * - a status read in the cycle the status changes
      - the old or the new value. Every field of one register comes from one
        snapshot edge. Two registers read one after the other come from
@@ -903,7 +914,13 @@ Requests that meet
    * - a write of 1 to an ``IRQ_STATUS`` bit in the hclk cycle its event
        arrives
      - the bit stays set
-     - proposed
+     - fixed
+   * - a read of a register right after a write of it
+     - the written value
+     - fixed
+   * - a pipelined transfer behind one with wait states
+     - its address phase is sampled at the edge that ends the wait states
+     - fixed
    * - events of two lanes, or of two kinds, in one cycle
      - each sets its own bit. The order in which bits appear is free.
      - fixed
@@ -922,7 +939,8 @@ Requests that meet
        lanes that stay
      - proposed
    * - a command or clear in flight when ``hresetn`` or ``rst_n`` asserts
-     - done once or not at all. After ``rst_n`` the access ends with ERROR.
+     - done once or not at all. When ``rst_n`` asserts the access ends with
+       ERROR after some wait states.
      - proposed
 
 Resets
@@ -940,17 +958,20 @@ Reset of one domain alone
    into DOWN raises no lane-down event. The hclk side keeps running. Its
    configuration, ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values, and
    accesses that need the core side get ERROR, including one that was waiting
-   when the reset came. When the hclk side sees the core out of reset it
-   carries every ``LANE_CFG`` to the core side again, and enabled lanes come
-   up through the sequencer.
+   when the reset came, until the hclk side sees the core up 2 to 3 hclk
+   cycles after release. The core copy of every ``LANE_CFG`` is then reloaded,
+   about 11 clk_core cycles after release and so inside the 32-cycle DOWN,
+   and enabled lanes come up through the sequencer. Events waiting on the
+   core side at the reload are lost.
 
 ``hresetn`` alone
    Every hclk flop resets. ``LANE_CFG``, ``IRQ_STATUS`` and ``IRQ_ENABLE``
    read 0 and ``irq`` is 0. The core side and the datapath keep running with
-   their copies until the hclk side carries the reset values across after
-   ``hresetn`` ends. Every lane is then disabled and taken down, which counts
-   a restart and sets the lane-down bits, while ``irq`` stays low because
-   ``IRQ_ENABLE`` is 0 (*proposed*).
+   their copies until ``hresetn`` ends. About 7 clk_core cycles after release
+   the core copy returns to the reset values, so every lane is disabled and
+   taken down, which counts a restart and sets the lane-down bits, while
+   ``irq`` stays low because ``IRQ_ENABLE`` is 0. An event on its way to hclk
+   when ``hresetn`` asserted is delivered again after the reset.
 
 Lane receive reset alone
    The sequencer takes one lane DOWN. Every rxclk flop of that lane resets
@@ -991,13 +1012,12 @@ No port accepts a transfer while the logic behind it is in reset.
      - unaffected
      - pops ignored (``seq_rd_clear`` 1)
 
-The slave's own reset is released through a synchronizer two hclk edges
-after ``hresetn`` rises. A transfer whose address phase ends at one of those
-two edges is not taken (``hreadyout`` stays 1 and nothing is written), so a
-master starts its first transfer at the third edge or later (*proposed*).
-With ``test_mode`` at 1 the raw ``hresetn`` is used instead. An access that
-needs the core side in the first two to three hclk cycles after ``rst_n``
-rises can still get ERROR. A later one waits for the core side, whose reset
+The slave takes ``hresetn`` without a synchronizer. It is asserted
+asynchronously and must be released synchronously to ``hclk``, as is usual
+for AMBA, and it is timed as an hclk input with the AHB-Lite input budget. A
+transfer in the first hclk cycle after ``hresetn`` rises is taken. An access
+that needs the core side in the first two to three hclk cycles after
+``rst_n`` rises gets ERROR. A later one waits for the core side, whose reset
 synchronizers release two clk_core edges after ``rst_n`` rises.
 
 Minimum lengths
@@ -1015,17 +1035,14 @@ reset before it ends.
      - What it must cover
    * - ``rst_n``
      - 8 clk_core cycles (60.1 ns)
-     - The hclk side must see it through its two-flop synchronizer, so that
-       it ends waiting accesses and sends the configuration again afterwards.
-       That takes at most three hclk cycles (30 ns). The lanes need no share
-       of it, because the sequencer then holds every receive side in reset
-       for at least 32 more core cycles (see below).
+     - The hclk side must see it through its synchronizer and withdraw its
+       request, which takes about 23 ns. The lanes need no share of it,
+       because the sequencer then holds every receive side in reset for at
+       least 32 more core cycles (see below).
    * - ``hresetn``
      - 4 hclk cycles (40 ns)
-     - The core side of each handshake must see the request withdrawn and
-       drop its acknowledge before the hclk side starts a new handshake. That
-       takes at most three clk_core cycles through the synchronizer and one
-       for the acknowledge flop, 30.1 ns.
+     - Under 10 ns is needed, because the hclk flops take the reset
+       directly.
    * - lane receive reset
      - 32 clk_core cycles (240.6 ns), the DOWN minimum
      - The core-side synchronizers of ``sts_rx_up``, ``sts_rx_toggle`` and
@@ -1035,15 +1052,16 @@ reset before it ends.
        (26.5625 MHz). The release then needs two rxclk edges, up to 75.3 ns,
        which falls in the 48-cycle window of WAIT_UP.
 
-Both port resets need their own clock and the other core clock running to
-have the effects above. ``clk_core`` must run for the core side to leave
-reset.
+``hclk`` must run during ``rst_n`` and ``clk_core`` during ``hresetn`` for
+the handshakes to settle, and ``clk_core`` must run for the core side to
+leave reset.
 
 Test ports
 ----------
 
 ``test_mode`` is held at 0 in the functional mode and at 1 in the shift mode.
 With ``test_mode`` at 1, ``rst_n`` drives every flop directly, including the
-lanes' receive sides, and clock gates are bypassed. ``scan_en`` at 1 shifts
+lanes' receive sides, and clock gates are bypassed. The tester drives
+``rst_n`` synchronously to the shift clocks. ``scan_en`` at 1 shifts
 every chain. Each chain stays in one clock domain, and every clock runs at
 25 MHz while shifting.
