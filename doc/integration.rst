@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Hauerite-LAL is delivered as one hard block (``lal_top``) of 3,720 x 1,500 um
-that contains four copies of the lane partition. One block serves one 4x
+Hauerite-LAL is delivered as one hard block (``lal_top``) of
+3,124.80 x 1,270.08 um that contains four copies of the lane partition. One block serves one 4x
 port, so an adapter with two ports places it twice, and the two copies share
 nothing. The ports, registers and reset behaviour that these notes refer to
 are given in the Hauerite-LAL interface specification.
@@ -51,8 +51,8 @@ restart at another rate. In the shift mode every clock is driven at 25 MHz.
 
 Inside the block ``clk_core`` has up to 5.1 ns of insertion from its pin, and
 each lane clock up to 2.7 ns. The port budgets count from the mean clock
-arrival at the block's registers, so the chip timing uses the block's
-Liberty view, which includes these insertions.
+arrival at the block's registers, so the insertion is not taken from them,
+and the chip timing uses the block's Liberty view, which includes it.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +70,9 @@ Liberty view, which includes these insertions.
    * - AHB-Lite outputs and ``irq``
      - output 5.0 ns
 
-``rx_lockN``, ``rst_n`` and ``hresetn`` are asynchronous and are synchronized
-inside the block.
+``rx_lockN`` and ``rst_n`` are asynchronous and are synchronized inside the
+block. ``hresetn`` is taken without a synchronizer and is timed as an hclk
+input with the AHB-Lite input budget.
 
 Reset sequencing
 ----------------
@@ -81,13 +82,17 @@ must be held low for at least 8 ``clk_core`` cycles and ``hresetn`` for at
 least 4 ``hclk`` cycles. ``hclk`` must run while ``rst_n`` is low, so that the
 registers see the core reset, and ``clk_core`` must run while ``hresetn`` is
 low and for the core side to leave reset. Asserting a reset needs no clock.
+``hresetn`` is asserted asynchronously and must be released synchronously to
+``hclk``, as the system's AMBA reset controller does.
 
-The AHB-Lite master starts its first transfer at the third ``hclk`` edge
-after ``hresetn`` rises or later. After ``rst_n`` rises, accesses that need
-the core side can get an ERROR response for two to three ``hclk`` cycles, and the lanes stay down for at
-least 32 ``clk_core`` cycles before the first release. After ``hresetn``
-alone every lane is disabled by the reset value of its configuration, so
-software configures the lanes again in both cases.
+The AHB-Lite master may start a transfer in the first ``hclk`` cycle after
+``hresetn`` rises. After ``rst_n`` rises, accesses that need the core side get
+an ERROR response for two to three ``hclk`` cycles, and the lanes stay down
+for at least 32 ``clk_core`` cycles before the first release. After
+``hresetn`` alone every lane is disabled by the reset value of its
+configuration about 7 ``clk_core`` cycles after release, which counts a
+restart of each lane, so software configures the lanes again in both
+cases.
 
 SerDes interface
 ----------------
@@ -95,9 +100,12 @@ SerDes interface
 Each SerDes delivers a 40-bit word per recovered clock cycle, first bit on
 ``rx_data[0]``, and ``rx_lock`` high while its CDR is locked. ``rx_lock`` must
 be low while the recovered clock is not yet stable. The SerDes may stop its
-clock at any time. The lane is then taken down within about 20 ``clk_core``
-cycles of the last clock edge, the other lanes of the group keep running, and
-the lane rejoins at an align set once it is up again.
+clock at any time. The lane is then taken down 17 to 19 ``clk_core`` cycles
+after the last clock edge, the other lanes of the group keep running, and the
+lane rejoins at an align set once it is up again. The SerDes should drop
+``rx_lock`` while its clock is stopped. A stopped clock with ``rx_lock`` held
+high makes the lane retry every 80 ``clk_core`` cycles, and every retry counts
+a restart and raises the lane-down interrupt.
 
 A rate change proceeds as follows:
 
@@ -109,8 +117,9 @@ A rate change proceeds as follows:
 4. The lane comes up when ``rx_lock`` is high, takes the new configuration at
    its release, and joins the group at the next align set.
 
-A configuration written while the lane is down is applied if it reaches the
-core side before the lane's release. If it arrives later, the lane comes up
+A configuration write reaches the core side about 4 ``clk_core`` cycles
+after its data phase, or up to 12 while another transfer is in flight, and it
+is applied if it arrives before the lane's release. If it arrives later, the lane comes up
 with the old values, cannot join the group, is restarted when its buffer
 fills, and then takes the new values. Disabling the lane first, as above,
 avoids that delay.
@@ -131,8 +140,9 @@ Software bring-up
 7. Write ``LANE_ERRORS`` and ``LANE_EVENTS`` to clear the counts of the
    bring-up, if wanted.
 
-Status and counter reads take wait states while the value is fetched from the
-core clock domain. Packets are delivered on the bus from the moment the group
+Status and counter reads, restart commands and counter clears take 9 to 10
+wait states while the core clock domain is reached, and more while a
+previous one is still finishing. Packets are delivered on the bus from the moment the group
 has formed.
 
 Interrupts
@@ -166,7 +176,8 @@ The block has ten scan chains, each inside one clock domain.
 For shifting, ``test_mode`` and ``scan_en`` are 1 and every clock runs at
 25 MHz. With ``test_mode`` at 1 the reset synchronizers and clock gates are
 bypassed, so ``rst_n`` drives every flop directly. In the functional mode
-both are held at 0. The SRAMs are not on the chains, and their BIST ports are
+both are held at 0. The tester drives ``rst_n`` synchronously to the shift
+clocks, which time its recovery and removal. The SRAMs are not on the chains, and their BIST ports are
 held inactive, so the block offers no memory BIST. Only the shift mode is
 timed for test.
 
