@@ -4,10 +4,13 @@ Design review
 The implementation plan was reviewed before any design work by working
 concrete cases through it. Rows DR1 to DR11 are the findings of the Design
 review of the implementation plan. Rows R1 to R6 came from a second reading
-of the plan, also taken into the specification. All of them were found by
-reading, and nothing was run to find them. Every fix is written into the
-Hauerite-LAL specification or the Hauerite-LAL interface specification. The
-status column records how far each row has been closed.
+of the plan, also taken into the specification. Rows R7 and R8 came from the
+review of the outline that was derived again after the first synthesis. R7
+starts from the synthesized cell counts, and every other finding was made by
+reading. Fixes are written into the Hauerite-LAL specification or the
+Hauerite-LAL interface specification. Where Protocol models names a model or
+a counterexample scenario for a row, the covering test gives it. The status
+column records how far each row has been closed.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +30,8 @@ status column records how far each row has been closed.
        and pops stale entries for good.
      - The sequencer holds the read side clear (``seq_rd_clear``) while the
        lane is down and releases it with ``seq_rx_reset``.
-     - restart run stopping a lane that holds over 100 entries past the
-       pointer midpoint (planned), Murphi handshake model (planned)
+     - handshake model (H1 without the clear), restart run scenario H1
+       (planned)
      - fixed in specification
    * - DR2
      - high
@@ -99,7 +102,8 @@ status column records how far each row has been closed.
        running 26.6 MHz lane.
      - A toggle flop changes on every rxclk edge. The stop timer restarts at
        release, and handover needs ``sts_rx_up`` and one observed toggle.
-     - restart runs at the slowest and fastest lane clocks (planned)
+     - handshake model (stop assertion, H3), restart runs at the slowest and
+       fastest lane clocks (planned)
      - fixed in specification
    * - DR9
      - medium
@@ -138,17 +142,16 @@ status column records how far each row has been closed.
      - While a lane of the group's coding and rate is acquiring, the group
        holds at each align set until that lane presents its set or the group
        has more than 32 entries behind it. Group forming waits the same way.
-     - restart run with a lane rejoining late (planned), Murphi deskew model
+     - deskew model (group wait cover, D3), restart run scenarios D3 to D5
        (planned)
-     - fixed in specification
+     - fixed in specification, open at 5.15625 Gbaud (D5)
    * - R2
      - high
      - Two holding lanes fill their 256-entry buffers on sets 2,048 entries
        apart. Both show about 255 entries behind and form a wrong group.
      - A full buffer is lost alignment. The lane leaves the group or HOLD and
        is restarted through the sequencer, and a full lane is never matched.
-     - errors run filling holding lanes (planned), Murphi deskew model
-       (planned)
+     - deskew model (D1, D2), errors run scenarios D1 and D2 (planned)
      - fixed in specification
    * - R3
      - high
@@ -159,7 +162,7 @@ status column records how far each row has been closed.
        following beats within six cycles.
      - back-pressure run assertion of the bound (planned), stage count on the
        final netlist (planned)
-     - fixed in specification
+     - fixed in specification for packets of 64 bytes or more, see R8
    * - R4
      - medium
      - At 26.6 MHz the first toggle becomes visible about 17 core cycles after
@@ -167,7 +170,8 @@ status column records how far each row has been closed.
        the failure on every attempt.
      - 48 core cycles are allowed for ``sts_rx_up`` and the first observed
        toggle after each release, then the 16-cycle rule applies.
-     - restart run at 26.5625 MHz over release phases (planned)
+     - handshake model (H2, 16 and 20 cycles fail), restart run scenario H2
+       (planned)
      - fixed in specification
    * - R5
      - high
@@ -176,7 +180,8 @@ status column records how far each row has been closed.
      - At every align set all group lanes must present it in the same pop.
        Lanes that differ leave the group (the minority, or all on a tie) and
        reacquire.
-     - errors run with a corrupted align set on one lane (planned)
+     - errors run with a corrupted align set on one lane (planned), not
+       reached by the deskew model
      - fixed in specification
    * - R6
      - medium
@@ -185,3 +190,26 @@ status column records how far each row has been closed.
      - The framing rules of the specification also frame a partial group.
      - restart run stopping a lane on a start and on an end code (planned)
      - fixed in specification
+   * - R7
+     - medium
+     - The first synthesis gave 6,553 to 6,725 cells a lane against the 15,000
+       estimated, so the first outline stood at 33.8% utilization.
+     - Lanes of 744.00 x 1,050.84 um (278 rows), die 3,124.80 x 1,270.08 um,
+       origins 29.76 + k x 773.76 um, band of 56 rows. The review found the
+       52.05% estimate, with 5% growth allowed, just over 52%, and hclk
+       without a clock plan, which gets a tree from its west-edge pin to the
+       register block. The port strip is kept as in DR6. A claim that 5.1 ns
+       of clk_core insertion breaks the packet-bus output budget does not
+       hold, because budgets count from the mean clock arrival.
+     - CI floorplan check on the new outline (planned), utilization at RTL
+       freeze (planned), hclk insertion in sign-off timing (planned)
+     - outline fixed, utilization and hclk tree open
+   * - R8
+     - high
+     - Back-to-back 40-byte packets read from a backlog need six output beats
+       from four merged beats read in cycles 0 to 3, so one beat loads 7
+       cycles after its read even without the transport register. R3's limit
+       of 64 data bytes is not in the requirements.
+     - None yet. The RTL and its back-pressure run must settle it.
+     - back-pressure run with back-to-back 40-byte packets (planned)
+     - open
