@@ -83,7 +83,7 @@ least 4 ``hclk`` cycles. ``hclk`` must run while ``rst_n`` is low, so that the
 registers see the core reset, and ``clk_core`` must run while ``hresetn`` is
 low and for the core side to leave reset. Asserting a reset needs no clock.
 ``hresetn`` is asserted asynchronously and must be released synchronously to
-``hclk``, as the system's AMBA reset controller does.
+``hclk``, as is usual for AMBA.
 
 The AHB-Lite master may start a transfer in the first ``hclk`` cycle after
 ``hresetn`` rises. After ``rst_n`` rises, accesses that need the core side get
