@@ -25,6 +25,12 @@ set_keep_registers
 # asynchronous reset: sign-off allows a reset to reach no clock gate.
 set_clock_gating -cells [setting SYNTH_CLOCK_GATE] -min_bits 4 -not_by_async_resets
 
+# hardened blocks stay boxes, linked to their own views where given
+if { [info exists ::env(SYNTH_BLACKBOXES)] } {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    read_rtl -blackbox $module
+  }
+}
 read_rtl -top $top -ignore_assertions -unit_per_file {*}[setting SYNTH_FILES]
 link_design $top
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
