@@ -137,18 +137,21 @@ module lal_reader
   // read age of each held entry; entries read outside the group or across a stall are not judged
   logic [3:0] slot_age_q [DEPTH];
   logic [1:0] exempt_history_q;
+  logic [1:0] group_history_q;
   logic [3:0] arrival_age;
 
-  assign arrival_age = latency_exempt || |exempt_history_q || !in_group ? 4'd15 : 4'd2;
+  assign arrival_age = latency_exempt || |exempt_history_q || !in_group || !(&group_history_q) ? 4'd15 : 4'd2;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       exempt_history_q <= '0;
+      group_history_q <= '0;
       for (int i = 0; i < DEPTH; i++) begin
         slot_age_q[i] <= '0;
       end
     end else begin
       exempt_history_q <= {exempt_history_q[0], latency_exempt};
+      group_history_q <= {group_history_q[0], in_group};
       for (int i = 0; i < DEPTH; i++) begin
         if (latency_exempt) begin
           slot_age_q[i] <= 4'd15;

@@ -498,6 +498,7 @@ module lal_top #(
     .lane_up         (lane_up),
     .sts_coding      (sts_coding),
     .sts_rate        (sts_rate),
+    .sts_overflows   (sts_overflows),
     .head_valid      (head_valid),
     .head_align      (head_align),
     .head_has_data   (head_has_data),
