@@ -94,8 +94,11 @@ route: $(LANE_RESULTS)/5_route.odb
 final: $(LANE)/lal_lane.def
 
 # lane views for the top: abstract and one timing view per corner, each
-# from the functional constraints without their driving cells
+# from the functional constraints without their driving cells, written from
+# the newest lane database
 LANE_VIEWS := $(LANE)/views
+LANE_VIEW_ODB ?= $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final,$(LANE_RESULTS)/$(stage).odb)))
+LANE_VIEW_SPEF = $(if $(findstring 6_final,$(LANE_VIEW_ODB)),$(LANE_RESULTS)/6_final.spef)
 VIEW_CORNERS := slow typ fast
 VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_typ = $(TYP_LIBS)
@@ -105,13 +108,13 @@ $(LANE_VIEWS)/lal_lane.sdc: $(SDC_lal_lane)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(LANE_VIEWS)/lal_lane.lef: $(LANE_RESULTS)/6_final.odb flow/lal_lane/abstract.tcl
+$(LANE_VIEWS)/lal_lane.lef: $(LANE_VIEW_ODB) flow/lal_lane/abstract.tcl
 	mkdir -p $(@D)
 	VIEW_ODB=$< VIEW_LEF=$@ $(call layout_script,flow/lal_lane/abstract.tcl)
 
-$(LANE_VIEWS)/lal_lane_%.lib: $(LANE_RESULTS)/6_final.odb $(LANE_VIEWS)/lal_lane.sdc flow/lal_lane/timing_view.tcl
+$(LANE_VIEWS)/lal_lane_%.lib: $(LANE_VIEW_ODB) $(LANE_VIEWS)/lal_lane.sdc flow/lal_lane/timing_view.tcl
 	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_ODB=$< VIEW_SDC=$(LANE_VIEWS)/lal_lane.sdc \
-	  VIEW_SPEF=$(LANE_RESULTS)/6_final.spef VIEW_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_SPEF="$(LANE_VIEW_SPEF)" VIEW_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,flow/lal_lane/timing_view.tcl)
 
 views: $(LANE_VIEWS)/lal_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lal_lane_$(corner).lib)

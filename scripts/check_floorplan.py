@@ -15,7 +15,7 @@ import tomllib
 
 SITE = 0.48
 ROW = 3.78
-DIE = (900.0, 1311.66)
+DIE = (744.0, 1050.84)
 UTILISATION = 52.0
 UTILISATION_BAND = (47.0, 53.0)
 HALO = 20.0
@@ -28,7 +28,7 @@ SUPPLY_LAYER = "TopMetal1"
 NOT_CELL_AREA = ("sg13g2_fill_", "sg13g2_decap_")
 SYNC_FIRST_STAGE = re.compile(r"meta_q")
 CHAIN_CLOCKS = ("rxclk", "clk_core")
-LANE_ORIGINS = (29.76, 959.52, 1889.28, 2819.04)
+LANE_ORIGINS = (29.76, 803.52, 1577.28, 2351.04)
 LANE_Y = 7.56
 
 

@@ -20,9 +20,9 @@ export ADDITIONAL_FAST_LIBS = $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(sra
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
-# floorplan: 1,875 sites by 347 rows, the core filling the die
-export DIE_AREA = 0 0 900 1311.66
-export CORE_AREA = 0 0 900 1311.66
+# floorplan: 1,550 sites by 278 rows, the core filling the die
+export DIE_AREA = 0 0 744 1050.84
+export CORE_AREA = 0 0 744 1050.84
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
