@@ -31,7 +31,7 @@ module lal_deskew
   output logic [3:0]  ev_joined,
   output logic [3:0]  ev_align_loss,
   output logic        ev_group_formed,
-  output logic        group_hold
+  output logic        group_disturbed
 );
 
   // a holder whose count behind exceeds the group's held entries by more than the skew tolerance,
@@ -329,8 +329,16 @@ module lal_deskew
   assign boundary = |(head_has_data & in_group) && |(head_has_ctrl & in_group);
   assign read_skip = (group_pop && boundary) || (ready && !group_pop) ? in_group : 4'd0;
 
-  // the group held with every head ready: beats already read are not judged by the latency assertion
-  assign group_hold = ready && merge_free && !group_pop;
+  // the group held with every head ready, or a member left and the entries that waited for it now
+  // complete their beats: beats already read are not judged by the latency assertion
+  always_comb begin
+    group_disturbed = ready && merge_free && !group_pop;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (in_group[lane] && next_state[lane] != DESKEW_GROUP) begin
+        group_disturbed = 1'b1;
+      end
+    end
+  end
 
   heads_present : assert property (@(posedge clk_core) !group_pop || &(head_valid | ~in_group));
 

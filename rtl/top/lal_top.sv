@@ -95,7 +95,7 @@ module lal_top #(
   logic [1:0]   group_rate;
   logic [3:0]   pop_mask;
   logic         group_pop;
-  logic         group_hold;
+  logic         group_disturbed;
   logic [3:0]   ev_joined;
   logic [3:0]   ev_align_loss;
   logic         ev_group_formed;
@@ -523,7 +523,7 @@ module lal_top #(
     .ev_joined       (ev_joined),
     .ev_align_loss   (ev_align_loss),
     .ev_group_formed (ev_group_formed),
-    .group_hold      (group_hold)
+    .group_disturbed (group_disturbed)
   );
 
   // merge, rotator and output under the packet bus pins
@@ -604,6 +604,6 @@ module lal_top #(
   );
 
   // stalls that void the read-latency bound for the beats they delay
-  assign latency_exempt = ready_low_q || group_hold || latency_miss;
+  assign latency_exempt = ready_low_q || group_disturbed || latency_miss;
 
 endmodule
