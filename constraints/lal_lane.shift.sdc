@@ -18,9 +18,6 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 # shift mode: raw rst_n on every flop, clock gates open
 set_case_analysis 1 [get_ports test_mode]
-# shift mode: the tester holds rst_n released while the chains shift and
-# pulses it only with the clocks stopped
-set_case_analysis 1 [get_ports rst_n]
 
 # port loads and drivers
 set_load 0.010 [all_outputs]
@@ -60,19 +57,24 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[1]}]
 set_output_delay {*}$core_outside -max 3.5 [get_ports {scan_out[1]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[1]}]
 
+# reset from the tester
+# test_mode bypasses both reset synchronizers, so rst_n drives the reset pins
+# of both clocks directly. The tester drives it in step with the scan clocks,
+# and it is timed against each of them, which checks recovery and removal in
+# this mode too.
+set_input_delay {*}$core_outside -max 15.0 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$rx_outside -max 15.0 -add_delay [get_ports rst_n]
+set_input_delay {*}$rx_outside -min 0.0 -add_delay [get_ports rst_n]
+
 # asynchronous input
 # rx_lock has no clock outside and enters a synchronizer.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports rx_lock]
 # hold has no meaning on an asynchronous input
 set_false_path -hold -from [get_ports rx_lock]
 
-# clock crossings
-# The two scan clocks are asynchronous as in the functional mode, and the
-# same synchronizers and bounds hold.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks rxclk] -to [get_clocks clk_core]
-# hold across asynchronous clocks is not a real check
-set_false_path -hold -from [get_clocks rxclk] -to [get_clocks clk_core]
-# clk_core to rxclk, bounded like the other way
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rxclk]
-# hold across asynchronous clocks is not a real check
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rxclk]
+# scan clocks
+# The tester drives both scan clocks from one time base, so they are timed
+# together and no bound lies between them. With scan_en at 1 every path
+# through the functional synchronizers ends at a scan multiplexer that is
+# switched off.

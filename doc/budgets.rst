@@ -37,10 +37,14 @@ with the lane's Liberty views.
      - ``scan_out[0]`` on ``rxclk``, ``scan_out[1]`` on ``clk_core``
      - output 3.5 ns
      - at least 3.792 ns
-   * - ``rx_lock``, ``rst_n``
+   * - ``rx_lock``, and ``rst_n`` in the functional mode
      - none (asynchronous)
      - ``set_max_delay`` 7.5 ns to the synchronizer
      -
+   * - ``rst_n`` in the shift mode
+     - ``clk_core`` and ``rxclk``
+     - input 15.0 ns
+     - 23.8 ns
 
 The time left inside is the period less the setup uncertainty and the budget
 (7.758 - 0.233 - 3.5 = 4.025 ns on ``rxclk`` and 7.518 - 0.226 - 3.0 = 4.292 ns
@@ -92,8 +96,28 @@ Test ports
 constrained on both, so that the flow repairs the scan enable tree for the
 functional clocks as well. The scan ports take the same budgets as the core
 ports in both modes, although the shift mode runs every clock at 40 ns.
-In the shift mode ``rst_n`` drives every flop through the synchronizer bypass
-and is timed on both clocks with an input budget of 3.0 ns.
+
+Reset in the shift mode
+-----------------------
+
+With ``test_mode`` at 1 both reset synchronizers are bypassed, so ``rst_n``
+drives the reset pins of every ``clk_core`` and ``rxclk`` flop directly. The
+tester drives it in step with the scan clocks, and it is timed as an input
+against each of them, so recovery and removal are checked in the shift mode
+as in the functional one. The tester drives ``rst_n`` 10 ns after the mean
+clock arrival, the quarter period that the top gives every tester port in
+this mode. The top's port buffer and up to 3,000 um of buffered wire to the
+farthest lane's north pin take about 2.5 ns at the slow corner (estimate),
+and the lane takes 10 + 5 = 15.0 ns to leave the top room. Inside the lane
+40 - 1.2 - 15.0 = 23.8 ns remain for the bypass multiplexer and the reset
+tree.
+
+The tester drives both scan clocks from one time base, so the shift mode
+times them together and sets no bound between them. With ``scan_en`` at 1
+every path through the functional synchronizers ends at a scan multiplexer
+that is switched off. What is left between the clocks are reset paths
+(``rst_n``, and ``seq_rx_reset`` into the receive reset synchronizer), which
+are timed against the full 40 ns period.
 
 Asynchronous inputs and crossings
 ---------------------------------
@@ -101,7 +125,8 @@ Asynchronous inputs and crossings
 ``rx_lock`` and ``rst_n`` (in the functional mode) have no clock outside the
 lane. Each enters a two-flop synchronizer, and its wire is bounded by a
 ``set_max_delay`` of 7.5 ns with ``-ignore_clock_latency``, with hold left
-out. Every path between ``rxclk`` and ``clk_core`` carries the same bound.
+out. In the functional mode every path between ``rxclk`` and ``clk_core``
+carries the same bound.
 7.5 ns lies under both periods, so the bits of one Gray pointer or count
 arrive within one source cycle of each other, and it is the longest bound
 that the locked limits allow.

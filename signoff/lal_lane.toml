@@ -31,11 +31,22 @@ input_ns = [0.0, 3.0]
 name = ["sts_*", "rd_data*", "rd_valid", "rd_count*", "scan_out*"]
 output_ns = [0.0, 3.5]
 
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers in shift, so rst_n drives the reset pins of both clocks directly; the tester drives it in step with the scan clocks, and its recovery and removal are timed against each of them"
 
 [[crossing]]
 scheme = "reset"
