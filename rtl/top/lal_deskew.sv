@@ -46,6 +46,7 @@ module lal_deskew
   logic       group_coding_q;
   logic [1:0] group_rate_q;
   logic [3:0] overflows_q [4];
+  logic [3:0] dropped_q;
 
   // count comparisons, registered from the readers' registered counts
   logic [3:0] within_q [4];
@@ -121,10 +122,11 @@ module lal_deskew
     end
   end
 
-  // a lane is full at 256 entries or when it drops an entry
+  // a lane is full at 256 entries or when it drops an entry; a drop is seen a cycle after its count
+  // changes, which is far sooner than the gap behind it can reach the reader
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      full[lane] = reader_active[lane] && (buffer_full[lane] || sts_overflows[4 * lane +: 4] != overflows_q[lane]);
+      full[lane] = reader_active[lane] && (buffer_full[lane] || dropped_q[lane]);
     end
   end
 
@@ -272,6 +274,7 @@ module lal_deskew
         overflows_q[lane] <= '0;
       end
       faulted_q <= '0;
+      dropped_q <= '0;
       request_q <= '0;
       group_request_q <= 1'b0;
       set_request_q <= 1'b0;
@@ -285,6 +288,7 @@ module lal_deskew
       for (int lane = 0; lane < 4; lane++) begin
         state_q[lane] <= next_state[lane];
         overflows_q[lane] <= sts_overflows[4 * lane +: 4];
+        dropped_q[lane] <= sts_overflows[4 * lane +: 4] != overflows_q[lane];
       end
       request_q <= next_request;
       group_request_q <= next_group_request;
