@@ -122,8 +122,8 @@ module lal_deskew
     end
   end
 
-  // a lane is full at 256 entries or when it drops an entry; a drop is seen a cycle after its count
-  // changes, which is far sooner than the gap behind it can reach the reader
+  // a lane is full at 256 entries or when it drops an entry. The drop is seen a cycle after its
+  // count changes, far sooner than the gap behind it can reach the reader.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       full[lane] = reader_active[lane] && (buffer_full[lane] || dropped_q[lane]);
@@ -329,12 +329,12 @@ module lal_deskew
   end
 
   // a cycle in which the group could pop but does not delays the entries already read, so the group
-  // lanes skip a read; so does a pop of a beat that can close a packet
+  // lanes skip a read. So does a pop of a beat that can close a packet.
   assign boundary = |(head_has_data & in_group) && |(head_has_ctrl & in_group);
   assign read_skip = (group_pop && boundary) || (ready && !group_pop) ? in_group : 4'd0;
 
-  // the group held with every head ready, or a member left and the entries that waited for it now
-  // complete their beats: beats already read are not judged by the latency assertion
+  // beats already read are not judged by the latency assertion when the group holds with every head
+  // ready, or when a member leaves and the entries that waited for it complete their beats
   always_comb begin
     group_disturbed = ready && merge_free && !group_pop;
     for (int lane = 0; lane < 4; lane++) begin

@@ -46,8 +46,8 @@ module lal_reader
   logic        credit;
   logic [7:0]  odd_bytes;
 
-  // storage: slot 0 is the reader register, and an arriving entry bypasses empty slots;
-  // both outcomes are formed before the late head_pop picks one
+  // slot 0 is the reader register, and an arriving entry bypasses empty slots. Both outcomes are
+  // formed before the late head_pop picks one.
   assign push = rd_valid && active;
 
   always_comb begin
