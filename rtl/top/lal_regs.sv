@@ -19,7 +19,6 @@ module lal_regs #(
   input  logic         clk_core,
   input  logic         core_rst_n,
   input  logic         rst_n,
-  input  logic         test_mode,
   output logic [3:0]   cfg_enable,
   output logic [3:0]   cfg_coding,
   output logic [3:0]   cfg_protocol,
@@ -70,16 +69,10 @@ module lal_regs #(
     PHASE_ERROR_LAST
   } phase_t;
 
-  // bus reset, released two hclk edges after hresetn rises; a transfer sampled at those edges is not taken
+  // the system releases hresetn on an hclk edge (AMBA), so the bus side takes it raw and a transfer in the first cycle after it counts
   logic bus_rst_n;
 
-  lal_reset_sync u_bus_reset (
-    .clk(hclk),
-    .arst_n(hresetn),
-    .test_mode(test_mode),
-    .test_rst_n(hresetn),
-    .rst_n_out(bus_rst_n)
-  );
+  assign bus_rst_n = hresetn;
 
   // core reset as seen from the bus
   logic core_up;

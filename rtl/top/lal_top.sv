@@ -350,7 +350,6 @@ module lal_top #(
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
     .cfg_enable       (cfg_enable),
     .cfg_coding       (cfg_coding),
     .cfg_protocol     (cfg_protocol),
