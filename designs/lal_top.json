@@ -22,6 +22,7 @@
     "rtl/lane/lal_sram_256x32.sv",
     "rtl/lane/lal_symbol_decoder.sv",
     "rtl/lane/lal_writer.sv",
+    "rtl/top/lal_deskew.sv",
     "rtl/top/lal_merge.sv",
     "rtl/top/lal_output.sv",
     "rtl/top/lal_reader.sv",
@@ -30,31 +31,97 @@
     "rtl/top/lal_regs_counter.sv",
     "rtl/top/lal_regs_gray_step.sv",
     "rtl/top/lal_rotator.sv",
+    "rtl/top/lal_sequencer.sv",
     "rtl/top/lal_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "rxclk0", "period_ns": 7.758, "target_ns": 7.758},
-    {"port": "rxclk1", "period_ns": 7.758, "target_ns": 7.758},
-    {"port": "rxclk2", "period_ns": 7.758, "target_ns": 7.758},
-    {"port": "rxclk3", "period_ns": 7.758, "target_ns": 7.758},
-    {"port": "hclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "rxclk0",
+      "period_ns": 7.758,
+      "target_ns": 7.758
+    },
+    {
+      "port": "rxclk1",
+      "period_ns": 7.758,
+      "target_ns": 7.758
+    },
+    {
+      "port": "rxclk2",
+      "period_ns": 7.758,
+      "target_ns": 7.758
+    },
+    {
+      "port": "rxclk3",
+      "period_ns": 7.758,
+      "target_ns": 7.758
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lal_tb",
-    "files": ["tb/lal_line.sv", "tb/lal_model.sv", "tb/lal_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/lal_line.sv",
+      "tb/lal_model.sv",
+      "tb/lal_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "plusargs": ["+test=workload", "+test=restart", "+test=resets", "+test=codings", "+test=backpressure", "+test=errors", "+test=registers", "+test=rotator", "+test=framing"]
+    "plusargs": [
+      "+test=workload",
+      "+test=restart",
+      "+test=resets",
+      "+test=codings",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=registers",
+      "+test=rotator",
+      "+test=framing"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/lal_model.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "lal_lane"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/lal_top/config.mk", "sdc": ["constraints/lal_top.func.sdc"]},
-  "goal": {"figure": "bench_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lal_top/config.mk",
+    "sdc": [
+      "constraints/lal_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
