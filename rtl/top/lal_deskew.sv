@@ -47,6 +47,7 @@ module lal_deskew
   logic [1:0] group_rate_q;
   logic [3:0] overflows_q [4];
   logic [3:0] dropped_q;
+  logic [3:0] full_count_q;
 
   // count comparisons, registered from the readers' registered counts
   logic [3:0] within_q [4];
@@ -122,11 +123,11 @@ module lal_deskew
     end
   end
 
-  // a lane is full at 256 entries or when it drops an entry. The drop is seen a cycle after its
-  // count changes, far sooner than the gap behind it can reach the reader.
+  // a lane is full at 256 entries or when it drops an entry. Both are seen a cycle late, which takes
+  // the lane pins off the pop-request path and is far sooner than the gap of a drop can reach the reader.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      full[lane] = reader_active[lane] && (buffer_full[lane] || dropped_q[lane]);
+      full[lane] = reader_active[lane] && (full_count_q[lane] || dropped_q[lane]);
     end
   end
 
@@ -275,6 +276,7 @@ module lal_deskew
       end
       faulted_q <= '0;
       dropped_q <= '0;
+      full_count_q <= '0;
       request_q <= '0;
       group_request_q <= 1'b0;
       set_request_q <= 1'b0;
@@ -290,6 +292,7 @@ module lal_deskew
         overflows_q[lane] <= sts_overflows[4 * lane +: 4];
         dropped_q[lane] <= sts_overflows[4 * lane +: 4] != overflows_q[lane];
       end
+      full_count_q <= buffer_full;
       request_q <= next_request;
       group_request_q <= next_group_request;
       set_request_q <= next_group_request && next_all_align;
