@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Holds a placed lane, and the flow settings that made it, to the floorplan
-and scan rules of the specification (sections Floorplan, Placement rules,
-Pins, Routing layers and Clocks, resets and modes of the Hauerite-LAL
-implementation plan). A miss whose item has a row 'check_floorplan/ITEM'
-in the pending list is printed as OPEN. Exits 1 on any other miss, or on a
-pending row under which nothing fails, and 2 when an input can't be read."""
+"""Holds a placed lane or the placed top, and the flow settings that made
+it, to the floorplan and scan rules of the specification (sections
+Floorplan, Placement rules, Pins, Routing layers and Clocks, resets and
+modes of the Hauerite-LAL implementation plan). A miss whose item has a row
+'check_floorplan/ITEM' (lane) or 'check_floorplan_top/ITEM' (top) in the
+pending list is printed as OPEN. Exits 1 on any other miss, or on a pending
+row under which nothing fails, and 2 when an input can't be read."""
 
 import argparse
 import math
@@ -30,6 +31,13 @@ SYNC_FIRST_STAGE = re.compile(r"meta_q")
 CHAIN_CLOCKS = ("rxclk", "clk_core")
 LANE_ORIGINS = (29.76, 803.52, 1577.28, 2351.04)
 LANE_Y = 7.56
+TOP_DIE = (3124.8, 1270.08)
+CHANNEL_LIMIT = 30.0
+TOP_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
+TOP_SUPPLY_LAYER = "TopMetal2"
+TOP_CHAINS = ((8, "clk_core"), (9, "hclk"))
+AHB_PORTS = ("hclk", "hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready",
+             "hreadyout", "hresp", "hrdata", "irq")
 
 
 class Unreadable(Exception):
@@ -181,18 +189,76 @@ class Netlist:
         return None
 
 
-def pending_items(path):
-    """Rows 'check_floorplan/ITEM reason' of the pending list."""
+def pending_items(path, name):
+    """Rows 'NAME/ITEM reason' of the pending list."""
     items = {}
     if path and os.path.exists(path):
         for line in read(path).splitlines():
-            match = re.match(r"check_floorplan/(\w+)\s+(.*)", line.strip())
+            match = re.match(rf"{name}/(\w+)\s+(.*)", line.strip())
             if match:
                 items[match.group(1)] = match.group(2)
     return items
 
 
-def check(arguments):
+def check_scan(netlist, chains, miss, notes):
+    # scan chains
+    flops = {name for name, (master, _pins) in netlist.cells.items() if master.startswith("sg13g2_sdf")}
+    plain = [name for name, (master, _pins) in netlist.cells.items() if re.match(r"sg13g2_df", master)]
+    if plain:
+        miss("chains", f"{len(plain)} flops without scan, such as {plain[:3]}")
+    on_chain = set()
+    for index, clock in chains:
+        net = f"scan_in[{index}]"
+        chain = []
+        while True:
+            nexts = [(cell, inverted) for cell, pin, inverted in netlist.fanout(net) if pin == "SCD"]
+            if len(nexts) != 1:
+                break
+            cell, inverted = nexts[0]
+            if inverted:
+                miss("chains", f"chain {index} reaches {cell} inverted")
+            if cell in chain:
+                miss("chains", f"chain {index} loops at {cell}")
+                break
+            chain.append(cell)
+            net = netlist.cells[cell][1].get("Q")
+        end = chain[-1] if chain else None
+        ends = [(pin, inverted) for _cell, pin, inverted in netlist.fanout(net)] if chain else []
+        if not chain or (f"scan_out[{index}]", False) not in ends:
+            miss("chains", f"chain {index} does not run from scan_in[{index}] to scan_out[{index}] (last flop {end})")
+        if end and SYNC_FIRST_STAGE.search(end):
+            miss("chains", f"chain {index} ends on synchronizer first stage {end}")
+        clocks = {netlist.clock_root(netlist.cells[cell][1].get("CLK")) for cell in chain}
+        if clocks != {clock}:
+            miss("chains", f"chain {index} holds flops of {sorted(map(str, clocks))}, planned {clock} alone")
+        notes.append(f"chain {index} on {clock}: {len(chain)} flops")
+        on_chain.update(chain)
+    if flops - on_chain:
+        left = sorted(flops - on_chain)
+        miss("chains", f"{len(left)} scan flops on no chain, such as {left[:3]}")
+    for cell in flops:
+        if not SYNC_FIRST_STAGE.search(cell):
+            continue
+        loads = {load for load, _pin in netlist.loads.get(netlist.cells[cell][1].get("Q"), [])}
+        if len(loads) != 1:
+            miss("chains", f"synchronizer first stage {cell} feeds {sorted(loads)}, not its second stage alone")
+
+    # scan enable through a buffer tree within the fanout limit
+    wide = [net for net in netlist.tree_nets("scan_en") if len(netlist.loads.get(net, [])) > 8]
+    if wide:
+        miss("scan_enable", f"scan enable nets over the fanout limit of 8: {wide[:3]}")
+    enables = [(cell, pin, inverted) for cell, pin, inverted in netlist.fanout("scan_en")]
+    reached = sum(1 for _cell, pin, inverted in enables if pin == "SCE" and not inverted)
+    strays = [f"{cell}/{pin}" for cell, pin, inverted in enables if pin != "SCE" or inverted]
+    if strays:
+        miss("scan_enable", f"scan enable reaches other pins or arrives inverted: {strays[:3]}")
+    gates = sum(1 for master, _pins in netlist.cells.values() if master == "sg13g2_slgcp_1")
+    if reached != len(flops) + gates:
+        miss("scan_enable", f"scan enable reaches {reached} test pins of {len(flops)} flops and {gates} clock gates")
+    notes.append(f"scan enable: {reached} test pins over {len(netlist.tree_nets('scan_en'))} nets")
+
+
+def check_lane(arguments):
     misses = []
     notes = []
 
@@ -317,73 +383,12 @@ def check(arguments):
     if limits.get("routing", {}).get("top_supply_layer") != SUPPLY_LAYER:
         miss("routing", f"locked top supply layer {limits.get('routing', {}).get('top_supply_layer')}, planned {SUPPLY_LAYER}")
 
-    # scan chains
-    flops = {name for name, (master, _pins) in netlist.cells.items() if master.startswith("sg13g2_sdf")}
-    plain = [name for name, (master, _pins) in netlist.cells.items() if re.match(r"sg13g2_df", master)]
-    if plain:
-        miss("chains", f"{len(plain)} flops without scan, such as {plain[:3]}")
-    on_chain = set()
-    for index, clock in enumerate(CHAIN_CLOCKS):
-        net = f"scan_in[{index}]"
-        chain = []
-        while True:
-            nexts = [(cell, inverted) for cell, pin, inverted in netlist.fanout(net) if pin == "SCD"]
-            if len(nexts) != 1:
-                break
-            cell, inverted = nexts[0]
-            if inverted:
-                miss("chains", f"chain {index} reaches {cell} inverted")
-            if cell in chain:
-                miss("chains", f"chain {index} loops at {cell}")
-                break
-            chain.append(cell)
-            net = netlist.cells[cell][1].get("Q")
-        end = chain[-1] if chain else None
-        ends = [(pin, inverted) for _cell, pin, inverted in netlist.fanout(net)] if chain else []
-        if not chain or (f"scan_out[{index}]", False) not in ends:
-            miss("chains", f"chain {index} does not run from scan_in[{index}] to scan_out[{index}] (last flop {end})")
-        if end and SYNC_FIRST_STAGE.search(end):
-            miss("chains", f"chain {index} ends on synchronizer first stage {end}")
-        clocks = {netlist.clock_root(netlist.cells[cell][1].get("CLK")) for cell in chain}
-        if clocks != {clock}:
-            miss("chains", f"chain {index} holds flops of {sorted(map(str, clocks))}, planned {clock} alone")
-        notes.append(f"chain {index} on {clock}: {len(chain)} flops")
-        on_chain.update(chain)
-    if flops - on_chain:
-        left = sorted(flops - on_chain)
-        miss("chains", f"{len(left)} scan flops on no chain, such as {left[:3]}")
-    for cell in flops:
-        if not SYNC_FIRST_STAGE.search(cell):
-            continue
-        loads = {load for load, _pin in netlist.loads.get(netlist.cells[cell][1].get("Q"), [])}
-        if len(loads) != 1:
-            miss("chains", f"synchronizer first stage {cell} feeds {sorted(loads)}, not its second stage alone")
+    check_scan(netlist, tuple(enumerate(CHAIN_CLOCKS)), miss, notes)
 
-    # scan enable through a buffer tree within the fanout limit
-    wide = [net for net in netlist.tree_nets("scan_en") if len(netlist.loads.get(net, [])) > 8]
-    if wide:
-        miss("scan_enable", f"scan enable nets over the fanout limit of 8: {wide[:3]}")
-    enables = [(cell, pin, inverted) for cell, pin, inverted in netlist.fanout("scan_en")]
-    reached = sum(1 for _cell, pin, inverted in enables if pin == "SCE" and not inverted)
-    strays = [f"{cell}/{pin}" for cell, pin, inverted in enables if pin != "SCE" or inverted]
-    if strays:
-        miss("scan_enable", f"scan enable reaches other pins or arrives inverted: {strays[:3]}")
-    gates = sum(1 for master, _pins in netlist.cells.values() if master == "sg13g2_slgcp_1")
-    if reached != len(flops) + gates:
-        miss("scan_enable", f"scan enable reaches {reached} test pins of {len(flops)} flops and {gates} clock gates")
-    notes.append(f"scan enable: {reached} test pins over {len(netlist.tree_nets('scan_en'))} nets")
+    return misses, notes
 
-    # lane origins in the top, where its placed design is given
-    if arguments.top_def:
-        top = Def(arguments.top_def)
-        lanes = sorted((x, y, name) for name, (master, _s, x, y, _o) in top.components.items() if master == "lal_lane")
-        if [round(x, 3) for x, _y, _name in lanes] != list(LANE_ORIGINS):
-            miss("lanes", f"lane origins {[(name, x) for x, _y, name in lanes]}, planned {LANE_ORIGINS}")
-        for x, y, name in lanes:
-            if abs(x / SITE - round(x / SITE)) > 1e-6 or abs(y - LANE_Y) > 1e-6:
-                miss("lanes", f"{name} at {x} {y}, off the 0.48 um pitch or the strip")
 
-    pending = pending_items(arguments.pending)
+def report(misses, notes, pending, name):
     for note in notes:
         print(f"note: {note}")
     for item, text in misses:
@@ -392,24 +397,147 @@ def check(arguments):
     stale = sorted(set(pending) - {item for item, _text in misses})
     for item in stale:
         print(f"MISS: {item}: listed as pending ({pending[item]}), but nothing fails under it")
-    print(f"check_floorplan: {len(misses)} misses, {len(failed) + len(stale)} not on the pending list")
+    print(f"{name}: {len(misses)} misses, {len(failed) + len(stale)} not on the pending list")
     return 1 if failed or stale else 0
+
+
+def check_top(arguments):
+    misses = []
+    notes = []
+
+    def miss(item, text):
+        misses.append((item, text))
+
+    settings = config_settings(arguments.config)
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+    sizes = lef_sizes([os.path.join(platform, "lef", "sg13g2_stdcell.lef"), arguments.lane_lef])
+    directions = liberty_directions([os.path.join(platform, "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")])
+    layout = Def(arguments.def_file)
+    netlist = Netlist(arguments.netlist, directions)
+    limits = tomllib.loads(read(arguments.limits))
+
+    # outline on the site and row grid
+    x0, y0, x1, y1 = layout.die
+    width, height = x1 - x0, y1 - y0
+    if (round(width, 3), round(height, 3)) != TOP_DIE:
+        miss("outline", f"outline {width} x {height} um, planned {TOP_DIE[0]} x {TOP_DIE[1]}")
+    if abs(width / SITE - round(width / SITE)) > 1e-6 or abs(height / ROW - round(height / ROW)) > 1e-6:
+        miss("outline", f"outline {width} x {height} um is not whole sites and rows")
+    notes.append(f"outline {width} x {height} um, aspect {width / height:.3f}")
+
+    # lanes on the pitch, abutting the strip
+    if "lal_lane" not in sizes:
+        raise Unreadable(f"{arguments.lane_lef}: no MACRO lal_lane")
+    lane_width, lane_height = sizes["lal_lane"]
+    lanes = sorted((x, y, name, status, orient) for name, (master, status, x, y, orient) in layout.components.items()
+                   if master == "lal_lane")
+    if [round(x, 3) for x, *_rest in lanes] != list(LANE_ORIGINS):
+        miss("lanes", f"lane origins {[(name, x) for x, _y, name, *_rest in lanes]}, planned {LANE_ORIGINS}")
+    for x, y, name, status, orient in lanes:
+        if abs(x / SITE - round(x / SITE)) > 1e-6 or abs(y - LANE_Y) > 1e-6:
+            miss("lanes", f"{name} at {x} {y}, off the 0.48 um pitch or the strip")
+        if status not in ("FIXED", "FIRM") or orient != "N":
+            miss("lanes", f"{name} is {status} {orient}, planned fixed and unrotated")
+
+    # plain channels between the lanes and along the west and east edges
+    band = y0
+    if lanes:
+        edges = [x0] + [edge for x, *_rest in lanes for edge in (x, x + lane_width)] + [x1]
+        gaps = [round(edges[index + 1] - edges[index], 3) for index in range(0, len(edges), 2)]
+        notes.append(f"channels {gaps} um")
+        for gap in gaps:
+            if not 0 < gap <= CHANNEL_LIMIT:
+                miss("channels", f"channel of {gap} um, planned over 0 and at most {CHANNEL_LIMIT} um")
+
+        # the band's use, reported and not held to the partitions' target
+        band = max(y for _x, y, *_rest in lanes) + lane_height
+        band_area = width * (y1 - band)
+        cell_area = sum(sizes[master][0] * sizes[master][1] for master, _s, _x, y, _o in layout.components.values()
+                        if master != "lal_lane" and not master.startswith(NOT_CELL_AREA) and y >= band - 1e-6)
+        notes.append(f"band y = {band:.2f} to {y1:.2f} um, use {100.0 * cell_area / band_area:.1f}% "
+                     f"({cell_area:.0f} of {band_area:.0f} um2)")
+
+    # pins by side
+    lane_span = {name: (x, x + lane_width) for x, _y, name, *_rest in lanes}
+    bus = []
+    test = []
+    for name, shapes in layout.pins.items():
+        base = name.split("[")[0]
+        for layer, place, use in shapes:
+            if use in ("POWER", "GROUND"):
+                if layer != TOP_SUPPLY_LAYER:
+                    miss("pins", f"supply pin {name} on {layer}, {TOP_SUPPLY_LAYER} planned")
+                continue
+            if place is None:
+                miss("pins", f"pin {name} is not placed")
+                continue
+            if layer and layer not in TOP_LAYERS:
+                miss("pins", f"pin {name} on {layer}, outside {TOP_LAYERS[0]} to {TOP_LAYERS[-1]}")
+            lane = re.match(r"(?:rxclk|rx_data|rx_lock)(\d)$", base)
+            if lane:
+                span = lane_span.get(f"u_lane{lane.group(1)}", (x0, x1))
+                if abs(place[1] - y0) > 1.0 or not span[0] <= place[0] <= span[1]:
+                    miss("pins", f"pin {name} at {place}, planned on the south edge under u_lane{lane.group(1)}")
+            elif base.startswith("pkt_"):
+                bus.append(place[0])
+                if abs(place[1] - y1) > 1.0:
+                    miss("pins", f"pin {name} at {place}, planned on the north edge")
+            elif base in ("scan_en", "test_mode", "scan_in", "scan_out"):
+                test.append(place[0])
+                if abs(place[1] - y1) > 1.0:
+                    miss("pins", f"pin {name} at {place}, planned on the north edge")
+            elif base in AHB_PORTS:
+                if abs(place[0] - x0) > 1.0 or not band <= place[1] <= y1:
+                    miss("pins", f"pin {name} at {place}, planned on the west edge of the band")
+            elif base in ("clk_core", "rst_n"):
+                if abs(place[0] - x0) > 1.0:
+                    miss("pins", f"pin {name} at {place}, planned on the west edge")
+                if base == "clk_core" and place[1] > LANE_Y + ROW:
+                    miss("pins", f"clk_core at {place}, planned at the southwest corner")
+            else:
+                miss("pins", f"pin {name} has no planned edge")
+    if bus:
+        centre = (min(bus) + max(bus)) / 2.0
+        notes.append(f"packet bus x = {min(bus):.2f} to {max(bus):.2f} um, centre {centre:.2f} um")
+        if abs(centre - (x0 + x1) / 2.0) > 2.0:
+            miss("pins", f"packet bus centred at x = {centre:.2f} um, planned at {(x0 + x1) / 2.0:.2f} um")
+        if test and max(test) >= min(bus):
+            miss("pins", f"test pins reach x = {max(test):.2f} um, planned west of the bus at {min(bus):.2f} um")
+    else:
+        miss("pins", "no packet bus pins")
+
+    # routing layers of the flow against the locked limits
+    top_layer = limits.get("routing", {}).get("top_layer")
+    if settings.get("MAX_ROUTING_LAYER") != top_layer or top_layer != TOP_LAYERS[-1]:
+        miss("routing", f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, locked top layer {top_layer}")
+    if settings.get("MIN_ROUTING_LAYER") != TOP_LAYERS[0]:
+        miss("routing", f"MIN_ROUTING_LAYER {settings.get('MIN_ROUTING_LAYER')}, planned {TOP_LAYERS[0]}")
+    if limits.get("routing", {}).get("top_supply_layer") != TOP_SUPPLY_LAYER:
+        miss("routing", f"locked top supply layer {limits.get('routing', {}).get('top_supply_layer')}, planned {TOP_SUPPLY_LAYER}")
+
+    check_scan(netlist, TOP_CHAINS, miss, notes)
+    return misses, notes
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--level", choices=("lane", "top"), default="lane")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--limits", default="signoff/lal_lane.limits.toml")
-    parser.add_argument("--top-def")
+    parser.add_argument("--limits")
+    parser.add_argument("--lane-lef", default="build/lal_lane/views/lal_lane.lef")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
+    name = "check_floorplan" if arguments.level == "lane" else "check_floorplan_top"
+    if arguments.limits is None:
+        arguments.limits = f"signoff/{'lal_lane' if arguments.level == 'lane' else 'lal_top'}.limits.toml"
     try:
-        sys.exit(check(arguments))
+        misses, notes = (check_lane if arguments.level == "lane" else check_top)(arguments)
     except (Unreadable, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
-        print(f"check_floorplan: cannot check: {error}")
+        print(f"{name}: cannot check: {error}")
         sys.exit(2)
+    sys.exit(report(misses, notes, pending_items(arguments.pending, name), name))
 
 
 if __name__ == "__main__":
