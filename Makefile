@@ -128,8 +128,7 @@ $(LANE)/equiv/pass: $(LANE)/place/lal_lane.def $(RTL_lal_lane) tools/prove_place
 
 # floorplan and scan targets of the placed lane
 $(LANE)/place/floorplan.pass: $(LANE)/place/lal_lane.def scripts/check_floorplan.py flow/lal_lane/config.mk
-	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(LANE)/place/lal_lane.v --config flow/lal_lane/config.mk \
-	  $(if $(wildcard build/lal_top/place/lal_top.def),--top-def build/lal_top/place/lal_top.def)
+	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(LANE)/place/lal_lane.v --config flow/lal_lane/config.mk
 	touch $@
 
 # checks of every landing; every step runs, also after one has failed
@@ -170,6 +169,8 @@ signoff:
 	$(MAKE) --no-print-directory final views
 	$(MAKE) --no-print-directory $(TOP_FINAL_TARGET)
 	$(PYTHON) scripts/check_floorplan.py --def $(LANE)/lal_lane.def --netlist $(LANE)/lal_lane.v --config flow/lal_lane/config.mk
+	$(PYTHON) scripts/check_floorplan.py --level top --def build/lal_top/final/lal_top.def --netlist build/lal_top/final/lal_top.v \
+	  --config flow/lal_top/config.mk
 	$(SIGNOFF) run signoff/lal_lane.toml --out build/signoff/lal_lane
 	$(SIGNOFF) run signoff/lal_top.toml --out build/signoff/lal_top
 

@@ -1,12 +1,24 @@
 # One chain per clock, stitched by place after the first global placement.
-# scan_in[i] and scan_out[i] belong to the clock at position i of
-# SCAN_CHAIN_CLOCKS. A chain runs south through the west half of the block
-# and back north through the east half, so both ends lie on the north edge
-# beside the scan pins. A synchronizer's first stage is always followed by
-# its own second stage, so it feeds nothing but that flop and no chain can
-# end on it.
+# The clock at position i of SCAN_CHAIN_CLOCKS takes the chain numbered at
+# position i of SCAN_CHAIN_INDICES (0, 1 and so on where it is not set). A
+# chain runs south through the west half of the block and back north through
+# the east half, so both ends lie on the north edge beside the scan pins. A
+# synchronizer's first stage is always followed by its own second stage, so
+# it feeds nothing but that flop and no chain can end on it.
 
 set block [ord::get_db_block]
+
+# with every pin fixed the flow skips its first placement, which the chains follow
+set unplaced 0
+foreach inst [$block getInsts] {
+  if { ![$inst isPlaced] } {
+    incr unplaced
+  }
+}
+if { $unplaced } {
+  global_placement -skip_io -density $::env(PLACE_DENSITY)
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set middle [expr { ([$die xMin] + [$die xMax]) / 2 }]
@@ -89,8 +101,19 @@ foreach inst [$block getInsts] {
 }
 
 # stitch from scan_in to scan_out
-set chain 0
-foreach clock $::env(SCAN_CHAIN_CLOCKS) {
+set indices {}
+if { [info exists ::env(SCAN_CHAIN_INDICES)] } {
+  set indices $::env(SCAN_CHAIN_INDICES)
+} else {
+  for { set index 0 } { $index < [llength $::env(SCAN_CHAIN_CLOCKS)] } { incr index } {
+    lappend indices $index
+  }
+}
+if { [llength $indices] != [llength $::env(SCAN_CHAIN_CLOCKS)] } {
+  utl::error FLW 844 "SCAN_CHAIN_INDICES ($indices) does not give one chain to each of $::env(SCAN_CHAIN_CLOCKS)"
+}
+set chain_report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach clock $::env(SCAN_CHAIN_CLOCKS) chain $indices {
   if { ![dict exists $units $clock] } {
     utl::error FLW 842 "no flop on $clock for chain $chain"
   }
@@ -102,16 +125,17 @@ foreach clock $::env(SCAN_CHAIN_CLOCKS) {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $input connect $previous
   }
-  set length 0
+  set members {}
   foreach entry $order {
     foreach inst [lindex $entry 3] {
       set data [$inst findITerm SCD]
       $data disconnect
       $data connect $previous
       set previous [flop_output $inst]
-      incr length
+      lappend members [$inst getName]
     }
   }
+  set length [llength $members]
 
   # the RTL ties scan_out low; the last flop takes the port over
   set output [$block findBTerm "scan_out\[$chain\]"]
@@ -129,5 +153,9 @@ foreach clock $::env(SCAN_CHAIN_CLOCKS) {
   }
   $output connect $previous
   utl::info FLW 843 "scan chain $chain on $clock: $length flops"
-  incr chain
+  puts $chain_report "chain $chain clock $clock in scan_in\[$chain\] out scan_out\[$chain\] flops $length"
+  foreach name $members {
+    puts $chain_report "  $name"
+  }
 }
+close $chain_report

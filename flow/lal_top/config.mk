@@ -13,14 +13,15 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/lal_top.func.sdc
 
 # libraries and the four lanes
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/lal_lane.lef
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/lal_lane/lal_lane.gds
 export ADDITIONAL_SLOW_LIBS = $(LANE_VIEWS)/lal_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(LANE_VIEWS)/lal_lane_fast.lib
 export ADDITIONAL_TYP_LIBS = $(LANE_VIEWS)/lal_lane_typ.lib
 export CORNERS = slow fast
 
-# floorplan: 7,750 sites across; 396 rows, of which the lanes cover rows 2 to 348
-export DIE_AREA = 0 0 3720 1500
-export CORE_AREA = 0 0 3720 1496.88
+# floorplan: 6,510 sites by 336 rows, of which the lanes cover rows 2 to 279
+export DIE_AREA = 0 0 3124.8 1270.08
+export CORE_AREA = 0 0 3124.8 1270.08
 export MAKE_TRACKS = $(LAL_TOP_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(LAL_TOP_FLOW)/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -37,7 +38,10 @@ export PDN_TCL = $(LAL_TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(COMMON_DIR)/check_supplies.tcl
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAL_TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS = clk_core hclk
+export SCAN_CHAIN_INDICES = 8 9
+export SCAN_BAND_HEIGHT = 15.12
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(LAL_TOP_FLOW)/port_buffers.tcl
 export SCAN_SYNC_FIRST_STAGE = *meta_q*

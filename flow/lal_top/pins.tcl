@@ -42,7 +42,7 @@ for {set byte 0} {$byte < 32} {incr byte} {
   lappend bus_pins "pkt_be\[$byte\]"
 }
 set bus_pitch 2.0
-set bus_centre 1860.0
+set bus_centre [expr {[ord::dbu_to_microns [$die xMax]] / 2.0}]
 set bus_west [expr {$bus_centre - $bus_pitch * ([llength $bus_pins] - 1) / 2.0}]
 set x $bus_west
 foreach name $bus_pins {
@@ -65,7 +65,7 @@ foreach name $test_pins {
 set ahb_pins [concat hsel [bus_bits htrans 2] hwrite [bus_bits hsize 3] hready [bus_bits haddr 12] [bus_bits hwdata 32] \
   hclk hresetn hreadyout hresp [bus_bits hrdata 32] irq]
 set ahb_pitch 1.68
-set y 1494.0
+set y [expr {$die_top - 6.0}]
 foreach name $ahb_pins {
   place_edge_pin $name Metal3 0.0 $y
   set y [expr {$y - $ahb_pitch}]

@@ -14,7 +14,7 @@ $(TOP)/synth/lal_top.v: $(SYNTH_EXTRA_LIBS_lal_top) $(SYNTH_EXTRA_LEFS_lal_top)
 TOP_FLOORPLAN_FILES := flow/lal_top/config.mk flow/lal_top/tracks.tcl flow/lal_top/route_layers.tcl \
   flow/lal_top/floorplan.tcl flow/lal_top/lanes.tcl flow/lal_top/pins.tcl flow/lal_top/rows.tcl flow/lal_top/pdn.tcl \
   flow/common/scan_swap.tcl flow/common/check_supplies.tcl tools/tools.mk
-TOP_PLACE_FILES := flow/lal_top/scan_stitch.tcl flow/lal_top/port_buffers.tcl flow/lal_top/strip_clocks.tcl flow/lal_top/place_repair.tcl flow/common/check_placed.tcl \
+TOP_PLACE_FILES := flow/common/scan_stitch.tcl flow/lal_top/port_buffers.tcl flow/lal_top/strip_clocks.tcl flow/lal_top/place_repair.tcl flow/common/check_placed.tcl \
   tools/check_constraints.tcl
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP)/synth/lal_top.v $(SDC_lal_top) flow/lal_top/config.mk $(TOP_LANE_VIEWS)
@@ -43,10 +43,16 @@ $(TOP)/place/lal_top.png: $(TOP)/place/lal_top.def flow/lal_top/picture.tcl
 	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/lal_top/picture.tcl
 
+# floorplan and scan targets of the placed top
+$(TOP)/place/floorplan.pass: $(TOP)/place/lal_top.def scripts/check_floorplan.py flow/lal_top/config.mk
+	$(PYTHON) scripts/check_floorplan.py --level top --def $< --netlist $(TOP)/place/lal_top.v --config flow/lal_top/config.mk \
+	  --lane-lef $(LANE_VIEWS)/lal_lane.lef
+	touch $@
+
 .PHONY: top-synth top-floorplan top-place top-early-placed
 top-synth: $(TOP)/synth/lal_top.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-top-place: $(TOP)/place/lal_top.def $(TOP)/place/lal_top.png $(TOP)/place/timing.txt
+top-place: $(TOP)/place/lal_top.def $(TOP)/place/lal_top.png $(TOP)/place/timing.txt $(TOP)/place/floorplan.pass
 
 # constraints and taps against the placed top, beside the netlist run that CI makes
 top-early-placed: $(TOP)/place/lal_top.def
@@ -58,3 +64,23 @@ $(TOP)/place/timing.txt: $(TOP_RESULTS)/3_place.odb flow/lal_top/report_place.tc
 	  REPORT_ODB=$< REPORT_SDC=$(TOP_RESULTS)/3_place.sdc REPORT_FILE=$@ REPORT_PATHS=$(@D)/paths.txt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,flow/lal_top/report_place.tcl)
 	cat $@
+
+# clock tree, routing and the final views of the top, which make signoff builds
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
+	$(call layout,lal_top,do-cts)
+	$(call check_layout_log,$(TOP_LOGS)/4_*.log)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(call layout,lal_top,do-route)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(LANE)/lal_lane.gds
+	$(call layout,lal_top,do-finish do-gds)
+
+$(TOP)/final/lal_top.def: $(TOP_RESULTS)/6_final.odb flow/common/write_views.tcl
+	mkdir -p $(@D)
+	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(@D)/lal_top.v $(call layout_script,flow/common/write_views.tcl)
+	cp $(TOP_RESULTS)/6_final.gds $(@D)/lal_top.gds
+
+.PHONY: top-layout
+top-layout: $(TOP)/final/lal_top.def
+TOP_FINAL_TARGET := top-layout
