@@ -46,8 +46,10 @@ set_output_delay {*}$outside -max 3.75 $packet_outputs
 set_output_delay {*}$outside -min 0.0 $packet_outputs
 
 # ahb-lite slave
+# hresetn is asserted asynchronously but released synchronously to hclk by the system, as AMBA has it, so it takes
+# the bus input budget like the other bus inputs
 set outside [at_mean_arrival hclk]
-set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
 set_input_delay {*}$outside -max 4.5 $bus_inputs
 set_input_delay {*}$outside -min 0.0 $bus_inputs
 set bus_outputs [get_ports {hreadyout hresp hrdata* irq}]
@@ -66,9 +68,9 @@ foreach chain {0 1 2 3 4 5 6 7 8 9} clock $chain_clocks {
 }
 
 # asynchronous inputs
-# rst_n, hresetn and rx_lock0 to rx_lock3 have no clock of their own and each lands on a synchronizer, so only the
-# wire to it is bounded, to one core period, and hold is not timed
-set async_inputs [get_ports {rst_n hresetn rx_lock*}]
+# rst_n and rx_lock0 to rx_lock3 have no clock of their own and each lands on a synchronizer, so only the wire to it
+# is bounded, to one core period, and hold is not timed
+set async_inputs [get_ports {rst_n rx_lock*}]
 set_max_delay 7.5 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 

@@ -52,30 +52,28 @@ set outside [at_mean_arrival hclk]
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set_input_delay {*}$outside -max 10.0 $bus_inputs
 set_input_delay {*}$outside -min 0.0 $bus_inputs
+# hresetn, released synchronously to hclk by the system, keeps its functional bus budget
+set_input_delay {*}$outside -max 4.5 [get_ports hresetn]
+set_input_delay {*}$outside -min 0.0 [get_ports hresetn]
 set bus_outputs [get_ports {hreadyout hresp hrdata* irq}]
 set_output_delay {*}$outside -max 10.0 $bus_outputs
 set_output_delay {*}$outside -min 0.0 $bus_outputs
 
+# reset from the tester
+# test_mode bypasses every reset synchronizer, so rst_n drives the reset pins of the top's clk_core flops and of the
+# lanes directly. The tester drives it in step with the scan clocks, and it is timed as an input, which checks
+# recovery and removal in this mode too. Its lane-clock loads lie inside the lanes, whose own shift mode times them.
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 10.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
 # asynchronous inputs
-# in test mode rst_n and hresetn drive every reset pin of their domains directly; their wires keep the bound of one
-# core period that functional operation gives, and hold is not timed. rx_lock0 to rx_lock3 land on synchronizers.
-set async_inputs [get_ports {rst_n hresetn rx_lock*}]
-set_max_delay 7.5 -ignore_clock_latency -from $async_inputs
-set_false_path -hold -from $async_inputs
+# rx_lock0 to rx_lock3 land on synchronizers, so only the wire to each is bounded, to one core period, and hold is
+# not timed
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports rx_lock*]
+set_false_path -hold -from [get_ports rx_lock*]
 
-# register handshakes between hclk and clk_core
-# the functional crossings keep their bound of one core period, so that no path between the clocks is left
-# unbounded in this mode, and hold is not timed
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
-
-# lane receive reset requests
-# seq_rx_reset is a clk_core flop that asserts a lane's receive reset asynchronously, and the lane releases that
-# reset through its own rxclk synchronizer, so the path into each lane clock is bounded to one core period and
-# hold is not timed
-foreach lane {0 1 2 3} {
-  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rxclk$lane]
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rxclk$lane]
-}
+# scan clocks
+# the tester drives every scan clock from one time base, so they are timed together and no bound lies between them.
+# with scan_en at 1 every path through the handshakes and synchronizers ends at a scan multiplexer that is switched
+# off, and the receive reset requests into the lanes are timed against the full 40 ns period

@@ -130,3 +130,22 @@ carries the same bound.
 7.5 ns lies under both periods, so the bits of one Gray pointer or count
 arrive within one source cycle of each other, and it is the longest bound
 that the locked limits allow.
+
+Resets at the top
+-----------------
+
+``hresetn`` follows the AMBA convention. The system asserts it
+asynchronously and releases it synchronously to ``hclk``, and the register
+block takes it without a synchronizer, so that a transfer in the first
+``hclk`` cycle after ``hresetn`` rises is taken. It is therefore timed as an
+``hclk`` input with the AHB-Lite input budget (4.5 ns, minimum 0) in both
+modes, which checks recovery and removal at every ``hclk`` flop, and it is
+not among the asynchronous inputs or crossings.
+
+``rst_n`` stays asynchronous at the top in the functional mode and enters the
+core reset synchronizers. In the shift mode the tester drives it like every
+other port, 10 ns after the mean ``clk_core`` arrival, and it is timed against
+``clk_core``, the clock of the top's own flops that it reaches. Its loads on
+the lane clocks lie inside the lanes and are timed there (section Reset in
+the shift mode). As in the lane, the scan clocks at the top are timed
+together in the shift mode.

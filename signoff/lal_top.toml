@@ -4,7 +4,7 @@ patience = 3
 
 [vars]
 lane_views = "build/lal_lane/views"
-lane_gds = "build/lal_lane/final/lal_lane.gds"
+lane_gds = "build/lal_lane/lal_lane.gds"
 
 [files]
 synth = "build/lal_top/synth/lal_top.v"
@@ -38,9 +38,14 @@ output_ns = [0.0, 1.5]
 
 # in shift the tester drives and samples every port a quarter of its 40 ns period outside
 [[timing.port]]
-name = ["rx_data*", "pkt_ready", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "scan_in*"]
+name = ["rx_data*", "pkt_ready", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "scan_in*", "rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
+
+# hresetn is released synchronously to hclk by the system and takes the bus input budget in both modes
+[[timing.port]]
+name = ["hresetn"]
+input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["pkt_valid", "pkt_data*", "pkt_be*", "pkt_sop", "pkt_eop", "hreadyout", "hresp", "hrdata*", "irq", "scan_out*"]
@@ -68,16 +73,16 @@ to = ["u_lane*.seq_rx_reset"]
 reason = "the sequencer's request asserts the lane's receive reset asynchronously, and the lane releases it through its own rxclk synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses every reset synchronizer in shift, so rst_n drives the reset pins of the top's clk_core flops and of the lanes directly; the tester drives it in step with the scan clocks, and its recovery and removal are timed against clk_core at the top and against each lane clock inside the lanes"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "core reset port; the top releases it through its own reset synchronizer, and the register block samples it through a two-flop synchronizer on hclk to see the core in reset"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-modes = ["func"]
-reason = "bus reset port, released through the register block's own reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
