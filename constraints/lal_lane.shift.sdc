@@ -77,4 +77,9 @@ set_false_path -hold -from [get_ports rx_lock]
 # The tester drives both scan clocks from one time base, so they are timed
 # together and no bound lies between them. With scan_en at 1 every path
 # through the functional synchronizers ends at a scan multiplexer that is
-# switched off.
+# switched off, and what crosses is timed against the full period.
+# No flop takes its functional input while shifting and every chain keeps to
+# one clock, so hold from one scan clock into the other is no real check.
+# Each reset pin keeps its removal check against its own clock.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rxclk]
+set_false_path -hold -from [get_clocks rxclk] -to [get_clocks clk_core]

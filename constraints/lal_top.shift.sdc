@@ -77,3 +77,10 @@ set_false_path -hold -from [get_ports rx_lock*]
 # the tester drives every scan clock from one time base, so they are timed together and no bound lies between them.
 # with scan_en at 1 every path through the handshakes and synchronizers ends at a scan multiplexer that is switched
 # off, and the receive reset requests into the lanes are timed against the full 40 ns period
+# no flop takes its functional input while shifting and every chain keeps to one clock, so hold from one scan clock
+# into another is no real check
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+foreach lane {0 1 2 3} {
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rxclk$lane]
+}

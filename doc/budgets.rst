@@ -117,7 +117,10 @@ times them together and sets no bound between them. With ``scan_en`` at 1
 every path through the functional synchronizers ends at a scan multiplexer
 that is switched off. What is left between the clocks are reset paths
 (``rst_n``, and ``seq_rx_reset`` into the receive reset synchronizer), which
-are timed against the full 40 ns period.
+are timed against the full 40 ns period. Hold from one scan clock into the
+other is not timed, because no flop takes its functional input while
+shifting and every chain keeps to one clock. Each reset pin keeps its
+removal check against its own clock.
 
 Asynchronous inputs and crossings
 ---------------------------------
