@@ -63,6 +63,42 @@ result and is given only for reference.
      - 0.099
      - not routed
      - 60.5% of the band's row area
+   * - `top-place-2 <top-place-2.rst>`_
+     - top
+     - placement
+     - clk_core +0.948, rxclk0 to rxclk3 +3.437 or better, hclk +1.616
+     - 0
+     - not a result (ideal clocks)
+     - 0.100
+     - not routed
+     - 59.9% of the band's row area
+   * - `lal_lane-place-3 <lal_lane-place-3.rst>`_
+     - lane
+     - clock tree
+     - placement: clk_core +0.567, rxclk +1.940; tree: +0.905
+     - 0
+     - +0.101 after repair (func), +0.069 (shift)
+     - 0.0994 (global placement)
+     - not routed
+     - 141,204 um2 of cells and 250,054 um2 of SRAM, 50.0% of 781,825 um2
+   * - `lal_lane-route-1 <lal_lane-route-1.rst>`_
+     - lane
+     - global routing, failed
+     - as lal_lane-place-3
+     - 0
+     - as lal_lane-place-3
+     - 1,518 tracks on 772 gcell edges
+     - not routed
+     - as lal_lane-place-3
+   * - `top-place-3 <top-place-3.rst>`_
+     - top
+     - placement
+     - clk_core +0.977, rxclk0 to rxclk3 +3.637 or better, hclk +2.009
+     - 0
+     - not a result (ideal clocks)
+     - 0.0997
+     - not routed
+     - 58.9% of the band's row area
    * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
      - lane
      - check only
@@ -85,25 +121,31 @@ result and is given only for reference.
 Cell counts
 -----------
 
-After the first synthesis of each level (lane in run lal_lane-place-1, top in
-run top-place-1, with a stand-in for the deskew controller):
+After synthesis, the lane in runs lal_lane-place-1 (first) and
+lal_lane-place-3 (current RTL), the top in runs top-place-1 (first, with a
+stand-in for the deskew controller) and top-place-3 (with the deskew
+controller):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells
-     - Registers
-     - Planned
+     - First
+     - Current
+     - Planned (corrected)
+     - First estimate
    * - ``lal_lane``
-     - 6,725
-     - 1,411
+     - 6,725 (1,411 registers)
+     - 6,553 (1,273 registers)
+     - about 6,700
      - 15,000
    * - ``lal_top`` own, ``ROT_POSITIONS`` = 32
-     - 21,034
-     - 3,662
+     - 21,034 (3,662 registers)
+     - 21,605 (3,711 registers)
+     - about 21,000
      - 15,000
    * - whole design (four lanes and the top)
      - 47,934
-     - 9,306
+     - 47,817
+     - about 48,000
      - 75,000

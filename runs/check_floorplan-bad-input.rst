@@ -26,3 +26,24 @@ of chain 0::
    MISS: chains: 662 scan flops on no chain, such as ['u_block_decoder.code_error_q$_DFF_PP0_', ...]
 
 The scan enable tree was not damaged in any run.
+
+Top mode
+--------
+
+The check's top mode was run on the placed top of run top-place-3 with three
+faults put into a copy of its DEF by hand (``u_lane1`` moved 0.24 um east,
+``rx_data2[5]`` moved to the north edge, ``hwdata[3]`` moved down the west
+edge below the band) and the scan input of ``u_regs.u_event_sync.q`` tied
+low in a copy of its netlist. It found all four::
+
+   MISS: lanes: lane origins [('u_lane0', 29.76), ('u_lane1', 803.76), ('u_lane2', 1577.28), ('u_lane3', 2351.04)], planned (29.76, 803.52, 1577.28, 2351.04)
+   MISS: lanes: u_lane1 at 803.76 7.56, off the 0.48 um pitch or the strip
+   MISS: pins: pin hwdata[3] at (0.36, 300.0), planned on the west edge of the band
+   MISS: pins: pin rx_data2[5] at (1877.28, 1269.72), planned on the south edge under u_lane2
+   MISS: chains: chain 9 does not run from scan_in[9] to scan_out[9] (last flop u_regs.u_event_sync.meta_q$_DFF_PP0_)
+   MISS: chains: chain 9 ends on synchronizer first stage u_regs.u_event_sync.meta_q$_DFF_PP0_
+   MISS: chains: 123 scan flops on no chain, such as [...]
+   check_floorplan_top: 7 misses, 3 not on the pending list
+
+The moved lane also showed in the channels it left (30.0 and 29.52 um), both
+still within the 30 um limit. The layer and supply checks were not damaged.
