@@ -15,7 +15,7 @@ RTL_lal_top ?= $(call design_key,lal_top,["files"])
 SDC_lal_lane ?= constraints/lal_lane.func.sdc
 SDC_lal_top ?= constraints/lal_top.func.sdc
 
-.PHONY: all synth lane floorplan place cts route final views model signoff ci clean-lane top-final
+.PHONY: all synth lane floorplan place cts route final views model signoff ci clean-lane
 all: place
 
 # synthesis, either level
@@ -163,19 +163,16 @@ model:
 	bash model/run_models.sh
 
 # full rebuild of both levels and sign-off, outside CI
-TOP_FINAL_TARGET ?= top-final
 signoff:
 	rm -rf build/lal_lane build/lal_top
-	$(MAKE) --no-print-directory final views
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory $(TOP_FINAL_TARGET)
 	$(PYTHON) scripts/check_floorplan.py --def $(LANE)/lal_lane.def --netlist $(LANE)/lal_lane.v --config flow/lal_lane/config.mk
 	$(PYTHON) scripts/check_floorplan.py --level top --def build/lal_top/final/lal_top.def --netlist build/lal_top/final/lal_top.v \
 	  --config flow/lal_top/config.mk
 	$(SIGNOFF) run signoff/lal_lane.toml --out build/signoff/lal_lane
 	$(SIGNOFF) run signoff/lal_top.toml --out build/signoff/lal_top
-
-top-final:
-	@echo "the top level has no layout flow yet (flow/lal_top/top.mk names none)"; exit 1
 
 clean-lane:
 	rm -rf $(LANE)
