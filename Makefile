@@ -97,7 +97,7 @@ final: $(LANE)/lal_lane.def
 # from the functional constraints without their driving cells, written from
 # the newest lane database
 LANE_VIEWS := $(LANE)/views
-LANE_VIEW_ODB ?= $(firstword $(shell ls -t $(foreach stage,3_place 4_cts 5_route 6_final,$(LANE_RESULTS)/$(stage).odb) 2>/dev/null))
+LANE_VIEW_ODB ?= $(or $(firstword $(shell ls -t $(foreach stage,3_place 4_cts 5_route 6_final,$(LANE_RESULTS)/$(stage).odb) 2>/dev/null)),$(LANE_RESULTS)/3_place.odb)
 LANE_VIEW_SPEF = $(if $(findstring 6_final,$(LANE_VIEW_ODB)),$(LANE_RESULTS)/6_final.spef)
 VIEW_CORNERS := slow typ fast
 VIEW_LIBS_slow = $(SLOW_LIBS)
