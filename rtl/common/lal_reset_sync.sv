@@ -6,11 +6,15 @@ module lal_reset_sync (
   output logic rst_n_out
 );
 
+  logic clear_n;
   logic meta_q;
   logic sync_q;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
+  // the raw reset also clears the chain in test mode, so that a request flop shifting in another chain can't disturb it
+  assign clear_n = test_mode ? test_rst_n : arst_n;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       meta_q <= 1'b0;
       sync_q <= 1'b0;
     end else begin
