@@ -213,3 +213,11 @@ column records how far each row has been closed.
      - None yet. The RTL and its back-pressure run must settle it.
      - back-pressure run with back-to-back 40-byte packets (planned)
      - open
+   * - R9
+     - high
+     - The lane of 744.00 um leaves strips of 20.6 um beside each SRAM row
+       for the 198 nets that cross it, and global routing overflows.
+     - Lane of 792.00 x 967.68 um with strips of 44.6 um, die of
+       3,316.80 x 1,247.40 um (section Floorplan of the specification).
+     - the lane's global and detailed routing (run lal_lane-route-2)
+     - fixed, the lane routes with no overflow and no violation
