@@ -15,7 +15,7 @@ RTL_lal_top ?= $(call design_key,lal_top,["files"])
 SDC_lal_lane ?= constraints/lal_lane.func.sdc
 SDC_lal_top ?= constraints/lal_top.func.sdc
 
-.PHONY: all synth lane floorplan place cts route final views model signoff ci clean-lane
+.PHONY: all synth lane floorplan place cts grt route final views model signoff ci clean-lane
 all: place
 
 # synthesis, either level
@@ -68,6 +68,13 @@ $(LANE)/place/timing.txt: $(LANE_RESULTS)/3_place.odb flow/common/report_timing.
 	  $(call layout_script,flow/common/report_timing.tcl) > $@
 	grep -E '^(slow|fast) ' $@
 
+$(LANE)/grt/timing.txt: $(LANE_RESULTS)/5_1_grt.odb flow/common/report_timing.tcl
+	mkdir -p $(@D)
+	REPORT_CORNERS="slow fast" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" REPORT_ODB=$< \
+	  REPORT_SDC=$(LANE_RESULTS)/5_1_grt.sdc REPORT_PARASITICS=global_routing PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call layout_script,flow/common/report_timing.tcl) > $@
+	grep -E '^(slow|fast) ' $@
+
 $(LANE)/place/lal_lane.png: $(LANE)/place/lal_lane.def flow/common/picture.tcl
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=400 \
 	  PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl
@@ -76,8 +83,11 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_CTS_FILES)
 	$(call layout,lal_lane,do-cts)
 	$(call check_layout_log,$(LANE_LOGS)/4_*.log)
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_ROUTE_FILES)
-	$(call layout,lal_lane,do-route)
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_ROUTE_FILES)
+	$(call layout,lal_lane,do-grt)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(call layout,lal_lane,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 	$(call layout,lal_lane,do-finish do-gds)
@@ -86,10 +96,16 @@ $(LANE)/lal_lane.def: $(LANE_RESULTS)/6_final.odb flow/common/write_views.tcl
 	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(LANE)/lal_lane.v $(call layout_script,flow/common/write_views.tcl)
 	cp $(LANE_RESULTS)/6_final.gds $(LANE)/lal_lane.gds
 
+# routed lane with its vertical signal layers, which carry the wires past the SRAMs
+$(LANE)/lal_lane.png: $(LANE)/lal_lane.def flow/common/picture.tcl
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=400 \
+	  PICTURE_LAYERS="Metal2 Metal4" PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl
+
 synth lane: $(LANE)/synth/lal_lane.v
 floorplan: $(LANE_RESULTS)/2_floorplan.odb
 place: $(LANE)/place/lal_lane.def $(LANE)/place/timing.txt
 cts: $(LANE_RESULTS)/4_cts.odb
+grt: $(LANE_RESULTS)/5_1_grt.odb $(LANE)/grt/timing.txt
 route: $(LANE_RESULTS)/5_route.odb
 final: $(LANE)/lal_lane.def
 

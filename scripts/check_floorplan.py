@@ -16,7 +16,7 @@ import tomllib
 
 SITE = 0.48
 ROW = 3.78
-DIE = (744.0, 1050.84)
+DIE = (792.0, 967.68)
 UTILISATION = 52.0
 UTILISATION_BAND = (47.0, 53.0)
 HALO = 20.0
@@ -29,9 +29,9 @@ SUPPLY_LAYER = "TopMetal1"
 NOT_CELL_AREA = ("sg13g2_fill_", "sg13g2_decap_")
 SYNC_FIRST_STAGE = re.compile(r"meta_q")
 CHAIN_CLOCKS = ("rxclk", "clk_core")
-LANE_ORIGINS = (29.76, 803.52, 1577.28, 2351.04)
+LANE_ORIGINS = (29.76, 851.52, 1673.28, 2495.04)
 LANE_Y = 7.56
-TOP_DIE = (3124.8, 1270.08)
+TOP_DIE = (3316.8, 1247.4)
 CHANNEL_LIMIT = 30.0
 TOP_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 TOP_SUPPLY_LAYER = "TopMetal2"

@@ -1,5 +1,5 @@
 # worst and total negative slack by launch and capture clock, at each corner, of one
-# saved stage with placement parasitics
+# saved stage, with placement parasitics unless REPORT_PARASITICS names global_routing
 define_corners {*}$::env(REPORT_CORNERS)
 foreach corner $::env(REPORT_CORNERS) {
   foreach lib $::env([string toupper $corner]_LIBS) {
@@ -9,7 +9,14 @@ foreach corner $::env(REPORT_CORNERS) {
 read_db $::env(REPORT_ODB)
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { [info exists ::env(REPORT_PARASITICS)] && $::env(REPORT_PARASITICS) eq "global_routing" } {
+  # the saved database holds no global routes, so an empty incremental pass makes them again
+  global_route -start_incremental
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 foreach corner $::env(REPORT_CORNERS) {
   foreach delay {max min} {

@@ -20,9 +20,9 @@ export ADDITIONAL_FAST_LIBS = $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(sra
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
-# floorplan: 1,550 sites by 278 rows, the core filling the die
-export DIE_AREA = 0 0 744 1050.84
-export CORE_AREA = 0 0 744 1050.84
+# floorplan: 1,650 sites by 256 rows, the core filling the die
+export DIE_AREA = 0 0 792 967.68
+export CORE_AREA = 0 0 792 967.68
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -61,4 +61,10 @@ export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 150 -max_ske
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export LANE_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired with 0.15 ns in hand. Sign-off reads the fast corner
+# with minimum RC, and 0.1 ns left an SRAM data input 1 ps short there.
+export HOLD_SLACK_MARGIN = 0.15
+
+# routing and finish: fill cells alone, since decap cells put in after
+# detailed routing break the kit's Metal1 spacing rule (M1.b)
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
