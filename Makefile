@@ -149,7 +149,8 @@ $(LANE)/place/floorplan.pass: $(LANE)/place/lal_lane.def scripts/check_floorplan
 
 # checks of every landing; every step runs, also after one has failed
 SIGNOFF := signoff
-CI_STEPS := ci-lane-bench ci-top-bench ci-lane-place ci-lane-early ci-top-early ci-lane-floorplan ci-lane-equiv
+CI_STEPS := ci-lane-bench ci-top-bench ci-lane-place ci-lane-early ci-top-early ci-lane-floorplan ci-top-floorplan \
+  ci-lane-equiv
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -167,6 +168,12 @@ ci-lane-place: $(LANE)/place/lal_lane.def $(LANE)/place/timing.txt
 ci-lane-early: $(LANE)/place/lal_lane.def
 	$(SIGNOFF) run signoff/lal_lane.toml --early $< --out build/signoff/ci-lal_lane-early
 ci-lane-floorplan: $(LANE)/place/floorplan.pass
+
+# the top is synthesized and placed against the lane's views, which are
+# written first in a make call of their own so that synthesis finds them
+ci-top-floorplan:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory $(TOP)/place/floorplan.pass
 ci-lane-equiv: $(LANE)/equiv/pass
 
 # the top's early run, on its synthesised netlist unless its own make

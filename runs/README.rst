@@ -99,6 +99,24 @@ result and is given only for reference.
      - 0.0997
      - not routed
      - 58.9% of the band's row area
+   * - `lal_lane-route-2 <lal_lane-route-2.rst>`_
+     - lane
+     - final, sign-off slack, electrical and layout groups
+     - +1.137 (sign-off, extracted parasitics)
+     - 0
+     - +0.063 (shift, fast corner)
+     - none (global routing)
+     - 0 (router), DRC deck not run
+     - 147,340 um2 of cells and 250,054 um2 of SRAM, 51.9% of 766,403 um2
+   * - `top-place-4 <top-place-4.rst>`_
+     - top
+     - placement
+     - clk_core +1.083, rxclk0 to rxclk3 +3.313 or better, hclk +2.413
+     - 0
+     - not a result (ideal clocks)
+     - 0.0990
+     - not routed
+     - 45.5% of the band's row area
    * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
      - lane
      - check only
@@ -122,9 +140,9 @@ Cell counts
 -----------
 
 After synthesis, the lane in runs lal_lane-place-1 (first) and
-lal_lane-place-3 (current RTL), the top in runs top-place-1 (first, with a
-stand-in for the deskew controller) and top-place-3 (with the deskew
-controller):
+lal_lane-route-2 (current RTL), the top in runs top-place-1 (first, with a
+stand-in for the deskew controller) and top-place-4 (current RTL, with the
+routed lane's timing views):
 
 .. list-table::
    :header-rows: 1
@@ -136,16 +154,16 @@ controller):
      - First estimate
    * - ``lal_lane``
      - 6,725 (1,411 registers)
-     - 6,553 (1,273 registers)
+     - 6,552 (1,273 registers)
      - about 6,700
      - 15,000
    * - ``lal_top`` own, ``ROT_POSITIONS`` = 32
      - 21,034 (3,662 registers)
-     - 21,605 (3,711 registers)
+     - 21,007 (3,713 registers)
      - about 21,000
      - 15,000
    * - whole design (four lanes and the top)
      - 47,934
-     - 47,817
+     - 47,215
      - about 48,000
      - 75,000

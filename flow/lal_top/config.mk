@@ -19,9 +19,9 @@ export ADDITIONAL_FAST_LIBS = $(LANE_VIEWS)/lal_lane_fast.lib
 export ADDITIONAL_TYP_LIBS = $(LANE_VIEWS)/lal_lane_typ.lib
 export CORNERS = slow fast
 
-# floorplan: 6,510 sites by 336 rows, of which the lanes cover rows 2 to 279
-export DIE_AREA = 0 0 3124.8 1270.08
-export CORE_AREA = 0 0 3124.8 1270.08
+# floorplan: 6,910 sites by 330 rows, of which the lanes cover rows 2 to 257
+export DIE_AREA = 0 0 3316.8 1247.4
+export CORE_AREA = 0 0 3316.8 1247.4
 export MAKE_TRACKS = $(LAL_TOP_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(LAL_TOP_FLOW)/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2

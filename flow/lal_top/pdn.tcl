@@ -5,7 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid
-# TopMetal1 straps repeat 12 times a lane step (773.76 um), so that one pair falls in the middle of each channel,
+# TopMetal1 straps repeat 12 times a lane step (821.76 um), so that one pair falls in the middle of each channel,
 # and tie the Metal1 rails of the band, the channels and the port strip to TopMetal2. horizontal TopMetal2 pairs
 # repeat every 8 rows and are the top's supply pins.
 # the strip is too low for a TopMetal2 pair under the lanes: the wide-metal spacing to a lane keeps TopMetal1 below
@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # comes from the lane edge rail at 7.56 um and, for the bottom rail, from the channel straps.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 64.48 -offset 10.68
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 68.48 -offset 10.68
 add_pdn_stripe -grid top -layer TopMetal2 -width 2.0 -spacing 4.0 -pitch 30.24 -offset 3.5 -starts_with POWER
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
