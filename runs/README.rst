@@ -117,6 +117,15 @@ result and is given only for reference.
      - 0.0990
      - not routed
      - 45.5% of the band's row area
+   * - `top-cts-1 <top-cts-1.rst>`_
+     - top
+     - clock tree
+     - clk_core +1.108, rxclk0 to rxclk3 +2.731 or better, hclk +2.531
+     - 0
+     - +0.100 (fast corner)
+     - not routed
+     - not routed
+     - as top-place-4, plus 24 trunk buffers, the trees and 558 hold buffers
    * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
      - lane
      - check only

@@ -1,10 +1,11 @@
 # clk_core trunk: from the pin north through the west channel, east along the band to the middle of the four lane
-# taps, then an H-tree to a tap above each lane's clk_core pin and, as deep as those, a tap for the centre
-# datapath. The tree builder then works below the tap nets only. Every tap sits the same number of buffers
-# from the pin, so the lanes and the centre start level.
+# taps, then an H-tree to a tap above each lane's clk_core pin. The tree builder then works below the tap nets
+# only. Every tap sits the same number of buffers from the pin, so the lanes start level.
+
+# the flow sources this inside a procedure, so what the procedures below share is global
 set block [ord::get_db_block]
-set buffer [[ord::get_db] findMaster sg13g2_buf_8]
-set spacing 300.0
+set ::trunk_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set ::trunk_spacing 300.0
 
 proc point {pin} {
   set box [$pin getBBox]
@@ -14,8 +15,8 @@ proc point {pin} {
 
 # one buffer at x y, driven from the net given; returns its output net
 proc trunk_buffer {name from x y {net_name ""}} {
-  global block buffer
-  set inst [odb::dbInst_create $block $buffer $name]
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::trunk_buffer $name]
   set net [odb::dbNet_create $block [expr {$net_name eq "" ? "${name}_out" : $net_name}]]
   $net setSigType CLOCK
   [$inst findITerm A] connect $from
@@ -28,10 +29,9 @@ proc trunk_buffer {name from x y {net_name ""}} {
 
 # buffers every spacing um along a straight run; returns the net at its far end, named end_net if given
 proc trunk_run {prefix from x0 y0 x1 y1 {count 0} {end_net ""}} {
-  global spacing
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   if {$count == 0} {
-    set count [expr {max(1, int(ceil($length / $spacing)))}]
+    set count [expr {max(1, int(ceil($length / $::trunk_spacing)))}]
   }
   set net $from
   for {set step 1} {$step <= $count} {incr step} {
@@ -76,8 +76,8 @@ set net [trunk_run clk_core_north $source $channel_x $pin_y $channel_x $band_y]
 set root [trunk_run clk_core_east $net $channel_x $band_y $root_x $band_y]
 
 # H-tree
-set half_count [expr {max(1, int(ceil(($root_x - $west_x) / $spacing)))}]
-set leg_count [expr {max(1, int(ceil(($west_x - [lindex $taps 0 1]) / $spacing)))}]
+set half_count [expr {max(1, int(ceil(($root_x - $west_x) / $::trunk_spacing)))}]
+set leg_count [expr {max(1, int(ceil(($west_x - [lindex $taps 0 1]) / $::trunk_spacing)))}]
 set west [trunk_run clk_core_west_arm $root $root_x $band_y $west_x $band_y $half_count]
 set east [trunk_run clk_core_east_arm $root $root_x $band_y $east_x $band_y $half_count]
 set tap_nets {}
@@ -87,18 +87,18 @@ foreach tap $taps side {west west east east} {
   set mid_x [expr {$side eq "west" ? $west_x : $east_x}]
   dict set tap_nets $lane [trunk_run clk_core_leg_$lane $from $mid_x $band_y $x $tap_y $leg_count clk_core_tap_$lane]
 }
-set centre [trunk_run clk_core_leg_centre $root $root_x $band_y $root_x [expr {$band_y + 20.0}] \
-  [expr {$half_count + $leg_count}] clk_core_tap_centre]
 
-# each sink moves to the nearest tap along the band; a lane's own pin always to its own
+# Each sink moves to the nearest tap along the band, a lane's own pin always to its own. The centre datapath
+# shares the two middle taps, because the tree builder delays the top's flops below a tap by the lane's own
+# insertion, and a tap without a lane was clocked about 1.1 ns ahead of the others.
 foreach pin $sinks {
   set inst [$pin getInst]
   if {[[$inst getMaster] getName] eq "lal_lane"} {
     set net [dict get $tap_nets [$inst getName]]
   } else {
     lassign [point $pin] x y
-    set net $centre
-    set best [expr {abs($x - $root_x)}]
+    set net ""
+    set best 1e12
     foreach tap $taps {
       lassign $tap lane tap_x
       if {abs($x - $tap_x) < $best} {
@@ -111,7 +111,7 @@ foreach pin $sinks {
   $pin connect $net
 }
 
-set ::clock_tap_nets [concat [dict values $tap_nets] [list $centre]]
+set ::clock_tap_nets [dict values $tap_nets]
 foreach net $::clock_tap_nets {
   utl::info FLW 911 "[$net getName]: [expr {[llength [$net getITerms]] - 1}] sinks"
 }

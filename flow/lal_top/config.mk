@@ -51,10 +51,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LAL_TOP_FLOW)/strip_clocks.tcl
 export POST_DETAIL_PLACE_TCL = $(LAL_TOP_FLOW)/place_repair.tcl
 
-# clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clock tree: the clk_core trunk and H-tree are placed by script, and the tree builder works below their taps
+# with leaves within the kit's fanout limit of 8 and skew bounded for the port registers; repair follows once the
+# constraints are read again on the built tree
+export PRE_CTS_TCL = $(LAL_TOP_FLOW)/clock_tree.tcl
+export TOP_CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAL_TOP_FLOW)/cts.tcl
+export TOP_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
 # reports
 export SKIP_REPORT_METRICS = 1
+
+# routing and finish: fill cells alone, since decap cells put in after
+# detailed routing break the kit's Metal1 spacing rule (M1.b)
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -12,7 +12,7 @@ SYNTH_EXTRA_LEFS_lal_top = $(wildcard $(LANE_VIEWS)/lal_lane.lef)
 $(TOP)/synth/lal_top.v: $(SYNTH_EXTRA_LIBS_lal_top) $(SYNTH_EXTRA_LEFS_lal_top)
 
 TOP_FLOORPLAN_FILES := flow/lal_top/config.mk flow/lal_top/tracks.tcl flow/lal_top/route_layers.tcl \
-  flow/lal_top/floorplan.tcl flow/lal_top/lanes.tcl flow/lal_top/pins.tcl flow/lal_top/rows.tcl flow/lal_top/pdn.tcl \
+  flow/lal_top/floorplan.tcl flow/lal_top/test_ports.tcl flow/lal_top/lanes.tcl flow/lal_top/pins.tcl flow/lal_top/rows.tcl flow/lal_top/pdn.tcl \
   flow/common/scan_swap.tcl flow/common/check_supplies.tcl tools/tools.mk
 TOP_PLACE_FILES := flow/common/scan_stitch.tcl flow/lal_top/port_buffers.tcl flow/lal_top/strip_clocks.tcl flow/lal_top/place_repair.tcl flow/common/check_placed.tcl \
   tools/check_constraints.tcl
@@ -66,12 +66,49 @@ $(TOP)/place/timing.txt: $(TOP_RESULTS)/3_place.odb flow/lal_top/report_place.tc
 	cat $@
 
 # clock tree, routing and the final views of the top, which make signoff builds
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
+TOP_CTS_FILES := flow/lal_top/clock_tree.tcl flow/lal_top/clock_trunk.tcl flow/lal_top/cts.tcl
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_FILES)
 	$(call layout,lal_top,do-cts)
 	$(call check_layout_log,$(TOP_LOGS)/4_*.log)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
-	$(call layout,lal_top,do-route)
+# slack by launch and capture clock at both corners on the built tree, with placement parasitics
+$(TOP)/cts/timing.txt: $(TOP_RESULTS)/4_cts.odb flow/common/report_timing.tcl
+	mkdir -p $(@D)
+	REPORT_CORNERS="slow fast" SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/lal_lane_slow.lib" \
+	  FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_VIEWS)/lal_lane_fast.lib" REPORT_ODB=$< \
+	  REPORT_SDC=$(TOP_RESULTS)/4_cts.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call layout_script,flow/common/report_timing.tcl) > $@
+	grep -E '^(slow|fast) ' $@
+
+$(TOP)/cts/lal_top.def: $(TOP_RESULTS)/4_cts.odb flow/common/write_views.tcl
+	mkdir -p $(@D)
+	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(@D)/lal_top.v $(call layout_script,flow/common/write_views.tcl)
+
+# the clk_core trunk, the trees below its taps and the hclk tree, drawn as their buffers
+$(TOP)/cts/lal_top.png: $(TOP)/cts/lal_top.def flow/lal_top/picture.tcl
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/lal_lane.lef" \
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  PICTURE_HIGHLIGHT="clk_core_* clkbuf_*clk_core_tap* clkbuf_*hclk*" \
+	  openroad -no_init -no_splash -exit flow/lal_top/picture.tcl
+
+.PHONY: top-cts
+top-cts: $(TOP)/cts/timing.txt $(TOP)/cts/lal_top.png
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(call layout,lal_top,do-grt)
+
+# slack at both corners with global routing parasitics
+$(TOP)/grt/timing.txt: $(TOP_RESULTS)/5_1_grt.odb flow/common/report_timing.tcl
+	mkdir -p $(@D)
+	REPORT_CORNERS="slow fast" SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/lal_lane_slow.lib" \
+	  FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_VIEWS)/lal_lane_fast.lib" REPORT_ODB=$< \
+	  REPORT_SDC=$(TOP_RESULTS)/5_1_grt.sdc REPORT_PARASITICS=global_routing PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call layout_script,flow/common/report_timing.tcl) > $@
+	grep -E '^(slow|fast) ' $@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call layout,lal_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(LANE)/lal_lane.gds
 	$(call layout,lal_top,do-finish do-gds)
@@ -80,6 +117,9 @@ $(TOP)/final/lal_top.def: $(TOP_RESULTS)/6_final.odb flow/common/write_views.tcl
 	mkdir -p $(@D)
 	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(@D)/lal_top.v $(call layout_script,flow/common/write_views.tcl)
 	cp $(TOP_RESULTS)/6_final.gds $(@D)/lal_top.gds
+
+.PHONY: top-grt
+top-grt: $(TOP)/grt/timing.txt
 
 .PHONY: top-layout
 top-layout: $(TOP)/final/lal_top.def
