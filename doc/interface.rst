@@ -772,8 +772,10 @@ GROUP
      - framing errors, saturating at 65,535
 
 The coding and rate hold the values of the last group formed (0 after
-reset) and have a meaning only while the mask is not zero (*proposed*). The framing error
-count is cleared only by ``rst_n``.
+reset) and have a meaning only while the mask is not zero. The framing error
+count is cleared only by ``rst_n``, and it counts at most one error for each
+group beat, however many faults that beat holds (Hauerite-LAL specification,
+section Framing).
 
 LANE_CFG
 ~~~~~~~~
