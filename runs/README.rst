@@ -126,6 +126,24 @@ result and is given only for reference.
      - not routed
      - not routed
      - as top-place-4, plus 24 trunk buffers, the trees and 558 hold buffers
+   * - lal_lane-route-3 (record: top-route-1, north pins kept off the stripes, abstract notched)
+     - lane
+     - final, sign-off slack, electrical and layout groups
+     - +1.186 (sign-off, extracted parasitics)
+     - 0
+     - +0.060 (fast corner)
+     - none (global routing)
+     - 0 (router), DRC deck not run
+     - 147,050 um2 of cells, 51.8%
+   * - `top-route-1 <top-route-1.rst>`_
+     - top
+     - final, sign-off slack, electrical, clocks and layout groups
+     - +0.128 (sign-off, extracted parasitics)
+     - 0
+     - +0.039 (fast corner)
+     - 9 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router), DRC deck not run
+     - as top-cts-1, plus 2,020 hold buffers at the tree and global routing
    * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
      - lane
      - check only

@@ -34,3 +34,22 @@ foreach port [get_ports *] {
   }
 }
 set_io_pin_constraint -pin_names $north_pins -region top:*
+
+# The ends of the TopMetal1 stripes and their via stacks reach past the outline, and the top keeps its wires
+# off them, so no north pin lies within half a micron of a stripe.
+set margin 0.5
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box getDX] > [$box getDY] } {
+        continue
+      }
+      set x0 [expr { [$box xMin] / double($dbu) - $margin }]
+      set x1 [expr { [$box xMax] / double($dbu) + $margin }]
+      lappend ::env(PLACE_PINS_ARGS) -exclude [format "top:%.2f-%.2f" $x0 $x1]
+    }
+  }
+}

@@ -59,7 +59,11 @@ export TOP_CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LAL_TOP_FLOW)/cts.tcl
 export TOP_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.1
+# Repair keeps margins for what the flow's parasitics miss. On the routed top sign-off read the worst clk_core
+# path, a reader output of 0.3 pF into the merge, 0.97 ns below the global-routing estimate, and a scan input
+# into a lane 0.15 ns short of hold at the fast corner, which it reads with minimum RC.
+export SETUP_SLACK_MARGIN = 1.0
+export HOLD_SLACK_MARGIN = 0.15
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -21,16 +21,41 @@ foreach entry [lsort -dictionary -index 0 $lanes] {
   set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $channel}]
 }
 
-# The lane's supply vias on its shared edge rails reach up to 0.63 um past its outline on Metal2 to TopMetal1,
-# which its abstract leaves out, so the top's own wires keep off those strips.
-set reach 0.63
+# The ends of the lane's TopMetal1 stripes reach up to 0.63 um past its outline, which its abstract leaves out.
+# Those of the supply that also owns the shared edge rails carry a via stack down to the rail on Metal2 to
+# TopMetal1; the others are bare TopMetal1. The top's own wires keep off those ends alone, so that the lane's
+# pins between and under the stripes stay open.
+set reach [ord::microns_to_dbu 0.63]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
+set ends 0
 foreach entry $lanes {
-  set box [[lindex $entry 1] getBBox]
-  foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-    set layer [$tech findLayer $layer]
-    odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [ord::microns_to_dbu $reach]}]
-    odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu $reach]}] [$box xMax] [$box yMin]
+  set inst [lindex $entry 1]
+  set box [$inst getBBox]
+  lassign [$inst getLocation] origin_x origin_y
+  foreach term [[$inst getMaster] getMTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} continue
+    set layers TopMetal1
+    foreach pin [$term getMPins] {
+      foreach shape [$pin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "Metal1" && [$shape getDX] > [$box dx] / 2} {
+          set layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+        }
+      }
+    }
+    foreach pin [$term getMPins] {
+      foreach shape [$pin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "TopMetal1" || [$shape getDX] > [$shape getDY]} continue
+        set x0 [expr {$origin_x + [$shape xMin]}]
+        set x1 [expr {$origin_x + [$shape xMax]}]
+        foreach layer $layers {
+          set layer [$tech findLayer $layer]
+          odb::dbObstruction_create $block $layer $x0 [$box yMax] $x1 [expr {[$box yMax] + $reach}]
+          odb::dbObstruction_create $block $layer $x0 [expr {[$box yMin] - $reach}] $x1 [$box yMin]
+        }
+        incr ends
+      }
+    }
   }
 }
+utl::info FLW 913 "stripe ends kept clear past the lanes: $ends"

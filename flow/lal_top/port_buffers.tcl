@@ -14,3 +14,37 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 utl::info FLW 914 "port nets held on their buffers: $held"
+
+# scan inputs into the lanes
+# Each of these runs from its pin west of the bus into a lane's chain, up to 2 mm away, and only the lane's
+# hold time at the fast corner bounds it. The flow's estimate after global routing gave scan_in[6] 0.17 ns to
+# spare there, and the routed wire left it 0.045 ns short, so each gets a delay cell after its port buffer,
+# held so that repair keeps it.
+set delayed 0
+foreach port [[ord::get_db_block] getBTerms] {
+  if {![string match {scan_in*} [$port getName]] || [$port getNet] eq "NULL"} continue
+  foreach pin [[$port getNet] getITerms] {
+    set buffer [$pin getInst]
+    set out [$buffer findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    set lane_pin ""
+    foreach load [[$out getNet] getITerms] {
+      if {[[[$load getInst] getMaster] getName] eq "lal_lane"} {
+        set lane_pin $load
+      }
+    }
+    if {$lane_pin eq ""} continue
+    set name [string map {[ _ ] ""} [$port getName]]
+    insert_buffer -net [get_nets [[$out getNet] getName]] -buffer_cell sg13g2_dlygate4sd1_1 \
+      -buffer_name ${name}_hold -net_name ${name}_lane
+
+    # the new cell's name carries a number, so it is found through the lane pin it now drives
+    foreach driver [[$lane_pin getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        [$driver getInst] setDoNotTouch 1
+      }
+    }
+    incr delayed
+  }
+}
+utl::info FLW 915 "scan inputs delayed into the lanes: $delayed"

@@ -121,6 +121,11 @@ $(TOP)/final/lal_top.def: $(TOP_RESULTS)/6_final.odb flow/common/write_views.tcl
 .PHONY: top-grt
 top-grt: $(TOP)/grt/timing.txt
 
+$(TOP)/final/lal_top.png: $(TOP)/final/lal_top.def flow/lal_top/picture.tcl
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/lal_lane.lef" \
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/lal_top/picture.tcl
+
 .PHONY: top-layout
-top-layout: $(TOP)/final/lal_top.def
+top-layout: $(TOP)/final/lal_top.def $(TOP)/final/lal_top.png
 TOP_FINAL_TARGET := top-layout
