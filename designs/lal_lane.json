@@ -44,6 +44,7 @@
   "bench": {
     "top": "lal_tb",
     "files": [
+      "rtl/top/lal_deskew.sv",
       "rtl/top/lal_merge.sv",
       "rtl/top/lal_output.sv",
       "rtl/top/lal_reader.sv",
@@ -52,6 +53,7 @@
       "rtl/top/lal_regs_counter.sv",
       "rtl/top/lal_regs_gray_step.sv",
       "rtl/top/lal_rotator.sv",
+      "rtl/top/lal_sequencer.sv",
       "rtl/top/lal_top.sv",
       "tb/lal_line.sv",
       "tb/lal_model.sv",

@@ -37,6 +37,16 @@ package lal_model_pkg;
     $finish;
   endfunction
 
+  // lane clock by rate code, ns
+  function automatic real rate_period(int rate);
+    case (rate)
+      0: return 37.647;
+      1: return 18.824;
+      2: return 16.0;
+      default: return 7.758;
+    endcase
+  endfunction
+
   function automatic int lane_of(bit coding, int merged_byte);
     return coding ? merged_byte / 8 : merged_byte % 4;
   endfunction
@@ -69,9 +79,12 @@ package lal_model_pkg;
     int offsets[$];
     int lengths[$];
 
-    // units waiting for each lane's serializer
+    // units waiting for each lane's serializer; the link's head follows the time since the first lane attached
     line_unit_t pending[4][$];
     bit attached[4];
+    bit started;
+    real start_time;
+    int steps;
 
     // stream state
     int data_left;
@@ -83,6 +96,8 @@ package lal_model_pkg;
     int set_column;
     bit set_is_align;
     int packets;
+    int open_packet;
+    int marked_packet;
     int data_bytes;
 
     // lane faults
@@ -128,6 +143,9 @@ package lal_model_pkg;
       gap_max = coding ? 2 : 24;
       align_spacing = 128;
       skip_percent = 0;
+      started = 0;
+      start_time = 0.0;
+      steps = 0;
       data_left = 0;
       end_due = 0;
       gap_left = 0;
@@ -137,6 +155,8 @@ package lal_model_pkg;
       set_column = 0;
       set_is_align = 0;
       packets = 0;
+      open_packet = -1;
+      marked_packet = -1;
       data_bytes = 0;
       packet_faults = 0;
       entry_byte = 0;
@@ -202,10 +222,25 @@ package lal_model_pkg;
       return rng.range(min_length, max_length);
     endfunction
 
-    function void attach(int lane, int filler);
+    // a lane joins the link filler units behind the head at this time; units it missed are sent as idles
+    function void attach(int lane, int filler, real now = 0.0);
+      int target;
+      if (!started) begin
+        started = 1;
+        start_time = now;
+      end
+      target = int'((now - start_time) * (coding ? 40.0 / 66.0 : 4.0) / rate_period(rate)) - filler;
+      attached[lane] = 0;
+      while (steps < target) begin
+        if (coding) begin
+          row();
+        end else begin
+          column();
+        end
+      end
       attached[lane] = 1;
       pending[lane].delete();
-      for (int i = 0; i < filler; i++) begin
+      for (int i = target; i < steps; i++) begin
         pending[lane].push_back(idle_unit());
       end
     endfunction
@@ -283,6 +318,7 @@ package lal_model_pkg;
       line_unit_t unit;
       logic [7:0] code;
       logic code_control;
+      steps++;
 
       if (set_column == 0 && between_packets() && set_wanted()) begin
         set_is_align = !skip_due || entries_since_align >= align_spacing - 1 || align_request;
@@ -349,7 +385,7 @@ package lal_model_pkg;
       end else if (end_due) begin
         unit.control = 1;
         unit.value = K29_7;
-        unit.mark = MARK_END;
+        unit.mark = open_packet == marked_packet ? MARK_END : MARK_NONE;
         code = CODE_END;
         code_control = 1;
         end_due = 0;
@@ -358,10 +394,11 @@ package lal_model_pkg;
       end else if (gap_left == 0 && traffic && !set_wanted() && offset_fits(position + 1)) begin
         unit.control = 1;
         unit.value = protocol ? K28_2 : K27_7;
-        unit.mark = MARK_START;
+        unit.mark = packets == marked_packet ? MARK_START : MARK_NONE;
         code = CODE_START;
         code_control = 1;
         data_left = next_length();
+        open_packet = packets;
         packets++;
         if (offsets.size() > 0) begin
           void'(offsets.pop_front());
@@ -446,6 +483,7 @@ package lal_model_pkg;
       line_unit_t unit;
       logic [63:0] entry;
       logic [7:0] control;
+      steps++;
 
       if (between_packets() && set_wanted()) begin
         set_is_align = !skip_due || entries_since_align >= align_spacing - 1 || align_request;
@@ -509,7 +547,7 @@ package lal_model_pkg;
       end else if (data_left > 0 || end_due) begin
         ending = data_left;
         unit.header = HEADER_CONTROL;
-        unit.mark = MARK_END;
+        unit.mark = open_packet == marked_packet ? MARK_END : MARK_NONE;
         unit.payload[7:0] = terminate_type(ending);
         for (int position = 0; position < ending; position++) begin
           unit.payload[8 * (position + 1) +: 8] = random_byte();
@@ -527,7 +565,7 @@ package lal_model_pkg;
         skip_due = rng.chance(skip_percent);
       end else if (gap_left == 0 && traffic && !set_wanted() && offset_fits(first_data)) begin
         unit.header = HEADER_CONTROL;
-        unit.mark = MARK_START;
+        unit.mark = packets == marked_packet ? MARK_START : MARK_NONE;
         unit.payload[7:0] = TYPE_START;
         entry[7:0] = CODE_START;
         control[0] = 1;
@@ -537,6 +575,7 @@ package lal_model_pkg;
         end
         data_left = next_length() - 7;
         end_due = data_left == 0;
+        open_packet = packets;
         packets++;
         if (offsets.size() > 0) begin
           void'(offsets.pop_front());
@@ -711,12 +750,12 @@ package lal_model_pkg;
       end
     endfunction
 
-    function void connect(lal_link next, int skew_units, int bit_offset);
+    function void connect(lal_link next, int skew_units, int bit_offset, real now = 0.0);
       if (link != null) begin
         link.detach(lane);
       end
       link = next;
-      link.attach(lane, skew_units);
+      link.attach(lane, skew_units, now);
       serializer.restart({rng.next(), rng.next()}, bit_offset);
       writer_fill = 0;
       writer_held = 0;
@@ -760,6 +799,10 @@ package lal_model_pkg;
     int last_position;
     int closed_at;
     bit ended_by_control;
+    int tentative_position[$];
+    int tentative_lane[$];
+    int tentative_beat[$];
+    int held_position[$];
     bit rearm[4];
     int beats;
     int packets;
@@ -849,7 +892,7 @@ package lal_model_pkg;
       for (int position = from; position < upto; position++) begin
         link.byte_at(position, value, control);
         if (control) begin
-          control_seen = 1;
+          control_seen |= link.lane_in[lane_of(link.coding, position % 32)];
         end else begin
           missing(link, lane_of(link.coding, position % 32), position / 32);
         end
@@ -874,7 +917,8 @@ package lal_model_pkg;
           continue;
         end
         link.byte_at(position, value, control);
-        if (control) begin
+        if (control && link.lane_in[lane_of(link.coding, position % 32)] && link.entry_beat[lane_of(link.coding, position % 32)] ==
+            position / 32 && link.entry_delivered[lane_of(link.coding, position % 32)]) begin
           closed = 1;
         end
         if (enables[bus_byte] && (control || closed || value !== data[8 * bus_byte +: 8])) begin
@@ -963,8 +1007,16 @@ package lal_model_pkg;
           if (enables[bus_byte]) begin
             fail($sformatf("%s: control byte %02h at position %0d delivered on bus byte %0d", link.name, value, position, bus_byte));
           end
-          if (closed_at < 0) begin
-            closed_at = position;
+          // a control byte closes the packet only if its lane is present; a lane not yet seen in this beat closes it
+          // tentatively, and a later data byte of the packet shows that the lane had left
+          if (closed_at < 0 && position > first_position && link.lane_in[lane]) begin
+            if (link.entry_beat[lane] == position / 32 && link.entry_delivered[lane]) begin
+              closed_at = position;
+            end else begin
+              tentative_position.push_back(position);
+              tentative_lane.push_back(lane);
+              tentative_beat.push_back(position / 32);
+            end
           end
           continue;
         end
@@ -974,6 +1026,22 @@ package lal_model_pkg;
                            link.name, bus_byte, position, closed_at));
           end
           continue;
+        end
+        if (tentative_position.size() > 0) begin
+          if (!enables[bus_byte]) begin
+            held_position.push_back(position);
+            continue;
+          end
+          foreach (tentative_lane[i]) begin
+            missing(link, tentative_lane[i], tentative_beat[i]);
+          end
+          foreach (held_position[i]) begin
+            missing(link, lane_of(link.coding, held_position[i] % 32), held_position[i] / 32);
+          end
+          tentative_position.delete();
+          tentative_lane.delete();
+          tentative_beat.delete();
+          held_position.delete();
         end
         if (enables[bus_byte]) begin
           if (data[8 * bus_byte +: 8] !== value) begin
@@ -1004,6 +1072,10 @@ package lal_model_pkg;
         end
         open = 1;
         closed_at = -1;
+        tentative_position.delete();
+        tentative_lane.delete();
+        tentative_beat.delete();
+        held_position.delete();
         packets++;
         links[current].packets_delivered++;
       end else if (!open) begin
@@ -1014,6 +1086,9 @@ package lal_model_pkg;
       window += 32;
       if (eop) begin
         open = 0;
+        if (closed_at < 0 && tentative_position.size() > 0) begin
+          closed_at = tentative_position[0];
+        end
         ended_by_control = closed_at >= 0;
         if (closed_at >= 0) begin
           cursor = closed_at;

@@ -286,6 +286,7 @@ module lal_model_check;
   typedef enum int {
     CASE_CLEAN,
     CASE_ABSENT_ALLOWED,
+    CASE_TWO_ABSENT,
     CASE_ABSENT_FORBIDDEN,
     CASE_REJOIN_EARLY,
     CASE_BYTE_FLIP,
@@ -318,6 +319,12 @@ module lal_model_check;
       reference.absent_from[2] = link.align_beats[2][1] + 37;
       reference.absent_until[2] = link.align_beats[2][2];
     end
+    if (which == CASE_TWO_ABSENT) begin
+      for (int lane = 1; lane < 3; lane++) begin
+        reference.absent_from[lane] = link.align_beats[lane][1] + 23 + 11 * lane;
+        reference.absent_until[lane] = link.align_beats[lane][2];
+      end
+    end
     if (which == CASE_REJOIN_EARLY) begin
       reference.absent_from[1] = link.align_beats[1][1] + 37;
       reference.absent_until[1] = link.align_beats[1][2] - 20;
@@ -328,6 +335,10 @@ module lal_model_check;
     scoreboard.add(link);
     if (which == CASE_ABSENT_ALLOWED || which == CASE_REJOIN_EARLY) begin
       scoreboard.allow_leave(which == CASE_REJOIN_EARLY ? 1 : 2);
+    end
+    if (which == CASE_TWO_ABSENT) begin
+      scoreboard.allow_leave(1);
+      scoreboard.allow_leave(2);
     end
     foreach (reference.out_sop[i]) begin
       if (reference.out_sop[i]) begin
@@ -457,7 +468,7 @@ module lal_model_check;
           found = scoreboard_case(case_t'(which), coding, positions, 11 + which + 20 * setting);
           kind = case_t'(which);
           label = $sformatf("scoreboard case %s, coding %0d, %0d positions", kind.name(), coding, positions);
-          if (which == CASE_CLEAN || which == CASE_ABSENT_ALLOWED) begin
+          if (which == CASE_CLEAN || which == CASE_ABSENT_ALLOWED || which == CASE_TWO_ABSENT) begin
             check(found == 0, $sformatf("%s: %0d failures on a correct bus", label, found));
           end else begin
             check(found > 0, $sformatf("%s: the fault went unnoticed", label));

@@ -44,16 +44,6 @@ module lal_tb;
     return 12'h110 + 12'h20 * lane;
   endfunction
 
-  // lane clock by rate code
-  function automatic real rate_period(int rate);
-    case (rate)
-      0: return 37.647;
-      1: return 18.824;
-      2: return 16.0;
-      default: return 7.758;
-    endcase
-  endfunction
-
   // clocks, resets and ports
   real core_period = 7.518;
   logic clk_core = 1'b0;
@@ -272,8 +262,14 @@ module lal_tb;
     end
   end
 
+  bit trace_bus = 0;
+
   // AHB-Lite outputs: known, at reset values in reset, and irq quiet while nothing is enabled
   always @(posedge hclk) begin
+    if (trace_bus) begin
+      $display("%0.1f ahb hresetn %b hsel %b haddr %03h htrans %0d hwrite %b hsize %0d hwdata %08h | hreadyout %b hresp %b hrdata %08h",
+               $realtime, hresetn, hsel, haddr, htrans, hwrite, hsize, hwdata, hreadyout, hresp, hrdata);
+    end
     if (monitor_on) begin
       if ($isunknown({hreadyout, hresp, irq})) begin
         fail("hreadyout, hresp or irq is unknown");
@@ -301,6 +297,10 @@ module lal_tb;
       end
     end
   end
+
+  function automatic void note(string text);
+    $display("%0.1f ns, core cycle %0d: %s", $realtime, core_cycles, text);
+  endfunction
 
   task automatic cycles(int count);
     repeat (count) @(posedge clk_core);
@@ -340,19 +340,20 @@ module lal_tb;
     return op;
   endfunction
 
+  // the master drives 1 ns after the edge, because a task resumed at the edge would otherwise race the slave
   task automatic ahb_drive(int index);
-    hsel <= 1'b1;
-    haddr <= ahb_ops[index].address;
-    htrans <= ahb_ops[index].trans;
-    hwrite <= ahb_ops[index].write;
-    hsize <= ahb_ops[index].size;
+    hsel <= #1.0 1'b1;
+    haddr <= #1.0 ahb_ops[index].address;
+    htrans <= #1.0 ahb_ops[index].trans;
+    hwrite <= #1.0 ahb_ops[index].write;
+    hsize <= #1.0 ahb_ops[index].size;
   endtask
 
   task automatic ahb_idle();
-    hsel <= 1'b0;
-    htrans <= TRANS_IDLE;
-    hwrite <= 1'b0;
-    haddr <= rng.next();
+    hsel <= #1.0 1'b0;
+    htrans <= #1.0 TRANS_IDLE;
+    hwrite <= #1.0 1'b0;
+    haddr <= #1.0 rng.next();
   endtask
 
   // runs ahb_ops; the first address phase is driven right after the next hclk edge, or at once without sync
@@ -406,7 +407,7 @@ module lal_tb;
         error_first = 0;
         data_op = address_op;
         if (data_op >= 0) begin
-          hwdata <= ahb_ops[data_op].write ? ahb_ops[data_op].wdata : rng.next();
+          hwdata <= #1.0 ahb_ops[data_op].write ? ahb_ops[data_op].wdata : rng.next();
         end
         if (next < ahb_ops.size()) begin
           ahb_drive(next);
@@ -484,7 +485,7 @@ module lal_tb;
   endtask
 
   task automatic connect_lane(int lane, lal_link link, int filler);
-    transmitter[lane].connect(link, filler, rng.range(0, link.coding ? 65 : 9));
+    transmitter[lane].connect(link, filler, rng.range(0, link.coding ? 65 : 9), $realtime);
   endtask
 
   function automatic lal_link new_link(string name, bit coding, bit protocol, int rate);
@@ -529,8 +530,12 @@ module lal_tb;
         return;
       end
       if (core_cycles - start > limit) begin
-        fail($sformatf("the group is %01h (GROUP %08h) after %0d cycles, expected %01h of %s", value[3:0], value, limit, mask,
-                       link.name));
+        logic [31:0] status [4];
+        for (int lane = 0; lane < 4; lane++) begin
+          reg_read(lane_status(lane), status[lane]);
+        end
+        fail($sformatf("the group is %01h (GROUP %08h) after %0d cycles, expected %01h of %s; LANE_STATUS %08h %08h %08h %08h",
+                       value[3:0], value, limit, mask, link.name, status[0], status[1], status[2], status[3]));
       end
       cycles(20);
     end
@@ -557,6 +562,7 @@ module lal_tb;
   // a lane's clock stops and restarts on another link, with its new configuration written while it is down
   task automatic move_lane(int lane, lal_link link, int filler, bit keep_lock, int stop_cycles);
     longint stopped;
+    note($sformatf("lane %0d stops for %0d cycles and restarts on %s", lane, stop_cycles, link.name));
     scoreboard.allow_leave(lane);
     if (!keep_lock) begin
       rx_lock[lane] = 1'b0;
@@ -699,6 +705,7 @@ module lal_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace_bus = $test$plusargs("trace_bus");
     rng = new(seed);
     ready_rng = new(seed + 101);
     scoreboard = new();

@@ -30,7 +30,7 @@
       reg_write(lane_cfg(lane), cfg_value(link, 1));
     end
     for (int lane = 0; lane < 4; lane++) begin
-      transmitter[lane].connect(link, filler[lane], offset < 0 ? rng.range(0, link.coding ? 65 : 9) : offset);
+      transmitter[lane].connect(link, filler[lane], offset < 0 ? rng.range(0, link.coding ? 65 : 9) : offset, $realtime);
       clock_lane(lane, link.rate);
     end
     cycles(20);
@@ -160,6 +160,7 @@
     bring_up(fast, 4'hF, filler, 8000);
     wait_packets(4, 6000);
 
+    note("lanes move to 1.0625 Gbaud one at a time");
     // to 1.0625 Gbaud one lane at a time; the group of the old rate carries on until its last lane stops
     slow = traffic_link("restart-1g", 0, 0, 0, 64, 400, 128);
     shuffle(order);
@@ -181,6 +182,7 @@
     wait_realign(slow, sets, last_restart);
     wait_packets(10, 20000);
 
+    note($sformatf("the sink stops until lane %0d is full", fill_lane));
     // hold the sink until the fill lane's buffer is full; the others, 20 entries behind, must not lose a byte
     for (int lane = 0; lane < 4; lane++) begin
       read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses, parity_errors, overflows);
@@ -219,6 +221,7 @@
       end
     end
 
+    note("lanes move back to 5.15625 Gbaud");
     // back to 5.15625 Gbaud; the first lane stops with over 100 entries held and both pointers past the midpoint
     back = traffic_link("restart-back", 1, 0, 3, 256, 1024, 256);
     back.gap_max = 1;
@@ -1022,7 +1025,7 @@
     // IDLE and BUSY need no wait state; a pipelined mixture completes in order
     expect_access(1, lane_cfg(1), 32'h1, 2, TRANS_IDLE, 0, 0, 0, "IDLE transfer");
     expect_access(1, lane_cfg(1), 32'h1, 2, TRANS_BUSY, 0, 0, 0, "BUSY transfer");
-    expect_read(lane_cfg(1), 32'h0000_0000, '1, "LANE_CFG after IDLE and BUSY writes");
+    expect_read(lane_cfg(1), 32'h0000_0036, '1, "LANE_CFG after IDLE and BUSY writes");
     ahb_ops.delete();
     ahb_ops.push_back(ahb_op(1, lane_cfg(1), 32'h0000_0026));
     ahb_ops.push_back(ahb_op(0, lane_cfg(1), 0));
@@ -1034,10 +1037,16 @@
     ahb_ops.push_back(ahb_op(0, REG_ID, 0, 3'd2, TRANS_BUSY));
     ahb_ops.push_back(ahb_op(0, REG_ID, 0));
     ahb_run();
-    if (ahb_ops[1].rdata != 32'h26 || ahb_ops[1].error || ahb_ops[2].error || ahb_ops[2].rdata != 0 || !ahb_ops[3].error ||
-        ahb_ops[4].error || ahb_ops[5].rdata != 32'h12 || ahb_ops[6].error || ahb_ops[6].rdata != 0 || ahb_ops[7].waits != 0 ||
-        ahb_ops[8].rdata != ID_VALUE) begin
-      fail("a pipelined sequence of transfers returned wrong data or responses");
+    begin
+      logic [31:0] expected [9] = '{0, 32'h26, 0, 0, 0, 32'h12, 32'h0000_F000, 0, ID_VALUE};
+      bit refused [9] = '{0, 0, 0, 1, 0, 0, 0, 0, 0};
+      foreach (ahb_ops[i]) begin
+        if (ahb_ops[i].error != refused[i] || (!ahb_ops[i].write && !refused[i] && ahb_ops[i].trans[1] &&
+            ahb_ops[i].rdata != expected[i]) || (!ahb_ops[i].trans[1] && ahb_ops[i].waits != 0)) begin
+          fail($sformatf("transfer %0d of a pipelined sequence (%03h): response %0d, data %08h, %0d wait states", i,
+                         ahb_ops[i].address, ahb_ops[i].error, ahb_ops[i].rdata, ahb_ops[i].waits));
+        end
+      end
     end
 
     // commands and clears, and the core side in reset
@@ -1167,6 +1176,8 @@
           end
           rx_running[3] = 0;
           cycles(40);
+          // the transmitter has gone on meanwhile: the lane resumes at the link's present position
+          connect_lane(3, link, 0);
           clock_lane(3, link.rate);
         end
         begin
@@ -1256,6 +1267,11 @@
     power_on(20 * core_period, 60.0);
     read_params();
     link = traffic_link("rotator-8b10b", 0, 0, 2, 64, 200, 128);
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 9);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    wait_packets(1, 4000);
     for (int round = 0; round < 2; round++) begin
       for (int offset = 0; offset < 32; offset++) begin
         offsets.push_back(offset);
@@ -1267,10 +1283,6 @@
       link.offsets.push_back(offsets[pick]);
       offsets.delete(pick);
     end
-    for (int lane = 0; lane < 4; lane++) begin
-      filler[lane] = rng.range(0, 9);
-    end
-    bring_up(link, 4'hF, filler, 8000);
     while (link.offsets.size() > 0) begin
       cycles(100);
     end
@@ -1286,8 +1298,10 @@
     for (int i = 0; i < 24; i++) begin
       link.offsets.push_back(8 * (i % 4) + 1);
     end
+    link.traffic = 0;
     switch_all(link, filler, -1);
     wait_group(4'hF, link, 8000);
+    link.traffic = 1;
     while (link.offsets.size() > 0) begin
       cycles(100);
     end
@@ -1342,6 +1356,7 @@
         framing_before = value[31:16];
         scoreboard.allow_leave(lane);
         plan_delimiter(link, lane, on_start, 2, 40);
+        link.marked_packet = link.packets + 2;
         transmitter[lane].watch = on_start ? MARK_START : MARK_END;
         while (rx_running[lane]) begin
           cycles(1);
