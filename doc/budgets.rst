@@ -7,8 +7,11 @@ budget counts from the mean clock arrival at the lane's registers, as
 The budgets come from the top's paths through each pin, so the lane and the top
 together meet the top's own port budgets of the specification (section Port
 budgets of the Hauerite-LAL implementation plan). The figures for buffer, wire
-and skew below are estimates and are confirmed at the first top-level timing
-with the lane's Liberty views.
+and skew below are estimates. The routed lane (run lal_lane-route-2 and its
+re-route in run top-route-1) meets them at every corner in both modes, and
+the routed top, timed with the lane's Liberty views from that database, meets
+setup and hold on every path across the lane pins (run top-route-1). Flat
+timing across the boundary has not been run.
 
 .. list-table::
    :header-rows: 1
