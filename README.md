@@ -21,7 +21,7 @@ router violation, and sign-off's timing, electrical, layout and logic groups
 passed on it, as did DRC and LVS on the lane as last routed (run
 top-route-1). The top is routed with no router violation and
 meets sign-off's slack, electrical and clock checks. Two bench runs still fail
-on the RTL (`tb/pending`), so coverage, mutants, gate simulation and the
+on the RTL (`signoff/pending`), so coverage, mutants, gate simulation and the
 restart run on the final netlist are not yet judged, and no whole sign-off
 run of either level has passed. Flat timing across the hierarchy, the
 four-state reset simulation, the scan shift simulation, the reset report and
@@ -78,7 +78,7 @@ the equivalence proof of the placed lane against its RTL. Other targets:
 ## What the project needs
 
 - The sign-off command `signoff` (version 1.6d was used). It judges every
-  level. Open items stand in `signoff/pending` and `tb/pending`.
+  level. Open items stand in `signoff/pending`.
 - Synthesis, the router, the simulator and the equivalence checker named in
   `tools/README.rst`, which also lists their versions and the step each runs.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, Verilator and
