@@ -133,7 +133,7 @@ result and is given only for reference.
      - 0
      - +0.060 (fast corner)
      - none (global routing)
-     - 0 (router), DRC deck not run
+     - 0 (router), sign-off DRC and LVS pass
      - 147,050 um2 of cells, 51.8%
    * - `top-route-1 <top-route-1.rst>`_
      - top
@@ -142,7 +142,7 @@ result and is given only for reference.
      - 0
      - +0.039 (fast corner)
      - 9 gcell edges over the adjusted capacity, all with free tracks
-     - 0 (router), DRC deck not run
+     - 0 (router), LVS passes, DRC unfinished with 16 minimum-area markers
      - as top-cts-1, plus 2,020 hold buffers at the tree and global routing
    * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
      - lane

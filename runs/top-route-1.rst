@@ -67,7 +67,11 @@ rounds), and every violation lay at a lane's north or south edge:
 The lane routed again with 0 violations and sign-off's slack, electrical,
 placement, macros, grid, routing, antenna, clocks, sdc, constrained,
 exceptions and crossings groups all passed on it (setup +1.186 ns, hold
-+0.060 ns, 147,050 um2 of cells).
++0.060 ns, 147,050 um2 of cells). Its DRC (3 of 3 items) and LVS (11 of 11)
+passed as well, with the SRAMs as the kit's black boxes and density not
+checked, and its routed netlist was proved equal to the RTL with the
+equivalence step of CI run on the final database (``scan_en`` held at 0, so
+the scan paths are not compared).
 
 Sign-off timing
 ---------------
@@ -140,6 +144,18 @@ within 0.21 ns of the mean and 57 ps of clock slew.
    Routed top of run top-route-1 as a density map over the lanes and the
    band.
 
-Not run here: the bench on the netlists, equivalence, power, IR drop, DRC
-and LVS. Figures inside the lanes rest on their Liberty views, not on flat
+LVS of the top passed (10 of 10 items, the lanes as blocks checked in their
+own run). DRC of the top was stopped unfinished after 40 minutes. Of its
+decks that had finished, six marked nothing and one marked 15 Metal2 and 1
+Metal4 minimum-area shapes (M2.d, M4.d), such as::
+
+   polygon: (1811.9,973.185;1811.9,973.705;1812.1,973.705;1812.1,973.185)
+   polygon: (522.14,8.675;522.14,9.34;522.34,9.34;522.34,8.675)
+
+They lie just inside the lanes' north and south edges, where the lane's own
+DRC, with every deck, marked nothing. Their cause is not known, and the miss
+is listed as pending.
+
+Not run here: the bench on the netlists, equivalence of the top, power and
+IR drop. Figures inside the lanes rest on their Liberty views, not on flat
 timing.
