@@ -117,6 +117,7 @@ package lal_model_pkg;
     logic [255:0] beat_data[$];
     logic [31:0] beat_control[$];
     int beat_base;
+    int keep_from;
     int align_beats[4][$];
 
     // scoreboard state of each lane on this link
@@ -164,6 +165,7 @@ package lal_model_pkg;
       merged_control = '0;
       merged_align = '0;
       beat_base = 0;
+      keep_from = -1;
       packets_delivered = 0;
       for (int lane = 0; lane < 4; lane++) begin
         attached[lane] = 0;
@@ -673,11 +675,42 @@ package lal_model_pkg;
     endfunction
 
     function void trim(int beat);
-      while (beat_base < beat && beat_data.size() > 0) begin
+      while (beat_base < beat && beat_data.size() > 0 && (keep_from < 0 || beat_base < keep_from)) begin
         void'(beat_data.pop_front());
         void'(beat_control.pop_front());
         beat_base++;
       end
+    endfunction
+
+    // framing errors that the group counts over [from_beat, upto_beat) with every lane present: one at most a beat
+    function int framing_beats(int from_beat, int upto_beat);
+      logic [7:0] value;
+      logic control;
+      bit open;
+      bit event_in_beat;
+      int count;
+      open = 0;
+      count = 0;
+      for (int beat = from_beat; beat < upto_beat && beat < beats_end(); beat++) begin
+        event_in_beat = 0;
+        for (int merged_byte = 0; merged_byte < 32; merged_byte++) begin
+          byte_at(32 * beat + merged_byte, value, control);
+          if (!control) begin
+            event_in_beat |= !open;
+            open = 1;
+          end else if (value == CODE_START) begin
+            event_in_beat |= open;
+            open = 1;
+          end else if (value == CODE_END) begin
+            open = 0;
+          end else begin
+            event_in_beat |= open;
+            open = 0;
+          end
+        end
+        count += event_in_beat;
+      end
+      return count;
     endfunction
 
     function int data_count(int lane);
@@ -892,7 +925,8 @@ package lal_model_pkg;
       for (int position = from; position < upto; position++) begin
         link.byte_at(position, value, control);
         if (control) begin
-          control_seen |= link.lane_in[lane_of(link.coding, position % 32)];
+          // an align byte always separates packets: a group forms or is joined only at a set, between packets
+          control_seen |= link.lane_in[lane_of(link.coding, position % 32)] || value == CODE_ALIGN;
         end else begin
           missing(link, lane_of(link.coding, position % 32), position / 32);
         end
@@ -1109,6 +1143,12 @@ package lal_model_pkg;
 
     // a core reset withdraws the packet on the bus; its later bytes are lost with the lanes
     function void abort();
+      // the withdrawn beat can leave an entry's bytes half delivered, which is no fault here
+      foreach (links[i]) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          links[i].entry_beat[lane] = -1;
+        end
+      end
       if (open) begin
         open = 0;
         ended_by_control = 1;

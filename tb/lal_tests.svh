@@ -330,7 +330,8 @@
       expect_read(lane_status(lane), 0, 32'h01FF_F033, "LANE_STATUS after the first reset");
     end
 
-    // a write whose address phase ends at the first or second edge after hresetn is not taken, one at the third is
+    // hresetn is released just after an edge; a write whose address phase ends at the first, second or third edge after it
+    // is taken
     for (int edge_index = 1; edge_index <= 3; edge_index++) begin
       @(posedge hclk);
       #0.5;
@@ -340,7 +341,7 @@
       #0.5;
       hresetn = 1'b1;
       ahb_ops.delete();
-      ahb_ops.push_back(ahb_op(1, lane_cfg(0), 32'h0000_0016));
+      ahb_ops.push_back(ahb_op(1, lane_cfg(0), 32'h0000_0010 + edge_index));
       if (edge_index == 1) begin
         ahb_run(0);
       end else begin
@@ -350,9 +351,8 @@
       if (ahb_ops[0].error) begin
         fail($sformatf("a write whose address phase ends at edge %0d after hresetn got ERROR", edge_index));
       end
-      hcycles(3);
       reg_read(lane_cfg(0), value);
-      if (value != (edge_index == 3 ? 32'h16 : 32'h0)) begin
+      if (value != 32'h0000_0010 + edge_index) begin
         fail($sformatf("a write whose address phase ends at edge %0d after hresetn: LANE_CFG reads %08h", edge_index, value));
       end
     end
@@ -368,6 +368,7 @@
     reg_write(REG_IRQ_STATUS, 32'h3FFF);
 
     // rst_n alone at its minimum length: lanes come back by themselves, counters start from zero
+    note("rst_n alone at its minimum length");
     core_reset(8 * core_period);
     wait_group(4'hF, link, 8000);
     expect_read(lane_cfg(2), cfg_value(link, 1), '1, "LANE_CFG after rst_n alone");
@@ -379,6 +380,7 @@
     wait_packets(4, 6000);
 
     // a longer core reset: status accesses get ERROR during it, configuration accesses complete
+    note("rst_n alone, with accesses during it");
     for (int lane = 0; lane < 4; lane++) begin
       scoreboard.allow_leave(lane);
     end
@@ -413,6 +415,7 @@
     wait_packets(4, 6000);
 
     // hresetn alone at its minimum length: the registers return to zero and the lanes are taken down
+    note("hresetn alone at its minimum length");
     for (int lane = 0; lane < 4; lane++) begin
       read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses, parity_errors, overflows);
       scoreboard.allow_leave(lane);
@@ -440,6 +443,7 @@
     wait_packets(4, 6000);
 
     // one lane's receive reset through rx_lock, another's through a restart command; the rest run on
+    note("lane receive resets through rx_lock and LANE_CMD");
     for (int lane = 0; lane < 4; lane++) begin
       read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses, parity_errors, overflows);
     end
@@ -461,6 +465,7 @@
     end
 
     // both port resets together in mid-traffic
+    note("both port resets together");
     for (int lane = 0; lane < 4; lane++) begin
       scoreboard.allow_leave(lane);
     end
@@ -478,6 +483,7 @@
     drain(link, 300);
 
     // a reset in each cycle of a handshake between the clocks, with the lanes idle
+    note("resets in each cycle of a handshake");
     idle_link = new_link("resets-idle", 0, 0, 2);
     for (int lane = 0; lane < 4; lane++) begin
       connect_lane(lane, idle_link, 0);
@@ -734,6 +740,7 @@
     int parity_errors;
     int overflows;
     int framing_before;
+    int framing_from;
     int packet_faults;
     int overflow_sum;
     logic [31:0] value;
@@ -743,6 +750,8 @@
 
     // 8b/10b code and disparity errors, and unknown control characters, in gaps and inside packets
     link = traffic_link("errors-8b10b", 0, 0, 2, 64, 400, 128);
+    // the framing count is judged on beats that the scoreboard has passed, so they are kept
+    link.keep_from = 0;
     for (int lane = 0; lane < 4; lane++) begin
       filler[lane] = rng.range(0, 12);
     end
@@ -753,6 +762,7 @@
     reg_read(REG_GROUP, value);
     framing_before = value[31:16];
     packet_faults = link.packet_faults;
+    framing_from = link.align_beats[0][link.align_beats[0].size() - 1];
     for (int lane = 0; lane < 4; lane++) begin
       code_base[lane] = link.code_faults[lane];
       disparity_base[lane] = link.disparity_faults[lane];
@@ -769,9 +779,11 @@
       expect_counts(link, lane, code_base[lane], disparity_base[lane], "8b/10b errors");
     end
     reg_read(REG_GROUP, value);
-    if (value[31:16] - framing_before != 2 * (link.packet_faults - packet_faults)) begin
-      fail($sformatf("%0d framing errors counted for %0d faults inside packets", value[31:16] - framing_before,
-                     link.packet_faults - packet_faults));
+    if (value[31:16] - framing_before != link.framing_beats(framing_from, link.beats_end()) ||
+        link.packet_faults == packet_faults) begin
+      fail($sformatf("%0d framing errors counted for %0d faults inside packets, %0d group beats hold framing faults",
+                     value[31:16] - framing_before, link.packet_faults - packet_faults,
+                     link.framing_beats(framing_from, link.beats_end())));
     end
     reg_read(REG_IRQ_STATUS, value);
     if (!value[13]) begin
@@ -786,6 +798,8 @@
 
     // 64b/66b bad headers and block types
     link = traffic_link("errors-64b66b", 1, 0, 3, 128, 800, 128);
+    // the framing count is judged on beats that the scoreboard has passed, so they are kept
+    link.keep_from = 0;
     for (int lane = 0; lane < 4; lane++) begin
       filler[lane] = rng.range(0, 3);
     end
@@ -796,6 +810,7 @@
     reg_read(REG_GROUP, value);
     framing_before = value[31:16];
     packet_faults = link.packet_faults;
+    framing_from = link.align_beats[0][link.align_beats[0].size() - 1];
     for (int lane = 0; lane < 4; lane++) begin
       code_base[lane] = link.code_faults[lane];
       disparity_base[lane] = link.disparity_faults[lane];
@@ -810,9 +825,11 @@
       expect_counts(link, lane, code_base[lane], disparity_base[lane], "64b/66b errors");
     end
     reg_read(REG_GROUP, value);
-    if (value[31:16] - framing_before != 2 * (link.packet_faults - packet_faults)) begin
-      fail($sformatf("%0d framing errors counted for %0d bad blocks inside packets", value[31:16] - framing_before,
-                     link.packet_faults - packet_faults));
+    if (value[31:16] - framing_before != link.framing_beats(framing_from, link.beats_end()) ||
+        link.packet_faults == packet_faults) begin
+      fail($sformatf("%0d framing errors counted for %0d bad blocks inside packets, %0d group beats hold framing faults",
+                     value[31:16] - framing_before, link.packet_faults - packet_faults,
+                     link.framing_beats(framing_from, link.beats_end())));
     end
 
     // a corrupted align set on lane 2: it leaves at that set and joins again at a later one
