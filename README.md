@@ -16,23 +16,24 @@ change, and AHB-Lite registers on the fabric clock configure the lanes.
 SRAM_C, SRAM_A and SRAM_B from north to south, receive logic in the south.
 The routed top is pictured in run top-route-1.*
 
-**The design is not signed off.** Both levels are routed: the lane with no
-router violation, and sign-off's timing, electrical, layout and logic groups
-passed on it, as did DRC and LVS on the lane as last routed (run
-top-route-1). The top is routed with no router violation and
-meets sign-off's slack, electrical and clock checks. Two bench runs still fail
-on the RTL (`signoff/pending`), so coverage, mutants, gate simulation and the
-restart run on the final netlist are not yet judged, and no whole sign-off
-run of either level has passed. Flat timing across the hierarchy, the
-four-state reset simulation, the scan shift simulation, the reset report and
-the clock-insertion report are not written yet. The six-cycle read latency
-holds only for packets of at least 126 data bytes (row R8 of the design
-review), and a late restarted lane may not rejoin at 5.15625 Gbaud (case D5
-of the models). The RTL is not frozen.
+**The design is not signed off.** Both levels are routed with no router
+violation. On the lane, sign-off's timing, electrical, layout, logic, DRC and
+LVS groups passed, and its routed netlist is proved equal to the RTL. On the
+top, the timing, electrical, clock, layout and LVS groups passed; its DRC did
+not finish and one deck marked 16 minimum-area shapes at the lane edges
+(`signoff/pending`). Every bench run passes on the RTL, but coverage, mutants
+and gate simulation (which includes the restart run on the final netlists)
+have not been run since the bench passed, and no whole sign-off run of either
+level has passed. Flat timing across the hierarchy, the four-state reset
+simulation, the scan shift simulation, the reset report and the
+clock-insertion report are not written yet. The six-cycle read latency holds
+only for packets of at least 126 data bytes (row R8 of the design review),
+and a late restarted lane may not rejoin at 5.15625 Gbaud (case D5 of the
+models). The RTL is not frozen.
 
 ## Targets and results
 
-Figures come from commit 2332a1c: layout figures from runs lal_lane-route-2
+Figures come from commit 3f327f1: layout figures from runs lal_lane-route-2
 and top-route-1 (`runs/`), the bench figure from `signoff run --only
 lock,design,bench` on `lal_top`. Slow corner is 1.08 V, 125 C with maximum RC,
 fast corner 1.32 V, -40 C with minimum RC, 5% OCV.
@@ -46,11 +47,11 @@ fast corner 1.32 V, -40 C with minimum RC, 5% OCV.
 | `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.18 to 1.36 ns latency, 0.19 ns skew (tree step) | met by the tree step's figures |
 | read latency, address to packet beat | 6 core cycles | 5 or 6, checked by an RTL assertion in the bench | open for packets under 126 bytes (R8) |
 | throughput, sustained workload | >= 580 beats per 1,000 cycles | 590.6 | met at RTL |
-| utilization in partitions | 52% | 51.9% (routed lane) | met |
+| utilization in partitions | 52% | 51.8% (routed lane) | met |
 | channels between partitions | <= 30 um | 29.76 um | met |
 | static IR drop | 2.0% lane, 1.0% top | not yet measured on the final layouts | open |
-| DRC and LVS | clean | lane clean (run top-route-1); top not run | open |
-| restart test on the final netlist | passes | restart run passes on the RTL; netlist not run | open |
+| DRC and LVS | clean | lane clean; top LVS clean, DRC unfinished with 16 minimum-area markers (run top-route-1) | open |
+| restart test on the final netlist | passes | restart run passes on the RTL; netlists not run | open |
 | size | about 75,000 cells planned | 6,552 a lane, 21,007 top-own, 47,215 in all at `ROT_POSITIONS` = 32 | planned size corrected to about 48,000 |
 | outline | aspect about 2.5 | die 3,316.80 x 1,247.40 um, aspect 2.66 | derived from the first synthesis; fixed at RTL freeze |
 
