@@ -71,7 +71,8 @@
       "+test=errors",
       "+test=registers",
       "+test=rotator",
-      "+test=framing"
+      "+test=framing",
+      "+test=rejoin"
     ]
   },
   "spec": "doc/spec.rst",

@@ -99,7 +99,8 @@
       "+test=errors",
       "+test=registers",
       "+test=rotator",
-      "+test=framing"
+      "+test=framing",
+      "+test=rejoin"
     ]
   },
   "spec": "doc/spec.rst",

@@ -139,6 +139,7 @@ module lal_tb;
   bit bus_monitor_on = 0;
   int ready_percent = 100;
   bit ready_low = 0;
+  int ready_pulse = 0;
   bit ready_bursts = 0;
   int burst_left = 0;
   bit burst_high = 1;
@@ -204,7 +205,7 @@ module lal_tb;
   // sink readiness
   always @(posedge clk_core) begin
     if (ready_low) begin
-      pkt_ready <= 1'b0;
+      pkt_ready <= ready_pulse > 0 && core_cycles % ready_pulse == 0;
     end else if (ready_bursts) begin
       if (burst_left == 0) begin
         burst_high = !burst_high;
@@ -478,9 +479,9 @@ module lal_tb;
     return {26'd0, 2'(link.rate), 1'b0, link.protocol, link.coding, enable};
   endfunction
 
-  task automatic clock_lane(int lane, int rate);
+  task automatic clock_lane(int lane, int rate, real phase = -1.0);
     rx_period[lane] = rate_period(rate) * (1.0 + rx_ppm[lane] * 1.0e-6);
-    rx_delay[lane] = rate_period(rate) * rng.range(1, 999) / 1000.0;
+    rx_delay[lane] = phase >= 0.0 ? phase : rate_period(rate) * rng.range(1, 999) / 1000.0;
     rx_running[lane] = 1;
   endtask
 
@@ -722,6 +723,7 @@ module lal_tb;
       "registers": test_registers();
       "rotator": test_rotator();
       "framing": test_framing();
+      "rejoin": test_rejoin();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     summary();

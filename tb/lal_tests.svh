@@ -907,14 +907,28 @@
     ready_low = 1;
     begin
       longint start;
+      int held_most;
+      // near full the sink takes single beats at intervals, so that the writers drop entries just under a full count
       start = core_cycles;
       do begin
-        reg_read(REG_IRQ_STATUS, value);
+        held_most = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          reg_read(lane_status(lane), value);
+          held_most = value[24:16] > held_most ? value[24:16] : held_most;
+        end
         if (core_cycles - start > 4000) begin
+          fail($sformatf("the buffers never filled (largest occupancy %0d)", held_most));
+        end
+      end while (held_most < 250);
+      ready_pulse = 23;
+      do begin
+        reg_read(REG_IRQ_STATUS, value);
+        if (core_cycles - start > 8000) begin
           fail($sformatf("the buffers never filled (IRQ_STATUS %08h)", value));
         end
       end while (value[11:8] != 4'hF);
     end
+    ready_pulse = 0;
     ready_low = 0;
     for (int lane = 0; lane < 4; lane++) begin
       scoreboard.forbid_leave(lane);
@@ -1408,6 +1422,112 @@
                          on_start ? "start" : "end", value[31:16] - framing_before));
         end
       end
+    end
+    drain(link, 300);
+  endtask
+
+  // sets the link sends from now until the group is whole again, which must be four at most
+  task automatic rejoin_sets(lal_link link, string what);
+    logic [31:0] value;
+    int sets;
+    sets = align_sets(link);
+    forever begin
+      reg_read(REG_GROUP, value);
+      if (value[3:0] == 4'hF) begin
+        break;
+      end
+      if (align_sets(link) - sets > 5) begin
+        fail($sformatf("%s: not back in the group %0d align sets later (GROUP %08h)", what, align_sets(link) - sets, value));
+      end
+      cycles(5);
+    end
+    if (align_sets(link) - sets > 4) begin
+      fail($sformatf("%s: back in the group only %0d align sets later", what, align_sets(link) - sets));
+    end
+  endtask
+
+  task automatic test_rejoin();
+    lal_link link;
+    int filler [4];
+    int restarts_before;
+    int code_errors;
+    int disparity_errors;
+    int restarts;
+    int losses;
+    int parity_errors;
+    int overflows;
+    logic [31:0] value;
+    watchdog_ns = 2000000.0;
+    power_on(20 * core_period, 60.0);
+    read_params();
+
+    // 100 restarts at 26.5625 MHz with the lane clock's phase against clk_core swept; each is up at the first attempt
+    note("restarts at 1.0625 Gbaud with the clock phase swept");
+    link = traffic_link("rejoin-1g", 0, 0, 0, 64, 300, 128);
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 9);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    scoreboard.allow_leave(0);
+    for (int step = 0; step < 100; step++) begin
+      longint start;
+      read_counts(0, code_errors, disparity_errors, restarts_before, losses, parity_errors, overflows);
+      rx_lock[0] = 1'b0;
+      rx_running[0] = 0;
+      wait_sequencer(0, SEQ_DOWN, 400);
+      while (rxclk[0]) begin
+        cycles(1);
+      end
+      cycles(8);
+      @(posedge clk_core);
+      connect_lane(0, link, 0);
+      clock_lane(0, 0, rate_period(0) * step / 100.0 + 0.05);
+      cycles(40);
+      @(posedge clk_core);
+      #0.5;
+      rx_lock[0] = 1'b1;
+      start = core_cycles;
+      wait_sequencer(0, SEQ_UP, 300);
+      read_counts(0, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      if (restarts != restarts_before + 1) begin
+        fail($sformatf("lane 0 at 26.5625 MHz, phase %0d/100: %0d restarts for one, up %0d cycles after its lock", step,
+                       restarts - restarts_before, core_cycles - start));
+      end
+    end
+    scoreboard.forbid_leave(0);
+    wait_group(4'hF, link, 12000);
+
+    // a restart right after the sink held the group for 200 cycles
+    note("a restart after a held sink");
+    link = traffic_link("rejoin-64b66b", 1, 0, 3, 64, 600, 128);
+    filler = '{0, 1, 0, 0};
+    switch_all(link, filler, 0);
+    wait_group(4'hF, link, 8000);
+    wait_packets(4, 4000);
+    for (int round = 0; round < 3; round++) begin
+      ready_low = 1;
+      cycles(200);
+      scoreboard.allow_leave(2);
+      ready_low = 0;
+      reg_write(lane_cmd(2), 32'd1);
+      scoreboard.forbid_leave(2);
+      rejoin_sets(link, "lane 2 restarted after a held sink");
+      wait_packets(2, 4000);
+    end
+
+    // lane 1, one entry behind, restarted at twelve points across an align interval
+    note("restarts of a lane one entry behind across an align interval");
+    for (int step = 0; step < 12; step++) begin
+      int sets;
+      sets = align_sets(link);
+      while (align_sets(link) == sets) begin
+        cycles(1);
+      end
+      cycles(step * 18);
+      scoreboard.allow_leave(1);
+      reg_write(lane_cmd(1), 32'd1);
+      scoreboard.forbid_leave(1);
+      rejoin_sets(link, $sformatf("lane 1 restarted %0d cycles after a set", step * 18));
     end
     drain(link, 300);
   endtask
