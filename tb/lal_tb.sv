@@ -656,12 +656,25 @@ module lal_tb;
 
   // both resets from power-up, for the given lengths; the first edge makes the asynchronous resets act
   task automatic power_on(real core_low, real bus_low);
+    // the SerDes clocks run from power-up, so that every lane flop sees its reset
+    for (int lane = 0; lane < 4; lane++) begin
+      clock_lane(lane, 3);
+    end
     #1.0;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    #0.5;
-    monitor_on = 1;
-    bus_monitor_on = 1;
+    fork
+      begin
+        // a flop that starts in its reset state takes the reset at its first clock edge, so outputs are judged from the second
+        fork
+          repeat (2) @(posedge clk_core);
+          repeat (2) @(posedge hclk);
+        join
+        #0.5;
+        monitor_on = 1;
+        bus_monitor_on = 1;
+      end
+    join_none
     fork
       begin
         #(core_low - 0.5);
