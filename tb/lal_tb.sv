@@ -140,6 +140,7 @@ module lal_tb;
   int ready_percent = 100;
   bit ready_low = 0;
   int ready_pulse = 0;
+  int ready_gap = 0;
   bit ready_bursts = 0;
   int burst_left = 0;
   bit burst_high = 1;
@@ -213,6 +214,8 @@ module lal_tb;
       end
       burst_left--;
       pkt_ready <= burst_high;
+    end else if (ready_gap > 0) begin
+      pkt_ready <= core_cycles % ready_gap != 0;
     end else if (ready_percent >= 100) begin
       pkt_ready <= 1'b1;
     end else begin

@@ -695,6 +695,20 @@
     cycles(400);
     ready_percent = 97;
     cycles(1500);
+
+    // short packets, whose ends and starts share merged beats, under a sink that drops out every few cycles
+    note("short packets under regular and random sink gaps");
+    link.min_length = 64;
+    link.max_length = 90;
+    for (int gap = 2; gap <= 5; gap++) begin
+      ready_percent = 100;
+      ready_gap = gap;
+      cycles(gap == 2 ? 300 : 800);
+      ready_gap = 0;
+      cycles(400);
+    end
+    ready_percent = 85;
+    cycles(1500);
     ready_percent = 100;
     drain(link, 300);
     expect_quiet_lanes(4'hF, "after back-pressure");
@@ -859,6 +873,53 @@
     reg_read(REG_IRQ_STATUS, value);
     if (value[11:8] != 4'b0100) begin
       fail($sformatf("corrupted align set on lane 2: IRQ_STATUS reads %08h", value));
+    end
+
+    // corrupted sets on lanes 0 and 3: a tie, so every lane leaves; then on all lanes but 1: lane 1 alone leaves
+    for (int round = 0; round < 2; round++) begin
+      logic [3:0] corrupt;
+      logic [3:0] leaving;
+      corrupt = round == 0 ? 4'b1001 : 4'b1101;
+      leaving = round == 0 ? 4'b1111 : 4'b0010;
+      note($sformatf("align sets corrupted on lanes %04b", corrupt));
+      wait_packets(2, 4000);
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses_before[lane], parity_errors, overflows);
+        if (leaving[lane]) begin
+          scoreboard.allow_leave(lane);
+        end
+      end
+      reg_write(REG_IRQ_STATUS, 32'h3FFF);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (corrupt[lane]) begin
+          link.fault_queue[lane].push_back(FAULT_ALIGN_SET);
+        end
+      end
+      wait_faults(link, 4000);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (leaving[lane]) begin
+          scoreboard.forbid_leave(lane);
+        end
+      end
+      begin
+        int sets;
+        sets = align_sets(link);
+        while (align_sets(link) < sets + 2) begin
+          cycles(20);
+        end
+      end
+      wait_group(4'hF, link, 4000);
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+        if (restarts != restarts_before[lane] || losses != losses_before[lane] + leaving[lane]) begin
+          fail($sformatf("align sets corrupted on lanes %04b: lane %0d counts %0d restarts and %0d alignment losses (%0d before)",
+                         corrupt, lane, restarts - restarts_before[lane], losses, losses_before[lane]));
+        end
+      end
+      reg_read(REG_IRQ_STATUS, value);
+      if (value[11:8] != leaving) begin
+        fail($sformatf("align sets corrupted on lanes %04b: IRQ_STATUS reads %08h", corrupt, value));
+      end
     end
 
     // lost block lock on lane 1, in a pause of the traffic that lasts past the next align sets
@@ -1236,6 +1297,36 @@
       fail("a restart command to a lane that is down counted a restart");
     end
     reg_write(lane_cfg(3), cfg_value(link, 1));
+    scoreboard.forbid_leave(3);
+    wait_group(4'hF, link, 8000);
+
+    // a stopped clock with its lock held sends the lane down again every attempt, until the restart count saturates
+    note("restart count to saturation");
+    scoreboard.allow_leave(3);
+    rx_running[3] = 0;
+    begin
+      longint start;
+      start = core_cycles;
+      do begin
+        cycles(500);
+        read_counts(3, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+        if (core_cycles - start > 40000) begin
+          fail($sformatf("a lane with a stopped clock counted only %0d restarts", restarts));
+        end
+      end while (restarts < 255);
+      cycles(1000);
+      read_counts(3, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      if (restarts != 255) begin
+        fail($sformatf("the restart count went on past 255 to %0d", restarts));
+      end
+    end
+    reg_write(lane_events(3), 32'd0);
+    read_counts(3, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+    if (restarts > 1) begin
+      fail($sformatf("LANE_EVENTS of lane 3 counts %0d restarts after its clear", restarts));
+    end
+    connect_lane(3, link, 0);
+    clock_lane(3, link.rate);
     scoreboard.forbid_leave(3);
     wait_group(4'hF, link, 8000);
 
