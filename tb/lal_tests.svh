@@ -757,6 +757,7 @@
     int framing_from;
     int packet_faults;
     int overflow_sum;
+    int pulse_periods [2] = '{3, 17};
     logic [31:0] value;
     watchdog_ns = 900000.0;
     power_on(20 * core_period, 60.0);
@@ -959,53 +960,58 @@
     expect_read(lane_status(1), 32'h0000_0200, 32'h0000_0200, "LANE_STATUS aligned after the lock came back");
     wait_packets(4, 4000);
 
-    // a sink that stops fills every buffer: the lanes drop entries, lose alignment and restart
-    for (int lane = 0; lane < 4; lane++) begin
-      read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses_before[lane], parity_errors, overflows);
-      scoreboard.allow_leave(lane);
-    end
-    reg_write(REG_IRQ_STATUS, 32'h3FFF);
-    ready_low = 1;
-    begin
-      longint start;
-      int held_most;
-      // near full the sink takes single beats at intervals, so that the writers drop entries just under a full count
-      start = core_cycles;
-      do begin
-        held_most = 0;
-        for (int lane = 0; lane < 4; lane++) begin
-          reg_read(lane_status(lane), value);
-          held_most = value[24:16] > held_most ? value[24:16] : held_most;
-        end
-        if (core_cycles - start > 4000) begin
-          fail($sformatf("the buffers never filled (largest occupancy %0d)", held_most));
-        end
-      end while (held_most < 250);
-      ready_pulse = 23;
-      do begin
-        reg_read(REG_IRQ_STATUS, value);
-        if (core_cycles - start > 8000) begin
-          fail($sformatf("the buffers never filled (IRQ_STATUS %08h)", value));
-        end
-      end while (value[11:8] != 4'hF);
-    end
-    ready_pulse = 0;
-    ready_low = 0;
-    for (int lane = 0; lane < 4; lane++) begin
-      scoreboard.forbid_leave(lane);
-    end
-    wait_group(4'hF, link, 8000);
-    overflow_sum = 0;
-    for (int lane = 0; lane < 4; lane++) begin
-      read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
-      overflow_sum += overflows;
-      if (restarts == restarts_before[lane] || losses == losses_before[lane] || parity_errors != 0) begin
-        fail($sformatf("full buffer: lane %0d counts %0d restarts, %0d alignment losses, %0d parity errors", lane, restarts,
-                       losses, parity_errors));
+    // a sink that stops fills every buffer: the lanes drop entries, lose alignment and restart. Near full the sink takes
+    // single beats every third cycle, then every seventeenth, so that an entry a writer overwrote instead of dropping would
+    // be delivered
+    foreach (pulse_periods[round]) begin
+      wait_packets(2, 4000);
+      clear_counts();
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses_before[lane], parity_errors, overflows);
+        scoreboard.allow_leave(lane);
       end
-    end
-    if (overflow_sum == 0) begin
-      fail("full buffers: no lane counted a dropped entry");
+      reg_write(REG_IRQ_STATUS, 32'h3FFF);
+      ready_low = 1;
+      begin
+        longint start;
+        int held_most;
+        start = core_cycles;
+        do begin
+          held_most = 0;
+          for (int lane = 0; lane < 4; lane++) begin
+            reg_read(lane_status(lane), value);
+            held_most = value[24:16] > held_most ? value[24:16] : held_most;
+          end
+          if (core_cycles - start > 4000) begin
+            fail($sformatf("the buffers never filled (largest occupancy %0d)", held_most));
+          end
+        end while (held_most < 250);
+        ready_pulse = pulse_periods[round];
+        do begin
+          reg_read(REG_IRQ_STATUS, value);
+          if (core_cycles - start > 8000) begin
+            fail($sformatf("the buffers never filled (IRQ_STATUS %08h)", value));
+          end
+        end while (value[11:8] != 4'hF);
+      end
+      ready_pulse = 0;
+      ready_low = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        scoreboard.forbid_leave(lane);
+      end
+      wait_group(4'hF, link, 8000);
+      overflow_sum = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+        overflow_sum += overflows;
+        if (restarts == restarts_before[lane] || losses == losses_before[lane] || parity_errors != 0) begin
+          fail($sformatf("full buffer: lane %0d counts %0d restarts, %0d alignment losses, %0d parity errors", lane, restarts,
+                         losses, parity_errors));
+        end
+      end
+      if (overflow_sum == 0) begin
+        fail("full buffers: no lane counted a dropped entry");
+      end
     end
     wait_packets(4, 4000);
     drain(link, 300);
