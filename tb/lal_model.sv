@@ -234,16 +234,21 @@ package lal_model_pkg;
       target = int'((now - start_time) * (coding ? 40.0 / 66.0 : 4.0) / rate_period(rate)) - filler;
       attached[lane] = 0;
       while (steps < target) begin
-        if (coding) begin
-          row();
-        end else begin
-          column();
-        end
+        advance();
       end
       attached[lane] = 1;
       pending[lane].delete();
       for (int i = target; i < steps; i++) begin
         pending[lane].push_back(idle_unit());
+      end
+    endfunction
+
+    // one row of blocks or one column of symbols, by coding
+    function void advance();
+      if (coding) begin
+        row();
+      end else begin
+        column();
       end
     endfunction
 
@@ -270,11 +275,7 @@ package lal_model_pkg;
         return idle_unit();
       end
       while (pending[lane].size() == 0) begin
-        if (coding) begin
-          row();
-        end else begin
-          column();
-        end
+        advance();
       end
       return pending[lane].pop_front();
     endfunction
