@@ -99,3 +99,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after floorplan; scan_en is 0 in functional operation"
+
+# the mutant flow's rewrite of the register block loses the LANE_CFG writes of lanes 1 to 3 in the
+# bench's simulator (its bit-wise multiplexers), so every run fails with no mutant on; the block is
+# simulated as written and its own mutants are listed as open in the pending list
+[[mutants.keep]]
+module = "lal_regs"
+reason = "the mutant flow's rewrite of this block simulates wrongly in Verilator (the LANE_CFG writes of lanes 1 to 3 never arrive, with no mutant on), while the RTL as written passes every run"
+
+# the chip's ring feeds each horizontal TopMetal2 stripe at its west and east ends, so the drop is
+# judged from those ends rather than over the whole stripe; y follows the grid's offset and 30.24 um pitch
+[power]
+sources.VDD = [
+  ["TopMetal2", 1.0, 3.50], ["TopMetal2", 3315.8, 3.50], ["TopMetal2", 1.0, 33.74], ["TopMetal2", 3315.8, 33.74],
+  ["TopMetal2", 1.0, 63.98], ["TopMetal2", 3315.8, 63.98], ["TopMetal2", 1.0, 94.22], ["TopMetal2", 3315.8, 94.22],
+  ["TopMetal2", 1.0, 124.46], ["TopMetal2", 3315.8, 124.46], ["TopMetal2", 1.0, 154.70], ["TopMetal2", 3315.8, 154.70],
+  ["TopMetal2", 1.0, 184.94], ["TopMetal2", 3315.8, 184.94], ["TopMetal2", 1.0, 215.18], ["TopMetal2", 3315.8, 215.18],
+  ["TopMetal2", 1.0, 245.42], ["TopMetal2", 3315.8, 245.42], ["TopMetal2", 1.0, 275.66], ["TopMetal2", 3315.8, 275.66],
+  ["TopMetal2", 1.0, 305.90], ["TopMetal2", 3315.8, 305.90], ["TopMetal2", 1.0, 336.14], ["TopMetal2", 3315.8, 336.14],
+  ["TopMetal2", 1.0, 366.38], ["TopMetal2", 3315.8, 366.38], ["TopMetal2", 1.0, 396.62], ["TopMetal2", 3315.8, 396.62],
+  ["TopMetal2", 1.0, 426.86], ["TopMetal2", 3315.8, 426.86], ["TopMetal2", 1.0, 457.10], ["TopMetal2", 3315.8, 457.10],
+  ["TopMetal2", 1.0, 487.34], ["TopMetal2", 3315.8, 487.34], ["TopMetal2", 1.0, 517.58], ["TopMetal2", 3315.8, 517.58],
+  ["TopMetal2", 1.0, 547.82], ["TopMetal2", 3315.8, 547.82], ["TopMetal2", 1.0, 578.06], ["TopMetal2", 3315.8, 578.06],
+  ["TopMetal2", 1.0, 608.30], ["TopMetal2", 3315.8, 608.30], ["TopMetal2", 1.0, 638.54], ["TopMetal2", 3315.8, 638.54],
+  ["TopMetal2", 1.0, 668.78], ["TopMetal2", 3315.8, 668.78], ["TopMetal2", 1.0, 699.02], ["TopMetal2", 3315.8, 699.02],
+  ["TopMetal2", 1.0, 729.26], ["TopMetal2", 3315.8, 729.26], ["TopMetal2", 1.0, 759.50], ["TopMetal2", 3315.8, 759.50],
+  ["TopMetal2", 1.0, 789.74], ["TopMetal2", 3315.8, 789.74], ["TopMetal2", 1.0, 819.98], ["TopMetal2", 3315.8, 819.98],
+  ["TopMetal2", 1.0, 850.22], ["TopMetal2", 3315.8, 850.22], ["TopMetal2", 1.0, 880.46], ["TopMetal2", 3315.8, 880.46],
+  ["TopMetal2", 1.0, 910.70], ["TopMetal2", 3315.8, 910.70], ["TopMetal2", 1.0, 940.94], ["TopMetal2", 3315.8, 940.94],
+  ["TopMetal2", 1.0, 971.18], ["TopMetal2", 3315.8, 971.18], ["TopMetal2", 1.0, 1001.42], ["TopMetal2", 3315.8, 1001.42],
+  ["TopMetal2", 1.0, 1031.66], ["TopMetal2", 3315.8, 1031.66], ["TopMetal2", 1.0, 1061.90], ["TopMetal2", 3315.8, 1061.90],
+  ["TopMetal2", 1.0, 1092.14], ["TopMetal2", 3315.8, 1092.14], ["TopMetal2", 1.0, 1122.38], ["TopMetal2", 3315.8, 1122.38],
+  ["TopMetal2", 1.0, 1152.62], ["TopMetal2", 3315.8, 1152.62], ["TopMetal2", 1.0, 1182.86], ["TopMetal2", 3315.8, 1182.86],
+  ["TopMetal2", 1.0, 1213.10], ["TopMetal2", 3315.8, 1213.10], ["TopMetal2", 1.0, 1243.34], ["TopMetal2", 3315.8, 1243.34],
+]
+sources.VSS = [
+  ["TopMetal2", 1.0, 9.50], ["TopMetal2", 3315.8, 9.50], ["TopMetal2", 1.0, 39.74], ["TopMetal2", 3315.8, 39.74],
+  ["TopMetal2", 1.0, 69.98], ["TopMetal2", 3315.8, 69.98], ["TopMetal2", 1.0, 100.22], ["TopMetal2", 3315.8, 100.22],
+  ["TopMetal2", 1.0, 130.46], ["TopMetal2", 3315.8, 130.46], ["TopMetal2", 1.0, 160.70], ["TopMetal2", 3315.8, 160.70],
+  ["TopMetal2", 1.0, 190.94], ["TopMetal2", 3315.8, 190.94], ["TopMetal2", 1.0, 221.18], ["TopMetal2", 3315.8, 221.18],
+  ["TopMetal2", 1.0, 251.42], ["TopMetal2", 3315.8, 251.42], ["TopMetal2", 1.0, 281.66], ["TopMetal2", 3315.8, 281.66],
+  ["TopMetal2", 1.0, 311.90], ["TopMetal2", 3315.8, 311.90], ["TopMetal2", 1.0, 342.14], ["TopMetal2", 3315.8, 342.14],
+  ["TopMetal2", 1.0, 372.38], ["TopMetal2", 3315.8, 372.38], ["TopMetal2", 1.0, 402.62], ["TopMetal2", 3315.8, 402.62],
+  ["TopMetal2", 1.0, 432.86], ["TopMetal2", 3315.8, 432.86], ["TopMetal2", 1.0, 463.10], ["TopMetal2", 3315.8, 463.10],
+  ["TopMetal2", 1.0, 493.34], ["TopMetal2", 3315.8, 493.34], ["TopMetal2", 1.0, 523.58], ["TopMetal2", 3315.8, 523.58],
+  ["TopMetal2", 1.0, 553.82], ["TopMetal2", 3315.8, 553.82], ["TopMetal2", 1.0, 584.06], ["TopMetal2", 3315.8, 584.06],
+  ["TopMetal2", 1.0, 614.30], ["TopMetal2", 3315.8, 614.30], ["TopMetal2", 1.0, 644.54], ["TopMetal2", 3315.8, 644.54],
+  ["TopMetal2", 1.0, 674.78], ["TopMetal2", 3315.8, 674.78], ["TopMetal2", 1.0, 705.02], ["TopMetal2", 3315.8, 705.02],
+  ["TopMetal2", 1.0, 735.26], ["TopMetal2", 3315.8, 735.26], ["TopMetal2", 1.0, 765.50], ["TopMetal2", 3315.8, 765.50],
+  ["TopMetal2", 1.0, 795.74], ["TopMetal2", 3315.8, 795.74], ["TopMetal2", 1.0, 825.98], ["TopMetal2", 3315.8, 825.98],
+  ["TopMetal2", 1.0, 856.22], ["TopMetal2", 3315.8, 856.22], ["TopMetal2", 1.0, 886.46], ["TopMetal2", 3315.8, 886.46],
+  ["TopMetal2", 1.0, 916.70], ["TopMetal2", 3315.8, 916.70], ["TopMetal2", 1.0, 946.94], ["TopMetal2", 3315.8, 946.94],
+  ["TopMetal2", 1.0, 977.18], ["TopMetal2", 3315.8, 977.18], ["TopMetal2", 1.0, 1007.42], ["TopMetal2", 3315.8, 1007.42],
+  ["TopMetal2", 1.0, 1037.66], ["TopMetal2", 3315.8, 1037.66], ["TopMetal2", 1.0, 1067.90], ["TopMetal2", 3315.8, 1067.90],
+  ["TopMetal2", 1.0, 1098.14], ["TopMetal2", 3315.8, 1098.14], ["TopMetal2", 1.0, 1128.38], ["TopMetal2", 3315.8, 1128.38],
+  ["TopMetal2", 1.0, 1158.62], ["TopMetal2", 3315.8, 1158.62], ["TopMetal2", 1.0, 1188.86], ["TopMetal2", 3315.8, 1188.86],
+  ["TopMetal2", 1.0, 1219.10], ["TopMetal2", 3315.8, 1219.10],
+]
