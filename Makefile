@@ -161,9 +161,9 @@ ci:
 
 .PHONY: $(CI_STEPS)
 ci-lane-bench:
-	$(SIGNOFF) run signoff/lal_lane.toml --only lock,design,bench --out build/signoff/ci-lal_lane-bench
+	$(SIGNOFF) run signoff/lal_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-lal_lane-bench
 ci-top-bench:
-	$(SIGNOFF) run signoff/lal_top.toml --only lock,design,bench --out build/signoff/ci-lal_top-bench
+	$(SIGNOFF) run signoff/lal_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-lal_top-bench
 ci-lane-place: $(LANE)/place/lal_lane.def $(LANE)/place/timing.txt
 ci-lane-early: $(LANE)/place/lal_lane.def
 	$(SIGNOFF) run signoff/lal_lane.toml --early $< --out build/signoff/ci-lal_lane-early
