@@ -50,3 +50,15 @@ check_layout_log = ! grep -H -E '^\[WARNING STA-[0-9]+\] .*(not found\.|does not
 # $(call prove_placed,LEVEL,RTL,ODB,CLOCKS): placed netlist against the RTL,
 # with several clocks (so no check of glitches or crossings) and scan held off
 prove_placed = EQUIV_LIBS="$(SLOW_LIBS)" $(TOOLS_DIR)/prove_placed.sh $(1) $(3) "$(2)" "$(4)"
+
+# $(call sim_list,LIST,FILES,INCLUDE_DIRS,KIND): file list of the simulator;
+# KIND netlist runs the cell models without their specify blocks, and the
+# SRAM models are always taken in their functional form
+sim_list = { $(if $(filter netlist,$(4)),echo -nospecify;) echo +define+FUNCTIONAL; \
+  $(foreach dir,$(3),echo +incdir+$(dir);) printf '%s\n' $(2); } > $(1)
+
+# $(call simulate,LIST,TOP,LOG,PLUSARGS): one four-state run from X, which
+# exits non-zero on an error or a fatal of the testbench
+SIM_SEED ?= 1
+simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(TOOL_THREADS) $(4) > $(3) 2>&1 \
+  || { tail -40 $(3); exit 1; }
