@@ -248,3 +248,25 @@ gatesim-reset-rtl:
 	$(call simulate,$(GATESIM)/reset-rtl/files.f,reset_tb,$(GATESIM)/reset-rtl/run.log,$(GATESIM_RESET_PLUSARGS))
 	sed -n '/^rst_n released/,$$p' $(GATESIM)/reset-rtl/run.log
 	grep -q '^four-state reset: PASS' $(GATESIM)/reset-rtl/run.log
+
+# read latency stages and floorplan use of the final layouts, on inputs given
+# as variables so that they can run on a rebuilt layout
+LAYOUT_CHECKS ?= build/layoutcheck
+LATENCY_TOP_NETLIST ?= $(TOP)/final/lal_top.v
+LATENCY_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+UTILISATION_TOP_DEF ?= $(TOP)/final/lal_top.def
+UTILISATION_LANE_DEF ?= $(LANE)/lal_lane.def
+UTILISATION_LANE_LEF ?= $(LANE_VIEWS)/lal_lane.lef
+
+.PHONY: layout-checks read-latency utilisation
+layout-checks: read-latency utilisation
+
+read-latency:
+	mkdir -p $(LAYOUT_CHECKS)
+	$(PYTHON) scripts/check_read_latency.py --top $(LATENCY_TOP_NETLIST) --lane $(LATENCY_LANE_NETLIST) \
+	  | tee $(LAYOUT_CHECKS)/read_latency.txt
+
+utilisation:
+	mkdir -p $(LAYOUT_CHECKS)
+	$(PYTHON) scripts/check_utilisation.py --lane-def $(UTILISATION_LANE_DEF) --top-def $(UTILISATION_TOP_DEF) \
+	  --lane-lef $(UTILISATION_LANE_LEF) | tee $(LAYOUT_CHECKS)/utilisation.txt
