@@ -1,6 +1,6 @@
 include = "signoff/lal_top.limits.toml"
 design = "designs/lal_top.json"
-patience = 3
+patience = 8
 
 [vars]
 lane_views = "build/lal_lane/views"

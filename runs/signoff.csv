@@ -1,0 +1,15 @@
+name,figure,value
+lal_lane,bench_beats_per_kcycle,590.6
+lal_lane,cell_area_um2,147053
+lal_lane,core_area_um2,766403
+lal_lane,die_area_um2,766403
+lal_lane,excepted_endpoints,1985
+lal_lane,exceptions,14
+lal_lane,hold_slack_ns,0.059799
+lal_lane,max_delays_ns,7.5
+lal_lane,period_ns,7.518
+lal_lane,power_mw,23.4277
+lal_lane,setup_slack_ns,1.18622
+lal_lane,synth_cells,6549
+lal_lane,timed_endpoints,8143
+lal_lane,wire_length_um,483814
