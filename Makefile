@@ -6,6 +6,19 @@ include tools/tools.mk
 
 PYTHON ?= /usr/bin/python3
 
+# stages follow the content of their inputs, not their dates: each input has a
+# checksum file that is rewritten only when the checksum changes
+STAMPS := build/stamps
+content = $(patsubst %,$(STAMPS)/%.md5,$(1))
+unstamp = $(patsubst $(STAMPS)/%.md5,%,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ 2>/dev/null || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 LEVELS := lal_lane lal_top
 
 # sources and constraints of a level, as its design description lists them
@@ -20,7 +33,7 @@ all: place
 
 # synthesis, either level
 define synth_rule
-build/$(1)/synth/$(1).v: $$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl tools/tools.mk
+build/$(1)/synth/$(1).v: $$(call content,$$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl tools/tools.mk)
 	mkdir -p build/$(1)/synth
 	$$(call synthesize,$(1),$$(RTL_$(1)),$$(SDC_$(1)))
 	grep -E 'FLOW-040' build/$(1)/synth/synth.log
@@ -43,62 +56,62 @@ LANE_PLACE_FILES := flow/lal_lane/pins.tcl flow/common/scan_stitch.tcl flow/comm
 LANE_CTS_FILES := flow/lal_lane/cts.tcl
 LANE_ROUTE_FILES :=
 
-$(LANE_RESULTS)/1_synth.odb: $(LANE)/synth/lal_lane.v $(SDC_lal_lane) flow/lal_lane/config.mk
+$(LANE_RESULTS)/1_synth.odb: $(call content,$(LANE)/synth/lal_lane.v $(SDC_lal_lane) flow/lal_lane/config.mk)
 	mkdir -p $(LANE_RESULTS)
 	cp $(LANE)/synth/lal_lane.v $(LANE_RESULTS)/1_2_yosys.v
 	cp $(SDC_lal_lane) $(LANE_RESULTS)/1_2_yosys.sdc
 	$(call layout,lal_lane,do-1_synth)
 	$(call check_layout_log,$(LANE_LOGS)/1_synth.log)
 
-$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_FLOORPLAN_FILES)
+$(LANE_RESULTS)/2_floorplan.odb: $(call content,$(LANE_RESULTS)/1_synth.odb $(LANE_FLOORPLAN_FILES))
 	$(call layout,lal_lane,do-floorplan)
 	$(call check_layout_log,$(LANE_LOGS)/2_*.log)
 
-$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_PLACE_FILES)
+$(LANE_RESULTS)/3_place.odb: $(call content,$(LANE_RESULTS)/2_floorplan.odb $(LANE_PLACE_FILES))
 	$(call layout,lal_lane,do-place)
 	$(call check_layout_log,$(LANE_LOGS)/3_*.log)
 
-$(LANE)/place/lal_lane.def: $(LANE_RESULTS)/3_place.odb flow/common/write_views.tcl
+$(LANE)/place/lal_lane.def: $(call content,$(LANE_RESULTS)/3_place.odb flow/common/write_views.tcl)
 	mkdir -p $(@D)
-	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(@D)/lal_lane.v $(call layout_script,flow/common/write_views.tcl)
+	VIEW_ODB=$(call unstamp,$<) VIEW_DEF=$@ VIEW_NETLIST=$(@D)/lal_lane.v $(call layout_script,flow/common/write_views.tcl)
 
-$(LANE)/place/timing.txt: $(LANE_RESULTS)/3_place.odb flow/common/report_timing.tcl
-	REPORT_CORNERS="slow fast" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" REPORT_ODB=$< \
+$(LANE)/place/timing.txt: $(call content,$(LANE_RESULTS)/3_place.odb flow/common/report_timing.tcl)
+	REPORT_CORNERS="slow fast" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" REPORT_ODB=$(call unstamp,$<) \
 	  REPORT_SDC=$(LANE_RESULTS)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,flow/common/report_timing.tcl) > $@
 	grep -E '^(slow|fast) ' $@
 
-$(LANE)/grt/timing.txt: $(LANE_RESULTS)/5_1_grt.odb flow/common/report_timing.tcl
+$(LANE)/grt/timing.txt: $(call content,$(LANE_RESULTS)/5_1_grt.odb flow/common/report_timing.tcl)
 	mkdir -p $(@D)
-	REPORT_CORNERS="slow fast" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" REPORT_ODB=$< \
+	REPORT_CORNERS="slow fast" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" REPORT_ODB=$(call unstamp,$<) \
 	  REPORT_SDC=$(LANE_RESULTS)/5_1_grt.sdc REPORT_PARASITICS=global_routing PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,flow/common/report_timing.tcl) > $@
 	grep -E '^(slow|fast) ' $@
 
-$(LANE)/place/lal_lane.png: $(LANE)/place/lal_lane.def flow/common/picture.tcl
-	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=400 \
+$(LANE)/place/lal_lane.png: $(call content,$(LANE)/place/lal_lane.def flow/common/picture.tcl)
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS)" PICTURE_DEF=$(call unstamp,$<) PICTURE_WIDTH=400 \
 	  PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl
 
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_CTS_FILES)
+$(LANE_RESULTS)/4_cts.odb: $(call content,$(LANE_RESULTS)/3_place.odb $(LANE_CTS_FILES))
 	$(call layout,lal_lane,do-cts)
 	$(call check_layout_log,$(LANE_LOGS)/4_*.log)
 
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_ROUTE_FILES)
+$(LANE_RESULTS)/5_1_grt.odb: $(call content,$(LANE_RESULTS)/4_cts.odb $(LANE_ROUTE_FILES))
 	$(call layout,lal_lane,do-grt)
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+$(LANE_RESULTS)/5_route.odb: $(call content,$(LANE_RESULTS)/5_1_grt.odb)
 	$(call layout,lal_lane,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
+$(LANE_RESULTS)/6_final.odb: $(call content,$(LANE_RESULTS)/5_route.odb)
 	$(call layout,lal_lane,do-finish do-gds)
 
-$(LANE)/lal_lane.def: $(LANE_RESULTS)/6_final.odb flow/common/write_views.tcl
-	VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(LANE)/lal_lane.v $(call layout_script,flow/common/write_views.tcl)
+$(LANE)/lal_lane.def: $(call content,$(LANE_RESULTS)/6_final.odb flow/common/write_views.tcl)
+	VIEW_ODB=$(call unstamp,$<) VIEW_DEF=$@ VIEW_NETLIST=$(LANE)/lal_lane.v $(call layout_script,flow/common/write_views.tcl)
 	cp $(LANE_RESULTS)/6_final.gds $(LANE)/lal_lane.gds
 
 # routed lane with its vertical signal layers, which carry the wires past the SRAMs
-$(LANE)/lal_lane.png: $(LANE)/lal_lane.def flow/common/picture.tcl
-	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=400 \
+$(LANE)/lal_lane.png: $(call content,$(LANE)/lal_lane.def flow/common/picture.tcl)
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS)" PICTURE_DEF=$(call unstamp,$<) PICTURE_WIDTH=400 \
 	  PICTURE_LAYERS="Metal2 Metal4" PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl
 
 synth lane: $(LANE)/synth/lal_lane.v
@@ -120,16 +133,16 @@ VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_typ = $(TYP_LIBS)
 VIEW_LIBS_fast = $(FAST_LIBS)
 
-$(LANE_VIEWS)/lal_lane.sdc: $(SDC_lal_lane)
+$(LANE_VIEWS)/lal_lane.sdc: $(call content,$(SDC_lal_lane))
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(call unstamp,$<) > $@
 
-$(LANE_VIEWS)/lal_lane.lef: $(LANE_VIEW_ODB) flow/lal_lane/abstract.tcl
+$(LANE_VIEWS)/lal_lane.lef: $(call content,$(LANE_VIEW_ODB) flow/lal_lane/abstract.tcl)
 	mkdir -p $(@D)
-	VIEW_ODB=$< VIEW_LEF=$@ $(call layout_script,flow/lal_lane/abstract.tcl)
+	VIEW_ODB=$(call unstamp,$<) VIEW_LEF=$@ $(call layout_script,flow/lal_lane/abstract.tcl)
 
-$(LANE_VIEWS)/lal_lane_%.lib: $(LANE_VIEW_ODB) $(LANE_VIEWS)/lal_lane.sdc flow/lal_lane/timing_view.tcl
-	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_ODB=$< VIEW_SDC=$(LANE_VIEWS)/lal_lane.sdc \
+$(LANE_VIEWS)/lal_lane_%.lib: $(call content,$(LANE_VIEW_ODB) $(LANE_VIEWS)/lal_lane.sdc flow/lal_lane/timing_view.tcl)
+	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_ODB=$(call unstamp,$<) VIEW_SDC=$(LANE_VIEWS)/lal_lane.sdc \
 	  VIEW_SPEF="$(LANE_VIEW_SPEF)" VIEW_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,flow/lal_lane/timing_view.tcl)
 
@@ -138,13 +151,13 @@ views: $(LANE_VIEWS)/lal_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)
 -include flow/lal_top/top.mk
 
 # equivalence of the placed lane with its RTL
-$(LANE)/equiv/pass: $(LANE)/place/lal_lane.def $(RTL_lal_lane) tools/prove_placed.sh tools/equiv_netlist.tcl
+$(LANE)/equiv/pass: $(call content,$(LANE)/place/lal_lane.def $(RTL_lal_lane) tools/prove_placed.sh tools/equiv_netlist.tcl)
 	$(call prove_placed,lal_lane,$(RTL_lal_lane),$(LANE_RESULTS)/3_place.odb,clk_core rxclk)
 	touch $@
 
 # floorplan and scan targets of the placed lane
-$(LANE)/place/floorplan.pass: $(LANE)/place/lal_lane.def scripts/check_floorplan.py flow/lal_lane/config.mk
-	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(LANE)/place/lal_lane.v --config flow/lal_lane/config.mk
+$(LANE)/place/floorplan.pass: $(call content,$(LANE)/place/lal_lane.def scripts/check_floorplan.py flow/lal_lane/config.mk)
+	$(PYTHON) scripts/check_floorplan.py --def $(call unstamp,$<) --netlist $(LANE)/place/lal_lane.v --config flow/lal_lane/config.mk
 	touch $@
 
 # checks of every landing; every step runs, also after one has failed
@@ -166,7 +179,7 @@ ci-top-bench:
 	$(SIGNOFF) run signoff/lal_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-lal_top-bench
 ci-lane-place: $(LANE)/place/lal_lane.def $(LANE)/place/timing.txt
 ci-lane-early: $(LANE)/place/lal_lane.def
-	$(SIGNOFF) run signoff/lal_lane.toml --early $< --out build/signoff/ci-lal_lane-early
+	$(SIGNOFF) run signoff/lal_lane.toml --early $(call unstamp,$<) --out build/signoff/ci-lal_lane-early
 ci-lane-floorplan: $(LANE)/place/floorplan.pass
 
 # the top is synthesized and placed against the lane's views, which are
