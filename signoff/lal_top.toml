@@ -94,6 +94,11 @@ scheme = "qualified"
 from = ["u_regs.access_operation_q", "u_regs.config_transfer_q", "u_regs.u_core.snapshot", "u_regs.u_core.event_transfer"]
 reason = "words held stable while their handshake is open; the far side loads them only after the synchronized request or acknowledge"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the register block treats SEQ and NONSEQ transfers alike, so only htrans[1] is read, and no register field lies above bit 13 of a written word"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
