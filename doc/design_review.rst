@@ -201,9 +201,11 @@ column records how far each row has been closed.
        register block. The port strip is kept as in DR6. A claim that 5.1 ns
        of clk_core insertion breaks the packet-bus output budget does not
        hold, because budgets count from the mean clock arrival.
-     - CI floorplan check on the new outline (planned), utilization at RTL
-       freeze (planned), hclk insertion in sign-off timing (planned)
-     - outline fixed, utilization and hclk tree open
+     - CI floorplan checks of both levels, the utilization check on the
+       routed layouts at RTL freeze (run layout-checks-1, lane at 51.8%),
+       the hclk tree in sign-off's clock checks of the routed top
+     - fixed; the outline was derived again at RTL freeze (section Frozen
+       outline of the specification)
    * - R8
      - high
      - Back-to-back 40-byte packets read from a backlog need six output beats
