@@ -16,3 +16,4 @@ block must provide.
    models
    budgets
    design_review
+   reset_report
