@@ -21,8 +21,8 @@ The block uses every layer up to TopMetal2. Its signals stay below
 TopMetal2, and TopMetal2 carries its power, so chip-level signals must not be
 routed over it. The chip grid joins the block's TopMetal2 supply stripes. The
 block's own static drop is held to 3% of the supply (2.0% inside a lane and
-1.0% at the top level) from its TopMetal2 pins, and any chip-level drop adds
-to it.
+1.0% at the top level), judged with the supply fed only at the west and east
+ends of each TopMetal2 stripe, and any chip-level drop adds to it.
 
 Clocks
 ------

@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 68.48 -offset 10.68
-add_pdn_stripe -grid top -layer TopMetal2 -width 2.0 -spacing 4.0 -pitch 30.24 -offset 3.5 -starts_with POWER
+add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -spacing 4.0 -pitch 30.24 -offset 3.5 -starts_with POWER
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
