@@ -198,17 +198,27 @@ ci-top-early: $(TOP_EARLY_INPUT)
 model:
 	bash model/run_models.sh
 
-# full rebuild of both levels and sign-off, outside CI
+# full rebuild of both levels, sign-off of each and the project's own checks
+# on the result, outside CI; every step runs, also after one has failed
+PROJECT_CHECKS := gatesim layout-checks flat-reports lane-edge-drc handoff
 signoff:
-	rm -rf build/lal_lane build/lal_top
+	rm -rf build/lal_lane build/lal_top build/gatesim build/layoutcheck build/flat build/lane-edge-drc build/handoff
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory $(TOP_FINAL_TARGET)
 	$(PYTHON) scripts/check_floorplan.py --def $(LANE)/lal_lane.def --netlist $(LANE)/lal_lane.v --config flow/lal_lane/config.mk
 	$(PYTHON) scripts/check_floorplan.py --level top --def build/lal_top/final/lal_top.def --netlist build/lal_top/final/lal_top.v \
 	  --config flow/lal_top/config.mk
-	$(SIGNOFF) run signoff/lal_lane.toml --out build/signoff/lal_lane
-	$(SIGNOFF) run signoff/lal_top.toml --out build/signoff/lal_top
+	@failed=0; \
+	for level in lal_lane lal_top; do \
+	  echo "== sign-off $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || { failed=$$((failed + 1)); echo "== $$level FAILED"; }; \
+	done; \
+	for check in $(PROJECT_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== $$check FAILED"; }; \
+	done; \
+	echo "$$failed failed"; test $$failed -eq 0
 
 clean-lane:
 	rm -rf $(LANE)
@@ -327,8 +337,8 @@ utilisation:
 FLAT ?= build/flat
 FLAT_TOP_NETLIST ?= $(TOP)/final/lal_top.v
 FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-FLAT_TOP_PARASITICS ?= build/signoff/s2-top-full/parasitics
-FLAT_LANE_PARASITICS ?= build/signoff/s2-lane-full/parasitics
+FLAT_TOP_PARASITICS ?= build/signoff/lal_top/parasitics
+FLAT_LANE_PARASITICS ?= build/signoff/lal_lane/parasitics
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_CORNER_slow := slow_1p08V_125C
