@@ -432,3 +432,26 @@ reset-report: $(FLAT_RESETS)
 	  --out $(RESET_REPORT) $^
 
 flat-reports: flat-timing flat-clocks reset-report
+
+# the kit's maximal deck on flattened windows round the north and south edge of
+# every lane, where the top's own DRC reads the lanes as black boxes
+LANE_EDGE_GDS ?= $(TOP)/final/lal_top.gds
+LANE_EDGE_DRC ?= build/lane-edge-drc
+LANE_EDGE_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+LANE_EDGE_PLANT ?= 1698.28,973.24
+PYTHON_EXE ?= $(PYTHON)
+KLAYOUT ?= klayout
+lane_edge_check = $(PYTHON_EXE) -u scripts/check_lane_edges_drc.py --gds $(LANE_EDGE_GDS) --top lal_top \
+  --deck $(LANE_EDGE_DECK) --klayout $(KLAYOUT) --jobs 4 --threads 1
+
+.PHONY: lane-edge-drc lane-edge-drc-bad
+lane-edge-drc:
+	mkdir -p $(LANE_EDGE_DRC)
+	$(lane_edge_check) --out $(LANE_EDGE_DRC) | tee $(LANE_EDGE_DRC)/check.txt
+
+# a Metal2 square below the minimum area, 2 um inside the north edge of lane 2,
+# must fail the check
+lane-edge-drc-bad:
+	mkdir -p $(LANE_EDGE_DRC)/bad
+	! $(lane_edge_check) --out $(LANE_EDGE_DRC)/bad --plant-metal2 $(LANE_EDGE_PLANT) | tee $(LANE_EDGE_DRC)/bad/check.txt
+	grep -q '^M2.d: ' $(LANE_EDGE_DRC)/bad/check.txt
