@@ -5,10 +5,11 @@ package lal_line_pkg;
   localparam logic [2:0] FAULT_CODE = 3'd1;
   localparam logic [2:0] FAULT_DISPARITY = 3'd2;
 
-  // delimiter marks that a test can watch on the wire
+  // marks that a test can watch on the wire
   localparam logic [1:0] MARK_NONE = 2'd0;
   localparam logic [1:0] MARK_START = 2'd1;
   localparam logic [1:0] MARK_END = 2'd2;
+  localparam logic [1:0] MARK_FIRST = 2'd3;
 
   // one symbol (8b/10b) or one block (64b/66b) for one lane
   typedef struct packed {

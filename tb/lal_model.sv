@@ -21,8 +21,13 @@ package lal_model_pkg;
     FAULT_HEADER_DATA,
     FAULT_TYPE_IDLE,
     FAULT_LOCK,
-    FAULT_ALIGN_SET
+    FAULT_ALIGN_SET,
+    FAULT_HEADER_SKIP
   } lane_fault_t;
+
+  // planned lengths of packets with no data byte: a start followed by the gap, or at once by the next start
+  localparam int LENGTH_START_GAP = -1;
+  localparam int LENGTH_START_START = -2;
 
   int unsigned failures = 0;
   bit soft_failures = 0;
@@ -98,7 +103,9 @@ package lal_model_pkg;
     int packets;
     int open_packet;
     int marked_packet;
+    bit first_due;
     int data_bytes;
+    int hold_entries;
 
     // lane faults
     lane_fault_t fault_queue[4][$];
@@ -158,7 +165,9 @@ package lal_model_pkg;
       packets = 0;
       open_packet = -1;
       marked_packet = -1;
+      first_due = 0;
       data_bytes = 0;
+      hold_entries = -1;
       packet_faults = 0;
       entry_byte = 0;
       merged_data = '0;
@@ -306,6 +315,9 @@ package lal_model_pkg;
       end else begin
         entries_since_align++;
       end
+      if (hold_entries > 0) begin
+        hold_entries--;
+      end
       merged_data = '0;
       merged_control = '0;
       merged_align = '0;
@@ -342,6 +354,8 @@ package lal_model_pkg;
           merged_align = 4'hF;
           entry_byte = 4;
           align_request = 0;
+          // the align entry is finished only after four more bytes, so its count restarts here
+          entries_since_align = 0;
         end else begin
           skip_due = 0;
         end
@@ -379,6 +393,8 @@ package lal_model_pkg;
       position = next_position(merged_byte_of(0, lane, entry_byte));
       if (data_left > 0) begin
         unit.value = random_byte();
+        unit.mark = first_due ? MARK_FIRST : MARK_NONE;
+        first_due = 0;
         code = unit.value;
         code_control = 0;
         data_left--;
@@ -398,9 +414,17 @@ package lal_model_pkg;
         unit.control = 1;
         unit.value = protocol ? K28_2 : K27_7;
         unit.mark = packets == marked_packet ? MARK_START : MARK_NONE;
+        first_due = packets == marked_packet;
         code = CODE_START;
         code_control = 1;
         data_left = next_length();
+        // packets with no data byte: a start then an end, the gap, or the next start
+        if (data_left == 0) begin
+          end_due = 1;
+        end else if (data_left == LENGTH_START_GAP) begin
+          gap_left = rng.range(gap_min > 0 ? gap_min : 1, gap_max > 0 ? gap_max : 1);
+        end
+        data_left = data_left < 0 ? 0 : data_left;
         open_packet = packets;
         packets++;
         if (offsets.size() > 0) begin
@@ -488,12 +512,29 @@ package lal_model_pkg;
       logic [7:0] control;
       steps++;
 
+      // a held link sends skip sets alone, which no lane writes
+      if (hold_entries == 0 && between_packets()) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          unit = '0;
+          unit.header = HEADER_CONTROL;
+          unit.payload = {48'd0, 8'h1C, TYPE_ORDERED};
+          put(lane, unit);
+        end
+        return;
+      end
+
       if (between_packets() && set_wanted()) begin
         set_is_align = !skip_due || entries_since_align >= align_spacing - 1 || align_request;
         for (int lane = 0; lane < 4; lane++) begin
           unit = '0;
           unit.header = HEADER_CONTROL;
           unit.payload = {48'd0, set_is_align ? 8'h7C : 8'h1C, TYPE_ORDERED};
+          // a skip set with a bad header is written as an error entry, so this lane runs one entry ahead
+          if (!set_is_align && fault_queue[lane].size() > 0 && fault_queue[lane][0] == FAULT_HEADER_SKIP) begin
+            void'(fault_queue[lane].pop_front());
+            unit.header = 2'b11;
+            code_faults[lane]++;
+          end
           if (set_is_align) begin
             if (fault_queue[lane].size() > 0 && fault_queue[lane][0] == FAULT_ALIGN_SET) begin
               void'(fault_queue[lane].pop_front());
@@ -634,7 +675,7 @@ package lal_model_pkg;
               applied = 1;
             end
           end
-          FAULT_ALIGN_SET: begin
+          FAULT_ALIGN_SET, FAULT_HEADER_SKIP: begin
           end
           default: begin
             void'(fault_queue[lane].pop_front());
@@ -726,6 +767,8 @@ package lal_model_pkg;
     lal_serializer serializer;
     lal_rng rng;
     logic [1:0] watch;
+    int watch_words;
+    int watch_left;
     bit watch_hit;
     int writer_entries;
     int writer_fill;
@@ -738,6 +781,8 @@ package lal_model_pkg;
       serializer = new();
       rng = new(seed * 7 + lane_index);
       watch = MARK_NONE;
+      watch_words = 0;
+      watch_left = 0;
       watch_hit = 0;
       writer_entries = 0;
       writer_fill = 0;
@@ -796,15 +841,29 @@ package lal_model_pkg;
       writer_set_left = 0;
     endfunction
 
+    // the lane's line carries no stream: its word alternates and holds no comma
+    function void disconnect();
+      if (link != null) begin
+        link.detach(lane);
+      end
+      link = null;
+    endfunction
+
+    // a watched mark stops the clock before the word that holds it, or watch_words words after that word
     function logic [39:0] next_word();
       line_unit_t unit;
+      if (watch_left > 0) begin
+        watch_left--;
+        watch_hit = watch_left == 0;
+      end
       if (link == null) begin
         return {20{2'b01}};
       end
       while (serializer.count < 40) begin
         unit = link.pull(lane);
         if (watch != MARK_NONE && unit.mark == watch) begin
-          watch_hit = 1;
+          watch_hit = watch_words == 0;
+          watch_left = watch_words;
           watch = MARK_NONE;
         end
         if (link.coding) begin
@@ -887,7 +946,9 @@ package lal_model_pkg;
       link.entry_beat[lane] = beat;
       link.entry_delivered[lane] = 1;
       if (!link.lane_in[lane]) begin
-        if (!link.align_between(lane, link.last_missing[lane], beat)) begin
+        // in 8b/10b the join pops the lane's align entry before the lane is a member, so the stream bytes in that entry
+        // are missing and the lane is back from the next beat
+        if (!link.align_between(lane, link.last_missing[lane] - (link.coding ? 0 : 1), beat)) begin
           fail($sformatf("%s: lane %0d is back at beat %0d without an align set since its bytes were missing at beat %0d",
                          link.name, lane, beat, link.last_missing[lane]));
         end
