@@ -668,7 +668,7 @@ package lal_model_pkg;
           FAULT_LOCK: begin
             if (idle) begin
               if (lock_left[lane] == 0) begin
-                lock_left[lane] = 16;
+                lock_left[lane] = 32;
               end
               unit.header = lock_left[lane] % 2 ? 2'b11 : 2'b00;
               lock_left[lane]--;

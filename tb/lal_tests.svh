@@ -18,6 +18,25 @@
     return link.align_beats[0].size();
   endfunction
 
+  task automatic wait_sets(lal_link link, int count);
+    int sets;
+    sets = align_sets(link);
+    while (align_sets(link) < sets + count) begin
+      cycles(20);
+    end
+  endtask
+
+  // traffic stops until the next align set has passed and the link is between packets
+  task automatic pause_traffic(lal_link link);
+    int sets;
+    link.traffic = 0;
+    sets = align_sets(link);
+    while (align_sets(link) < sets + 1 || !link.between_packets()) begin
+      cycles(10);
+    end
+    cycles(300);
+  endtask
+
   // every lane onto one link at once, each with its clock stopped while its configuration is written
   task automatic switch_all(lal_link link, int filler [4], int offset);
     for (int lane = 0; lane < 4; lane++) begin
@@ -778,6 +797,16 @@
     framing_before = value[31:16];
     packet_faults = link.packet_faults;
     framing_from = link.align_beats[0][link.align_beats[0].size() - 1];
+    // packets with no data byte, started at every merged offset, so that a start and the byte after it also fall into two
+    // group beats: a start and its end count nothing, a start that the gap or the next start follows counts a framing error
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 32; offset++) begin
+        link.offsets.push_back(offset);
+        link.lengths.push_back(kind == 0 ? LENGTH_START_START : kind == 1 ? LENGTH_START_GAP : 0);
+        link.offsets.push_back(kind == 0 ? (offset + 1) % 32 : rng.range(0, 31));
+        link.lengths.push_back(rng.range(64, 160));
+      end
+    end
     for (int lane = 0; lane < 4; lane++) begin
       code_base[lane] = link.code_faults[lane];
       disparity_base[lane] = link.disparity_faults[lane];
@@ -790,6 +819,10 @@
       end
     end
     wait_faults(link, 40000);
+    while (link.lengths.size() > 0) begin
+      cycles(20);
+    end
+    cycles(400);
     for (int lane = 0; lane < 4; lane++) begin
       expect_counts(link, lane, code_base[lane], disparity_base[lane], "8b/10b errors");
     end
@@ -923,42 +956,142 @@
       end
     end
 
-    // lost block lock on lane 1, in a pause of the traffic that lasts past the next align sets
-    wait_packets(2, 4000);
-    link.traffic = 0;
-    begin
-      int sets;
-      sets = align_sets(link);
-      while (align_sets(link) < sets + 1 || !link.between_packets()) begin
+    // lost block lock on each lane in turn, in a pause of the traffic that lasts past the next align sets. The 32 bad
+    // headers put at least 16 into one window of 64 blocks, wherever its bounds fall, so each lane counts 16 to 31 code
+    // errors before its lock is lost
+    for (int faulted = 0; faulted < 4; faulted++) begin
+      wait_packets(2, 4000);
+      pause_traffic(link);
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_base[lane], disparity_errors, restarts_before[lane], losses_before[lane], parity_errors,
+                    overflows);
+      end
+      scoreboard.allow_leave(faulted);
+      link.fault_queue[faulted].push_back(FAULT_LOCK);
+      wait_faults(link, 2000);
+      wait_sets(link, 2);
+      scoreboard.forbid_leave(faulted);
+      wait_group(4'hF, link, 4000);
+      link.traffic = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+        if (restarts != restarts_before[lane] ||
+            (lane == faulted ? code_errors - code_base[lane] < 16 || code_errors - code_base[lane] > 31 ||
+                               losses == losses_before[lane]
+                             : code_errors != code_base[lane] || losses != losses_before[lane])) begin
+          fail($sformatf("lost block lock on lane %0d: lane %0d counts %0d code errors, %0d losses (%0d before), %0d restarts",
+                         faulted, lane, code_errors - code_base[lane], losses, losses_before[lane],
+                         restarts - restarts_before[lane]));
+        end
+      end
+      expect_read(lane_status(faulted), 32'h0000_0200, 32'h0000_0200, "LANE_STATUS aligned after the lock came back");
+    end
+    wait_packets(4, 4000);
+
+    // a skip set with a bad sync header on one lane is written as an error entry, so that lane runs one entry ahead of the
+    // others and leaves the group at the next align set
+    for (int faulted = 0; faulted < 4; faulted++) begin
+      longint start;
+      pause_traffic(link);
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_base[lane], disparity_errors, restarts_before[lane], losses_before[lane], parity_errors,
+                    overflows);
+      end
+      scoreboard.allow_leave(faulted);
+      link.fault_queue[faulted].push_back(FAULT_HEADER_SKIP);
+      link.skip_due = 1;
+      start = core_cycles;
+      while (link.fault_queue[faulted].size() > 0) begin
+        if (core_cycles - start > 2000) begin
+          fail("the link sent no skip set");
+        end
         cycles(10);
       end
-    end
-    cycles(300);
-    for (int lane = 0; lane < 4; lane++) begin
-      read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses_before[lane], parity_errors, overflows);
-      code_base[lane] = code_errors;
-    end
-    scoreboard.allow_leave(1);
-    link.fault_queue[1].push_back(FAULT_LOCK);
-    wait_faults(link, 2000);
-    begin
-      int sets;
-      sets = align_sets(link);
-      while (align_sets(link) < sets + 2) begin
-        cycles(20);
+      wait_sets(link, 2);
+      scoreboard.forbid_leave(faulted);
+      wait_group(4'hF, link, 4000);
+      link.traffic = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+        if (code_errors != code_base[lane] + (lane == faulted) || losses != losses_before[lane] + (lane == faulted) ||
+            restarts != restarts_before[lane]) begin
+          fail($sformatf("bad header on a skip set of lane %0d: lane %0d counts %0d code errors, %0d losses, %0d restarts",
+                         faulted, lane, code_errors - code_base[lane], losses - losses_before[lane],
+                         restarts - restarts_before[lane]));
+        end
       end
     end
-    scoreboard.forbid_leave(1);
-    wait_group(4'hF, link, 4000);
-    link.traffic = 1;
-    read_counts(1, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
-    if (code_errors - code_base[1] < 15 || code_errors - code_base[1] > 16 || losses == losses_before[1] ||
-        restarts != restarts_before[1]) begin
-      fail($sformatf("lost block lock on lane 1: %0d code errors, %0d alignment losses (%0d before), %0d restarts (%0d before)",
-                     code_errors - code_base[1], losses, losses_before[1], restarts, restarts_before[1]));
-    end
-    expect_read(lane_status(1), 32'h0000_0200, 32'h0000_0200, "LANE_STATUS aligned after the lock came back");
     wait_packets(4, 4000);
+
+    // the sink stops, and between packets the link sends skip sets alone, which no lane writes. Counted idle entries then
+    // take the fullest buffer to 255, which it must hold without a drop, and two more: the first fills it to 256 and the
+    // second is dropped and counted, while the full buffer restarts its lane. The readers hold different numbers of
+    // entries, so this repeats until every lane has filled
+    begin
+      int occupancy [4];
+      int dropped [4];
+      bit filled [4];
+      int most;
+      clear_counts();
+      for (int lane = 0; lane < 4; lane++) begin
+        scoreboard.allow_leave(lane);
+        filled[lane] = 0;
+        dropped[lane] = 0;
+      end
+      ready_low = 1;
+      cycles(60);
+      link.traffic = 0;
+      while (!link.between_packets()) begin
+        cycles(1);
+      end
+      add_entries(link, 0);
+      for (int lane = 0; lane < 4; lane++) begin
+        reg_read(lane_status(lane), value);
+        occupancy[lane] = value[24:16];
+      end
+      note($sformatf("buffers at %0d %0d %0d %0d before the counted fill", occupancy[0], occupancy[1], occupancy[2],
+                     occupancy[3]));
+      while (!(filled[0] && filled[1] && filled[2] && filled[3])) begin
+        most = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          most = !filled[lane] && occupancy[lane] > most ? occupancy[lane] : most;
+        end
+        add_entries(link, 255 - most);
+        for (int lane = 0; lane < 4; lane++) begin
+          reg_read(lane_status(lane), value);
+          read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+          if (filled[lane] ? restarts != 1 || losses != 1 || overflows != dropped[lane]
+                           : value[24:16] != occupancy[lane] + 255 - most || value[5:4] != DESKEW_GROUP || restarts || losses ||
+                             overflows) begin
+            fail($sformatf("lane %0d given %0d entries to %0d: LANE_STATUS %08h, %0d restarts, %0d losses, %0d overflows", lane,
+                           255 - most, occupancy[lane], value, restarts, losses, overflows));
+          end
+          occupancy[lane] = filled[lane] ? 0 : value[24:16];
+        end
+        add_entries(link, 2);
+        for (int lane = 0; lane < 4; lane++) begin
+          if (!filled[lane]) begin
+            reg_read(lane_status(lane), value);
+            read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+            filled[lane] = occupancy[lane] + 2 >= 256;
+            dropped[lane] = occupancy[lane] == 255;
+            if (filled[lane] ? restarts != 1 || losses != 1 || overflows != dropped[lane]
+                             : value[24:16] != occupancy[lane] + 2 || restarts || losses || overflows) begin
+              fail($sformatf("two entries more to lane %0d at %0d: LANE_STATUS %08h, %0d overflows, %0d restarts, %0d losses",
+                             lane, occupancy[lane], value, overflows, restarts, losses));
+            end
+            occupancy[lane] = filled[lane] ? 0 : value[24:16];
+          end
+        end
+      end
+      link.hold_entries = -1;
+      link.traffic = 1;
+      ready_low = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        scoreboard.forbid_leave(lane);
+      end
+      wait_group(4'hF, link, 8000);
+    end
 
     // a sink that stops fills every buffer: the lanes drop entries, lose alignment and restart. Near full the sink takes
     // single beats every third cycle, then every seventeenth, so that an entry a writer overwrote instead of dropping would
@@ -1015,6 +1148,15 @@
     end
     wait_packets(4, 4000);
     drain(link, 300);
+  endtask
+
+  // a held 64b/66b link sends this many idle entries before it goes back to skip sets alone
+  task automatic add_entries(lal_link link, int count);
+    link.hold_entries = count;
+    while (link.hold_entries > 0) begin
+      cycles(1);
+    end
+    cycles(100);
   endtask
 
   task automatic reg_access_waits(logic write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size, logic [1:0] trans,
@@ -1520,6 +1662,7 @@
         end
       end
     end
+
     drain(link, 300);
   endtask
 
@@ -1626,5 +1769,6 @@
       scoreboard.forbid_leave(1);
       rejoin_sets(link, $sformatf("lane 1 restarted %0d cycles after a set", step * 18));
     end
+
     drain(link, 300);
   endtask
