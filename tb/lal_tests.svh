@@ -1578,6 +1578,20 @@
     drain(link, 300);
   endtask
 
+  // packets that keep their delimiters off the lane
+  function automatic void plan_off_lane(lal_link link, int lane, int count);
+    for (int i = 0; i < count; i++) begin
+      int offset;
+      int length;
+      do begin
+        offset = rng.range(0, 31);
+        length = rng.range(64, 200);
+      end while ((offset + 31) % 4 == lane || (offset + length) % 4 == lane);
+      link.offsets.push_back(offset);
+      link.lengths.push_back(length);
+    end
+  endfunction
+
   // packets that keep their delimiters off the lane, but for one whose start (or end) sits on it
   function automatic void plan_delimiter(lal_link link, int lane, bit on_start, int leading, int trailing);
     for (int i = 0; i < leading + 1 + trailing; i++) begin
@@ -1663,6 +1677,49 @@
       end
     end
 
+    // lane 3 carries the first data byte of a packet at merged offset 31 and stops in mid-packet, with its lock held. No
+    // byte above the landing byte is present any more, so every later beat of the packet waits for the next group beat to
+    // decide its end. The packet ends on lane 1 and counts no framing error
+    note("lane 3 stops inside a packet that it opened");
+    while (!link.between_packets()) begin
+      cycles(1);
+    end
+    reg_read(REG_GROUP, value);
+    framing_before = value[31:16];
+    scoreboard.allow_leave(3);
+    link.offsets.push_back(31);
+    link.lengths.push_back(402);
+    plan_off_lane(link, 3, 30);
+    link.marked_packet = link.packets;
+    // the lane writes a word about a dozen words after it takes it, so it stops 20 words after the first data byte
+    transmitter[3].watch = MARK_FIRST;
+    transmitter[3].watch_words = 20;
+    while (rx_running[3]) begin
+      cycles(1);
+    end
+    transmitter[3].watch_words = 0;
+    wait_sequencer(3, SEQ_DOWN, 200);
+    while (link.offsets.size() > 26) begin
+      cycles(10);
+    end
+    cycles(300);
+    reg_read(REG_GROUP, value);
+    if (value[31:16] != framing_before || value[3]) begin
+      fail($sformatf("lane 3 stopped inside a packet that it opened: %0d framing errors, group %01h",
+                     value[31:16] - framing_before, value[3:0]));
+    end
+    connect_lane(3, link, rng.range(0, 9));
+    clock_lane(3, link.rate);
+    scoreboard.forbid_leave(3);
+    wait_group(4'hF, link, 8000);
+    while (link.offsets.size() > 0) begin
+      cycles(20);
+    end
+    cycles(300);
+    reg_read(REG_GROUP, value);
+    if (value[31:16] != framing_before) begin
+      fail($sformatf("lane 3 rejoined after it stopped inside a packet: %0d framing errors", value[31:16] - framing_before));
+    end
     drain(link, 300);
   endtask
 
