@@ -1827,5 +1827,77 @@
       rejoin_sets(link, $sformatf("lane 1 restarted %0d cycles after a set", step * 18));
     end
 
+    // every lane's clock stops with its lock held, three times at random points: each stop is seen, and counts one restart
+    note("lane clocks stop with the lock held");
+    for (int round = 0; round < 3; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        cycles(rng.range(40, 400));
+        read_counts(lane, code_errors, disparity_errors, restarts_before, losses, parity_errors, overflows);
+        scoreboard.allow_leave(lane);
+        rx_running[lane] = 0;
+        wait_sequencer(lane, SEQ_DOWN, 100);
+        connect_lane(lane, link, 0);
+        clock_lane(lane, link.rate);
+        scoreboard.forbid_leave(lane);
+        wait_group(4'hF, link, 8000);
+        read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+        if (restarts != restarts_before + 1) begin
+          fail($sformatf("lane %0d counted %0d restarts for one clock stop", lane, restarts - restarts_before));
+        end
+      end
+    end
+
+    // a lane clock at exactly twice clk_core, whose toggle every core edge samples at the same level, looks stopped: the
+    // lanes never come up, and the first-toggle window sends them back every 80 cycles
+    note("lane clocks at twice clk_core");
+    begin
+      int restarts_from [4];
+      longint read_from [4];
+      longint start;
+      for (int lane = 0; lane < 4; lane++) begin
+        scoreboard.allow_leave(lane);
+        rx_running[lane] = 0;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        wait_sequencer(lane, SEQ_DOWN, 200);
+        transmitter[lane].disconnect();
+      end
+      @(posedge clk_core);
+      for (int lane = 0; lane < 4; lane++) begin
+        rx_period[lane] = core_period / 2.0;
+        rx_delay[lane] = core_period / 4.0;
+        rx_running[lane] = 1;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_errors, disparity_errors, restarts_from[lane], losses, parity_errors, overflows);
+        read_from[lane] = core_cycles;
+      end
+      start = core_cycles;
+      while (core_cycles - start < 3000) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          reg_read(lane_status(lane), value);
+          if (value[1:0] == SEQ_UP) begin
+            fail($sformatf("lane %0d came up on a clock at twice clk_core (LANE_STATUS %08h)", lane, value));
+          end
+        end
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        int expected;
+        read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+        expected = (core_cycles - read_from[lane]) / 80;
+        if (restarts - restarts_from[lane] < expected - 2 || restarts - restarts_from[lane] > expected + 2) begin
+          fail($sformatf("lane %0d on a clock at twice clk_core counted %0d restarts in %0d cycles", lane,
+                         restarts - restarts_from[lane], core_cycles - read_from[lane]));
+        end
+        rx_running[lane] = 0;
+      end
+      cycles(4);
+      for (int lane = 0; lane < 4; lane++) begin
+        connect_lane(lane, link, 0);
+        clock_lane(lane, link.rate);
+        scoreboard.forbid_leave(lane);
+      end
+      wait_group(4'hF, link, 8000);
+    end
     drain(link, 300);
   endtask
