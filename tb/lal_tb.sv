@@ -17,6 +17,8 @@ module lal_tb;
   localparam logic [1:0] SEQ_WAIT_UP = 2'd1;
   localparam logic [1:0] SEQ_UP = 2'd2;
   localparam logic [1:0] DESKEW_OFF = 2'd0;
+  localparam logic [1:0] DESKEW_ACQUIRE = 2'd1;
+  localparam logic [1:0] DESKEW_HOLD = 2'd2;
   localparam logic [1:0] DESKEW_GROUP = 2'd3;
 
   localparam logic [1:0] TRANS_IDLE = 2'b00;

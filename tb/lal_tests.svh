@@ -623,6 +623,82 @@
     end
   endtask
 
+  // The lanes other than refused and blocker trail them by 35 entries, so these two form the group and the others never
+  // join it. With the sink stopped the group cannot pop, and 40 entries before the next align set every lane but the
+  // blocker restarts and holds that set, the refused lane with 35 entries more behind it. When the blocker restarts too,
+  // the holders form a group, and the refused lane, more than 32 but less than the stale margin above the others, must
+  // discard its set at once and acquire the next one
+  task automatic refuse_at_forming(int refused, int blocker, output lal_link link);
+    int filler [4];
+    logic [31:0] value;
+    int holding;
+    longint start;
+    note($sformatf("lane %0d refused at forming", refused));
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = lane == refused || lane == blocker ? 0 : 8 * 35;
+    end
+    link = traffic_link($sformatf("refused-%0d", refused), 0, 0, 2, 64, 300, 128);
+    for (int lane = 0; lane < 4; lane++) begin
+      scoreboard.allow_leave(lane);
+      rx_lock[lane] = 1'b0;
+      rx_running[lane] = 0;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_sequencer(lane, SEQ_DOWN, 400);
+      reg_write(lane_cfg(lane), cfg_value(link, 1));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      transmitter[lane].connect(link, filler[lane], rng.range(0, 9), $realtime);
+      clock_lane(lane, link.rate);
+    end
+    cycles(20);
+    rx_lock[refused] = 1'b1;
+    rx_lock[blocker] = 1'b1;
+    wait_group((4'd1 << refused) | (4'd1 << blocker), link, 8000);
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_lock[lane] = 1'b1;
+    end
+    wait_packets(2, 8000);
+    while (link.align_spacing - 1 - link.entries_since_align != 40) begin
+      cycles(1);
+    end
+    ready_low = 1;
+    cycles(20);
+    reg_write(lane_cmd(refused), 32'd1);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != refused && lane != blocker) begin
+        reg_write(lane_cmd(lane), 32'd1);
+      end
+    end
+    start = core_cycles;
+    do begin
+      holding = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane != blocker) begin
+          reg_read(lane_status(lane), value);
+          holding += value[5:4] == DESKEW_HOLD;
+        end
+      end
+      if (core_cycles - start > 2000) begin
+        fail($sformatf("lane %0d and the trailing lanes never held one set together while the group was held", refused));
+      end
+    end while (holding < 3);
+    reg_write(lane_cmd(blocker), 32'd1);
+    cycles(10);
+    reg_read(REG_GROUP, value);
+    if (value[3:0] != (4'hF & ~(4'd1 << refused) & ~(4'd1 << blocker))) begin
+      fail($sformatf("holders 35 entries apart formed group %01h, lane %0d ahead", value[3:0], refused));
+    end
+    reg_read(lane_status(refused), value);
+    if (value[5:4] != DESKEW_ACQUIRE) begin
+      fail($sformatf("lane %0d, refused when the group formed, reads LANE_STATUS %08h", refused, value));
+    end
+    ready_low = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      scoreboard.forbid_leave(lane);
+    end
+  endtask
+
   task automatic test_codings();
     lal_link link;
     int filler [4];
@@ -687,6 +763,11 @@
     end
     if (link.delivered_bytes[3] != 0) begin
       fail("lane 3, 34 entries behind the others, delivered data");
+    end
+
+    // each lane in turn refused at forming
+    for (int refused = 0; refused < 4; refused++) begin
+      refuse_at_forming(refused, refused ^ 1, link);
     end
     drain(link, 300);
   endtask
