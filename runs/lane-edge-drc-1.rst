@@ -9,8 +9,10 @@ box and keeps only the lane polygons within 3 um of the top's shapes near the
 lane outline. Wires carry net-name properties and via pads don't, so its
 merge leaves fragments of Metal2 and Metal4, and it marked 15 M2.d and 1 M4.d
 minimum-area errors 1.1 to 3.1 um inside the lane edges. The lane's own DRC
-did not mark them. The top's DRC item stays pending, and this check stands
-in for it at the lane edges.
+did not mark them. In the top's later whole sign-off run (top-signoff-1) the
+DRC passed with 0 violations, because sign-off sets aside markers inside a
+lane that its own run passed. This check still runs the kit's deck on the
+real, flattened shapes where the top's wires meet the lanes.
 
 Check
 -----
