@@ -22,7 +22,11 @@ the middle of the north edge, 1,658 um from either end::
 
 The stripes carry the four lanes' current (94 mW of the 136 mW) as well as
 the band's, and TopMetal2 carries no signal, so the stripes were widened to
-5.0 um at the same pitch of 30.24 um.
+5.0 um at the same pitch of 30.24 um. A first check of the drop on the
+widened stripes (``--only power,ir`` in a build without the lane's sign-off
+report) gave 0.41% and 0.58%, because it left out the lanes' power, and those
+figures went into the commit that widened the stripes. The whole run below
+counts the lanes and gives the figures in the table.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +42,8 @@ the band's, and TopMetal2 carries no signal, so the stripes were widened to
      - +0.128 ns
      - +0.039 ns
    * - 5.0 um (this run)
-     - 0.41%
-     - 0.58%
+     - 0.45%
+     - 0.61%
      - +0.639 ns
      - +0.052 ns
 
@@ -69,8 +73,8 @@ finished no longer covered a failure, and that row was removed.
      - 3.28 ns, 0.47 ns, within 0.25 ns of the mean, 56 ps
    * - power with the workload, of which the lanes
      - 135.9 mW, 93.7 mW
-   * - static IR drop
-     - 0.61% (VSS 0.58%, VDD 0.41% in the run above)
+   * - static IR drop, VDD and VSS
+     - 0.45%, 0.61%
    * - coverage, lines and branches
      - 99.1%, 98.1%
    * - router violations, DRC violations, LVS
