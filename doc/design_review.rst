@@ -223,3 +223,22 @@ column records how far each row has been closed.
        3,316.80 x 1,247.40 um (section Floorplan of the specification).
      - the lane's global and detailed routing (run lal_lane-route-2)
      - fixed, the lane routes with no overflow and no violation
+   * - R10
+     - medium
+     - With the chip's ring feeding the top's horizontal TopMetal2 stripes
+       only at their west and east ends, the 2.0 um stripes drop 1.03% on
+       VSS at the middle of the north edge, over the top's share of 1.0%.
+     - TopMetal2 stripes of 5.0 um at the same pitch (section Power of the
+       specification); 0.61% on VSS and 0.45% on VDD.
+     - sign-off's IR drop check with the stripe ends as sources (run
+       top-signoff-1)
+     - fixed
+   * - R11
+     - low
+     - A lane that joins the group at an 8b/10b align set does not deliver
+       the four stream bytes of its align entry, because the join pops that
+       entry before the lane is a member. The specification does not say
+       whether they are delivered.
+     - None yet. The bench accepts the lane from the next beat.
+     - codings and rejoin runs (the bench's scoreboard)
+     - open
