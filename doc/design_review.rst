@@ -7,7 +7,8 @@ review of the implementation plan. Rows R1 to R6 came from a second reading
 of the plan, also taken into the specification. Rows R7 and R8 came from the
 review of the outline that was derived again after the first synthesis. R7
 starts from the synthesized cell counts, and every other finding was made by
-reading. Fixes are written into the Hauerite-LAL specification or the
+reading. Rows R9 to R11 are faults found later by layout runs, sign-off and the
+bench. Fixes are written into the Hauerite-LAL specification or the
 Hauerite-LAL interface specification. Where Protocol models names a model or
 a counterexample scenario for a row, the covering test gives it. The status
 column records how far each row has been closed.
