@@ -204,3 +204,11 @@ Not covered
   link. The clock gates on a chain's clock path are passed without a check
   of their enable, which the shift covers.
 - The checks are not among the CI steps.
+
+On the layout of run top-signoff-1
+----------------------------------
+
+``make gatesim`` was run again on the top of run top-signoff-1 (5.0 um
+TopMetal2 stripes, routed again from its floorplan). The traced chain
+lengths were the same, all ten chains shifted, and the four-state reset run
+found no unknown control output on the netlists or the RTL.

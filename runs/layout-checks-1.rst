@@ -252,3 +252,11 @@ R8, are judged by the RTL assertion alone.
 The count does not check that port B's data reaches the read-data register
 with no logic between, and it gives no timing. Band use counts only the
 cells that lie wholly inside the band.
+
+On the layout of run top-signoff-1
+----------------------------------
+
+``make layout-checks`` was run again on the top of run top-signoff-1. The
+stage counts were unchanged (4 to 6 on every lane). The top now holds
+466,636 um2 of its own standard cells, 458,933 um2 of them in the band
+(50.8% of it), and every channel and lane origin is still on the plan.
