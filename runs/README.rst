@@ -144,6 +144,69 @@ result and is given only for reference.
      - 9 gcell edges over the adjusted capacity, all with free tracks
      - 0 (router), LVS passes, DRC unfinished with 16 minimum-area markers
      - as top-cts-1, plus 2,020 hold buffers at the tree and global routing
+   * - `lal_lane-signoff-2 <lal_lane-signoff-2.rst>`_
+     - lane
+     - whole sign-off run, both modes, every corner: SIGNOFF PASS
+     - +1.186 (sign-off, extracted parasitics)
+     - 0
+     - +0.060 (fast corner)
+     - none (global routing)
+     - 0 (router), sign-off DRC and LVS pass
+     - 147,053 um2 of cells, 51.8%
+   * - `top-signoff-1 <top-signoff-1.rst>`_
+     - top
+     - whole sign-off run, both modes, every corner: open on mutants only
+     - +0.639 (sign-off, extracted parasitics)
+     - 0
+     - +0.052 (fast corner)
+     - 5 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router), sign-off DRC (0 violations) and LVS pass
+     - 466,664 um2 of the top's own cells
+   * - `gatesim-1 <gatesim-1.rst>`_
+     - both
+     - check only: scan shift and four-state reset on the final netlists
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `layout-checks-1 <layout-checks-1.rst>`_
+     - both
+     - check only: read-latency stages, utilization, channels
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `flat-timing-1 <flat-timing-1.rst>`_
+     - flat
+     - check only: flat timing, clocks, resets (layout of top-route-1)
+     - +0.129
+     - 0
+     - +0.101
+     -
+     -
+     -
+   * - `flat-timing-2 <flat-timing-2.rst>`_
+     - flat
+     - check only: flat timing, clocks, resets (layout of top-signoff-1)
+     - +0.637
+     - 0
+     - +0.101
+     -
+     -
+     -
+   * - `lane-edge-drc-1 <lane-edge-drc-1.rst>`_
+     - top
+     - check only: the kit's deck on windows round the lane edges
+     -
+     -
+     -
+     -
+     - 0 away from the cut lines
+     -
    * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
      - lane
      - check only

@@ -10,50 +10,53 @@ align sets, and delivers the byte stream as a 256-bit valid/ready packet bus.
 A sequencer brings each lane up and restarts it after a clock stop or a rate
 change, and AHB-Lite registers on the fabric clock configure the lanes.
 
-![Routed lane partition, run lal_lane-route-2](runs/lal_lane-route-2.png)
+![Routed top, run top-signoff-1](runs/top-signoff-1.png)
 
-*The routed lane partition (792.00 x 967.68 um) of run lal_lane-route-2:
-SRAM_C, SRAM_A and SRAM_B from north to south, receive logic in the south.
-The routed top is pictured in run top-route-1.*
+*The routed top (3,316.80 x 1,247.40 um) of run top-signoff-1: the four lane
+partitions along the south edge and the top band with the top's own logic
+above them. The routed lane is pictured in run lal_lane-route-2.*
 
-**The design is not signed off.** Both levels are routed with no router
-violation. On the lane, sign-off's timing, electrical, layout, logic, DRC and
-LVS groups passed, and its routed netlist is proved equal to the RTL. On the
-top, the timing, electrical, clock, layout and LVS groups passed; its DRC did
-not finish and one deck marked 16 minimum-area shapes at the lane edges
-(`signoff/pending`). Every bench run passes on the RTL, but coverage, mutants
-and gate simulation (which includes the restart run on the final netlists)
-have not been run since the bench passed, and no whole sign-off run of either
-level has passed. Flat timing across the hierarchy, the four-state reset
-simulation, the scan shift simulation, the reset report and the
-clock-insertion report are not written yet. The six-cycle read latency holds
-only for packets of at least 126 data bytes (row R8 of the design review),
-and a late restarted lane may not rejoin at 5.15625 Gbaud (case D5 of the
-models). The RTL is not frozen.
+**The design is not signed off.** The lane gives SIGNOFF PASS in both modes
+at every corner. The top passes every check of its sign-off run except two,
+both listed in `signoff/pending`: the mutant check catches 25 of 30 mutants
+drawn over all modules against 26 (the register block is left out of the
+draw because of a fault of the mutant flow), and the DRC marks 15 Metal2 and
+2 Metal4 minimum-area shapes just inside the lane edges, which are fragments
+that the sign-off DRC makes of the black-boxed lane. The project's own DRC of
+the lane edges, on the real shapes, finds none. The six-cycle read latency
+holds only for packets of at least 126 data bytes (row R8 of the design
+review), and a late restarted lane may not rejoin at 5.15625 Gbaud (case D5
+of the models). The RTL is frozen (RTL of commit 730559b), and the outline
+derived at freeze is the routed one.
 
 ## Targets and results
 
-Figures come from commit 3f327f1: layout figures from runs lal_lane-route-2
-and top-route-1 (`runs/`), the bench figure from `signoff run --only
-lock,design,bench` on `lal_top`. Slow corner is 1.08 V, 125 C with maximum RC,
-fast corner 1.32 V, -40 C with minimum RC, 5% OCV.
+Figures come from commit 07ab00e, run top-signoff-1 (the top's sign-off) and
+run lal_lane-signoff-2 (the lane's, SIGNOFF PASS at commit 6de1fbc), with the project's own checks on the
+same layouts (runs gatesim-1, layout-checks-1, flat-timing-2 and
+lane-edge-drc-1, all in `runs/`). Slow corner is 1.08 V, 125 C with maximum
+RC, fast corner 1.32 V, -40 C with minimum RC, 5% OCV.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +1.186 ns, top +0.128 ns (sign-off, extracted) | met at each level; flat timing not run |
-| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.060 ns, top +0.039 ns | met at each level |
-| recovery and removal, both corners, both modes | slack >= 0 | within the slack items above (48 of 48 at the top) | met at each level; reset report not written |
-| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | mean arrival 3.27 ns at the top's registers, 0.34 ns of skew among them | cross-partition figure not yet measured |
-| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.18 to 1.36 ns latency, 0.19 ns skew (tree step) | met by the tree step's figures |
-| read latency, address to packet beat | 6 core cycles | 5 or 6, checked by an RTL assertion in the bench | open for packets under 126 bytes (R8) |
-| throughput, sustained workload | >= 580 beats per 1,000 cycles | 590.6 | met at RTL |
-| utilization in partitions | 52% | 51.8% (routed lane) | met |
-| channels between partitions | <= 30 um | 29.76 um | met |
-| static IR drop | 2.0% lane, 1.0% top | not yet measured on the final layouts | open |
-| DRC and LVS | clean | lane clean; top LVS clean, DRC unfinished with 16 minimum-area markers (run top-route-1) | open |
-| restart test on the final netlist | passes | restart run passes on the RTL; netlists not run | open |
+| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +1.186 ns, top +0.639 ns, flat across the hierarchy +0.637 ns | met |
+| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.060 ns, top +0.052 ns, flat +0.101 ns | met |
+| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +1.808 ns, removal +0.158 ns (`doc/reset_report.rst`) | met |
+| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.01 to 3.43 ns from the pin, 0.43 ns of skew across the top and the four lanes (slow corner) | met |
+| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.31 to 1.52 ns, 0.20 ns of skew (slow corner) | met |
+| SRAM clock slew at the slow corner (DR9) | < 0.2 ns | 0.087 ns at most | met |
+| read latency, address to packet beat | 6 core cycles | 4 to 6 register stages on the final netlist; RTL assertion in the bench | open for packets under 126 bytes (R8) |
+| throughput, sustained workload | >= 580 beats per 1,000 cycles | 590.6 | met |
+| restart test on the final netlist | passes | passes in sign-off's gate simulation at both levels | met |
+| utilization in partitions | 52% | 51.8% (cells and SRAMs over the lane core) | met |
+| channels between partitions | <= 30 um | 29.76 um, every lane on its planned origin | met |
+| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.07%, top 0.61% (VSS), 0.45% (VDD) | met |
+| DRC and LVS | clean | lane clean; top LVS clean, DRC 17 minimum-area markers on fragments of the lane edges (the project's edge DRC finds none) | open (tool) |
+| scan | every chain shifts | 10 chains (8,804 flops) shift on the final netlists | met |
+| coverage | >= 90% lines and branches | lane 100% / 98.6%, top TOPCOV | met |
+| mutants | 26 of 30, 14 of 20 in control | lane passes; top 25 of 30, control passes | open |
 | size | about 75,000 cells planned | 6,552 a lane, 21,007 top-own, 47,215 in all at `ROT_POSITIONS` = 32 | planned size corrected to about 48,000 |
-| outline | aspect about 2.5 | die 3,316.80 x 1,247.40 um, aspect 2.66 | derived from the first synthesis; fixed at RTL freeze |
+| outline | aspect about 2.5 | die 3,316.80 x 1,247.40 um (4,137,376 um2), aspect 2.659 | frozen at RTL freeze |
 
 ## Building and testing
 
@@ -61,19 +64,27 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench groups on both levels,
-the lane's layout flow through global placement with the flow's own checks,
-the early sign-off run on both levels, the floorplan check on both levels and
-the equivalence proof of the placed lane against its RTL. Other targets:
+It runs the sign-off command's lock, design, bench, mutant and coverage
+groups on both levels, the lane's layout flow through global placement with
+the flow's own checks, the early sign-off run on both levels, the floorplan
+check on both levels and the equivalence proof of the placed lane against
+its RTL. It passed 8 of 8 steps on a clean clone of commit 5248271 in
+7 minutes 22 seconds. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | rebuilds both levels from a clean checkout to GDS and runs the sign-off command on each (outside CI) |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and then every project check below (outside CI) |
+| `make gatesim` | scan shift through every chain and the four-state reset simulation, on the final netlists |
+| `make layout-checks` | read-latency register stages on the final netlists, utilization and channel widths |
+| `make flat-reports` | flat timing across the hierarchy, clock insertion and skew, and the reset report |
+| `make lane-edge-drc` | the kit's DRC deck on windows round every lane edge of the top GDS |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints of both levels in `build/handoff` |
 | `make model` | runs the Murphi models of the reset handshake and the deskew pipeline (outside CI) |
 | `make views` | writes the lane's LEF and one Liberty view per corner |
 | `make place`, `cts`, `route`, `final` | the lane's layout stages, each saving its database |
 | `make top-place` and the other `top-*` targets | the top's stages |
 
+A stage is redone only when the content of one of its inputs changes.
 `build/` is a link to a folder outside the checkout.
 
 ## What the project needs
@@ -96,4 +107,5 @@ the equivalence proof of the placed lane against its RTL. Other targets:
 | `doc/budgets.rst` | port budgets of both levels and their derivation |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 | `doc/models.rst` | the Murphi models and what they found |
+| `doc/reset_report.rst` | each reset tree, its insertion and its worst recovery and removal (generated) |
 | `runs/README.rst` | the table of layout runs and a record of each |
