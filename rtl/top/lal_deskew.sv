@@ -9,8 +9,10 @@ module lal_deskew
   input  logic [15:0] sts_overflows,
   input  logic [3:0]  head_valid,
   input  logic [3:0]  head_align,
-  input  logic [3:0]  head_has_data,
-  input  logic [3:0]  head_has_ctrl,
+  input  logic [15:0] beat_held,
+  input  logic [15:0] beat_arriving,
+  input  logic [15:0] beat_has_data,
+  input  logic [15:0] beat_has_ctrl,
   input  logic [3:0]  next_valid_hold,
   input  logic [3:0]  next_valid_pop,
   input  logic [3:0]  next_align_hold,
@@ -81,7 +83,11 @@ module lal_deskew
   logic [3:0] winner_config;
   logic       forms;
   logic [3:0] takes;
-  logic       boundary;
+  logic [3:0] held_before;
+  logic [3:0] held_after;
+  logic [3:0] place_data;
+  logic [3:0] place_ctrl;
+  logic [3:0] boundary;
 
   logic [3:0] next_group;
   logic [3:0] next_acquire;
@@ -331,10 +337,29 @@ module lal_deskew
     end
   end
 
-  // a cycle in which the group could pop but does not delays the entries already read, so the group
-  // lanes skip a read. So does a pop of a beat that can close a packet.
-  assign boundary = |(head_has_data & in_group) && |(head_has_ctrl & in_group);
-  assign read_skip = (group_pop && boundary) || (ready && !group_pop) ? in_group : 4'd0;
+  // a group beat is complete when the last member's entry of it arrives, two cycles after its read. A
+  // beat that holds a data byte and a control byte can need a second rotator step, so the group lanes
+  // skip the next read, the third after the beat's own. A cycle in which the group could pop but does
+  // not delays the entries already read, so it also costs a read.
+  always_comb begin
+    for (int place = 0; place < 4; place++) begin
+      held_before[place] = 1'b1;
+      held_after[place] = 1'b1;
+      place_data[place] = 1'b0;
+      place_ctrl[place] = 1'b0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (in_group[lane]) begin
+          held_before[place] = held_before[place] && beat_held[4 * lane + place];
+          held_after[place] = held_after[place] && (beat_held[4 * lane + place] || beat_arriving[4 * lane + place]);
+          place_data[place] = place_data[place] || beat_has_data[4 * lane + place];
+          place_ctrl[place] = place_ctrl[place] || beat_has_ctrl[4 * lane + place];
+        end
+      end
+      boundary[place] = members && held_after[place] && !held_before[place] && place_data[place] && place_ctrl[place];
+    end
+  end
+
+  assign read_skip = |boundary || (ready && !group_pop) ? in_group : 4'd0;
 
   // beats already read are not judged by the latency assertion when the group holds with every head
   // ready, or when a member leaves and the entries that waited for it complete their beats

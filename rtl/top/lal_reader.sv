@@ -14,8 +14,10 @@ module lal_reader
   output logic [63:0] head_data,
   output logic [7:0]  head_ctrl,
   output logic        head_align,
-  output logic        head_has_data,
-  output logic        head_has_ctrl,
+  output logic [3:0]  beat_held,
+  output logic [3:0]  beat_arriving,
+  output logic [3:0]  beat_has_data,
+  output logic [3:0]  beat_has_ctrl,
   output logic        next_valid_hold,
   output logic        next_valid_pop,
   output logic        next_align_hold,
@@ -87,8 +89,19 @@ module lal_reader
   assign head_data = slot_q[0][63:0];
   assign head_ctrl = slot_q[0][71:64];
   assign head_align = head_valid && head_ctrl[0] && head_data[7:0] == CODE_ALIGN;
-  assign head_has_data = head_valid && !(&head_ctrl);
-  assign head_has_ctrl = head_valid && |head_ctrl;
+
+  // control flags of every entry held or arriving, by its place behind the head
+  logic [7:0] place_ctrl [DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      beat_held[i] = count_q > 3'(i);
+      beat_arriving[i] = push && count_q == 3'(i);
+      place_ctrl[i] = beat_held[i] ? slot_q[i][71:64] : rd_data[71:64];
+      beat_has_data[i] = (beat_held[i] || beat_arriving[i]) && !(&place_ctrl[i]);
+      beat_has_ctrl[i] = (beat_held[i] || beat_arriving[i]) && |place_ctrl[i];
+    end
+  end
 
   // the head of the next cycle, with and without a pop in this one, so that pops can be decided a cycle ahead
   function automatic logic is_align(input logic ctrl, input logic [7:0] value);

@@ -289,7 +289,7 @@ module lal_rotator #(
     if (!rst_n) begin
       prev_age_q <= '0;
       window_age <= '0;
-      since_double_q <= 2'd3;
+      since_double_q <= 2'd2;
     end else begin
       if (latency_exempt) begin
         prev_age_q <= 4'd15;
@@ -307,13 +307,13 @@ module lal_rotator #(
       end
       if (merge_step && next_busy) begin
         since_double_q <= '0;
-      end else if (merge_step && since_double_q != 2'd3) begin
+      end else if (merge_step && since_double_q != 2'd2) begin
         since_double_q <= since_double_q + 2'd1;
       end
     end
   end
 
   // two beats that each need a second step, closer than the bound allows, or a beat that needs a third
-  assign latency_miss = (merge_step && next_busy && since_double_q != 2'd3) || (busy_step && next_busy);
+  assign latency_miss = (merge_step && next_busy && since_double_q != 2'd2) || (busy_step && next_busy);
 
 endmodule

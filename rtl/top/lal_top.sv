@@ -77,8 +77,10 @@ module lal_top #(
   logic [255:0] head_data;
   logic [31:0]  head_ctrl;
   logic [3:0]   head_align;
-  logic [3:0]   head_has_data;
-  logic [3:0]   head_has_ctrl;
+  logic [15:0]  beat_held;
+  logic [15:0]  beat_arriving;
+  logic [15:0]  beat_has_data;
+  logic [15:0]  beat_has_ctrl;
   logic [3:0]   next_valid_hold;
   logic [3:0]   next_valid_pop;
   logic [3:0]   next_align_hold;
@@ -392,8 +394,10 @@ module lal_top #(
     .head_data       (head_data[63:0]),
     .head_ctrl       (head_ctrl[7:0]),
     .head_align      (head_align[0]),
-    .head_has_data   (head_has_data[0]),
-    .head_has_ctrl   (head_has_ctrl[0]),
+    .beat_held       (beat_held[3:0]),
+    .beat_arriving   (beat_arriving[3:0]),
+    .beat_has_data   (beat_has_data[3:0]),
+    .beat_has_ctrl   (beat_has_ctrl[3:0]),
     .next_valid_hold (next_valid_hold[0]),
     .next_valid_pop  (next_valid_pop[0]),
     .next_align_hold (next_align_hold[0]),
@@ -420,8 +424,10 @@ module lal_top #(
     .head_data       (head_data[127:64]),
     .head_ctrl       (head_ctrl[15:8]),
     .head_align      (head_align[1]),
-    .head_has_data   (head_has_data[1]),
-    .head_has_ctrl   (head_has_ctrl[1]),
+    .beat_held       (beat_held[7:4]),
+    .beat_arriving   (beat_arriving[7:4]),
+    .beat_has_data   (beat_has_data[7:4]),
+    .beat_has_ctrl   (beat_has_ctrl[7:4]),
     .next_valid_hold (next_valid_hold[1]),
     .next_valid_pop  (next_valid_pop[1]),
     .next_align_hold (next_align_hold[1]),
@@ -448,8 +454,10 @@ module lal_top #(
     .head_data       (head_data[191:128]),
     .head_ctrl       (head_ctrl[23:16]),
     .head_align      (head_align[2]),
-    .head_has_data   (head_has_data[2]),
-    .head_has_ctrl   (head_has_ctrl[2]),
+    .beat_held       (beat_held[11:8]),
+    .beat_arriving   (beat_arriving[11:8]),
+    .beat_has_data   (beat_has_data[11:8]),
+    .beat_has_ctrl   (beat_has_ctrl[11:8]),
     .next_valid_hold (next_valid_hold[2]),
     .next_valid_pop  (next_valid_pop[2]),
     .next_align_hold (next_align_hold[2]),
@@ -476,8 +484,10 @@ module lal_top #(
     .head_data       (head_data[255:192]),
     .head_ctrl       (head_ctrl[31:24]),
     .head_align      (head_align[3]),
-    .head_has_data   (head_has_data[3]),
-    .head_has_ctrl   (head_has_ctrl[3]),
+    .beat_held       (beat_held[15:12]),
+    .beat_arriving   (beat_arriving[15:12]),
+    .beat_has_data   (beat_has_data[15:12]),
+    .beat_has_ctrl   (beat_has_ctrl[15:12]),
     .next_valid_hold (next_valid_hold[3]),
     .next_valid_pop  (next_valid_pop[3]),
     .next_align_hold (next_align_hold[3]),
@@ -500,8 +510,10 @@ module lal_top #(
     .sts_overflows   (sts_overflows),
     .head_valid      (head_valid),
     .head_align      (head_align),
-    .head_has_data   (head_has_data),
-    .head_has_ctrl   (head_has_ctrl),
+    .beat_held       (beat_held),
+    .beat_arriving   (beat_arriving),
+    .beat_has_data   (beat_has_data),
+    .beat_has_ctrl   (beat_has_ctrl),
     .next_valid_hold (next_valid_hold),
     .next_valid_pop  (next_valid_pop),
     .next_align_hold (next_align_hold),
