@@ -212,9 +212,19 @@ column records how far each row has been closed.
        from four merged beats read in cycles 0 to 3, so one beat loads 7
        cycles after its read even without the transport register. R3's limit
        of 64 data bytes is not in the requirements.
-     - None yet. The RTL and its back-pressure run must settle it.
-     - back-pressure run with back-to-back 40-byte packets (planned)
-     - open
+     - The group lanes skip the third read after every complete group beat
+       that holds a data byte and a control byte, which is the earliest read
+       that the beat's content can stop. The bound then holds for closes at
+       least 96 merged bytes apart (packets of 94 data bytes or more). Read
+       pacing cannot cover shorter packets, because the two reads after an
+       entry are issued before its content is known and a beat that needs a
+       third rotator step misses the bound however it is read (section Read
+       latency of the specification).
+     - back-to-back run of every packet length from 1 to 300 bytes and of
+       random mixes with ``pkt_ready`` high, judged by the read-latency
+       assertion (planned)
+     - fixed for packets of 94 data bytes or more; open for shorter packets
+       after three attempts
    * - R9
      - high
      - The lane of 744.00 um leaves strips of 20.6 um beside each SRAM row

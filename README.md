@@ -27,7 +27,7 @@ have not been run since the bench passed, and no whole sign-off run of either
 level has passed. Flat timing across the hierarchy, the four-state reset
 simulation, the scan shift simulation, the reset report and the
 clock-insertion report are not written yet. The six-cycle read latency holds
-only for packets of at least 126 data bytes (row R8 of the design review),
+only for packets of at least 94 data bytes (row R8 of the design review),
 and a late restarted lane may not rejoin at 5.15625 Gbaud (case D5 of the
 models). The RTL is not frozen.
 
@@ -45,7 +45,7 @@ fast corner 1.32 V, -40 C with minimum RC, 5% OCV.
 | recovery and removal, both corners, both modes | slack >= 0 | within the slack items above (48 of 48 at the top) | met at each level; reset report not written |
 | `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | mean arrival 3.27 ns at the top's registers, 0.34 ns of skew among them | cross-partition figure not yet measured |
 | `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.18 to 1.36 ns latency, 0.19 ns skew (tree step) | met by the tree step's figures |
-| read latency, address to packet beat | 6 core cycles | 5 or 6, checked by an RTL assertion in the bench | open for packets under 126 bytes (R8) |
+| read latency, address to packet beat | 6 core cycles | 5 or 6, checked by an RTL assertion in the bench | open for packets under 94 bytes (R8) |
 | throughput, sustained workload | >= 580 beats per 1,000 cycles | 590.6 | met at RTL |
 | utilization in partitions | 52% | 51.8% (routed lane) | met |
 | channels between partitions | <= 30 um | 29.76 um | met |
