@@ -18,6 +18,25 @@
     return link.align_beats[0].size();
   endfunction
 
+  task automatic wait_sets(lal_link link, int count);
+    int sets;
+    sets = align_sets(link);
+    while (align_sets(link) < sets + count) begin
+      cycles(20);
+    end
+  endtask
+
+  // traffic stops until the next align set has passed and the link is between packets
+  task automatic pause_traffic(lal_link link);
+    int sets;
+    link.traffic = 0;
+    sets = align_sets(link);
+    while (align_sets(link) < sets + 1 || !link.between_packets()) begin
+      cycles(10);
+    end
+    cycles(300);
+  endtask
+
   // every lane onto one link at once, each with its clock stopped while its configuration is written
   task automatic switch_all(lal_link link, int filler [4], int offset);
     for (int lane = 0; lane < 4; lane++) begin
@@ -604,6 +623,82 @@
     end
   endtask
 
+  // The lanes other than refused and blocker trail them by 35 entries, so these two form the group and the others never
+  // join it. With the sink stopped the group cannot pop, and 40 entries before the next align set every lane but the
+  // blocker restarts and holds that set, the refused lane with 35 entries more behind it. When the blocker restarts too,
+  // the holders form a group, and the refused lane, more than 32 but less than the stale margin above the others, must
+  // discard its set at once and acquire the next one
+  task automatic refuse_at_forming(int refused, int blocker, output lal_link link);
+    int filler [4];
+    logic [31:0] value;
+    int holding;
+    longint start;
+    note($sformatf("lane %0d refused at forming", refused));
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = lane == refused || lane == blocker ? 0 : 8 * 35;
+    end
+    link = traffic_link($sformatf("refused-%0d", refused), 0, 0, 2, 64, 300, 128);
+    for (int lane = 0; lane < 4; lane++) begin
+      scoreboard.allow_leave(lane);
+      rx_lock[lane] = 1'b0;
+      rx_running[lane] = 0;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_sequencer(lane, SEQ_DOWN, 400);
+      reg_write(lane_cfg(lane), cfg_value(link, 1));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      transmitter[lane].connect(link, filler[lane], rng.range(0, 9), $realtime);
+      clock_lane(lane, link.rate);
+    end
+    cycles(20);
+    rx_lock[refused] = 1'b1;
+    rx_lock[blocker] = 1'b1;
+    wait_group((4'd1 << refused) | (4'd1 << blocker), link, 8000);
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_lock[lane] = 1'b1;
+    end
+    wait_packets(2, 8000);
+    while (link.align_spacing - 1 - link.entries_since_align != 40) begin
+      cycles(1);
+    end
+    ready_low = 1;
+    cycles(20);
+    reg_write(lane_cmd(refused), 32'd1);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != refused && lane != blocker) begin
+        reg_write(lane_cmd(lane), 32'd1);
+      end
+    end
+    start = core_cycles;
+    do begin
+      holding = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane != blocker) begin
+          reg_read(lane_status(lane), value);
+          holding += value[5:4] == DESKEW_HOLD;
+        end
+      end
+      if (core_cycles - start > 2000) begin
+        fail($sformatf("lane %0d and the trailing lanes never held one set together while the group was held", refused));
+      end
+    end while (holding < 3);
+    reg_write(lane_cmd(blocker), 32'd1);
+    cycles(10);
+    reg_read(REG_GROUP, value);
+    if (value[3:0] != (4'hF & ~(4'd1 << refused) & ~(4'd1 << blocker))) begin
+      fail($sformatf("holders 35 entries apart formed group %01h, lane %0d ahead", value[3:0], refused));
+    end
+    reg_read(lane_status(refused), value);
+    if (value[5:4] != DESKEW_ACQUIRE) begin
+      fail($sformatf("lane %0d, refused when the group formed, reads LANE_STATUS %08h", refused, value));
+    end
+    ready_low = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      scoreboard.forbid_leave(lane);
+    end
+  endtask
+
   task automatic test_codings();
     lal_link link;
     int filler [4];
@@ -668,6 +763,11 @@
     end
     if (link.delivered_bytes[3] != 0) begin
       fail("lane 3, 34 entries behind the others, delivered data");
+    end
+
+    // each lane in turn refused at forming
+    for (int refused = 0; refused < 4; refused++) begin
+      refuse_at_forming(refused, refused ^ 1, link);
     end
     drain(link, 300);
   endtask
@@ -778,6 +878,16 @@
     framing_before = value[31:16];
     packet_faults = link.packet_faults;
     framing_from = link.align_beats[0][link.align_beats[0].size() - 1];
+    // packets with no data byte, started at every merged offset, so that a start and the byte after it also fall into two
+    // group beats: a start and its end count nothing, a start that the gap or the next start follows counts a framing error
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 32; offset++) begin
+        link.offsets.push_back(offset);
+        link.lengths.push_back(kind == 0 ? LENGTH_START_START : kind == 1 ? LENGTH_START_GAP : 0);
+        link.offsets.push_back(kind == 0 ? (offset + 1) % 32 : rng.range(0, 31));
+        link.lengths.push_back(rng.range(64, 160));
+      end
+    end
     for (int lane = 0; lane < 4; lane++) begin
       code_base[lane] = link.code_faults[lane];
       disparity_base[lane] = link.disparity_faults[lane];
@@ -790,6 +900,10 @@
       end
     end
     wait_faults(link, 40000);
+    while (link.lengths.size() > 0) begin
+      cycles(20);
+    end
+    cycles(400);
     for (int lane = 0; lane < 4; lane++) begin
       expect_counts(link, lane, code_base[lane], disparity_base[lane], "8b/10b errors");
     end
@@ -923,42 +1037,142 @@
       end
     end
 
-    // lost block lock on lane 1, in a pause of the traffic that lasts past the next align sets
-    wait_packets(2, 4000);
-    link.traffic = 0;
-    begin
-      int sets;
-      sets = align_sets(link);
-      while (align_sets(link) < sets + 1 || !link.between_packets()) begin
+    // lost block lock on each lane in turn, in a pause of the traffic that lasts past the next align sets. The 32 bad
+    // headers put at least 16 into one window of 64 blocks, wherever its bounds fall, so each lane counts 16 to 31 code
+    // errors before its lock is lost
+    for (int faulted = 0; faulted < 4; faulted++) begin
+      wait_packets(2, 4000);
+      pause_traffic(link);
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_base[lane], disparity_errors, restarts_before[lane], losses_before[lane], parity_errors,
+                    overflows);
+      end
+      scoreboard.allow_leave(faulted);
+      link.fault_queue[faulted].push_back(FAULT_LOCK);
+      wait_faults(link, 2000);
+      wait_sets(link, 2);
+      scoreboard.forbid_leave(faulted);
+      wait_group(4'hF, link, 4000);
+      link.traffic = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+        if (restarts != restarts_before[lane] ||
+            (lane == faulted ? code_errors - code_base[lane] < 16 || code_errors - code_base[lane] > 31 ||
+                               losses == losses_before[lane]
+                             : code_errors != code_base[lane] || losses != losses_before[lane])) begin
+          fail($sformatf("lost block lock on lane %0d: lane %0d counts %0d code errors, %0d losses (%0d before), %0d restarts",
+                         faulted, lane, code_errors - code_base[lane], losses, losses_before[lane],
+                         restarts - restarts_before[lane]));
+        end
+      end
+      expect_read(lane_status(faulted), 32'h0000_0200, 32'h0000_0200, "LANE_STATUS aligned after the lock came back");
+    end
+    wait_packets(4, 4000);
+
+    // a skip set with a bad sync header on one lane is written as an error entry, so that lane runs one entry ahead of the
+    // others and leaves the group at the next align set
+    for (int faulted = 0; faulted < 4; faulted++) begin
+      longint start;
+      pause_traffic(link);
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_base[lane], disparity_errors, restarts_before[lane], losses_before[lane], parity_errors,
+                    overflows);
+      end
+      scoreboard.allow_leave(faulted);
+      link.fault_queue[faulted].push_back(FAULT_HEADER_SKIP);
+      link.skip_due = 1;
+      start = core_cycles;
+      while (link.fault_queue[faulted].size() > 0) begin
+        if (core_cycles - start > 2000) begin
+          fail("the link sent no skip set");
+        end
         cycles(10);
       end
-    end
-    cycles(300);
-    for (int lane = 0; lane < 4; lane++) begin
-      read_counts(lane, code_errors, disparity_errors, restarts_before[lane], losses_before[lane], parity_errors, overflows);
-      code_base[lane] = code_errors;
-    end
-    scoreboard.allow_leave(1);
-    link.fault_queue[1].push_back(FAULT_LOCK);
-    wait_faults(link, 2000);
-    begin
-      int sets;
-      sets = align_sets(link);
-      while (align_sets(link) < sets + 2) begin
-        cycles(20);
+      wait_sets(link, 2);
+      scoreboard.forbid_leave(faulted);
+      wait_group(4'hF, link, 4000);
+      link.traffic = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+        if (code_errors != code_base[lane] + (lane == faulted) || losses != losses_before[lane] + (lane == faulted) ||
+            restarts != restarts_before[lane]) begin
+          fail($sformatf("bad header on a skip set of lane %0d: lane %0d counts %0d code errors, %0d losses, %0d restarts",
+                         faulted, lane, code_errors - code_base[lane], losses - losses_before[lane],
+                         restarts - restarts_before[lane]));
+        end
       end
     end
-    scoreboard.forbid_leave(1);
-    wait_group(4'hF, link, 4000);
-    link.traffic = 1;
-    read_counts(1, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
-    if (code_errors - code_base[1] < 15 || code_errors - code_base[1] > 16 || losses == losses_before[1] ||
-        restarts != restarts_before[1]) begin
-      fail($sformatf("lost block lock on lane 1: %0d code errors, %0d alignment losses (%0d before), %0d restarts (%0d before)",
-                     code_errors - code_base[1], losses, losses_before[1], restarts, restarts_before[1]));
-    end
-    expect_read(lane_status(1), 32'h0000_0200, 32'h0000_0200, "LANE_STATUS aligned after the lock came back");
     wait_packets(4, 4000);
+
+    // the sink stops, and between packets the link sends skip sets alone, which no lane writes. Counted idle entries then
+    // take the fullest buffer to 255, which it must hold without a drop, and two more: the first fills it to 256 and the
+    // second is dropped and counted, while the full buffer restarts its lane. The readers hold different numbers of
+    // entries, so this repeats until every lane has filled
+    begin
+      int occupancy [4];
+      int dropped [4];
+      bit filled [4];
+      int most;
+      clear_counts();
+      for (int lane = 0; lane < 4; lane++) begin
+        scoreboard.allow_leave(lane);
+        filled[lane] = 0;
+        dropped[lane] = 0;
+      end
+      ready_low = 1;
+      cycles(60);
+      link.traffic = 0;
+      while (!link.between_packets()) begin
+        cycles(1);
+      end
+      add_entries(link, 0);
+      for (int lane = 0; lane < 4; lane++) begin
+        reg_read(lane_status(lane), value);
+        occupancy[lane] = value[24:16];
+      end
+      note($sformatf("buffers at %0d %0d %0d %0d before the counted fill", occupancy[0], occupancy[1], occupancy[2],
+                     occupancy[3]));
+      while (!(filled[0] && filled[1] && filled[2] && filled[3])) begin
+        most = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          most = !filled[lane] && occupancy[lane] > most ? occupancy[lane] : most;
+        end
+        add_entries(link, 255 - most);
+        for (int lane = 0; lane < 4; lane++) begin
+          reg_read(lane_status(lane), value);
+          read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+          if (filled[lane] ? restarts != 1 || losses != 1 || overflows != dropped[lane]
+                           : value[24:16] != occupancy[lane] + 255 - most || value[5:4] != DESKEW_GROUP || restarts || losses ||
+                             overflows) begin
+            fail($sformatf("lane %0d given %0d entries to %0d: LANE_STATUS %08h, %0d restarts, %0d losses, %0d overflows", lane,
+                           255 - most, occupancy[lane], value, restarts, losses, overflows));
+          end
+          occupancy[lane] = filled[lane] ? 0 : value[24:16];
+        end
+        add_entries(link, 2);
+        for (int lane = 0; lane < 4; lane++) begin
+          if (!filled[lane]) begin
+            reg_read(lane_status(lane), value);
+            read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+            filled[lane] = occupancy[lane] + 2 >= 256;
+            dropped[lane] = occupancy[lane] == 255;
+            if (filled[lane] ? restarts != 1 || losses != 1 || overflows != dropped[lane]
+                             : value[24:16] != occupancy[lane] + 2 || restarts || losses || overflows) begin
+              fail($sformatf("two entries more to lane %0d at %0d: LANE_STATUS %08h, %0d overflows, %0d restarts, %0d losses",
+                             lane, occupancy[lane], value, overflows, restarts, losses));
+            end
+            occupancy[lane] = filled[lane] ? 0 : value[24:16];
+          end
+        end
+      end
+      link.hold_entries = -1;
+      link.traffic = 1;
+      ready_low = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        scoreboard.forbid_leave(lane);
+      end
+      wait_group(4'hF, link, 8000);
+    end
 
     // a sink that stops fills every buffer: the lanes drop entries, lose alignment and restart. Near full the sink takes
     // single beats every third cycle, then every seventeenth, so that an entry a writer overwrote instead of dropping would
@@ -1015,6 +1229,15 @@
     end
     wait_packets(4, 4000);
     drain(link, 300);
+  endtask
+
+  // a held 64b/66b link sends this many idle entries before it goes back to skip sets alone
+  task automatic add_entries(lal_link link, int count);
+    link.hold_entries = count;
+    while (link.hold_entries > 0) begin
+      cycles(1);
+    end
+    cycles(100);
   endtask
 
   task automatic reg_access_waits(logic write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size, logic [1:0] trans,
@@ -1436,6 +1659,20 @@
     drain(link, 300);
   endtask
 
+  // packets that keep their delimiters off the lane
+  function automatic void plan_off_lane(lal_link link, int lane, int count);
+    for (int i = 0; i < count; i++) begin
+      int offset;
+      int length;
+      do begin
+        offset = rng.range(0, 31);
+        length = rng.range(64, 200);
+      end while ((offset + 31) % 4 == lane || (offset + length) % 4 == lane);
+      link.offsets.push_back(offset);
+      link.lengths.push_back(length);
+    end
+  endfunction
+
   // packets that keep their delimiters off the lane, but for one whose start (or end) sits on it
   function automatic void plan_delimiter(lal_link link, int lane, bit on_start, int leading, int trailing);
     for (int i = 0; i < leading + 1 + trailing; i++) begin
@@ -1519,6 +1756,50 @@
                          on_start ? "start" : "end", value[31:16] - framing_before));
         end
       end
+    end
+
+    // lane 3 carries the first data byte of a packet at merged offset 31 and stops in mid-packet, with its lock held. No
+    // byte above the landing byte is present any more, so every later beat of the packet waits for the next group beat to
+    // decide its end. The packet ends on lane 1 and counts no framing error
+    note("lane 3 stops inside a packet that it opened");
+    while (!link.between_packets()) begin
+      cycles(1);
+    end
+    reg_read(REG_GROUP, value);
+    framing_before = value[31:16];
+    scoreboard.allow_leave(3);
+    link.offsets.push_back(31);
+    link.lengths.push_back(402);
+    plan_off_lane(link, 3, 30);
+    link.marked_packet = link.packets;
+    // the lane writes a word about a dozen words after it takes it, so it stops 20 words after the first data byte
+    transmitter[3].watch = MARK_FIRST;
+    transmitter[3].watch_words = 20;
+    while (rx_running[3]) begin
+      cycles(1);
+    end
+    transmitter[3].watch_words = 0;
+    wait_sequencer(3, SEQ_DOWN, 200);
+    while (link.offsets.size() > 26) begin
+      cycles(10);
+    end
+    cycles(300);
+    reg_read(REG_GROUP, value);
+    if (value[31:16] != framing_before || value[3]) begin
+      fail($sformatf("lane 3 stopped inside a packet that it opened: %0d framing errors, group %01h",
+                     value[31:16] - framing_before, value[3:0]));
+    end
+    connect_lane(3, link, rng.range(0, 9));
+    clock_lane(3, link.rate);
+    scoreboard.forbid_leave(3);
+    wait_group(4'hF, link, 8000);
+    while (link.offsets.size() > 0) begin
+      cycles(20);
+    end
+    cycles(300);
+    reg_read(REG_GROUP, value);
+    if (value[31:16] != framing_before) begin
+      fail($sformatf("lane 3 rejoined after it stopped inside a packet: %0d framing errors", value[31:16] - framing_before));
     end
     drain(link, 300);
   endtask
@@ -1625,6 +1906,79 @@
       reg_write(lane_cmd(1), 32'd1);
       scoreboard.forbid_leave(1);
       rejoin_sets(link, $sformatf("lane 1 restarted %0d cycles after a set", step * 18));
+    end
+
+    // every lane's clock stops with its lock held, three times at random points: each stop is seen, and counts one restart
+    note("lane clocks stop with the lock held");
+    for (int round = 0; round < 3; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        cycles(rng.range(40, 400));
+        read_counts(lane, code_errors, disparity_errors, restarts_before, losses, parity_errors, overflows);
+        scoreboard.allow_leave(lane);
+        rx_running[lane] = 0;
+        wait_sequencer(lane, SEQ_DOWN, 100);
+        connect_lane(lane, link, 0);
+        clock_lane(lane, link.rate);
+        scoreboard.forbid_leave(lane);
+        wait_group(4'hF, link, 8000);
+        read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+        if (restarts != restarts_before + 1) begin
+          fail($sformatf("lane %0d counted %0d restarts for one clock stop", lane, restarts - restarts_before));
+        end
+      end
+    end
+
+    // a lane clock at exactly twice clk_core, whose toggle every core edge samples at the same level, looks stopped: the
+    // lanes never come up, and the first-toggle window sends them back every 80 cycles
+    note("lane clocks at twice clk_core");
+    begin
+      int restarts_from [4];
+      longint read_from [4];
+      longint start;
+      for (int lane = 0; lane < 4; lane++) begin
+        scoreboard.allow_leave(lane);
+        rx_running[lane] = 0;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        wait_sequencer(lane, SEQ_DOWN, 200);
+        transmitter[lane].disconnect();
+      end
+      @(posedge clk_core);
+      for (int lane = 0; lane < 4; lane++) begin
+        rx_period[lane] = core_period / 2.0;
+        rx_delay[lane] = core_period / 4.0;
+        rx_running[lane] = 1;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        read_counts(lane, code_errors, disparity_errors, restarts_from[lane], losses, parity_errors, overflows);
+        read_from[lane] = core_cycles;
+      end
+      start = core_cycles;
+      while (core_cycles - start < 3000) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          reg_read(lane_status(lane), value);
+          if (value[1:0] == SEQ_UP) begin
+            fail($sformatf("lane %0d came up on a clock at twice clk_core (LANE_STATUS %08h)", lane, value));
+          end
+        end
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        int expected;
+        read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+        expected = (core_cycles - read_from[lane]) / 80;
+        if (restarts - restarts_from[lane] < expected - 2 || restarts - restarts_from[lane] > expected + 2) begin
+          fail($sformatf("lane %0d on a clock at twice clk_core counted %0d restarts in %0d cycles", lane,
+                         restarts - restarts_from[lane], core_cycles - read_from[lane]));
+        end
+        rx_running[lane] = 0;
+      end
+      cycles(4);
+      for (int lane = 0; lane < 4; lane++) begin
+        connect_lane(lane, link, 0);
+        clock_lane(lane, link.rate);
+        scoreboard.forbid_leave(lane);
+      end
+      wait_group(4'hF, link, 8000);
     end
     drain(link, 300);
   endtask
