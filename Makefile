@@ -267,7 +267,7 @@ handoff: $(LANE_VIEWS)/lal_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEW
 GATESIM ?= build/gatesim
 GATESIM_TOP_NETLIST ?= build/lal_top/final/lal_top.v
 GATESIM_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-GATESIM_TOP_CHAIN_LIST ?= $(TOP)/place/scan_chains.txt
+GATESIM_TOP_CHAIN_LIST ?= $(TOP_REPORTS)/scan_chains.txt
 GATESIM_LANE_CHAIN_LIST ?= $(LANE)/flow/reports/ihp-sg13g2/lal_lane/base/scan_chains.txt
 GATESIM_CHAINS ?= $(GATESIM)/chains.svh
 GATESIM_RESET_PLUSARGS ?= +settle=0 +window=600
