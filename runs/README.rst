@@ -162,6 +162,15 @@ result and is given only for reference.
      - 5 gcell edges over the adjusted capacity, all with free tracks
      - 0 (router), sign-off DRC (0 violations) and LVS pass
      - 466,664 um2 of the top's own cells
+   * - `top-signoff-2 <top-signoff-2.rst>`_
+     - top
+     - whole sign-off run, both modes, every corner: all but levels (passed alone after the lane's rerun)
+     - +0.189 (sign-off, extracted parasitics)
+     - 0
+     - +0.004 (fast corner)
+     - not read
+     - 0 (router), sign-off DRC (0 violations) and LVS pass
+     - 459,003 um2 of the top's own cells
    * - `gatesim-1 <gatesim-1.rst>`_
      - both
      - check only: scan shift and four-state reset on the final netlists
@@ -193,6 +202,15 @@ result and is given only for reference.
      - flat
      - check only: flat timing, clocks, resets (layout of top-signoff-1)
      - +0.637
+     - 0
+     - +0.101
+     -
+     -
+     -
+   * - `flat-timing-3 <flat-timing-3.rst>`_
+     - flat
+     - check only: flat timing, clocks, resets (layout of top-signoff-2)
+     - +0.189
      - 0
      - +0.101
      -

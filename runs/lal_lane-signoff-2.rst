@@ -8,7 +8,9 @@ with ``signoff run signoff/lal_lane.toml --record`` from a clean checkout of
 commit 6de1fbc, which holds the bench of the mutant work (commits cfaaf73 to
 d3898cb). The run gave SIGNOFF PASS, and its figures are in
 ``runs/signoff.csv``. An earlier whole run of the same layout on commit
-a9fbb80 also passed every check.
+a9fbb80 also passed every check, and a third on commit 0b95dd1, after the
+top's RTL change for row R8, passed every check as well; ``runs/signoff.csv``
+holds the figures of that last run.
 
 .. list-table::
    :header-rows: 1

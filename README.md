@@ -10,52 +10,56 @@ align sets, and delivers the byte stream as a 256-bit valid/ready packet bus.
 A sequencer brings each lane up and restarts it after a clock stop or a rate
 change, and AHB-Lite registers on the fabric clock configure the lanes.
 
-![Routed top, run top-signoff-1](runs/top-signoff-1.png)
+![Routed top, run top-signoff-2](runs/top-signoff-2.png)
 
-*The routed top (3,316.80 x 1,247.40 um) of run top-signoff-1: the four lane
+*The routed top (3,316.80 x 1,247.40 um) of run top-signoff-2: the four lane
 partitions along the south edge and the top band with the top's own logic
 above them. The routed lane is pictured in run lal_lane-route-2.*
 
-**The design is not signed off.** The lane gives SIGNOFF PASS in both modes
-at every corner. The top passes every check of its sign-off run except two,
-both listed in `signoff/pending`: the mutant check catches 25 of 30 mutants
-drawn over all modules against 26 (the register block is left out of the
-draw because of a fault of the mutant flow), and the DRC marks 15 Metal2 and
-2 Metal4 minimum-area shapes just inside the lane edges, which are fragments
-that the sign-off DRC makes of the black-boxed lane. The project's own DRC of
-the lane edges, on the real shapes, finds none. The six-cycle read latency
-holds only for packets of at least 126 data bytes (row R8 of the design
-review), and a late restarted lane may not rejoin at 5.15625 Gbaud (case D5
-of the models). The RTL is frozen (RTL of commit 730559b), and the outline
-derived at freeze is the routed one.
+**The design is not signed off.** The lane gives SIGNOFF PASS in its whole
+sign-off run, in both modes at every corner (run lal_lane-signoff-2). The
+top's whole run on the current RTL (run top-signoff-2) passed every check
+but `levels`, which failed only because the lane's report predated the top's
+RTL change; after the lane's run was repeated, `levels` passed when run
+alone, but no single whole run of the top has passed on this RTL. The
+project's own checks pass on the same layouts. Two
+targets of the specification are still missed and listed in
+`signoff/pending`: the six-cycle read latency holds only for packets of at
+least 94 data bytes (row R8 of the design review, after three attempts), and
+a late restarted lane may not rejoin at 5.15625 Gbaud (case D5 of the
+models). The RTL assertion of the latency exempts the beats that the
+rotator flags as late, so it judges only the covered lengths. A single `make
+signoff` run from a clean checkout has not been made yet; the figures come
+from the runs named below. The RTL froze at commit 730559b and changed once
+since, for row R8, and the outline derived at freeze is the routed one.
 
 ## Targets and results
 
-Figures come from commit 07ab00e, run top-signoff-1 (the top's sign-off) and
-run lal_lane-signoff-2 (the lane's, SIGNOFF PASS at commit 6de1fbc), with the project's own checks on the
-same layouts (runs gatesim-1, layout-checks-1, flat-timing-2 and
-lane-edge-drc-1, all in `runs/`). Slow corner is 1.08 V, 125 C with maximum
-RC, fast corner 1.32 V, -40 C with minimum RC, 5% OCV.
+Figures come from commit b82baeb: run top-signoff-2 (the top's sign-off),
+run lal_lane-signoff-2 (the lane's, repeated at commit 0b95dd1), and the project's own checks on the same layouts (runs gatesim-1,
+layout-checks-1 and lane-edge-drc-1, each repeated on this top, and
+flat-timing-3), all in `runs/`. Slow corner is 1.08 V, 125 C with maximum RC,
+fast corner 1.32 V, -40 C with minimum RC, 5% OCV.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +1.186 ns, top +0.639 ns, flat across the hierarchy +0.637 ns | met |
-| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.060 ns, top +0.052 ns, flat +0.101 ns | met |
-| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +1.808 ns, removal +0.158 ns (`doc/reset_report.rst`) | met |
-| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.01 to 3.43 ns from the pin, 0.43 ns of skew across the top and the four lanes (slow corner) | met |
+| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +1.186 ns, top +0.189 ns, flat across the hierarchy +0.189 ns | met |
+| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.060 ns, top +0.004 ns, flat +0.101 ns | met |
+| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +2.056 ns, removal +0.240 ns (`doc/reset_report.rst`) | met |
+| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.02 to 3.30 ns from the pin, 0.28 ns of skew across the top and the four lanes (slow corner) | met |
 | `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.31 to 1.52 ns, 0.20 ns of skew (slow corner) | met |
 | SRAM clock slew at the slow corner (DR9) | < 0.2 ns | 0.087 ns at most | met |
-| read latency, address to packet beat | 6 core cycles | 4 to 6 register stages on the final netlist; RTL assertion in the bench | open for packets under 126 bytes (R8) |
+| read latency, address to packet beat | 6 core cycles | bound for packets of 94 data bytes or more; 4 to 6 register stages on the final netlist | open for shorter packets (R8) |
 | throughput, sustained workload | >= 580 beats per 1,000 cycles | 590.6 | met |
 | restart test on the final netlist | passes | passes in sign-off's gate simulation at both levels | met |
 | utilization in partitions | 52% | 51.8% (cells and SRAMs over the lane core) | met |
 | channels between partitions | <= 30 um | 29.76 um, every lane on its planned origin | met |
-| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.07%, top 0.61% (VSS), 0.45% (VDD) | met |
-| DRC and LVS | clean | lane clean; top LVS clean, DRC 17 minimum-area markers on fragments of the lane edges (the project's edge DRC finds none) | open (tool) |
-| scan | every chain shifts | 10 chains (8,804 flops) shift on the final netlists | met |
-| coverage | >= 90% lines and branches | lane 100% / 98.6%, top TOPCOV | met |
-| mutants | 26 of 30, 14 of 20 in control | lane passes; top 25 of 30, control passes | open |
-| size | about 75,000 cells planned | 6,552 a lane, 21,007 top-own, 47,215 in all at `ROT_POSITIONS` = 32 | planned size corrected to about 48,000 |
+| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.07%, top 0.62% (VSS), 0.43% (VDD) | met |
+| DRC and LVS | clean | clean at both levels (density not checked) | met |
+| scan | every chain shifts | 10 chains (8,805 flops) shift on the final netlists | met |
+| coverage | >= 90% lines and branches | lane 100% / 98.6%, top 99.3% / 98.3% | met |
+| mutants | 26 of 30, 14 of 20 in control | lane 26 / 17, top 27 / 18 (register block not drawn, a fault of the mutant flow) | met |
+| size | about 75,000 cells planned | 6,549 a lane, 21,795 top-own, 47,991 in all at `ROT_POSITIONS` = 32 (sign-off's count of the synthesized netlists) | planned size corrected to about 48,000 |
 | outline | aspect about 2.5 | die 3,316.80 x 1,247.40 um (4,137,376 um2), aspect 2.659 | frozen at RTL freeze |
 
 ## Building and testing
@@ -68,8 +72,8 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 groups on both levels, the lane's layout flow through global placement with
 the flow's own checks, the early sign-off run on both levels, the floorplan
 check on both levels and the equivalence proof of the placed lane against
-its RTL. It passed 8 of 8 steps on a clean clone of commit 5248271 in
-7 minutes 22 seconds. Other targets:
+its RTL. It passed 8 of 8 steps on a clean clone of commit 19e1c18 in
+6 minutes 43 seconds. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -94,7 +98,8 @@ A stage is redone only when the content of one of its inputs changes.
 - Synthesis, the router, the simulator and the equivalence checker named in
   `tools/README.rst`, which also lists their versions and the step each runs.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, Verilator and
-  the IHP SG13G2 PDK in `$PDK_ROOT`.
+  the IHP SG13G2 PDK in `$PDK_ROOT`, and a Python with the `klayout` module
+  (`$PYTHON_EXE`) for `make lane-edge-drc`.
 - The Debian package `rumur` for `make model`.
 
 ## Documents
