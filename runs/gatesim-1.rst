@@ -212,3 +212,14 @@ On the layout of run top-signoff-1
 TopMetal2 stripes, routed again from its floorplan). The traced chain
 lengths were the same, all ten chains shifted, and the four-state reset run
 found no unknown control output on the netlists or the RTL.
+
+On the layout of run top-signoff-2
+----------------------------------
+
+On the top of run top-signoff-2 the first run failed in the trace: the
+top's chain list beside the placed DEF was still the one of the earlier
+placement (3,572 flops in chain 8), while the routed netlist has 3,573, and
+the cross-check reported chains 8 and 9 "not found whole and in order". The
+make target now takes the list from the flow's report of the same database.
+Run again, all ten chains (8,805 scan flops) shifted and the four-state
+reset run found no unknown control output on the netlists or the RTL.

@@ -260,3 +260,11 @@ On the layout of run top-signoff-1
 stage counts were unchanged (4 to 6 on every lane). The top now holds
 466,636 um2 of its own standard cells, 458,933 um2 of them in the band
 (50.8% of it), and every channel and lane origin is still on the plan.
+
+On the layout of run top-signoff-2
+----------------------------------
+
+Run again on the top of run top-signoff-2, both checks passed with 0
+misses. The stage counts were unchanged (4 to 6 on every lane), the top
+holds 458,971 um2 of its own standard cells, 451,258 um2 of them in the band
+(50.0% of it), and every channel and lane origin is on the plan.
