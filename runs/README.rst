@@ -249,8 +249,8 @@ Cell counts
 
 After synthesis, the lane in runs lal_lane-place-1 (first) and
 lal_lane-route-2 (current RTL), the top in runs top-place-1 (first, with a
-stand-in for the deskew controller) and top-place-4 (current RTL, with the
-routed lane's timing views):
+stand-in for the deskew controller) and top-signoff-2 (current RTL, with the
+read pacing of row R8 and the routed lane's timing views):
 
 .. list-table::
    :header-rows: 1
@@ -267,11 +267,11 @@ routed lane's timing views):
      - 15,000
    * - ``lal_top`` own, ``ROT_POSITIONS`` = 32
      - 21,034 (3,662 registers)
-     - 21,007 (3,713 registers)
+     - 21,799 (3,713 registers)
      - about 21,000
      - 15,000
    * - whole design (four lanes and the top)
      - 47,934
-     - 47,215
+     - 48,007
      - about 48,000
      - 75,000
