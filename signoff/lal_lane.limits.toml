@@ -35,3 +35,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# frozen outline of the lane partition at RTL freeze: 792.00 x 967.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 766403

@@ -75,3 +75,8 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 580
+
+# frozen outline of the top at RTL freeze: 3,316.80 x 1,247.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 4137377
