@@ -1,0 +1,100 @@
+# flat timing across the hierarchy, clock trees and reset trees, one router session for each level, mode and
+# corner; netlists and parasitics are variables, so that the reports run on a rebuilt layout
+FLAT ?= build/flat
+FLAT_TOP_NETLIST ?= $(TOP)/final/lal_top.v
+FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+FLAT_TOP_PARASITICS ?= build/signoff/lal_top/parasitics
+FLAT_LANE_PARASITICS ?= build/signoff/lal_lane/parasitics
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_CORNER_slow := slow_1p08V_125C
+FLAT_CORNER_fast := fast_1p32V_m40C
+FLAT_LIBS_slow = $(SLOW_LIBS)
+FLAT_LIBS_fast = $(FAST_LIBS)
+FLAT_VIEW_slow = $(LANE_VIEWS)/lal_lane_slow.lib
+FLAT_VIEW_fast = $(LANE_VIEWS)/lal_lane_fast.lib
+FLAT_SDC_top_func ?= constraints/lal_top.func.sdc
+FLAT_SDC_top_shift ?= constraints/lal_top.shift.sdc
+FLAT_SDC_lane_func ?= constraints/lal_lane.func.sdc
+FLAT_SDC_lane_shift ?= constraints/lal_lane.shift.sdc
+FLAT_SDC_flat_func = $(FLAT_SDC_top_func)
+FLAT_SDC_flat_shift = $(FLAT_SDC_top_shift)
+# insertion and skew of each clock, and the SRAM clock slew at the slow corner, as the specification sets them
+FLAT_CLOCK_LIMITS ?= clk_core=5.1,0.7 rxclk*=2.7,0.5
+FLAT_SRAM_SLEW ?= 0.2
+RESET_REPORT ?= doc/reset_report.rst
+
+# sign-off's extraction of a corner where it has made one, else the flow's nominal one
+flat_spef = $(firstword $(wildcard $(1)/$(FLAT_CORNER_$(2)).spef) $(3))
+FLAT_TOP_SPEF_slow ?= $(call flat_spef,$(FLAT_TOP_PARASITICS),slow,$(TOP_RESULTS)/6_final.spef)
+FLAT_TOP_SPEF_fast ?= $(call flat_spef,$(FLAT_TOP_PARASITICS),fast,$(TOP_RESULTS)/6_final.spef)
+FLAT_LANE_SPEF_slow ?= $(call flat_spef,$(FLAT_LANE_PARASITICS),slow,$(LANE_RESULTS)/6_final.spef)
+FLAT_LANE_SPEF_fast ?= $(call flat_spef,$(FLAT_LANE_PARASITICS),fast,$(LANE_RESULTS)/6_final.spef)
+
+# $(call flat_design,LEVEL,CORNER,SDC): what one session reads
+flat_design_flat = REPORT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST)" REPORT_DESIGN=lal_top \
+  REPORT_LIBS="$(FLAT_LIBS_$(2))" REPORT_SPEF=$(FLAT_TOP_SPEF_$(2)) \
+  REPORT_PARTITION=lal_lane REPORT_PARTITION_SPEF=$(FLAT_LANE_SPEF_$(2))
+flat_design_lane = REPORT_NETLISTS=$(FLAT_LANE_NETLIST) REPORT_DESIGN=lal_lane REPORT_LIBS="$(FLAT_LIBS_$(2))" \
+  REPORT_SPEF=$(FLAT_LANE_SPEF_$(2))
+flat_design_top = REPORT_NETLISTS=$(FLAT_TOP_NETLIST) REPORT_DESIGN=lal_top \
+  REPORT_LIBS="$(FLAT_LIBS_$(2)) $(FLAT_VIEW_$(2))" REPORT_SPEF=$(FLAT_TOP_SPEF_$(2))
+flat_design = REPORT_LEVEL=$(1) REPORT_CORNER=$(2) REPORT_SDC=$(3) REPORT_MACROS="$(SRAMS) lal_lane" \
+  $(flat_design_$(1))
+flat_inputs_flat = $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_TOP_SPEF_$(1)) $(FLAT_LANE_SPEF_$(1))
+flat_inputs_lane = $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF_$(1))
+flat_inputs_top = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_$(1)) $(FLAT_VIEW_$(1))
+FLAT_SCRIPTS := flow/reports/load.tcl flow/reports/flat_exceptions.tcl
+
+# slack by clock group at each level and flat, reset trees flat
+define flat_timing_rule
+$(FLAT)/timing/$(1)_$(2)_$(3).tsv: $$(call flat_inputs_$(1),$(3)) $$(FLAT_SDC_$(1)_$(2)) $(FLAT_SCRIPTS) flow/reports/timing.tcl
+	mkdir -p $$(@D)
+	$$(call flat_design,$(1),$(3),$$(FLAT_SDC_$(1)_$(2))) REPORT_MODE=$(2) REPORT_OUT=$$@.part \
+	  REPORT_PATHS=$$(@D)/$(1)_$(2)_$(3).paths $$(call layout_script,flow/reports/timing.tcl) > $$(@D)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $$(@D)/$(1)_$(2)_$(3).log; exit 1; }
+	mv $$@.part $$@
+endef
+
+define flat_reset_rule
+$(FLAT)/resets/$(1)_$(2).tsv: $$(call flat_inputs_flat,$(2)) $$(FLAT_SDC_flat_$(1)) $(FLAT_SCRIPTS) flow/reports/resets.tcl
+	mkdir -p $$(@D)
+	$$(call flat_design,flat,$(2),$$(FLAT_SDC_flat_$(1))) REPORT_MODE=$(1) REPORT_OUT=$$@.part \
+	  $$(call layout_script,flow/reports/resets.tcl) > $$(@D)/$(1)_$(2).log 2>&1 || { tail -20 $$(@D)/$(1)_$(2).log; exit 1; }
+	mv $$@.part $$@
+endef
+
+# clock trees in the functional mode, each level alone and flat
+define flat_clock_rule
+$(FLAT)/clocks/$(1)_$(2).tsv: $$(call flat_inputs_$(1),$(2)) $$(FLAT_SDC_$(1)_func) $(FLAT_SCRIPTS) flow/reports/clocks.tcl
+	mkdir -p $$(@D)
+	$$(call flat_design,$(1),$(2),$$(FLAT_SDC_$(1)_func)) REPORT_MODE=func REPORT_OUT=$$@.part \
+	  $$(call layout_script,flow/reports/clocks.tcl) > $$(@D)/$(1)_$(2).log 2>&1 || { tail -20 $$(@D)/$(1)_$(2).log; exit 1; }
+	mv $$@.part $$@
+endef
+
+FLAT_LEVELS := lane top flat
+$(foreach level,$(FLAT_LEVELS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call flat_timing_rule,$(level),$(mode),$(corner))))))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_reset_rule,$(mode),$(corner)))))
+$(foreach level,$(FLAT_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_clock_rule,$(level),$(corner)))))
+
+FLAT_TIMING := $(foreach level,$(FLAT_LEVELS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(FLAT)/timing/$(level)_$(mode)_$(corner).tsv)))
+FLAT_RESETS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/resets/$(mode)_$(corner).tsv))
+FLAT_CLOCKS := $(foreach level,$(FLAT_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/clocks/$(level)_$(corner).tsv))
+flat_parasitics = $(foreach corner,$(FLAT_CORNERS),--parasitics $(corner)=$(FLAT_TOP_SPEF_$(corner)),$(FLAT_LANE_SPEF_$(corner)))
+
+.PHONY: flat-timing flat-clocks reset-report flat-reports
+flat-timing: $(FLAT_TIMING)
+	$(PYTHON) scripts/flat_reports.py timing $(flat_parasitics) $^ | tee $(FLAT)/timing.txt
+
+flat-clocks: $(FLAT_CLOCKS)
+	$(PYTHON) scripts/flat_reports.py clocks $(flat_parasitics) $(foreach limit,$(FLAT_CLOCK_LIMITS),--limit $(limit)) \
+	  --sram-slew $(FLAT_SRAM_SLEW) $^ | tee $(FLAT)/clocks.txt
+
+reset-report: $(FLAT_RESETS)
+	$(PYTHON) scripts/flat_reports.py resets $(flat_parasitics) --netlists $(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST) \
+	  --out $(RESET_REPORT) $^
+
+flat-reports: flat-timing flat-clocks reset-report
