@@ -160,7 +160,7 @@ class Netlist:
                 found.append((None, net, inverted))
             for cell, pin in self.loads.get(net, []):
                 master, pins = self.cells[cell]
-                if re.match(r"sg13g2_buf_", master):
+                if re.match(r"sg13g2_(buf_|dlygate)", master):
                     wave.append((pins.get("X"), inverted))
                 elif re.match(r"sg13g2_inv_", master):
                     wave.append((pins.get("Y"), not inverted))
@@ -173,7 +173,7 @@ class Netlist:
         for name in nets:
             for cell, _pin in self.loads.get(name, []):
                 master, pins = self.cells[cell]
-                if re.match(r"sg13g2_(buf|inv)_", master):
+                if re.match(r"sg13g2_(buf_|inv_|dlygate)", master):
                     nets.append(pins.get("X", pins.get("Y")))
         return nets
 
