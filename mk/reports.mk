@@ -1,5 +1,8 @@
 # flat timing across the hierarchy, clock trees and reset trees, one router session for each level, mode and
 # corner; netlists and parasitics are variables, so that the reports run on a rebuilt layout
+# read once, because the hand-off includes it for its timing sessions ahead of the Makefile
+ifndef reports_read
+reports_read := 1
 FLAT ?= build/flat
 FLAT_TOP_NETLIST ?= $(TOP)/final/lal_top.v
 FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
@@ -24,6 +27,9 @@ FLAT_CLOCK_LIMITS ?= clk_core=5.1,0.7 rxclk*=2.7,0.5
 FLAT_SRAM_SLEW ?= 0.2
 RESET_REPORT ?= doc/reset_report.rst
 
+# every reset domain of the report: the top's and each lane's clk_core, each lane's rxclk and hclk
+RESET_DOMAINS := clk_core:top hclk:top $(foreach lane,0 1 2 3,clk_core:u_lane$(lane) rxclk$(lane):u_lane$(lane))
+
 # sign-off's extraction of a corner where it has made one, else the flow's nominal one
 flat_spef = $(firstword $(wildcard $(1)/$(FLAT_CORNER_$(2)).spef) $(3))
 FLAT_TOP_SPEF_slow ?= $(call flat_spef,$(FLAT_TOP_PARASITICS),slow,$(TOP_RESULTS)/6_final.spef)
@@ -31,44 +37,46 @@ FLAT_TOP_SPEF_fast ?= $(call flat_spef,$(FLAT_TOP_PARASITICS),fast,$(TOP_RESULTS
 FLAT_LANE_SPEF_slow ?= $(call flat_spef,$(FLAT_LANE_PARASITICS),slow,$(LANE_RESULTS)/6_final.spef)
 FLAT_LANE_SPEF_fast ?= $(call flat_spef,$(FLAT_LANE_PARASITICS),fast,$(LANE_RESULTS)/6_final.spef)
 
-# $(call flat_design,LEVEL,CORNER,SDC): what one session reads
+# $(call flat_design,LEVEL,CORNER,SDC,MODE): what one session reads; the lanes timed flat also take the crossing
+# bounds of the lane's own constraints in that mode
 flat_design_flat = REPORT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST)" REPORT_DESIGN=lal_top \
   REPORT_LIBS="$(FLAT_LIBS_$(2))" REPORT_SPEF=$(FLAT_TOP_SPEF_$(2)) \
-  REPORT_PARTITION=lal_lane REPORT_PARTITION_SPEF=$(FLAT_LANE_SPEF_$(2))
+  REPORT_PARTITION=lal_lane REPORT_PARTITION_SPEF=$(FLAT_LANE_SPEF_$(2)) REPORT_LANE_SDC=$(FLAT_SDC_lane_$(4))
 flat_design_lane = REPORT_NETLISTS=$(FLAT_LANE_NETLIST) REPORT_DESIGN=lal_lane REPORT_LIBS="$(FLAT_LIBS_$(2))" \
   REPORT_SPEF=$(FLAT_LANE_SPEF_$(2))
 flat_design_top = REPORT_NETLISTS=$(FLAT_TOP_NETLIST) REPORT_DESIGN=lal_top \
   REPORT_LIBS="$(FLAT_LIBS_$(2)) $(FLAT_VIEW_$(2))" REPORT_SPEF=$(FLAT_TOP_SPEF_$(2))
-flat_design = REPORT_LEVEL=$(1) REPORT_CORNER=$(2) REPORT_SDC=$(3) REPORT_MACROS="$(SRAMS) lal_lane" \
+flat_design = REPORT_LEVEL=$(1) REPORT_CORNER=$(2) REPORT_SDC=$(3) REPORT_MODE=$(4) REPORT_MACROS="$(SRAMS) lal_lane" \
   $(flat_design_$(1))
-flat_inputs_flat = $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_TOP_SPEF_$(1)) $(FLAT_LANE_SPEF_$(1))
+flat_inputs_flat = $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_TOP_SPEF_$(1)) $(FLAT_LANE_SPEF_$(1)) \
+  $(FLAT_SDC_lane_$(2))
 flat_inputs_lane = $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF_$(1))
 flat_inputs_top = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_$(1)) $(FLAT_VIEW_$(1))
 FLAT_SCRIPTS := flow/reports/load.tcl flow/reports/flat_exceptions.tcl
 
 # slack by clock group at each level and flat, reset trees flat
 define flat_timing_rule
-$(FLAT)/timing/$(1)_$(2)_$(3).tsv: $$(call flat_inputs_$(1),$(3)) $$(FLAT_SDC_$(1)_$(2)) $(FLAT_SCRIPTS) flow/reports/timing.tcl
+$(FLAT)/timing/$(1)_$(2)_$(3).tsv: $$(call flat_inputs_$(1),$(3),$(2)) $$(FLAT_SDC_$(1)_$(2)) $(FLAT_SCRIPTS) flow/reports/timing.tcl
 	mkdir -p $$(@D)
-	$$(call flat_design,$(1),$(3),$$(FLAT_SDC_$(1)_$(2))) REPORT_MODE=$(2) REPORT_OUT=$$@.part \
+	$$(call flat_design,$(1),$(3),$$(FLAT_SDC_$(1)_$(2)),$(2)) REPORT_OUT=$$@.part \
 	  REPORT_PATHS=$$(@D)/$(1)_$(2)_$(3).paths $$(call layout_script,flow/reports/timing.tcl) > $$(@D)/$(1)_$(2)_$(3).log 2>&1 \
 	  || { tail -20 $$(@D)/$(1)_$(2)_$(3).log; exit 1; }
 	mv $$@.part $$@
 endef
 
 define flat_reset_rule
-$(FLAT)/resets/$(1)_$(2).tsv: $$(call flat_inputs_flat,$(2)) $$(FLAT_SDC_flat_$(1)) $(FLAT_SCRIPTS) flow/reports/resets.tcl
+$(FLAT)/resets/$(1)_$(2).tsv: $$(call flat_inputs_flat,$(2),$(1)) $$(FLAT_SDC_flat_$(1)) $(FLAT_SCRIPTS) flow/reports/resets.tcl
 	mkdir -p $$(@D)
-	$$(call flat_design,flat,$(2),$$(FLAT_SDC_flat_$(1))) REPORT_MODE=$(1) REPORT_OUT=$$@.part \
+	$$(call flat_design,flat,$(2),$$(FLAT_SDC_flat_$(1)),$(1)) REPORT_OUT=$$@.part \
 	  $$(call layout_script,flow/reports/resets.tcl) > $$(@D)/$(1)_$(2).log 2>&1 || { tail -20 $$(@D)/$(1)_$(2).log; exit 1; }
 	mv $$@.part $$@
 endef
 
 # clock trees in the functional mode, each level alone and flat
 define flat_clock_rule
-$(FLAT)/clocks/$(1)_$(2).tsv: $$(call flat_inputs_$(1),$(2)) $$(FLAT_SDC_$(1)_func) $(FLAT_SCRIPTS) flow/reports/clocks.tcl
+$(FLAT)/clocks/$(1)_$(2).tsv: $$(call flat_inputs_$(1),$(2),func) $$(FLAT_SDC_$(1)_func) $(FLAT_SCRIPTS) flow/reports/clocks.tcl
 	mkdir -p $$(@D)
-	$$(call flat_design,$(1),$(2),$$(FLAT_SDC_$(1)_func)) REPORT_MODE=func REPORT_OUT=$$@.part \
+	$$(call flat_design,$(1),$(2),$$(FLAT_SDC_$(1)_func),func) REPORT_OUT=$$@.part \
 	  $$(call layout_script,flow/reports/clocks.tcl) > $$(@D)/$(1)_$(2).log 2>&1 || { tail -20 $$(@D)/$(1)_$(2).log; exit 1; }
 	mv $$@.part $$@
 endef
@@ -93,8 +101,15 @@ flat-clocks: $(FLAT_CLOCKS)
 	$(PYTHON) scripts/flat_reports.py clocks $(flat_parasitics) $(foreach limit,$(FLAT_CLOCK_LIMITS),--limit $(limit)) \
 	  --sram-slew $(FLAT_SRAM_SLEW) $^ | tee $(FLAT)/clocks.txt
 
+# the run and commit of the layouts go into the report, and must be named
 reset-report: $(FLAT_RESETS)
+	@test -n "$(RESET_REPORT_RUN)" -a -n "$(RESET_REPORT_COMMIT)" \
+	  || { echo "reset-report: give the run and commit of the layouts as RESET_REPORT_RUN and RESET_REPORT_COMMIT"; exit 1; }
+	git rev-parse --quiet --verify $(RESET_REPORT_COMMIT)^{commit}
 	$(PYTHON) scripts/flat_reports.py resets $(flat_parasitics) --netlists $(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST) \
+	  --run $(RESET_REPORT_RUN) --commit $(RESET_REPORT_COMMIT) $(foreach domain,$(RESET_DOMAINS),--domain $(domain)) \
+	  --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" \
 	  --out $(RESET_REPORT) $^
 
 flat-reports: flat-timing flat-clocks reset-report
+endif

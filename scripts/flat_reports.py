@@ -195,6 +195,60 @@ def run_clocks(arguments):
     return finish("clock report", failures)
 
 
+CHECKS = ("setup", "hold", "recovery", "removal")
+
+
+def run_handoff(arguments):
+    rows = read_table(arguments.table, TIMING_COLUMNS)
+    sessions = {(row["level"], row["mode"], row["corner"]) for row in rows}
+    if len(sessions) != 1:
+        raise ReportError(f"{arguments.table}: want one session, found {len(sessions)}")
+    _, mode, corner = sessions.pop()
+    try:
+        paths = Path(arguments.paths).read_text()
+    except OSError as error:
+        raise ReportError(f"{arguments.paths}: {error.strerror}")
+
+    # the worst path of each check, as the session wrote it, against the summary
+    sections = re.split(r"^== ", paths, flags=re.MULTILINE)
+    found = {}
+    for section in sections[1:]:
+        match = re.match(r"worst (\w+) path: (.*)", section)
+        if match and match[1] in CHECKS:
+            found[match[1]] = section
+    lines = [f"{arguments.design}, {mode} mode, {corner} corner", ""]
+    for netlist in arguments.netlist:
+        lines.append(f"netlist {netlist}")
+    for spef in arguments.spef:
+        lines.append(f"parasitics {spef} ({extraction(spef, corner)})")
+    lines += ["", "worst slack and total negative slack (TNS) by clock group (ns)", "",
+              f"  {'launch > capture':<24} {'check':<9} {'worst':>8} {'TNS':>9} {'failing':>8} {'endpoints':>10}  worst path"]
+    for row in sorted(rows, key=lambda row: (row["launch"], row["capture"], CHECKS.index(row["check"]))):
+        group = f"{row['launch']} > {row['capture']}"
+        lines.append(f"  {group:<24} {row['check']:<9} {signed(row['worst_ns']):>8} {row['total_ns']:>9.3f} "
+                     f"{int(row['failing']):>8} {int(row['endpoints']):>10}  {row['from']} to {row['to']}")
+    lines += ["", "worst of each check (ns)", ""]
+    for check in CHECKS:
+        checked = [row for row in rows if row["check"] == check]
+        if not checked:
+            raise ReportError(f"{arguments.table}: no {check} check was timed")
+        worst = min(checked, key=lambda row: row["worst_ns"])
+        section = found.get(check)
+        if section is None:
+            raise ReportError(f"{arguments.paths}: no worst {check} path")
+        slacks = re.findall(r"^\s+(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)$", section, flags=re.MULTILINE)
+        if len(slacks) != 1:
+            raise ReportError(f"{arguments.paths}: the worst {check} path has {len(slacks)} slack lines, not one")
+        if abs(float(slacks[0]) - worst["worst_ns"]) > 0.001:
+            raise ReportError(f"{arguments.paths}: the worst {check} path has slack {slacks[0]}, "
+                              f"the summary {worst['worst_ns']:.4f}")
+        lines.append(f"  {check:<9} {signed(worst['worst_ns']):>8}  ({worst['launch']} > {worst['capture']})")
+    lines += ["", "paths in full", ""]
+    Path(arguments.out).write_text("\n".join(lines) + "\n" + paths.rstrip("\n") + "\n")
+    print(f"wrote {arguments.out}")
+    return 0
+
+
 RESET_NAMES = [
     (r"(^|[./])u_core_reset\.sync_q", "core reset"),
     (r"(^|[./])u_rx_reset\.sync_q", "receive reset"),
@@ -204,7 +258,7 @@ RESET_NAMES = [
 ]
 
 
-def reset_name(mode, source, partitions):
+def reset_name(mode, source, partition):
     """The reset's name and its place in the tables."""
     name, order = source, len(RESET_NAMES)
     for index, (pattern, names) in enumerate(RESET_NAMES):
@@ -212,10 +266,7 @@ def reset_name(mode, source, partitions):
             name = names.get(mode, source) if isinstance(names, dict) else names
             order = index
             break
-    where = sorted(partitions)
-    if len(where) > 1:
-        where = ["top and lanes"] if "top" in where else ["lanes"]
-    return f"{name}, {where[0]}", (order, where[0])
+    return f"{name}, {partition}", (order, partition != "top", partition)
 
 
 def source_label(source):
@@ -223,6 +274,10 @@ def source_label(source):
 
 
 def run_resets(arguments):
+    if not re.fullmatch(r"[\w.+-]+", arguments.run):
+        raise ReportError(f"--run {arguments.run!r}: want the name of a run")
+    if not re.fullmatch(r"[0-9a-f]{7,40}", arguments.commit):
+        raise ReportError(f"--commit {arguments.commit!r}: want a commit hash")
     rows = []
     for path in arguments.tables:
         for row in read_table(path, RESET_COLUMNS):
@@ -243,30 +298,32 @@ def run_resets(arguments):
 
     domains = {}
     for row in timed:
-        key = (row["mode"], row["source"], row["clock"])
+        key = (row["mode"], row["source"], row["clock"], row["partition"])
         domains.setdefault(key, {}).setdefault(row["corner"], []).append(row)
 
     tables = {}
-    for (mode, source, clock), corners in domains.items():
+    for (mode, source, clock, partition), corners in domains.items():
         for corner, pins in corners.items():
             bounded = all(pin["bounded"] == "1" for pin in pins)
             removals = [pin["removal"] for pin in pins if pin["removal"] is not None]
             missing = [pin for pin in pins if pin["removal"] is None]
             if missing and not bounded:
                 failures.append(f"{mode} {corner} {source_label(source)}: {len(missing)} of {len(pins)} reset pins "
-                                f"on {clock} have no removal check, such as {missing[0]['pin']}")
+                                f"on {clock} in {partition} have no removal check, such as {missing[0]['pin']}")
             recovery = min(pin["recovery"] for pin in pins)
             if recovery < 0:
-                failures.append(f"{mode} {corner} {source_label(source)} on {clock}: recovery {signed(recovery)} ns")
+                failures.append(f"{mode} {corner} {source_label(source)} on {clock} in {partition}: "
+                                f"recovery {signed(recovery)} ns")
             if removals and min(removals) < 0:
-                failures.append(f"{mode} {corner} {source_label(source)} on {clock}: removal {signed(min(removals))} ns")
+                failures.append(f"{mode} {corner} {source_label(source)} on {clock} in {partition}: "
+                                f"removal {signed(min(removals))} ns")
             insertions = [pin["insertion"] for pin in pins if pin["insertion"] is not None]
             if len(insertions) != len(pins):
                 failures.append(f"{mode} {corner} {source_label(source)}: insertion not read at every pin")
-            name, order = reset_name(mode, source_label(source), {pin["partition"] for pin in pins})
+            name, order = reset_name(mode, source_label(source), partition)
             tables.setdefault(mode, []).append({
                 "domain": name, "order": order, "source": source_label(source), "clock": clock,
-                "corner": corner, "pins": len(pins), "bounded": bounded,
+                "partition": partition, "corner": corner, "pins": len(pins), "bounded": bounded,
                 "insertion": (min(insertions), max(insertions)) if insertions else None,
                 "recovery": recovery, "removal": min(removals) if removals else None})
     for mode in tables:
@@ -275,11 +332,25 @@ def run_resets(arguments):
         if len(set(counts.values())) > 1:
             failures.append(f"{mode}: the corners count different reset pins: {counts}")
 
-    Path(arguments.out).write_text(reset_document(tables, parasitics, arguments.netlists))
+    # every domain released, with recovery and removal timed, in every mode and corner
+    for mode in arguments.modes.split():
+        for corner in arguments.corners.split():
+            entries = [entry for entry in tables.get(mode, []) if entry["corner"] == corner]
+            if not entries:
+                failures.append(f"{mode} {corner}: no reset pin was timed")
+                continue
+            for domain in arguments.domain:
+                clock, _, partition = domain.partition(":")
+                if not any(entry["clock"] == clock and entry["partition"] == partition and entry["removal"] is not None
+                           for entry in entries):
+                    failures.append(f"{mode} {corner}: no reset of {clock} in {partition} with recovery and removal")
+
+    Path(arguments.out).write_text(reset_document(tables, parasitics, arguments.netlists, arguments.run,
+                                                  arguments.commit))
     print(f"wrote {arguments.out}")
     for mode in sorted(tables, key=MODE_ORDER.get):
         for entry in sorted(tables[mode], key=table_order):
-            print(f"  {mode:<5} {entry['corner']:<5} {entry['domain']:<34} {entry['clock']:<8} {entry['pins']:>5} "
+            print(f"  {mode:<5} {entry['corner']:<5} {entry['domain']:<32} {entry['clock']:<8} {entry['pins']:>5} "
                   f"{insertion_text(entry):>16} {signed(entry['recovery']):>8} {removal_text(entry):>10}")
     return finish("reset report", failures)
 
@@ -308,13 +379,15 @@ def rst_table(header, rows, widths):
     return lines
 
 
-def reset_document(tables, parasitics, netlists):
+def reset_document(tables, parasitics, netlists, run, commit):
     lines = [
         "Reset report",
         "============",
         "",
         ".. Generated by scripts/flat_reports.py (make reset-report) from the router sessions of",
         "   flow/reports/resets.tcl. Run it again instead of editing this file.",
+        "",
+        f"This report was generated from run {run}, on the layouts of commit {commit}.",
         "",
         "Hauerite-LAL has three resets (Hauerite-LAL specification, section Resets and modes). ``rst_n`` is",
         "released into ``clk_core`` by a two-flop reset synchronizer in the top and one in each lane.",
@@ -326,8 +399,9 @@ def reset_document(tables, parasitics, netlists):
         "",
         "The tables give, for each reset in each mode, the source that releases it, the clock of its flops, the",
         "number of reset pins, the insertion from the source to the pins and the worst recovery and removal",
-        "slack over the pins. The lanes are timed flat inside the top, in one session for each mode and corner,",
-        "at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). The insertion runs from the",
+        "slack over the pins, separately for the top and for each lane instance (``u_lane0`` to ``u_lane3``).",
+        "The lanes are timed flat inside the top, in one session for each mode and corner, at the slow",
+        "corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). The insertion runs from the",
         "source's output (the synchronizer's ``Q`` or the port) to each reset pin on the late path, and is",
         "given as the lowest and highest over the pins. Times are in ns.",
         "",
@@ -336,8 +410,8 @@ def reset_document(tables, parasitics, netlists):
         "timed there. Every other reset pin has both checks.",
         "",
         "In the shift mode the top's constraints time ``rst_n`` against ``clk_core`` alone. The flat sessions",
-        "time it against each lane clock too, with the same 10.0 ns tester budget, so that removal into the",
-        "lanes' ``rxclk`` flops is checked as well.",
+        "time it against each lane clock too, with the tester budget that the top's constraints give ``rst_n``,",
+        "so that removal into the lanes' ``rxclk`` flops is checked as well.",
         "",
     ]
     titles = {"func": "Functional mode", "shift": "Shift mode"}
@@ -383,11 +457,24 @@ def main():
     resets = commands.add_parser("resets", help="reset trees, written as the reset report")
     resets.add_argument("--out", required=True)
     resets.add_argument("--netlists", required=True, help="netlists read, separated by commas")
+    resets.add_argument("--run", required=True, help="run that made the layouts, written into the report")
+    resets.add_argument("--commit", required=True, help="commit of the layouts, written into the report")
+    resets.add_argument("--domain", action="append", required=True,
+                        help="CLOCK:PARTITION that must have a reset with recovery and removal timed")
+    resets.add_argument("--modes", required=True, help="modes that must be present, separated by spaces")
+    resets.add_argument("--corners", required=True, help="corners that must be present, separated by spaces")
+    handoff = commands.add_parser("handoff", help="one session's summary and worst paths, as a hand-off report")
+    handoff.add_argument("--paths", required=True, help="the session's path report")
+    handoff.add_argument("--design", required=True, help="design name for the title")
+    handoff.add_argument("--netlist", action="append", required=True, help="a netlist the session read")
+    handoff.add_argument("--spef", action="append", required=True, help="parasitics the session read")
+    handoff.add_argument("--out", required=True)
+    handoff.add_argument("table", help="the session's table")
     for command in (timing, clocks, resets):
         command.add_argument("--parasitics", action="append", default=[], help="CORNER=TOP_SPEF,LANE_SPEF")
         command.add_argument("tables", nargs="+")
     arguments = parser.parse_args()
-    run = {"timing": run_timing, "clocks": run_clocks, "resets": run_resets}[arguments.command]
+    run = {"timing": run_timing, "clocks": run_clocks, "resets": run_resets, "handoff": run_handoff}[arguments.command]
     try:
         return run(arguments)
     except ReportError as error:

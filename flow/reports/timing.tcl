@@ -12,8 +12,9 @@ proc add_endpoint {key path} {
   set slack [get_property $path slack]
   dict lappend groups $key $slack
   if { ![dict exists $worst_paths $key] || $slack < [lindex [dict get $worst_paths $key] 0] } {
-    dict set worst_paths $key [list $slack [get_full_name [get_property $path startpoint]] \
-                                 [get_full_name [get_property $path endpoint]]]
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    dict set worst_paths $key [list $slack [get_full_name $start] [get_full_name $end] $start $end]
   }
 }
 
@@ -69,8 +70,28 @@ foreach key [lsort [dict keys $groups]] {
 }
 close $out
 
-# worst paths, first of each path group, then of each clock group
-with_output_to_variable paths {
+# worst path of each check in full, then the first of each path group and of each clock group; the pins are kept
+# from the search above, and the path is found again between them
+set worst_of_check [dict create]
+dict for {key entry} $worst_paths {
+  set check [lindex $key 2]
+  if { ![dict exists $worst_of_check $check] || [lindex $entry 0] < [lindex [dict get $worst_of_check $check] 0] } {
+    dict set worst_of_check $check [list {*}$entry "[lindex $key 0] > [lindex $key 1]"]
+  }
+}
+set paths ""
+foreach check {setup hold recovery removal} delay {max min max min} {
+  if { ![dict exists $worst_of_check $check] } {
+    append paths "== worst $check path: none timed\n\n"
+    continue
+  }
+  lassign [dict get $worst_of_check $check] slack from to start end group
+  with_output_to_variable text {
+    report_checks -from $start -to $end -path_delay $delay -fields {slew cap fanout} -digits 3
+  }
+  append paths "== worst $check path: $group, slack [format %.4f $slack]\n" $text "\n"
+}
+with_output_to_variable text {
   foreach delay {max min} {
     report_checks -path_delay $delay -group_path_count 1 -fields {slew cap fanout} -digits 3
   }
@@ -88,6 +109,7 @@ with_output_to_variable paths {
     }
   }
 }
+append paths "== worst path of each path group and clock group\n" $text
 set out [open $::env(REPORT_PATHS) w]
 puts $out $paths
 close $out
