@@ -1,6 +1,13 @@
-# hand-off views of both levels for chip integration: GDS, LEF, one Liberty
-# view per corner, netlist, the flow's own extraction and the constraints
-HANDOFF := build/handoff
+# hand-off views of both levels for chip integration, from the final layouts, with the timing of each level taken
+# from the sessions of the flat reports
+include mk/reports.mk
+
+HANDOFF ?= build/handoff
+HANDOFF_LOGS ?= $(HANDOFF)-logs
+HANDOFF_LANE_GDS ?= $(LANE)/lal_lane.gds
+HANDOFF_LANE_NETLIST ?= $(LANE)/lal_lane.v
+HANDOFF_TOP_GDS ?= $(TOP)/final/lal_top.gds
+HANDOFF_TOP_NETLIST ?= $(TOP)/final/lal_top.v
 TOP_VIEWS := $(TOP)/views
 VIEW_LIBS_TOP_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/lal_lane_slow.lib
 VIEW_LIBS_TOP_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(LANE_VIEWS)/lal_lane_typ.lib
@@ -19,19 +26,97 @@ $(TOP_VIEWS)/lal_top_%.lib: $(call content,$(TOP_RESULTS)/6_final.odb $(TOP_VIEW
 	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,flow/lal_lane/timing_view.tcl)
 
+# parasitics of each view corner, the same files that the timing sessions read
+FLAT_CORNER_typ := typ_1p20V_25C
+FLAT_TOP_SPEF_typ ?= $(call flat_spef,$(FLAT_TOP_PARASITICS),typ,$(TOP_RESULTS)/6_final.spef)
+FLAT_LANE_SPEF_typ ?= $(call flat_spef,$(FLAT_LANE_PARASITICS),typ,$(LANE_RESULTS)/6_final.spef)
+HANDOFF_SPEF_lal_lane = $(FLAT_LANE_SPEF_$(1))
+HANDOFF_SPEF_lal_top = $(FLAT_TOP_SPEF_$(1))
+
+# the lane is timed alone, the top with the lanes flat inside it
+HANDOFF_SESSION_lal_lane := lane
+HANDOFF_SESSION_lal_top := flat
+HANDOFF_NETLISTS_lal_lane = $(FLAT_LANE_NETLIST)
+HANDOFF_NETLISTS_lal_top = $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST)
+HANDOFF_SESSION_SPEF_lal_lane = $(FLAT_LANE_SPEF_$(1))
+HANDOFF_SESSION_SPEF_lal_top = $(FLAT_TOP_SPEF_$(1)) $(FLAT_LANE_SPEF_$(1))
+HANDOFF_TIMING := $(foreach session,lane flat,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(FLAT)/timing/$(session)_$(mode)_$(corner).tsv)))
+
+HANDOFF_LEVELS := lal_lane lal_top
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).gds $(level)/$(level).lef $(level)/$(level).v \
+  $(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(corner).lib $(level)/$(level).$(corner).spef) \
+  $(foreach mode,$(FLAT_MODES),$(level)/$(level).$(mode).sdc \
+    $(foreach corner,$(FLAT_CORNERS),$(level)/timing/$(level).$(mode).$(corner).rpt)))
+
+HANDOFF_NOTE_NETLIST := with fill, decap and tap cells
+HANDOFF_NOTE_LANE_LIB := timing model on the layout flow's nominal extraction
+HANDOFF_NOTE_TOP_LIB := ESTIMATE: timing model on the lane's timing model and the layout flow's nominal extraction
+
+# $(call handoff_copy,FILE,SOURCE,NOTE): one view and its line in SOURCES
+handoff_copy = cp $(2) $(HANDOFF)/$(1); printf '%s\t%s\t%s\n' $(1) $(2) "$(3)" >> $(HANDOFF)/SOURCES
+
+# $(call handoff_spef,LEVEL,CORNER): sign-off's extraction of the corner as it is; the flow's nominal extraction
+# where sign-off has made none, with a comment line on top, because nothing else in the file tells them apart
+handoff_spef = if [ "$(notdir $(call HANDOFF_SPEF_$(1),$(2)))" = "$(FLAT_CORNER_$(2)).spef" ]; then \
+    $(call handoff_copy,$(1)/$(1).$(2).spef,$(call HANDOFF_SPEF_$(1),$(2)),sign-off extraction at $(FLAT_CORNER_$(2))); \
+  else \
+    { echo "// nominal extraction of the layout flow, not extracted at $(FLAT_CORNER_$(2))"; \
+      cat $(call HANDOFF_SPEF_$(1),$(2)); } > $(HANDOFF)/$(1)/$(1).$(2).spef; \
+    printf '%s\t%s\t%s\n' $(1)/$(1).$(2).spef $(call HANDOFF_SPEF_$(1),$(2)) \
+      "NOMINAL: the layout flow's extraction, the same at every corner" >> $(HANDOFF)/SOURCES; \
+  fi
+
+# $(call handoff_sdc,LEVEL,MODE,LIBS,ODB): the mode's constraints resolved on the final database
+handoff_sdc = VIEW_LIBS="$(3)" VIEW_ODB=$(4) VIEW_SDC=constraints/$(1).$(2).sdc VIEW_OUT=$(HANDOFF)/$(1)/$(1).$(2).sdc \
+    $(call layout_script,flow/common/write_sdc.tcl) > $(HANDOFF_LOGS)/$(1).$(2).sdc.log 2>&1 \
+    || { tail -20 $(HANDOFF_LOGS)/$(1).$(2).sdc.log; exit 1; }; \
+  $(call check_layout_log,$(HANDOFF_LOGS)/$(1).$(2).sdc.log) || exit 1; \
+  printf '%s\t%s\t%s\n' $(1)/$(1).$(2).sdc constraints/$(1).$(2).sdc "resolved on $(4)" >> $(HANDOFF)/SOURCES
+
+# $(call handoff_timing,LEVEL,MODE,CORNER): one session's summary and worst paths
+handoff_timing = $(PYTHON) scripts/flat_reports.py handoff --design $(1) \
+    --paths $(FLAT)/timing/$(HANDOFF_SESSION_$(1))_$(2)_$(3).paths \
+    $(foreach netlist,$(HANDOFF_NETLISTS_$(1)),--netlist $(netlist)) \
+    $(foreach spef,$(call HANDOFF_SESSION_SPEF_$(1),$(3)),--spef $(spef)) \
+    --out $(HANDOFF)/$(1)/timing/$(1).$(2).$(3).rpt $(FLAT)/timing/$(HANDOFF_SESSION_$(1))_$(2)_$(3).tsv; \
+  printf '%s\t%s\t%s\n' $(1)/timing/$(1).$(2).$(3).rpt $(FLAT)/timing/$(HANDOFF_SESSION_$(1))_$(2)_$(3).paths \
+    "session $(HANDOFF_SESSION_$(1)) of the flat reports" >> $(HANDOFF)/SOURCES
+
 .PHONY: handoff
 handoff: $(LANE_VIEWS)/lal_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lal_lane_$(corner).lib) \
-  $(TOP_VIEWS)/lal_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/lal_top_$(corner).lib) $(TOP)/final/lal_top.def
-	mkdir -p $(HANDOFF)/lal_lane $(HANDOFF)/lal_top
-	cp $(LANE)/lal_lane.gds $(LANE)/lal_lane.v $(LANE_VIEWS)/lal_lane.lef $(LANE_VIEWS)/lal_lane_*.lib $(HANDOFF)/lal_lane/
-	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/lal_lane/lal_lane.spef
-	for mode in func shift; do \
-	  VIEW_LIBS="$(SLOW_LIBS)" VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_SDC=constraints/lal_lane.$$mode.sdc \
-	    VIEW_OUT=$(HANDOFF)/lal_lane/lal_lane.$$mode.sdc $(call layout_script,flow/common/write_sdc.tcl); \
-	  VIEW_LIBS="$(VIEW_LIBS_TOP_slow)" VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=constraints/lal_top.$$mode.sdc \
-	    VIEW_OUT=$(HANDOFF)/lal_top/lal_top.$$mode.sdc $(call layout_script,flow/common/write_sdc.tcl); \
-	done
-	cp $(TOP)/final/lal_top.gds $(TOP)/final/lal_top.v $(TOP_VIEWS)/lal_top.lef $(TOP_VIEWS)/lal_top_*.lib $(HANDOFF)/lal_top/
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/lal_top/lal_top.spef
+  $(TOP_VIEWS)/lal_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/lal_top_$(corner).lib) $(TOP)/final/lal_top.def \
+  $(HANDOFF_TIMING)
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF)/lal_lane/timing $(HANDOFF)/lal_top/timing $(HANDOFF_LOGS)
+	printf 'file\tmade from\tnote\n' > $(HANDOFF)/SOURCES
+
+# layout, abstract, netlist and Liberty
+	$(call handoff_copy,lal_lane/lal_lane.gds,$(HANDOFF_LANE_GDS),)
+	$(call handoff_copy,lal_lane/lal_lane.lef,$(LANE_VIEWS)/lal_lane.lef,)
+	$(call handoff_copy,lal_lane/lal_lane.v,$(HANDOFF_LANE_NETLIST),$(HANDOFF_NOTE_NETLIST))
+	$(foreach corner,$(VIEW_CORNERS),\
+	  $(call handoff_copy,lal_lane/lal_lane_$(corner).lib,$(LANE_VIEWS)/lal_lane_$(corner).lib,$(HANDOFF_NOTE_LANE_LIB));)
+	$(call handoff_copy,lal_top/lal_top.gds,$(HANDOFF_TOP_GDS),)
+	$(call handoff_copy,lal_top/lal_top.lef,$(TOP_VIEWS)/lal_top.lef,)
+	$(call handoff_copy,lal_top/lal_top.v,$(HANDOFF_TOP_NETLIST),$(HANDOFF_NOTE_NETLIST))
+	$(foreach corner,$(VIEW_CORNERS),\
+	  $(call handoff_copy,lal_top/lal_top_$(corner).lib,$(TOP_VIEWS)/lal_top_$(corner).lib,$(HANDOFF_NOTE_TOP_LIB));)
+
+# parasitics and constraints
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(call handoff_spef,$(level),$(corner));))
+	$(foreach mode,$(FLAT_MODES),$(call handoff_sdc,lal_lane,$(mode),$(SLOW_LIBS),$(LANE_RESULTS)/6_final.odb);)
+	$(foreach mode,$(FLAT_MODES),$(call handoff_sdc,lal_top,$(mode),$(VIEW_LIBS_TOP_slow),$(TOP_RESULTS)/6_final.odb);)
+
+# timing of each mode and corner
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call handoff_timing,$(level),$(mode),$(corner));)))
+
+# every view present and not empty
+	@missing=0; \
+	for file in $(HANDOFF_FILES); do \
+	  test -s $(HANDOFF)/$$file || { echo "handoff: $$file is missing or empty"; missing=$$((missing + 1)); }; \
+	done; \
+	test $$missing -eq 0
 	cd $(HANDOFF) && find . -type f ! -name MD5SUMS | sort | xargs md5sum > MD5SUMS
-	cat $(HANDOFF)/MD5SUMS
+	cat $(HANDOFF)/SOURCES $(HANDOFF)/MD5SUMS
