@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Hauerite-LAL is delivered as one hard block (``lal_top``) of
-3,124.80 x 1,270.08 um that contains four copies of the lane partition. One block serves one 4x
+3,316.80 x 1,247.40 um that contains four copies of the lane partition. One block serves one 4x
 port, so an adapter with two ports places it twice, and the two copies share
 nothing. The ports, registers and reset behaviour that these notes refer to
 are given in the Hauerite-LAL interface specification.
@@ -181,32 +181,118 @@ clocks, which time its recovery and removal. The SRAMs are not on the chains, an
 held inactive, so the block offers no memory BIST. Only the shift mode is
 timed for test.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-The Makefile builds these views for the lane partition and for the top, from
-the routed layout of each level.
+``make handoff`` writes the views of both levels from the final layouts into
+``build/handoff``, one folder for each level (``lal_lane`` and ``lal_top``).
+A chip places and times the top's views. The lane's views come with them,
+because the top's netlist and timing refer to the lane as a hardened block.
+
+The timing reports are taken from the sessions of ``make flat-reports``,
+which the target runs first where they are missing or out of date, so no
+path is timed twice. The lane is timed alone, and the top with the four
+lanes flat inside it, each from its own netlist and parasitics. The target
+fails if any file of the table below is missing or empty. ``MD5SUMS`` holds
+the checksum of every file, and ``SOURCES`` names the file that each view
+was copied or made from, with a note where a view is less than its name
+suggests.
+
+In the file names, LEVEL is ``lal_lane`` or ``lal_top``, MODE is ``func``
+or ``shift``, and CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V,
+25 C) or ``fast`` (1.32 V, -40 C). Timing reports are made at the slow and
+fast corners only.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 22 30 10 36
 
    * - View
-     - Use
-   * - GDS
-     - layout for the chip merge
-   * - LEF
-     - abstract for chip placement and routing
-   * - Liberty
-     - timing model at the slow and fast corners
+     - File
+     - Made by
+     - Run and commit
+     - Not checked
+   * - layout
+     - ``LEVEL/LEVEL.gds``
+     - The layout flow's final stage (``make final`` for the lane,
+       ``make top-layout`` for the top, which merges the lane's GDS).
+     - RUN, COMMIT
+     - Metal density and fill, because sign-off's DRC did not check
+       density. The inside of the kit's SRAMs, which LVS takes as black
+       boxes.
+   * - abstract
+     - ``LEVEL/LEVEL.lef``
+     - ``make views`` for the lane, with its edge rails as supply pins and a
+       notch in the obstruction at each signal pin; ``make handoff`` for
+       the top.
+     - RUN, COMMIT
+     - The top's abstract has not been placed in a chip. The lane's is the
+       one that the top's own layout and sign-off used.
    * - netlist
-     - gate-level Verilog for simulation and equivalence
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - constraints of each mode (``func`` and ``shift``)
+     - ``LEVEL/LEVEL.v``
+     - Written from the final database by ``make final`` and
+       ``make top-layout``. It contains the fill, decap and tap cells, and
+       the top instantiates ``lal_lane`` four times.
+     - RUN, COMMIT
+     - The timing reports read the layout flow's netlist of the lane,
+       which has the same 8,686 logic cells without the physical ones. The
+       equivalence of the final netlists rests on sign-off's own run.
+   * - Liberty
+     - ``LEVEL/LEVEL_CORNER.lib``
+     - One router session for each corner, which writes a timing model of
+       the final database (``make views`` for the lane, ``make handoff``
+       for the top).
+     - RUN, COMMIT
+     - Both models are written from the functional constraints alone, on
+       the layout flow's nominal extraction rather than sign-off's
+       extraction of the corner, so the shift mode has no model. The top's
+       model is an estimate. It rests on the lane's model instead of the
+       lane's netlist, and the model writer leaves out path exceptions given
+       with ``-through`` or ``-to`` (among them the top's bounds between
+       clocks), so it can be too tight. It has not been compared with the
+       flat timing.
+   * - parasitics
+     - ``LEVEL/LEVEL.CORNER.spef``
+     - Sign-off's extraction of that corner (``signoff run``). Where
+       sign-off has made none, the layout flow's nominal extraction is
+       handed off instead, with a comment as its first line and the word
+       NOMINAL in ``SOURCES``.
+     - RUN, COMMIT
+     - The kit's extraction rules are nominal only. Sign-off makes the slow
+       and fast corners from them by scaling the capacitance by 1.12 and
+       0.88, so no corner is extracted from rules of its own.
+   * - constraints
+     - ``LEVEL/LEVEL.MODE.sdc``
+     - ``make handoff``: the mode's constraints are read on the final
+       database and written again with every helper resolved, so that each
+       port budget counts from a named reference pin of the final clock
+       tree and the chip needs no sign-off installation.
+     - RUN, COMMIT
+     - The reference pins hold only for this netlist. The written
+       constraints have not been read back in a chip-level session.
+   * - timing
+     - ``LEVEL/timing/LEVEL.MODE.CORNER.rpt``
+     - ``make flat-timing``, one router session for each level, mode and
+       corner. ``make handoff`` adds the worst slack and the total negative
+       slack of each clock group to the session's worst setup, hold,
+       recovery and removal paths in full, and fails where a worst path
+       does not match the session's own table.
+     - RUN, COMMIT
+     - The typical corner is not timed. The top as a chip sees it, with the
+       lanes as Liberty models, is timed by ``make flat-reports`` but is
+       not handed off. The SRAMs are timed on the kit's Liberty models,
+       whose fast corner is at -55 C against -40 C for the cells.
 
-A chip places and times the top's views. The lane's views come with them,
-because the top's netlist and timing refer to the lane as a hardened block.
+The ``lal_lane`` reports time one lane alone on its own constraints. The
+``lal_top`` reports time the top's constraints with the four lanes flat
+inside, and add the lane's own bounds and hold cuts between its clocks,
+which the flat session reads from the lane's constraints of the same mode.
+
+The restart test on the final netlists is recorded in run
+restart-netlist-1. The reset tree of every domain, with its insertion and
+its worst recovery and removal slack at both corners and in both modes, is
+given in the Reset report, which ``make reset-report`` writes with the run
+and commit of the layouts it was made from.
 
 Sign-off state
 --------------
