@@ -31,8 +31,12 @@ column records how far each row has been closed.
        and pops stale entries for good.
      - The sequencer holds the read side clear (``seq_rd_clear``) while the
        lane is down and releases it with ``seq_rx_reset``.
-     - handshake model (H1 without the clear), restart run scenario H1
-       (planned)
+     - handshake model, which fails as H1 with the clear removed: passes at
+       commit deddb4f. Restart run, scenario H1 (a lane stopped holding over
+       100 entries with both pointers past the midpoint, then restarted):
+       passes in sign-off's bench at commit deddb4f. The scoreboard fails on a
+       stale entry delivered, but ``rd_count`` is not watched during the
+       restart
      - fixed in specification
    * - DR2
      - high
@@ -43,8 +47,11 @@ column records how far each row has been closed.
      - The applied configuration is loaded only while the receive side is in
        reset and is held from release. The join rule compares the applied
        copy.
-     - restart run with the rate written while down (planned), register run
-       writing a running lane (planned)
+     - restart run, lanes moved from 5.15625 to 1.0625 Gbaud and back with
+       coding and rate written while each is down, and registers run, a write
+       to a running lane applied only at its next restart and writes 0 to 42
+       hclk cycles into a sequencer restart: both pass in sign-off's bench at
+       commit deddb4f
      - fixed in specification
    * - DR3
      - high
@@ -53,8 +60,10 @@ column records how far each row has been closed.
        merged 12 stream bytes early.
      - The writer starts a new entry at every align set, pads the previous
        one and drops skip sets.
-     - codings run with one to three symbols and several entries of skew
-       (planned)
+     - codings run, 1.0625, 2.125 and 2.5 Gbaud Fibre Channel and 2.5 Gbaud
+       InfiniBand with one to three symbols and several entries of skew, every
+       delivered byte checked against its stream position: passes in sign-off's
+       bench at commit deddb4f
      - fixed in specification
    * - DR4
      - high
@@ -64,8 +73,12 @@ column records how far each row has been closed.
      - The latency is counted from the read of the entry that completes the
        beat, and the rotator combines the merge register with the previous
        beat. The wait for the link is not bounded by any streaming design.
-     - stage count from SRAM port B to ``pkt_*`` on the final netlist
-       (planned), back-pressure run assertion of the bound (planned)
+     - stage count from SRAM port B to ``pkt_*`` on the final netlists (``make
+       read-latency``, run layout-checks-1): 4 to 6 stages, passes on the
+       layout of run top-signoff-2. The read-latency assertion of the RTL
+       judges every bench run, back-pressure included, and passes in sign-off's
+       bench at commit deddb4f, but it leaves unjudged the beats that a third
+       rotator step or a second step within two group beats delays (row R8)
      - fixed in specification
    * - DR5
      - high
@@ -74,8 +87,11 @@ column records how far each row has been closed.
        top row floats.
      - TopMetal1 straps over the top's own rows tie the Metal1 rails to
        TopMetal2.
-     - power-grid check at floorplan in CI (planned), sign-off grid and IR
-       checks (planned)
+     - sign-off's grid and IR checks on the routed top: pass in runs
+       top-signoff-1 and top-signoff-2 (0.43% on VDD, 0.62% on VSS). No CI
+       check covers the grid at floorplan yet, because the floorplan check
+       reads only the layer of the supply pins and CI's early sign-off run
+       judges constraints and taps
      - fixed in specification
    * - DR6
      - medium
@@ -84,8 +100,11 @@ column records how far each row has been closed.
      - Lanes of 900 x 1,311.66 um (347 rows, 51.9%), a port strip of two
        rows, die 3,720 x 1,500 um. Dropping the strip was not taken, because
        every switching top-level port needs a buffer of the top's own.
-     - CI floorplan check of utilization, channels, origins and pin sides
-       (planned)
+     - floorplan check of both levels (CI steps ``ci-lane-floorplan`` and
+       ``ci-top-floorplan``), which holds the outlines, the utilization band,
+       the channels, the lane origins and the pin sides: passes on the final
+       layouts of runs lal_lane-signoff-2 and top-signoff-2 at commit af6a787
+       (lane at 51.8%, every channel 29.76 um)
      - fixed in specification
    * - DR7
      - medium
@@ -93,7 +112,10 @@ column records how far each row has been closed.
        0.48 um, so lanes 0 and 2 sit half a track off the top's grid.
      - Channels of 29.76 um, giving origins 29.76, 959.52, 1,889.28 and
        2,819.04 um.
-     - CI floorplan check of lane origins (planned)
+     - floorplan check of the top (CI step ``ci-top-floorplan``), which holds
+       every lane origin to the plan and to the 0.48 um pitch: passes on the
+       final layout of run top-signoff-2 at commit af6a787, and failed on a
+       lane moved 0.24 um east (run check_floorplan-bad-input)
      - fixed in specification
    * - DR8
      - medium
@@ -103,8 +125,11 @@ column records how far each row has been closed.
        running 26.6 MHz lane.
      - A toggle flop changes on every rxclk edge. The stop timer restarts at
        release, and handover needs ``sts_rx_up`` and one observed toggle.
-     - handshake model (stop assertion, H3), restart runs at the slowest and
-       fastest lane clocks (planned)
+     - handshake model (stop assertion, H3): passes at commit deddb4f. Rejoin
+       run, 100 restarts at 26.5625 MHz with the phase swept and every lane
+       clock stopped three times at 128.9 MHz, each counting exactly one
+       restart, and restart run, lanes moved between 5.15625 and 1.0625 Gbaud:
+       both pass in sign-off's bench at commit deddb4f
      - fixed in specification
    * - DR9
      - medium
@@ -113,8 +138,9 @@ column records how far each row has been closed.
        stated.
      - SRAM clock leaves are built for under 0.2 ns of slew at the slow
        corner, and hold repair plans for about 1.1 ns.
-     - sign-off hold at both corners (planned), clock-slew figures at the SRAM
-       clock pins (planned)
+     - sign-off's hold check at every corner: +0.060 ns at worst, at the fast
+       corner, on the routed lane (run lal_lane-signoff-2). SRAM clock-pin slew
+       at the slow corner: 0.087 ns at most (run flat-timing-3)
      - fixed in specification
    * - DR10
      - medium
@@ -122,7 +148,9 @@ column records how far each row has been closed.
        merged byte 4i+1 cannot reach bus byte 0.
      - The landing byte for P positions is (offset mod 32/P), with the
        enables below it low.
-     - rotator run through every start offset (planned)
+     - rotator run, every start offset twice at ``ROT_POSITIONS`` = 32: passes
+       in sign-off's bench at commit deddb4f. The design is built only at 32,
+       so no test covers the 8-position case of this row yet
      - fixed in specification
    * - DR11
      - medium
@@ -132,7 +160,9 @@ column records how far each row has been closed.
        0.5% ceiling.
      - The workload sends 1,024 to 2,048-byte packets with an align set every
        1,024 entries and compares the data bytes delivered with those sent.
-     - workload run (planned)
+     - workload run, 1,024 to 2,048-byte packets with an align set every 1,024
+       entries and every delivered byte compared with the stream sent: passes
+       in sign-off's bench at commit deddb4f (590.6 beats a thousand cycles)
      - fixed in specification
    * - R1
      - high
@@ -143,8 +173,14 @@ column records how far each row has been closed.
      - While a lane of the group's coding and rate is acquiring, the group
        holds at each align set until that lane presents its set or the group
        has more than 32 entries behind it. Group forming waits the same way.
-     - deskew model (group wait cover, D3), restart run scenarios D3 to D5
-       (planned)
+     - deskew model (group wait cover, D3): passes at 8b/10b rates at commit
+       deddb4f. Rejoin run, scenario D4 (a restart after the sink held the
+       group for 200 cycles, three times) and scenarios D3 and D5 in part (lane
+       1 one entry behind at 5.15625 Gbaud with sets every 128 entries,
+       restarted at twelve points 18 cycles apart after a set, each back within
+       four sets): passes in sign-off's bench at commit deddb4f. The twelve
+       points do not reach every phase of the join against the group's align
+       pop
      - fixed in specification, open at 5.15625 Gbaud (D5)
    * - R2
      - high
@@ -152,7 +188,13 @@ column records how far each row has been closed.
        apart. Both show about 255 entries behind and form a wrong group.
      - A full buffer is lost alignment. The lane leaves the group or HOLD and
        is restarted through the sequencer, and a full lane is never matched.
-     - deskew model (D1, D2), errors run scenarios D1 and D2 (planned)
+     - deskew model (D1, D2), which fails as D1 with the original full rule:
+       passes at commit deddb4f. Errors run, scenario D1 (every buffer filled
+       with the sink stopped, then single beats every third and every
+       seventeenth cycle, and a counted fill of each buffer to 256 and one
+       dropped entry): passes in sign-off's bench at commit deddb4f. No test
+       covers scenario D2 yet, because from the ports the bench cannot make a
+       holding lane fill before the group lanes
      - fixed in specification
    * - R3
      - high
@@ -161,8 +203,11 @@ column records how far each row has been closed.
      - The transport register is removed (E0 address to E5 output register),
        so the second beat loads at E6, and the pop control keeps the
        following beats within six cycles.
-     - back-pressure run assertion of the bound (planned), stage count on the
-       final netlist (planned)
+     - stage count on the final netlists (``make read-latency``, run
+       layout-checks-1): the second beat loads at E6 at most, passes on the
+       layout of run top-signoff-2. The read-latency assertion judges every
+       bench run, back-pressure included, and passes in sign-off's bench at
+       commit deddb4f, with the exemption of row R8
      - fixed in specification for packets of 64 bytes or more, see R8
    * - R4
      - medium
@@ -171,8 +216,10 @@ column records how far each row has been closed.
        the failure on every attempt.
      - 48 core cycles are allowed for ``sts_rx_up`` and the first observed
        toggle after each release, then the 16-cycle rule applies.
-     - handshake model (H2, 16 and 20 cycles fail), restart run scenario H2
-       (planned)
+     - handshake model (H2, where 16 and 20 cycles fail): passes at commit
+       deddb4f. Rejoin run, scenario H2 (100 restarts at 26.5625 MHz with the
+       phase swept, each up at the first attempt with one restart counted):
+       passes in sign-off's bench at commit deddb4f
      - fixed in specification
    * - R5
      - high
@@ -181,15 +228,20 @@ column records how far each row has been closed.
      - At every align set all group lanes must present it in the same pop.
        Lanes that differ leave the group (the minority, or all on a tie) and
        reacquire.
-     - errors run with a corrupted align set on one lane (planned), not
-       reached by the deskew model
+     - errors run, a corrupted align set on lane 2 (it alone leaves and joins
+       again), then on lanes 0 and 3 (a tie, every lane leaves) and on all but
+       lane 1 (lane 1 alone leaves): passes in sign-off's bench at commit
+       deddb4f. Not reached by the deskew model
      - fixed in specification
    * - R6
      - medium
      - Packet framing is undefined when the stopped lane carried the start or
        the end code.
      - The framing rules of the specification also frame a partial group.
-     - restart run stopping a lane on a start and on an end code (planned)
+     - framing run, a lane's clock stopped just before its start code and just
+       before its end code, twice each, with one framing error counted each
+       time, and a lane stopped inside a packet that it opened: passes in
+       sign-off's bench at commit deddb4f
      - fixed in specification
    * - R7
      - medium
@@ -221,9 +273,9 @@ column records how far each row has been closed.
        entry are issued before its content is known and a beat that needs a
        third rotator step misses the bound however it is read (section Read
        latency of the specification).
-     - back-to-back run of every packet length from 1 to 300 bytes and of
-       random mixes with ``pkt_ready`` high, judged by the read-latency
-       assertion (planned)
+     - no test covers this yet. The bench has no back-to-back run of every
+       length from 1 to 300 bytes, and its runs judge the read-latency
+       assertion only outside its exemption
      - fixed for packets of 94 data bytes or more; open for shorter packets
        after three attempts
    * - R9
