@@ -84,9 +84,11 @@ package lal_model_pkg;
     int offsets[$];
     int lengths[$];
 
-    // units waiting for each lane's serializer; the link's head follows the time since the first lane attached
+    // units waiting for each lane's serializer, and the last ones made for each lane
     line_unit_t pending[4][$];
+    line_unit_t recent[4][$];
     bit attached[4];
+    int filler_units[4];
     bit started;
     real start_time;
     int steps;
@@ -178,6 +180,7 @@ package lal_model_pkg;
       packets_delivered = 0;
       for (int lane = 0; lane < 4; lane++) begin
         attached[lane] = 0;
+        filler_units[lane] = 0;
         lock_left[lane] = 0;
         last_idle[lane] = 0;
         code_faults[lane] = 0;
@@ -233,14 +236,34 @@ package lal_model_pkg;
       return rng.range(min_length, max_length);
     endfunction
 
-    // a lane joins the link filler units behind the head at this time; units it missed are sent as idles
+    // a lane joins filler units behind the lanes already on the link, or behind the link's time if it is the first. The
+    // lanes on the link have drifted from that time by their clock offsets, so a lane placed by the time alone can land
+    // entries away from the skew the test asked for.
     function void attach(int lane, int filler, real now = 0.0);
-      int target;
+      int head;
+      bit found;
       if (!started) begin
         started = 1;
         start_time = now;
       end
-      target = int'((now - start_time) * (coding ? 40.0 / 66.0 : 4.0) / rate_period(rate)) - filler;
+      found = 0;
+      head = 0;
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane && attached[other] && (!found || steps - pending[other].size() + filler_units[other] > head)) begin
+          head = steps - pending[other].size() + filler_units[other];
+          found = 1;
+        end
+      end
+      if (!found) begin
+        head = int'((now - start_time) * (coding ? 40.0 / 66.0 : 4.0) / rate_period(rate));
+      end
+      filler_units[lane] = filler;
+      attach_at(lane, head - filler);
+    endfunction
+
+    // the lane's next unit is unit number target of the link; units already sent to the other lanes are repeated from
+    // the recent ones, and idles stand in for any older than those
+    function void attach_at(int lane, int target);
       attached[lane] = 0;
       while (steps < target) begin
         advance();
@@ -248,8 +271,17 @@ package lal_model_pkg;
       attached[lane] = 1;
       pending[lane].delete();
       for (int i = target; i < steps; i++) begin
-        pending[lane].push_back(idle_unit());
+        if (i >= steps - recent[lane].size()) begin
+          pending[lane].push_back(recent[lane][i - steps + recent[lane].size()]);
+        end else begin
+          pending[lane].push_back(idle_unit());
+        end
       end
+    endfunction
+
+    // position of the lane's next unit to pull
+    function int next_unit(int lane);
+      return steps - pending[lane].size();
     endfunction
 
     // one row of blocks or one column of symbols, by coding
@@ -290,6 +322,10 @@ package lal_model_pkg;
     endfunction
 
     function void put(int lane, line_unit_t unit);
+      recent[lane].push_back(unit);
+      if (recent[lane].size() > 64) begin
+        void'(recent[lane].pop_front());
+      end
       if (attached[lane]) begin
         pending[lane].push_back(unit);
       end
@@ -841,6 +877,27 @@ package lal_model_pkg;
       writer_set_left = 0;
     endfunction
 
+    // exactly this many entries behind the reference lane (ahead if negative), to the bit. It is called just after an
+    // edge of both lane clocks, which run in phase, so the two next words are sent together.
+    function void connect_behind(lal_lane_tx reference, int entries);
+      int unit_bits;
+      int start;
+      int target;
+      if (link != null) begin
+        link.detach(lane);
+      end
+      link = reference.link;
+      unit_bits = link.coding ? 66 : 10;
+      start = link.next_unit(reference.lane) * unit_bits - reference.serializer.count - entries * (link.coding ? 1 : 8) * unit_bits;
+      target = (start + unit_bits - 1) / unit_bits;
+      link.filler_units[lane] = link.filler_units[reference.lane] + entries * (link.coding ? 1 : 8);
+      link.attach_at(lane, target);
+      serializer.restart({rng.next(), rng.next()}, target * unit_bits - start);
+      writer_fill = 0;
+      writer_held = 0;
+      writer_set_left = 0;
+    endfunction
+
     // the lane's line carries no stream: its word alternates and holds no comma
     function void disconnect();
       if (link != null) begin
@@ -954,7 +1011,9 @@ package lal_model_pkg;
         end
         link.lane_in[lane] = 1;
         link.joins[lane]++;
-        if (rearm[lane]) begin
+        // a beat of a link the lane has since left can still come out of the rotator, where its end waited for the
+        // next present byte: only the link the lane is on now may make it strict again
+        if (rearm[lane] && link.attached[lane]) begin
           link.strict[lane] = 1;
           rearm[lane] = 0;
         end

@@ -225,6 +225,56 @@ module lal_tb;
     end
   end
 
+  // events inside the design, reported by the probe top for the runs that measure there; the sign-off runs leave
+  // them unused, because their bench may not reach into dut
+  bit probe_on = 0;
+  bit probe_reads_on = 0;
+  logic [3:0] probe_lane_up = '0;
+  logic [3:0] probe_group = '0;
+  bit probe_presenting = 0;
+  longint probe_up_edge [4] = '{default: -1};
+  longint probe_set_edges[$];
+  longint probe_sets = 0;
+  longint probe_issued [4][$];
+  longint probe_read_edges [4][$];
+  logic [79:0] probe_read_data [4][$];
+
+  // sampled between edges: a level seen after edge n was loaded at edge n, and a set that the group presents or a
+  // read address that the lane presents then is taken at edge n + 1
+  function automatic void probe_core(logic [3:0] lane_up, logic [3:0] group, bit presenting);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_up[lane] && !probe_lane_up[lane]) begin
+        probe_up_edge[lane] = core_cycles;
+      end
+    end
+    if (presenting && !probe_presenting) begin
+      probe_sets++;
+      probe_set_edges.push_back(core_cycles + 1);
+      if (probe_set_edges.size() > 64) begin
+        void'(probe_set_edges.pop_front());
+      end
+    end
+    probe_lane_up = lane_up;
+    probe_group = group;
+    probe_presenting = presenting;
+  endfunction
+
+  function automatic void probe_read(int lane, bit enable, bit valid, logic [79:0] data);
+    longint issued;
+    if (enable) begin
+      probe_issued[lane].push_back(core_cycles + 1);
+    end
+    if (valid && probe_issued[lane].size() > 0) begin
+      issued = probe_issued[lane].pop_front();
+      if (probe_reads_on) begin
+        probe_read_edges[lane].push_back(issued);
+        probe_read_data[lane].push_back(data);
+      end
+    end
+  endfunction
+
+  bit latency_on = 0;
+
   // packet bus monitor
   bit held = 0;
   logic [255:0] held_data = '0;
@@ -257,6 +307,9 @@ module lal_tb;
           if (pkt_ready) begin
             scoreboard.beat(pkt_data, pkt_be, pkt_sop, pkt_eop);
             accepted_beats++;
+            if (latency_on) begin
+              latency_beat(pkt_be, pkt_eop);
+            end
           end
         end
         held = pkt_valid && !pkt_ready;
@@ -665,7 +718,9 @@ module lal_tb;
     for (int lane = 0; lane < 4; lane++) begin
       clock_lane(lane, 3);
     end
-    #1.0;
+    // the resets fall before the first lane clock edge, which can come 8 ps after power-up: an edge ahead of them
+    // clocks unknown lane flops into the lane writer's assertion in the four-state simulator
+    #0.001;
     rst_n = 1'b0;
     hresetn = 1'b0;
     fork
@@ -742,6 +797,8 @@ module lal_tb;
       "rotator": test_rotator();
       "framing": test_framing();
       "rejoin": test_rejoin();
+      "joinphase": test_join_phase();
+      "latency": test_latency();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     summary();

@@ -1982,3 +1982,439 @@
     end
     drain(link, 300);
   endtask
+
+  // join sweep: a restarted lane's lane_up rise against the sets the group presents, over lags behind and ahead
+  localparam int SWEEP_LAGS = 31;
+  localparam int SWEEP_PHASES = 40;
+  localparam int SWEEP_UNREACHED = -2;
+  localparam int SWEEP_NEVER = -1;
+  localparam int SWEEP_GIVE_UP = 6;
+
+  int sweep_sets [2 * SWEEP_LAGS + 1][2 * SWEEP_PHASES + 1];
+  longint sweep_cycles [2 * SWEEP_LAGS + 1][2 * SWEEP_PHASES + 1];
+
+  // lane 1 goes down, is placed lag entries behind lane 0 and raises its lock so that lane_up should rise phase cycles
+  // from a set; the phase it reached and the sets the group presents up to its join are returned. The set is taken where
+  // the group presents it, because a group that waits for the lane pops it later.
+  task automatic join_attempt(int lag, int phase, real interval, inout int rise_delay, output int reached, output int sets,
+                              output longint span);
+    longint down_edge;
+    longint lock_edge;
+    longint up_edge;
+    longint target;
+    longint nearest;
+    longint seen;
+
+    scoreboard.allow_leave(1);
+    rx_lock[1] = 1'b0;
+    while (probe_lane_up[1]) begin
+      cycles(1);
+    end
+    down_edge = core_cycles;
+
+    // both lane clocks run in phase, so the placement holds to the bit
+    @(posedge rxclk[0]);
+    #0.1;
+    transmitter[1].connect_behind(transmitter[0], lag);
+
+    seen = probe_sets;
+    while (probe_sets == seen) begin
+      cycles(1);
+    end
+    for (int k = 1; ; k++) begin
+      target = probe_set_edges[$] + longint'(k * interval + 0.5);
+      if (target + phase - rise_delay >= core_cycles + 2 && target + phase - rise_delay >= down_edge + 36) begin
+        break;
+      end
+    end
+    while (core_cycles < target + phase - rise_delay) begin
+      cycles(1);
+    end
+    #0.5;
+    rx_lock[1] = 1'b1;
+    lock_edge = core_cycles;
+
+    while (!probe_lane_up[1] || probe_up_edge[1] < lock_edge) begin
+      if (core_cycles - lock_edge > 400) begin
+        fail($sformatf("join sweep: lane 1 not up %0d cycles after its lock (lag %0d, phase %0d)", core_cycles - lock_edge, lag,
+                       phase));
+      end
+      cycles(1);
+    end
+    up_edge = probe_up_edge[1];
+    scoreboard.forbid_leave(1);
+
+    // the set nearest to the rise, once the sets on both sides of it are seen
+    while (core_cycles < up_edge + SWEEP_PHASES + 4) begin
+      cycles(1);
+    end
+    nearest = -1;
+    foreach (probe_set_edges[i]) begin
+      if (nearest < 0 || (probe_set_edges[i] > up_edge ? probe_set_edges[i] - up_edge : up_edge - probe_set_edges[i]) <
+                         (nearest > up_edge ? nearest - up_edge : up_edge - nearest)) begin
+        nearest = probe_set_edges[i];
+      end
+    end
+    reached = int'(up_edge - nearest);
+
+    // the lock-to-rise delay and the set's place on the schedule are both taken into one correction for the next attempt
+    if (reached - phase >= -3 && reached - phase <= 3) begin
+      rise_delay += reached - phase;
+    end
+
+    // back in the group, counted in the sets the group presents from the rise on
+    sets = 0;
+    forever begin
+      sets = 0;
+      foreach (probe_set_edges[i]) begin
+        if (probe_set_edges[i] > up_edge && probe_set_edges[i] <= core_cycles) begin
+          sets++;
+        end
+      end
+      if (probe_group[1]) begin
+        break;
+      end
+      if (sets > SWEEP_GIVE_UP) begin
+        sets = SWEEP_NEVER;
+        break;
+      end
+      cycles(1);
+    end
+    span = core_cycles - up_edge;
+  endtask
+
+  task automatic test_join_phase();
+    lal_link link;
+    int lag_first;
+    int lag_last;
+    int lag_step;
+    int phase_first;
+    int phase_last;
+    int rise_delay;
+    real interval;
+    int cases;
+    int attempts;
+    int failed;
+    int unreached;
+    int worst_sets;
+    longint worst_span;
+    int worst_lag;
+    int worst_phase;
+    if (!$value$plusargs("lag_first=%d", lag_first)) begin
+      lag_first = -SWEEP_LAGS;
+    end
+    if (!$value$plusargs("lag_last=%d", lag_last)) begin
+      lag_last = SWEEP_LAGS;
+    end
+    if (!$value$plusargs("lag_step=%d", lag_step)) begin
+      lag_step = 1;
+    end
+    if (!$value$plusargs("phase_first=%d", phase_first)) begin
+      phase_first = -SWEEP_PHASES;
+    end
+    if (!$value$plusargs("phase_last=%d", phase_last)) begin
+      phase_last = SWEEP_PHASES;
+    end
+    if (lag_first < -SWEEP_LAGS || lag_last > SWEEP_LAGS || lag_step < 1 || phase_first < -SWEEP_PHASES ||
+        phase_last > SWEEP_PHASES) begin
+      fail($sformatf("join sweep: lags %0d to %0d step %0d or phases %0d to %0d out of range", lag_first, lag_last, lag_step,
+                     phase_first, phase_last));
+    end
+    cases = 0;
+    for (int lag = lag_first; lag <= lag_last; lag += lag_step) begin
+      cases += lag != 0 ? phase_last - phase_first + 1 : 0;
+    end
+    watchdog_ns = 200000.0 + cases * 16 * 3000 * core_period;
+    power_on(20 * core_period, 60.0);
+    read_params();
+    if (!probe_on) begin
+      fail("join sweep: the run needs the probe top lal_probe_tb");
+    end
+
+    // one transmit clock: every lane at the same rate and phase, each on the same bit of the link
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_ppm[lane] = 0.0;
+    end
+    // packets of 1,010 bytes fill 127 blocks, so a set comes every 128 entries
+    link = traffic_link("join-phase", 1, 0, 3, 1010, 1010, 128);
+    link.gap_min = 0;
+    link.gap_max = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      transmitter[lane].connect(link, 0, 0, $realtime);
+      clock_lane(lane, 3, 3.0);
+    end
+    cycles(20);
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_lock[lane] = 1'b1;
+      reg_write(lane_cfg(lane), cfg_value(link, 1));
+    end
+    wait_group(4'hF, link, 8000);
+    wait_packets(2, 8000);
+    interval = 128 * 66.0 / 40.0 * rate_period(3) / core_period;
+
+    for (int l = 0; l < 2 * SWEEP_LAGS + 1; l++) begin
+      for (int p = 0; p < 2 * SWEEP_PHASES + 1; p++) begin
+        sweep_sets[l][p] = SWEEP_UNREACHED;
+      end
+    end
+    note($sformatf("join sweep: lags %0d to %0d step %0d, phases %0d to %0d, a set every %0.2f cycles", lag_first, lag_last,
+                   lag_step, phase_first, phase_last, interval));
+    rise_delay = 8;
+    attempts = 0;
+    for (int lag = lag_first; lag <= lag_last; lag += lag_step) begin
+      if (lag == 0) begin
+        continue;
+      end
+      for (int phase = phase_first; phase <= phase_last; phase++) begin
+        for (int attempt = 0; attempt < 16 && sweep_sets[lag + SWEEP_LAGS][phase + SWEEP_PHASES] == SWEEP_UNREACHED; attempt++) begin
+          int reached;
+          int sets;
+          longint span;
+          join_attempt(lag, phase, interval, rise_delay, reached, sets, span);
+          attempts++;
+          if ($test$plusargs("join_trace")) begin
+            note($sformatf("join lag %0d phase %0d: reached %0d, %0d sets, %0d cycles, rise delay %0d", lag, phase, reached, sets,
+                           span, rise_delay));
+          end
+          if (reached >= phase_first && reached <= phase_last &&
+              sweep_sets[lag + SWEEP_LAGS][reached + SWEEP_PHASES] == SWEEP_UNREACHED) begin
+            sweep_sets[lag + SWEEP_LAGS][reached + SWEEP_PHASES] = sets;
+            sweep_cycles[lag + SWEEP_LAGS][reached + SWEEP_PHASES] = span;
+          end
+        end
+      end
+    end
+    scoreboard.allow_leave(1);
+    rx_lock[1] = 1'b0;
+    drain(link, 300);
+
+    // results by lag, with runs of phases that did not realign
+    failed = 0;
+    unreached = 0;
+    worst_sets = 0;
+    worst_span = 0;
+    worst_lag = 0;
+    worst_phase = 0;
+    for (int lag = lag_first; lag <= lag_last; lag += lag_step) begin
+      string misses;
+      int run_from;
+      int run_sets;
+      if (lag == 0) begin
+        continue;
+      end
+      misses = "";
+      run_from = 0;
+      for (int phase = phase_first; phase <= phase_last + 1; phase++) begin
+        int sets;
+        bit miss;
+        sets = phase <= phase_last ? sweep_sets[lag + SWEEP_LAGS][phase + SWEEP_PHASES] : 0;
+        miss = sets == SWEEP_NEVER || sets == SWEEP_UNREACHED || sets > 4;
+        if (phase <= phase_last && miss) begin
+          if (sets == SWEEP_UNREACHED) begin
+            unreached++;
+          end else begin
+            failed++;
+          end
+        end
+        if (phase <= phase_last && (sets == SWEEP_NEVER ? 1000 : sets) > (worst_sets == SWEEP_NEVER ? 1000 : worst_sets)) begin
+          worst_sets = sets;
+          worst_span = sweep_cycles[lag + SWEEP_LAGS][phase + SWEEP_PHASES];
+          worst_lag = lag;
+          worst_phase = phase;
+        end
+        if (phase > phase_first && (phase > phase_last || sets != run_sets)) begin
+          int last_sets;
+          last_sets = sweep_sets[lag + SWEEP_LAGS][phase - 1 + SWEEP_PHASES];
+          if (last_sets == SWEEP_NEVER || last_sets == SWEEP_UNREACHED || last_sets > 4) begin
+            misses = {misses, $sformatf(" %0d..%0d %s", run_from, phase - 1, last_sets == SWEEP_NEVER ? "never" :
+                                        last_sets == SWEEP_UNREACHED ? "unreached" : $sformatf("%0d sets", last_sets))};
+          end
+        end
+        if (phase == phase_first || sets != run_sets) begin
+          run_from = phase;
+          run_sets = sets;
+        end
+      end
+      $display("JOIN lag %0d: %s", lag, misses == "" ? "every phase within four intervals" : {"phases", misses});
+    end
+    $display("JOIN SWEEP %0d cases in %0d attempts: %0d realigned within four intervals, %0d did not, %0d phases not reached",
+             cases, attempts, cases - failed - unreached, failed, unreached);
+    $display("JOIN WORST %s at lag %0d, phase %0d (%0d cycles from the rise)", worst_sets == SWEEP_NEVER ?
+             $sformatf("never back within %0d sets", SWEEP_GIVE_UP) : $sformatf("%0d intervals", worst_sets), worst_lag,
+             worst_phase, worst_span);
+    if (failed > 0 || unreached > 0) begin
+      fail($sformatf("join sweep: %0d of %0d cases not back in the group within four intervals, %0d not reached", failed, cases,
+                     unreached));
+    end
+  endtask
+
+  // read latency: from the edge at which a lane's SRAM takes a read address to the edge that loads the bus beat
+  // holding that entry's bytes, for the entry that completes the beat. That is the last one read of the group beats
+  // whose bytes the bus beat carries and of the one holding the first present byte after it, which decides its end.
+  longint latency_read_edge [4][int];
+  int latency_next_beat [4] = '{default: -1};
+  int latency_beats = 0;
+  int latency_unknown = 0;
+  int latency_worst = -1;
+  int latency_late = 0;
+  int latency_histogram [16] = '{default: 0};
+  bit latency_worst_eop = 0;
+
+  function automatic bit lane_entry_is(lal_link link, int lane, int beat, logic [79:0] data);
+    if (beat < link.beat_base || beat >= link.beats_end()) begin
+      return 0;
+    end
+    for (int entry_byte = 0; entry_byte < 8; entry_byte++) begin
+      int merged_byte;
+      merged_byte = merged_byte_of(link.coding, lane, entry_byte);
+      if (link.beat_data[beat - link.beat_base][8 * merged_byte +: 8] !== data[8 * entry_byte +: 8] ||
+          link.beat_control[beat - link.beat_base][merged_byte] !== data[64 + entry_byte]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // every read of a lane is the link's next entry, once an entry of eight data bytes has placed the lane
+  function automatic void latency_reads(lal_link link);
+    for (int lane = 0; lane < 4; lane++) begin
+      while (probe_read_edges[lane].size() > 0) begin
+        logic [79:0] data;
+        longint read_at;
+        data = probe_read_data[lane].pop_front();
+        read_at = probe_read_edges[lane].pop_front();
+        if (latency_next_beat[lane] < 0) begin
+          if (data[71:64] != 8'd0) begin
+            continue;
+          end
+          for (int beat = link.beat_base; beat < link.beats_end(); beat++) begin
+            if (lane_entry_is(link, lane, beat, data)) begin
+              latency_next_beat[lane] = beat;
+              break;
+            end
+          end
+          if (latency_next_beat[lane] < 0) begin
+            continue;
+          end
+        end else if (!lane_entry_is(link, lane, latency_next_beat[lane], data)) begin
+          fail($sformatf("latency: lane %0d read %020h, not entry %0d of %s", lane, data, latency_next_beat[lane], link.name));
+        end
+        latency_read_edge[lane][latency_next_beat[lane]] = read_at;
+        if (latency_read_edge[lane].exists(latency_next_beat[lane] - 256)) begin
+          latency_read_edge[lane].delete(latency_next_beat[lane] - 256);
+        end
+        latency_next_beat[lane]++;
+      end
+    end
+  endfunction
+
+  // the beat was loaded at this edge; the scoreboard has just placed it
+  function automatic void latency_beat(logic [31:0] enables, logic eop);
+    lal_link link;
+    int from;
+    int deciding;
+    longint completing;
+    bit known;
+    int latency;
+    link = scoreboard.links[scoreboard.current];
+    latency_reads(link);
+    from = scoreboard.window - 32;
+    deciding = eop && scoreboard.closed_at >= 0 ? scoreboard.closed_at : scoreboard.window;
+    completing = -1;
+    known = 1;
+    for (int bus_byte = 0; bus_byte <= 32; bus_byte++) begin
+      int position;
+      if (bus_byte < 32 && !enables[bus_byte]) begin
+        continue;
+      end
+      position = bus_byte < 32 ? from + bus_byte : deciding;
+      // the merge takes whole group beats, so every lane's entry of the group beat counts
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!latency_read_edge[lane].exists(position / 32)) begin
+          known = 0;
+        end else if (latency_read_edge[lane][position / 32] > completing) begin
+          completing = latency_read_edge[lane][position / 32];
+        end
+      end
+    end
+    if (!known) begin
+      latency_unknown++;
+      return;
+    end
+    latency = int'(core_cycles - completing);
+    latency_beats++;
+    latency_histogram[latency > 15 ? 15 : (latency < 0 ? 0 : latency)]++;
+    latency_late += latency > 6;
+    if (latency > latency_worst) begin
+      latency_worst = latency;
+      latency_worst_eop = eop;
+    end
+  endfunction
+
+  task automatic test_latency();
+    lal_link link;
+    int coding;
+    int min_length;
+    int max_length;
+    int measure;
+    int filler [4];
+    string histogram;
+    if (!$value$plusargs("coding=%d", coding)) begin
+      coding = 1;
+    end
+    if (!$value$plusargs("min_length=%d", min_length)) begin
+      min_length = 94;
+    end
+    if (!$value$plusargs("max_length=%d", max_length)) begin
+      max_length = 300;
+    end
+    if (!$value$plusargs("measure=%d", measure)) begin
+      measure = 20000;
+    end
+    watchdog_ns = 400000.0 + 2.0 * measure * core_period;
+    power_on(20 * core_period, 60.0);
+    read_params();
+    if (!probe_on) begin
+      fail("latency: the run needs the probe top lal_probe_tb");
+    end
+
+    // back-to-back packets at the fastest rate of the coding, with pkt_ready held high
+    link = traffic_link("latency", coding, 0, coding ? 3 : 2, min_length, max_length, 256);
+    if (!$value$plusargs("gap_min=%d", link.gap_min)) begin
+      link.gap_min = 0;
+    end
+    if (!$value$plusargs("gap_max=%d", link.gap_max)) begin
+      link.gap_max = link.gap_min;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 3);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    wait_packets(2, 20000);
+    probe_reads_on = 1;
+    cycles(8);
+    latency_on = 1;
+    for (int cycle = 0; cycle < measure; cycle++) begin
+      cycles(1);
+      if (!pkt_ready) begin
+        fail("latency: pkt_ready fell during the measurement");
+      end
+    end
+    latency_on = 0;
+    probe_reads_on = 0;
+
+    histogram = "";
+    for (int latency = 0; latency < 16; latency++) begin
+      if (latency_histogram[latency] > 0) begin
+        histogram = {histogram, $sformatf(" %0d%s:%0d", latency, latency == 15 ? "+" : "", latency_histogram[latency])};
+      end
+    end
+    $display("LATENCY %s lengths %0d-%0d: %0d beats in %0d cycles, worst %0d cycles (%s), %0d over 6, %0d not placed;%s",
+             coding ? "64b/66b" : "8b/10b", min_length, max_length, latency_beats, measure, latency_worst,
+             latency_worst_eop ? "last beat" : "inner beat", latency_late, latency_unknown, histogram);
+    drain(link, 300);
+    // the measurement itself must have run: beats placed, and none left unplaced
+    if (latency_beats < measure / 20 || latency_unknown > latency_beats / 100) begin
+      fail($sformatf("latency: only %0d beats placed and %0d not placed in %0d cycles", latency_beats, latency_unknown, measure));
+    end
+  endtask

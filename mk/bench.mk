@@ -1,0 +1,99 @@
+# bench runs outside CI, on the RTL: restart and rejoin over many seeds
+BENCH ?= build/bench
+BENCH_SEEDS ?= $(shell seq 1 50)
+BENCH_SEED_TESTS ?= restart rejoin
+BENCH_JOBS ?= 8
+BENCH_SRAM_MODELS = $(foreach m,$(SRAMS),$(SRAM_DIR)/verilog/$(m).v) $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_FILES = $(abspath $(RTL_lal_top) $(call design_key,lal_top,["bench"]["files"])) $(BENCH_SRAM_MODELS)
+
+# a seed passes when the run exits cleanly and its last line is BENCH PASS. The lane writer's overrun
+# assertion fires in the first nanosecond, before rst_n falls, on flops that are still unknown: such
+# messages are counted apart, and any later one fails the seed.
+define bench_verdict
+status=PASS; \
+if [ $$rc -ne 0 ] || [ "$$(tail -n 1 $(1))" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(1); then status=FAIL; fi; \
+late=$$(awk '/immediate assertion failed|ProcAssertFail/ { pending = 1; next } \
+  pending && /Time:/ { if ($$2 + 0 >= 1000) late++; pending = 0 } END { print late + 0 }' $(1)); \
+if [ $$late -ne 0 ]; then status=FAIL; fi; \
+first_line=; \
+if [ $$status = FAIL ]; then first_line=$$(grep -m 1 -E 'BENCH FAIL|ERROR|%Error|assertion failed' $(1) || tail -n 1 $(1)); fi; \
+echo "$(2): $$status$${first_line:+ ($$first_line)}"
+endef
+
+.PHONY: bench-seeds
+bench-seeds:
+	rm -rf $(BENCH)/seeds
+	mkdir -p $(BENCH)/seeds
+	$(call sim_list,$(BENCH)/seeds/files.f,$(BENCH_FILES),$(abspath tb),rtl)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(BENCH_JOBS) TOOL_THREADS=1 \
+	  $(foreach test,$(BENCH_SEED_TESTS),$(foreach seed,$(BENCH_SEEDS),$(BENCH)/seeds/$(test)-$(seed).verdict)); \
+	echo "wall time $$(( $$(date +%s) - start )) s for $(words $(BENCH_SEEDS)) seeds of $(BENCH_SEED_TESTS), $(BENCH_JOBS) jobs of 1 thread"; \
+	failed=0; \
+	for test in $(BENCH_SEED_TESTS); do \
+	  passed=$$(cat $(BENCH)/seeds/$$test-*.verdict | grep -c ': PASS' || true); \
+	  echo "$$test: $$passed of $(words $(BENCH_SEEDS)) seeds pass"; \
+	  failed=$$(( failed + $(words $(BENCH_SEEDS)) - passed )); \
+	done; \
+	test $$failed -eq 0
+
+$(BENCH)/seeds/%.verdict:
+	@test=$(firstword $(subst -, ,$*)); seed=$(lastword $(subst -, ,$*)); \
+	rc=0; ( $(call simulate,$(BENCH)/seeds/files.f,lal_tb,$(BENCH)/seeds/$*.log,+test=$$test +seed=$$seed) ) > /dev/null || rc=$$?; \
+	$(call bench_verdict,$(BENCH)/seeds/$*.log,$$test seed $$seed) | tee $@
+
+# the same bench with the probe top, for runs that measure inside the design
+BENCH_PROBE_FILES = $(BENCH_FILES) $(abspath tb/lal_probe_tb.sv)
+
+$(BENCH)/probe/files.f: FORCE
+	mkdir -p $(@D)
+	$(call sim_list,$@,$(BENCH_PROBE_FILES),$(abspath tb),rtl)
+
+# a restarted lane's lane_up rise at every phase from 40 cycles before to 40 after a set of the group, with the
+# lane 1 to 31 entries behind and ahead, at 5.15625 Gbaud; the full sweep runs in four parts side by side
+BENCH_JOIN_PARTS ?= -31:-16 -15:-1 1:15 16:31
+BENCH_JOIN_CI_PARTS ?= -2:2:1 -31:31:10
+
+.PHONY: bench-join-phase bench-join-phase-ci
+bench-join-phase: $(BENCH)/probe/files.f
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BENCH_JOIN_RUN="$(BENCH_JOIN_PARTS)" bench-join-run
+
+bench-join-phase-ci: $(BENCH)/probe/files.f
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BENCH_JOIN_RUN="$(BENCH_JOIN_CI_PARTS)" bench-join-run
+
+bench-join-run:
+	rm -rf $(BENCH)/join
+	mkdir -p $(BENCH)/join
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(BENCH_JOBS) TOOL_THREADS=1 \
+	  $(foreach part,$(BENCH_JOIN_RUN),$(BENCH)/join/lags$(part).verdict); \
+	echo "wall time $$(( $$(date +%s) - start )) s"; \
+	grep -h -E '^JOIN' $(BENCH)/join/*.log | grep -v 'every phase'; \
+	! grep -q ': FAIL' $(BENCH)/join/*.verdict
+
+$(BENCH)/join/lags%.verdict:
+	@lag_first=$(word 1,$(subst :, ,$*)); lag_last=$(word 2,$(subst :, ,$*)); \
+	lag_step=$(or $(word 3,$(subst :, ,$*)),1); \
+	rc=0; ( $(call simulate,$(BENCH)/probe/files.f,lal_probe_tb,$(BENCH)/join/lags$*.log,+test=joinphase +seed=1 \
+	  +lag_first=$$lag_first +lag_last=$$lag_last +lag_step=$$lag_step) ) > /dev/null || rc=$$?; \
+	$(call bench_verdict,$(BENCH)/join/lags$*.log,join sweep lags $$lag_first to $$lag_last step $$lag_step) | tee $@
+
+# read latency by packet length with pkt_ready high, back-to-back packets, both codings. A beat later than 6
+# cycles is printed, not failed (packets under 94 data bytes, design review row R8); a run fails only when the
+# measurement did not run or the scoreboard fails. 64b/66b packets carry at least the 7 data bytes of the start block.
+BENCH_LATENCY_BANDS ?= 1:7:31 1:32:63 1:64:93 1:94:300 0:1:31 0:32:63 0:64:93 0:94:300
+
+.PHONY: bench-latency
+bench-latency: $(BENCH)/probe/files.f
+	rm -rf $(BENCH)/latency
+	mkdir -p $(BENCH)/latency
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(BENCH_JOBS) TOOL_THREADS=1 \
+	  $(foreach band,$(BENCH_LATENCY_BANDS),$(BENCH)/latency/band$(band).verdict); \
+	grep -h '^LATENCY' $(BENCH)/latency/*.log; \
+	! grep -q ': FAIL' $(BENCH)/latency/*.verdict
+
+$(BENCH)/latency/band%.verdict:
+	@coding=$(word 1,$(subst :, ,$*)); shortest=$(word 2,$(subst :, ,$*)); longest=$(word 3,$(subst :, ,$*)); \
+	rc=0; ( $(call simulate,$(BENCH)/probe/files.f,lal_probe_tb,$(BENCH)/latency/band$*.log,+test=latency +seed=1 \
+	  +coding=$$coding +min_length=$$shortest +max_length=$$longest +measure=20000) ) > /dev/null || rc=$$?; \
+	$(call bench_verdict,$(BENCH)/latency/band$*.log,latency coding $$coding lengths $$shortest to $$longest) | tee $@

@@ -1,0 +1,157 @@
+restart-seeds-1: restart and rejoin runs over 50 seeds, and the join sweep
+==========================================================================
+
+The restart and rejoin runs of the top-level testbench were repeated on the
+RTL for seeds 1 to 50 in the four-state simulator, eight runs side by side
+with one simulation thread each. The RTL is that of commit b0c725e, and the
+bench is the one committed with this record. The command was::
+
+   make bench-seeds
+
+with ``BENCH`` pointing at a build folder of its own. A seed passes when the
+simulator exits cleanly, the last line is ``BENCH PASS`` and no assertion
+fires after the resets are applied. The whole set took 75 s of wall time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench before
+     - Bench after
+   * - restart, seeds 1 to 50
+     - 29 pass
+     - 50 pass
+   * - rejoin, seeds 1 to 50
+     - 24 pass
+     - 48 pass
+
+Causes and fixes on the bench side
+----------------------------------
+
+Power-up order. The bench started the lane clocks at power-up and applied
+``rst_n`` only 1 ns later, so in about half of the seeds a lane clock edge
+came first. The lane flops were still unknown at that edge, and the lane
+writer's overrun assertion fired on them::
+
+   ERROR: rtl/lane/lal_writer.sv:52: [ProcAssertFail] immediate assertion failed
+          Time: 915  Scope: lal_tb.dut.u_lane3.u_writer.pending_slot_overrun
+
+The simulator exits non-zero on such a message, so 21 restart seeds and 25
+rejoin seeds failed although their traffic passed. The resets now fall 1 ps
+after power-up, before the earliest lane clock edge (8 ps), and the reset
+lengths are unchanged. Sign-off's two-state runs never showed this.
+
+Scoreboard re-arming. The rejoin run moves every lane from the 1.0625 Gbaud
+link to the 64b/66b link. The last beat of the old link's open packet can
+wait in the rotator until the new group delivers its first present byte.
+When that beat finally came out, it carried lane 0's bytes of the old link,
+and the scoreboard, re-armed for lane 0 by the move, made lane 0 strict on
+the old link again. The next missing byte then failed the run (seeds 27, 42
+and 50)::
+
+   BENCH FAIL: rejoin-1g: data of lane 0 lost at beat 1743 while the lane kept running
+
+Only the link that a lane is now attached to is re-armed.
+
+Lane placement. ``attach()`` placed a restarted lane at the link's time
+minus its filler. The lanes already on the link drift from that time by
+their clock offsets, so a restarted lane could land a few entries away
+from the skew that the test asked for. It is now placed behind the lanes
+already attached, and a lane placed behind them receives the real units it
+would have carried instead of idles. This changed no verdict in these 100
+seeds, because the drift in these runs stays under 4 units.
+
+Failing seeds on the design
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - First failing line
+     - Diagnosis
+   * - rejoin 27
+     - ``lal_output.sv:168: [ProcAssertFail] concurrent assertion failed``
+       (``dut.u_output.read_latency``, at 269,539 ns)
+     - design, listed
+   * - rejoin 47
+     - the same assertion, at 263,149 ns
+     - design, listed
+
+Both fire in the section in which each lane clock stops with its lock held,
+in 64b/66b with packets of 64 to 600 bytes, and both runs go on to
+``BENCH PASS``. The specification puts beats delayed by a member that leaves
+the group outside the read-latency bound, but the RTL's exemption evidently
+misses beats delayed during the 17 to 19 cycles in which a stopped lane is
+still a member. This was reasoned from the section and the RTL, not traced
+in a waveform. Five seeds of the old bench (1, 5, 28, 33 and 44) showed the
+same assertion in the same section, so it depends on the clock phases and
+was not brought in by the bench changes.
+
+Join sweep
+----------
+
+A directed case in its own run (``+test=joinphase``) restarts lane 1 at
+5.15625 Gbaud with align sets every 128 entries. Its ``lane_up`` rise is put
+at every core-cycle phase from 40 cycles before to 40 cycles after the set
+that the group presents, with the lane 1 to 31 entries behind and 1 to 31
+entries ahead of the group. The other three lanes run in phase on one
+transmit clock, and lane 1 is placed to the bit. The set is taken where the
+group presents it, because a group that waits for the lane pops it later.
+A case passes when lane 1 is back in the group within four sets after the
+rise, with the scoreboard strict on the three running lanes throughout.
+The run reads ``lane_up``, the group mask and the deskew heads from inside
+the design, so it runs on the probe top ``lal_probe_tb`` and is not one of
+sign-off's runs. The command was::
+
+   make bench-join-phase
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lags
+     - Cases
+     - Attempts
+     - Realigned within four sets
+     - Worst
+   * - 31 to 16 ahead
+     - 1,296
+     - 1,881
+     - 1,296
+     - 4 sets, 666 cycles (27 ahead, phase -12)
+   * - 15 to 1 ahead
+     - 1,215
+     - 1,856
+     - 1,215
+     - 3 sets (15 ahead, phase -40)
+   * - 1 to 15 behind
+     - 1,215
+     - 1,886
+     - 1,215
+     - 3 sets (1 behind, phase -40)
+   * - 16 to 31 behind
+     - 1,296
+     - 2,034
+     - 1,296
+     - 3 sets (16 behind, phase -39)
+
+The run prints a lag as a negative number when the lane is ahead. All 5,022
+cases realigned, so counterexample D5 was not seen in this setting. The
+sweep holds ``pkt_ready`` high and sends packets of 1,010 bytes, 127 blocks
+each, so that a set follows every packet and the sets are 128 entries apart.
+The attempts, timed from that spacing, landed within 3 cycles of the phase
+they aimed at. The group's backlog stays small. D5
+is described for a group with a backlog, which this sweep does not build.
+The four parts took 24 s together. ``make bench-join-phase-ci`` runs lags
+-2 to 2 at every phase, and every tenth lag from -31, in 10 s.
+
+Not covered
+-----------
+
+The seeds ran in the four-state simulator only. Sign-off's simulator gives
+other results for the same seeds, because the clock phases fall
+differently. In a trial of seeds 1 to 400 there, the read-latency assertion
+fired in 5 restart seeds and 8 of the first 40 rejoin seeds. Restart seed
+50 also failed there with
+``a packet starts with bytes that match no data sent after the last
+delivered byte``, which was not diagnosed. Both trials ran on the old bench.
