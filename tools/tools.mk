@@ -60,5 +60,5 @@ sim_list = { $(if $(filter netlist,$(4)),echo -nospecify;) echo +define+FUNCTION
 # $(call simulate,LIST,TOP,LOG,PLUSARGS): one four-state run from X, which
 # exits non-zero on an error or a fatal of the testbench
 SIM_SEED ?= 1
-simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(TOOL_THREADS) $(4) > $(3) 2>&1 \
+simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) $(4) > $(3) 2>&1 \
   || { tail -40 $(3); exit 1; }
