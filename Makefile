@@ -162,8 +162,8 @@ $(LANE)/place/floorplan.pass: $(call content,$(LANE)/place/lal_lane.def scripts/
 
 # checks of every landing; every step runs, also after one has failed
 SIGNOFF := signoff
-CI_STEPS := ci-lane-bench ci-top-bench ci-lane-place ci-lane-early ci-top-early ci-lane-floorplan ci-top-floorplan \
-  ci-lane-equiv
+CI_STEPS := ci-lane-bench ci-top-bench ci-join-phase ci-lane-place ci-lane-early ci-top-early ci-lane-floorplan \
+  ci-top-floorplan ci-lane-equiv
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -177,6 +177,9 @@ ci-lane-bench:
 	$(SIGNOFF) run signoff/lal_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-lal_lane-bench
 ci-top-bench:
 	$(SIGNOFF) run signoff/lal_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-lal_top-bench
+
+# a restarted lane's lane_up at a subset of the phases and lags round the group's align pop at 5.15625 Gbaud
+ci-join-phase: bench-join-phase-ci
 ci-lane-place: $(LANE)/place/lal_lane.def $(LANE)/place/timing.txt
 ci-lane-early: $(LANE)/place/lal_lane.def
 	$(SIGNOFF) run signoff/lal_lane.toml --early $(call unstamp,$<) --out build/signoff/ci-lal_lane-early
@@ -200,9 +203,10 @@ model:
 
 # full rebuild of both levels, sign-off of each and the project's own checks
 # on the result, outside CI; every step runs, also after one has failed
-PROJECT_CHECKS := gatesim layout-checks flat-reports handoff
+PROJECT_CHECKS := gatesim restart-netlist layout-checks flat-reports handoff
+SIGNOFF_RUN ?= make-signoff
 signoff:
-	rm -rf build/lal_lane build/lal_top build/gatesim build/layoutcheck build/flat build/handoff
+	rm -rf build/lal_lane build/lal_top build/gatesim build/restart-netlist build/layoutcheck build/flat build/handoff
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory $(TOP_FINAL_TARGET)
@@ -214,16 +218,18 @@ signoff:
 	  echo "== sign-off $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || { failed=$$((failed + 1)); echo "== $$level FAILED"; }; \
 	done; \
+	commit=$$(git rev-parse --short HEAD); \
 	for check in $(PROJECT_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== $$check FAILED"; }; \
+	  $(MAKE) --no-print-directory $$check RESET_REPORT_RUN=$(SIGNOFF_RUN) RESET_REPORT_COMMIT=$$commit \
+	    || { failed=$$((failed + 1)); echo "== $$check FAILED"; }; \
 	done; \
 	echo "$$failed failed"; test $$failed -eq 0
 
 clean-lane:
 	rm -rf $(LANE)
 
-include mk/handoff.mk mk/gatesim.mk
+include mk/handoff.mk mk/gatesim.mk mk/bench.mk
 
 # read latency stages and floorplan use of the final layouts, on inputs given
 # as variables so that they can run on a rebuilt layout
