@@ -1,7 +1,9 @@
 read-latency-sweep-1: read latency by packet length
 ===================================================
 
-The read latency was measured on the RTL of commit b0c725e in the
+The read latency was measured on the RTL of commit b0c725e, and the rows
+of packets under 64 data bytes again on the RTL of commit de6ae7d with the
+bench committed with this record, in the
 four-state simulator, with back-to-back packets (no idle between them) and
 ``pkt_ready`` held high, at 5.15625 Gbaud in 64b/66b and at 2.5 Gbaud, the
 fastest 8b/10b rate. The command was::
@@ -31,16 +33,16 @@ beat's end. The bound is 6 cycles.
      - Cycles (beats)
    * - 64b/66b
      - 7 to 31
-     - no figure
-     -
-     -
-     - the run fails, see below
+     - 1,073 in 1,835 cycles, then lane 3 overflows
+     - 10
+     - 336
+     - 5 (350), 6 (387), 7 (235), 8 (84), 9 (15), 10 (2)
    * - 64b/66b
      - 32 to 63
-     - 3,254 in 5,000 cycles
+     - 4,383 in 6,744 cycles, then lane 3 overflows
      - 8
-     - 182
-     - 5 (1,902), 6 (1,170), 7 (177), 8 (5)
+     - 239
+     - 5 (2,574), 6 (1,570), 7 (231), 8 (8)
    * - 64b/66b
      - 64 to 93
      - 13,177
@@ -55,10 +57,10 @@ beat's end. The bound is 6 cycles.
      - 5 (10,970), 6 (1,317)
    * - 8b/10b
      - 1 to 31
-     - no figure
-     -
-     -
-     - the run fails, see below
+     - 8,302
+     - 10
+     - 1,094
+     - 5 (4,169), 6 (3,039), 7 (913), 8 (160), 9 (20), 10 (1)
    * - 8b/10b
      - 32 to 63
      - 5,939
@@ -93,20 +95,52 @@ reads, and when the scoreboard fails. Between 0 and 2 beats a run were not
 placed. Reads made before the measurement began are not recorded, which
 is the likely cause.
 
-Runs that failed
-----------------
+Short packets
+-------------
 
-Back-to-back packets shorter than 32 data bytes fail the scoreboard in both
-codings before any figure is printed, so the shortest band has no figure::
+The 8b/10b run of 1 to 31 bytes first failed in the scoreboard, which was
+wrong. The bus beat at 1,688.091 ns carried the 4-byte packet
+``74 42 ec 60`` (merged positions 1,124 to 1,127), which the link had sent
+between the END of lane 2 at position 1,122 and the START of lane 0 at
+1,128. The beat before it had closed the 14-byte packet ending at 1,121.
+Lane 2 had no byte of its new entry delivered yet, so the scoreboard took
+its END as a tentative close, but then took lane 0's START at 1,128 as the
+close, because lane 0 was known to be present. Its cursor moved past the
+next packet, which it then could not place::
 
-   64b/66b, 7 to 31 bytes:  BENCH FAIL: latency: data of lane 3 lost at beat 1241 while the lane kept running (at 19505.751 ns)
-   8b/10b, 1 to 31 bytes:   BENCH FAIL: a packet starts with bytes that match no data sent after the last delivered byte (first enabled byte 0 = 74) (at 1688.091 ns)
+   BENCH FAIL: a packet starts with bytes that match no data sent after the last delivered byte (first enabled byte 0 = 74) (at 1688.091 ns)
 
-The 20,000-cycle run of 64b/66b packets of 32 to 63 bytes failed in the same
-way at 56,434 ns, so its row is from a run of 5,000 measured cycles. With
-idles of 4 to 24 symbols between packets, the 8b/10b band of 1 to 31 bytes
-passed the scoreboard (worst 7 cycles, 28 of 931 beats over 6), but 229
-beats could not be placed on their reads, so that figure is not taken. It
-was not found whether these failures are in the design or in the bench's
-scoreboard, which has not been run on packets this short and this close
-before.
+The design was right by the framing rules (``CODE_END`` closes the open
+packet, and every data byte of a group lane is delivered once and in
+order). A control byte of a present lane that follows a tentative close,
+with no data byte delivered between them, now confirms the first tentative
+close. The run then passes, with the figure in the table.
+
+The 64b/66b runs of 7 to 31 and of 32 to 63 bytes fail in the design, but
+they break no rule of the specification. The group reads fewer beats than
+the links send, the buffers fill, and the full-buffer rule takes the first full
+lane down, as the specification requires. The specification sets a
+throughput only for the workload of 1,024 to 2,048 bytes, so the lost data
+is a limit of the design for short packets at 5.15625 Gbaud and not a
+fault. The likely cause is that with packets this short most group beats
+hold a close and a start, so the rotator takes a second step and the
+readers skip a read. That was reasoned from the rates below, not traced
+beat by beat. The run prints the rates up to the lane's fall::
+
+   LATENCY RATE 586 group beats sent and 455 read per 1000 cycles over 1835 cycles   (7 to 31 bytes)
+   LATENCY RATE 587 group beats sent and 550 read per 1000 cycles over 6744 cycles   (32 to 63 bytes)
+
+The scoreboard used to report the loss as ``data of lane 3 lost while the
+lane kept running``, which hid the cause. The run now watches
+``lane_up`` during the measurement. When a lane falls it stops measuring,
+prints the figure of the cycles measured, releases every lane from the
+strict check and fails with the lane's counts::
+
+   BENCH FAIL: latency: lane 3 went down after 1835 measured cycles, with 1 overflows, 1 alignment losses and 1 restarts counted
+   BENCH FAIL: latency: lane 3 went down after 6744 measured cycles, with 1 overflows, 1 alignment losses and 1 restarts counted
+
+Both 64b/66b rows are therefore figures over the cycles before the
+overflow, and both runs stay failing in ``make bench-latency``. No run with
+idles between packets was made to find the longest back-to-back length at
+which the design keeps up. The 8b/10b run at 2.5 Gbaud offers 235 group
+beats per 1,000 cycles and keeps up.

@@ -73,20 +73,69 @@ Failing seeds on the design
    * - rejoin 27
      - ``lal_output.sv:168: [ProcAssertFail] concurrent assertion failed``
        (``dut.u_output.read_latency``, at 269,539 ns)
-     - design, listed
+     - design, listed: the exemption misses a beat delayed by a leave
    * - rejoin 47
      - the same assertion, at 263,149 ns
-     - design, listed
+     - the same
 
 Both fire in the section in which each lane clock stops with its lock held,
 in 64b/66b with packets of 64 to 600 bytes, and both runs go on to
-``BENCH PASS``. The specification puts beats delayed by a member that leaves
-the group outside the read-latency bound, but the RTL's exemption evidently
-misses beats delayed during the 17 to 19 cycles in which a stopped lane is
-still a member. This was reasoned from the section and the RTL, not traced
-in a waveform. Five seeds of the old bench (1, 5, 28, 33 and 44) showed the
-same assertion in the same section, so it depends on the clock phases and
-was not brought in by the bench changes.
+``BENCH PASS``. They were traced on the RTL of commit de6ae7d (the deskew
+and rotator of commit 67bb44e) in the four-state simulator, with the same
+seeds and the same result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rejoin seed 27
+     - Rejoin seed 47
+   * - stopped lane
+     - 1
+     - 3
+   * - group holds with that lane's head empty
+     - core cycles 35,832 to 35,842
+     - 34,980 to 34,990
+   * - ``lane_up`` falls, lane leaves the group
+     - 35,842, group 1101 from 35,843
+     - 34,990, group 0111 from 34,991
+   * - beats read before the leave, complete when it leaves
+     - 4 (every skid entry of the other lanes)
+     - 4
+   * - second rotator step of one of them
+     - merge step at 35,845
+     - 34,995
+   * - second step of a beat read after the leave
+     - 35,850
+     - 35,000
+   * - assertion fires (age 7)
+     - 269,539.395 ns, cycle 35,852, and again at 35,853
+     - 263,149.095 ns, cycle 35,002, and again at 35,003
+
+While the stopped lane is still a member the group holds, and the other
+lanes fill their skid FIFOs with the next four group beats. Those beats
+become complete when the lane leaves, not when an entry arrives. Deskew
+finds a complete beat that holds a data byte and a control byte only at an
+arrival (``boundary`` in ``lal_deskew``), so none of them makes the group
+skip a read. After the leave the readers empty their backlog with a read in
+every cycle. One of the four beats needs a second rotator step, and so does
+a beat read two to three cycles after the leave, and the cycle of the first
+step is never paid back before the second. The late beat is that second
+one. The assertion's exemption marks only the entries held in the cycle of
+the leave and those arriving in the two cycles after it.
+
+The specification puts beats read "when a member leaves the group" outside
+the bound (section Read latency, the sentence that begins "Outside the
+bound are beats read while pkt_ready is low"). The late beat was read after
+the leave, and it is late only because of beats that the leave completed,
+whose read skip the pacing rule cannot take. That is a consequence of the
+leave, and the assertion's exemption is too narrow for it. The
+specification does not say how long after a leave the exemption lasts, so
+the RTL's author has to settle either a longer exemption or a read skip for
+a beat that a leave completes. The bench is unchanged for this, and both
+seeds stay failing in ``make bench-seeds``. Five seeds of the old bench
+(1, 5, 28, 33 and 44) showed the same assertion in the same section. They
+were not traced.
 
 Join sweep
 ----------

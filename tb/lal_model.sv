@@ -1163,10 +1163,12 @@ package lal_model_pkg;
             fail($sformatf("%s: control byte %02h at position %0d delivered on bus byte %0d", link.name, value, position, bus_byte));
           end
           // a control byte closes the packet only if its lane is present; a lane not yet seen in this beat closes it
-          // tentatively, and a later data byte of the packet shows that the lane had left
+          // tentatively, and a later data byte of the packet shows that the lane had left. A present lane's control
+          // byte after a tentative one, with no data byte delivered between, confirms the first tentative close,
+          // because the packet had already ended there and the next one can start before this byte.
           if (closed_at < 0 && position > first_position && link.lane_in[lane]) begin
             if (link.entry_beat[lane] == position / 32 && link.entry_delivered[lane]) begin
-              closed_at = position;
+              closed_at = tentative_position.size() > 0 ? tentative_position[0] : position;
             end else begin
               tentative_position.push_back(position);
               tentative_lane.push_back(lane);

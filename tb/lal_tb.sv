@@ -237,6 +237,7 @@ module lal_tb;
   longint probe_sets = 0;
   longint probe_issued [4][$];
   longint probe_read_edges [4][$];
+  longint probe_reads [4] = '{default: 0};
   logic [79:0] probe_read_data [4][$];
 
   // sampled between edges: a level seen after edge n was loaded at edge n, and a set that the group presents or a
@@ -266,6 +267,7 @@ module lal_tb;
     end
     if (valid && probe_issued[lane].size() > 0) begin
       issued = probe_issued[lane].pop_front();
+      probe_reads[lane]++;
       if (probe_reads_on) begin
         probe_read_edges[lane].push_back(issued);
         probe_read_data[lane].push_back(data);

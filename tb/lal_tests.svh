@@ -2357,7 +2357,11 @@
     int min_length;
     int max_length;
     int measure;
+    int measured;
     int filler [4];
+    int down;
+    longint start_reads;
+    longint start_beats;
     string histogram;
     if (!$value$plusargs("coding=%d", coding)) begin
       coding = 1;
@@ -2394,14 +2398,32 @@
     probe_reads_on = 1;
     cycles(8);
     latency_on = 1;
+    start_reads = probe_reads[0];
+    start_beats = link.beats_end();
+    measured = measure;
+    down = -1;
     for (int cycle = 0; cycle < measure; cycle++) begin
       cycles(1);
       if (!pkt_ready) begin
         fail("latency: pkt_ready fell during the measurement");
       end
+      // a lane that goes down has lost its data, and the others, as full, can follow while the counts are read, so
+      // the scoreboard holds no lane to the link from here; the run still fails
+      if (probe_lane_up != 4'hF) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          scoreboard.allow_leave(lane);
+          if (!probe_lane_up[lane] && down < 0) begin
+            down = lane;
+          end
+        end
+        measured = cycle + 1;
+        break;
+      end
     end
     latency_on = 0;
     probe_reads_on = 0;
+    $display("LATENCY RATE %0d group beats sent and %0d read per 1000 cycles over %0d cycles",
+             (link.beats_end() - start_beats) * 1000 / measured, (probe_reads[0] - start_reads) * 1000 / measured, measured);
 
     histogram = "";
     for (int latency = 0; latency < 16; latency++) begin
@@ -2410,8 +2432,19 @@
       end
     end
     $display("LATENCY %s lengths %0d-%0d: %0d beats in %0d cycles, worst %0d cycles (%s), %0d over 6, %0d not placed;%s",
-             coding ? "64b/66b" : "8b/10b", min_length, max_length, latency_beats, measure, latency_worst,
+             coding ? "64b/66b" : "8b/10b", min_length, max_length, latency_beats, measured, latency_worst,
              latency_worst_eop ? "last beat" : "inner beat", latency_late, latency_unknown, histogram);
+    if (down >= 0) begin
+      int code_errors;
+      int disparity_errors;
+      int restarts;
+      int losses;
+      int parity_errors;
+      int overflows;
+      read_counts(down, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      fail($sformatf("latency: lane %0d went down after %0d measured cycles, with %0d overflows, %0d alignment losses and %0d restarts counted",
+                     down, measured, overflows, losses, restarts));
+    end
     drain(link, 300);
     // the measurement itself must have run: beats placed, and none left unplaced
     if (latency_beats < measure / 20 || latency_unknown > latency_beats / 100) begin
