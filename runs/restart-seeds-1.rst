@@ -204,3 +204,9 @@ fired in 5 restart seeds and 8 of the first 40 rejoin seeds. Restart seed
 50 also failed there with
 ``a packet starts with bytes that match no data sent after the last
 delivered byte``, which was not diagnosed. Both trials ran on the old bench.
+On the bench of this record and the RTL of commit de6ae7d, restart seed 50
+passes in sign-off's simulator (5,787 beats, 368 packets, ``BENCH PASS``),
+run with the bench command of sign-off's own run and ``+seed=50`` added.
+The failure on the old bench was not reproduced, so whether the scoreboard
+correction of this record is what removed it is not known, and the other
+seeds of that trial were not repeated.
