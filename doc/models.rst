@@ -21,21 +21,29 @@ explicit-state model checker.
      - one lane, two-entry buffer
      - 5,335,119
      - about 190 s
-   * - ``model/deskew.m``
+   * - ``model/deskew.m`` at up to two entries in consecutive cycles
      - readers, deskew states, lane buffers, restarts
      - two lanes, 24-entry buffers
-     - 639,087
-     - about 125 s
+     - 889,326
+     - about 100 s
+   * - ``model/deskew.m`` at up to three entries in consecutive cycles
+     - as above, the 0.75 stress rate
+     - as above
+     - 1,145,637
+     - about 136 s
 
 Running
 -------
 
 ``make model`` runs ``model/run_models.sh``, which takes an output folder as
-its argument (default ``/var/cache/hauerite-build/model``). For each model it
-generates the verifier with Rumur, compiles it with ``cc -O2 -mcx16`` and runs
-it with a limit of 300 s (``MODEL_TIME_LIMIT`` changes the limit). A model
-passes only when its verifier exits 0, prints ``No error found`` and finishes
-inside the limit. A missing tool, a generation or compile failure, an error, an
+its argument (default ``/var/cache/hauerite-build/model``). It makes three
+runs: ``handshake``, ``deskew`` and ``deskew_stress``. The last checks the
+deskew model with ``LINE_RUN`` set to 3, from a copy that the script writes
+into the output folder, and fails if that constant is not found. For each run
+it generates the verifier with Rumur (two threads), compiles it with ``cc -O2
+-mcx16`` and runs it with a limit of 300 s (``MODEL_TIME_LIMIT`` changes the
+limit). The runs follow one another. A run passes only when its verifier
+exits 0, prints ``No error found`` and finishes inside the limit. A missing tool, a generation or compile failure, an error, an
 unhit cover or a time-out fails the run, and the script exits non-zero after a
 line ``models: N passed, N failed``. The script installs nothing. Rumur comes
 from the Debian package ``rumur``. The models are not part of CI.
@@ -53,6 +61,16 @@ or GROUP only) put back into the deskew model it printed::
 
 With ``MODEL_TIME_LIMIT=3`` on the real models it printed ``FAIL (not
 finished in 3 s)`` for both and exited 1.
+
+The script with its three runs was seen to fail on another broken copy, with
+the handshake model removed, a late joiner that discards one entry too few,
+and the ``LINE_RUN`` line written with a space before its colon::
+
+   model handshake: FAIL (missing)
+   model deskew: FAIL (verifier exit 1)
+     Assertion failed: .../deskew.m:267.7-79: group skipped or repeated a stream position
+   model deskew_stress: FAIL (setting failed)
+   models: 0 passed, 3 failed
 
 Handshake model
 ---------------
@@ -211,18 +229,21 @@ Contents
 One rule firing is one clk_core cycle. The model has two lanes, each with a
 lane buffer, the read port, the reader pipeline (``rd_pop`` flop, SRAM,
 ``rd_data`` register, four-entry skid FIFO bypassed when empty, pops by
-credit) and its deskew state OFF, ACQUIRE, HOLD or GROUP. It holds the join
-rule, the group wait for a late lane, group forming when the group is empty,
-the alignment check, the full-buffer fault, lanes leaving when their clock
-stops, lock-step pops under a downstream credit that can drop in any cycle,
-and restarts at any time with a new skew. No stall or bypass beyond those of
-the plan is modelled.
+credit) and its deskew state OFF, ACQUIRE, HOLD or GROUP. It holds the join at
+an align set, the late join of a holder whose set the group has passed, the
+group wait for a late lane, group forming when the group is empty, the
+alignment check, the full-buffer fault, lanes leaving when their clock stops,
+lock-step pops under a downstream credit that can drop in any cycle, and
+restarts at any time with a new skew. No stall or bypass beyond those of the
+specification is modelled.
 
 One transmitter feeds both lanes and a group runs at one rate, so a sent
 entry is written to every up lane in the cycle it is sent, and a lane lags
 the transmitter by its skew (0 or 1 entry) until it restarts. Each entry's
 stream position is kept relative to the transmitter, which makes the state
-independent of the absolute position. The sizes are scaled:
+independent of the absolute position. The group's set distance P and each
+lane's discard count are counters, as in the specification, and not derived
+from the positions. The sizes are scaled:
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +257,15 @@ independent of the absolute position. The sizes are scaled:
    * - align set spacing (minimum)
      - 128 entries
      - 12 entries
-   * - skew tolerance
+   * - skew tolerance, late-join limit of P
      - 32 entries
      - 6 entries
+   * - passed-set margin
+     - 36 entries
+     - 2 entries
+   * - set distance P
+     - stops at 127
+     - up to 12
    * - reader pipeline and skid FIFO
      - 3 stages, 4 entries
      - 3 stages, 4 entries
@@ -246,14 +273,24 @@ independent of the absolute position. The sizes are scaled:
      - 2 to 3 cycles each way
      - 1 cycle each way
    * - line rate
-     - up to 0.97 entries a cycle
-     - up to 0.5 entries a cycle
+     - up to 0.587 entries a cycle
+     - at most 2 (``deskew``) or 3 (``deskew_stress``) entries in
+       consecutive cycles
 
 The buffer keeps twice the spacing. The tolerance is half the spacing rather
 than a quarter, because it must exceed what the reader pipeline holds behind
 an align entry (up to five entries) before the group wait can hold the group
 at all. With a tolerance of 4 the group never waited. Neighbouring sets stay
 apart: 12 entries less skew and noise is still over 6.
+
+The line rate is modelled as a bound, not as a fixed pattern. At 5.15625 Gbaud
+a 66-bit block arrives every 1.65 edges of the 40-bit lane clock, so blocks
+are one or two lane clock edges apart and never two single edges in a row,
+and the lane clock (128.9 MHz) is slower than clk_core. A lane therefore never
+writes three entries in consecutive core cycles. The bound of two allows up to
+0.667 entries a cycle and every pattern of the 64b/66b and 8b/10b rates. The
+stress run allows three, up to 0.75 entries a cycle, and contains every
+behaviour of the first run.
 
 Checks
 ~~~~~~
@@ -269,47 +306,111 @@ Checks
      - assertion at every group pop
    * - A lane joins, and a group forms, only at one align set
      - assertions at join and forming
+   * - A late joiner holds the group's last set and lies exactly P entries behind the group's heads
+     - assertion at the late join, and the group pop assertions after its discards
+   * - The group never pops past an align set position
+     - assertion on the set distance at every pop
    * - An entry behind an overflow gap never reaches a reader, and a lane that overflowed is taken down within four drops
      - assertions
-   * - Once no lane stops, restarts or is faulted and credit stays high, every up lane is in the group after four align sets are sent
+   * - Once no lane stops, restarts or is faulted and credit stays high, every up lane is in the group with its discards done after four align sets are sent
      - invariant (bounded liveness)
-   * - From every reachable state all up lanes can still reach the group
-     - liveness (no trap state)
-   * - The group wait, a join into a running group and a fault on an overflow below a full count are each reached
+   * - The group wait, a join into a running group, a late join and a fault on an overflow below a full count are each reached
      - covers, an unhit cover fails the run
+   * - No state without a successor
+     - the verifier's own deadlock check
+
+The earlier model also held a liveness property, that from every reachable
+state all up lanes can still reach the group. It was dropped, because it
+holds in every model of this environment. The environment can stop every up
+lane in any cycle, and a state without an up lane meets the property. A copy
+in which no holder ever joins a running group (both joins turned into returns
+to ACQUIRE, the invariant removed) passed it with 1,497,744 states. The bounded
+invariant is the rejoin check. It holds on every path on which nothing
+changes, not only on one that the environment can choose, and its proof
+phase, which the verifier runs on one thread, took longer than the whole
+exploration.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Line bound
+     - States
+     - Rules fired
+     - Time
+   * - ``deskew``
+     - 2 entries in consecutive cycles
+     - 889,326
+     - 12,891,640
+     - 100 s
+   * - ``deskew_stress``
+     - 3 entries in consecutive cycles
+     - 1,145,637
+     - 17,323,568
+     - 136 s
+
+The times are wall-clock with two threads, from one ``make model`` run in
+which the runs followed one another (the handshake model took 203 s) on a
+machine that was running other work at the same time. With the liveness
+property still in, the same runs took 234 s and 291 s.
 
 Left out
 ~~~~~~~~
 
-* Line rates above one entry every second cycle, which covers the 8b/10b
-  rates but not 64b/66b (see D5).
+* Two lanes only. The alignment check always ends in a tie and the minority
+  rule is not exercised, and no state has two group lanes beside a holder, a
+  second holder while a member discards, or a late joiner that is not the
+  lane with the smallest count. The alignment check never fires in the model,
+  because nothing but an overflow can misalign a lane and overflows are
+  faulted first. These are left to the bench.
+* A passed holder that does not join late. With a skew of one entry and a
+  restarted lane that starts empty, a holder is never more than 6 entries
+  behind the group's heads when it finds its set, so the return to ACQUIRE
+  of the passed-set rule is never taken. It needs a skew near the tolerance
+  and is left to the bench.
+* The two-cycle age of the compared counts. The model compares current
+  counts, and the synchronizer lag is cut to one cycle, so the margin of 36
+  against 2 in the model is not checked for its size.
+* The stop of P at 127. The model's sets are exactly 12 entries apart, so P
+  never stops, and align sets further apart than the minimum are not
+  modelled.
+* Bytes. The model has no entry contents, so which bytes a joining lane
+  delivers is stated in the specification and checked by the bench, not
+  here. The hold of the group during a late join is modelled, but not its
+  effect on the read-latency bound.
 * Coding and rate matching: both lanes have the same applied coding and rate.
   A mismatched lane is a static exclusion.
-* More than two lanes, so the alignment check always ends in a tie and the
-  minority rule is not exercised. The alignment check never fires in the
-  model, because nothing but an overflow can misalign a lane and overflows
-  are faulted first. It is left to the bench.
 * Entries written between release and handover. A restarted lane starts empty
   when ``lane_up`` rises.
 * The merge, rotator and output stage, the dropping of 64b/66b align entries,
   parity and framing.
 * Skew of more than one entry, and the spread of synchronizer delays.
+* Line rates above 0.75 entries a cycle, which no supported rate reaches.
 
 Decisions the specification must state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 #. A lane is full when ``rd_count`` = 256 or when its ``sts_overflows`` count
    changes. Deskew then raises the fault in ACQUIRE, HOLD and GROUP alike.
-#. The count behind a set is ``rd_count`` plus the entries popped and still in
-   flight to the reader plus the entries in the skid FIFO after the align
-   entry. Entries in flight must be counted, or lanes with different prefetch
-   differ by up to two entries.
-#. A holder whose count behind exceeds the smallest group lane's held entries
-   (``rd_count``, entries in flight and skid FIFO) by more than a stale margin
-   holds a set that the group has already passed. It discards its align entry
-   and returns to ACQUIRE at once, without waiting for the group's next set.
-   The margin covers lane skew and synchronizer noise (2 entries in the model,
-   where skew is at most 1). The specification must give the design's value.
+#. The held count of a lane is ``rd_count`` plus the entries popped and still
+   in flight to the reader plus the entries in the skid FIFO, and the count
+   behind a set is the held count less the align entry. Entries in flight
+   must be counted, or lanes with different prefetch differ by up to two
+   entries.
+#. The group counts its lock-step pops since and including the pop of its
+   last set (P). A holder whose held count plus the margin reaches the
+   smallest group lane's held count plus P holds a set that the group has
+   passed. This is judged in every cycle without a set pop, so a holder is
+   judged as soon as it reaches HOLD, before the group's next pop.
+#. A passed holder with P at most the tolerance and a held count within the
+   tolerance of the group lane's held count plus P joins late. It enters
+   GROUP with a discard count of P, taken after the cycle's pops, and
+   discards its align entry and the P - 1 entries after it. Every other
+   passed holder discards its align entry and returns to ACQUIRE at once.
+#. The group makes no lock-step pop while a member still discards (see D6).
 #. When a group forms, its members enter GROUP in that cycle with their align
    entries still at the heads, and the group's first lock-step pop takes them.
    A holder that is not taken discards its align entry in the same cycle.
@@ -317,7 +418,11 @@ Decisions the specification must state
    group's.
 #. The group waits for a late lane only in a cycle in which every group head
    is an align entry and credit would allow a pop, and it compares the
-   smallest count behind among group lanes with the tolerance.
+   smallest count behind among group lanes with the tolerance. With the late
+   join the wait is no longer needed for the rejoin bound: a copy without it
+   found no error in the invariant at two entries in consecutive cycles
+   (900,128 states), and failed only on its unhit wait cover. It is kept so
+   that most restarted lanes join at the set and deliver every byte after it.
 
 Counterexamples and bench scenarios
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,39 +451,57 @@ must be faulted and never join.
 D3. Holder waiting on a passed set. With the plan's rule alone (a holder
 leaves HOLD only once the group has passed a set) a smaller configuration of
 the model (16-entry buffers, spacing 8, tolerance 4, up to 0.75 entries a
-cycle) fails its rejoin bound. Lane 0 comes up in the cycle the group pops an align set, one
-entry later than lane 1, and holds its copy of that set. It waits a whole
-interval for the group's next set, its buffer grows meanwhile, and every
-later attempt starts behind the group again. With a credit stall it
-overflows and restarts. Rule 3 above fixes it. Bench scenario: release a
-lane's restart so that ``lane_up`` rises within a cycle of the group's align
-pop, with the lane one entry behind, and check that it joins within four
-align intervals.
+cycle) fails its rejoin bound. Lane 0 comes up in the cycle the group pops an
+align set, one entry later than lane 1, and holds its copy of that set. It
+waits a whole interval for the group's next set, its buffer grows meanwhile,
+and every later attempt starts behind the group again. With a credit stall it
+overflows and restarts. A count-based passed-set rule fixed it at 8b/10b
+rates, and the late join (decisions 3 and 4) now joins such a lane at that
+set. Bench scenario: release a lane's restart so that ``lane_up`` rises within
+a cycle of the group's align pop, with the lane one entry behind, and check
+that it joins within four align intervals.
 
 D4. Rejoin after a credit stall. With the rejoin bound at three align sets the
 model fails: the group holds about 20 entries after a stall, and the
 restarted lane must discard down to the group's position at one pop a cycle
-against the line rate. Four sets pass. A restarted lane needs about
-L / (1 - r) cycles to catch up a lag of L entries at line rate r, so the
-four-interval realignment of the Hauerite-LAL requirements holds only while
-the group's backlog is small. Bench scenario: the restart test with
-``pkt_ready`` held low for 200 cycles just before a lane restarts, measuring
-the align intervals to rejoin.
+against the line rate. Four sets pass, now at both line bounds. A restarted
+lane needs about L / (1 - r) cycles to catch up a lag of L entries at line
+rate r, so the four-interval realignment of the Hauerite-LAL requirements
+holds only while the group's backlog is small. Bench scenario: the restart
+test with ``pkt_ready`` held low for 200 cycles just before a lane restarts,
+measuring the align intervals to rejoin.
 
-D5. Rejoin at a high line rate (open). At up to 0.75 entries a cycle the
-model fails the four-set bound without any credit stall. Lane 0 comes up one
-entry behind the group and settles into a 16-cycle loop about three entries
-behind it: it reaches HOLD on a set the group passes a cycle or two later, its
-count behind crosses the stale margin only after that pop, and what it gains
-while acquiring at one pop a cycle it loses again while holding. A variant in
-which a stale holder also makes the group wait failed in the same loop,
-because the holder is found stale only after the group has popped its set.
-No rule checked here closes this case, so the committed model runs at 8b/10b
-rates only. At 64b/66b (0.97 entries a cycle) with the minimum spacing of 128
-entries a lane gains only about 4 entries an interval while acquiring, so the
-same loop is expected unless the group wait brings the lane in. The
-specification must settle the rule, for example by judging a passed set from
-stream positions seen at the heads rather than from counts. Bench scenario:
-the restart test at 5.15625 Gbaud with align sets every 128 entries, one lane
-restarted one entry behind the others so that its ``lane_up`` rises as the
-group pops an align set, measuring the intervals to rejoin.
+D5. Rejoin at a high line rate (closed by the late join). With the
+count-based passed-set rule the model fails the four-set bound without any
+credit stall, at three entries in consecutive cycles and at two (1,037,168
+states). Lane 0 comes up
+one entry behind the group and settles into a loop about three entries
+behind it: it reaches HOLD on a set the group has popped a cycle or two
+earlier, its count behind crosses the stale margin only after later pops,
+and what it gains while acquiring at one pop a cycle it loses again while
+holding. A variant in which a stale holder also made the group wait failed
+in the same loop. The late join judges the holder from the group's set
+distance as soon as it reaches HOLD, finds it P entries behind at the
+group's last set, and joins it there, so the loop never starts. Both runs
+now pass the bound, and the late-join cover is hit in each. Bench scenario:
+the restart test at 5.15625 Gbaud with align sets every 128 entries, one
+lane restarted one entry behind the others so that its ``lane_up`` rises as
+the group pops an align set, checking that it joins late within that
+interval and delivers from the beat given in the specification.
+
+D6. Late joiner chasing a running group. In a variant in which the group
+keeps popping while a late joiner discards, and the joiner's discard count
+grows by one at each group pop so that it tracks its lag, the model fails the
+four-set bound at two entries in consecutive cycles (888,492 states). Lane 0
+(skew 1) joins late one entry behind lane 1 (skew 0). Lane 1's group pops each
+entry as soon as it arrives, lane 0 receives the same entry a cycle later,
+and its lag stays at one for good. A joiner that is later on the wire than
+the group can close its lag only while the group stands still, so the group
+holds during the discards (decision 5). Bench scenario: the restart test at
+5.15625 Gbaud with the restarted lane's skew set one to 32 entries larger
+than the others', forcing a late join, and checking that the group holds
+until the lane's discards are done and that the lane then delivers every
+byte in order.
+
+A copy in which a late joiner discards one entry too few fails with "group
+skipped or repeated a stream position" after 31,634 states.

@@ -11,9 +11,10 @@
 -- entry is written to every up lane in the cycle it is sent, and a lane lags
 -- the transmitter by its skew, fixed until it restarts.  Positions are kept
 -- relative to the transmitter (T): an entry sits at T - offset, and only
--- T mod SPACING is state.  The line sends at most one entry every second
--- cycle, which covers the 8b/10b rates.  Gray synchronizer lags are cut to
--- one cycle each way.
+-- T mod SPACING is state.  The line sends at most LINE_RUN entries in
+-- consecutive cycles: 2 bounds 64b/66b at 5.15625 Gbaud (0.587 entries a
+-- cycle) and every 8b/10b rate, 3 is the 0.75 stress rate.  Gray
+-- synchronizer lags are cut to one cycle each way.
 
 const
   DEPTH: 24;
@@ -22,7 +23,7 @@ const
   FIFO_SIZE: 4;
   SKEW_MAX: 1;
   STALE_MARGIN: 2;
-  LINE_RUN: 1;
+  LINE_RUN: 2;
   DROP_MAX: 4;
   OFFSET_MAX: 48;
   SETS_TO_JOIN: 4;
@@ -46,6 +47,7 @@ type
     drops: 0..DROP_MAX;
     gap_ahead: 0..DEPTH+FIFO_SIZE;
     dropped_last: boolean;
+    discard: 0..TOLERANCE;
   end;
 
 var
@@ -53,6 +55,7 @@ var
   phase: 0..SPACING-1;
   sent_run: 0..LINE_RUN;
   expected: offset;
+  since: 0..SPACING;
   settled_sets: 0..SETS_TO_JOIN;
 
 -- entries of a lane between the transmitter and its reader head
@@ -131,12 +134,14 @@ begin
   lanes[i].drops := 0;
   undefine lanes[i].gap_ahead;
   lanes[i].dropped_last := false;
+  undefine lanes[i].discard;
 end;
 
 procedure cycle(send: boolean; credit: boolean; stop: array [lane_index] of boolean;
                 start: array [lane_index] of boolean; new_skew: array [lane_index] of 0..SKEW_MAX);
 var
   in_group: array [lane_index] of boolean;
+  aligned: array [lane_index] of boolean;
   members: 0..2;
   ready: boolean;
   any_align: boolean;
@@ -149,6 +154,9 @@ var
   holders: 0..2;
   pop_group: boolean;
   set_passed: boolean;
+  discarding: boolean;
+  staying: boolean;
+  group_position: 0..DEPTH+FIFO_SIZE+SPACING;
   next_state: array [lane_index] of deskew_state;
   delivered: offset;
   events: boolean;
@@ -164,6 +172,8 @@ begin
   holders := 0;
   pop_group := false;
   set_passed := false;
+  discarding := false;
+  staying := false;
   group_behind := DEPTH + FIFO_SIZE;
   group_held := DEPTH + FIFO_SIZE;
   smallest := DEPTH + FIFO_SIZE;
@@ -171,6 +181,7 @@ begin
   for i: lane_index do
     fault_before[i] := lanes[i].fault_pending;
     next_state[i] := lanes[i].state;
+    aligned[i] := head_align(i);
   endfor;
 
   -- full buffer or overflow: lane leaves and is faulted
@@ -186,34 +197,32 @@ begin
     in_group[i] := lanes[i].up & lanes[i].state = GROUP & next_state[i] = GROUP;
     if in_group[i] then
       members := members + 1;
-      ready := ready & head_valid(i);
-      any_align := any_align | head_align(i);
-      all_align := all_align & head_align(i);
+      if lanes[i].discard > 0 then
+        discarding := true;
+      else
+        ready := ready & lanes[i].fifo > 0;
+        any_align := any_align | aligned[i];
+        all_align := all_align & aligned[i];
+      endif;
     endif;
     if lanes[i].up & lanes[i].state = ACQUIRE then
       acquiring := true;
     endif;
   endfor;
-  ready := ready & members > 0;
+  ready := ready & members > 0 & !discarding;
 
-  -- a holder whose set the group has already passed acquires again at once
+  -- late joiners discard up to the group's heads, which wait for them
   for i: lane_index do
-    if in_group[i] & held(i) < group_held then
-      group_held := held(i);
-    endif;
-  endfor;
-  for i: lane_index do
-    if members > 0 & lanes[i].up & lanes[i].state = HOLD & next_state[i] = HOLD
-       & count_behind(i) > group_held + STALE_MARGIN then
-      next_state[i] := ACQUIRE;
+    if in_group[i] & lanes[i].discard > 0 & head_valid(i) then
       consume(i);
+      lanes[i].discard := lanes[i].discard - 1;
     endif;
   endfor;
 
   -- acquire
   for i: lane_index do
-    if lanes[i].up & lanes[i].state = ACQUIRE & head_valid(i) then
-      if head_align(i) then
+    if lanes[i].up & lanes[i].state = ACQUIRE & lanes[i].fifo > 0 then
+      if aligned[i] then
         next_state[i] := HOLD;
       else
         consume(i);
@@ -263,6 +272,13 @@ begin
         consume(i);
       endif;
     endfor;
+    if set_passed then
+      since := 1;
+    else
+      assert since < SPACING "group popped past an align set";
+      since := since + 1;
+    endif;
+
     -- holders at this set join or go back to acquire
     if set_passed then
       for i: lane_index do
@@ -271,6 +287,7 @@ begin
             assert head_offset(i) = delivered "lane joined at another align set";
             cover "lane joins a running group" true;
             next_state[i] := GROUP;
+            lanes[i].discard := 0;
           else
             next_state[i] := ACQUIRE;
           endif;
@@ -279,6 +296,34 @@ begin
       endfor;
     endif;
     expected := delivered - 1;
+  endif;
+
+  -- a holder of a set that the group has passed joins late or acquires again
+  for i: lane_index do
+    if in_group[i] & next_state[i] = GROUP then
+      staying := true;
+      if held(i) < group_held then
+        group_held := held(i);
+      endif;
+    endif;
+  endfor;
+  if staying & !discarding then
+    group_position := group_held + since;
+    for i: lane_index do
+      if lanes[i].up & lanes[i].state = HOLD & next_state[i] = HOLD
+         & held(i) + STALE_MARGIN >= group_position then
+        if since <= TOLERANCE & held(i) + TOLERANCE >= group_position
+           & held(i) <= group_position + TOLERANCE then
+          assert head_offset(i) = expected + since "lane joined late at another stream position";
+          cover "lane joins after the group passed its set" true;
+          next_state[i] := GROUP;
+          lanes[i].discard := since;
+        else
+          next_state[i] := ACQUIRE;
+          consume(i);
+        endif;
+      endif;
+    endfor;
   endif;
 
   -- forming a group when it is empty
@@ -304,6 +349,8 @@ begin
             endif;
             expected := head_offset(i);
             next_state[i] := GROUP;
+            lanes[i].discard := 0;
+            since := SPACING;
           else
             next_state[i] := ACQUIRE;
             consume(i);
@@ -343,6 +390,9 @@ begin
         lanes[i].drops := lanes[i].drops + 1;
       endif;
       lanes[i].state := next_state[i];
+      if next_state[i] != GROUP then
+        undefine lanes[i].discard;
+      endif;
     endif;
   endfor;
 
@@ -373,6 +423,7 @@ begin
   endfor;
   if !lanes[0].up & !lanes[1].up | lanes[0].state != GROUP & lanes[1].state != GROUP then
     undefine expected;
+    undefine since;
   endif;
 
   -- align sets sent since the last restart, fault or credit stall
@@ -390,6 +441,7 @@ startstate "reset"
   phase := 0;
   sent_run := 0;
   undefine expected;
+  undefine since;
   settled_sets := 0;
 endstartstate;
 
@@ -419,7 +471,4 @@ endruleset;
 
 invariant "lanes rejoin within a few align sets once nothing changes"
   settled_sets = SETS_TO_JOIN
-  -> forall i: lane_index do lanes[i].up -> lanes[i].state = GROUP endforall;
-
-liveness "every up lane can reach the group"
-  forall i: lane_index do lanes[i].up -> lanes[i].state = GROUP endforall;
+  -> forall i: lane_index do lanes[i].up -> lanes[i].state = GROUP & lanes[i].discard = 0 endforall;
