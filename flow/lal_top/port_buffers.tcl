@@ -19,7 +19,9 @@ utl::info FLW 914 "port nets held on their buffers: $held"
 # Each of these runs from its pin west of the bus into a lane's chain, up to 2 mm away, and only the lane's
 # hold time at the fast corner bounds it. The flow's estimate after global routing gave scan_in[6] 0.17 ns to
 # spare there, and the routed wire left it 0.045 ns short, so each gets a delay cell after its port buffer,
-# held so that repair keeps it.
+# held so that repair keeps it. The shortest, scan_in[0] beside lane 0, kept only 4 ps at the fast corner
+# behind the smallest delay cell, so the cell is the largest one; shift runs at 25 MHz and the functional
+# budget of these ports is 1.5 ns, so its delay costs no setup.
 set delayed 0
 foreach port [[ord::get_db_block] getBTerms] {
   if {![string match {scan_in*} [$port getName]] || [$port getNet] eq "NULL"} continue
@@ -35,7 +37,7 @@ foreach port [[ord::get_db_block] getBTerms] {
     }
     if {$lane_pin eq ""} continue
     set name [string map {[ _ ] ""} [$port getName]]
-    insert_buffer -net [get_nets [[$out getNet] getName]] -buffer_cell sg13g2_dlygate4sd1_1 \
+    insert_buffer -net [get_nets [[$out getNet] getName]] -buffer_cell sg13g2_dlygate4sd3_1 \
       -buffer_name ${name}_hold -net_name ${name}_lane
 
     # the new cell's name carries a number, so it is found through the lane pin it now drives
