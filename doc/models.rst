@@ -20,17 +20,17 @@ explicit-state model checker.
      - sequencer, one lane's receive side and read side
      - one lane, two-entry buffer
      - 5,335,119
-     - about 190 s
+     - about 197 s
    * - ``model/deskew.m`` at up to two entries in consecutive cycles
      - readers, deskew states, lane buffers, restarts
      - two lanes, 24-entry buffers
-     - 889,326
-     - about 100 s
+     - 749,276
+     - about 87 s
    * - ``model/deskew.m`` at up to three entries in consecutive cycles
      - as above, the 0.75 stress rate
      - as above
-     - 1,145,637
-     - about 136 s
+     - 962,720
+     - about 113 s
 
 Running
 -------
@@ -237,6 +237,21 @@ lock-step pops under a downstream credit that can drop in any cycle, and
 restarts at any time with a new skew. No stall or bypass beyond those of the
 specification is modelled.
 
+The join rule is modelled as follows. At the pop of an align set a holder
+whose count behind the set is within the window of the group's count joins.
+A holder whose count exceeds the group's by more than the window holds a set
+that the group has passed, discards its align entry and returns to ACQUIRE. A
+holder whose count is lower by more than the window holds a set that the group
+has not reached, and it keeps its align entry and stays in HOLD. In the other
+cycles a holder is judged against the group's set distance P by the
+passed-set test and joins late or returns to ACQUIRE. That test waits while a
+member discards and for two cycles after the last discard. The alignment check
+sends the lanes that differ to ACQUIRE (the minority, or every member on a
+tie), and a pop in which every remaining member presents an align entry is an
+align-set pop, which sets P to 1 and applies the join. The join, the late join
+(counts and P), forming, the group wait and the passed-set test all use one
+window.
+
 One transmitter feeds both lanes and a group runs at one rate, so a sent
 entry is written to every up lane in the cycle it is sent, and a lane lags
 the transmitter by its skew (0 or 1 entry) until it restarts. Each entry's
@@ -257,12 +272,18 @@ from the positions. The sizes are scaled:
    * - align set spacing (minimum)
      - 128 entries
      - 12 entries
-   * - skew tolerance, late-join limit of P
-     - 32 entries
-     - 6 entries
-   * - passed-set margin
+   * - true skew between lanes
+     - up to 32 entries
+     - 0 or 1 entry
+   * - window of every join, forming, group wait and passed-set test
      - 36 entries
-     - 2 entries
+     - 6 entries
+   * - synchronizer spread on a compared count
+     - up to 4 entries, counts two cycles old
+     - none, counts current
+   * - passed-set test held after the last discard
+     - 2 cycles
+     - 2 cycles
    * - set distance P
      - stops at 127
      - up to 12
@@ -277,11 +298,22 @@ from the positions. The sizes are scaled:
      - at most 2 (``deskew``) or 3 (``deskew_stress``) entries in
        consecutive cycles
 
-The buffer keeps twice the spacing. The tolerance is half the spacing rather
-than a quarter, because it must exceed what the reader pipeline holds behind
-an align entry (up to five entries) before the group wait can hold the group
-at all. With a tolerance of 4 the group never waited. Neighbouring sets stay
-apart: 12 entries less skew and noise is still over 6.
+The buffer keeps twice the spacing. In the design the window is the skew
+tolerance plus the synchronizer spread, 32 + 4 = 36 entries, and a holder of
+the next or the previous set lies at least 128 - 36 - 36 = 56 entries outside
+it. The window also far exceeds what the reader pipeline holds behind an
+align entry (up to five entries). The model keeps the pipeline at its real
+size, so its window must exceed five entries as well, and it is 6, half the
+spacing rather than a quarter. Its skew of at most one entry stands for the
+tolerance, and because its counts are current the window covers every
+measured difference between holders of one set. A holder of a neighbouring
+set lies at least 12 - 1 - 6 = 5 entries outside it. The earlier model judged
+passed sets with a margin of 2 and everything else with 6. The margin is now
+the window, as in the design.
+
+Smaller windows lose the rejoin bound (D8). At 2, the skew plus one, the
+``deskew`` run passes (752,510 states) but ``deskew_stress`` fails, and at 1
+both fail.
 
 The line rate is modelled as a bound, not as a fixed pattern. At 5.15625 Gbaud
 a 66-bit block arrives every 1.65 edges of the 40-bit lane clock, so blocks
@@ -308,13 +340,15 @@ Checks
      - assertions at join and forming
    * - A late joiner holds the group's last set and lies exactly P entries behind the group's heads
      - assertion at the late join, and the group pop assertions after its discards
+   * - A holder is sent back to ACQUIRE only when it holds the group's last set or an earlier one, at a set pop and by the passed-set test
+     - assertions at both refusals
    * - The group never pops past an align set position
      - assertion on the set distance at every pop
    * - An entry behind an overflow gap never reaches a reader, and a lane that overflowed is taken down within four drops
      - assertions
    * - Once no lane stops, restarts or is faulted and credit stays high, every up lane is in the group with its discards done after four align sets are sent
      - invariant (bounded liveness)
-   * - The group wait, a join into a running group, a late join and a fault on an overflow below a full count are each reached
+   * - The group wait, a join into a running group, a late join, a holder of a set ahead of the group that keeps holding through a set pop, and a fault on an overflow below a full count are each reached
      - covers, an unhit cover fails the run
    * - No state without a successor
      - the verifier's own deadlock check
@@ -343,37 +377,49 @@ Runs
      - Time
    * - ``deskew``
      - 2 entries in consecutive cycles
-     - 889,326
-     - 12,891,640
-     - 100 s
+     - 749,276
+     - 10,945,482
+     - 87 s
    * - ``deskew_stress``
      - 3 entries in consecutive cycles
-     - 1,145,637
-     - 17,323,568
-     - 136 s
+     - 962,720
+     - 14,695,166
+     - 113 s
 
-The times are wall-clock with two threads, from one ``make model`` run in
-which the runs followed one another (the handshake model took 203 s) on a
-machine that was running other work at the same time. With the liveness
-property still in, the same runs took 234 s and 291 s.
+The times are wall-clock with two threads, from one run of
+``model/run_models.sh`` in which the runs followed one another (the handshake
+model took 197 s) on a machine that was running other work at the same time,
+including a second verifier of two threads for part of the run. Under the
+previous join rule the same runs had 889,326 and 1,145,637 states. Holders of
+a set ahead of the group no longer go back to ACQUIRE, which removes states.
 
 Left out
 ~~~~~~~~
 
-* Two lanes only. The alignment check always ends in a tie and the minority
-  rule is not exercised, and no state has two group lanes beside a holder, a
-  second holder while a member discards, or a late joiner that is not the
-  lane with the smallest count. The alignment check never fires in the model,
-  because nothing but an overflow can misalign a lane and overflows are
-  faulted first. These are left to the bench.
+* Two lanes only. With two members every mismatch in the alignment check is
+  a tie, so the align-set pop of the members left after the check is in the
+  model but never taken. The alignment check does not fire at all, because
+  nothing but an overflow can misalign a lane and overflows are faulted
+  first. No state has two group lanes beside a holder, a holder while a
+  member discards or in the two cycles after, or a late joiner that is not
+  the lane with the smallest count. The guard after the last discard is
+  therefore in the model but never meets a holder, which a copy with a cover
+  on it confirmed (cover not hit, 749,276 states). These cases are left to
+  the bench.
 * A passed holder that does not join late. With a skew of one entry and a
   restarted lane that starts empty, a holder is never more than 6 entries
   behind the group's heads when it finds its set, so the return to ACQUIRE
-  of the passed-set rule is never taken. It needs a skew near the tolerance
-  and is left to the bench.
-* The two-cycle age of the compared counts. The model compares current
-  counts, and the synchronizer lag is cut to one cycle, so the margin of 36
-  against 2 in the model is not checked for its size.
+  of the passed-set test is never taken (a cover on it was not hit, 749,276
+  states). At a window of 2 it is taken. It needs a skew near the window in
+  the design and is left to the bench.
+* The age of the compared counts and the synchronizer spread. The model
+  compares current counts, cuts the synchronizer lag to one cycle and has a
+  skew of at most one entry. It cannot reach a lane near the skew tolerance
+  whose measured count falls outside the window, nor a holder judged on a
+  count from before a member's last discard. The size of the 36-entry window
+  and the length of the two-cycle guard are not checked here. The model
+  checks only that the window and the guard keep the rejoin bound and join
+  no lane at a wrong set.
 * The stop of P at 127. The model's sets are exactly 12 entries apart, so P
   never stops, and align sets further apart than the minimum are not
   modelled.
@@ -387,7 +433,7 @@ Left out
   when ``lane_up`` rises.
 * The merge, rotator and output stage, the dropping of 64b/66b align entries,
   parity and framing.
-* Skew of more than one entry, and the spread of synchronizer delays.
+* Skew of more than one entry.
 * Line rates above 0.75 entries a cycle, which no supported rate reaches.
 
 Decisions the specification must state
@@ -401,12 +447,14 @@ Decisions the specification must state
    must be counted, or lanes with different prefetch differ by up to two
    entries.
 #. The group counts its lock-step pops since and including the pop of its
-   last set (P). A holder whose held count plus the margin reaches the
+   last set (P). A holder whose held count plus the window reaches the
    smallest group lane's held count plus P holds a set that the group has
    passed. This is judged in every cycle without a set pop, so a holder is
-   judged as soon as it reaches HOLD, before the group's next pop.
-#. A passed holder with P at most the tolerance and a held count within the
-   tolerance of the group lane's held count plus P joins late. It enters
+   judged as soon as it reaches HOLD, before the group's next pop. It is not
+   judged while a member discards, nor in the two cycles after the last
+   discard, because the compared counts are two cycles old.
+#. A passed holder with P at most the window and a held count within the
+   window of the group lane's held count plus P joins late. It enters
    GROUP with a discard count of P, taken after the cycle's pops, and
    discards its align entry and the P - 1 entries after it. Every other
    passed holder discards its align entry and returns to ACQUIRE at once.
@@ -415,14 +463,26 @@ Decisions the specification must state
    entries still at the heads, and the group's first lock-step pop takes them.
    A holder that is not taken discards its align entry in the same cycle.
 #. A joining holder's align entry is popped in the same lock-step pop as the
-   group's.
+   group's. At that pop only a holder whose count behind the set exceeds the
+   group's by more than the window is refused. A holder whose count is lower
+   by more than the window holds a set that the group has not reached, keeps
+   its align entry and stays in HOLD (see D7).
+#. A pop in which every member left by the alignment check presents an align
+   entry is an align-set pop. P is set to 1 and the join applies.
+#. The join, the late join (counts and P), forming and the group wait use the
+   passed-set margin as their window, which covers the skew tolerance and the
+   synchronizer spread.
 #. The group waits for a late lane only in a cycle in which every group head
    is an align entry and credit would allow a pop, and it compares the
-   smallest count behind among group lanes with the tolerance. With the late
-   join the wait is no longer needed for the rejoin bound: a copy without it
-   found no error in the invariant at two entries in consecutive cycles
-   (900,128 states), and failed only on its unhit wait cover. It is kept so
-   that most restarted lanes join at the set and deliver every byte after it.
+   smallest count behind among group lanes with the window. At the window of
+   6 the wait is not needed for the rejoin bound: a copy without it found no
+   error in the invariant at two entries in consecutive cycles (759,220
+   states) and failed only on its unhit wait cover. At a window of 2 the same
+   copy fails the bound (729,674 states), because a restarted lane then
+   reaches HOLD two pops after the group's set, is judged at P = 3 and
+   returns to ACQUIRE in every interval. The wait also lets most restarted
+   lanes join at the set and deliver every byte after it. The wait also lets most restarted lanes join
+   at the set and deliver every byte after it.
 
 Counterexamples and bench scenarios
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,5 +563,40 @@ than the others', forcing a late join, and checking that the group holds
 until the lane's discards are done and that the lane then delivers every
 byte in order.
 
+D7. Holder of the group's next set refused. With the join rule of the
+previous model, under which every holder outside the window at a set pop
+returns to ACQUIRE, the model fails with "lane refused at a set it could
+still join" after 132,845 states (1,695,758 rules fired, 13 s). The trace
+has 26 cycles. Both lanes come up at a skew of 1 with credit low, find the
+set at stream position 0 and form a group in cycle 10, which cannot pop.
+Lane 1 stops in cycle 18 and restarts at a skew of 0 in cycle 19, as the
+transmitter sends the set at position 12. It holds that set from cycle 25
+with a count behind of 0, while lane 0 holds 12 entries and has a count
+behind of 11. Credit returns in cycle 26, the group pops its set at
+position 0, and lane 1 is sent back to ACQUIRE with its align entry
+discarded, although the group reaches position 12 twelve pops later. The
+rule now keeps such a holder in HOLD, and the cover on it is hit in both
+runs. Bench scenario: hold ``pkt_ready`` low until the group lanes hold more
+than one align interval beyond their set, restart a lane during the stall so
+that it finds the set after the group's, then raise ``pkt_ready``. The lane
+must stay in HOLD through the group's set pop, join at its own set and count
+no alignment loss.
+
+D8. Window below the reader pipeline. With every window at 2 entries, the
+skew plus one, the ``deskew_stress`` run fails its rejoin bound (929,000
+states, 110 s). Lane 1 restarts one entry behind the group and reaches HOLD
+two pops after the group's set, because at three entries in consecutive
+cycles the group's count behind its set already exceeds 2 and the group does
+not wait. It is judged at P = 3, above the window, returns to ACQUIRE, and
+the same happens at every later set. With every window at 1 the ``deskew``
+run fails in the same way at P = 2 (741,951 states). The lag comes from the
+reader pipeline of a restarted lane and not from a synchronizer, but it
+shows the need of the design's window to exceed the true skew by the largest
+error of the measured position. Bench scenario: the join sweep at a skew of
+exactly 32 entries with the pointer synchronizers at their slowest phase,
+checking that the lane joins at its first set.
+
 A copy in which a late joiner discards one entry too few fails with "group
-skipped or repeated a stream position" after 31,634 states.
+skipped or repeated a stream position" after 49,726 states. A copy whose
+passed-set test takes a margin wider than the spacing fails with "lane
+refused as passed holds a set ahead of the group" after 18,585 states.

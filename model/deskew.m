@@ -1,11 +1,14 @@
 -- Deskew pipeline on clk_core at two lanes, one rule firing per core cycle.
 --
 -- Sizes are scaled down from 256 buffer entries, 128 entries between align
--- sets and a skew tolerance of 32.  DEPTH keeps twice SPACING.  TOLERANCE is
--- half of SPACING rather than a quarter, because it must exceed what the
--- reader pipeline holds behind an align entry (up to five entries) before the
--- group wait can hold the group at all.  The reader (rd_pop flop, SRAM,
--- rd_data register, four-entry skid FIFO) keeps its real cycle counts.
+-- sets, a skew tolerance of 32 and a window of 36 (the tolerance plus 4 of
+-- synchronizer spread) that every join, forming, group wait and passed-set
+-- test uses.  DEPTH keeps twice SPACING and SKEW_MAX stands for the
+-- tolerance.  The reader (rd_pop flop, SRAM, rd_data register, four-entry skid
+-- FIFO) keeps its real cycle counts, so WINDOW is half of SPACING rather than
+-- a quarter.  Like the design's window it must exceed what the reader pipeline
+-- holds behind an align entry (up to five entries), or a restarted lane can
+-- trail the group by a few pops at every set.
 --
 -- One transmitter feeds both lanes and a group runs at one rate, so a sent
 -- entry is written to every up lane in the cycle it is sent, and a lane lags
@@ -19,11 +22,11 @@
 const
   DEPTH: 24;
   SPACING: 12;
-  TOLERANCE: 6;
+  WINDOW: 6;
   FIFO_SIZE: 4;
   SKEW_MAX: 1;
-  STALE_MARGIN: 2;
   LINE_RUN: 2;
+  SETTLE_CYCLES: 2;
   DROP_MAX: 4;
   OFFSET_MAX: 48;
   SETS_TO_JOIN: 4;
@@ -47,7 +50,7 @@ type
     drops: 0..DROP_MAX;
     gap_ahead: 0..DEPTH+FIFO_SIZE;
     dropped_last: boolean;
-    discard: 0..TOLERANCE;
+    discard: 0..WINDOW;
   end;
 
 var
@@ -56,6 +59,7 @@ var
   sent_run: 0..LINE_RUN;
   expected: offset;
   since: 0..SPACING;
+  settle: 0..SETTLE_CYCLES;
   settled_sets: 0..SETS_TO_JOIN;
 
 -- entries of a lane between the transmitter and its reader head
@@ -152,6 +156,9 @@ var
   smallest: 0..DEPTH+FIFO_SIZE;
   largest: 0..DEPTH+FIFO_SIZE;
   holders: 0..2;
+  aligned_members: 0..2;
+  differ: boolean;
+  settling: boolean;
   pop_group: boolean;
   set_passed: boolean;
   discarding: boolean;
@@ -173,6 +180,7 @@ begin
   pop_group := false;
   set_passed := false;
   discarding := false;
+  aligned_members := 0;
   staying := false;
   group_behind := DEPTH + FIFO_SIZE;
   group_held := DEPTH + FIFO_SIZE;
@@ -219,6 +227,14 @@ begin
     endif;
   endfor;
 
+  -- the passed-set test waits until the counts no longer see a discard
+  settling := settle > 0;
+  if discarding then
+    settle := SETTLE_CYCLES;
+  elsif settle > 0 then
+    settle := settle - 1;
+  endif;
+
   -- acquire
   for i: lane_index do
     if lanes[i].up & lanes[i].state = ACQUIRE & lanes[i].fifo > 0 then
@@ -230,16 +246,31 @@ begin
     endif;
   endfor;
 
-  -- group advance
-  if members > 0 then
-    if ready & credit & any_align & !all_align then
-      -- alignment loss; with two lanes every mismatch is a tie
-      for i: lane_index do
-        if in_group[i] then
+  -- alignment check: the lanes that differ leave, all of them on a tie
+  if ready & credit & any_align & !all_align then
+    for i: lane_index do
+      if in_group[i] & aligned[i] then
+        aligned_members := aligned_members + 1;
+      endif;
+    endfor;
+    all_align := true;
+    for i: lane_index do
+      if in_group[i] then
+        differ := (2 * aligned_members = members) | (aligned[i] != (2 * aligned_members > members));
+        if differ then
           next_state[i] := ACQUIRE;
+          in_group[i] := false;
+          members := members - 1;
+        else
+          all_align := all_align & aligned[i];
         endif;
-      endfor;
-    elsif ready & credit then
+      endif;
+    endfor;
+  endif;
+
+  -- group advance; a pop whose remaining heads are all align entries is a set pop
+  if members > 0 then
+    if ready & credit then
       if all_align then
         for i: lane_index do
           if in_group[i] & count_behind(i) < group_behind then
@@ -247,7 +278,7 @@ begin
           endif;
         endfor;
       endif;
-      if !(all_align & acquiring & group_behind <= TOLERANCE) then
+      if !(all_align & acquiring & group_behind <= WINDOW) then
         pop_group := true;
         set_passed := all_align;
       else
@@ -279,19 +310,23 @@ begin
       since := since + 1;
     endif;
 
-    -- holders at this set join or go back to acquire
+    -- holders at this set join, holders of a passed set go back to acquire
     if set_passed then
       for i: lane_index do
         if lanes[i].up & lanes[i].state = HOLD & next_state[i] = HOLD then
-          if distance(count_behind(i), group_behind) <= TOLERANCE then
+          if distance(count_behind(i), group_behind) <= WINDOW then
             assert head_offset(i) = delivered "lane joined at another align set";
             cover "lane joins a running group" true;
             next_state[i] := GROUP;
             lanes[i].discard := 0;
-          else
+            consume(i);
+          elsif count_behind(i) > group_behind then
+            assert head_offset(i) > delivered "lane refused at a set it could still join";
             next_state[i] := ACQUIRE;
+            consume(i);
+          else
+            cover "holder of a set ahead of the group keeps holding" true;
           endif;
-          consume(i);
         endif;
       endfor;
     endif;
@@ -307,18 +342,19 @@ begin
       endif;
     endif;
   endfor;
-  if staying & !discarding then
+  if staying & !discarding & !settling then
     group_position := group_held + since;
     for i: lane_index do
       if lanes[i].up & lanes[i].state = HOLD & next_state[i] = HOLD
-         & held(i) + STALE_MARGIN >= group_position then
-        if since <= TOLERANCE & held(i) + TOLERANCE >= group_position
-           & held(i) <= group_position + TOLERANCE then
+         & held(i) + WINDOW >= group_position then
+        if since <= WINDOW & held(i) + WINDOW >= group_position
+           & held(i) <= group_position + WINDOW then
           assert head_offset(i) = expected + since "lane joined late at another stream position";
           cover "lane joins after the group passed its set" true;
           next_state[i] := GROUP;
           lanes[i].discard := since;
         else
+          assert head_offset(i) >= expected + since "lane refused as passed holds a set ahead of the group";
           next_state[i] := ACQUIRE;
           consume(i);
         endif;
@@ -339,11 +375,11 @@ begin
         endif;
       endif;
     endfor;
-    if holders > 0 & (!acquiring | largest > TOLERANCE) then
+    if holders > 0 & (!acquiring | largest > WINDOW) then
       undefine expected;
       for i: lane_index do
         if lanes[i].up & lanes[i].state = HOLD & next_state[i] = HOLD then
-          if count_behind(i) - smallest <= TOLERANCE then
+          if count_behind(i) - smallest <= WINDOW then
             if !isundefined(expected) then
               assert head_offset(i) = expected "group formed across different align sets";
             endif;
@@ -442,6 +478,7 @@ startstate "reset"
   sent_run := 0;
   undefine expected;
   undefine since;
+  settle := 0;
   settled_sets := 0;
 endstartstate;
 
