@@ -36,9 +36,9 @@ module lal_deskew
   output logic        group_disturbed
 );
 
-  // a holder whose count behind exceeds the group's held entries by more than the skew tolerance,
-  // plus the spread of the write-pointer synchronizers, holds a set that the group has passed
-  localparam int STALE_MARGIN = SKEW_TOLERANCE + 4;
+  // every count window is the skew tolerance plus the spread of the write-pointer synchronizers
+  localparam int JOIN_MARGIN = SKEW_TOLERANCE + 4;
+  localparam logic [6:0] DISTANCE_MAX = 7'd127;
 
   logic [1:0] state_q [4];
   logic [3:0] faulted_q;
@@ -50,18 +50,30 @@ module lal_deskew
   logic [3:0] overflows_q [4];
   logic [3:0] dropped_q;
   logic [3:0] full_count_q;
+  logic [6:0] set_distance_q;
+  logic [6:0] set_distance_prev_q;
+  logic [5:0] discard_q [4];
+  logic [1:0] discard_history_q;
+  logic [3:0] join_ready_q;
+  logic       drain_q;
 
   // count comparisons, registered from the readers' registered counts
   logic [3:0] within_q [4];
-  logic [3:0] beyond_q [4];
+  logic [3:0] passed_q [4];
+  logic [3:0] late_upper_q [4];
+  logic       late_window_q;
   logic [3:0] small_q;
-  logic [3:0] covered [4];
   logic [3:0] large_q;
+  logic [3:0] within_next [4];
+  logic [3:0] covered_next [4];
 
   logic [1:0] next_state [4];
   logic [3:0] in_group;
   logic [3:0] in_acquire;
   logic [3:0] in_hold;
+  logic [3:0] discarding;
+  logic [3:0] active;
+  logic       any_discarding;
   logic [3:0] full;
   logic [3:0] same_config;
   logic [3:0] holder_pop;
@@ -75,6 +87,12 @@ module lal_deskew
   logic [2:0] member_count;
   logic [3:0] leaves;
   logic [3:0] joins;
+  logic [3:0] beyond;
+  logic [3:0] refused;
+  logic       judge;
+  logic [3:0] passed;
+  logic [3:0] late_join;
+  logic [6:0] distance_now;
   logic [3:0] stale;
   logic [3:0] holders;
   logic [3:0] winners;
@@ -88,10 +106,16 @@ module lal_deskew
   logic [3:0] place_data;
   logic [3:0] place_ctrl;
   logic [3:0] boundary;
+  logic       leaving;
+  logic [3:0] remaining;
+  logic       complete_remains;
 
   logic [3:0] next_group;
   logic [3:0] next_acquire;
   logic [3:0] next_discard;
+  logic [5:0] next_discard_count [4];
+  logic [3:0] next_discarding;
+  logic [3:0] next_active;
   logic [3:0] next_valid;
   logic [3:0] next_align;
   logic       next_ready;
@@ -108,20 +132,28 @@ module lal_deskew
       in_group[lane] = state_q[lane] == DESKEW_GROUP;
       in_acquire[lane] = state_q[lane] == DESKEW_ACQUIRE;
       in_hold[lane] = state_q[lane] == DESKEW_HOLD;
+      discarding[lane] = discard_q[lane] != 6'd0;
       deskew_state[2 * lane +: 2] = state_q[lane];
       same_config[lane] = sts_coding[lane] == group_coding_q && sts_rate[2 * lane +: 2] == group_rate_q;
     end
   end
 
+  // a late joiner still discarding is in GROUP but takes no part in the group's beats
+  assign active = in_group & ~discarding;
+  assign any_discarding = |discarding;
+
   assign group_mask = in_group;
-  assign pop_mask = in_group;
+  assign pop_mask = active | (set_request_q ? join_ready_q : 4'd0);
   assign group_coding = group_coding_q;
   assign group_rate = group_rate_q;
 
   // pops requested in the cycle before, gated only by the merge stage's own occupancy
   assign group_pop = group_request_q && merge_free;
-  assign holder_pop = group_pop && set_request_q ? in_hold : 4'd0;
-  assign head_pop = (group_pop ? in_group : 4'd0) | holder_pop | (request_q & ~in_group & ~in_hold);
+  assign set_passed = group_pop && set_request_q;
+  assign joins = set_passed ? join_ready_q : 4'd0;
+  assign refused = set_passed ? in_hold & ~join_ready_q & beyond : 4'd0;
+  assign holder_pop = joins | refused;
+  assign head_pop = (group_pop ? in_group : 4'd0) | holder_pop | (request_q & (~in_group | discarding) & ~in_hold);
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -139,16 +171,16 @@ module lal_deskew
 
   // group heads and the alignment check
   assign members = |in_group;
-  assign ready = members && &(head_valid | ~in_group);
-  assign any_align = |(head_align & in_group);
-  assign all_align = &(head_align | ~in_group);
+  assign ready = |active && &(head_valid | ~active) && !any_discarding;
+  assign any_align = |(head_align & active);
+  assign all_align = &(head_align | ~active);
 
   always_comb begin
     aligned_count = '0;
     member_count = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      aligned_count = aligned_count + {2'd0, in_group[lane] && head_align[lane]};
-      member_count = member_count + {2'd0, in_group[lane]};
+      aligned_count = aligned_count + {2'd0, active[lane] && head_align[lane]};
+      member_count = member_count + {2'd0, active[lane]};
     end
   end
 
@@ -159,30 +191,57 @@ module lal_deskew
     if (!mismatch) begin
       leaves = '0;
     end else if (2 * aligned_count > member_count) begin
-      leaves = in_group & ~head_align;
+      leaves = active & ~head_align;
     end else if (2 * aligned_count < member_count) begin
-      leaves = in_group & head_align;
+      leaves = active & head_align;
     end else begin
-      leaves = in_group;
+      leaves = active;
     end
   end
 
-  // holders at a set the group pops join when their configuration and count match
-  assign set_passed = group_pop && set_request_q;
-
-  // within_q[a][b]: lane a's count is at most the tolerance above lane b's
+  // within_q[a][b]: lane a's count is at most the margin above lane b's
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int other = 0; other < 4; other++) begin
-        covered[lane][other] = within_q[other][lane];
+        within_next[lane][other] = {1'b0, entry_count[9 * lane +: 9]} <= {1'b0, entry_count[9 * other +: 9]} + 10'(JOIN_MARGIN);
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int other = 0; other < 4; other++) begin
+        covered_next[lane][other] = within_next[other][lane];
       end
     end
   end
 
+  // a holder more than the margin above the group holds a set the group has passed; one below it
+  // holds a set the group has not reached and keeps it
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      joins[lane] = set_passed && in_hold[lane] && same_config[lane] && &(within_q[lane] | ~in_group) && |(covered[lane] & in_group);
-      stale[lane] = members && in_hold[lane] && |(beyond_q[lane] & in_group);
+      beyond[lane] = |(~within_q[lane] & in_group);
+    end
+  end
+
+  // set distance after this cycle's pop
+  always_comb begin
+    if (!group_pop) begin
+      distance_now = set_distance_q;
+    end else if (set_request_q) begin
+      distance_now = 7'd1;
+    end else if (set_distance_q == DISTANCE_MAX) begin
+      distance_now = DISTANCE_MAX;
+    end else begin
+      distance_now = set_distance_q + 7'd1;
+    end
+  end
+
+  // holders of a passed set, judged only when the counts are free of a late joiner's discards
+  assign judge = members && !set_passed && !any_discarding && !(|discard_history_q);
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      passed[lane] = judge && in_hold[lane] && |(passed_q[lane] & in_group);
+      late_join[lane] = passed[lane] && same_config[lane] && late_window_q && &(late_upper_q[lane] | ~in_group);
+      stale[lane] = passed[lane] && !late_join[lane];
     end
   end
 
@@ -230,8 +289,10 @@ module lal_deskew
       end else if (in_hold[lane]) begin
         if (joins[lane]) begin
           next_state[lane] = DESKEW_GROUP;
-        end else if (holder_pop[lane]) begin
+        end else if (refused[lane]) begin
           next_state[lane] = DESKEW_ACQUIRE;
+        end else if (late_join[lane]) begin
+          next_state[lane] = DESKEW_GROUP;
         end else if (stale[lane] || (forms && winners[lane] && !takes[lane])) begin
           next_state[lane] = DESKEW_ACQUIRE;
           next_discard[lane] = 1'b1;
@@ -241,6 +302,22 @@ module lal_deskew
       end else if (head_valid[lane] && head_align[lane] && !head_pop[lane]) begin
         next_state[lane] = DESKEW_HOLD;
       end
+    end
+  end
+
+  // a late joiner pops its align entry and the entries after it up to the group's heads
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (next_state[lane] != DESKEW_GROUP) begin
+        next_discard_count[lane] = 6'd0;
+      end else if (late_join[lane]) begin
+        next_discard_count[lane] = distance_now[5:0];
+      end else if (discarding[lane]) begin
+        next_discard_count[lane] = discard_q[lane] - {5'd0, head_pop[lane]};
+      end else begin
+        next_discard_count[lane] = 6'd0;
+      end
+      next_discarding[lane] = next_discard_count[lane] != 6'd0;
     end
   end
 
@@ -254,13 +331,14 @@ module lal_deskew
     end
   end
 
+  assign next_active = next_group & ~next_discarding;
   assign next_coding = forms ? winner_coding : group_coding_q;
   assign next_rate = forms ? winner_rate : group_rate_q;
-  assign next_ready = |next_group && &(next_valid | ~next_group);
-  assign next_any_align = |(next_align & next_group);
-  assign next_all_align = &(next_align | ~next_group);
+  assign next_ready = |next_active && &(next_valid | ~next_active) && !(|next_discarding);
+  assign next_any_align = |(next_align & next_active);
+  assign next_all_align = &(next_align | ~next_active);
 
-  // the group waits at a set for a late lane of its configuration while its own count is within the tolerance
+  // the group waits at a set for a late lane of its configuration while its own count is within the margin
   always_comb begin
     next_waits = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -268,17 +346,18 @@ module lal_deskew
         next_waits = 1'b1;
       end
     end
-    next_waits = next_waits && |(small_q & next_group);
+    next_waits = next_waits && |(small_q & next_active);
   end
 
   assign next_group_request = next_ready && (!next_any_align || (next_all_align && !next_waits));
-  assign next_request = next_acquire & next_valid & (~next_align | next_discard);
+  assign next_request = (next_acquire & next_valid & (~next_align | next_discard)) | (next_discarding & next_valid);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         state_q[lane] <= DESKEW_OFF;
         overflows_q[lane] <= '0;
+        discard_q[lane] <= '0;
       end
       faulted_q <= '0;
       dropped_q <= '0;
@@ -288,6 +367,9 @@ module lal_deskew
       set_request_q <= 1'b0;
       group_coding_q <= 1'b0;
       group_rate_q <= 2'd0;
+      set_distance_q <= DISTANCE_MAX;
+      set_distance_prev_q <= DISTANCE_MAX;
+      discard_history_q <= '0;
       deskew_fault <= '0;
       ev_joined <= '0;
       ev_align_loss <= '0;
@@ -297,6 +379,7 @@ module lal_deskew
         state_q[lane] <= next_state[lane];
         overflows_q[lane] <= sts_overflows[4 * lane +: 4];
         dropped_q[lane] <= sts_overflows[4 * lane +: 4] != overflows_q[lane];
+        discard_q[lane] <= next_discard_count[lane];
       end
       full_count_q <= buffer_full;
       request_q <= next_request;
@@ -307,33 +390,50 @@ module lal_deskew
         group_rate_q <= winner_rate;
       end
 
+      // a new group has no passed set until its first set pop
+      set_distance_q <= forms ? DISTANCE_MAX : distance_now;
+      set_distance_prev_q <= set_distance_q;
+      discard_history_q <= {discard_history_q[0], any_discarding};
+
       // a fault is raised once, and the sequencer takes the lane down
       faulted_q <= (faulted_q | full) & reader_active;
       deskew_fault <= full & ~faulted_q & lane_up;
       ev_align_loss <= (full & ~faulted_q & lane_up) | leaves;
-      ev_joined <= joins | takes;
+      ev_joined <= (joins | late_join | takes) & next_group;
       ev_group_formed <= forms;
     end
   end
 
-  // count comparisons between lanes, two cycles behind the readers' counts
+  // count comparisons between lanes, two cycles behind the readers' counts. The set distance is
+  // taken a cycle late to match the age of the counts. The holders that would join at a set pop are
+  // found a cycle ahead, so that the merge's byte enables come from registers alone.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         within_q[lane] <= '0;
-        beyond_q[lane] <= '0;
+        passed_q[lane] <= '0;
+        late_upper_q[lane] <= '0;
       end
+      late_window_q <= 1'b0;
+      join_ready_q <= '0;
       small_q <= '0;
       large_q <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
+        within_q[lane] <= within_next[lane];
         for (int other = 0; other < 4; other++) begin
-          within_q[lane][other] <= {1'b0, entry_count[9 * lane +: 9]} <= {1'b0, entry_count[9 * other +: 9]} + 10'(SKEW_TOLERANCE);
-          beyond_q[lane][other] <= {1'b0, entry_count[9 * lane +: 9]} > {1'b0, entry_count[9 * other +: 9]} + 10'(STALE_MARGIN + 1);
+          passed_q[lane][other] <= {1'b0, entry_count[9 * lane +: 9]} + 10'(JOIN_MARGIN)
+                                   >= {1'b0, entry_count[9 * other +: 9]} + {3'd0, set_distance_prev_q};
+          late_upper_q[lane][other] <= {1'b0, entry_count[9 * lane +: 9]}
+                                       <= {1'b0, entry_count[9 * other +: 9]} + {3'd0, set_distance_prev_q} + 10'(JOIN_MARGIN);
         end
-        small_q[lane] <= entry_count[9 * lane +: 9] <= 9'(SKEW_TOLERANCE + 1);
-        large_q[lane] <= entry_count[9 * lane +: 9] > 9'(SKEW_TOLERANCE + 1);
+        join_ready_q[lane] <= next_state[lane] == DESKEW_HOLD && sts_coding[lane] == next_coding
+                              && sts_rate[2 * lane +: 2] == next_rate
+                              && &(within_next[lane] | ~next_group) && |(covered_next[lane] & next_group);
+        small_q[lane] <= entry_count[9 * lane +: 9] <= 9'(JOIN_MARGIN + 1);
+        large_q[lane] <= entry_count[9 * lane +: 9] > 9'(JOIN_MARGIN + 1);
       end
+      late_window_q <= set_distance_prev_q <= 7'(JOIN_MARGIN);
     end
   end
 
@@ -348,30 +448,47 @@ module lal_deskew
       place_data[place] = 1'b0;
       place_ctrl[place] = 1'b0;
       for (int lane = 0; lane < 4; lane++) begin
-        if (in_group[lane]) begin
+        if (active[lane]) begin
           held_before[place] = held_before[place] && beat_held[4 * lane + place];
           held_after[place] = held_after[place] && (beat_held[4 * lane + place] || beat_arriving[4 * lane + place]);
           place_data[place] = place_data[place] || beat_has_data[4 * lane + place];
           place_ctrl[place] = place_ctrl[place] || beat_has_ctrl[4 * lane + place];
         end
       end
-      boundary[place] = members && held_after[place] && !held_before[place] && place_data[place] && place_ctrl[place];
+      boundary[place] = |active && held_after[place] && !held_before[place] && place_data[place] && place_ctrl[place];
     end
   end
 
-  assign read_skip = |boundary || (ready && !group_pop) ? in_group : 4'd0;
+  // A leave completes every beat that the remaining members hold, and a late join hold delays every
+  // beat already read. The group lanes read nothing from such a cycle until the beats complete in
+  // it have been popped, so that no later read queues behind them.
+  assign leaving = |(active & ~next_group);
 
-  // beats already read are not judged by the latency assertion when the group holds with every head
-  // ready, or when a member leaves and the entries that waited for it complete their beats
   always_comb begin
-    group_disturbed = ready && merge_free && !group_pop;
     for (int lane = 0; lane < 4; lane++) begin
-      if (in_group[lane] && next_state[lane] != DESKEW_GROUP) begin
-        group_disturbed = 1'b1;
-      end
+      remaining[lane] = head_pop[lane] ? beat_held[4 * lane + 1] || beat_arriving[4 * lane + 1]
+                                       : beat_held[4 * lane] || beat_arriving[4 * lane];
     end
   end
 
-  heads_present : assert property (@(posedge clk_core) !group_pop || &(head_valid | ~in_group));
+  assign complete_remains = |next_active && &(remaining | ~next_active);
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_q <= 1'b0;
+    end else begin
+      drain_q <= (drain_q || leaving || any_discarding) && complete_remains;
+    end
+  end
+
+  assign read_skip = |boundary || (ready && !group_pop) || leaving || any_discarding || drain_q ? active : 4'd0;
+
+  // beats still in the readers are not judged by the latency assertion when the group holds with every
+  // head ready, when a member leaves, or while a late joiner discards
+  assign group_disturbed = (ready && merge_free && !group_pop) || leaving || any_discarding;
+
+  heads_present : assert property (@(posedge clk_core) !group_pop || &(head_valid | ~active));
+  no_pop_while_discarding : assert property (@(posedge clk_core) !(group_pop && any_discarding));
+  discard_fits : assert property (@(posedge clk_core) !(|late_join) || distance_now <= 7'(JOIN_MARGIN + 3));
 
 endmodule

@@ -129,6 +129,7 @@ module lal_top #(
   logic         ready_low_q;
   logic         latency_miss;
   logic         latency_exempt;
+  logic         reader_exempt;
 
   // core reset
   lal_reset_sync u_core_reset (
@@ -406,7 +407,7 @@ module lal_top #(
     .buffer_full     (buffer_full[0]),
     .ev_parity_error (ev_parity_error[0]),
     .in_group        (pop_mask[0]),
-    .latency_exempt  (latency_exempt),
+    .latency_exempt  (reader_exempt),
     .head_age        (head_age[3:0])
   );
 
@@ -436,7 +437,7 @@ module lal_top #(
     .buffer_full     (buffer_full[1]),
     .ev_parity_error (ev_parity_error[1]),
     .in_group        (pop_mask[1]),
-    .latency_exempt  (latency_exempt),
+    .latency_exempt  (reader_exempt),
     .head_age        (head_age[7:4])
   );
 
@@ -466,7 +467,7 @@ module lal_top #(
     .buffer_full     (buffer_full[2]),
     .ev_parity_error (ev_parity_error[2]),
     .in_group        (pop_mask[2]),
-    .latency_exempt  (latency_exempt),
+    .latency_exempt  (reader_exempt),
     .head_age        (head_age[11:8])
   );
 
@@ -496,7 +497,7 @@ module lal_top #(
     .buffer_full     (buffer_full[3]),
     .ev_parity_error (ev_parity_error[3]),
     .in_group        (pop_mask[3]),
-    .latency_exempt  (latency_exempt),
+    .latency_exempt  (reader_exempt),
     .head_age        (head_age[15:12])
   );
 
@@ -614,7 +615,9 @@ module lal_top #(
     .ready_low_q    (ready_low_q)
   );
 
-  // stalls that void the read-latency bound for the beats they delay
-  assign latency_exempt = ready_low_q || group_disturbed || latency_miss;
+  // stalls that void the read-latency bound for the beats they delay; the group's own holds delay
+  // only the beats still in the readers
+  assign latency_exempt = ready_low_q || latency_miss;
+  assign reader_exempt = latency_exempt || group_disturbed;
 
 endmodule
