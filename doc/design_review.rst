@@ -8,10 +8,14 @@ of the plan, also taken into the specification. Rows R7 and R8 came from the
 review of the outline that was derived again after the first synthesis. R7
 starts from the synthesized cell counts, and every other finding was made by
 reading. Rows R9 to R11 are faults found later by layout runs, sign-off and the
-bench. Fixes are written into the Hauerite-LAL specification or the
-Hauerite-LAL interface specification. Where Protocol models names a model or
-a counterexample scenario for a row, the covering test gives it. The status
-column records how far each row has been closed.
+bench. Rows R12 to R20 came from a review of the Deskew section after the late
+join was added, made from the requirements and that section alone. The bench
+runs cited for rows R8 and R11 to R20 used the bench already brought to the
+new join rule, before that change was committed. Fixes are written into the
+Hauerite-LAL specification or the Hauerite-LAL interface specification. Where
+Protocol models names a model or a counterexample scenario for a row, the
+covering test gives it. The status column records how far each row has been
+closed.
 
 .. list-table::
    :header-rows: 1
@@ -272,12 +276,20 @@ column records how far each row has been closed.
        pacing cannot cover shorter packets, because the two reads after an
        entry are issued before its content is known and a beat that needs a
        third rotator step misses the bound however it is read (section Read
-       latency of the specification).
-     - no test covers this yet. The bench has no back-to-back run of every
-       length from 1 to 300 bytes, and its runs judge the read-latency
-       assertion only outside its exemption
-     - fixed for packets of 94 data bytes or more; open for shorter packets
-       after three attempts
+       latency of the specification). A leave completes every beat that the
+       remaining members hold at once, with no read skip, so a beat read just
+       after it missed the bound by a cycle. From a leave, and while a late
+       joiner discards, the group lanes now read nothing until the beats
+       complete in that cycle have been popped, and the group's own holds
+       exempt only the beats still in the readers.
+     - seed runs of the restart and rejoin tests, 50 seeds each, in which
+       rejoin seeds 27 and 47 fired the read-latency assertion after a leave:
+       100 of 100 pass on the simulator at commit 95c643c. No test covers
+       short packets yet. The bench has no back-to-back run of every length
+       from 1 to 300 bytes, and its runs judge the read-latency assertion only
+       outside its exemption
+     - fixed for packets of 94 data bytes or more and after leaves; open for
+       shorter packets after three attempts
    * - R9
      - high
      - The lane of 744.00 um leaves strips of 20.6 um beside each SRAM row
@@ -302,6 +314,115 @@ column records how far each row has been closed.
        the four stream bytes of its align entry, because the join pops that
        entry before the lane is a member. The specification does not say
        whether they are delivered.
-     - None yet. The bench accepts the lane from the next beat.
-     - codings and rejoin runs (the bench's scoreboard)
-     - open
+     - A lane that joins at a set pop is a member of that beat and delivers
+       bytes 4 to 7 of its align entry. Deskew registers the holders that
+       would join a cycle ahead, so the merge's byte enables do not wait for
+       the pop decision (section Deskew of the specification).
+     - sign-off's bench (codings, errors and rejoin runs) on commit 95c643c
+       with a scoreboard that expects those bytes at a set join, and the join
+       sweep, which counts no lane delivering a first entry other than the
+       rule's: pass, except the codings case of row R13
+     - fixed
+   * - R12
+     - high
+     - A lane that holds the group's next set is thrown back at the group's
+       current set. At 5.15625 Gbaud, after ``pkt_ready`` has been low for 350
+       cycles, the group runs about 209 entries behind its links. A lane
+       restarted then holds a set ahead of the group's, is refused at every
+       set pop with its align entry discarded, and joins only about 29
+       intervals later, or never if ``pkt_ready`` just matches the line
+       rate.
+     - At a set pop only a holder whose count exceeds the group's by more
+       than 36 is refused. A holder whose count is lower by more than 36
+       keeps its align entry and stays in HOLD until the group pops its set.
+     - no test builds a backlog behind a restarted lane yet
+     - fixed in specification and RTL
+   * - R13
+     - high
+     - The join windows leave out the synchronizer spread. A lane with a true
+       skew of 30 entries can measure 33 and be refused at every set.
+     - Every count window (join at a set, late join, forming and the group
+       wait) is 36 entries, the skew tolerance plus the spread. Lanes of up
+       to 32 entries of true skew always join, lanes of more than 40 never.
+     - codings run, a lane 31 entries behind joins: passes in sign-off's bench
+       at commit 95c643c. The same run's lane 34 entries behind now joins, and
+       the bench's check that it never does fails. That case lies in the
+       band of 33 to 40 entries, where the result depends on the synchronizer
+       phase
+     - fixed in specification and RTL; the bench's case at 34 entries is
+       open
+   * - R14
+     - medium
+     - When lanes 0 and 1 present align entries and lane 2 does not, lane 2
+       leaves, but the specification does not say whether the next pop is a
+       set pop. If not, P stays at 127 and a lane holding that set waits about
+       90 pops and loses an interval.
+     - A pop in which all remaining members present align entries is a set
+       pop, which sets P to 1 and applies the Join rule. After a tie every
+       member leaves and the group forms again. The RTL already did this.
+     - errors run, a corrupted align set on lane 2, which alone leaves and
+       joins again: passes in sign-off's bench at commit 95c643c
+     - fixed in specification
+   * - R15
+     - medium
+     - The section assumes that the align set sits in bytes 0 to 3 of its
+       entry, and no rule in it guarantees this. A lane whose set lands in
+       bytes 4 to 7 would pass every check with its bytes 4 bytes off.
+     - None needed in the RTL. The writer closes the open entry at every
+       align set and starts the set at byte 0 of a new entry, whatever the
+       word phase. The Deskew section now states it.
+     - codings run, 8b/10b with one to three symbols of skew and every
+       delivered byte checked against its stream position: passes in
+       sign-off's bench at commit 95c643c
+     - fixed in specification
+   * - R16
+     - low
+     - A holder of the next set is at least 55 entries short of the passed
+       set test once P has stopped at 127, not 56.
+     - Both figures are given, 56 with P counting and 55 with P stopped.
+     - none, a figure of the text
+     - fixed in specification
+   * - R17
+     - low
+     - The refusal distance of 96 entries leaves out the synchronizer spread,
+       and a holder two sets back does not need a full buffer.
+     - The distance is 128 - 36 = 92 entries, and the claim about the full
+       buffer is dropped.
+     - none, a figure of the text
+     - fixed in specification
+   * - R18
+     - low
+     - The rate table has no 2.125 Gbaud row, and the late join hold is bound
+       only at 5.15625 Gbaud.
+     - The table gains the 2.125 Gbaud row and the hold bound of every rate,
+       326 cycles at 1.0625 Gbaud, 166 at 2.125, 142 at 2.5 and 60 at
+       5.15625 Gbaud.
+     - none, the bounds are worked out by hand and no test measures a hold
+     - fixed in specification
+   * - R19
+     - low
+     - The passed set test resumes as soon as the last discard is done,
+       while the counts of the next two cycles still include discarded
+       entries, so a holder's window can shift by up to 2 entries.
+     - The test is also not made in the two cycles after the last discard.
+     - no test reaches two late joins at one set yet
+     - fixed in specification and RTL
+   * - R20
+     - low
+     - Realignment within four intervals is said to hold only while the
+       backlog is small, with no bound, and the beats read before a late join
+       hold are put outside a read latency bound that the requirements give
+       without exception.
+     - With ``pkt_ready`` high a full buffer is caught up and realigned in
+       838 cycles against 872, so the four intervals hold when ``pkt_ready``
+       stays high and no other lane holds the group. The 6-cycle bound is the
+       pipeline latency with ``pkt_ready`` high and the group not held. A
+       hold does delay the beats already in the readers, so section Read
+       latency lists exactly those beats, and the group lanes read nothing
+       during the hold and until those beats have been popped.
+     - join sweep at 5.15625 Gbaud, 5,022 cases of a lane restarted 1 to 31
+       entries ahead of or behind the group at every phase from 40 cycles
+       before to 40 after a set: all realign within four intervals (worst 4,
+       658 cycles) on the simulator at commit 95c643c. No case of the sweep
+       joins late, so no test reaches a late join hold yet
+     - fixed in specification and RTL
