@@ -51,10 +51,10 @@ LANE_LOGS := $(LANE)/flow/logs/ihp-sg13g2/lal_lane/base
 LANE_FLOORPLAN_FILES := flow/lal_lane/config.mk flow/lal_lane/tracks.tcl flow/lal_lane/routing_layers.tcl \
   flow/lal_lane/post_floorplan.tcl flow/lal_lane/macro_place.tcl flow/lal_lane/rows.tcl flow/lal_lane/pdn.tcl \
   flow/common/scan_swap.tcl flow/common/check_supplies.tcl tools/tools.mk
-LANE_PLACE_FILES := flow/lal_lane/pins.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl \
+LANE_PLACE_FILES := flow/lal_lane/config.mk flow/lal_lane/pins.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl \
   tools/check_constraints.tcl
-LANE_CTS_FILES := flow/lal_lane/cts.tcl
-LANE_ROUTE_FILES :=
+LANE_CTS_FILES := flow/lal_lane/config.mk flow/lal_lane/cts.tcl
+LANE_ROUTE_FILES := flow/lal_lane/config.mk
 
 $(LANE_RESULTS)/1_synth.odb: $(call content,$(LANE)/synth/lal_lane.v $(SDC_lal_lane) flow/lal_lane/config.mk)
 	mkdir -p $(LANE_RESULTS)
@@ -99,10 +99,10 @@ $(LANE_RESULTS)/4_cts.odb: $(call content,$(LANE_RESULTS)/3_place.odb $(LANE_CTS
 $(LANE_RESULTS)/5_1_grt.odb: $(call content,$(LANE_RESULTS)/4_cts.odb $(LANE_ROUTE_FILES))
 	$(call layout,lal_lane,do-grt)
 
-$(LANE_RESULTS)/5_route.odb: $(call content,$(LANE_RESULTS)/5_1_grt.odb)
+$(LANE_RESULTS)/5_route.odb: $(call content,$(LANE_RESULTS)/5_1_grt.odb flow/lal_lane/config.mk)
 	$(call layout,lal_lane,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(LANE_RESULTS)/6_final.odb: $(call content,$(LANE_RESULTS)/5_route.odb)
+$(LANE_RESULTS)/6_final.odb: $(call content,$(LANE_RESULTS)/5_route.odb flow/lal_lane/config.mk)
 	$(call layout,lal_lane,do-finish do-gds)
 
 $(LANE)/lal_lane.def: $(call content,$(LANE_RESULTS)/6_final.odb flow/common/write_views.tcl)

@@ -14,7 +14,7 @@ $(TOP)/synth/lal_top.v: $(call content,$(SYNTH_EXTRA_LIBS_lal_top) $(SYNTH_EXTRA
 TOP_FLOORPLAN_FILES := flow/lal_top/config.mk flow/lal_top/tracks.tcl flow/lal_top/route_layers.tcl \
   flow/lal_top/floorplan.tcl flow/lal_top/test_ports.tcl flow/lal_top/lanes.tcl flow/lal_top/pins.tcl flow/lal_top/rows.tcl flow/lal_top/pdn.tcl \
   flow/common/scan_swap.tcl flow/common/check_supplies.tcl tools/tools.mk
-TOP_PLACE_FILES := flow/common/scan_stitch.tcl flow/lal_top/port_buffers.tcl flow/lal_top/strip_clocks.tcl flow/lal_top/place_repair.tcl flow/common/check_placed.tcl \
+TOP_PLACE_FILES := flow/lal_top/config.mk flow/common/scan_stitch.tcl flow/lal_top/port_buffers.tcl flow/lal_top/strip_clocks.tcl flow/lal_top/place_repair.tcl flow/common/check_placed.tcl \
   tools/check_constraints.tcl
 
 $(TOP_RESULTS)/1_synth.odb: $(call content,$(TOP)/synth/lal_top.v $(SDC_lal_top) flow/lal_top/config.mk $(TOP_LANE_VIEWS))
@@ -66,7 +66,7 @@ $(TOP)/place/timing.txt: $(call content,$(TOP_RESULTS)/3_place.odb flow/lal_top/
 	cat $@
 
 # clock tree, routing and the final views of the top, which make signoff builds
-TOP_CTS_FILES := flow/lal_top/clock_tree.tcl flow/lal_top/clock_trunk.tcl flow/lal_top/cts.tcl
+TOP_CTS_FILES := flow/lal_top/config.mk flow/lal_top/clock_tree.tcl flow/lal_top/clock_trunk.tcl flow/lal_top/cts.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(call content,$(TOP_RESULTS)/3_place.odb $(TOP_CTS_FILES))
 	$(call layout,lal_top,do-cts)
@@ -95,7 +95,7 @@ $(TOP)/cts/lal_top.png: $(call content,$(TOP)/cts/lal_top.def flow/lal_top/pictu
 .PHONY: top-cts
 top-cts: $(TOP)/cts/timing.txt $(TOP)/cts/lal_top.png
 
-$(TOP_RESULTS)/5_1_grt.odb: $(call content,$(TOP_RESULTS)/4_cts.odb)
+$(TOP_RESULTS)/5_1_grt.odb: $(call content,$(TOP_RESULTS)/4_cts.odb flow/lal_top/config.mk)
 	$(call layout,lal_top,do-grt)
 
 # slack at both corners with global routing parasitics
@@ -107,10 +107,10 @@ $(TOP)/grt/timing.txt: $(call content,$(TOP_RESULTS)/5_1_grt.odb flow/common/rep
 	  $(call layout_script,flow/common/report_timing.tcl) > $@
 	grep -E '^(slow|fast) ' $@
 
-$(TOP_RESULTS)/5_route.odb: $(call content,$(TOP_RESULTS)/5_1_grt.odb)
+$(TOP_RESULTS)/5_route.odb: $(call content,$(TOP_RESULTS)/5_1_grt.odb flow/lal_top/config.mk)
 	$(call layout,lal_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(TOP_RESULTS)/6_final.odb: $(call content,$(TOP_RESULTS)/5_route.odb $(LANE)/lal_lane.gds)
+$(TOP_RESULTS)/6_final.odb: $(call content,$(TOP_RESULTS)/5_route.odb $(LANE)/lal_lane.gds flow/lal_top/config.mk)
 	$(call layout,lal_top,do-finish do-gds)
 
 $(TOP)/final/lal_top.def: $(call content,$(TOP_RESULTS)/6_final.odb flow/common/write_views.tcl)
