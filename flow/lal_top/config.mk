@@ -64,6 +64,13 @@ export TOP_SDC = $(SDC_FILE)
 # into a lane 0.15 ns short of hold at the fast corner, which it reads with minimum RC.
 export SETUP_SLACK_MARGIN = 1.0
 export HOLD_SLACK_MARGIN = 0.15
+# Design repair keeps the same kind of margin on load and slew, and never buffers with the weakest buffer. With the
+# late join in deskew the routed top had a reader's slot flop at 324 fF against its 300 fF limit, and rebuffering
+# had put single-strength buffers on long wires to the merge and the readers (290 fF at 1.8 ns of slew, 313 fF),
+# which the estimates before routing had left alone; margins of 25% still left two pins over and setup 0.13 ns short.
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 40
+export DONT_USE_CELLS += sg13g2_buf_1
 
 # reports
 export SKIP_REPORT_METRICS = 1
