@@ -225,6 +225,51 @@ result and is given only for reference.
      -
      - 0 away from the cut lines
      -
+   * - `make-signoff-1 <make-signoff-1.rst>`_
+     - both
+     - whole make signoff from a clean checkout (RTL before the deskew change): SIGNOFF PASS at both levels, every project check passes
+     - lane +1.186, top +0.189
+     - 0
+     - +0.004 (top, fast corner)
+     - not read
+     - 0 (sign-off DRC), LVS passes
+     - as lal_lane-signoff-2 and top-signoff-2
+   * - `restart-netlist-1 <restart-netlist-1.rst>`_
+     - flat
+     - check only: four-state restart run on the final netlists, three seeds and 83 more runs
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `restart-seeds-1 <restart-seeds-1.rst>`_
+     - RTL
+     - check only: restart and rejoin runs over 50 seeds each, join sweep at 5.15625 Gbaud
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `read-latency-sweep-1 <read-latency-sweep-1.rst>`_
+     - RTL
+     - check only: read latency by packet length, back-to-back, pkt_ready high
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `regs-mutants-1 <regs-mutants-1.rst>`_
+     - RTL
+     - check only: the mutant flow's rewrite of the register block, tried again
+     -
+     -
+     -
+     -
+     -
+     -
    * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
      - lane
      - check only
