@@ -1,7 +1,7 @@
-# bench runs outside CI, on the RTL: restart and rejoin over many seeds
+# bench runs outside CI, on the RTL: restart, rejoin and join over many seeds
 BENCH ?= build/bench
 BENCH_SEEDS ?= $(shell seq 1 50)
-BENCH_SEED_TESTS ?= restart rejoin
+BENCH_SEED_TESTS ?= restart rejoin join
 BENCH_JOBS ?= 8
 BENCH_SRAM_MODELS = $(foreach m,$(SRAMS),$(SRAM_DIR)/verilog/$(m).v) $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_FILES = $(abspath $(RTL_lal_top) $(call design_key,lal_top,["bench"]["files"])) $(BENCH_SRAM_MODELS)

@@ -29,6 +29,13 @@ package lal_model_pkg;
   localparam int LENGTH_START_GAP = -1;
   localparam int LENGTH_START_START = -2;
 
+  // how a restarted lane must come back into the group: at an align set, as a member of the beat that pops it, or
+  // late, at most LATE_JOIN_LIMIT entries after the set
+  localparam int JOIN_ANY = 0;
+  localparam int JOIN_AT_SET = 1;
+  localparam int JOIN_LATE = 2;
+  localparam int LATE_JOIN_LIMIT = 39;
+
   int unsigned failures = 0;
   bit soft_failures = 0;
 
@@ -80,6 +87,8 @@ package lal_model_pkg;
     int gap_min;
     int gap_max;
     int align_spacing;
+    int set_quiet;
+    bit start_after_set;
     int skip_percent;
     int offsets[$];
     int lengths[$];
@@ -138,6 +147,11 @@ package lal_model_pkg;
     int delivered_bytes[4];
     int joins[4];
     int leaves[4];
+    int join_rule[4];
+    int last_join_set[4];
+    int last_join_missing[4];
+    int last_join_delivered[4];
+    int last_join_set_data[4];
     int packets_delivered;
 
     function new(string link_name, bit link_coding, bit link_protocol, int link_rate, int seed);
@@ -152,6 +166,8 @@ package lal_model_pkg;
       gap_min = coding ? 0 : 4;
       gap_max = coding ? 2 : 24;
       align_spacing = 128;
+      set_quiet = 0;
+      start_after_set = 0;
       skip_percent = 0;
       started = 0;
       start_time = 0.0;
@@ -194,6 +210,11 @@ package lal_model_pkg;
         delivered_bytes[lane] = 0;
         joins[lane] = 0;
         leaves[lane] = 0;
+        join_rule[lane] = JOIN_ANY;
+        last_join_set[lane] = -1;
+        last_join_missing[lane] = -1;
+        last_join_delivered[lane] = -1;
+        last_join_set_data[lane] = 0;
       end
     endfunction
 
@@ -216,6 +237,11 @@ package lal_model_pkg;
 
     function bit set_wanted();
       return entries_since_align >= align_spacing - 1 || align_request || skip_due;
+    endfunction
+
+    // no packet starts in the last set_quiet entries before a set, so that a restarted lane finds idles there
+    function bit quiet_before_set();
+      return set_quiet > 0 && entries_since_align >= align_spacing - 1 - set_quiet;
     endfunction
 
     function bit between_packets();
@@ -390,6 +416,10 @@ package lal_model_pkg;
           merged_align = 4'hF;
           entry_byte = 4;
           align_request = 0;
+          // a packet starts in bytes 4 to 7 of the align entry
+          if (start_after_set) begin
+            gap_left = 0;
+          end
           // the align entry is finished only after four more bytes, so its count restarts here
           entries_since_align = 0;
         end else begin
@@ -446,7 +476,7 @@ package lal_model_pkg;
         end_due = 0;
         gap_left = rng.range(gap_min, gap_max);
         skip_due = rng.chance(skip_percent);
-      end else if (gap_left == 0 && traffic && !set_wanted() && offset_fits(position + 1)) begin
+      end else if (gap_left == 0 && traffic && !set_wanted() && !quiet_before_set() && offset_fits(position + 1)) begin
         unit.control = 1;
         unit.value = protocol ? K28_2 : K27_7;
         unit.mark = packets == marked_packet ? MARK_START : MARK_NONE;
@@ -589,6 +619,9 @@ package lal_model_pkg;
         end
         if (set_is_align) begin
           align_request = 0;
+          if (start_after_set) begin
+            gap_left = 0;
+          end
           finish_beat();
         end else begin
           skip_due = 0;
@@ -643,7 +676,7 @@ package lal_model_pkg;
         end_due = 0;
         gap_left = rng.range(gap_min, gap_max);
         skip_due = rng.chance(skip_percent);
-      end else if (gap_left == 0 && traffic && !set_wanted() && offset_fits(first_data)) begin
+      end else if (gap_left == 0 && traffic && !set_wanted() && !quiet_before_set() && offset_fits(first_data)) begin
         unit.header = HEADER_CONTROL;
         unit.mark = packets == marked_packet ? MARK_START : MARK_NONE;
         unit.payload[7:0] = TYPE_START;
@@ -740,16 +773,26 @@ package lal_model_pkg;
       control = beat_control[beat][merged_byte];
     endfunction
 
-    function bit align_between(int lane, int after_beat, int upto_beat);
+    function int last_align(int lane, int upto_beat);
       for (int i = align_beats[lane].size() - 1; i >= 0; i--) begin
-        if (align_beats[lane][i] <= after_beat) begin
-          return 0;
-        end
         if (align_beats[lane][i] <= upto_beat) begin
-          return 1;
+          return align_beats[lane][i];
         end
       end
-      return 0;
+      return -1;
+    endfunction
+
+    // data bytes of the lane in bytes from to 7 of its entry in the beat
+    function int entry_data_bytes(int lane, int beat, int from);
+      int count;
+      count = 0;
+      if (beat < beat_base || beat >= beats_end()) begin
+        return 0;
+      end
+      for (int entry_byte = from; entry_byte < 8; entry_byte++) begin
+        count += !beat_control[beat - beat_base][merged_byte_of(coding, lane, entry_byte)];
+      end
+      return count;
     endfunction
 
     function void trim(int beat);
@@ -1003,12 +1046,7 @@ package lal_model_pkg;
       link.entry_beat[lane] = beat;
       link.entry_delivered[lane] = 1;
       if (!link.lane_in[lane]) begin
-        // in 8b/10b the join pops the lane's align entry before the lane is a member, so the stream bytes in that entry
-        // are missing and the lane is back from the next beat
-        if (!link.align_between(lane, link.last_missing[lane] - (link.coding ? 0 : 1), beat)) begin
-          fail($sformatf("%s: lane %0d is back at beat %0d without an align set since its bytes were missing at beat %0d",
-                         link.name, lane, beat, link.last_missing[lane]));
-        end
+        check_join(link, lane, beat);
         link.lane_in[lane] = 1;
         link.joins[lane]++;
         // a beat of a link the lane has since left can still come out of the rotator, where its end waited for the
@@ -1019,6 +1057,34 @@ package lal_model_pkg;
         end
       end
       link.delivered_bytes[lane]++;
+    endfunction
+
+    // A lane that joins at a set delivers every byte after it, in 8b/10b from byte 4 of its align entry. A late joiner
+    // delivers from the P-th entry after its align entry, P at most 32, and the entries before are lost to it. From the
+    // bus alone a late join with P of 1 looks like a set join that lost the align entry's bytes, so a test that knows
+    // the kind of join sets join_rule.
+    function void check_join(lal_link link, int lane, int beat);
+      int set_beat;
+      int missing_beat;
+      set_beat = link.last_align(lane, beat);
+      missing_beat = link.last_missing[lane];
+      if (set_beat < 0 || missing_beat >= set_beat + LATE_JOIN_LIMIT) begin
+        fail($sformatf("%s: lane %0d is back at beat %0d with its bytes missing at beat %0d, which is not within %0d entries after an align set (last set at beat %0d)",
+                       link.name, lane, beat, missing_beat, LATE_JOIN_LIMIT, set_beat));
+      end
+      if (link.join_rule[lane] == JOIN_AT_SET && missing_beat >= set_beat) begin
+        fail($sformatf("%s: lane %0d joined at the align set of beat %0d, but its data at beat %0d is missing (a lane that joins at a set delivers every byte after it)",
+                       link.name, lane, set_beat, missing_beat));
+      end
+      if (link.join_rule[lane] == JOIN_LATE && missing_beat < set_beat) begin
+        fail($sformatf("%s: lane %0d was to join late, but it delivered its entries from the align set of beat %0d on",
+                       link.name, lane, set_beat));
+      end
+      link.join_rule[lane] = JOIN_ANY;
+      link.last_join_set[lane] = set_beat;
+      link.last_join_missing[lane] = missing_beat;
+      link.last_join_delivered[lane] = beat;
+      link.last_join_set_data[lane] = link.entry_data_bytes(lane, set_beat, 4);
     endfunction
 
     function void missing(lal_link link, int lane, int beat);

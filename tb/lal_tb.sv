@@ -240,12 +240,59 @@ module lal_tb;
   longint probe_reads [4] = '{default: 0};
   logic [79:0] probe_read_data [4][$];
 
+  // joins seen inside the design: the kind, the set distance P of a late join, and the cycles from the join to the
+  // group's next lock-step pop, which must be at least P
+  localparam int PROBE_FORMING = 0;
+  localparam int PROBE_AT_SET = 1;
+  localparam int PROBE_LATE = 2;
+  longint probe_set_pop = -1;
+  int probe_distance = 127;
+  int probe_joins [4] = '{default: 0};
+  int probe_join_kind [4] = '{default: PROBE_FORMING};
+  int probe_join_distance [4] = '{default: 0};
+  longint probe_join_edge [4] = '{default: -1};
+  longint probe_join_hold [4] = '{default: -1};
+
   // sampled between edges: a level seen after edge n was loaded at edge n, and a set that the group presents or a
   // read address that the lane presents then is taken at edge n + 1
-  function automatic void probe_core(logic [3:0] lane_up, logic [3:0] group, bit presenting);
+  function automatic void probe_core(logic [3:0] lane_up, logic [3:0] group, bit presenting, bit group_pop,
+                                     logic [3:0] head_align);
     for (int lane = 0; lane < 4; lane++) begin
       if (lane_up[lane] && !probe_lane_up[lane]) begin
         probe_up_edge[lane] = core_cycles;
+      end
+      // a lane that joins at a set enters GROUP at the edge of the set's pop; a late join is decided in a cycle
+      // without a set pop, and P counts the pops up to its edge
+      if (group[lane] && !probe_group[lane]) begin
+        probe_joins[lane]++;
+        probe_join_edge[lane] = core_cycles;
+        probe_join_hold[lane] = -1;
+        if (probe_group == 0) begin
+          probe_join_kind[lane] = PROBE_FORMING;
+          probe_join_distance[lane] = 0;
+        end else if (probe_set_pop == core_cycles - 1) begin
+          probe_join_kind[lane] = PROBE_AT_SET;
+          probe_join_distance[lane] = 0;
+        end else begin
+          probe_join_kind[lane] = PROBE_LATE;
+          probe_join_distance[lane] = probe_distance;
+        end
+      end
+    end
+    if (group == 0) begin
+      probe_distance = 127;
+    end
+    if (group_pop && group != 0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (group[lane] && probe_join_hold[lane] < 0) begin
+          probe_join_hold[lane] = core_cycles - probe_join_edge[lane];
+        end
+      end
+      if ((head_align & group) == group) begin
+        probe_set_pop = core_cycles;
+        probe_distance = 1;
+      end else if (probe_distance < 127) begin
+        probe_distance++;
       end
     end
     if (presenting && !probe_presenting) begin
@@ -799,6 +846,7 @@ module lal_tb;
       "rotator": test_rotator();
       "framing": test_framing();
       "rejoin": test_rejoin();
+      "join": test_join();
       "joinphase": test_join_phase();
       "latency": test_latency();
       default: fail($sformatf("no test named %s", test_name));

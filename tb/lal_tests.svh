@@ -623,10 +623,10 @@
     end
   endtask
 
-  // The lanes other than refused and blocker trail them by 35 entries, so these two form the group and the others never
+  // The lanes other than refused and blocker trail them by 44 entries, so these two form the group and the others never
   // join it. With the sink stopped the group cannot pop, and 40 entries before the next align set every lane but the
-  // blocker restarts and holds that set, the refused lane with 35 entries more behind it. When the blocker restarts too,
-  // the holders form a group, and the refused lane, more than 32 but less than the stale margin above the others, must
+  // blocker restarts and holds that set, the refused lane with 44 entries more behind it. When the blocker restarts too,
+  // the holders form a group, and the refused lane, beyond the 36-entry window at every synchronizer phase, must
   // discard its set at once and acquire the next one
   task automatic refuse_at_forming(int refused, int blocker, output lal_link link);
     int filler [4];
@@ -635,7 +635,7 @@
     longint start;
     note($sformatf("lane %0d refused at forming", refused));
     for (int lane = 0; lane < 4; lane++) begin
-      filler[lane] = lane == refused || lane == blocker ? 0 : 8 * 35;
+      filler[lane] = lane == refused || lane == blocker ? 0 : 8 * 44;
     end
     link = traffic_link($sformatf("refused-%0d", refused), 0, 0, 2, 64, 300, 128);
     for (int lane = 0; lane < 4; lane++) begin
@@ -687,7 +687,7 @@
     cycles(10);
     reg_read(REG_GROUP, value);
     if (value[3:0] != (4'hF & ~(4'd1 << refused) & ~(4'd1 << blocker))) begin
-      fail($sformatf("holders 35 entries apart formed group %01h, lane %0d ahead", value[3:0], refused));
+      fail($sformatf("holders 44 entries apart formed group %01h, lane %0d ahead", value[3:0], refused));
     end
     reg_read(lane_status(refused), value);
     if (value[5:4] != DESKEW_ACQUIRE) begin
@@ -739,14 +739,14 @@
     wait_group(4'hF, link, 8000);
     wait_packets(12, 8000);
 
-    // the skew tolerance: 31 entries behind joins, 34 behind never does
+    // the skew tolerance: 31 entries behind joins, 44 behind never does (above 40 no synchronizer phase admits it)
     filler = '{0, 0, 0, 31};
     link = traffic_link("skew-31", 1, 0, 3, 64, 400, 128);
     switch_all(link, filler, 0);
     wait_group(4'hF, link, 8000);
     wait_packets(8, 8000);
-    filler = '{0, 0, 0, 34};
-    link = traffic_link("skew-34", 1, 0, 3, 64, 400, 128);
+    filler = '{0, 0, 0, 44};
+    link = traffic_link("skew-44", 1, 0, 3, 64, 400, 128);
     switch_all(link, filler, 0);
     wait_group(4'h7, link, 8000);
     begin
@@ -756,13 +756,13 @@
       while (align_sets(link) < sets + 4) begin
         reg_read(REG_GROUP, value);
         if (value[3:0] != 4'h7) begin
-          fail($sformatf("lane 3, 34 entries behind the others, changed the group to %01h", value[3:0]));
+          fail($sformatf("lane 3, 44 entries behind the others, changed the group to %01h", value[3:0]));
         end
         cycles(20);
       end
     end
     if (link.delivered_bytes[3] != 0) begin
-      fail("lane 3, 34 entries behind the others, delivered data");
+      fail("lane 3, 44 entries behind the others, delivered data");
     end
 
     // each lane in turn refused at forming
@@ -1983,6 +1983,290 @@
     drain(link, 300);
   endtask
 
+  // joins of a restarted lane against the join rule; the probe top also gives the kind of join and its set distance
+  task automatic restart_lane(int lane);
+    scoreboard.allow_leave(lane);
+    reg_write(lane_cmd(lane), 32'd1);
+    scoreboard.forbid_leave(lane);
+  endtask
+
+  task automatic next_set(lal_link link);
+    int sets;
+    sets = align_sets(link);
+    while (align_sets(link) == sets) begin
+      cycles(1);
+    end
+  endtask
+
+  task automatic wait_delivery(lal_link link, int lane, int joins_before, int limit, output bit delivered);
+    longint start;
+    start = core_cycles;
+    delivered = 1;
+    while (link.joins[lane] == joins_before) begin
+      if (core_cycles - start > limit) begin
+        delivered = 0;
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  // the entry offset of the lane's first delivered entry from its align entry lies in [low, high] on the bus
+  function automatic int join_low(lal_link link, int lane);
+    return link.last_join_missing[lane] + 1 - link.last_join_set[lane];
+  endfunction
+
+  function automatic int join_high(lal_link link, int lane);
+    return link.last_join_delivered[lane] - link.last_join_set[lane];
+  endfunction
+
+  // empty when the first entry the lane delivered is the one the join seen inside the design gives: its align entry
+  // at a set join, the P-th entry after it at a late join, with no lock-step pop in the P cycles of the discards
+  function automatic string join_entry_fault(lal_link link, int lane, int probe_before);
+    int expected;
+    if (probe_joins[lane] == probe_before) begin
+      return "no join seen inside the design";
+    end
+    expected = probe_join_kind[lane] == PROBE_LATE ? probe_join_distance[lane] : 0;
+    if (probe_join_kind[lane] == PROBE_LATE && (expected < 1 || expected > LATE_JOIN_LIMIT)) begin
+      return $sformatf("late join with a set distance of %0d", expected);
+    end
+    if (expected < join_low(link, lane) || expected > join_high(link, lane)) begin
+      return $sformatf("%s with P %0d should deliver from entry %0d after the set of beat %0d, but the first entry delivered lies between %0d and %0d after it",
+                       probe_join_kind[lane] == PROBE_LATE ? "late join" : "join at the set", probe_join_distance[lane], expected,
+                       link.last_join_set[lane], join_low(link, lane), join_high(link, lane));
+    end
+    if (probe_join_kind[lane] == PROBE_LATE && probe_join_hold[lane] >= 0 && probe_join_hold[lane] < expected) begin
+      return $sformatf("the group popped %0d cycles after a late join with %0d entries to discard", probe_join_hold[lane], expected);
+    end
+    return "";
+  endfunction
+
+  function automatic string join_kind_name(int lane);
+    if (!probe_on) begin
+      return "not seen";
+    end
+    return probe_join_kind[lane] == PROBE_LATE ? $sformatf("late, P %0d", probe_join_distance[lane]) :
+           probe_join_kind[lane] == PROBE_AT_SET ? "at the set" : "in forming";
+  endfunction
+
+  // after the lane is back: it joined at the set of beat set_beat under rule, its first entry is the right one and the
+  // group counted framing_delta framing errors since framing_before
+  task automatic expect_join(lal_link link, int lane, int set_beat, int rule, int joins_before, int probe_before,
+                             int framing_before, int framing_delta, string what);
+    bit delivered;
+    string fault;
+    logic [31:0] value;
+    wait_delivery(link, lane, joins_before, 4000, delivered);
+    if (!delivered) begin
+      fail($sformatf("%s: lane %0d delivered nothing within 4000 cycles of rejoining", what, lane));
+    end
+    $display("%s: lane %0d joined at the set of beat %0d (%s), first entry delivered %0d to %0d after it", what, lane,
+             link.last_join_set[lane], join_kind_name(lane), join_low(link, lane) < 0 ? 0 : join_low(link, lane),
+             join_high(link, lane));
+    if (link.last_join_set[lane] != set_beat) begin
+      fail($sformatf("%s: lane %0d joined at the set of beat %0d, not at the set of beat %0d that it found first", what, lane,
+                     link.last_join_set[lane], set_beat));
+    end
+    if (probe_on) begin
+      fault = join_entry_fault(link, lane, probe_before);
+      if (fault != "") begin
+        fail($sformatf("%s: lane %0d: %s", what, lane, fault));
+      end
+      if ((rule == JOIN_LATE && probe_join_kind[lane] != PROBE_LATE) || (rule == JOIN_AT_SET && probe_join_kind[lane] != PROBE_AT_SET)) begin
+        fail($sformatf("%s: lane %0d joined %s inside the design", what, lane, join_kind_name(lane)));
+      end
+    end
+    if (framing_delta >= 0) begin
+      reg_read(REG_GROUP, value);
+      if (value[31:16] - framing_before != framing_delta) begin
+        fail($sformatf("%s: %0d framing errors counted across the join of lane %0d, expected %0d", what,
+                       value[31:16] - framing_before, lane, framing_delta));
+      end
+    end
+  endtask
+
+  // a restart timed so that the lane's lane_up rises after the group has popped the set S just sent and before the
+  // lane's own copy of S arrives, lag entries later: it finds S passed and must join late at S. With stall the sink
+  // stops from before the lane reaches S until after its discards.
+  task automatic late_join_round(lal_link link, int lane, int lag, bit stall, int framing_delta, string what);
+    int set_beat;
+    int joins_before;
+    int probe_before;
+    logic [31:0] value;
+    longint sent;
+    longint stall_from;
+    longint stall_to;
+    real entry_cycles;
+    entry_cycles = 2.0 * rate_period(link.rate) / core_period;
+    next_set(link);
+    sent = core_cycles;
+    set_beat = link.align_beats[lane][$];
+    reg_read(REG_GROUP, value);
+    joins_before = link.joins[lane];
+    probe_before = probe_joins[lane];
+    link.join_rule[lane] = JOIN_LATE;
+    // lane_up follows the command by about 56 cycles, the group pops S about 25 cycles after it is sent
+    while (core_cycles < sent + 14) begin
+      cycles(1);
+    end
+    restart_lane(lane);
+    stall_from = -1;
+    stall_to = -1;
+    if (stall) begin
+      while (core_cycles < sent + longint'(lag * entry_cycles) - 20) begin
+        cycles(1);
+      end
+      ready_low = 1;
+      stall_from = core_cycles;
+      cycles(120);
+      ready_low = 0;
+      stall_to = core_cycles;
+    end
+    rejoin_sets(link, what);
+    expect_join(link, lane, set_beat, JOIN_LATE, joins_before, probe_before, value[31:16], framing_delta, what);
+    if (probe_on) begin
+      $display("%s: lane_up rose %0d cycles after the set was sent, joined %0d cycles after it", what,
+               probe_up_edge[lane] - sent, probe_join_edge[lane] - sent);
+      if (stall && (probe_join_edge[lane] < stall_from || probe_join_edge[lane] + probe_join_distance[lane] > stall_to)) begin
+        fail($sformatf("%s: the stall from cycle %0d to %0d does not cover the join at %0d and its %0d discards", what,
+                       stall_from, stall_to, probe_join_edge[lane], probe_join_distance[lane]));
+      end
+    end
+  endtask
+
+  task automatic test_join();
+    lal_link link;
+    int filler [4];
+    int order [4];
+    int set_index;
+    int joins_before;
+    int probe_before;
+    logic [31:0] value;
+    watchdog_ns = 1500000.0;
+    power_on(20 * core_period, 60.0);
+    read_params();
+
+    // 8b/10b at 2.5 Gbaud, each packet starting in bytes 4 to 7 of an align entry: a lane restarted early in an
+    // interval holds the next set before the group reaches it and joins there, delivering those four bytes
+    note("joins at a set in 8b/10b");
+    link = traffic_link("join-set-8b10b", 0, 0, 2, 64, 200, 128);
+    link.set_quiet = 8;
+    link.start_after_set = 1;
+    filler = '{0, 3, 9, 1};
+    bring_up(link, 4'hF, filler, 8000);
+    wait_packets(4, 8000);
+    if ($test$plusargs("debug_framing")) begin
+      reg_read(REG_GROUP, value);
+      $display("DEBUG framing %0d", value[31:16]);
+      wait_sets(link, 3);
+      reg_read(REG_GROUP, value);
+      $display("DEBUG framing %0d after three sets", value[31:16]);
+    end
+    order = '{1, 2, 3, 0};
+    foreach (order[k]) begin
+      int lane;
+      lane = order[k];
+      next_set(link);
+      cycles(20);
+      set_index = link.align_beats[lane].size();
+      reg_read(REG_GROUP, value);
+      joins_before = link.joins[lane];
+      probe_before = probe_joins[lane];
+      link.join_rule[lane] = JOIN_AT_SET;
+      restart_lane(lane);
+      rejoin_sets(link, $sformatf("lane %0d restarted after a set", lane));
+
+      // a partial group counts framing errors while the lane is away, so the count starts once it is back
+      reg_read(REG_GROUP, value);
+      expect_join(link, lane, link.align_beats[lane][set_index], JOIN_AT_SET, joins_before, probe_before, value[31:16], 0,
+                  $sformatf("set join of lane %0d", lane));
+      if (link.last_join_set_data[lane] < 3) begin
+        fail($sformatf("bench fault: the align entry of lane %0d at beat %0d carries no packet data", lane, link.last_join_set[lane]));
+      end
+    end
+
+    // 1.0625 Gbaud, lane 2 and then lane 0 16 entries behind: late joins, one with the sink stopped over the discards.
+    // The START of a packet is in lane 0, so its late join leaves that packet without a start, one framing error.
+    note("late joins in 8b/10b at 1.0625 Gbaud");
+    link = traffic_link("join-late-1g", 0, 0, 0, 64, 200, 128);
+    link.set_quiet = 8;
+    link.start_after_set = 1;
+    filler = '{0, 0, 16 * 8, 0};
+    switch_all(link, filler, -1);
+    wait_group(4'hF, link, 20000);
+    wait_packets(4, 20000);
+    late_join_round(link, 2, 16, 0, 0, "late join of lane 2");
+    late_join_round(link, 2, 16, 1, 0, "late join of lane 2 with the sink stopped");
+    filler = '{16 * 8, 0, 0, 0};
+    switch_all(link, filler, -1);
+    wait_group(4'hF, link, 20000);
+    wait_packets(2, 20000);
+    late_join_round(link, 0, 16, 0, 1, "late join of lane 0");
+
+    // lane 1 44 entries behind: its set is passed by more than the late-join window, so it returns to ACQUIRE at
+    // once at every set and never joins; holding such a set would let its buffer fill
+    note("a holder of a passed set beyond the late-join window");
+    filler = '{0, 44 * 8, 0, 0};
+    switch_all(link, filler, -1);
+    wait_group(4'b1101, link, 20000);
+    begin
+      int sets;
+      int held_most;
+      sets = align_sets(link);
+      held_most = 0;
+      while (align_sets(link) < sets + 3) begin
+        logic [1:0] sequencer;
+        logic [1:0] deskew;
+        lane_state(1, sequencer, deskew, value);
+        if (deskew == DESKEW_HOLD && value[24:16] > held_most) begin
+          held_most = value[24:16];
+        end
+        if (deskew == DESKEW_GROUP) begin
+          fail($sformatf("lane 1, 44 entries behind, joined the group (LANE_STATUS %08h)", value));
+        end
+      end
+      $display("lane 1 44 entries behind: largest occupancy seen in HOLD %0d over three sets", held_most);
+      if (held_most > 12) begin
+        fail($sformatf("lane 1, 44 entries behind, held a passed set with %0d entries instead of returning to ACQUIRE",
+                       held_most));
+      end
+    end
+    move_lane(1, link, 0, 0, 300);
+    wait_group(4'hF, link, 20000);
+    drain(link, 600);
+
+    // 5.15625 Gbaud, lane 3 31 and then 32 entries behind, restarted right after a set: its block lock ends before
+    // the next set, which it must join, at the set or late
+    note("restarts at 5.15625 Gbaud with a lane at the skew tolerance");
+    link = traffic_link("join-64b66b", 1, 0, 3, 256, 1024, 128);
+    link.gap_max = 1;
+    link.set_quiet = 8;
+    link.start_after_set = 1;
+    filler = '{0, 0, 0, 31};
+    switch_all(link, filler, -1);
+    wait_group(4'hF, link, 8000);
+    wait_packets(4, 8000);
+    for (int lag = 31; lag <= 32; lag++) begin
+      if (lag == 32) begin
+        move_lane(3, link, 32, 0, 300);
+        wait_group(4'hF, link, 8000);
+      end
+      for (int round = 0; round < 3; round++) begin
+        next_set(link);
+        set_index = link.align_beats[3].size();
+        reg_read(REG_GROUP, value);
+        joins_before = link.joins[3];
+        probe_before = probe_joins[3];
+        restart_lane(3);
+        rejoin_sets(link, $sformatf("lane 3 %0d entries behind", lag));
+        expect_join(link, 3, link.align_beats[3][set_index], JOIN_ANY, joins_before, probe_before, value[31:16], 0,
+                    $sformatf("lane 3 %0d entries behind at 5.15625 Gbaud", lag));
+      end
+    end
+    drain(link, 300);
+  endtask
+
   // join sweep: a restarted lane's lane_up rise against the sets the group presents, over lags behind and ahead
   localparam int SWEEP_LAGS = 31;
   localparam int SWEEP_PHASES = 40;
@@ -1996,8 +2280,11 @@
   // lane 1 goes down, is placed lag entries behind lane 0 and raises its lock so that lane_up should rise phase cycles
   // from a set; the phase it reached and the sets the group presents up to its join are returned. The set is taken where
   // the group presents it, because a group that waits for the lane pops it later.
-  task automatic join_attempt(int lag, int phase, real interval, inout int rise_delay, output int reached, output int sets,
-                              output longint span);
+  task automatic join_attempt(lal_link link, int lag, int phase, real interval, inout int rise_delay, output int reached,
+                              output int sets, output longint span, output string entry_fault);
+    int joins_before;
+    int probe_before;
+    bit delivered;
     longint down_edge;
     longint lock_edge;
     longint up_edge;
@@ -2011,6 +2298,8 @@
       cycles(1);
     end
     down_edge = core_cycles;
+    joins_before = link.joins[1];
+    probe_before = probe_joins[1];
 
     // both lane clocks run in phase, so the placement holds to the bit
     @(posedge rxclk[0]);
@@ -2081,6 +2370,13 @@
       cycles(1);
     end
     span = core_cycles - up_edge;
+
+    // the first entry the lane delivers is the one that the join inside the design gives
+    entry_fault = "";
+    if (sets != SWEEP_NEVER) begin
+      wait_delivery(link, 1, joins_before, 400, delivered);
+      entry_fault = delivered ? join_entry_fault(link, 1, probe_before) : "no byte delivered within 400 cycles of the join";
+    end
   endtask
 
   task automatic test_join_phase();
@@ -2100,6 +2396,10 @@
     longint worst_span;
     int worst_lag;
     int worst_phase;
+    int set_joins;
+    int late_joins;
+    int late_most;
+    int entry_faults;
     if (!$value$plusargs("lag_first=%d", lag_first)) begin
       lag_first = -SWEEP_LAGS;
     end
@@ -2161,6 +2461,10 @@
                    lag_step, phase_first, phase_last, interval));
     rise_delay = 8;
     attempts = 0;
+    set_joins = 0;
+    late_joins = 0;
+    late_most = 0;
+    entry_faults = 0;
     for (int lag = lag_first; lag <= lag_last; lag += lag_step) begin
       if (lag == 0) begin
         continue;
@@ -2170,8 +2474,23 @@
           int reached;
           int sets;
           longint span;
-          join_attempt(lag, phase, interval, rise_delay, reached, sets, span);
+          string entry_fault;
+          join_attempt(link, lag, phase, interval, rise_delay, reached, sets, span, entry_fault);
           attempts++;
+          if (sets != SWEEP_NEVER) begin
+            if (probe_join_kind[1] == PROBE_LATE) begin
+              late_joins++;
+              late_most = probe_join_distance[1] > late_most ? probe_join_distance[1] : late_most;
+            end else begin
+              set_joins++;
+            end
+          end
+          if (entry_fault != "") begin
+            entry_faults++;
+            if (entry_faults <= 10) begin
+              $display("JOIN ENTRY lag %0d phase %0d: %s", lag, phase, entry_fault);
+            end
+          end
           if ($test$plusargs("join_trace")) begin
             note($sformatf("join lag %0d phase %0d: reached %0d, %0d sets, %0d cycles, rise delay %0d", lag, phase, reached, sets,
                            span, rise_delay));
@@ -2242,9 +2561,14 @@
     $display("JOIN WORST %s at lag %0d, phase %0d (%0d cycles from the rise)", worst_sets == SWEEP_NEVER ?
              $sformatf("never back within %0d sets", SWEEP_GIVE_UP) : $sformatf("%0d intervals", worst_sets), worst_lag,
              worst_phase, worst_span);
+    $display("JOIN KINDS %0d attempts joined at a set and %0d late (P up to %0d); %0d delivered a first entry other than the rule's",
+             set_joins, late_joins, late_most, entry_faults);
     if (failed > 0 || unreached > 0) begin
       fail($sformatf("join sweep: %0d of %0d cases not back in the group within four intervals, %0d not reached", failed, cases,
                      unreached));
+    end
+    if (entry_faults > 0) begin
+      fail($sformatf("join sweep: %0d joins delivered a first entry other than the one the join rule gives", entry_faults));
     end
   endtask
 
