@@ -205,6 +205,8 @@ model:
 # on the result, outside CI; every step runs, also after one has failed
 PROJECT_CHECKS := gatesim restart-netlist layout-checks flat-reports handoff
 SIGNOFF_RUN ?= make-signoff
+# --record after a change that moves the figures, to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf build/lal_lane build/lal_top build/gatesim build/restart-netlist build/layoutcheck build/flat build/handoff
 	$(MAKE) --no-print-directory final
@@ -216,7 +218,7 @@ signoff:
 	@failed=0; \
 	for level in lal_lane lal_top; do \
 	  echo "== sign-off $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || { failed=$$((failed + 1)); echo "== $$level FAILED"; }; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level || { failed=$$((failed + 1)); echo "== $$level FAILED"; }; \
 	done; \
 	commit=$$(git rev-parse --short HEAD); \
 	for check in $(PROJECT_CHECKS); do \
