@@ -216,7 +216,7 @@ fast corners only.
      - ``LEVEL/LEVEL.gds``
      - The layout flow's final stage (``make final`` for the lane,
        ``make top-layout`` for the top, which merges the lane's GDS).
-     - RUN, COMMIT
+     - make-signoff-2, 7785b8e
      - Metal density and fill, because sign-off's DRC did not check
        density. The inside of the kit's SRAMs, which LVS takes as black
        boxes.
@@ -225,7 +225,7 @@ fast corners only.
      - ``make views`` for the lane, with its edge rails as supply pins and a
        notch in the obstruction at each signal pin; ``make handoff`` for
        the top.
-     - RUN, COMMIT
+     - make-signoff-2, 7785b8e
      - The top's abstract has not been placed in a chip. The lane's is the
        one that the top's own layout and sign-off used.
    * - netlist
@@ -233,7 +233,7 @@ fast corners only.
      - Written from the final database by ``make final`` and
        ``make top-layout``. It contains the fill, decap and tap cells, and
        the top instantiates ``lal_lane`` four times.
-     - RUN, COMMIT
+     - make-signoff-2, 7785b8e
      - The timing reports read the layout flow's netlist of the lane,
        which has the same 8,686 logic cells without the physical ones. The
        equivalence of the final netlists rests on sign-off's own run.
@@ -242,7 +242,7 @@ fast corners only.
      - One router session for each corner, which writes a timing model of
        the final database (``make views`` for the lane, ``make handoff``
        for the top).
-     - RUN, COMMIT
+     - make-signoff-2, 7785b8e
      - Both models are written from the functional constraints alone, on
        the layout flow's nominal extraction rather than sign-off's
        extraction of the corner, so the shift mode has no model. The top's
@@ -257,7 +257,7 @@ fast corners only.
        sign-off has made none, the layout flow's nominal extraction is
        handed off instead, with a comment as its first line and the word
        NOMINAL in ``SOURCES``.
-     - RUN, COMMIT
+     - make-signoff-2, 7785b8e
      - The kit's extraction rules are nominal only. Sign-off makes the slow
        and fast corners from them by scaling the capacitance by 1.12 and
        0.88, so no corner is extracted from rules of its own.
@@ -267,7 +267,7 @@ fast corners only.
        database and written again with every helper resolved, so that each
        port budget counts from a named reference pin of the final clock
        tree and the chip needs no sign-off installation.
-     - RUN, COMMIT
+     - make-signoff-2, 7785b8e
      - The reference pins hold only for this netlist. The written
        constraints have not been read back in a chip-level session.
    * - timing
@@ -277,7 +277,7 @@ fast corners only.
        slack of each clock group to the session's worst setup, hold,
        recovery and removal paths in full, and fails where a worst path
        does not match the session's own table.
-     - RUN, COMMIT
+     - make-signoff-2, 7785b8e
      - The typical corner is not timed. The top as a chip sees it, with the
        lanes as Liberty models, is timed by ``make flat-reports`` but is
        not handed off. The SRAMs are timed on the kit's Liberty models,

@@ -16,22 +16,17 @@ change, and AHB-Lite registers on the fabric clock configure the lanes.
 partitions along the south edge and the top band with the top's own logic
 above them. The routed lane is pictured in run lal_lane-route-2.*
 
-**The design is not signed off.** The lane gives SIGNOFF PASS in its whole
-sign-off run, in both modes at every corner (run lal_lane-signoff-2). The
-top's whole run on the current RTL (run top-signoff-2) passed every check
-but `levels`, which failed only because the lane's report predated the top's
-RTL change; after the lane's run was repeated, `levels` passed when run
-alone, but no single whole run of the top has passed on this RTL. The
-project's own checks pass on the same layouts. Two
-targets of the specification are still missed and listed in
-`signoff/pending`: the six-cycle read latency holds only for packets of at
-least 94 data bytes (row R8 of the design review, after three attempts), and
-a late restarted lane may not rejoin at 5.15625 Gbaud (case D5 of the
-models). The RTL assertion of the latency exempts the beats that the
-rotator flags as late, so it judges only the covered lengths. A single `make
-signoff` run from a clean checkout has not been made yet; the figures come
-from the runs named below. The RTL froze at commit 730559b and changed once
-since, for row R8, and the outline derived at freeze is the routed one.
+**The design is not signed off yet on its current RTL.** The first whole
+`make signoff` from a clean checkout (run make-signoff-1, commit b14f683)
+gave SIGNOFF PASS at both levels and passed every project check, on the RTL
+before the deskew change. The RTL then changed once more after freeze, for
+the deskew model's counterexample D5 (a restarted lane that loops behind the
+group at 5.15625 Gbaud): a lane that finds its set already passed by up to
+36 entries now joins late at that set (commit 95c643c). The whole
+`make signoff` on this RTL (run make-signoff-2, commit 7785b8e) is in
+progress; until it is recorded, the figures below are those of
+make-signoff-1. The six-cycle read latency is still missed for packets under
+94 data bytes (row R8, listed in `signoff/pending` with its figures).
 
 ## Targets and results
 
@@ -72,8 +67,8 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 groups on both levels, the lane's layout flow through global placement with
 the flow's own checks, the early sign-off run on both levels, the floorplan
 check on both levels and the equivalence proof of the placed lane against
-its RTL. It passed 8 of 8 steps on a clean clone of commit 19e1c18 in
-6 minutes 43 seconds. Other targets:
+its RTL. It also runs a subset of the join sweep at 5.15625 Gbaud. It passed 9 of
+9 steps on a clean clone of commit 7785b8e in 9 minutes 51 seconds. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -81,8 +76,9 @@ its RTL. It passed 8 of 8 steps on a clean clone of commit 19e1c18 in
 | `make gatesim` | scan shift through every chain and the four-state reset simulation, on the final netlists |
 | `make layout-checks` | read-latency register stages on the final netlists, utilization and channel widths |
 | `make flat-reports` | flat timing across the hierarchy, clock insertion and skew, and the reset report |
-| `make lane-edge-drc` | the kit's DRC deck on windows round every lane edge of the top GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints of both levels in `build/handoff` |
+| `make restart-netlist` | the four-state restart run on the final netlists, three seeds (also in `make signoff`) |
+| `make bench-seeds`, `bench-join-phase`, `bench-latency` | restart and rejoin over 50 seeds, the full join sweep, and the read latency by packet length, on the RTL (outside CI) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, constraints per mode and timing reports of both levels in `build/handoff` |
 | `make model` | runs the Murphi models of the reset handshake and the deskew pipeline (outside CI) |
 | `make views` | writes the lane's LEF and one Liberty view per corner |
 | `make place`, `cts`, `route`, `final` | the lane's layout stages, each saving its database |
@@ -98,8 +94,7 @@ A stage is redone only when the content of one of its inputs changes.
 - Synthesis, the router, the simulator and the equivalence checker named in
   `tools/README.rst`, which also lists their versions and the step each runs.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, Verilator and
-  the IHP SG13G2 PDK in `$PDK_ROOT`, and a Python with the `klayout` module
-  (`$PYTHON_EXE`) for `make lane-edge-drc`.
+  the IHP SG13G2 PDK in `$PDK_ROOT`.
 - The Debian package `rumur` for `make model`.
 
 ## Documents
