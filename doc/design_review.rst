@@ -10,8 +10,9 @@ starts from the synthesized cell counts, and every other finding was made by
 reading. Rows R9 to R11 are faults found later by layout runs, sign-off and the
 bench. Rows R12 to R20 came from a review of the Deskew section after the late
 join was added, made from the requirements and that section alone. The bench
-runs cited for rows R8 and R11 to R20 used the bench already brought to the
-new join rule, before that change was committed. Fixes are written into the
+runs cited for rows R8 and R11 to R20 at commit 95c643c used the bench
+already brought to the new join rule, before that change was committed at
+e9402f1. Fixes are written into the
 Hauerite-LAL specification or the Hauerite-LAL interface specification. Where
 Protocol models names a model or a counterexample scenario for a row, the
 covering test gives it. The status column records how far each row has been
@@ -321,7 +322,10 @@ closed.
      - sign-off's bench (codings, errors and rejoin runs) on commit 95c643c
        with a scoreboard that expects those bytes at a set join, and the join
        sweep, which counts no lane delivering a first entry other than the
-       rule's: pass, except the codings case of row R13
+       rule's: pass at commit e9402f1, where the bench's cases moved past
+       the window (row R13); the join test's joins at a set, which check
+       bytes 4 to 7 of the align entry, pass when run by hand, and its
+       late-join rounds are listed in the pending list (bench-join-late)
      - fixed
    * - R12
      - high
@@ -344,13 +348,12 @@ closed.
      - Every count window (join at a set, late join, forming and the group
        wait) is 36 entries, the skew tolerance plus the spread. Lanes of up
        to 32 entries of true skew always join, lanes of more than 40 never.
-     - codings run, a lane 31 entries behind joins: passes in sign-off's bench
-       at commit 95c643c. The same run's lane 34 entries behind now joins, and
-       the bench's check that it never does fails. That case lies in the
-       band of 33 to 40 entries, where the result depends on the synchronizer
-       phase
-     - fixed in specification and RTL; the bench's case at 34 entries is
-       open
+     - codings run: a lane 31 entries behind joins, and one 44 entries
+       behind never does, in sign-off's bench at commit e9402f1 (the case
+       was at 34 entries, inside the band of 33 to 40 entries where the
+       result depends on the synchronizer phase, and was moved to 44); the
+       forming case moved from 35 to 44 entries for the same reason
+     - fixed in specification and RTL
    * - R14
      - medium
      - When lanes 0 and 1 present align entries and lane 2 does not, lane 2
