@@ -210,3 +210,23 @@ run with the bench command of sign-off's own run and ``+seed=50`` added.
 The failure on the old bench was not reproduced, so whether the scoreboard
 correction of this record is what removed it is not known, and the other
 seeds of that trial were not repeated.
+
+On the late-join RTL
+--------------------
+
+After the RTL change for counterexample D5 (commit 95c643c) and the bench
+brought to the late join (commit e9402f1), ``make bench-seeds
+BENCH_SEED_TESTS="restart rejoin" BENCH_JOBS=6`` ran again at commit
+afc7703::
+
+   restart: 50 of 50 seeds pass
+   rejoin: 50 of 50 seeds pass
+   wall time 25 s for 50 seeds of restart rejoin, 6 jobs of 1 thread
+
+Rejoin seeds 27 and 47, which fired the read-latency assertion above, now
+pass: the readers pause after a leave until the beats that the leave
+completed have been popped. The target's default list now also holds the
+join test, which fails on this RTL (pending row bench-join-late), so the run
+was limited to the two tests of this record. The full join sweep on this
+RTL realigned all 5,022 cases within four intervals (worst 4, 31 entries
+ahead) and joined every one of its 7,784 attempts at the set, none late.
