@@ -234,6 +234,15 @@ result and is given only for reference.
      - not read
      - 0 (sign-off DRC), LVS passes
      - as lal_lane-signoff-2 and top-signoff-2
+   * - `make-signoff-2 <make-signoff-2.rst>`_
+     - both
+     - whole make signoff from a clean checkout on the late-join RTL: SIGNOFF PASS at both levels, every project check passes
+     - lane +1.186, top +0.345
+     - 0
+     - +0.094 (top, fast corner)
+     - not read
+     - 0 (sign-off DRC), LVS passes
+     - lane 147,053 um2 of cells (51.8%), top 469,837 um2 of its own cells
    * - `restart-netlist-1 <restart-netlist-1.rst>`_
      - flat
      - check only: four-state restart run on the final netlists, three seeds and 83 more runs
@@ -312,11 +321,11 @@ read pacing of row R8 and the routed lane's timing views):
      - 15,000
    * - ``lal_top`` own, ``ROT_POSITIONS`` = 32
      - 21,034 (3,662 registers)
-     - 21,799 (3,713 registers)
-     - about 21,000
+     - 22,164 (sign-off's count, make-signoff-2, with the late join)
+     - about 22,000
      - 15,000
    * - whole design (four lanes and the top)
      - 47,934
-     - 48,007
+     - 48,360
      - about 48,000
      - 75,000
