@@ -10,52 +10,66 @@ align sets, and delivers the byte stream as a 256-bit valid/ready packet bus.
 A sequencer brings each lane up and restarts it after a clock stop or a rate
 change, and AHB-Lite registers on the fabric clock configure the lanes.
 
-![Routed top, run top-signoff-2](runs/top-signoff-2.png)
+![Routed top, run make-signoff-2](runs/make-signoff-2.png)
 
-*The routed top (3,316.80 x 1,247.40 um) of run top-signoff-2: the four lane
-partitions along the south edge and the top band with the top's own logic
-above them. The routed lane is pictured in run lal_lane-route-2.*
+*The routed top (3,316.80 x 1,247.40 um) of run make-signoff-2 at commit
+7785b8e: the four lane partitions along the south edge and the top band with
+the top's own logic above them.*
 
-**The design is not signed off yet on its current RTL.** The first whole
-`make signoff` from a clean checkout (run make-signoff-1, commit b14f683)
-gave SIGNOFF PASS at both levels and passed every project check, on the RTL
-before the deskew change. The RTL then changed once more after freeze, for
-the deskew model's counterexample D5 (a restarted lane that loops behind the
-group at 5.15625 Gbaud): a lane that finds its set already passed by up to
-36 entries now joins late at that set (commit 95c643c). The whole
-`make signoff` on this RTL (run make-signoff-2, commit 7785b8e) is in
-progress; until it is recorded, the figures below are those of
-make-signoff-1. The six-cycle read latency is still missed for packets under
-94 data bytes (row R8, listed in `signoff/pending` with its figures).
+**Signed off at commit 7785b8e.** One `make signoff` from a clean checkout
+of that commit (run make-signoff-2) rebuilt both levels to GDS and gave
+SIGNOFF PASS at `lal_lane` and at `lal_top`, in both modes at every corner,
+and every project check passed: the scan shift through all ten chains, the
+four-state reset and restart runs on the final netlists, flat timing, clock
+trees, the reset report, the read-latency stage count, utilization and
+channels, and the hand-off views. The RTL froze at commit 730559b and
+changed twice after freeze: for row R8 of the design review (read pacing,
+commit b82baeb), and for the deskew model's counterexample D5, a restarted
+lane that could loop behind the group at 5.15625 Gbaud and never join,
+which a late join at a passed set now closes (commit 95c643c).
+
+What stays open is listed in `signoff/pending`. The six-cycle read latency
+holds for back-to-back packets of 94 data bytes or more; below that the
+worst figures with `pkt_ready` high are 10 cycles for 1 to 31 bytes (both
+codings), 8 for 32 to 63 bytes and 7 for 64 to 93 bytes (64b/66b; 6 in
+8b/10b), because one buffer entry can close a packet and open the next
+while the bus loads one beat a cycle (three attempts made). No committed
+test is yet seen to reach a late join (row bench-join-late). The register
+block's mutants are not drawn, because the mutant flow's rewrite of it
+simulates wrongly in sign-off's simulator (a `tool:` row). The release run
+(`signoff run --release`) has not been made yet.
 
 ## Targets and results
 
-Figures come from commit b82baeb: run top-signoff-2 (the top's sign-off),
-run lal_lane-signoff-2 (the lane's, repeated at commit 0b95dd1), and the project's own checks on the same layouts (runs gatesim-1,
-layout-checks-1 and lane-edge-drc-1, each repeated on this top, and
-flat-timing-3), all in `runs/`. Slow corner is 1.08 V, 125 C with maximum RC,
-fast corner 1.32 V, -40 C with minimum RC, 5% OCV.
+Figures come from run make-signoff-2: one `make signoff` from a clean
+checkout of commit 7785b8e, which rebuilt both levels to GDS, ran the
+sign-off command on each (`runs/signoff.csv` holds its figures) and then the
+project's own checks. The read-latency figures come from run
+read-latency-sweep-1 and `make bench-latency` on the same RTL. Slow corner is
+1.08 V, 125 C with maximum RC, fast corner 1.32 V, -40 C with minimum RC, 5%
+OCV.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +1.186 ns, top +0.189 ns, flat across the hierarchy +0.189 ns | met |
-| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.060 ns, top +0.004 ns, flat +0.101 ns | met |
-| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +2.056 ns, removal +0.240 ns (`doc/reset_report.rst`) | met |
-| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.02 to 3.30 ns from the pin, 0.28 ns of skew across the top and the four lanes (slow corner) | met |
-| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.31 to 1.52 ns, 0.20 ns of skew (slow corner) | met |
+| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +1.186 ns, top +0.345 ns, flat across the hierarchy +0.346 ns | met |
+| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.060 ns, top +0.094 ns, flat +0.101 ns | met |
+| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +3.362 ns, removal +0.140 ns (`doc/reset_report.rst`) | met |
+| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.03 to 3.54 ns from the pin, 0.51 ns of skew across the top and the four lanes (slow corner) | met |
+| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.31 to 1.53 ns, 0.20 ns of skew (slow corner) | met |
 | SRAM clock slew at the slow corner (DR9) | < 0.2 ns | 0.087 ns at most | met |
-| read latency, address to packet beat | 6 core cycles | bound for packets of 94 data bytes or more; 4 to 6 register stages on the final netlist | open for shorter packets (R8) |
+| read latency, address to packet beat | 6 core cycles | 6 for packets of 94 data bytes or more; worst 10 below 32 bytes, 8 for 32 to 63, 7 for 64 to 93 (64b/66b, `pkt_ready` high); 4 to 6 register stages on the final netlist | open below 94 bytes (R8) |
 | throughput, sustained workload | >= 580 beats per 1,000 cycles | 590.6 | met |
-| restart test on the final netlist | passes | passes in sign-off's gate simulation at both levels | met |
+| restart test on the final netlist | no lost or duplicated byte, no unknown control output, realigned within four align intervals | seeds 1 to 3 pass in the four-state simulator on the final netlists, realigned within 1 to 2 align sets (run restart-netlist-1 and make-signoff-2) | met |
+| realignment at 5.15625 Gbaud, every phase and lag (D5) | four align intervals | 5,022 cases, worst 4 intervals (join sweep on the RTL) | met, late join not yet reached by a test |
 | utilization in partitions | 52% | 51.8% (cells and SRAMs over the lane core) | met |
 | channels between partitions | <= 30 um | 29.76 um, every lane on its planned origin | met |
-| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.07%, top 0.62% (VSS), 0.43% (VDD) | met |
+| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.07%, top 0.55% | met |
 | DRC and LVS | clean | clean at both levels (density not checked) | met |
-| scan | every chain shifts | 10 chains (8,805 flops) shift on the final netlists | met |
-| coverage | >= 90% lines and branches | lane 100% / 98.6%, top 99.3% / 98.3% | met |
-| mutants | 26 of 30, 14 of 20 in control | lane 26 / 17, top 27 / 18 (register block not drawn, a fault of the mutant flow) | met |
-| size | about 75,000 cells planned | 6,549 a lane, 21,795 top-own, 47,991 in all at `ROT_POSITIONS` = 32 (sign-off's count of the synthesized netlists) | planned size corrected to about 48,000 |
-| outline | aspect about 2.5 | die 3,316.80 x 1,247.40 um (4,137,376 um2), aspect 2.659 | frozen at RTL freeze |
+| scan | every chain shifts | 10 chains shift on the final netlists | met |
+| coverage | >= 90% lines and branches | lane 100% / 98.6%, top 99.3% / 98.4% | met |
+| mutants | 26 of 30, 14 of 20 in control | lane 26 / 17, top 28 / 18 (register block not drawn, a fault of the mutant flow) | met |
+| size | about 75,000 cells planned | 6,549 a lane, 22,164 top-own, 48,360 in all at `ROT_POSITIONS` = 32 (sign-off's count) | planned size corrected to about 48,000 |
+| outline | aspect about 2.5, fixed at RTL freeze | die 3,316.80 x 1,247.40 um (4,137,376 um2), aspect 2.659; lane 792.00 x 967.68 um | met (die-area goals pass) |
 
 ## Building and testing
 
@@ -72,7 +86,7 @@ its RTL. It also runs a subset of the join sweep at 5.15625 Gbaud. It passed 9 o
 
 | Target | What it does |
 |---|---|
-| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and then every project check below (outside CI) |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each and then every project check below (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make gatesim` | scan shift through every chain and the four-state reset simulation, on the final netlists |
 | `make layout-checks` | read-latency register stages on the final netlists, utilization and channel widths |
 | `make flat-reports` | flat timing across the hierarchy, clock insertion and skew, and the reset report |
