@@ -243,6 +243,15 @@ result and is given only for reference.
      - not read
      - 0 (sign-off DRC), LVS passes
      - lane 147,053 um2 of cells (51.8%), top 469,837 um2 of its own cells
+   * - `release-1 <release-1.rst>`_
+     - lane
+     - release bars on the lane after make-signoff-2: SIGNOFF PASS; the top's release run not made
+     - +1.186
+     - 0
+     - +0.060
+     -
+     - 0, LVS passes
+     - as make-signoff-2
    * - `restart-netlist-1 <restart-netlist-1.rst>`_
      - flat
      - check only: four-state restart run on the final netlists, three seeds and 83 more runs
