@@ -13,8 +13,10 @@ make-signoff-2.
 
 The top's release run (``signoff run signoff/lal_top.toml --release``) was
 not made: a whole run of the top takes about 90 minutes, most of it the
-DRC, and could not finish in the working time left. It is expected to fail
-on the rows that stay open in ``signoff/pending`` (read_latency,
-bench-join-late, regs_mutants and the bench-* and gatesim-* rows), since the
-release bars allow no open item. Release 1.0 is therefore not made, and
+DRC, and could not finish in the working time left. In make-signoff-2 every
+check of the top passed with none on the pending list, but the release bars
+were not applied to it, so its release verdict is not known. The project's
+own open rows (read_latency, bench-join-late and the others in
+``signoff/pending``) are outside the sign-off command's checks and stay
+open whatever its verdict. Release 1.0 is therefore not made, and
 the README has no Release 1.0 section yet.
