@@ -36,8 +36,9 @@ codings), 8 for 32 to 63 bytes and 7 for 64 to 93 bytes (64b/66b; 6 in
 while the bus loads one beat a cycle (three attempts made). No committed
 test is yet seen to reach a late join (row bench-join-late). The register
 block's mutants are not drawn, because the mutant flow's rewrite of it
-simulates wrongly in sign-off's simulator (a `tool:` row). The release run
-(`signoff run --release`) has not been made yet.
+simulates wrongly in sign-off's simulator (a `tool:` row). The lane passes the
+release bars (`signoff run --release`, run release-1); the top's release
+run has not been made yet, so Release 1.0 is not made.
 
 ## Targets and results
 
