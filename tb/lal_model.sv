@@ -1060,7 +1060,7 @@ package lal_model_pkg;
     endfunction
 
     // A lane that joins at a set delivers every byte after it, in 8b/10b from byte 4 of its align entry. A late joiner
-    // delivers from the P-th entry after its align entry, P at most 32, and the entries before are lost to it. From the
+    // delivers from the P-th entry after its align entry, P at most LATE_JOIN_LIMIT, and the entries before are lost to it. From the
     // bus alone a late join with P of 1 looks like a set join that lost the align entry's bytes, so a test that knows
     // the kind of join sets join_rule.
     function void check_join(lal_link link, int lane, int beat);
