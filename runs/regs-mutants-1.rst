@@ -92,3 +92,17 @@ Not run
   ``LANE_CFG`` write and read of the registers run.
 - The rewrite through techmap, which both simulators handled in the first
   report of this fault, was not repeated.
+
+Tried again at commit 2285900
+-----------------------------
+
+The same run (the keep entry for ``lal_regs`` taken out of a scratch copy of
+``signoff/lal_top.toml``, ``--only mutants -j 4``, sign-off 1.6d as
+installed, unchanged since the first try) was made again on commit 2285900.
+It ended the same way after 211 s, before any mutant was drawn::
+
+   ERROR mutants      0 of 1 items passed, 211 s
+   error run: with no mutant on, run test=workload of lal_tb does not pass on the RTL as Yosys reads it:
+   BENCH FAIL: the group is 1 (GROUP 00330311) after 8000 cycles, expected f of workload
+
+The keep entry and the row stay.
