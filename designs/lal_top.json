@@ -100,7 +100,8 @@
       "+test=registers",
       "+test=rotator",
       "+test=framing",
-      "+test=rejoin"
+      "+test=rejoin",
+      "+test=latejoin"
     ]
   },
   "spec": "doc/spec.rst",

@@ -137,6 +137,9 @@ package lal_model_pkg;
     int beat_base;
     int keep_from;
     int align_beats[4][$];
+    // unit count and time at which the newest align set was sent
+    int align_step;
+    real align_time;
 
     // scoreboard state of each lane on this link
     bit lane_in[4];
@@ -152,6 +155,8 @@ package lal_model_pkg;
     int last_join_missing[4];
     int last_join_delivered[4];
     int last_join_set_data[4];
+    int left_after[4];
+    int left_at[4];
     int packets_delivered;
 
     function new(string link_name, bit link_coding, bit link_protocol, int link_rate, int seed);
@@ -215,6 +220,8 @@ package lal_model_pkg;
         last_join_missing[lane] = -1;
         last_join_delivered[lane] = -1;
         last_join_set_data[lane] = 0;
+        left_after[lane] = -1;
+        left_at[lane] = -1;
       end
     endfunction
 
@@ -373,6 +380,8 @@ package lal_model_pkg;
         end
       end
       if (merged_align != 0) begin
+        align_step = steps;
+        align_time = $realtime;
         entries_since_align = 0;
       end else begin
         entries_since_align++;
@@ -803,8 +812,9 @@ package lal_model_pkg;
       end
     endfunction
 
-    // framing errors that the group counts over [from_beat, upto_beat) with every lane present: one at most a beat
-    function int framing_beats(int from_beat, int upto_beat);
+    // framing errors that the group counts over [from_beat, upto_beat): one at most a beat, with every lane present
+    // or with the bytes of lane absent in beats [gone, back)
+    function int framing_beats(int from_beat, int upto_beat, int absent = -1, int gone = 0, int back = 0);
       logic [7:0] value;
       logic control;
       bit open;
@@ -815,6 +825,9 @@ package lal_model_pkg;
       for (int beat = from_beat; beat < upto_beat && beat < beats_end(); beat++) begin
         event_in_beat = 0;
         for (int merged_byte = 0; merged_byte < 32; merged_byte++) begin
+          if (lane_of(coding, merged_byte) == absent && beat >= gone && beat < back) begin
+            continue;
+          end
           byte_at(32 * beat + merged_byte, value, control);
           if (!control) begin
             event_in_beat |= !open;
@@ -1090,6 +1103,10 @@ package lal_model_pkg;
     function void missing(lal_link link, int lane, int beat);
       if (link.entry_beat[lane] == beat && link.entry_delivered[lane]) begin
         fail($sformatf("%s: entry %0d of lane %0d is only partly delivered", link.name, beat, lane));
+      end
+      if (link.lane_in[lane]) begin
+        link.left_after[lane] = link.entry_beat[lane];
+        link.left_at[lane] = beat;
       end
       link.entry_beat[lane] = beat;
       link.entry_delivered[lane] = 0;

@@ -16,7 +16,7 @@ module lal_probe_tb;
 
   always @(negedge tb.clk_core) begin
     tb.probe_core(tb.dut.lane_up, tb.dut.u_deskew.group_mask, presenting, tb.dut.u_deskew.group_pop,
-                  tb.dut.u_deskew.head_align);
+                  tb.dut.u_deskew.head_align, tb.dut.u_deskew.in_hold);
     tb.probe_read(0, tb.dut.u_lane0.read_enable, tb.dut.u_lane0.rd_valid, tb.dut.u_lane0.rd_data);
     tb.probe_read(1, tb.dut.u_lane1.read_enable, tb.dut.u_lane1.rd_valid, tb.dut.u_lane1.rd_data);
     tb.probe_read(2, tb.dut.u_lane2.read_enable, tb.dut.u_lane2.rd_valid, tb.dut.u_lane2.rd_data);

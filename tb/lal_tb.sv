@@ -234,6 +234,7 @@ module lal_tb;
   bit probe_presenting = 0;
   longint probe_up_edge [4] = '{default: -1};
   longint probe_set_edges[$];
+  longint probe_set_pops[$];
   longint probe_sets = 0;
   longint probe_issued [4][$];
   longint probe_read_edges [4][$];
@@ -252,14 +253,19 @@ module lal_tb;
   int probe_join_distance [4] = '{default: 0};
   longint probe_join_edge [4] = '{default: -1};
   longint probe_join_hold [4] = '{default: -1};
+  logic [3:0] probe_hold = '0;
+  longint probe_hold_edge [4] = '{default: -1};
 
   // sampled between edges: a level seen after edge n was loaded at edge n, and a set that the group presents or a
   // read address that the lane presents then is taken at edge n + 1
   function automatic void probe_core(logic [3:0] lane_up, logic [3:0] group, bit presenting, bit group_pop,
-                                     logic [3:0] head_align);
+                                     logic [3:0] head_align, logic [3:0] hold);
     for (int lane = 0; lane < 4; lane++) begin
       if (lane_up[lane] && !probe_lane_up[lane]) begin
         probe_up_edge[lane] = core_cycles;
+      end
+      if (hold[lane] && !probe_hold[lane]) begin
+        probe_hold_edge[lane] = core_cycles;
       end
       // a lane that joins at a set enters GROUP at the edge of the set's pop; a late join is decided in a cycle
       // without a set pop, and P counts the pops up to its edge
@@ -290,6 +296,10 @@ module lal_tb;
       end
       if ((head_align & group) == group) begin
         probe_set_pop = core_cycles;
+        probe_set_pops.push_back(core_cycles);
+        if (probe_set_pops.size() > 64) begin
+          void'(probe_set_pops.pop_front());
+        end
         probe_distance = 1;
       end else if (probe_distance < 127) begin
         probe_distance++;
@@ -303,8 +313,19 @@ module lal_tb;
       end
     end
     probe_lane_up = lane_up;
+    probe_hold = hold;
     probe_group = group;
     probe_presenting = presenting;
+  endfunction
+
+  // the group's first set pop at or after cycle, or -1
+  function automatic longint probe_pop_after(longint cycle);
+    foreach (probe_set_pops[i]) begin
+      if (probe_set_pops[i] >= cycle) begin
+        return probe_set_pops[i];
+      end
+    end
+    return -1;
   endfunction
 
   function automatic void probe_read(int lane, bit enable, bit valid, logic [79:0] data);
@@ -592,8 +613,8 @@ module lal_tb;
     rx_running[lane] = 1;
   endtask
 
-  task automatic connect_lane(int lane, lal_link link, int filler);
-    transmitter[lane].connect(link, filler, rng.range(0, link.coding ? 65 : 9), $realtime);
+  task automatic connect_lane(int lane, lal_link link, int filler, int bit_offset = -1);
+    transmitter[lane].connect(link, filler, bit_offset < 0 ? rng.range(0, link.coding ? 65 : 9) : bit_offset, $realtime);
   endtask
 
   function automatic lal_link new_link(string name, bit coding, bit protocol, int rate);
@@ -668,7 +689,7 @@ module lal_tb;
   endtask
 
   // a lane's clock stops and restarts on another link, with its new configuration written while it is down
-  task automatic move_lane(int lane, lal_link link, int filler, bit keep_lock, int stop_cycles);
+  task automatic move_lane(int lane, lal_link link, int filler, bit keep_lock, int stop_cycles, int bit_offset = -1);
     longint stopped;
     note($sformatf("lane %0d stops for %0d cycles and restarts on %s", lane, stop_cycles, link.name));
     scoreboard.allow_leave(lane);
@@ -682,7 +703,7 @@ module lal_tb;
     while (core_cycles - stopped < stop_cycles) begin
       cycles(1);
     end
-    connect_lane(lane, link, filler);
+    connect_lane(lane, link, filler, bit_offset);
     clock_lane(lane, link.rate);
     cycles(rng.range(6, 30));
     rx_lock[lane] = 1'b1;
@@ -847,6 +868,7 @@ module lal_tb;
       "framing": test_framing();
       "rejoin": test_rejoin();
       "join": test_join();
+      "latejoin": test_join(0);
       "joinphase": test_join_phase();
       "latency": test_latency();
       default: fail($sformatf("no test named %s", test_name));
