@@ -279,6 +279,15 @@ result and is given only for reference.
      -
      -
      -
+   * - `join-late-1 <join-late-1.rst>`_
+     - RTL
+     - check only: late joins in the join test, 8b/10b and 5.15625 Gbaud, seeds 1 to 12
+     -
+     -
+     -
+     -
+     -
+     -
    * - `regs-mutants-1 <regs-mutants-1.rst>`_
      - RTL
      - check only: the mutant flow's rewrite of the register block, tried again
