@@ -431,6 +431,17 @@ Left out
   A mismatched lane is a static exclusion.
 * Entries written between release and handover. A restarted lane starts empty
   when ``lane_up`` rises.
+* Block lock after a restart. In the model a restarted lane can hold a set
+  as soon as it arrives. In the design a lane restarted at 5.15625 Gbaud
+  needs 64 valid sync headers for its block lock, over 100 core cycles, while
+  the 36-entry window lasts about 61 cycles at that rate. Within the skew
+  tolerance the lane is therefore still acquiring when the group presents
+  the set that it will hold, and the group wait brings it in at that set.
+  The bench scenarios of D5 and D6, which restart a lane 1 to 32 entries
+  behind at that rate and expect a late join, cannot be set up on the
+  design. The join test reaches late joins at 5.15625 Gbaud only with the
+  lane 36 to 40 entries behind, and at 1.0625 Gbaud with it 16 entries
+  behind (run join-late-1).
 * The merge, rotator and output stage, the dropping of 64b/66b align entries,
   parity and framing.
 * Skew of more than one entry.
@@ -481,8 +492,7 @@ Decisions the specification must state
    copy fails the bound (729,674 states), because a restarted lane then
    reaches HOLD two pops after the group's set, is judged at P = 3 and
    returns to ACQUIRE in every interval. The wait also lets most restarted
-   lanes join at the set and deliver every byte after it. The wait also lets most restarted lanes join
-   at the set and deliver every byte after it.
+   lanes join at the set and deliver every byte after it.
 
 Counterexamples and bench scenarios
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
