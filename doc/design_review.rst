@@ -324,8 +324,10 @@ closed.
        sweep, which counts no lane delivering a first entry other than the
        rule's: pass at commit e9402f1, where the bench's cases moved past
        the window (row R13); the join test's joins at a set, which check
-       bytes 4 to 7 of the align entry, pass when run by hand, and its
-       late-join rounds are listed in the pending list (bench-join-late)
+       bytes 4 to 7 of the align entry, pass, and its late-join rounds
+       check the first entry a late joiner delivers against P (run
+       join-late-1; sign-off's bench runs the test as ``latejoin``, without
+       its round of a lane 44 entries behind)
      - fixed
    * - R12
      - high
@@ -427,5 +429,8 @@ closed.
        entries ahead of or behind the group at every phase from 40 cycles
        before to 40 after a set: all realign within four intervals (worst 4,
        658 cycles) on the simulator at commit 95c643c. No case of the sweep
-       joins late, so no test reaches a late join hold yet
+       joins late. The join test reaches late join holds, P 2 to 38, with
+       and without ``pkt_ready`` low over the discards, and with the probe
+       top checks that the group makes no lock-step pop during the discards
+       (run join-late-1). No test measures a hold against its bound
      - fixed in specification and RTL
