@@ -252,6 +252,15 @@ result and is given only for reference.
      -
      - 0, LVS passes
      - as make-signoff-2
+   * - `release-2 <release-2.rst>`_
+     - both
+     - Release 1.0: whole make signoff (make-signoff-3) from a clean checkout of commit ce97072, then the release bars on each level: SIGNOFF PASS at both, every project check passes
+     - lane +1.186, top +0.345
+     - 0
+     - +0.094 (top, fast corner)
+     - not read
+     - 0 (sign-off DRC), LVS passes
+     - as make-signoff-2
    * - `restart-netlist-1 <restart-netlist-1.rst>`_
      - flat
      - check only: four-state restart run on the final netlists, three seeds and 83 more runs

@@ -20,3 +20,6 @@ own open rows (read_latency, bench-join-late and the others in
 ``signoff/pending``) are outside the sign-off command's checks and stay
 open whatever its verdict. Release 1.0 is therefore not made, and
 the README has no Release 1.0 section yet.
+
+Both levels' release runs were made later on commit ce97072, after a new
+whole ``make signoff`` there (run release-2, Release 1.0).
