@@ -459,9 +459,10 @@ module lal_deskew
     end
   end
 
-  // A leave completes every beat that the remaining members hold, and a late join hold delays every
-  // beat already read. The group lanes read nothing from such a cycle until the beats complete in
-  // it have been popped, so that no later read queues behind them.
+  // A leave completes every beat that the remaining members hold, a late join hold delays every
+  // beat already read, and a group forms with the beats its holders read while they waited. The
+  // group lanes read nothing from such a cycle until the beats complete in it have been popped, so
+  // that no later read queues behind them.
   assign leaving = |(active & ~next_group);
 
   always_comb begin
@@ -477,7 +478,7 @@ module lal_deskew
     if (!rst_n) begin
       drain_q <= 1'b0;
     end else begin
-      drain_q <= (drain_q || leaving || any_discarding) && complete_remains;
+      drain_q <= (drain_q || leaving || any_discarding || forms) && complete_remains;
     end
   end
 
