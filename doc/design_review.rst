@@ -279,10 +279,12 @@ closed.
        third rotator step misses the bound however it is read (section Read
        latency of the specification). A leave completes every beat that the
        remaining members hold at once, with no read skip, so a beat read just
-       after it missed the bound by a cycle. From a leave or the forming of
-       a group, and while a late joiner discards, the group lanes now read
-       nothing until the beats complete in that cycle have been popped, and
-       the group's own holds exempt only the beats still in the readers.
+       after it missed the bound by a cycle. From a leave or the forming of a
+       group, while a late joiner discards, and from the second cycle of any
+       hold with every head ready (a wait, a mismatch or ``pkt_ready`` low),
+       the group lanes now read nothing until the beats complete in that cycle
+       have been popped, and the group's own holds exempt only the beats still
+       in the readers.
      - seed runs of the restart and rejoin tests, 50 seeds each, in which
        rejoin seeds 27 and 47 fired the read-latency assertion after a leave:
        100 of 100 pass on the simulator at commit 95c643c. No test covers

@@ -56,6 +56,7 @@ module lal_deskew
   logic [1:0] discard_history_q;
   logic [3:0] join_ready_q;
   logic       drain_q;
+  logic       held_q;
 
   // count comparisons, registered from the readers' registered counts
   logic [3:0] within_q [4];
@@ -109,6 +110,7 @@ module lal_deskew
   logic       leaving;
   logic [3:0] remaining;
   logic       complete_remains;
+  logic       long_hold;
 
   logic [3:0] next_group;
   logic [3:0] next_acquire;
@@ -459,10 +461,11 @@ module lal_deskew
     end
   end
 
-  // A leave completes every beat that the remaining members hold, a late join hold delays every
-  // beat already read, and a group forms with the beats its holders read while they waited. The
-  // group lanes read nothing from such a cycle until the beats complete in it have been popped, so
-  // that no later read queues behind them.
+  // A leave completes every beat that the remaining members hold, and a group forms with the beats
+  // its holders read while they waited. A late join hold, and any hold with every head ready that
+  // lasts a second cycle (a wait, a mismatch, a stopped sink), fills the skid FIFOs with beats whose
+  // read skips fell inside the hold. The group lanes read nothing from such a cycle until the beats
+  // complete in it have been popped, so that no later read queues behind them.
   assign leaving = |(active & ~next_group);
 
   always_comb begin
@@ -473,12 +476,15 @@ module lal_deskew
   end
 
   assign complete_remains = |next_active && &(remaining | ~next_active);
+  assign long_hold = ready && !group_pop && held_q;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       drain_q <= 1'b0;
+      held_q <= 1'b0;
     end else begin
-      drain_q <= (drain_q || leaving || any_discarding || forms) && complete_remains;
+      held_q <= ready && !group_pop;
+      drain_q <= (drain_q || leaving || any_discarding || forms || long_hold) && complete_remains;
     end
   end
 
