@@ -871,6 +871,7 @@ module lal_tb;
       "latejoin": test_join(0);
       "joinphase": test_join_phase();
       "latency": test_latency();
+      "backlog": test_backlog();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     summary();

@@ -2390,6 +2390,88 @@
     drain(link, 300);
   endtask
 
+  // Short back-to-back packets put a second rotator step into many group beats. Two holds leave each group lane's
+  // skid FIFO full of beats read before the hold ended: the sink stopped long enough to stop the group, and the group
+  // waiting at a set for a lane restarted some entries behind the others. The read-latency assertion judges the
+  // reads made after either hold.
+  task automatic backlog_stalls(lal_link link, int count, int low_most, int high_least, int high_most);
+    for (int stall = 0; stall < count; stall++) begin
+      ready_low = 1;
+      cycles(rng.range(1, low_most));
+      ready_low = 0;
+      cycles(rng.range(high_least, high_most));
+    end
+  endtask
+
+  task automatic backlog_waits(lal_link link, int lag_least, int lag_most, string what);
+    int filler [4];
+    int order [4];
+    shuffle(order);
+    foreach (order[k]) begin
+      int lane;
+      int lag;
+      lane = order[k];
+      lag = rng.range(lag_least, lag_most);
+      filler = '{default: 0};
+      filler[lane] = lag * (link.coding ? 1 : 8);
+      switch_all(link, filler, -1);
+      wait_group(4'hF, link, 20000);
+      wait_packets(4, 20000);
+      for (int round = 0; round < 2; round++) begin
+        restart_round(link, lane, JOIN_ANY, $sformatf("%s, lane %0d %0d entries behind", what, lane, lag));
+      end
+    end
+  endtask
+
+  task automatic test_backlog();
+    lal_link link;
+    int filler [4];
+    watchdog_ns = 2500000.0;
+    power_on(20 * core_period, 60.0);
+    read_params();
+
+    note("sink stops under short packets in 8b/10b at 2.5 Gbaud");
+    link = traffic_link("backlog-stall-8b10b", 0, 0, 2, 40, 90, 256);
+    link.gap_min = 0;
+    link.gap_max = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 24);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    wait_packets(4, 8000);
+    clear_counts();
+    backlog_stalls(link, 40, 120, 150, 400);
+    drain(link, 300);
+    expect_quiet_lanes(4'hF, "after the sink stops in 8b/10b");
+
+    note("sink stops under short packets in 64b/66b at 5.15625 Gbaud");
+    link = traffic_link("backlog-stall-64b66b", 1, 0, 3, 64, 90, 256);
+    link.gap_min = 0;
+    link.gap_max = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 3);
+    end
+    switch_all(link, filler, -1);
+    wait_group(4'hF, link, 20000);
+    wait_packets(4, 20000);
+    clear_counts();
+    backlog_stalls(link, 40, 60, 500, 900);
+    drain(link, 300);
+    expect_quiet_lanes(4'hF, "after the sink stops in 64b/66b");
+
+    note("group waits at a set for a restarted lane under short packets");
+    link = traffic_link("backlog-wait-8b10b", 0, 0, 2, 40, 90, 128);
+    link.gap_min = 0;
+    link.gap_max = 0;
+    backlog_waits(link, 6, 30, "8b/10b wait");
+    drain(link, 300);
+    link = traffic_link("backlog-wait-64b66b", 1, 0, 3, 64, 90, 128);
+    link.gap_min = 0;
+    link.gap_max = 1;
+    backlog_waits(link, 6, 30, "64b/66b wait");
+    drain(link, 300);
+  endtask
+
   // A restarted lane at 5.15625 Gbaud needs 64 blocks for its block lock, more than the 36-entry window, so it is
   // in ACQUIRE whenever the group presents the set it will join, and the group waits for it while the group's own
   // count is within 36 entries: it joins at the set. A late join is reached only at the edge of the window, where the
