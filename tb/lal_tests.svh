@@ -2423,6 +2423,55 @@
     end
   endtask
 
+  // A late joiner that goes down while it discards takes its discard count with it. The partial group must go on
+  // delivering while the lane is down, and the lane must come back.
+  task automatic backlog_leave_discarding(lal_link link, int lane, int lag);
+    int set_beat;
+    longint sent;
+    longint popped;
+    longint dropped;
+    longint fallen;
+    real entry_cycles;
+    entry_cycles = 2.0 * rate_period(link.rate) / core_period;
+    next_set(link);
+    sent = core_cycles;
+    set_beat = link.align_beats[lane][$];
+    scoreboard.allow_leave(lane);
+    rx_lock[lane] = 1'b0;
+    while (bus_beat(link, lane) < set_beat) begin
+      if (core_cycles - sent > longint'(lag * entry_cycles)) begin
+        fail($sformatf("lane %0d leaving in its discards: no pop of the set of beat %0d", lane, set_beat));
+      end
+      cycles(1);
+    end
+    popped = core_cycles;
+    rx_lock[lane] = 1'b1;
+
+    // its copy of the set reaches its head about lag entries after the group's pop, and it then discards about lag
+    // entries as they arrive, so it goes down half way through
+    while (core_cycles < popped + longint'(1.5 * lag * entry_cycles)) begin
+      cycles(1);
+    end
+    rx_lock[lane] = 1'b0;
+    dropped = core_cycles;
+    if (probe_on) begin
+      while (probe_lane_up[lane] && core_cycles - dropped < 200) begin
+        cycles(1);
+      end
+      fallen = core_cycles;
+      $display("lane %0d leaving in its discards: joined %0d cycles after the group's pop (%s), lane_up fell %0d cycles after the join",
+               lane, probe_join_edge[lane] - popped, join_kind_name(lane), fallen - probe_join_edge[lane]);
+      if (probe_join_kind[lane] != PROBE_LATE || probe_join_edge[lane] < popped
+          || fallen - probe_join_edge[lane] >= longint'((probe_join_distance[lane] - 2) * entry_cycles)) begin
+        fail($sformatf("lane %0d leaving in its discards: the lane went down outside a late joiner's discards", lane));
+      end
+    end
+    wait_packets(4, 2500);
+    rx_lock[lane] = 1'b1;
+    scoreboard.forbid_leave(lane);
+    rejoin_sets(link, $sformatf("lane %0d after leaving in its discards", lane));
+  endtask
+
   task automatic test_backlog();
     lal_link link;
     int filler [4];
@@ -2470,6 +2519,19 @@
     link.gap_max = 1;
     backlog_waits(link, 6, 30, "64b/66b wait");
     drain(link, 300);
+
+    note("a late joiner goes down during its discards");
+    link = traffic_link("backlog-leave-1g", 0, 0, 0, 64, 200, 128);
+    link.set_quiet = 8;
+    link.start_after_set = 1;
+    filler = '{0, 0, 16 * 8, 0};
+    switch_all(link, filler, -1);
+    wait_group(4'hF, link, 20000);
+    wait_packets(4, 20000);
+    for (int round = 0; round < 2; round++) begin
+      backlog_leave_discarding(link, 2, 16);
+    end
+    drain(link, 600);
   endtask
 
   // A restarted lane at 5.15625 Gbaud needs 64 blocks for its block lock, more than the 36-entry window, so it is
