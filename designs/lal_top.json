@@ -101,7 +101,8 @@
       "+test=rotator",
       "+test=framing",
       "+test=rejoin",
-      "+test=latejoin"
+      "+test=join",
+      "+test=backlog"
     ]
   },
   "spec": "doc/spec.rst",
