@@ -2423,8 +2423,9 @@
     end
   endtask
 
-  // A late joiner that goes down while it discards takes its discard count with it. The partial group must go on
-  // delivering while the lane is down, and the lane must come back.
+  // A late joiner that goes down while it discards must leave its discard count behind, or the partial group, which
+  // never pops while a member discards, stops until the lane is back. The group must go on delivering while the lane
+  // is down, and the lane must come back.
   task automatic backlog_leave_discarding(lal_link link, int lane, int lag);
     int set_beat;
     longint sent;
@@ -2524,12 +2525,13 @@
     link = traffic_link("backlog-leave-1g", 0, 0, 0, 64, 200, 128);
     link.set_quiet = 8;
     link.start_after_set = 1;
-    filler = '{0, 0, 16 * 8, 0};
-    switch_all(link, filler, -1);
-    wait_group(4'hF, link, 20000);
-    wait_packets(4, 20000);
-    for (int round = 0; round < 2; round++) begin
-      backlog_leave_discarding(link, 2, 16);
+    for (int lane = 0; lane < 4; lane++) begin
+      filler = '{default: 0};
+      filler[lane] = 16 * 8;
+      switch_all(link, filler, -1);
+      wait_group(4'hF, link, 20000);
+      wait_packets(4, 20000);
+      backlog_leave_discarding(link, lane, 16);
     end
     drain(link, 600);
   endtask
