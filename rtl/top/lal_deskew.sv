@@ -463,7 +463,7 @@ module lal_deskew
 
   // A leave completes every beat that the remaining members hold, and a group forms with the beats
   // its holders read while they waited. A late join hold, and any hold with every head ready that
-  // lasts a second cycle (a wait, a mismatch, a stopped sink), fills the skid FIFOs with beats whose
+  // lasts a second cycle (a wait, a mismatch, a stopped sink), fill the skid FIFOs with beats whose
   // read skips fell inside the hold. The group lanes read nothing from such a cycle until the beats
   // complete in it have been popped, so that no later read queues behind them.
   assign leaving = |(active & ~next_group);
