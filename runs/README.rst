@@ -288,6 +288,15 @@ result and is given only for reference.
      -
      -
      -
+   * - `read-latency-forming-1 <read-latency-forming-1.rst>`_
+     - RTL
+     - check only: read pause after a group forms and after holds, join and backlog tests
+     -
+     -
+     -
+     -
+     -
+     -
    * - `regs-mutants-1 <regs-mutants-1.rst>`_
      - RTL
      - check only: the mutant flow's rewrite of the register block, tried again
