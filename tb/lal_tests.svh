@@ -2390,6 +2390,152 @@
     drain(link, 300);
   endtask
 
+  // Short back-to-back packets put a second rotator step into many group beats. Two holds leave each group lane's
+  // skid FIFO full of beats read before the hold ended: the sink stopped long enough to stop the group, and the group
+  // waiting at a set for a lane restarted some entries behind the others. The read-latency assertion judges the
+  // reads made after either hold.
+  task automatic backlog_stalls(lal_link link, int count, int low_most, int high_least, int high_most);
+    for (int stall = 0; stall < count; stall++) begin
+      ready_low = 1;
+      cycles(rng.range(1, low_most));
+      ready_low = 0;
+      cycles(rng.range(high_least, high_most));
+    end
+  endtask
+
+  task automatic backlog_waits(lal_link link, int lag_least, int lag_most, string what);
+    int filler [4];
+    int order [4];
+    shuffle(order);
+    foreach (order[k]) begin
+      int lane;
+      int lag;
+      lane = order[k];
+      lag = rng.range(lag_least, lag_most);
+      filler = '{default: 0};
+      filler[lane] = lag * (link.coding ? 1 : 8);
+      switch_all(link, filler, -1);
+      wait_group(4'hF, link, 20000);
+      wait_packets(4, 20000);
+      for (int round = 0; round < 2; round++) begin
+        restart_round(link, lane, JOIN_ANY, $sformatf("%s, lane %0d %0d entries behind", what, lane, lag));
+      end
+    end
+  endtask
+
+  // A late joiner that goes down while it discards must leave its discard count behind, or the partial group, which
+  // never pops while a member discards, stops until the lane is back. The group must go on delivering while the lane
+  // is down, and the lane must come back.
+  task automatic backlog_leave_discarding(lal_link link, int lane, int lag);
+    int set_beat;
+    longint sent;
+    longint popped;
+    longint dropped;
+    longint fallen;
+    real entry_cycles;
+    entry_cycles = 2.0 * rate_period(link.rate) / core_period;
+    next_set(link);
+    sent = core_cycles;
+    set_beat = link.align_beats[lane][$];
+    scoreboard.allow_leave(lane);
+    rx_lock[lane] = 1'b0;
+    while (bus_beat(link, lane) < set_beat) begin
+      if (core_cycles - sent > longint'(lag * entry_cycles)) begin
+        fail($sformatf("lane %0d leaving in its discards: no pop of the set of beat %0d", lane, set_beat));
+      end
+      cycles(1);
+    end
+    popped = core_cycles;
+    rx_lock[lane] = 1'b1;
+
+    // its copy of the set reaches its head about lag entries after the group's pop, and it then discards about lag
+    // entries as they arrive, so it goes down half way through
+    while (core_cycles < popped + longint'(1.5 * lag * entry_cycles)) begin
+      cycles(1);
+    end
+    rx_lock[lane] = 1'b0;
+    dropped = core_cycles;
+    if (probe_on) begin
+      while (probe_lane_up[lane] && core_cycles - dropped < 200) begin
+        cycles(1);
+      end
+      fallen = core_cycles;
+      $display("lane %0d leaving in its discards: joined %0d cycles after the group's pop (%s), lane_up fell %0d cycles after the join",
+               lane, probe_join_edge[lane] - popped, join_kind_name(lane), fallen - probe_join_edge[lane]);
+      if (probe_join_kind[lane] != PROBE_LATE || probe_join_edge[lane] < popped
+          || fallen - probe_join_edge[lane] >= longint'((probe_join_distance[lane] - 2) * entry_cycles)) begin
+        fail($sformatf("lane %0d leaving in its discards: the lane went down outside a late joiner's discards", lane));
+      end
+    end
+    wait_packets(4, 2500);
+    rx_lock[lane] = 1'b1;
+    scoreboard.forbid_leave(lane);
+    rejoin_sets(link, $sformatf("lane %0d after leaving in its discards", lane));
+  endtask
+
+  task automatic test_backlog();
+    lal_link link;
+    int filler [4];
+    watchdog_ns = 2500000.0;
+    power_on(20 * core_period, 60.0);
+    read_params();
+
+    note("sink stops under short packets in 8b/10b at 2.5 Gbaud");
+    link = traffic_link("backlog-stall-8b10b", 0, 0, 2, 40, 90, 256);
+    link.gap_min = 0;
+    link.gap_max = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 24);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    wait_packets(4, 8000);
+    clear_counts();
+    backlog_stalls(link, 40, 120, 150, 400);
+    drain(link, 300);
+    expect_quiet_lanes(4'hF, "after the sink stops in 8b/10b");
+
+    note("sink stops under short packets in 64b/66b at 5.15625 Gbaud");
+    link = traffic_link("backlog-stall-64b66b", 1, 0, 3, 64, 90, 256);
+    link.gap_min = 0;
+    link.gap_max = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 3);
+    end
+    switch_all(link, filler, -1);
+    wait_group(4'hF, link, 20000);
+    wait_packets(4, 20000);
+    clear_counts();
+    backlog_stalls(link, 40, 60, 500, 900);
+    drain(link, 300);
+    expect_quiet_lanes(4'hF, "after the sink stops in 64b/66b");
+
+    note("group waits at a set for a restarted lane under short packets");
+    link = traffic_link("backlog-wait-8b10b", 0, 0, 2, 40, 90, 128);
+    link.gap_min = 0;
+    link.gap_max = 0;
+    backlog_waits(link, 6, 30, "8b/10b wait");
+    drain(link, 300);
+    link = traffic_link("backlog-wait-64b66b", 1, 0, 3, 64, 90, 128);
+    link.gap_min = 0;
+    link.gap_max = 1;
+    backlog_waits(link, 6, 30, "64b/66b wait");
+    drain(link, 300);
+
+    note("a late joiner goes down during its discards");
+    link = traffic_link("backlog-leave-1g", 0, 0, 0, 64, 200, 128);
+    link.set_quiet = 8;
+    link.start_after_set = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      filler = '{default: 0};
+      filler[lane] = 16 * 8;
+      switch_all(link, filler, -1);
+      wait_group(4'hF, link, 20000);
+      wait_packets(4, 20000);
+      backlog_leave_discarding(link, lane, 16);
+    end
+    drain(link, 600);
+  endtask
+
   // A restarted lane at 5.15625 Gbaud needs 64 blocks for its block lock, more than the 36-entry window, so it is
   // in ACQUIRE whenever the group presents the set it will join, and the group waits for it while the group's own
   // count is within 36 entries: it joins at the set. A late join is reached only at the edge of the window, where the
