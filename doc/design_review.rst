@@ -328,8 +328,8 @@ closed.
        the window (row R13); the join test's joins at a set, which check
        bytes 4 to 7 of the align entry, pass, and its late-join rounds
        check the first entry a late joiner delivers against P (run
-       join-late-1; sign-off's bench runs the test as ``latejoin``, without
-       its round of a lane 44 entries behind)
+       join-late-1; sign-off's bench runs the whole test since run
+       read-latency-forming-1)
      - fixed
    * - R12
      - high

@@ -2325,8 +2325,8 @@
     // lane 1 44 entries behind: the count test takes a holder more than 36 entries behind for a holder of the group's
     // next set, so it keeps its set until the group's next set pop, where it is refused and returns to ACQUIRE. It
     // never joins, and it holds at most one interval less its lag, plus the group's own backlog. The group of the
-    // other three forms here after a long wait, with their backlog, and the design's read-latency assertion fires on
-    // some seeds in the burst that follows, so sign-off's run (+test=latejoin) leaves this round out.
+    // other three forms here after a long wait, with their backlog, which the read pause after forming must cover;
+    // +test=latejoin leaves this round out.
     if (beyond_window) begin
       note("a holder of a passed set beyond the late-join window");
       filler = '{0, 44 * 8, 0, 0};
