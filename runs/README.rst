@@ -261,6 +261,15 @@ result and is given only for reference.
      - not read
      - 0 (sign-off DRC), LVS passes
      - as make-signoff-2
+   * - `release-3 <release-3.rst>`_
+     - both
+     - Release 1.1: whole make signoff (make-signoff-4) from a clean checkout of commit 5afed09, with the read pause and the top's slew limit, then the release bars on each level: SIGNOFF PASS at both, every project check passes
+     - lane +1.186, top +0.918
+     - 0
+     - +0.092 (top, fast corner)
+     - not read
+     - 0 (sign-off DRC), LVS passes
+     - lane as before, top 481,328 um2 of its own cells
    * - `restart-netlist-1 <restart-netlist-1.rst>`_
      - flat
      - check only: four-state restart run on the final netlists, three seeds and 83 more runs
@@ -357,11 +366,11 @@ read pacing of row R8 and the routed lane's timing views):
      - 15,000
    * - ``lal_top`` own, ``ROT_POSITIONS`` = 32
      - 21,034 (3,662 registers)
-     - 22,164 (sign-off's count, make-signoff-2, with the late join)
+     - 22,595 (sign-off's count, make-signoff-4, with the late join and the read pause)
      - about 22,000
      - 15,000
    * - whole design (four lanes and the top)
      - 47,934
-     - 48,360
+     - 48,791
      - about 48,000
      - 75,000

@@ -14,16 +14,16 @@ lal_lane,synth_cells,6549
 lal_lane,timed_endpoints,8143
 lal_lane,wire_length_um,483814
 lal_top,bench_beats_per_kcycle,590.6
-lal_top,cell_area_um2,469837
+lal_top,cell_area_um2,481355
 lal_top,core_area_um2,4.13738e+06
 lal_top,die_area_um2,4.13738e+06
 lal_top,excepted_endpoints,276
 lal_top,exceptions,17
-lal_top,hold_slack_ns,0.094414
+lal_top,hold_slack_ns,0.092271
 lal_top,max_delays_ns,7.5
 lal_top,period_ns,7.518
-lal_top,power_mw,136.805
-lal_top,setup_slack_ns,0.345043
-lal_top,synth_cells,22164
-lal_top,timed_endpoints,23733
-lal_top,wire_length_um,2.00255e+06
+lal_top,power_mw,137.596
+lal_top,setup_slack_ns,0.917646
+lal_top,synth_cells,22595
+lal_top,timed_endpoints,23749
+lal_top,wire_length_um,2.01654e+06
