@@ -186,9 +186,9 @@ Hand-off
 
 ``make handoff`` writes the views of both levels from the final layouts into
 ``build/handoff``, one folder for each level (``lal_lane`` and ``lal_top``).
-The views of Release 1.0 were built by run make-signoff-3 in a clean
-checkout of commit ce97072 and are not committed. Their checksums are in
-run release-2.
+The views of Release 1.1 were built by run make-signoff-4 in a clean
+checkout of commit 5afed09 and are not committed. Their checksums are in
+run release-3.
 A chip places and times the top's views. The lane's views come with them,
 because the top's netlist and timing refer to the lane as a hardened block.
 
@@ -219,7 +219,7 @@ fast corners only.
      - ``LEVEL/LEVEL.gds``
      - The layout flow's final stage (``make final`` for the lane,
        ``make top-layout`` for the top, which merges the lane's GDS).
-     - make-signoff-3 (Release 1.0), ce97072
+     - make-signoff-4 (Release 1.1), 5afed09
      - Metal density and fill, because sign-off's DRC did not check
        density. The inside of the kit's SRAMs, which LVS takes as black
        boxes.
@@ -228,7 +228,7 @@ fast corners only.
      - ``make views`` for the lane, with its edge rails as supply pins and a
        notch in the obstruction at each signal pin; ``make handoff`` for
        the top.
-     - make-signoff-3 (Release 1.0), ce97072
+     - make-signoff-4 (Release 1.1), 5afed09
      - The top's abstract has not been placed in a chip. The lane's is the
        one that the top's own layout and sign-off used.
    * - netlist
@@ -236,7 +236,7 @@ fast corners only.
      - Written from the final database by ``make final`` and
        ``make top-layout``. It contains the fill, decap and tap cells, and
        the top instantiates ``lal_lane`` four times.
-     - make-signoff-3 (Release 1.0), ce97072
+     - make-signoff-4 (Release 1.1), 5afed09
      - The timing reports read the layout flow's netlist of the lane,
        which has the same 8,686 logic cells without the physical ones. The
        equivalence of the final netlists rests on sign-off's own run.
@@ -245,7 +245,7 @@ fast corners only.
      - One router session for each corner, which writes a timing model of
        the final database (``make views`` for the lane, ``make handoff``
        for the top).
-     - make-signoff-3 (Release 1.0), ce97072
+     - make-signoff-4 (Release 1.1), 5afed09
      - Both models are written from the functional constraints alone, on
        the layout flow's nominal extraction rather than sign-off's
        extraction of the corner, so the shift mode has no model. The top's
@@ -260,7 +260,7 @@ fast corners only.
        sign-off has made none, the layout flow's nominal extraction is
        handed off instead, with a comment as its first line and the word
        NOMINAL in ``SOURCES``.
-     - make-signoff-3 (Release 1.0), ce97072
+     - make-signoff-4 (Release 1.1), 5afed09
      - The kit's extraction rules are nominal only. Sign-off makes the slow
        and fast corners from them by scaling the capacitance by 1.12 and
        0.88, so no corner is extracted from rules of its own.
@@ -270,7 +270,7 @@ fast corners only.
        database and written again with every helper resolved, so that each
        port budget counts from a named reference pin of the final clock
        tree and the chip needs no sign-off installation.
-     - make-signoff-3 (Release 1.0), ce97072
+     - make-signoff-4 (Release 1.1), 5afed09
      - The reference pins hold only for this netlist. The written
        constraints have not been read back in a chip-level session.
    * - timing
@@ -280,7 +280,7 @@ fast corners only.
        slack of each clock group to the session's worst setup, hold,
        recovery and removal paths in full, and fails where a worst path
        does not match the session's own table.
-     - make-signoff-3 (Release 1.0), ce97072
+     - make-signoff-4 (Release 1.1), 5afed09
      - The typical corner is not timed. The top as a chip sees it, with the
        lanes as Liberty models, is timed by ``make flat-reports`` but is
        not handed off. The SRAMs are timed on the kit's Liberty models,
@@ -292,8 +292,8 @@ inside, and add the lane's own bounds and hold cuts between its clocks,
 which the flat session reads from the lane's constraints of the same mode.
 
 The restart test on the final netlists is recorded in run
-restart-netlist-1, and its seeds on the layouts of Release 1.0 in run
-release-2. The reset tree of every domain, with its insertion and
+restart-netlist-1, and its seeds on the layouts of Release 1.1 in run
+release-3. The reset tree of every domain, with its insertion and
 its worst recovery and removal slack at both corners and in both modes, is
 given in the Reset report, which ``make reset-report`` writes with the run
 and commit of the layouts it was made from.
