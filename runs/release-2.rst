@@ -57,7 +57,7 @@ no violation. Density was not checked in either run.
 
 The project's own open rows in ``signoff/pending`` are outside the sign-off
 command's checks and stay open in this release. They are listed with their
-best figures in the README's Release 1.0 section.
+best figures in the README's Release 1.0 section of commit 6e846c1.
 
 Figures
 -------

@@ -230,3 +230,18 @@ join test, which fails on this RTL (pending row bench-join-late), so the run
 was limited to the two tests of this record. The full join sweep on this
 RTL realigned all 5,022 cases within four intervals (worst 4, 31 entries
 ahead) and joined every one of its 7,784 attempts at the set, none late.
+
+On the RTL of Release 1.1
+-------------------------
+
+``make bench-seeds BENCH_JOBS=3`` ran again on a clean clone of commit
+571d5a6 (the RTL and bench of Release 1.1, commit 5afed09), with the default
+list, which now includes the join test::
+
+   wall time 86 s for 50 seeds of restart rejoin join, 3 jobs of 1 thread
+   restart: 50 of 50 seeds pass
+   rejoin: 50 of 50 seeds pass
+   join: 50 of 50 seeds pass
+
+The join test's seeds 3 and 5, which fired the read-latency assertion before
+the read pause after forming (run join-late-1), pass here.

@@ -144,7 +144,7 @@ its RTL. It also runs a subset of the join sweep at 5.15625 Gbaud. It passed 9 o
 | `make layout-checks` | read-latency register stages on the final netlists, utilization and channel widths |
 | `make flat-reports` | flat timing across the hierarchy, clock insertion and skew, and the reset report |
 | `make restart-netlist` | the four-state restart run on the final netlists, three seeds (also in `make signoff`) |
-| `make bench-seeds`, `bench-join-phase`, `bench-latency` | restart and rejoin over 50 seeds, the full join sweep, and the read latency by packet length, on the RTL (outside CI) |
+| `make bench-seeds`, `bench-join-phase`, `bench-latency` | restart, rejoin and join over 50 seeds, the full join sweep, and the read latency by packet length, on the RTL (outside CI) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, constraints per mode and timing reports of both levels in `build/handoff` |
 | `make model` | runs the Murphi models of the reset handshake and the deskew pipeline (outside CI) |
 | `make views` | writes the lane's LEF and one Liberty view per corner |
