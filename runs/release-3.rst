@@ -186,8 +186,10 @@ Not run
 
 - The project's own rows in ``signoff/pending`` stay open in this release;
   they lie outside the sign-off command's checks.
-- The join sweep (``make bench-join-phase``) was not rerun on the RTL with
-  the read pause. ``make bench-seeds`` and ``make bench-latency`` ran on it
-  in run read-latency-forming-1, not in this run.
+- The join sweep and the seed runs are outside ``make signoff``. They ran
+  on the same RTL after this run (run restart-seeds-1: 5,022 cases of the
+  sweep within four intervals, and restart, rejoin and join 50 of 50 seeds
+  each), and ``make bench-latency`` ran on it in run
+  read-latency-forming-1.
 - Metal density, the inside of the kit's SRAMs and the typical corner's
   timing were not checked, as in release-2.

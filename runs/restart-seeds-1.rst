@@ -245,3 +245,14 @@ list, which now includes the join test::
 
 The join test's seeds 3 and 5, which fired the read-latency assertion before
 the read pause after forming (run join-late-1), pass here.
+
+``make bench-join-phase BENCH_JOBS=4`` on the same clone, 14 s of wall time::
+
+   JOIN SWEEP 1215 cases in 1823 attempts: 1215 realigned within four intervals, 0 did not, 0 phases not reached
+   JOIN SWEEP 1296 cases in 1935 attempts: 1296 realigned within four intervals, 0 did not, 0 phases not reached
+   JOIN SWEEP 1296 cases in 2015 attempts: 1296 realigned within four intervals, 0 did not, 0 phases not reached
+   JOIN SWEEP 1215 cases in 1840 attempts: 1215 realigned within four intervals, 0 did not, 0 phases not reached
+   JOIN WORST 4 intervals at lag -31, phase -4 (658 cycles from the rise)
+
+All 5,022 cases realign within four intervals, worst 4, as before the read
+pause. Every one of the 7,613 attempts joined at a set, none late.
