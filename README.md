@@ -115,6 +115,7 @@ lie outside the sign-off command's checks.
 | bench-hidden-top-state | top mutants on registers reloaded before use | survivors listed in the row | masked by the sequencer's DOWN time |
 | bench-hold-overflow | a restarted lane that overflows in HOLD while the sink holds the group | not set up | cannot be reached from the ports |
 | bench-latency | the six-cycle latency in the bench | asserted in the RTL only | no bench check written |
+| bench-read-skip | a top mutant that makes read pacing skip after every complete beat | survives every bench run | not traced; extra skips only shorten the latency, and the throughput check still passes |
 
 Release 1.0 was commit ce97072 (run release-2, tag `release-1.0`), with the
 same procedure and verdicts. Release 1.1 adds the read pause after forming
