@@ -2121,6 +2121,25 @@
                      counted, low, high, lane, link.left_at[lane], link.last_join_delivered[lane]);
   endfunction
 
+  // the lane's lock is low from the send of the set of beat set_beat until the bus shows the group's pop of it, so
+  // the group is not held back by the lane; popped is the cycle of that pop
+  task automatic lock_off_until_pop(lal_link link, int lane, int set_beat, longint sent, int lag, string what,
+                                    output longint popped);
+    real entry_cycles;
+    entry_cycles = 2.0 * rate_period(link.rate) / core_period;
+    scoreboard.allow_leave(lane);
+    rx_lock[lane] = 1'b0;
+    while (bus_beat(link, lane) < set_beat) begin
+      if (core_cycles - sent > longint'(lag * entry_cycles)) begin
+        fail($sformatf("%s: the bus shows no pop of the set of beat %0d %0d cycles after it was sent", what, set_beat,
+                       core_cycles - sent));
+      end
+      cycles(1);
+    end
+    popped = core_cycles;
+    rx_lock[lane] = 1'b1;
+  endtask
+
   // A late join in 8b/10b. The lane's lock falls as the set S is sent, so the group, no longer held back by the lane,
   // pops S as soon as its own copies arrive. The lock rises again once the bus shows that pop, and lane_up follows
   // within about 20 cycles, long before the lane's own copy of S arrives lag entries later. The lane then holds a set
@@ -2153,17 +2172,7 @@
     joins_before = link.joins[lane];
     probe_before = probe_joins[lane];
     link.join_rule[lane] = JOIN_LATE;
-    scoreboard.allow_leave(lane);
-    rx_lock[lane] = 1'b0;
-    while (bus_beat(link, lane) < set_beat) begin
-      if (core_cycles - sent > longint'(lag * entry_cycles)) begin
-        fail($sformatf("%s: the bus shows no pop of the set of beat %0d %0d cycles after it was sent", what, set_beat,
-                       core_cycles - sent));
-      end
-      cycles(1);
-    end
-    popped = core_cycles;
-    rx_lock[lane] = 1'b1;
+    lock_off_until_pop(link, lane, set_beat, sent, lag, what, popped);
     scoreboard.forbid_leave(lane);
 
     stall_from = -1;
@@ -2394,7 +2403,7 @@
   // skid FIFO full of beats read before the hold ended: the sink stopped long enough to stop the group, and the group
   // waiting at a set for a lane restarted some entries behind the others. The read-latency assertion judges the
   // reads made after either hold.
-  task automatic backlog_stalls(lal_link link, int count, int low_most, int high_least, int high_most);
+  task automatic backlog_stalls(int count, int low_most, int high_least, int high_most);
     for (int stall = 0; stall < count; stall++) begin
       ready_low = 1;
       cycles(rng.range(1, low_most));
@@ -2437,16 +2446,7 @@
     next_set(link);
     sent = core_cycles;
     set_beat = link.align_beats[lane][$];
-    scoreboard.allow_leave(lane);
-    rx_lock[lane] = 1'b0;
-    while (bus_beat(link, lane) < set_beat) begin
-      if (core_cycles - sent > longint'(lag * entry_cycles)) begin
-        fail($sformatf("lane %0d leaving in its discards: no pop of the set of beat %0d", lane, set_beat));
-      end
-      cycles(1);
-    end
-    popped = core_cycles;
-    rx_lock[lane] = 1'b1;
+    lock_off_until_pop(link, lane, set_beat, sent, lag, $sformatf("lane %0d leaving in its discards", lane), popped);
 
     // its copy of the set reaches its head about lag entries after the group's pop, and it then discards about lag
     // entries as they arrive, so it goes down half way through
@@ -2490,7 +2490,7 @@
     bring_up(link, 4'hF, filler, 8000);
     wait_packets(4, 8000);
     clear_counts();
-    backlog_stalls(link, 40, 120, 150, 400);
+    backlog_stalls(40, 120, 150, 400);
     drain(link, 300);
     expect_quiet_lanes(4'hF, "after the sink stops in 8b/10b");
 
@@ -2505,7 +2505,7 @@
     wait_group(4'hF, link, 20000);
     wait_packets(4, 20000);
     clear_counts();
-    backlog_stalls(link, 40, 60, 500, 900);
+    backlog_stalls(40, 60, 500, 900);
     drain(link, 300);
     expect_quiet_lanes(4'hF, "after the sink stops in 64b/66b");
 
