@@ -137,8 +137,9 @@ the flow's own checks, the early sign-off run on both levels, the floorplan
 check on both levels and the equivalence proof of the placed lane against
 its RTL. It also runs a subset of the join sweep at 5.15625 Gbaud. It passed 9 of
 9 steps on clean clones of commit 5afed09 (Release 1.1, 11 minutes 45
-seconds) and of commit 7e64a8d (11 minutes 34 seconds), after which only
-run records and documents changed. Other targets:
+seconds) and of commit de32b8a (11 minutes 56 seconds). After the release
+only run records, documents and one bench refactor (commit de32b8a, two
+copies of a lock-drop loop made one task, no check changed) followed. Other targets:
 
 | Target | What it does |
 |---|---|
