@@ -611,8 +611,7 @@ word addresses read 0 and ignore writes, with OKAY and no wait state.
    * - write of ``IRQ_STATUS``, ``IRQ_ENABLE``, ``LANE_CFG``
      - none
      - OKAY
-   * - write of a read-only register (``ID``, ``PARAMS``, ``GROUP``,
-       ``LANE_STATUS``)
+   * - write of a read-only register (``ID``, ``PARAMS``, ``LANE_STATUS``)
      - none, ignored
      - OKAY
    * - read of ``GROUP``, ``LANE_STATUS``, ``LANE_ERRORS``, ``LANE_EVENTS``
@@ -624,7 +623,7 @@ word addresses read 0 and ignore writes, with OKAY and no wait state.
    * - write of ``LANE_CMD`` with bit 0 at 1
      - 9 to 10
      - ERROR
-   * - write of ``LANE_ERRORS``, ``LANE_EVENTS``
+   * - write of ``GROUP``, ``LANE_ERRORS``, ``LANE_EVENTS``
      - 9 to 10
      - ERROR
 
@@ -682,7 +681,7 @@ Offsets are byte addresses on ``haddr``. Lane N (0 to 3) has its registers at
      - 0
    * - 0x010
      - ``GROUP``
-     - RO
+     - RO, write clears [31:16]
      - 0
    * - 0x100 + 0x20 x N
      - ``LANE_CFG``
@@ -773,9 +772,13 @@ GROUP
 
 The coding and rate hold the values of the last group formed (0 after
 reset) and have a meaning only while the mask is not zero. The framing error
-count is cleared only by ``rst_n``, and it counts at most one error for each
-group beat, however many faults that beat holds (Hauerite-LAL specification,
-section Framing).
+count counts at most one error for each group beat, however many faults that
+beat holds (Hauerite-LAL specification, section Framing). It is cleared by
+``rst_n`` and by a write of any value to ``GROUP``. The write passes the same
+clk_core handshake as a ``LANE_ERRORS`` write and has the same outcomes. The
+clear acts at one clk_core edge, the access ends with OKAY after the
+handshake, or with ERROR while the core side is in reset, and the written
+value and the other fields are ignored and unchanged.
 
 LANE_CFG
 ~~~~~~~~
@@ -904,7 +907,8 @@ Requests that meet
        that edge's increment. The increment is not lost and shows in the next
        read.
      - fixed
-   * - a write-clear meeting an increment
+   * - a write-clear (``GROUP``, ``LANE_ERRORS``, ``LANE_EVENTS``) meeting an
+       increment
      - the clear acts at one clk_core edge, and an increment at that same
        edge is lost. Later increments count from zero.
      - fixed
