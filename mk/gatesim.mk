@@ -9,6 +9,8 @@ GATESIM_TOP_CHAIN_LIST ?= $(TOP_REPORTS)/scan_chains.txt
 GATESIM_LANE_CHAIN_LIST ?= $(LANE)/flow/reports/ihp-sg13g2/lal_lane/base/scan_chains.txt
 GATESIM_CHAINS ?= $(GATESIM)/chains.svh
 GATESIM_RESET_PLUSARGS ?= +settle=0 +window=600
+GATESIM_BENCH ?= tb
+GATESIM_RESET_RTL ?= $(RTL_lal_top)
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_MODELS = $(foreach m,$(SRAMS),$(SRAM_DIR)/verilog/$(m).v) $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -29,21 +31,21 @@ gatesim-chains:
 gatesim-scan: $(if $(filter $(GATESIM)/chains.svh,$(GATESIM_CHAINS)),gatesim-chains)
 	mkdir -p $(GATESIM)/scan
 	cp $(GATESIM_CHAINS) $(GATESIM)/scan/chains.svh
-	$(call sim_list,$(GATESIM)/scan/files.f,$(abspath tb/gate/scan_shift_tb.sv) $(GATESIM_NETLISTS),$(abspath $(GATESIM)/scan),netlist)
+	$(call sim_list,$(GATESIM)/scan/files.f,$(abspath $(GATESIM_BENCH)/gate/scan_shift_tb.sv) $(GATESIM_NETLISTS),$(abspath $(GATESIM)/scan),netlist)
 	$(call simulate,$(GATESIM)/scan/files.f,scan_shift_tb,$(GATESIM)/scan/run.log)
 	sed -n '/^chain /,/^scan shift/p' $(GATESIM)/scan/run.log
 	grep -q '^scan shift: all 10 chains PASS' $(GATESIM)/scan/run.log
 
 gatesim-reset:
 	mkdir -p $(GATESIM)/reset
-	$(call sim_list,$(GATESIM)/reset/files.f,$(abspath tb/lal_line.sv tb/gate/reset_tb.sv) $(GATESIM_NETLISTS),,netlist)
+	$(call sim_list,$(GATESIM)/reset/files.f,$(abspath $(GATESIM_BENCH)/lal_line.sv $(GATESIM_BENCH)/gate/reset_tb.sv) $(GATESIM_NETLISTS),,netlist)
 	$(call simulate,$(GATESIM)/reset/files.f,reset_tb,$(GATESIM)/reset/run.log,$(GATESIM_RESET_PLUSARGS))
 	sed -n '/^rst_n released/,$$p' $(GATESIM)/reset/run.log
 	grep -q '^four-state reset: PASS' $(GATESIM)/reset/run.log
 
 gatesim-reset-rtl:
 	mkdir -p $(GATESIM)/reset-rtl
-	$(call sim_list,$(GATESIM)/reset-rtl/files.f,$(abspath $(RTL_lal_top) tb/lal_line.sv tb/gate/reset_tb.sv) $(SRAM_MODELS),,rtl)
+	$(call sim_list,$(GATESIM)/reset-rtl/files.f,$(abspath $(GATESIM_RESET_RTL) $(GATESIM_BENCH)/lal_line.sv $(GATESIM_BENCH)/gate/reset_tb.sv) $(SRAM_MODELS),,rtl)
 	$(call simulate,$(GATESIM)/reset-rtl/files.f,reset_tb,$(GATESIM)/reset-rtl/run.log,$(GATESIM_RESET_PLUSARGS))
 	sed -n '/^rst_n released/,$$p' $(GATESIM)/reset-rtl/run.log
 	grep -q '^four-state reset: PASS' $(GATESIM)/reset-rtl/run.log
@@ -53,7 +55,7 @@ gatesim-reset-rtl:
 RESTART_NETLIST ?= build/restart-netlist
 RESTART_SEEDS ?= 1 2 3
 RESTART_PLUSARGS ?=
-RESTART_BENCH = $(abspath tb/lal_line.sv tb/lal_model.sv tb/gate/restart_tb.sv)
+RESTART_BENCH = $(abspath $(GATESIM_BENCH)/lal_line.sv $(GATESIM_BENCH)/lal_model.sv $(GATESIM_BENCH)/gate/restart_tb.sv)
 
 .PHONY: restart-netlist restart-netlist-bad
 restart-netlist: $(foreach seed,$(RESTART_SEEDS),restart-netlist-seed-$(seed))

@@ -8,7 +8,9 @@ HANDOFF_LANE_GDS ?= $(LANE)/lal_lane.gds
 HANDOFF_LANE_NETLIST ?= $(LANE)/lal_lane.v
 HANDOFF_TOP_GDS ?= $(TOP)/final/lal_top.gds
 HANDOFF_TOP_NETLIST ?= $(TOP)/final/lal_top.v
-TOP_VIEWS := $(TOP)/views
+HANDOFF_TOP_DEF ?= $(TOP)/final/lal_top.def
+HANDOFF_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_VIEWS ?= $(TOP)/views
 VIEW_LIBS_TOP_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/lal_lane_slow.lib
 VIEW_LIBS_TOP_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(LANE_VIEWS)/lal_lane_typ.lib
 VIEW_LIBS_TOP_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_VIEWS)/lal_lane_fast.lib
@@ -17,18 +19,18 @@ $(TOP_VIEWS)/lal_top.sdc: $(call content,$(SDC_lal_top))
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(call unstamp,$<) > $@
 
-$(TOP_VIEWS)/lal_top.lef: $(call content,$(TOP_RESULTS)/6_final.odb flow/common/abstract.tcl)
+$(TOP_VIEWS)/lal_top.lef: $(call content,$(HANDOFF_TOP_ODB) flow/common/abstract.tcl)
 	mkdir -p $(@D)
 	VIEW_ODB=$(call unstamp,$<) VIEW_LEF=$@ $(call layout_script,flow/common/abstract.tcl)
 
-$(TOP_VIEWS)/lal_top_%.lib: $(call content,$(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/lal_top.sdc flow/lal_lane/timing_view.tcl)
+$(TOP_VIEWS)/lal_top_%.lib: $(call content,$(HANDOFF_TOP_ODB) $(TOP_VIEWS)/lal_top.sdc flow/lal_lane/timing_view.tcl)
 	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_TOP_$*)" VIEW_ODB=$(call unstamp,$<) VIEW_SDC=$(TOP_VIEWS)/lal_top.sdc \
-	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_SPEF=$(FLAT_TOP_NOMINAL_SPEF) VIEW_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,flow/lal_lane/timing_view.tcl)
 
 # parasitics of each view corner, the same files that the timing sessions read
 FLAT_CORNER_typ := typ_1p20V_25C
-FLAT_TOP_SPEF_typ ?= $(call flat_spef,$(FLAT_TOP_PARASITICS),typ,$(TOP_RESULTS)/6_final.spef)
+FLAT_TOP_SPEF_typ ?= $(call flat_spef,$(FLAT_TOP_PARASITICS),typ,$(FLAT_TOP_NOMINAL_SPEF))
 FLAT_LANE_SPEF_typ ?= $(call flat_spef,$(FLAT_LANE_PARASITICS),typ,$(LANE_RESULTS)/6_final.spef)
 HANDOFF_SPEF_lal_lane = $(FLAT_LANE_SPEF_$(1))
 HANDOFF_SPEF_lal_top = $(FLAT_TOP_SPEF_$(1))
@@ -85,7 +87,7 @@ handoff_timing = $(PYTHON) scripts/flat_reports.py handoff --design $(1) \
 
 .PHONY: handoff
 handoff: $(LANE_VIEWS)/lal_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lal_lane_$(corner).lib) \
-  $(TOP_VIEWS)/lal_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/lal_top_$(corner).lib) $(TOP)/final/lal_top.def \
+  $(TOP_VIEWS)/lal_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/lal_top_$(corner).lib) $(HANDOFF_TOP_DEF) \
   $(HANDOFF_TIMING)
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF)/lal_lane/timing $(HANDOFF)/lal_top/timing $(HANDOFF_LOGS)
@@ -106,7 +108,7 @@ handoff: $(LANE_VIEWS)/lal_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEW
 # parasitics and constraints
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(call handoff_spef,$(level),$(corner));))
 	$(foreach mode,$(FLAT_MODES),$(call handoff_sdc,lal_lane,$(mode),$(SLOW_LIBS),$(LANE_RESULTS)/6_final.odb);)
-	$(foreach mode,$(FLAT_MODES),$(call handoff_sdc,lal_top,$(mode),$(VIEW_LIBS_TOP_slow),$(TOP_RESULTS)/6_final.odb);)
+	$(foreach mode,$(FLAT_MODES),$(call handoff_sdc,lal_top,$(mode),$(VIEW_LIBS_TOP_slow),$(HANDOFF_TOP_ODB));)
 
 # timing of each mode and corner
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\

@@ -7,6 +7,7 @@ FLAT ?= build/flat
 FLAT_TOP_NETLIST ?= $(TOP)/final/lal_top.v
 FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 FLAT_TOP_PARASITICS ?= build/signoff/lal_top/parasitics
+FLAT_TOP_NOMINAL_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_LANE_PARASITICS ?= build/signoff/lal_lane/parasitics
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
@@ -32,8 +33,8 @@ RESET_DOMAINS := clk_core:top hclk:top $(foreach lane,0 1 2 3,clk_core:u_lane$(l
 
 # sign-off's extraction of a corner where it has made one, else the flow's nominal one
 flat_spef = $(firstword $(wildcard $(1)/$(FLAT_CORNER_$(2)).spef) $(3))
-FLAT_TOP_SPEF_slow ?= $(call flat_spef,$(FLAT_TOP_PARASITICS),slow,$(TOP_RESULTS)/6_final.spef)
-FLAT_TOP_SPEF_fast ?= $(call flat_spef,$(FLAT_TOP_PARASITICS),fast,$(TOP_RESULTS)/6_final.spef)
+FLAT_TOP_SPEF_slow ?= $(call flat_spef,$(FLAT_TOP_PARASITICS),slow,$(FLAT_TOP_NOMINAL_SPEF))
+FLAT_TOP_SPEF_fast ?= $(call flat_spef,$(FLAT_TOP_PARASITICS),fast,$(FLAT_TOP_NOMINAL_SPEF))
 FLAT_LANE_SPEF_slow ?= $(call flat_spef,$(FLAT_LANE_PARASITICS),slow,$(LANE_RESULTS)/6_final.spef)
 FLAT_LANE_SPEF_fast ?= $(call flat_spef,$(FLAT_LANE_PARASITICS),fast,$(LANE_RESULTS)/6_final.spef)
 

@@ -1,0 +1,1 @@
+group-clear-rtl.patch
