@@ -575,12 +575,22 @@ every beat sent holds at least one data byte (*proposed*).
 
 While ``pkt_ready`` is high, each beat loads the output register at most 6
 core cycles after the SRAM read of the entry that completes it, for packets
-of at least 64 data bytes. Back-to-back shorter packets read from a backlog
-can take 7 cycles (40-byte packets give six output beats from four merged
-beats), and their bound is open. The last beat of a packet is complete only
-when the byte that closes the packet has been read, so it waits for the link
-to deliver that byte. When every lane leaves the group, an open packet stays
-open, and its last beat waits for the next present byte.
+of at least 94 data bytes. Shorter packets sent back to back can take
+longer, because one buffer entry can close a packet and open the next while
+the bus loads one beat a cycle (40-byte packets read from a backlog give six
+output beats from four merged beats). Run read-latency-sweep-1 measured
+worst beats of 10 cycles for 1 to 31 data bytes in both codings, and in
+64b/66b 8 cycles for 32 to 63 bytes and 7 for 64 to 93 bytes, where 8b/10b
+at 2.5 Gbaud stays within 6. Back-to-back packets under 64 data bytes also
+overflow the lane buffers at 5.15625 Gbaud, so the two 64b/66b figures below
+64 bytes are measured up to the overflow. Run read-latency-forming-1
+repeated the measurement on the RTL of Release 1.1 with the same worst
+figures. The bound of these shorter packets is open.
+
+The last beat of a packet is complete only when the byte that closes the
+packet has been read, so it waits for the link to deliver that byte. When
+every lane leaves the group, an open packet stays open, and its last beat
+waits for the next present byte.
 
 The lane buffers hold 256 entries, which last 436 core cycles at
 5.15625 Gbaud. A sink that holds ``pkt_ready`` low for longer than that, less
