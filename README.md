@@ -79,15 +79,15 @@ OCV.
 
 ## Release 1.1
 
-Release 1.1 is commit 5afed09 (run release-3, tag `release-1.1`). From a
-clean checkout of it, `make signoff` rebuilt both levels and made the
-hand-off views (run make-signoff-4), and `signoff run signoff/LEVEL.toml
---release` then gave SIGNOFF PASS at `lal_lane` (30 checks passed) and at
-`lal_top` (31 passed), with nothing open under the release bars. The
-figures of the table above are that run's. The release run of the top ran
-sign-off's DRC without the kit's extra rules, which sign-off leaves out of a
-release of over 10,000 cells; the top's run in make-signoff-4 ran them on
-the same GDS, with no violation.
+Release 1.1 is commit 5afed09 (run release-3). The releases carry no tags,
+so each is named by its commit. From a clean checkout of that commit, `make
+signoff` rebuilt both levels and made the hand-off views (run
+make-signoff-4), and `signoff run signoff/LEVEL.toml --release` then gave
+SIGNOFF PASS at `lal_lane` (30 checks passed) and at `lal_top` (31 passed),
+with nothing open under the release bars. The figures of the table above are
+that run's. The release run of the top ran sign-off's DRC without the kit's
+extra rules, which sign-off leaves out of a release of over 10,000 cells;
+the top's run in make-signoff-4 ran them on the same GDS, with no violation.
 
 `make handoff` builds the views (GDS, LEF, Liberty per corner, netlists,
 SPEF per corner, constraints per mode and timing reports of both levels) in
@@ -117,13 +117,13 @@ lie outside the sign-off command's checks.
 | bench-latency | the six-cycle latency in the bench | asserted in the RTL only | no bench check written |
 | bench-read-skip | a top mutant that makes read pacing skip after every complete beat | survives every bench run | not traced; extra skips only shorten the latency, and the throughput check still passes |
 
-Release 1.0 was commit ce97072 (run release-2, tag `release-1.0`), with the
-same procedure and verdicts. Release 1.1 adds the read pause after forming
-and after holds, which closes the 7-cycle beats that the join and backlog
-tests found on Release 1.0 (row read_latency_forming, listed after
-Release 1.0, is closed), the whole join test and the backlog test in sign-off's bench, and
-a slew limit of 0.75 ns in the top's layout, which took the top's setup
-slack from -0.279 ns on the changed RTL to +0.918 ns (run release-3).
+Release 1.0 was commit ce97072 (run release-2), with the same procedure and
+verdicts. Release 1.1 adds the read pause after forming and after holds,
+which closes the 7-cycle beats that the join and backlog tests found on
+Release 1.0 (row read_latency_forming, listed after Release 1.0, is closed),
+the whole join test and the backlog test in sign-off's bench, and a slew
+limit of 0.75 ns in the top's layout, which took the top's setup slack from
+-0.279 ns on the changed RTL to +0.918 ns (run release-3).
 
 ## Building and testing
 
