@@ -82,7 +82,7 @@ whole run gave the same.
    * - flat recovery and removal, worst
      - +3.362 ns, +0.140 ns
      - not run
-     - +1.411 ns, +0.143 ns
+     - +1.411 ns, +0.109 ns
    * - ``clk_core`` insertion and skew, flat, slow corner
      - 3.028 to 3.537 ns, 0.509 ns
      - not run
@@ -90,7 +90,7 @@ whole run gave the same.
    * - ``rxclk`` insertion and skew, flat, slow corner
      - 1.309 to 1.525 ns, 0.204 ns
      - not run
-     - 1.308 to 1.512 ns, 0.204 ns
+     - 1.308 to 1.516 ns, 0.204 ns
    * - top synthesized cells (sign-off's count)
      - 22,164
      - not read
@@ -116,7 +116,13 @@ The lane's figures are unchanged: setup +1.186 ns, hold +0.060 ns, 6,549
 cells, 0.07% IR drop, 51.8% utilization, mutants 26 of 30 and 17 of 20.
 Every channel measured 29.76 um. The sustained workload gave 590.6 beats per
 1,000 cycles. The worst flat recovery moved from +3.362 ns (``rxclk0``) to
-+1.411 ns, now on a ``clk_core`` path of the top.
++1.411 ns, now on a ``clk_core`` path of the top. The Release 1.1 figures
+of recovery, removal and ``rxclk`` insertion are the worst over both modes
+and every clock in the Reset report and in the clock report of run
+make-signoff-4. Removal is worst in the shift mode at the fast corner,
++0.109 ns from ``rst_n`` to ``u_core_reset.meta_q`` of the top, and
++0.143 ns in the functional mode (``hresetn``). The highest ``rxclk``
+insertion, 1.516 ns, is that of ``rxclk2`` and ``rxclk3``.
 
 The restart run on the final netlists gave the same figures as in
 release-2, 3 s of wall time a seed:

@@ -59,9 +59,9 @@ OCV.
 |---|---|---|---|
 | `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +1.186 ns, top +0.918 ns, flat across the hierarchy +0.919 ns | met |
 | hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.060 ns, top +0.092 ns, flat +0.101 ns | met |
-| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +1.411 ns, removal +0.143 ns (`doc/reset_report.rst`) | met |
+| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +1.411 ns (functional mode, slow corner), worst removal +0.109 ns (shift mode, fast corner, `rst_n` at the top's `u_core_reset.meta_q`), from the Reset report | met |
 | `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.01 to 3.36 ns from the pin, 0.35 ns of skew across the top and the four lanes (slow corner) | met |
-| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.31 to 1.51 ns, 0.20 ns of skew (slow corner) | met |
+| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.308 to 1.516 ns (the highest in `rxclk2` and `rxclk3`), 0.204 ns of skew (slow corner) | met |
 | SRAM clock slew at the slow corner (DR9) | < 0.2 ns | 0.087 ns at most | met |
 | read latency, address to packet beat | 6 core cycles | 6 for packets of 94 data bytes or more; worst 10 below 32 bytes, 8 for 32 to 63, 7 for 64 to 93 (64b/66b, `pkt_ready` high); 4 to 6 register stages on the final netlist | open below 94 bytes (R8) |
 | throughput, sustained workload | >= 580 beats per 1,000 cycles | 590.6 | met |
