@@ -174,8 +174,9 @@ The block has ten scan chains, each inside one clock domain.
      - top, ``hclk``
 
 For shifting, ``test_mode`` and ``scan_en`` are 1 and every clock runs at
-25 MHz. With ``test_mode`` at 1 the reset synchronizers and clock gates are
-bypassed, so ``rst_n`` drives every flop directly. In the functional mode
+25 MHz. With ``test_mode`` at 1 the reset synchronizers are bypassed, so
+``rst_n`` drives every flop directly, and ``scan_en`` at 1 holds every clock
+gate open through its test enable. In the functional mode
 both are held at 0. The tester drives ``rst_n`` synchronously to the shift
 clocks, which time its recovery and removal. The SRAMs are not on the chains, and their BIST ports are
 held inactive, so the block offers no memory BIST. Only the shift mode is

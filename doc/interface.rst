@@ -145,14 +145,14 @@ delays of 0. Edges are those of the die.
      - shift
      - north, west of the bus
      -
-     - scan shift enable
+     - scan shift enable, holds the clock gates open
    * - ``test_mode``
      - in
      - 1
      - static
      - north, west of the bus
      -
-     - bypasses reset synchronizers and clock gates
+     - bypasses reset synchronizers
    * - ``scan_in[9:0]``
      - in
      - 10
@@ -1077,7 +1077,7 @@ Test ports
 
 ``test_mode`` is held at 0 in the functional mode and at 1 in the shift mode.
 With ``test_mode`` at 1, ``rst_n`` drives every flop directly, including the
-lanes' receive sides, and clock gates are bypassed. The tester drives
-``rst_n`` synchronously to the shift clocks. ``scan_en`` at 1 shifts
-every chain. Each chain stays in one clock domain, and every clock runs at
+lanes' receive sides. The tester drives ``rst_n`` synchronously to the shift
+clocks. ``scan_en`` at 1 shifts every chain and holds every clock gate open
+through its test enable. Each chain stays in one clock domain, and every clock runs at
 25 MHz while shifting.
