@@ -1,1 +1,2 @@
 group-clear-rtl.patch
+group-clear-bench.patch
