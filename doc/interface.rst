@@ -658,7 +658,10 @@ written is sure to arrive. A read that follows a write of the same register
 returns the written value.
 
 The core side counts as in reset while ``rst_n``, synchronized into hclk, is
-low. That view lags the port by two to three hclk cycles at each edge.
+low. That view lags the port by two to three hclk cycles at each edge. After
+``hresetn`` the core side counts as up: an access in the first cycle after
+the reset waits until the synchronized view is valid, two hclk cycles later,
+and then takes its handshake.
 
 Register map
 ------------
@@ -786,9 +789,9 @@ count counts at most one error for each group beat, however many faults that
 beat holds (Hauerite-LAL specification, section Framing). It is cleared by
 ``rst_n`` and by a write of any value to ``GROUP``. The write passes the same
 clk_core handshake as a ``LANE_ERRORS`` write and has the same outcomes. The
-clear acts at one clk_core edge, the access ends with OKAY after the
-handshake, or with ERROR while the core side is in reset, and the written
-value and the other fields are ignored and unchanged.
+clear acts at one clk_core edge, and the access ends with OKAY after the
+handshake, or with ERROR while the core side is in reset. The written value
+is ignored, and the mask, coding and rate do not change.
 
 LANE_CFG
 ~~~~~~~~
