@@ -1,5 +1,3 @@
-diff --git a/tb/lal_tests.svh b/tb/lal_tests.svh
-index 9112cab..35c43a3 100644
 --- a/tb/lal_tests.svh
 +++ b/tb/lal_tests.svh
 @@ -621,6 +621,7 @@
@@ -18,7 +16,7 @@ index 9112cab..35c43a3 100644
      drain(link, 300);
    endtask
  
-@@ -1801,6 +1803,7 @@
+@@ -1802,6 +1804,7 @@
      if (value[31:16] != framing_before) begin
        fail($sformatf("lane 3 rejoined after it stopped inside a packet: %0d framing errors", value[31:16] - framing_before));
      end
@@ -26,15 +24,12 @@ index 9112cab..35c43a3 100644
      drain(link, 300);
    endtask
  
-@@ -3168,3 +3171,5 @@
-       fail($sformatf("latency: only %0d beats placed and %0d not placed in %0d cycles", latency_beats, latency_unknown, measure));
-     end
+@@ -3171,3 +3174,5 @@
    endtask
+ 
+   `include "lal_tests_group_clear.svh"
 +
 +  `include "lal_tests_outcomes.svh"
-diff --git a/tb/lal_tests_outcomes.svh b/tb/lal_tests_outcomes.svh
-new file mode 100644
-index 0000000..dc468eb
 --- /dev/null
 +++ b/tb/lal_tests_outcomes.svh
 @@ -0,0 +1,455 @@

@@ -1,2 +1,3 @@
 group-clear-rtl.patch
 group-clear-bench.patch
+outcomes-bench.patch
