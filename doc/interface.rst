@@ -763,8 +763,9 @@ either register one hclk cycle later. Events are made on clk_core and reach
 the bit is cleared leave it set once. An event on its way to hclk when
 ``hresetn`` asserts is delivered again after the reset, and events waiting
 on the core side when the configuration is reloaded after ``rst_n`` are lost
-(see Resets). No other event is lost on the way (*proposed*). The counters
-in ``LANE_EVENTS`` and ``GROUP`` give the numbers.
+(see Resets). No other event is lost on the way: every event made after a
+write of 1 to its bit sets that bit again (the bench's errors test, IRQ
+rounds). The counters in ``LANE_EVENTS`` and ``GROUP`` give the numbers.
 
 GROUP
 ~~~~~
@@ -957,10 +958,15 @@ Requests that meet
      - the failing lanes leave first, and the holder is compared with the
        lanes that stay
      - proposed
-   * - a command or clear in flight when ``hresetn`` or ``rst_n`` asserts
-     - done once or not at all. When ``rst_n`` asserts the access ends with
-       ERROR after some wait states.
-     - proposed
+   * - a command or clear (``LANE_CMD``, ``LANE_ERRORS``, ``LANE_EVENTS``,
+       ``GROUP``) in flight when ``hresetn`` or ``rst_n`` asserts
+     - done once or not at all, and no counter is left partly cleared. With
+       ``hresetn`` it is done once its request has reached the core side
+       (from about the fourth hclk cycle of the access), and the access gets
+       no response. With ``rst_n`` the access ends with ERROR after some wait
+       states, or with OKAY when ``rst_n`` asserts in its last two hclk
+       cycles, by which time it has acted.
+     - fixed (resets test, reset in flight)
 
 Resets
 ------
