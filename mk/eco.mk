@@ -49,3 +49,13 @@ eco-synth: $(ECO)/synth/lal_top.v
 -include flow/lal_top_eco1/eco.mk
 
 eco: eco-synth eco-layout
+
+# the patch's own size: the register block synthesized alone from the frozen and the patched sources, which
+# bounds the ECO's cell counts in its sign-off goals
+$(ECO)/size/size.txt: $(call content,$(ECO_SRC)/patched tools/patch_size.sh)
+	tools/patch_size.sh $(ECO)/size . $(ECO_SRC) $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $@
+	cat $@
+
+.PHONY: eco-size
+eco-size: $(ECO)/size/size.txt
