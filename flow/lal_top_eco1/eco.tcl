@@ -568,7 +568,7 @@ set fill_before_route {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $fill_masters} {
     lappend fill_before_route [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient] \
-                                 [$inst getPlacementStatus]]
+                                 [$inst getPlacementStatus] [$inst getSourceType]]
   }
 }
 remove_fillers
@@ -631,11 +631,12 @@ set worst_after [timing_summary after $endpoints]
 
 # fill again: the released fill cells where they stood, and fill in the gaps beside the new cells
 foreach fill $fill_before_route {
-  lassign $fill name master x y orient status
+  lassign $fill name master x y orient status source
   set inst [odb::dbInst_create $block $master $name]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus $status
+  $inst setSourceType $source
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       $iterm connect [dict get $supply [$iterm getSigType]]
