@@ -1,3 +1,4 @@
 group-clear-rtl.patch
 group-clear-bench.patch
 outcomes-bench.patch
+group-clear-reset-bench.patch
