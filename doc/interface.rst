@@ -7,9 +7,6 @@ reset, and the scan ports. Inside, the top meets its four lane partitions at
 their north edges. The design behind these interfaces is in the Hauerite-LAL
 specification.
 
-Outcomes marked *proposed* are not yet settled by the RTL and may still
-change. Everything else is fixed.
-
 Top-level ports
 ---------------
 
@@ -570,8 +567,13 @@ take the following bus bytes and beats in stream order. The enables above the
 last data byte of the ``pkt_eop`` beat are low. While every group lane is
 present, the enables of a packet are contiguous. Bytes of a lane that is not
 in the group have their enables low and leave gaps from the beat after the
-lane left. A beat with ``pkt_eop`` and no enabled byte is never sent, and
-every beat sent holds at least one data byte (*proposed*).
+lane left. Every beat sent holds at least one data byte, so a beat with
+``pkt_eop`` and no enabled byte is never sent. A packet whose remaining data
+bytes all lie on lanes that have left, or that a framing error closes before
+its first data byte, adds no beat. The bench checks every beat of every run
+for this, and the framing test drives these cases (lanes leaving in
+mid-packet until one is left, every lane leaving with a packet open, short
+packets cut by bad headers, under a random sink).
 
 While ``pkt_ready`` is high, each beat loads the output register at most 6
 core cycles after the SRAM read of the entry that completes it, for packets
@@ -951,13 +953,20 @@ Requests that meet
      - nothing is read
      - fixed
    * - ``lane_up`` falling in the pop at which the lane would join
-     - the lane goes OFF and does not join
-     - proposed
+     - the lane goes OFF, does not enter GROUP and counts no join. Its align
+       entry is popped with the set, so the lane is present in that beat (in
+       8b/10b with the data bytes of that entry), and its byte enables are
+       low from the next beat on.
+     - fixed (join-phase run, lane_up at the join pop)
    * - an align set at which a group lane fails the alignment check while a
        holder is offered the join
-     - the failing lanes leave first, and the holder is compared with the
-       lanes that stay
-     - proposed
+     - the failing lanes leave and count an alignment loss before the set is
+       popped. The lanes that stay pop it in a later cycle, after the group
+       wait if a lane of the group's coding and rate is in ACQUIRE. The
+       holder is compared with those lanes alone and joins when within 36 of
+       their smallest count, even if it lies more than 36 above a lane that
+       left.
+     - fixed (join test, leave before join)
    * - a command or clear (``LANE_CMD``, ``LANE_ERRORS``, ``LANE_EVENTS``,
        ``GROUP``) in flight when ``hresetn`` or ``rst_n`` asserts
      - done once or not at all, and no counter is left partly cleared. With
