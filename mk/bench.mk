@@ -4,7 +4,12 @@ BENCH_SEEDS ?= $(shell seq 1 50)
 BENCH_SEED_TESTS ?= restart rejoin join
 BENCH_JOBS ?= 8
 BENCH_SRAM_MODELS = $(foreach m,$(SRAMS),$(SRAM_DIR)/verilog/$(m).v) $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-BENCH_FILES = $(abspath $(RTL_lal_top) $(call design_key,lal_top,["bench"]["files"])) $(BENCH_SRAM_MODELS)
+# the release's bench and RTL: the ECO's patched copy, or the frozen design with BENCH_DESIGN=lal_top BENCH_TB=tb
+BENCH_DESIGN ?= lal_top_eco1
+BENCH_TB ?= $(ECO_SRC)/tb
+BENCH_SOURCES = $(if $(filter lal_top_eco1,$(BENCH_DESIGN)),$(ECO_SRC)/patched)
+BENCH_FILES = $(abspath $(call design_key,$(BENCH_DESIGN),["files"]) $(call design_key,$(BENCH_DESIGN),["bench"]["files"])) \
+  $(BENCH_SRAM_MODELS)
 
 # a seed passes when the run exits cleanly and its last line is BENCH PASS. The lane writer's overrun
 # assertion fires in the first nanosecond, before rst_n falls, on flops that are still unknown: such
@@ -21,10 +26,10 @@ echo "$(2): $$status$${first_line:+ ($$first_line)}"
 endef
 
 .PHONY: bench-seeds
-bench-seeds:
+bench-seeds: $(BENCH_SOURCES)
 	rm -rf $(BENCH)/seeds
 	mkdir -p $(BENCH)/seeds
-	$(call sim_list,$(BENCH)/seeds/files.f,$(BENCH_FILES),$(abspath tb),rtl)
+	$(call sim_list,$(BENCH)/seeds/files.f,$(BENCH_FILES),$(abspath $(BENCH_TB)),rtl)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(BENCH_JOBS) TOOL_THREADS=1 \
 	  $(foreach test,$(BENCH_SEED_TESTS),$(foreach seed,$(BENCH_SEEDS),$(BENCH)/seeds/$(test)-$(seed).verdict)); \
@@ -43,11 +48,11 @@ $(BENCH)/seeds/%.verdict:
 	$(call bench_verdict,$(BENCH)/seeds/$*.log,$$test seed $$seed) | tee $@
 
 # the same bench with the probe top, for runs that measure inside the design
-BENCH_PROBE_FILES = $(BENCH_FILES) $(abspath tb/lal_probe_tb.sv)
+BENCH_PROBE_FILES = $(BENCH_FILES) $(abspath $(BENCH_TB)/lal_probe_tb.sv)
 
-$(BENCH)/probe/files.f: FORCE
+$(BENCH)/probe/files.f: $(BENCH_SOURCES) FORCE
 	mkdir -p $(@D)
-	$(call sim_list,$@,$(BENCH_PROBE_FILES),$(abspath tb),rtl)
+	$(call sim_list,$@,$(BENCH_PROBE_FILES),$(abspath $(BENCH_TB)),rtl)
 
 # a restarted lane's lane_up rise at every phase from 40 cycles before to 40 after a set of the group, with the
 # lane 1 to 31 entries behind and ahead, at 5.15625 Gbaud; the full sweep runs in four parts side by side
