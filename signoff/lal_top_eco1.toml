@@ -23,6 +23,21 @@ reason = "a functional ECO adds cells in free sites and reroutes only the nets i
 figure = "cells_moved"
 max = 0
 
+# the register block synthesized alone from the frozen and the patched sources (make eco-size) differs by 65
+# cells added and 76 removed, counted by type; every added cell makes one net and joins existing ones, so the
+# nets rerouted stay within two for each cell that the patch adds
+[[goal]]
+figure = "cells_added"
+max = 65
+
+[[goal]]
+figure = "cells_removed"
+max = 76
+
+[[goal]]
+figure = "nets_rerouted"
+max = 130
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lal_top.func.sdc"]
