@@ -36,7 +36,7 @@
 +  `include "lal_tests_deskew_outcomes.svh"
 --- /dev/null
 +++ b/tb/lal_tests_deskew_outcomes.svh
-@@ -0,0 +1,309 @@
+@@ -0,0 +1,334 @@
 +  // set pops and the holders they offer the join, seen inside the design by the probe top
 +  logic [3:0] offer_lane_up = '0;
 +  longint offer_set_pops[$];
@@ -95,8 +95,8 @@
 +  // Lane 1 runs four entries ahead of the others in 8b/10b at 2.5 Gbaud, so it holds each set well before the group pops
 +  // it. Its lock is dropped so that lane_up falls at a chosen cycle round that pop, and the lock-to-fall and hold-to-pop
 +  // delays are measured again at every attempt. When the fall meets the pop, the lane must go OFF and not join. It is
-+  // never in GROUP, counts no join, and the bus carries none of its bytes of the set's beat (bytes 4 to 7 of its align
-+  // entry, where a packet starts).
++  // never in GROUP and counts no join, but its align entry is popped with the set. The bus carries the data bytes of
++  // that entry (bytes 4 to 7, where a packet starts) in the set's beat and no byte of the lane after it.
 +  task automatic lane_up_falls_at_join();
 +    lal_link link;
 +    int filler [4];
@@ -140,7 +140,9 @@
 +      longint drop_edge;
 +      longint pop;
 +      int set_beat;
++      int set_bytes;
 +      int joins_before;
++      int bytes_before;
 +      int relative;
 +      string what;
 +
@@ -155,7 +157,9 @@
 +      end
 +      hold_edge = probe_hold_edge[1];
 +      set_beat = link.align_beats[1][$];
++      set_bytes = link.entry_data_bytes(1, set_beat, 0);
 +      joins_before = link.joins[1];
++      bytes_before = link.delivered_bytes[1];
 +
 +      drop_edge = hold_edge + pop_delay - fall_delay + offsets[k];
 +      if (drop_edge < core_cycles + 1) begin
@@ -204,11 +208,32 @@
 +        if (fault == "" && (value[5] || offer_joined_down[1] != 0)) begin
 +          fault = $sformatf("lane 1 counted a join (IRQ_STATUS %08h)", value);
 +        end
-+        while (bus_beat(link, 1) < set_beat + 2) begin
++
++        // present in the set's beat alone, until lane_up can rise again
++        while (bus_beat(link, 1) < set_beat + 2 || core_cycles - drop_edge < 80) begin
 +          cycles(1);
 +        end
-+        if (fault == "" && link.joins[1] != joins_before) begin
-+          fault = $sformatf("the bus carries bytes of lane 1 from beat %0d, the beat of the set it held", link.last_join_delivered[1]);
++        if (fault == "" && set_bytes == 0) begin
++          fault = $sformatf("bench fault: the align entry of lane 1 at beat %0d holds no data byte", set_beat);
++        end
++        if (fault == "" && link.joins[1] == joins_before) begin
++          fault = $sformatf("the bus carries no byte of lane 1 in beat %0d, the beat of the set it held", set_beat);
++        end
++        if (fault == "" && link.joins[1] != joins_before + 1) begin
++          fault = $sformatf("the bus carries lane 1 again from beat %0d, after beat %0d of the set it held",
++                            link.last_join_delivered[1], set_beat);
++        end
++        if (fault == "" && link.last_join_delivered[1] != set_beat) begin
++          fault = $sformatf("the bus carries lane 1 from beat %0d, not from beat %0d of the set it held",
++                            link.last_join_delivered[1], set_beat);
++        end
++        if (fault == "" && (link.lane_in[1] || link.left_after[1] != set_beat)) begin
++          fault = $sformatf("the bus carries bytes of lane 1 up to beat %0d, after beat %0d of the set it held",
++                            link.lane_in[1] ? link.entry_beat[1] : link.left_after[1], set_beat);
++        end
++        if (fault == "" && link.delivered_bytes[1] - bytes_before != set_bytes) begin
++          fault = $sformatf("the bus carries %0d bytes of lane 1, not the %0d data bytes of its align entry at beat %0d",
++                            link.delivered_bytes[1] - bytes_before, set_bytes, set_beat);
 +        end
 +        if (fault != "") begin
 +          misses++;
