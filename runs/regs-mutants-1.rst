@@ -106,3 +106,20 @@ It ended the same way after 211 s, before any mutant was drawn::
    BENCH FAIL: the group is 1 (GROUP 00330311) after 8000 cycles, expected f of workload
 
 The keep entry and the row stay.
+
+Tried again on the ECO's patched copy
+-------------------------------------
+
+With the register block changed by the ECO patch, the run was made once more
+on the ECO's configuration (the keep entry taken out of a scratch copy of
+``signoff/lal_top_eco1.toml``, ``--only mutants``, sign-off 1.6d, on the copy
+that ``make eco-src`` builds at commit 9bbc801). The patch does not touch the
+``LANE_CFG`` part select, and the run ended the same way after 237 s::
+
+   ERROR mutants      0 of 1 items passed, 237 s
+   error run: with no mutant on, run test=workload of lal_tb does not pass on the RTL as Yosys reads it:
+   BENCH FAIL: the group is 1 (GROUP 00330311) after 8000 cycles, expected f of workload
+
+So the ECO's own lines in ``lal_regs`` and ``lal_regs_core`` get no mutant
+either; the bench's GROUP-clear checks, each seen to fail on the frozen
+RTL, stand in for them. The keep entry and the row stay.
