@@ -120,6 +120,6 @@ that ``make eco-src`` builds at commit 9bbc801). The patch does not touch the
    error run: with no mutant on, run test=workload of lal_tb does not pass on the RTL as Yosys reads it:
    BENCH FAIL: the group is 1 (GROUP 00330311) after 8000 cycles, expected f of workload
 
-So the ECO's own lines in ``lal_regs`` and ``lal_regs_core`` get no mutant
-either; the bench's GROUP-clear checks, each seen to fail on the frozen
-RTL, stand in for them. The keep entry and the row stay.
+So the ECO's own lines in ``lal_regs`` get no mutant either (those in
+``lal_regs_core``, a module of its own, are drawn from as before); the
+bench's GROUP-clear checks, each seen to fail on the frozen RTL, stand in. The keep entry and the row stay.
