@@ -1,8 +1,8 @@
 diff --git a/tb/lal_tests.svh b/tb/lal_tests.svh
-index 9112cab..a7f880f 100644
+index 9112cab..e2a7432 100644
 --- a/tb/lal_tests.svh
 +++ b/tb/lal_tests.svh
-@@ -810,6 +810,7 @@
+@@ -810,10 +810,13 @@
      ready_percent = 85;
      cycles(1500);
      ready_percent = 100;
@@ -10,11 +10,12 @@ index 9112cab..a7f880f 100644
      drain(link, 300);
      expect_quiet_lanes(4'hF, "after back-pressure");
    endtask
-@@ -3168,3 +3169,4 @@
-       fail($sformatf("latency: only %0d beats placed and %0d not placed in %0d cycles", latency_beats, latency_unknown, measure));
-     end
-   endtask
-+`include "lal_tests_read_skip.svh"
+ 
++  `include "lal_tests_read_skip.svh"
++
+   task automatic expect_counts(lal_link link, int lane, int code_base, int disparity_base, string what);
+     logic [31:0] value;
+     reg_read(lane_errors(lane), value);
 diff --git a/tb/lal_tests_read_skip.svh b/tb/lal_tests_read_skip.svh
 new file mode 100644
 index 0000000..8ca18ee
