@@ -4,3 +4,4 @@ outcomes-bench.patch
 group-clear-reset-bench.patch
 model-start-bench.patch
 deskew-outcomes-bench.patch
+read-skip-bench.patch
