@@ -56,3 +56,12 @@ $(ECO1_REPORTS)/timing_eco.txt: $(call content,$(ECO1_RESULTS)/6_final.odb $(ECO
 .PHONY: eco-layout
 eco-layout: $(ECO1)/final/lal_top.def $(ECO1_REPORTS)/timing_released.txt $(ECO1_REPORTS)/timing_eco.txt
 	cat $(ECO1_REPORTS)/eco.txt $(ECO1_REPORTS)/timing_released.txt $(ECO1_REPORTS)/timing_eco.txt
+
+# picture of the changed top, drawn by OpenROAD from the DEF as the frozen top's is
+$(ECO1)/final/lal_top.png: $(call content,$(ECO1)/final/lal_top.def flow/lal_top/picture.tcl)
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/lal_lane.lef" \
+	  PICTURE_DEF=$(call unstamp,$<) PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/lal_top/picture.tcl
+
+.PHONY: eco-picture
+eco-picture: $(ECO1)/final/lal_top.png
