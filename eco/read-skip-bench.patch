@@ -1,8 +1,6 @@
-diff --git a/tb/lal_tests.svh b/tb/lal_tests.svh
-index 9112cab..e2a7432 100644
 --- a/tb/lal_tests.svh
 +++ b/tb/lal_tests.svh
-@@ -810,10 +810,13 @@
+@@ -812,10 +812,13 @@
      ready_percent = 85;
      cycles(1500);
      ready_percent = 100;
@@ -16,14 +14,23 @@ index 9112cab..e2a7432 100644
    task automatic expect_counts(lal_link link, int lane, int code_base, int disparity_base, string what);
      logic [31:0] value;
      reg_read(lane_errors(lane), value);
-diff --git a/tb/lal_tests_read_skip.svh b/tb/lal_tests_read_skip.svh
-new file mode 100644
-index 0000000..8ca18ee
 --- /dev/null
 +++ b/tb/lal_tests_read_skip.svh
-@@ -0,0 +1,104 @@
+@@ -0,0 +1,106 @@
 +  localparam int PACING_MARGIN = 5;
 +  localparam int PACING_BACKLOG = 24;
++
++  // every cycle with pkt_ready high while a round counts: 0 no beat, 1 a beat, 2 a first or last beat. The
++  // sampler is a process of the module rather than one forked from the round, because a fork inside the task
++  // makes Verilator inline the whole test into one function that takes the C++ compiler over half an hour.
++  bit pacing_counting;
++  int pacing_beats[$];
++
++  always @(posedge clk_core) begin
++    if (pacing_counting && pkt_ready) begin
++      pacing_beats.push_back(!pkt_valid ? 0 : (pkt_sop || pkt_eop ? 2 : 1));
++    end
++  end
 +
 +  // a backlog in every lane buffer, then the sink low in single cycles gap cycles apart. Inside a packet the group
 +  // beats carry no control byte, so the only skipped read is the one of each hold cycle, which the sink's own low
@@ -31,8 +38,6 @@ index 0000000..8ca18ee
 +  task automatic pacing_round(lal_link link, int gap);
 +    logic [31:0] value;
 +    int least;
-+    int ready_beats[$];
-+    bit counting;
 +    int inner;
 +    int bubbles;
 +    longint start;
@@ -46,17 +51,9 @@ index 0000000..8ca18ee
 +    ready_gap = gap;
 +    cycles(60);
 +
-+    // every cycle with pkt_ready high: 0 no beat, 1 a beat, 2 a first or last beat
 +    start = core_cycles;
-+    counting = 1;
-+    fork
-+      while (counting) begin
-+        @(posedge clk_core);
-+        if (pkt_ready) begin
-+          ready_beats.push_back(!pkt_valid ? 0 : (pkt_sop || pkt_eop ? 2 : 1));
-+        end
-+      end
-+    join_none
++    pacing_beats.delete();
++    pacing_counting = 1;
 +    least = 256;
 +    do begin
 +      int lowest;
@@ -70,17 +67,17 @@ index 0000000..8ca18ee
 +      end
 +      least = lowest;
 +    end while (least >= PACING_BACKLOG);
-+    counting = 0;
++    pacing_counting = 0;
 +    ready_gap = 0;
 +
 +    // the read skipped for a group beat with a control byte is the third after its own, so with a second rotator
 +    // step its gap reaches the bus within four beats of the first or last beat; gaps that close are not judged
 +    inner = 0;
 +    bubbles = 0;
-+    foreach (ready_beats[i]) begin
-+      if (ready_beats[i] == 1) begin
++    foreach (pacing_beats[i]) begin
++      if (pacing_beats[i] == 1) begin
 +        inner++;
-+      end else if (ready_beats[i] == 0 && !pacing_near_boundary(ready_beats, i)) begin
++      end else if (pacing_beats[i] == 0 && !pacing_near_boundary(pacing_beats, i)) begin
 +        bubbles++;
 +      end
 +    end
