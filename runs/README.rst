@@ -270,6 +270,24 @@ result and is given only for reference.
      - not read
      - 0 (sign-off DRC), LVS passes
      - lane as before, top 481,328 um2 of its own cells
+   * - `eco1-layout <eco1-layout.rst>`_
+     - top
+     - layout ECO 1 on the routed top of Release 1.1: 42 cells added on free sites, 23 flop inputs reconnected, 101 nets rerouted, no cell moved; sign-off's groups but bench, DRC and LVS pass on it
+     - +0.918 (unchanged)
+     - 0
+     - +0.092 (fast corner, unchanged)
+     - not read
+     - 0 (router)
+     - top cells 481,787 um2, 432 um2 more
+   * - `release-4 <release-4.rst>`_
+     - both
+     - Release 1.2: whole make signoff (make-signoff-5) from a clean checkout of commit 26634ff, with the frozen levels of Release 1.1 and the ECO level, then the release bars on the lane and the ECO: SIGNOFF PASS at all three, every project check passes on the ECO'd layout
+     - lane +1.186, top +0.918
+     - 0
+     - +0.092 (top, fast corner)
+     - not read
+     - 0 (sign-off DRC), LVS passes
+     - lane as before, top 481,787 um2 of its own cells
    * - `restart-netlist-1 <restart-netlist-1.rst>`_
      - flat
      - check only: four-state restart run on the final netlists, three seeds and 83 more runs

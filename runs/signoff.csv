@@ -27,3 +27,17 @@ lal_top,setup_slack_ns,0.917646
 lal_top,synth_cells,22595
 lal_top,timed_endpoints,23749
 lal_top,wire_length_um,2.01654e+06
+lal_top-eco1,bench_beats_per_kcycle,590.6
+lal_top-eco1,cell_area_um2,481787
+lal_top-eco1,core_area_um2,4.13738e+06
+lal_top-eco1,die_area_um2,4.13738e+06
+lal_top-eco1,excepted_endpoints,276
+lal_top-eco1,exceptions,17
+lal_top-eco1,hold_slack_ns,0.092269
+lal_top-eco1,max_delays_ns,7.5
+lal_top-eco1,period_ns,7.518
+lal_top-eco1,power_mw,137.597
+lal_top-eco1,setup_slack_ns,0.917647
+lal_top-eco1,synth_cells,22183
+lal_top-eco1,timed_endpoints,23749
+lal_top-eco1,wire_length_um,2.01887e+06
