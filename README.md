@@ -180,8 +180,9 @@ configuration with the patched copy of the RTL and bench. It also runs the
 lane's layout flow through global placement with the flow's own checks, the
 early sign-off run on both levels, the floorplan check on both levels, the
 equivalence proof of the placed lane against its RTL, and a subset of the
-join sweep at 5.15625 Gbaud on the patched copy. It passed 10 of 10 steps on a clean clone
-of commit 26634ff (Release 1.2) in 16 minutes 9 seconds. Other targets:
+join sweep at 5.15625 Gbaud on the patched copy. It passed 10 of 10 steps on clean clones
+of commit 26634ff (Release 1.2, 16 minutes 9 seconds) and of commit 760adab
+(18 minutes 15 seconds), after which only records and documents changed. Other targets:
 
 | Target | What it does |
 |---|---|
