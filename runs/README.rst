@@ -281,7 +281,7 @@ result and is given only for reference.
      - top cells 481,787 um2, 432 um2 more
    * - `release-4 <release-4.rst>`_
      - both
-     - Release 1.2: whole make signoff (make-signoff-5) from a clean checkout of commit 26634ff, with the frozen levels of Release 1.1 and the ECO level, then the release bars on the lane and the ECO: SIGNOFF PASS at all three, every project check passes on the ECO'd layout
+     - Release 1.2: whole make signoff (make-signoff-5) from a clean checkout of commit 26634ff, with the frozen levels of Release 1.1 and the ECO level: SIGNOFF PASS at all three levels and every project check passes on the ECO'd layout; then the release bars pass on the lane and the ECO. A first start on commit fc5d445 was stopped during the frozen top's sign-off, because the bench's read pacing rounds made sign-off's C++ build take over half an hour
      - lane +1.186, top +0.918
      - 0
      - +0.092 (top, fast corner)

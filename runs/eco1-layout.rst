@@ -139,3 +139,8 @@ SIGNOFF PASS with 31 checks passed, its goals among them::
    SIGNOFF PASS lal_top-eco1: 31 passed; not applicable: rebuilt, faults, record
 
 and the release bars passed on it with 32 checks.
+
+Not seen to fail: the layout script stops on a setup or hold violation at a
+touched D pin, but no bad input has driven that branch, so it is untested
+(row eco-timing-stop). Its slew, load and fanout stop was seen to fail on a
+table that gave one gate 16 loads, and its placement check on an overlap.

@@ -149,6 +149,7 @@ lie outside the sign-off command's checks.
 | bench-irq-rounds | events between a clear and its snapshot reads | not checked | the rounds judge only what the reads after the clear show |
 | bench-empty-beat | two hand-made rotator mutants in the empty-beat case | survive seed 1 | not traced |
 | bench-join-pop-64b | `lane_up` falling at the join pop in 64b/66b | same outcome by reading the RTL | the case is driven in 8b/10b only |
+| eco-timing-stop | the ECO script's stop on a setup or hold miss at a touched pin | never driven by a bad input | its other stops were seen to fail; this one was not |
 | bench-model-close | the model's tentative close on an out lane's control byte | one start check skipped there | a weakening that came with the model's fix for short first beats |
 | bench-parity | parity errors are never injected | parity seen at zero only | the bench reaches a lane only through its SerDes word |
 | bench-unknown | unknown control outputs in the bench | seen only in the four-state simulator | Verilator runs are two-state |
