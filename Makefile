@@ -149,7 +149,6 @@ $(LANE_VIEWS)/lal_lane_%.lib: $(call content,$(LANE_VIEW_ODB) $(LANE_VIEWS)/lal_
 views: $(LANE_VIEWS)/lal_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lal_lane_$(corner).lib)
 
 -include flow/lal_top/top.mk
-include mk/eco.mk
 
 # equivalence of the placed lane with its RTL
 $(LANE)/equiv/pass: $(call content,$(LANE)/place/lal_lane.def $(RTL_lal_lane) tools/prove_placed.sh tools/equiv_netlist.tcl)
@@ -163,7 +162,7 @@ $(LANE)/place/floorplan.pass: $(call content,$(LANE)/place/lal_lane.def scripts/
 
 # checks of every landing; every step runs, also after one has failed
 SIGNOFF := signoff
-CI_STEPS := ci-lane-bench ci-top-bench ci-eco-bench ci-join-phase ci-lane-place ci-lane-early ci-top-early ci-lane-floorplan \
+CI_STEPS := ci-lane-bench ci-top-bench ci-join-phase ci-lane-place ci-lane-early ci-top-early ci-lane-floorplan \
   ci-top-floorplan ci-lane-equiv
 ci:
 	@passed=0; failed=0; \
@@ -178,10 +177,6 @@ ci-lane-bench:
 	$(SIGNOFF) run signoff/lal_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-lal_lane-bench
 ci-top-bench:
 	$(SIGNOFF) run signoff/lal_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-lal_top-bench
-
-# the ECO's configuration on the patched copy of the RTL and bench
-ci-eco-bench: $(ECO_SRC)/patched
-	$(SIGNOFF) run signoff/lal_top_eco1.toml --only lock,design,bench --out build/signoff/ci-lal_top_eco1-bench
 
 # a restarted lane's lane_up at a subset of the phases and lags round the group's align pop at 5.15625 Gbaud
 ci-join-phase: bench-join-phase-ci
@@ -206,24 +201,20 @@ ci-top-early: $(TOP_EARLY_INPUT)
 model:
 	bash model/run_models.sh
 
-# full rebuild of both levels and the ECO on the top, sign-off of the frozen
-# levels and the ECO's, and the project's own checks on the ECO'd layout,
-# outside CI; every step runs, also after one has failed
+# full rebuild of both levels, sign-off of each, and the project's own checks
+# on the final layouts, outside CI; every step runs, also after one has failed
 PROJECT_CHECKS := gatesim restart-netlist layout-checks flat-reports handoff
-SIGNOFF_LEVELS := lal_lane lal_top lal_top_eco1
+SIGNOFF_LEVELS := lal_lane lal_top
 SIGNOFF_RUN ?= make-signoff
 # --record after a change that moves the figures, to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf build/lal_lane build/lal_top $(ECO) build/gatesim build/restart-netlist build/layoutcheck build/flat build/handoff
+	rm -rf build/lal_lane build/lal_top build/gatesim build/restart-netlist build/layoutcheck build/flat build/handoff
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory $(TOP_FINAL_TARGET)
-	$(MAKE) --no-print-directory eco
 	$(PYTHON) scripts/check_floorplan.py --def $(LANE)/lal_lane.def --netlist $(LANE)/lal_lane.v --config flow/lal_lane/config.mk
 	$(PYTHON) scripts/check_floorplan.py --level top --def build/lal_top/final/lal_top.def --netlist build/lal_top/final/lal_top.v \
-	  --config flow/lal_top/config.mk
-	$(PYTHON) scripts/check_floorplan.py --level top --def $(ECO_FINAL)/lal_top.def --netlist $(ECO_FINAL)/lal_top.v \
 	  --config flow/lal_top/config.mk
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \

@@ -4,10 +4,9 @@ BENCH_SEEDS ?= $(shell seq 1 50)
 BENCH_SEED_TESTS ?= restart rejoin join
 BENCH_JOBS ?= 8
 BENCH_SRAM_MODELS = $(foreach m,$(SRAMS),$(SRAM_DIR)/verilog/$(m).v) $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-# the release's bench and RTL: the ECO's patched copy, or the frozen design with BENCH_DESIGN=lal_top BENCH_TB=tb
-BENCH_DESIGN ?= lal_top_eco1
-BENCH_TB ?= $(ECO_SRC)/tb
-BENCH_SOURCES = $(if $(filter lal_top_eco1,$(BENCH_DESIGN)),$(ECO_SRC)/patched)
+BENCH_DESIGN ?= lal_top
+BENCH_TB ?= tb
+BENCH_SOURCES =
 BENCH_FILES = $(abspath $(call design_key,$(BENCH_DESIGN),["files"]) $(call design_key,$(BENCH_DESIGN),["bench"]["files"])) \
   $(BENCH_SRAM_MODELS)
 

@@ -23,4 +23,9 @@ module lal_probe_tb;
     tb.probe_read(3, tb.dut.u_lane3.read_enable, tb.dut.u_lane3.rd_valid, tb.dut.u_lane3.rd_data);
   end
 
+  always @(negedge tb.clk_core) begin
+    tb.probe_offer(tb.dut.lane_up, tb.dut.u_deskew.set_passed, tb.dut.u_deskew.join_ready_q, tb.dut.u_deskew.deskew_state,
+                   tb.dut.u_deskew.ev_joined);
+  end
+
 endmodule

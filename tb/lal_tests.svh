@@ -621,6 +621,8 @@
         fail($sformatf("after hresetn in a status read lane 3 reads LANE_STATUS %08h", value));
       end
     end
+    reset_in_flight(idle_link);
+    group_clear_in_flight();
   endtask
 
   // The lanes other than refused and blocker trail them by 44 entries, so these two form the group and the others never
@@ -810,9 +812,12 @@
     ready_percent = 85;
     cycles(1500);
     ready_percent = 100;
+    pacing_backlog(link);
     drain(link, 300);
     expect_quiet_lanes(4'hF, "after back-pressure");
   endtask
+
+  `include "lal_tests_read_skip.svh"
 
   task automatic expect_counts(lal_link link, int lane, int code_base, int disparity_base, string what);
     logic [31:0] value;
@@ -1228,6 +1233,7 @@
       end
     end
     wait_packets(4, 4000);
+    irq_event_rounds(link);
     drain(link, 300);
   endtask
 
@@ -1308,7 +1314,7 @@
     reg_read(REG_PARAMS, previous);
     expect_access(1, REG_ID, 32'h1234_5678, 2, TRANS_NONSEQ, 0, 0, 0, "write of ID");
     expect_access(1, REG_PARAMS, 32'hFFFF_FFFF, 2, TRANS_NONSEQ, 0, 0, 0, "write of PARAMS");
-    expect_access(1, REG_GROUP, 32'hFFFF_FFFF, 2, TRANS_NONSEQ, 0, 0, 0, "write of GROUP");
+    expect_access(1, REG_GROUP, 32'hFFFF_FFFF, 2, TRANS_NONSEQ, 0, -1, 0, "write of GROUP");
     expect_access(1, lane_status(2), 32'hFFFF_FFFF, 2, TRANS_NONSEQ, 0, 0, 0, "write of LANE_STATUS");
     expect_read(REG_ID, ID_VALUE, '1, "ID after a write");
     expect_read(REG_PARAMS, previous, '1, "PARAMS after a write");
@@ -1607,6 +1613,7 @@
                        link.disparity_faults[0] - sent_at_end, link.disparity_faults[0] - sent_early));
       end
     end
+    group_clear_checks(link);
     drain(link, 300);
   endtask
 
@@ -1801,6 +1808,7 @@
     if (value[31:16] != framing_before) begin
       fail($sformatf("lane 3 rejoined after it stopped inside a packet: %0d framing errors", value[31:16] - framing_before));
     end
+    empty_beat_cases(link);
     drain(link, 300);
   endtask
 
@@ -2397,6 +2405,7 @@
     end
     edge_joins(link, 3);
     drain(link, 300);
+    leave_before_join();
   endtask
 
   // Short back-to-back packets put a second rotator step into many group beats. Two holds leave each group lane's
@@ -2963,6 +2972,7 @@
     if (entry_faults > 0) begin
       fail($sformatf("join sweep: %0d joins delivered a first entry other than the one the join rule gives", entry_faults));
     end
+    lane_up_falls_at_join();
   endtask
 
   // read latency: from the edge at which a lane's SRAM takes a read address to the edge that loads the bus beat
@@ -3168,3 +3178,10 @@
       fail($sformatf("latency: only %0d beats placed and %0d not placed in %0d cycles", latency_beats, latency_unknown, measure));
     end
   endtask
+
+  `include "lal_tests_group_clear.svh"
+
+  `include "lal_tests_outcomes.svh"
+  `include "lal_tests_group_reset.svh"
+
+  `include "lal_tests_deskew_outcomes.svh"

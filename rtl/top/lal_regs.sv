@@ -115,7 +115,7 @@ module lal_regs #(
 
   always_comb begin
     transfer_core = 1'b0;
-    if (address_global && address_word == WORD_GROUP && !hwrite) begin
+    if (address_global && address_word == WORD_GROUP) begin
       transfer_core = 1'b1;
     end
     if (address_lane) begin
@@ -249,7 +249,8 @@ module lal_regs #(
   assign registered_lane_space = address_q[11:8] == 4'h1 && !address_q[7];
   assign registered_lane = address_q[6:5];
   assign registered_word = address_q[4:2];
-  assign core_word = registered_global ? 2'd0 : 2'(registered_word - 3'd1);
+  // a GROUP write travels with the status word's write code, which no lane access uses
+  assign core_word = registered_global ? {1'b0, write_q} : 2'(registered_word - 3'd1);
 
   // a command write of 0 does nothing, so it ends after one wait state, when its data is known
   assign command_idle = write_q && !registered_global && core_word == 2'd0 && !hwdata[0];

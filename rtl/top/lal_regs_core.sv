@@ -101,12 +101,14 @@ module lal_regs_core (
   logic [3:0] lane_select;
   logic [3:0] clear_errors;
   logic [3:0] clear_events;
+  logic clear_framing;
   logic write_act;
 
   assign lane_select = 4'b0001 << operation_lane;
   assign write_act = access_act_q & operation_write;
   assign clear_errors = (write_act && operation_word == WORD_ERRORS) ? lane_select : 4'b0000;
   assign clear_events = (write_act && operation_word == WORD_EVENTS) ? lane_select : 4'b0000;
+  assign clear_framing = write_act && operation_word == WORD_STATUS;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -211,7 +213,7 @@ module lal_regs_core (
   lal_regs_counter #(.WIDTH(16), .STEP_WIDTH(1)) u_framing_errors (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .clear(1'b0),
+    .clear(clear_framing),
     .step(ev_framing_error),
     .count(framing_errors)
   );

@@ -1,3 +1,12 @@
+# Functional ECO stage on a routed top, driven by a change table (ECO_TABLE). Each line of the table is
+#   gate NAME MASTER PIN=SIGNAL ...   a new cell, placed on free sites next to the logic it joins
+#   reconnect REGISTER D=SIGNAL       a register's D pin moved to another signal
+#   same SIGNAL SIGNAL                two names of one net
+# where a SIGNAL is port:NAME, q:REGISTER, qn:REGISTER, d:REGISTER (the D net of the routed layout) or a
+# new net named eco<N>_<name>. The stage adds and connects the cells, moves none, reroutes only the touched
+# nets in one router session, re-places the fill, and stops on a slew, load, fanout, placement or timing
+# miss at a touched pin. It was used for ECO 1 of Release 1.2 (record eco1-layout); no make target drives
+# it until the next change asked as an ECO gives it a table, its inputs and its own sign-off configuration.
 set started [clock milliseconds]
 set report_lines {}
 proc note {line} {
@@ -164,7 +173,7 @@ proc resolve {signal} {
     {^q:(.+)$}    { set net [pin_net [register [lindex $parts 1]] Q] }
     {^qn:(.+)$}   { set net [inverter_net [pin_net [register [lindex $parts 1]] Q]] }
     {^d:(.+)$}    { set net [pin_net [register [lindex $parts 1]] D] }
-    {^eco1_\w+$} {
+    {^eco[0-9]*_\w+$} {
       if {[$::block findNet $signal] ne "NULL"} {
         error "ECO: net $signal is already in the design"
       }

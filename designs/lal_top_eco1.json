@@ -1,130 +1,0 @@
-{
-  "top": "lal_top",
-  "files": [
-    "build/lal_top_eco1/src/rtl/common/lal_pkg.sv",
-    "build/lal_top_eco1/src/rtl/common/lal_sync.sv",
-    "build/lal_top_eco1/src/rtl/common/lal_reset_sync.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_block_decoder.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_block_lock.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_byte_packer.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_comma_align.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_decoder_8b10b.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_descrambler.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_error_counter.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_front_end.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_gearbox.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_lane.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_lane_buffer.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_lane_control.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_read_port.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_set_detector.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_sram_256x16.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_sram_256x32.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_symbol_decoder.sv",
-    "build/lal_top_eco1/src/rtl/lane/lal_writer.sv",
-    "build/lal_top_eco1/src/rtl/top/lal_deskew.sv",
-    "build/lal_top_eco1/src/rtl/top/lal_merge.sv",
-    "build/lal_top_eco1/src/rtl/top/lal_output.sv",
-    "build/lal_top_eco1/src/rtl/top/lal_reader.sv",
-    "build/lal_top_eco1/src/rtl/top/lal_regs.sv",
-    "build/lal_top_eco1/src/rtl/top/lal_regs_core.sv",
-    "build/lal_top_eco1/src/rtl/top/lal_regs_counter.sv",
-    "build/lal_top_eco1/src/rtl/top/lal_regs_gray_step.sv",
-    "build/lal_top_eco1/src/rtl/top/lal_rotator.sv",
-    "build/lal_top_eco1/src/rtl/top/lal_sequencer.sv",
-    "build/lal_top_eco1/src/rtl/top/lal_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 7.518,
-      "target_ns": 7.518
-    },
-    {
-      "port": "rxclk0",
-      "period_ns": 7.758,
-      "target_ns": 7.758
-    },
-    {
-      "port": "rxclk1",
-      "period_ns": 7.758,
-      "target_ns": 7.758
-    },
-    {
-      "port": "rxclk2",
-      "period_ns": 7.758,
-      "target_ns": 7.758
-    },
-    {
-      "port": "rxclk3",
-      "period_ns": 7.758,
-      "target_ns": 7.758
-    },
-    {
-      "port": "hclk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "hresetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "lal_tb",
-    "files": [
-      "build/lal_top_eco1/src/tb/lal_line.sv",
-      "build/lal_top_eco1/src/tb/lal_model.sv",
-      "build/lal_top_eco1/src/tb/lal_tb.sv"
-    ],
-    "inc": [
-      "build/lal_top_eco1/src/tb"
-    ],
-    "data": [],
-    "plusargs": [
-      "+test=workload",
-      "+test=restart",
-      "+test=resets",
-      "+test=codings",
-      "+test=backpressure",
-      "+test=errors",
-      "+test=registers",
-      "+test=rotator",
-      "+test=framing",
-      "+test=rejoin",
-      "+test=join",
-      "+test=backlog"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/lal_top_eco1/src/tb/lal_model.sv",
-  "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x16_c2_bm_bist",
-    "lal_lane"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/lal_top/config.mk",
-    "sdc": [
-      "constraints/lal_top.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_beats_per_kcycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
