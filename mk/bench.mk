@@ -101,3 +101,35 @@ $(BENCH)/latency/band%.verdict:
 	rc=0; ( $(call simulate,$(BENCH)/probe/files.f,lal_probe_tb,$(BENCH)/latency/band$*.log,+test=latency +seed=1 \
 	  +coding=$$coding +min_length=$$shortest +max_length=$$longest +measure=20000) ) > /dev/null || rc=$$?; \
 	$(call bench_verdict,$(BENCH)/latency/band$*.log,latency coding $$coding lengths $$shortest to $$longest) | tee $@
+
+# cycle trace of the read path on the trace top: back-to-back packets at the fastest rate of the coding
+# (1 for 64b/66b, 0 for 8b/10b), one run for each band SHORTEST:LONGEST of data bytes. Every cycle from
+# BENCH_TRACE_FROM to BENCH_TRACE_TO is printed, and the counts cover the measured cycles up to the first lane
+# that goes down. A run whose lanes overflow still gives its counts; a run without them fails.
+BENCH_TRACE_CODING ?= 1
+BENCH_TRACE_BANDS ?= 7:31 32:63 7:7 15:15 23:23 31:31 33:33 40:40
+BENCH_TRACE_MEASURE ?= 3000
+BENCH_TRACE_FROM ?= 1200
+BENCH_TRACE_TO ?= 1260
+
+$(BENCH)/trace/files.f: $(BENCH_SOURCES) FORCE
+	mkdir -p $(@D)
+	$(call sim_list,$@,$(BENCH_PROBE_FILES) $(abspath $(BENCH_TB)/lal_trace_tb.sv),$(abspath $(BENCH_TB)),rtl)
+
+.PHONY: bench-trace
+bench-trace: $(BENCH)/trace/files.f
+	rm -f $(BENCH)/trace/*.log
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(BENCH_JOBS) TOOL_THREADS=1 \
+	  $(foreach band,$(BENCH_TRACE_BANDS),$(BENCH)/trace/band$(band).log)
+	@for band in $(BENCH_TRACE_BANDS); do \
+	  log=$(BENCH)/trace/band$$band.log; \
+	  echo "== $$band: $$(grep -h '^LATENCY RATE' $$log || echo 'no rate printed')"; \
+	  grep -h -E '^TRACE (COUNT|SLOTS|BEATS)' $$log; \
+	  grep -q -E '^TRACE COUNT .* [1-9][0-9]* slots' $$log || { echo "$$log: no trace counts"; exit 1; }; \
+	done
+
+$(BENCH)/trace/band%.log: FORCE
+	@shortest=$(word 1,$(subst :, ,$*)); longest=$(word 2,$(subst :, ,$*)); \
+	( $(call simulate,$(BENCH)/trace/files.f,lal_trace_tb,$@,+test=latency +seed=1 +coding=$(BENCH_TRACE_CODING) \
+	  +min_length=$$shortest +max_length=$$longest +measure=$(BENCH_TRACE_MEASURE) \
+	  +trace_from=$(BENCH_TRACE_FROM) +trace_to=$(BENCH_TRACE_TO)) ) > /dev/null || true
