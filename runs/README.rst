@@ -342,6 +342,15 @@ result and is given only for reference.
      -
      -
      -
+   * - `throughput-trace-1 <throughput-trace-1.rst>`_
+     - RTL
+     - check only: read slots and rotator steps of back-to-back short packets at 5.15625 Gbaud, traced cycle by cycle, and a sweep of fixed lengths
+     -
+     -
+     -
+     -
+     -
+     -
    * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
      - lane
      - check only
