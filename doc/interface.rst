@@ -594,6 +594,13 @@ packet has been read, so it waits for the link to deliver that byte. When
 every lane leaves the group, an open packet stays open, and its last beat
 waits for the next present byte.
 
+Back-to-back packets of at least 15 data bytes in 64b/66b at 5.15625 Gbaud,
+or of at least 6 data bytes in 8b/10b at 2.5 Gbaud or slower, must be carried
+at the line rate with ``pkt_ready`` high, with no buffer overflow, no lane
+restart and no lost or duplicated byte. Shorter packets need more than one
+bus beat a cycle (the specification, section Throughput), and for them the
+buffers can fill as described below.
+
 The lane buffers hold 256 entries, which last 436 core cycles at
 5.15625 Gbaud. A sink that holds ``pkt_ready`` low for longer than that, less
 the entries already held, fills the buffers. The full lanes are restarted and
