@@ -1704,10 +1704,13 @@
     int lane;
     logic [31:0] value;
     int framing_before;
+    int framing_from;
     watchdog_ns = 600000.0;
     power_on(20 * core_period, 60.0);
     read_params();
     link = traffic_link("framing", 0, 0, 2, 64, 200, 128);
+    // the rejoin of lane 3 is judged on beats that the scoreboard has passed, so they are kept
+    link.keep_from = 0;
     link.gap_min = 64;
     link.gap_max = 96;
     for (int i = 0; i < 4; i++) begin
@@ -1774,6 +1777,7 @@
     end
     reg_read(REG_GROUP, value);
     framing_before = value[31:16];
+    framing_from = link.align_beats[3][$];
     scoreboard.allow_leave(3);
     link.offsets.push_back(31);
     link.lengths.push_back(402);
@@ -1804,10 +1808,9 @@
       cycles(20);
     end
     cycles(300);
-    reg_read(REG_GROUP, value);
-    if (value[31:16] != framing_before) begin
-      fail($sformatf("lane 3 rejoined after it stopped inside a packet: %0d framing errors", value[31:16] - framing_before));
-    end
+    // Packets sent after the planned ones can put a delimiter on lane 3 before it is back, and the partial group then
+    // counts a framing error for it, so the count is matched against the sent stream with lane 3 absent.
+    round_framing(link, 3, framing_from, framing_before, "lane 3 rejoined after it stopped inside a packet");
     empty_beat_cases(link);
     drain(link, 300);
   endtask
