@@ -27,6 +27,7 @@
     longint taken_before;
     longint single_before;
     longint gapped_before;
+    logic [31:0] status;
     note("beats that could be left without a data byte");
     link = traffic_link("empty-beats", 1, 0, 3, 7, 120, 128);
     switch_all(link, filler, -1);
@@ -88,6 +89,41 @@
       wait_group(4'hF, link, 8000);
       wait_packets(3, 6000);
     end
+
+    // Lane 3 opens a packet at merged byte 25 and stops inside it. The packet's last data byte is lane 3's byte 7, so
+    // every later window waits for the next present byte, and the end code on lane 0 then decides a window that holds
+    // no data byte, which must not be sent.
+    note("lane 3 stops inside a packet whose last data byte it carries");
+    // idles and a running sink empty the buffers first, because a lane that goes down drops what it holds
+    ready_percent = 100;
+    pause_traffic(link);
+    cycles(400);
+    reg_read(lane_status(3), status);
+    if (status[24:16] > 8) begin
+      fail($sformatf("lane 3 still holds %0d entries with the link idle", status[24:16]));
+    end
+    link.traffic = 1;
+    while (!link.between_packets()) begin
+      cycles(1);
+    end
+    scoreboard.allow_leave(3);
+    link.offsets.push_back(25);
+    link.lengths.push_back(32 * 24 + 7);
+    link.marked_packet = link.packets;
+    transmitter[3].watch = MARK_START;
+    transmitter[3].watch_words = 20;
+    while (rx_running[3]) begin
+      cycles(1);
+    end
+    transmitter[3].watch_words = 0;
+    wait_sequencer(3, SEQ_DOWN, 200);
+    wait_packets(2, 4000);
+    connect_lane(3, link, 0);
+    clock_lane(3, link.rate);
+    scoreboard.forbid_leave(3);
+    wait_group(4'hF, link, 8000);
+    wait_packets(2, 4000);
+    ready_percent = 70;
 
     // packets of the start block's seven bytes alone: a bad header on the next block closes them
     for (int lane = 0; lane < 4; lane++) begin
