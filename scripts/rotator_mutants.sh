@@ -1,0 +1,77 @@
+#!/bin/bash
+# Hand-made rotator mutants. Each is one sed edit of rtl/top/lal_rotator.sv in a scratch copy under
+# build/mutants, run through the bench's seed runs (make bench-seeds) with a design description that
+# names the copy. A mutant is killed when a seed fails with a bench failure or an assertion; a run that
+# fails any other way, or an edit that no longer matches exactly one line, stops the script with exit 2.
+#
+#   scripts/rotator_mutants.sh [MUTANT...]     SEEDS="1 2" TESTS="framing rotator" by default "1" and "framing rotator"
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+seeds=${SEEDS:-1}
+tests=${TESTS:-framing rotator}
+jobs=${JOBS:-4}
+source_file=rtl/top/lal_rotator.sv
+
+# merge-emit: the merge step emits on open_q alone, so a window with no data byte is sent
+# busy-emit: the busy step always emits, whatever the window holds
+edit_of() {
+  case $1 in
+    merge-emit) echo 's/^\( *emit = \)open_q \&\& has_data;$/\1open_q;/' ;;
+    busy-emit) echo "s/^\\( *emit = \\)has_data;\$/\\11'b1;/" ;;
+    *) echo "no mutant named $1" >&2; exit 2 ;;
+  esac
+}
+
+mutants=("$@")
+if [ ${#mutants[@]} -eq 0 ]; then
+  mutants=(merge-emit busy-emit)
+fi
+
+status=0
+for mutant in "${mutants[@]}"; do
+  scratch=build/mutants/$mutant
+  rm -rf "$scratch"
+  mkdir -p "$scratch"
+  sed -e "$(edit_of "$mutant")" $source_file > "$scratch/lal_rotator.sv"
+
+  difference=$(diff $source_file "$scratch/lal_rotator.sv" || true)
+  changed=$(grep -c '^>' <<< "$difference" || true)
+  if [ "$changed" -ne 1 ]; then
+    echo "$mutant: the edit changes $changed lines of $source_file, expected 1" >&2
+    exit 2
+  fi
+  echo "$mutant: line ${difference%%c*}"
+  grep '^[<>]' <<< "$difference" | sed 's/^/  /'
+
+  python3 - "$scratch" <<'EOF'
+import json, sys
+scratch = sys.argv[1]
+design = json.load(open("designs/lal_top.json"))
+design["files"] = [scratch + "/lal_rotator.sv" if f == "rtl/top/lal_rotator.sv" else f for f in design["files"]]
+json.dump(design, open(scratch + "/lal_top.json", "w"), indent=2)
+EOF
+
+  make --no-print-directory bench-seeds BENCH="$scratch" BENCH_DESIGN="../$scratch/lal_top" \
+    BENCH_SEEDS="$seeds" BENCH_SEED_TESTS="$tests" BENCH_JOBS="$jobs" > "$scratch/make.log" 2>&1 || true
+  grep -h ': \(PASS\|FAIL\)' "$scratch"/seeds/*.verdict | sed 's/^/  /'
+
+  failed=0
+  for verdict in "$scratch"/seeds/*.verdict; do
+    if grep -q ': FAIL' "$verdict"; then
+      log=${verdict%.verdict}.log
+      if ! grep -q -E 'BENCH FAIL|assertion failed' "$log"; then
+        echo "$mutant: $(basename "$log") failed without a bench failure or an assertion" >&2
+        exit 2
+      fi
+      failed=$((failed + 1))
+    fi
+  done
+  if [ $failed -gt 0 ]; then
+    echo "$mutant: killed ($failed runs fail)"
+  else
+    echo "$mutant: survives"
+    status=1
+  fi
+done
+exit $status
