@@ -1,8 +1,9 @@
 #!/bin/bash
 # Hand-made rotator mutants. Each is one sed edit of rtl/top/lal_rotator.sv in a scratch copy under
 # build/mutants, run through the bench's seed runs (make bench-seeds) with a design description that
-# names the copy. A mutant is killed when a seed fails with a bench failure or an assertion; a run that
-# fails any other way, or an edit that no longer matches exactly one line, stops the script with exit 2.
+# names the copy. The RTL runs the same seeds first. A mutant is killed by a run that passes on the RTL
+# and fails on the mutant with a bench failure or an assertion; a mutant run that fails any other way,
+# or an edit that no longer matches exactly one line, stops the script with exit 2.
 #
 #   scripts/rotator_mutants.sh [MUTANT...]     SEEDS="1 2" TESTS="framing rotator" by default "1" and "framing rotator"
 set -euo pipefail
@@ -17,6 +18,7 @@ source_file=rtl/top/lal_rotator.sv
 # busy-emit: the busy step always emits, whatever the window holds
 edit_of() {
   case $1 in
+    rtl) echo '' ;;
     merge-emit) echo 's/^\( *emit = \)open_q \&\& has_data;$/\1open_q;/' ;;
     busy-emit) echo "s/^\\( *emit = \\)has_data;\$/\\11'b1;/" ;;
     *) echo "no mutant named $1" >&2; exit 2 ;;
@@ -29,7 +31,7 @@ if [ ${#mutants[@]} -eq 0 ]; then
 fi
 
 status=0
-for mutant in "${mutants[@]}"; do
+for mutant in rtl "${mutants[@]}"; do
   scratch=build/mutants/$mutant
   rm -rf "$scratch"
   mkdir -p "$scratch"
@@ -37,12 +39,16 @@ for mutant in "${mutants[@]}"; do
 
   difference=$(diff $source_file "$scratch/lal_rotator.sv" || true)
   changed=$(grep -c '^>' <<< "$difference" || true)
-  if [ "$changed" -ne 1 ]; then
-    echo "$mutant: the edit changes $changed lines of $source_file, expected 1" >&2
+  if [ "$changed" -ne $([ "$mutant" = rtl ] && echo 0 || echo 1) ]; then
+    echo "$mutant: the edit changes $changed lines of $source_file" >&2
     exit 2
   fi
-  echo "$mutant: line ${difference%%c*}"
-  grep '^[<>]' <<< "$difference" | sed 's/^/  /'
+  if [ "$mutant" = rtl ]; then
+    echo "rtl: the rotator as written"
+  else
+    echo "$mutant: line ${difference%%c*}"
+    grep '^[<>]' <<< "$difference" | sed 's/^/  /'
+  fi
 
   python3 - "$scratch" <<'EOF'
 import json, sys
@@ -56,7 +62,10 @@ EOF
     BENCH_SEEDS="$seeds" BENCH_SEED_TESTS="$tests" BENCH_JOBS="$jobs" > "$scratch/make.log" 2>&1 || true
   grep -h ': \(PASS\|FAIL\)' "$scratch"/seeds/*.verdict | sed 's/^/  /'
 
-  failed=0
+  if [ "$mutant" = rtl ]; then
+    continue
+  fi
+  killed=0
   for verdict in "$scratch"/seeds/*.verdict; do
     if grep -q ': FAIL' "$verdict"; then
       log=${verdict%.verdict}.log
@@ -64,11 +73,13 @@ EOF
         echo "$mutant: $(basename "$log") failed without a bench failure or an assertion" >&2
         exit 2
       fi
-      failed=$((failed + 1))
+      if grep -q ': PASS' "build/mutants/rtl/seeds/$(basename "$verdict")"; then
+        killed=$((killed + 1))
+      fi
     fi
   done
-  if [ $failed -gt 0 ]; then
-    echo "$mutant: killed ($failed runs fail)"
+  if [ $killed -gt 0 ]; then
+    echo "$mutant: killed ($killed runs that pass on the RTL fail)"
   else
     echo "$mutant: survives"
     status=1
