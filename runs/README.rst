@@ -351,6 +351,24 @@ result and is given only for reference.
      -
      -
      -
+   * - `framing-rejoin-1 <framing-rejoin-1.rst>`_
+     - RTL
+     - bench only: framing errors at lane 3's rejoin traced to the partial-group rules, and the check corrected
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `empty-beat-mutants-1 <empty-beat-mutants-1.rst>`_
+     - RTL
+     - bench only: the two hand-made rotator mutants, one killed by a new round, one equivalent
+     -
+     -
+     -
+     -
+     -
+     -
    * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
      - lane
      - check only
