@@ -20,6 +20,8 @@ module lal_deskew
   input  logic [35:0] entry_count,
   input  logic [3:0]  buffer_full,
   input  logic        merge_free,
+  input  logic [3:0]  rd_pop,
+  input  logic [3:0]  rd_pop_late,
   output logic [3:0]  reader_active,
   output logic [3:0]  read_skip,
   output logic [3:0]  head_pop,
@@ -107,6 +109,7 @@ module lal_deskew
   logic [3:0] place_data;
   logic [3:0] place_ctrl;
   logic [3:0] boundary;
+  logic       reads_close;
   logic       leaving;
   logic [3:0] remaining;
   logic       complete_remains;
@@ -441,8 +444,9 @@ module lal_deskew
 
   // a group beat is complete when the last member's entry of it arrives, two cycles after its read. A
   // beat that holds a data byte and a control byte can need a second rotator step, so the group lanes
-  // skip the next read, the third after the beat's own. A cycle in which the group could pop but does
-  // not delays the entries already read, so it also costs a read.
+  // skip the next read, the third after the beat's own. In 64b/66b the skip is left out when no member
+  // read in one of the two cycles between, which leaves that gap already. A cycle in which the group
+  // could pop but does not delays the entries already read, so it also costs a read.
   always_comb begin
     for (int place = 0; place < 4; place++) begin
       held_before[place] = 1'b1;
@@ -488,7 +492,8 @@ module lal_deskew
     end
   end
 
-  assign read_skip = |boundary || (ready && !group_pop) || leaving || any_discarding || drain_q ? active : 4'd0;
+  assign reads_close = group_coding_q == CODING_8B10B || (|(active & rd_pop_late) && |(active & rd_pop));
+  assign read_skip = (|boundary && reads_close) || (ready && !group_pop) || leaving || any_discarding || drain_q ? active : 4'd0;
 
   // beats still in the readers are not judged by the latency assertion when the group holds with every
   // head ready, when a member leaves, or while a late joiner discards

@@ -4,6 +4,7 @@ module lal_reader
   input  logic        clk_core,
   input  logic        rst_n,
   output logic        rd_pop,
+  output logic        pop_late_q,
   input  logic [79:0] rd_data,
   input  logic        rd_valid,
   input  logic [8:0]  rd_count,
@@ -38,7 +39,6 @@ module lal_reader
 
   logic [71:0] slot_q [DEPTH];
   logic [2:0]  count_q;
-  logic        pop_late_q;
 
   logic        push;
   logic [71:0] kept [DEPTH];

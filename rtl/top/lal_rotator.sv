@@ -82,10 +82,17 @@ module lal_rotator #(
   logic [31:0]  prev_start_q;
   logic [3:0]   prev_age_q;
   logic [1:0]   since_double_q;
+  logic         behind_q;
 
   logic                  step;
   logic                  merge_step;
   logic                  busy_step;
+  logic                  busy_ends_q;
+  logic                  busy_ends;
+  logic [31:0]           next_live;
+  logic [31:0]           next_prev_start;
+  logic                  fuse;
+  logic                  merge_take;
   logic [SHIFT_BITS-1:0] shift;
   logic [4:0]            landing;
   logic [31:0]           landing_mask;
@@ -119,11 +126,17 @@ module lal_rotator #(
   logic [4:0]            start_position;
   logic                  more_closes;
   logic                  next_busy;
+  logic                  double_miss;
 
+  // a busy step that opens no packet leaves none open, so the next beat's own step would emit nothing:
+  // that step is taken in the same cycle. Whether it opens one is known from the step before.
   assign step = (!window_valid || window_ready) && (busy_q || merge_valid);
   assign merge_step = step && !busy_q;
   assign busy_step = step && busy_q;
-  assign merge_ready = (!window_valid || window_ready) && !busy_q;
+  assign busy_ends = busy_ends_q;
+  assign fuse = busy_step && busy_ends && merge_valid;
+  assign merge_take = merge_step || fuse;
+  assign merge_ready = (!window_valid || window_ready) && (!busy_q || busy_ends);
 
   // the window starts at the open packet's base, and its first beat holds nothing below the first data byte
   assign shift = SHIFT_BITS'(start_q / 5'(GRAIN));
@@ -177,8 +190,8 @@ module lal_rotator #(
       emit_pending = 1'b0;
       closes = 1'b1;
       doubles = 1'b0;
-      start_mask = busy_start;
-      close_mask = busy_close;
+      start_mask = fuse ? merge_start : busy_start;
+      close_mask = fuse ? merge_close : busy_close;
     end else begin
       emit = open_q && has_data;
       emit_eop = close_below_base || (!nothing_above && close_decides);
@@ -193,17 +206,28 @@ module lal_rotator #(
   // after a close every remaining start follows it, so the first start is the next packet
   assign merge_above_start = below_or(merge_start);
   assign busy_above_start = below_or(busy_start);
-  assign above_start = busy_q ? busy_above_start : merge_above_start;
+  assign above_start = busy_q && !fuse ? busy_above_start : merge_above_start;
   assign first_start = start_mask & ~above_start;
   assign start_position = position(first_start);
   assign opens = (closes || !open_q) && |start_mask;
-  assign more_closes = closes ? several(close_mask) : |close_mask;
+  assign more_closes = closes && !fuse ? several(close_mask) : |close_mask;
   assign next_busy = doubles || (opens && more_closes);
 
   // positions at or above the landing grain of the first start
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       start_grain_mask[p] = above_start[(p / GRAIN) * GRAIN + GRAIN - 1] || start_mask[(p / GRAIN) * GRAIN + GRAIN - 1];
+    end
+  end
+
+  assign next_live = opens ? above_start : '1;
+  assign next_prev_start = merge_take ? merge_start : prev_start_q;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_ends_q <= 1'b1;
+    end else if (step) begin
+      busy_ends_q <= !(|(next_prev_start & next_live));
     end
   end
 
@@ -235,7 +259,7 @@ module lal_rotator #(
         first_q <= first_q && !emit;
         live_q <= '1;
       end
-      if (merge_step) begin
+      if (merge_take) begin
         prev_data_q <= merge_data;
         prev_is_data_q <= merge_is_data;
         prev_ctrl_q <= merge_ctrl;
@@ -293,7 +317,7 @@ module lal_rotator #(
     end else begin
       if (latency_exempt) begin
         prev_age_q <= 4'd15;
-      end else if (merge_step) begin
+      end else if (merge_take) begin
         prev_age_q <= age_step(merge_age);
       end else begin
         prev_age_q <= age_step(prev_age_q);
@@ -307,13 +331,25 @@ module lal_rotator #(
       end
       if (merge_step && next_busy) begin
         since_double_q <= '0;
-      end else if (merge_step && since_double_q != 2'd2) begin
+      end else if (merge_take && since_double_q != 2'd2) begin
         since_double_q <= since_double_q + 2'd1;
       end
     end
   end
 
-  // two beats that each need a second step, closer than the bound allows, or a beat that needs a third
-  assign latency_miss = (merge_step && next_busy && since_double_q != 2'd2) || (busy_step && next_busy);
+  // two beats that each need a second step, closer than the bound allows, or a beat that needs a third.
+  // The beats behind such a beat inherit its delay until the rotator waits for a beat.
+  assign double_miss = (merge_step && next_busy && since_double_q != 2'd2) || (busy_step && !fuse && next_busy);
+  assign latency_miss = double_miss || behind_q;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      behind_q <= 1'b0;
+    end else begin
+      behind_q <= double_miss || (behind_q && (busy_q || merge_valid));
+    end
+  end
+
+  busy_ends_current : assert property (@(posedge clk_core) disable iff (!rst_n) busy_ends_q == !(|(prev_start_q & live_q)));
 
 endmodule

@@ -66,6 +66,7 @@ module lal_top #(
   logic [15:0]  sts_overflows;
 
   logic [3:0]   rd_pop;
+  logic [3:0]   rd_pop_late;
   logic [319:0] rd_data;
   logic [3:0]   rd_valid;
   logic [35:0]  rd_count;
@@ -385,6 +386,7 @@ module lal_top #(
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
     .rd_pop          (rd_pop[0]),
+    .pop_late_q      (rd_pop_late[0]),
     .rd_data         (rd_data[79:0]),
     .rd_valid        (rd_valid[0]),
     .rd_count        (rd_count[8:0]),
@@ -415,6 +417,7 @@ module lal_top #(
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
     .rd_pop          (rd_pop[1]),
+    .pop_late_q      (rd_pop_late[1]),
     .rd_data         (rd_data[159:80]),
     .rd_valid        (rd_valid[1]),
     .rd_count        (rd_count[17:9]),
@@ -445,6 +448,7 @@ module lal_top #(
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
     .rd_pop          (rd_pop[2]),
+    .pop_late_q      (rd_pop_late[2]),
     .rd_data         (rd_data[239:160]),
     .rd_valid        (rd_valid[2]),
     .rd_count        (rd_count[26:18]),
@@ -475,6 +479,7 @@ module lal_top #(
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
     .rd_pop          (rd_pop[3]),
+    .pop_late_q      (rd_pop_late[3]),
     .rd_data         (rd_data[319:240]),
     .rd_valid        (rd_valid[3]),
     .rd_count        (rd_count[35:27]),
@@ -522,6 +527,8 @@ module lal_top #(
     .entry_count     (entry_count),
     .buffer_full     (buffer_full),
     .merge_free      (merge_free),
+    .rd_pop          (rd_pop),
+    .rd_pop_late     (rd_pop_late),
     .reader_active   (reader_active),
     .read_skip       (read_skip),
     .head_pop        (head_pop),
