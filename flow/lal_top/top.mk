@@ -60,6 +60,7 @@ top-early-placed: $(TOP)/place/lal_top.def
 
 # setup per clock at the slow corner, the band's use and the worst paths of each clock
 $(TOP)/place/timing.txt: $(call content,$(TOP_RESULTS)/3_place.odb flow/lal_top/report_place.tcl)
+	mkdir -p $(@D)
 	REPORT_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/lal_lane_slow.lib" \
 	  REPORT_ODB=$(call unstamp,$<) REPORT_SDC=$(TOP_RESULTS)/3_place.sdc REPORT_FILE=$@ REPORT_PATHS=$(@D)/paths.txt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,flow/lal_top/report_place.tcl)
