@@ -9,7 +9,16 @@ review of the outline that was derived again after the first synthesis. R7
 starts from the synthesized cell counts, and every other finding was made by
 reading. Rows R9 to R11 are faults found later by layout runs, sign-off and the
 bench. Rows R12 to R20 came from a review of the Deskew section after the late
-join was added, made from the requirements and that section alone. The bench
+join was added, made from the requirements and that section alone. Rows R21
+to R28 came from a review of the planned change for short packets at the line
+rate (the read pacing and the fused rotator step of the Read latency
+section), made from the requirements, the changed plan, the specification and
+the RTL before the change, with a byte-level model of the rotator and a cycle
+model of the readers, pacing, merge, rotator and output stage that the review
+wrote for itself and that stay outside the project. Four more cases of that
+review were worked through and cleared: the step counts of the plan, a fused
+step against a window that waits for its end byte, absent lanes and framing
+errors, and the drains after leaves, forming, discards and holds. The bench
 runs cited for rows R8 and R11 to R20 at commit 95c643c used the bench
 already brought to the new join rule, before that change was committed at
 e9402f1. Fixes are written into the
@@ -436,3 +445,109 @@ closed.
        top checks that the group makes no lock-step pop during the discards
        (run join-late-1). No test measures a hold against its bound
      - fixed in specification and RTL
+   * - R21
+     - high
+     - Back-to-back 64b/66b packets of 7 to 14 data bytes put two whole
+       packets into each group beat, so they need 1.17 bus beats a cycle at
+       5.15625 Gbaud, and 8b/10b packets of 5 data bytes or fewer need more
+       than one at 2.5 Gbaud. No rotator or pacing can carry them, while the
+       plan spoke of short packets in general.
+     - Section Throughput derives from the entry format, the ordered sets
+       and one beat a cycle which lengths the bus carries (64b/66b from 15
+       data bytes, 8b/10b from 6) and requires only those at the line rate.
+       Shorter packets fill the buffers and the full-buffer rule restarts the
+       lanes.
+     - make bench-latency at fixed lengths: 14 bytes in 64b/66b and 5 in
+       8b/10b overflow and restart a lane, 15 and 6 do not (run
+       read-latency-sweep-2)
+     - fixed in specification
+   * - R22
+     - high
+     - The plan worded the new skip rule both as "the group lanes read in both
+       cycles" and as "no group lane read". With 100-byte packets, lane 3
+       trailing by about two entries and the sink stopped for 150 cycles,
+       the two leading lanes miss a read for lack of credit. Under the
+       every-lane reading the skip of a beat with a second step is dropped,
+       and later beats load 7 cycles after their reads.
+     - The rule is worded once: the skip is left out only when no group lane
+       issued a read in one of the two cycles. The RTL forms it as an OR
+       over the group lanes for each cycle, and the section states the
+       argument, that a lane joining in those cycles can only make the skip
+       more likely, and that a lane leaving starts a drain.
+     - sign-off bench run pacing (100-byte packets, a trailing lane, sink
+       stops), which fails on an RTL copy with the every-lane condition
+     - fixed in specification and RTL
+   * - R23
+     - medium
+     - The recurrence and the latency marks were not restated for the fused
+       step. As planned, every beat of 23 to 30-byte packets would be marked
+       and the assertion would judge none of them, and the third-step mark
+       would fire on every fused step whose new beat needs its own second
+       step.
+     - The section gives the recurrence with the fused step. A second step
+       counts for the marks only when it is not fused, and a fused beat
+       counts in the distance. A first version of the RTL fired the
+       assertion at 7 cycles on a judged beat of 7 to 31-byte packets that
+       inherited the delay of marked beats ahead of it, so the mark now stays
+       on behind a marked beat until the rotator has no beat to step.
+     - make bench-latency with the assertion on, every fixed length from 15
+       to 130 data bytes in 64b/66b and 6 to 40 in 8b/10b (run
+       read-latency-sweep-2)
+     - fixed in specification and RTL
+   * - R24
+     - medium
+     - Leaving out skips lets the latency build up where beats with a second
+       step lie closer than three beats. In 8b/10b, where the line rate needs
+       at most 0.235 group beats a cycle, that buys no throughput and adds a
+       cycle to beats read from a backlog (33 bytes: 8 to 9 cycles in the
+       review's model).
+     - The skip is left out only in a 64b/66b group. An 8b/10b group keeps
+       the skip after every beat with a data byte and a control byte.
+     - make bench-latency: the 8b/10b figures equal those of Release 1.2
+       with pkt_ready high. No bench run measures beats read from a backlog
+       after a sink stop by packet length.
+     - fixed in specification and RTL
+   * - R25
+     - medium
+     - At 33 to 38 data bytes the rotator needs 8 steps for 5 group beats,
+       0.625 beats a cycle against 0.587 offered, so a backlog after a sink
+       stop shrinks slowly, and a sink that is low more than about 6% of the
+       cycles fills the buffers. Either change alone stays below the line
+       rate there.
+     - The specification states the margin. The two changes went in as one
+       commit.
+     - runs pacing-probes-1 (33 to 38-byte packets with a random sink low 5%
+       and 8% of the cycles)
+     - open, to be measured
+   * - R26
+     - low
+     - The read pacing change alone lengthens the worst latency of 23 to
+       30-byte packets (9 cycles in the review's model) and still misses the
+       line rate, so an intermediate state is worse than Release 1.2.
+     - Both changes are in one commit (0992569).
+     - none, the order of the commits
+     - fixed in RTL
+   * - R27
+     - low
+     - The fused step's condition, formed from the previous beat's start mask
+       and live mask, would put a 32-bit reduction at the head of
+       merge_ready, which reaches every reader's rd_pop and the merge
+       register's load enables. The changed skip adds a gate to the deskew
+       to rd_pop path.
+     - The condition is kept in a flop (busy_ends_q), computed at the step
+       that sets it, with an assertion that it equals the reduction.
+     - top layout of the change: clk_core setup +1.005 ns at global route,
+       and no path through merge_ready or rd_pop among the worst (records of
+       Release 2.0)
+     - fixed in RTL
+   * - R28
+     - medium
+     - The review's cycle model shows beats at 7 cycles with 108-byte
+       packets, lane skew of about 21 entries and pkt_ready low for one cycle
+       in every 8 to 39, on Release 1.2 and on the change alike. A one-cycle
+       hold starts no drain, and a beat read just after the exempt cycle can
+       inherit a cycle of delay. The model may leave out some of the RTL's
+       exemptions.
+     - none yet
+     - runs pacing-probes-1 (ready gap 5 to 40 with 94 to 128-byte packets)
+     - open, to be measured
