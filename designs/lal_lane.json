@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=rotator",
       "+test=framing",
-      "+test=rejoin"
+      "+test=rejoin",
+      "+test=linerate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -872,6 +872,7 @@ module lal_tb;
       "joinphase": test_join_phase();
       "latency": test_latency();
       "backlog": test_backlog();
+      "linerate": test_linerate();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     summary();

@@ -3188,3 +3188,5 @@
   `include "lal_tests_group_reset.svh"
 
   `include "lal_tests_deskew_outcomes.svh"
+
+  `include "lal_tests_linerate.svh"
