@@ -82,18 +82,22 @@ $(BENCH)/join/lags%.verdict:
 	  +lag_first=$$lag_first +lag_last=$$lag_last +lag_step=$$lag_step) ) > /dev/null || rc=$$?; \
 	$(call bench_verdict,$(BENCH)/join/lags$*.log,join sweep lags $$lag_first to $$lag_last step $$lag_step) | tee $@
 
-# read latency by packet length with pkt_ready high, back-to-back packets, both codings. A beat later than 6
-# cycles is printed, not failed (packets under 94 data bytes, design review row R8); a run fails only when the
-# measurement did not run or the scoreboard fails. 64b/66b packets carry at least the 7 data bytes of the start block.
-BENCH_LATENCY_BANDS ?= 1:7:31 1:32:63 1:64:93 1:94:300 0:1:31 0:32:63 0:64:93 0:94:300
+# read latency and throughput by packet length with pkt_ready high, back-to-back packets, at 5.15625 Gbaud in 64b/66b
+# and 2.5 Gbaud in 8b/10b. The bands split at the shortest length that the bus carries at one beat a cycle (15 and 6
+# data bytes) and at its densest lengths. A band inside that set fails when a lane overflows or restarts; one outside
+# it may overflow, and its figures then run up to the lane's fall. A beat later than 6 cycles is printed, not failed
+# (packets under 94 data bytes, design review row R8). 64b/66b packets carry at least the 7 data bytes of the start block.
+BENCH_LATENCY_BANDS ?= 1:7:14 1:15:22 1:23:31 1:32:38 1:39:63 1:64:93 1:94:300 0:1:5 0:6:31 0:32:63 0:64:93 0:94:300
 
 .PHONY: bench-latency
 bench-latency: $(BENCH)/probe/files.f
 	rm -rf $(BENCH)/latency
 	mkdir -p $(BENCH)/latency
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(BENCH_JOBS) TOOL_THREADS=1 \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(BENCH_JOBS) TOOL_THREADS=1 \
 	  $(foreach band,$(BENCH_LATENCY_BANDS),$(BENCH)/latency/band$(band).verdict); \
-	grep -h '^LATENCY' $(BENCH)/latency/*.log; \
+	echo "wall time $$(( $$(date +%s) - start )) s, $(BENCH_JOBS) jobs of 1 thread"; \
+	for band in $(BENCH_LATENCY_BANDS); do grep -h '^LATENCY' $(BENCH)/latency/band$$band.log; done; \
 	! grep -q ': FAIL' $(BENCH)/latency/*.verdict
 
 $(BENCH)/latency/band%.verdict:

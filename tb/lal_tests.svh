@@ -3005,7 +3005,9 @@
     return 1;
   endfunction
 
-  // every read of a lane is the link's next entry, once an entry of eight data bytes has placed the lane
+  // every read of a lane is the link's next entry, once an entry of four data bytes or more has placed the lane.
+  // Short packets leave few entries of eight data bytes (none below 15 bytes in 64b/66b). Four random bytes are
+  // enough to place an entry, and every later read must then be the next entry, so a wrong place fails the run.
   function automatic void latency_reads(lal_link link);
     for (int lane = 0; lane < 4; lane++) begin
       while (probe_read_edges[lane].size() > 0) begin
@@ -3014,7 +3016,7 @@
         data = probe_read_data[lane].pop_front();
         read_at = probe_read_edges[lane].pop_front();
         if (latency_next_beat[lane] < 0) begin
-          if (data[71:64] != 8'd0) begin
+          if ($countones(data[71:64]) > 4) begin
             continue;
           end
           for (int beat = link.beat_base; beat < link.beats_end(); beat++) begin
@@ -3090,9 +3092,19 @@
     int measured;
     int filler [4];
     int down;
-    longint start_reads;
+    bit band_carried;
+    real band_load;
+    longint start_reads [4];
     longint start_beats;
+    longint start_bus_beats;
+    longint sent_beats;
+    longint bus_beats;
+    longint least_reads;
+    int overflows_total;
+    int restarts_total;
+    string coding_name;
     string histogram;
+    string counts;
     if (!$value$plusargs("coding=%d", coding)) begin
       coding = 1;
     end
@@ -3111,6 +3123,15 @@
     if (!probe_on) begin
       fail("latency: the run needs the probe top lal_probe_tb");
     end
+    coding_name = coding ? "64b/66b" : "8b/10b";
+
+    // a band is carried when the bus can take every length of it at one beat a cycle
+    band_carried = 1;
+    band_load = 0.0;
+    for (int length = min_length; length <= max_length; length++) begin
+      band_carried &= carried(coding, length);
+      band_load = bus_load(coding, length) > band_load ? bus_load(coding, length) : band_load;
+    end
 
     // back-to-back packets at the fastest rate of the coding, with pkt_ready held high
     link = traffic_link("latency", coding, 0, coding ? 3 : 2, min_length, max_length, 256);
@@ -3128,8 +3149,11 @@
     probe_reads_on = 1;
     cycles(8);
     latency_on = 1;
-    start_reads = probe_reads[0];
+    for (int lane = 0; lane < 4; lane++) begin
+      start_reads[lane] = probe_reads[lane];
+    end
     start_beats = link.beats_end();
+    start_bus_beats = accepted_beats;
     measured = measure;
     down = -1;
     for (int cycle = 0; cycle < measure; cycle++) begin
@@ -3138,7 +3162,7 @@
         fail("latency: pkt_ready fell during the measurement");
       end
       // a lane that goes down has lost its data, and the others, as full, can follow while the counts are read, so
-      // the scoreboard holds no lane to the link from here; the run still fails
+      // the scoreboard holds no lane to the link from here
       if (probe_lane_up != 4'hF) begin
         for (int lane = 0; lane < 4; lane++) begin
           scoreboard.allow_leave(lane);
@@ -3152,8 +3176,35 @@
     end
     latency_on = 0;
     probe_reads_on = 0;
-    $display("LATENCY RATE %0d group beats sent and %0d read per 1000 cycles over %0d cycles",
-             (link.beats_end() - start_beats) * 1000 / measured, (probe_reads[0] - start_reads) * 1000 / measured, measured);
+    sent_beats = link.beats_end() - start_beats;
+    bus_beats = accepted_beats - start_bus_beats;
+    least_reads = probe_reads[0] - start_reads[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      least_reads = probe_reads[lane] - start_reads[lane] < least_reads ? probe_reads[lane] - start_reads[lane] : least_reads;
+    end
+
+    // counts of every lane since reset
+    counts = "";
+    overflows_total = 0;
+    restarts_total = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int code_errors;
+      int disparity_errors;
+      int restarts;
+      int losses;
+      int parity_errors;
+      int overflows;
+      read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      counts = {counts, $sformatf(" %0d/%0d", overflows, restarts)};
+      overflows_total += overflows;
+      restarts_total += restarts;
+    end
+
+    $display("LATENCY RATE %s lengths %0d-%0d: %0d entries sent by the links, %0d read by the group, %0d bus beats per 1000 cycles over %0d cycles",
+             coding_name, min_length, max_length, sent_beats * 1000 / measured, least_reads * 1000 / measured,
+             bus_beats * 1000 / measured, measured);
+    $display("LATENCY LOAD %s lengths %0d-%0d: up to %0.0f bus beats per 1000 cycles needed, %s; overflows/restarts by lane%s",
+             coding_name, min_length, max_length, 1000.0 * band_load, band_carried ? "carried" : "not carried", counts);
 
     histogram = "";
     for (int latency = 0; latency < 16; latency++) begin
@@ -3162,24 +3213,26 @@
       end
     end
     $display("LATENCY %s lengths %0d-%0d: %0d beats in %0d cycles, worst %0d cycles (%s), %0d over 6, %0d not placed;%s",
-             coding ? "64b/66b" : "8b/10b", min_length, max_length, latency_beats, measured, latency_worst,
+             coding_name, min_length, max_length, latency_beats, measured, latency_worst,
              latency_worst_eop ? "last beat" : "inner beat", latency_late, latency_unknown, histogram);
-    if (down >= 0) begin
-      int code_errors;
-      int disparity_errors;
-      int restarts;
-      int losses;
-      int parity_errors;
-      int overflows;
-      read_counts(down, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
-      fail($sformatf("latency: lane %0d went down after %0d measured cycles, with %0d overflows, %0d alignment losses and %0d restarts counted",
-                     down, measured, overflows, losses, restarts));
+
+    // the measurement itself must have run: beats placed, and none left unplaced
+    if (latency_beats < measured / 20 || latency_unknown > latency_beats / 100) begin
+      fail($sformatf("latency: only %0d beats placed and %0d not placed in %0d cycles", latency_beats, latency_unknown, measured));
+    end
+    if (down >= 0 || overflows_total > 0 || restarts_total > 0) begin
+      string what;
+      what = $sformatf("latency: %s lengths %0d to %0d: %s after %0d measured cycles, with overflows/restarts by lane%s",
+                       coding_name, min_length, max_length, down >= 0 ? $sformatf("lane %0d went down", down) : "a lane overflowed",
+                       measured, counts);
+      if (band_carried) begin
+        fail(what);
+      end
+      // a band that the bus cannot carry may overflow; the scoreboard has judged every beat up to the loss
+      note({what, ", outside the carried set"});
+      return;
     end
     drain(link, 300);
-    // the measurement itself must have run: beats placed, and none left unplaced
-    if (latency_beats < measure / 20 || latency_unknown > latency_beats / 100) begin
-      fail($sformatf("latency: only %0d beats placed and %0d not placed in %0d cycles", latency_beats, latency_unknown, measure));
-    end
   endtask
 
   `include "lal_tests_group_clear.svh"
