@@ -387,6 +387,15 @@ result and is given only for reference.
      -
      -
      -
+   * - `read-latency-sweep-2 <read-latency-sweep-2.rst>`_
+     - RTL
+     - check only: throughput and read latency by packet length, back-to-back, pkt_ready high; 64b/66b from 15 to 63 data bytes overflows
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cell counts
 -----------
