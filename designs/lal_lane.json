@@ -73,7 +73,8 @@
       "+test=rotator",
       "+test=framing",
       "+test=rejoin",
-      "+test=linerate"
+      "+test=linerate",
+      "+test=pacing"
     ]
   },
   "spec": "doc/spec.rst",

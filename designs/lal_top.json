@@ -102,7 +102,8 @@
       "+test=framing",
       "+test=rejoin",
       "+test=join",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=pacing"
     ]
   },
   "spec": "doc/spec.rst",

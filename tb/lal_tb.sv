@@ -845,6 +845,7 @@ module lal_tb;
   endtask
 
   `include "lal_tests.svh"
+  `include "lal_tests_pacing.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -873,6 +874,7 @@ module lal_tb;
       "latency": test_latency();
       "backlog": test_backlog();
       "linerate": test_linerate();
+      "pacing": test_pacing();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     summary();
