@@ -3,6 +3,8 @@ BENCH ?= build/bench
 BENCH_SEEDS ?= $(shell seq 1 50)
 BENCH_SEED_TESTS ?= restart rejoin join
 BENCH_JOBS ?= 8
+# extra plusargs of every seed run, for the settings of one test
+BENCH_PLUSARGS ?=
 BENCH_SRAM_MODELS = $(foreach m,$(SRAMS),$(SRAM_DIR)/verilog/$(m).v) $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_DESIGN ?= lal_top
 BENCH_TB ?= tb
@@ -43,7 +45,7 @@ bench-seeds: $(BENCH_SOURCES)
 
 $(BENCH)/seeds/%.verdict:
 	@test=$(firstword $(subst -, ,$*)); seed=$(lastword $(subst -, ,$*)); \
-	rc=0; ( $(call simulate,$(BENCH)/seeds/files.f,lal_tb,$(BENCH)/seeds/$*.log,+test=$$test +seed=$$seed) ) > /dev/null || rc=$$?; \
+	rc=0; ( $(call simulate,$(BENCH)/seeds/files.f,lal_tb,$(BENCH)/seeds/$*.log,+test=$$test +seed=$$seed $(BENCH_PLUSARGS)) ) > /dev/null || rc=$$?; \
 	$(call bench_verdict,$(BENCH)/seeds/$*.log,$$test seed $$seed) | tee $@
 
 # the same bench with the probe top, for runs that measure inside the design
