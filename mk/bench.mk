@@ -90,6 +90,11 @@ $(BENCH)/join/lags%.verdict:
 # it may overflow, and its figures then run up to the lane's fall. A beat later than 6 cycles is printed, not failed
 # (packets under 94 data bytes, design review row R8). 64b/66b packets carry at least the 7 data bytes of the start block.
 BENCH_LATENCY_BANDS ?= 1:7:14 1:15:22 1:23:31 1:32:38 1:39:63 1:64:93 1:94:300 0:1:5 0:6:31 0:32:63 0:64:93 0:94:300
+# a sink that drops pkt_ready (+ready_percent=N of cycles high, or +ready_gap=K for one low cycle in K) and lane 3
+# trailing by +skew=N entries more, for probes; the seed and the measured cycles of every band
+BENCH_LATENCY_PLUSARGS ?=
+BENCH_LATENCY_SEED ?= 1
+BENCH_LATENCY_MEASURE ?= 20000
 
 .PHONY: bench-latency
 bench-latency: $(BENCH)/probe/files.f
@@ -104,8 +109,8 @@ bench-latency: $(BENCH)/probe/files.f
 
 $(BENCH)/latency/band%.verdict:
 	@coding=$(word 1,$(subst :, ,$*)); shortest=$(word 2,$(subst :, ,$*)); longest=$(word 3,$(subst :, ,$*)); \
-	rc=0; ( $(call simulate,$(BENCH)/probe/files.f,lal_probe_tb,$(BENCH)/latency/band$*.log,+test=latency +seed=1 \
-	  +coding=$$coding +min_length=$$shortest +max_length=$$longest +measure=20000) ) > /dev/null || rc=$$?; \
+	rc=0; ( $(call simulate,$(BENCH)/probe/files.f,lal_probe_tb,$(BENCH)/latency/band$*.log,+test=latency +seed=$(BENCH_LATENCY_SEED) \
+	  +coding=$$coding +min_length=$$shortest +max_length=$$longest +measure=$(BENCH_LATENCY_MEASURE) $(BENCH_LATENCY_PLUSARGS)) ) > /dev/null || rc=$$?; \
 	$(call bench_verdict,$(BENCH)/latency/band$*.log,latency coding $$coding lengths $$shortest to $$longest) | tee $@
 
 # cycle trace of the read path on the trace top: back-to-back packets at the fastest rate of the coding

@@ -3103,6 +3103,9 @@
     int overflows_total;
     int restarts_total;
     string coding_name;
+    int skew;
+    int sink_percent;
+    int sink_gap;
     string histogram;
     string counts;
     if (!$value$plusargs("coding=%d", coding)) begin
@@ -3116,6 +3119,17 @@
     end
     if (!$value$plusargs("measure=%d", measure)) begin
       measure = 20000;
+    end
+    if (!$value$plusargs("skew=%d", skew)) begin
+      skew = 0;
+    end
+
+    // the sink is high unless a run asks for a random sink (percent of cycles high) or a low cycle every gap cycles
+    if (!$value$plusargs("ready_percent=%d", sink_percent)) begin
+      sink_percent = 100;
+    end
+    if (!$value$plusargs("ready_gap=%d", sink_gap)) begin
+      sink_gap = 0;
     end
     watchdog_ns = 400000.0 + 2.0 * measure * core_period;
     power_on(20 * core_period, 60.0);
@@ -3133,7 +3147,7 @@
       band_load = bus_load(coding, length) > band_load ? bus_load(coding, length) : band_load;
     end
 
-    // back-to-back packets at the fastest rate of the coding, with pkt_ready held high
+    // back-to-back packets at the fastest rate of the coding, with lane 3 a further skew entries behind
     link = traffic_link("latency", coding, 0, coding ? 3 : 2, min_length, max_length, 256);
     if (!$value$plusargs("gap_min=%d", link.gap_min)) begin
       link.gap_min = 0;
@@ -3142,10 +3156,12 @@
       link.gap_max = link.gap_min;
     end
     for (int lane = 0; lane < 4; lane++) begin
-      filler[lane] = rng.range(0, 3);
+      filler[lane] = rng.range(0, 3) + (lane == 3 ? skew : 0);
     end
     bring_up(link, 4'hF, filler, 8000);
     wait_packets(2, 20000);
+    ready_percent = sink_percent;
+    ready_gap = sink_gap;
     probe_reads_on = 1;
     cycles(8);
     latency_on = 1;
@@ -3158,7 +3174,7 @@
     down = -1;
     for (int cycle = 0; cycle < measure; cycle++) begin
       cycles(1);
-      if (!pkt_ready) begin
+      if (!pkt_ready && sink_percent >= 100 && sink_gap == 0) begin
         fail("latency: pkt_ready fell during the measurement");
       end
       // a lane that goes down has lost its data, and the others, as full, can follow while the counts are read, so
@@ -3205,6 +3221,10 @@
              bus_beats * 1000 / measured, measured);
     $display("LATENCY LOAD %s lengths %0d-%0d: up to %0.0f bus beats per 1000 cycles needed, %s; overflows/restarts by lane%s",
              coding_name, min_length, max_length, 1000.0 * band_load, band_carried ? "carried" : "not carried", counts);
+    ready_percent = 100;
+    ready_gap = 0;
+    $display("LATENCY SINK %0d bus beats per 1000 cycles, pkt_ready high %0d%% of cycles%s, lane 3 skew %0d entries",
+             bus_beats * 1000 / measured, sink_percent, sink_gap > 0 ? $sformatf(" and low every %0d cycles", sink_gap) : "", skew);
 
     histogram = "";
     for (int latency = 0; latency < 16; latency++) begin
@@ -3225,11 +3245,12 @@
       what = $sformatf("latency: %s lengths %0d to %0d: %s after %0d measured cycles, with overflows/restarts by lane%s",
                        coding_name, min_length, max_length, down >= 0 ? $sformatf("lane %0d went down", down) : "a lane overflowed",
                        measured, counts);
-      if (band_carried) begin
+      if (band_carried && sink_percent >= 100 && sink_gap == 0) begin
         fail(what);
       end
-      // a band that the bus cannot carry may overflow; the scoreboard has judged every beat up to the loss
-      note({what, ", outside the carried set"});
+      // a band that the bus cannot carry may overflow, and so may any band under a sink that drops pkt_ready; the
+      // scoreboard has judged every beat up to the loss
+      note({what, band_carried ? ", with the sink dropping pkt_ready" : ", outside the carried set"});
       return;
     end
     drain(link, 300);
