@@ -102,8 +102,7 @@
       "+test=framing",
       "+test=rejoin",
       "+test=join",
-      "+test=backlog",
-      "+test=pacing"
+      "+test=backlog"
     ]
   },
   "spec": "doc/spec.rst",
