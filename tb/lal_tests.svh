@@ -2990,6 +2990,17 @@
   int latency_histogram [16] = '{default: 0};
   bit latency_worst_eop = 0;
 
+  // late beats with pkt_ready high at every edge from the completing read to the load, which no stall explains
+  longint latency_ready_low = -1;
+  int latency_late_unstalled = 0;
+  longint latency_first_unstalled = -1;
+
+  always @(posedge clk_core) begin
+    if (!pkt_ready) begin
+      latency_ready_low = core_cycles;
+    end
+  end
+
   function automatic bit lane_entry_is(lal_link link, int lane, int beat, logic [79:0] data);
     if (beat < link.beat_base || beat >= link.beats_end()) begin
       return 0;
@@ -3077,6 +3088,12 @@
     latency_beats++;
     latency_histogram[latency > 15 ? 15 : (latency < 0 ? 0 : latency)]++;
     latency_late += latency > 6;
+    if (latency > 6 && latency_ready_low < completing) begin
+      latency_late_unstalled++;
+      if (latency_first_unstalled < 0) begin
+        latency_first_unstalled = core_cycles;
+      end
+    end
     if (latency > latency_worst) begin
       latency_worst = latency;
       latency_worst_eop = eop;
@@ -3223,8 +3240,10 @@
              coding_name, min_length, max_length, 1000.0 * band_load, band_carried ? "carried" : "not carried", counts);
     ready_percent = 100;
     ready_gap = 0;
-    $display("LATENCY SINK %0d bus beats per 1000 cycles, pkt_ready high %0d%% of cycles%s, lane 3 skew %0d entries",
-             bus_beats * 1000 / measured, sink_percent, sink_gap > 0 ? $sformatf(" and low every %0d cycles", sink_gap) : "", skew);
+    $display("LATENCY SINK %0d bus beats per 1000 cycles, pkt_ready high %0d%% of cycles%s, lane 3 skew %0d entries; %0d beats over 6 with pkt_ready high since the read%s",
+             bus_beats * 1000 / measured, sink_percent,
+             sink_gap > 0 ? $sformatf(" and low every %0d cycles", sink_gap) : "", skew, latency_late_unstalled,
+             latency_first_unstalled >= 0 ? $sformatf(", the first at cycle %0d", latency_first_unstalled) : "");
 
     histogram = "";
     for (int latency = 0; latency < 16; latency++) begin
