@@ -369,6 +369,15 @@ result and is given only for reference.
      -
      -
      -
+   * - `pacing-probes-1 <pacing-probes-1.rst>`_
+     - RTL
+     - bench only: the pacing test and the deskew mutant it kills, the read-latency assertion under a periodic sink (silent), and the throughput margin of 33 to 38-byte packets under a random sink (full from 4% of sink low cycles)
+     -
+     -
+     -
+     -
+     -
+     -
    * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
      - lane
      - check only
