@@ -43,8 +43,12 @@ rd_pop)``), and runs the test on the RTL and on the copy::
 On the mutant the assertion did not fire at lag 0, nor at lag 2 in this
 order of rounds (an earlier draft with 600-cycle windows saw it fire at
 lag 2 after 60 and 290 cycles). Sign-off's bench (Verilator) passed the
-test in 0.27 s, against 0.30 s for the backpressure test (19,435 and 18,825
-core cycles).
+test on the RTL in 0.27 s, against 0.30 s for the backpressure test (19,435
+and 18,825 core cycles). A sign-off bench run of the mutant's scratch copy,
+from a configuration under ``build/mutants`` that names it, failed the test
+at 9,950 ns, in the first stop (lag 2, 60 cycles)::
+
+   [9950000] %Error: lal_output.sv:168: Assertion failed in lal_tb.dut.u_output.read_latency: 'assert' failed.
 
 Periodic sink, 94 to 128-byte packets
 -------------------------------------
@@ -182,8 +186,6 @@ Not run
   has 12 runs, the most that sign-off's design check allows, and with the
   pacing run it failed that check (bench/runs: 13 runs). The test runs in
   the lane's list, whose bench builds the top's RTL with the assertion.
-- The pacing test's kill of the mutant was seen in the four-state simulator
-  only.
 - The periodic-sink probe used one skew (lane 3 about 20 entries behind) and
   three seeds. No cycle trace was made, because the assertion never fired.
 - The margin was measured at 33 to 38 bytes in 64b/66b only, with the
