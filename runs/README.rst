@@ -405,6 +405,15 @@ result and is given only for reference.
      -
      -
      -
+   * - `read-latency-sweep-3 <read-latency-sweep-3.rst>`_
+     - RTL
+     - check only: the same on the Release 2.0 read path; every carried length is read at the line rate, and no worst latency has grown
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cell counts
 -----------
