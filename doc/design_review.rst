@@ -516,9 +516,9 @@ closed.
        rate there.
      - The specification states the margin. The two changes went in as one
        commit.
-     - runs pacing-probes-1 (33 to 38-byte packets with a random sink low 5%
-       and 8% of the cycles)
-     - open, to be measured
+     - run pacing-probes-1: 33 to 38-byte packets keep the line rate with the
+       sink low on up to 3% of the cycles and fill the buffers from 4%
+     - fixed in specification
    * - R26
      - low
      - The read pacing change alone lengthens the worst latency of 23 to
@@ -537,8 +537,8 @@ closed.
      - The condition is kept in a flop (busy_ends_q), computed at the step
        that sets it, with an assertion that it equals the reduction.
      - top layout of the change: clk_core setup +1.005 ns at global route,
-       and no path through merge_ready or rd_pop among the worst (records of
-       Release 2.0)
+       and no path through merge_ready or rd_pop among the worst; the worst
+       rd_pop path of the routed top has +1.23 ns (record release-5)
      - fixed in RTL
    * - R28
      - medium
@@ -548,6 +548,9 @@ closed.
        hold starts no drain, and a beat read just after the exempt cycle can
        inherit a cycle of delay. The model may leave out some of the RTL's
        exemptions.
-     - none yet
-     - runs pacing-probes-1 (ready gap 5 to 40 with 94 to 128-byte packets)
-     - open, to be measured
+     - none needed: the model lacked an exemption of the RTL
+     - run pacing-probes-1: 108 runs with one low cycle in every 5 to 40,
+       94 to 128-byte packets and 20 entries of skew; the assertion never
+       fired, and every beat over 6 cycles had pkt_ready low after its read,
+       which puts it outside the bound
+     - cleared on the bench

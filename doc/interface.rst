@@ -580,14 +580,12 @@ core cycles after the SRAM read of the entry that completes it, for packets
 of at least 94 data bytes. Shorter packets sent back to back can take
 longer, because one buffer entry can close a packet and open the next while
 the bus loads one beat a cycle (40-byte packets read from a backlog give six
-output beats from four merged beats). Run read-latency-sweep-1 measured
-worst beats of 10 cycles for 1 to 31 data bytes in both codings, and in
-64b/66b 8 cycles for 32 to 63 bytes and 7 for 64 to 93 bytes, where 8b/10b
-at 2.5 Gbaud stays within 6. Back-to-back packets under 64 data bytes also
-overflow the lane buffers at 5.15625 Gbaud, so the two 64b/66b figures below
-64 bytes are measured up to the overflow. Run read-latency-forming-1
-repeated the measurement on the RTL of Release 1.1 with the same worst
-figures. The bound of these shorter packets is open.
+output beats from four merged beats). With ``pkt_ready`` high the worst
+beats measured on back-to-back packets (run read-latency-sweep-3) are 8
+cycles for 7 to 31 and for 32 to 63 data bytes and 7 for 64 to 93 bytes in
+64b/66b at 5.15625 Gbaud, and 10 cycles for 1 to 31 bytes in 8b/10b at
+2.5 Gbaud, which stays within 6 from 32 bytes. The bound of these shorter
+packets is open.
 
 The last beat of a packet is complete only when the byte that closes the
 packet has been read, so it waits for the link to deliver that byte. When
@@ -598,8 +596,8 @@ Back-to-back packets of at least 15 data bytes in 64b/66b at 5.15625 Gbaud,
 or of at least 6 data bytes in 8b/10b at 2.5 Gbaud or slower, must be carried
 at the line rate with ``pkt_ready`` high, with no buffer overflow, no lane
 restart and no lost or duplicated byte. Shorter packets need more than one
-bus beat a cycle (the specification, section Throughput), and for them the
-buffers can fill as described below.
+bus beat a cycle (Hauerite-LAL specification, section Throughput), and for
+them the buffers can fill as described below.
 
 The lane buffers hold 256 entries, which last 436 core cycles at
 5.15625 Gbaud. A sink that holds ``pkt_ready`` low for longer than that, less
