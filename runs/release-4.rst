@@ -91,7 +91,8 @@ from the frozen files, ``lal_top-eco1`` the same layout after the ECO.
    * - static IR drop, top
      - 0.58%
      - 0.58%
-   * - power, top's own cells
+   * - power, the top with its four lanes (sign-off's power_mw; the lanes
+       count as macros, 93.7 mW of it)
      - 137.596 mW
      - 137.597 mW
    * - top cell area
