@@ -128,6 +128,8 @@ module lal_tb;
   lal_lane_tx transmitter [4];
   int rot_positions = 32;
   real watchdog_ns = 0.0;
+  real test_start_ns = 0.0;
+  longint test_start_cycles = 0;
 
   real rx_period [4] = '{default: 7.758};
   real rx_ppm [4] = '{-40.0, 25.0, 60.0, -10.0};
@@ -208,7 +210,7 @@ module lal_tb;
   // sink readiness
   always @(posedge clk_core) begin
     if (ready_low) begin
-      pkt_ready <= ready_pulse > 0 && core_cycles % ready_pulse == 0;
+      pkt_ready <= ready_pulse > 0 && (core_cycles - test_start_cycles) % ready_pulse == 0;
     end else if (ready_bursts) begin
       if (burst_left == 0) begin
         burst_high = !burst_high;
@@ -217,7 +219,7 @@ module lal_tb;
       burst_left--;
       pkt_ready <= burst_high;
     end else if (ready_gap > 0) begin
-      pkt_ready <= core_cycles % ready_gap != 0;
+      pkt_ready <= (core_cycles - test_start_cycles) % ready_gap != 0;
     end else if (ready_percent >= 100) begin
       pkt_ready <= 1'b1;
     end else begin
@@ -421,7 +423,7 @@ module lal_tb;
     wait (watchdog_ns > 0.0);
     forever begin
       #2000;
-      if ($realtime > watchdog_ns) begin
+      if ($realtime - test_start_ns > watchdog_ns) begin
         fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
       end
     end
@@ -833,7 +835,7 @@ module lal_tb;
 
   task automatic summary();
     $display("%s: %0d beats, %0d packets, %0d data bytes in %0d core cycles", test_name, scoreboard.beats, scoreboard.packets,
-             scoreboard.bytes, core_cycles);
+             scoreboard.bytes, core_cycles - test_start_cycles);
     foreach (scoreboard.links[i]) begin
       lal_link link;
       link = scoreboard.links[i];
@@ -847,16 +849,60 @@ module lal_tb;
   `include "lal_tests.svh"
   `include "lal_tests_pacing.svh"
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    trace_bus = $test$plusargs("trace_bus");
+  function automatic void bench_objects();
     rng = new(seed);
     ready_rng = new(seed + 101);
     scoreboard = new();
     for (int lane = 0; lane < 4; lane++) begin
       transmitter[lane] = new(lane, seed);
     end
+  endfunction
+
+  // Every lane clock stops and the bench goes back to its power-up state, so that the next test of the run starts as
+  // it would on its own, and its power_on resets the design. The monitors are off until power_on turns them on two
+  // clock edges into the reset, as at power-up.
+  task automatic next_test(string name);
+    summary();
+    if (probe_on) begin
+      fail("a run of two tests needs the testbench without probes");
+    end
+    monitor_on = 0;
+    bus_monitor_on = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_lock[lane] = 1'b0;
+      rx_running[lane] = 0;
+    end
+
+    // sink and bench flags
+    ready_percent = 100;
+    ready_low = 0;
+    ready_pulse = 0;
+    ready_gap = 0;
+    ready_bursts = 0;
+    burst_left = 0;
+    burst_high = 1;
+    latency_on = 0;
+    pacing_counting = 0;
+    irq_enable_shadow = '0;
+    irq_quiet = 0;
+    release_entries = '{default: 0};
+
+    // a lane clock leaves its loop after its current period, at most 38 ns at 1.0625 Gbaud
+    cycles(20);
+    rx_halt = '{default: 0};
+
+    note($sformatf("%s starts from power-up after %s", name, test_name));
+    test_name = name;
+    test_start_ns = $realtime;
+    test_start_cycles = core_cycles;
+    bench_objects();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace_bus = $test$plusargs("trace_bus");
+    bench_objects();
     case (test_name)
       "workload": test_workload();
       "restart": test_restart();
@@ -875,6 +921,21 @@ module lal_tb;
       "backlog": test_backlog();
       "linerate": test_linerate();
       "pacing": test_pacing();
+
+      // Two tests in one run, each from power-up, to keep within the twelve runs that sign-off allows. Each pair is
+      // written out, because a loop round the tests takes the simulator's C++ build from minutes to over half an hour.
+      "backpressure,pacing": begin
+        test_name = "backpressure";
+        test_backpressure();
+        next_test("pacing");
+        test_pacing();
+      end
+      "backlog,linerate": begin
+        test_name = "backlog";
+        test_backlog();
+        next_test("linerate");
+        test_linerate();
+      end
       default: fail($sformatf("no test named %s", test_name));
     endcase
     summary();

@@ -75,7 +75,7 @@
       fail("lane_up at a join: the run needs the probe top lal_probe_tb");
     end
     note("lane_up falling in the pop at which a lane would join");
-    watchdog_ns = $realtime + 400000.0;
+    watchdog_ns = $realtime - test_start_ns + 400000.0;
     link = traffic_link("lane-up-at-join", 0, 0, 2, 64, 200, 128);
     link.set_quiet = 8;
     link.start_after_set = 1;

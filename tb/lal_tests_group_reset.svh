@@ -13,7 +13,7 @@
     int seen [2];
     logic [31:0] value;
     note("GROUP clears in flight when a reset asserts");
-    watchdog_ns = $realtime + 1500000.0;
+    watchdog_ns = $realtime - test_start_ns + 1500000.0;
     link = traffic_link("group-clear-reset", 0, 0, 2, 64, 300, 128);
     for (int lane = 0; lane < 4; lane++) begin
       filler[lane] = rng.range(0, 3);

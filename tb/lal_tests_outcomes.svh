@@ -396,7 +396,7 @@
     logic [31:0] errors_after [2];
     logic [31:0] events_after [2];
     note("commands and clears in flight when a reset asserts");
-    watchdog_ns = $realtime + 1500000.0;
+    watchdog_ns = $realtime - test_start_ns + 1500000.0;
     for (int lane = 0; lane < 4; lane++) begin
       scoreboard.allow_leave(lane);
     end
