@@ -95,14 +95,14 @@
       "+test=restart",
       "+test=resets",
       "+test=codings",
-      "+test=backpressure",
+      "+test=backpressure,pacing",
       "+test=errors",
       "+test=registers",
       "+test=rotator",
       "+test=framing",
       "+test=rejoin",
       "+test=join",
-      "+test=backlog"
+      "+test=backlog,linerate"
     ]
   },
   "spec": "doc/spec.rst",
