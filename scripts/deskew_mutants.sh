@@ -17,10 +17,13 @@ source_file=rtl/top/lal_deskew.sv
 
 # reads-every-lane: the 64b/66b read skip after a beat with a data byte and a control byte is kept only
 # when every group lane read in both cycles between, instead of any group lane
+# reads-close-high: that skip is taken after every such beat in 64b/66b too, which throttles short
+# packets below the line rate (named on the command line, for the linerate test)
 edit_of() {
   case $1 in
     rtl) echo '' ;;
     reads-every-lane) echo 's/|(active \& rd_pop_late) \&\& |(active \& rd_pop)/\&(~active | rd_pop_late) \&\& \&(~active | rd_pop)/' ;;
+    reads-close-high) echo "s/assign reads_close = .*;/assign reads_close = 1'b1;/" ;;
     *) echo "no mutant named $1" >&2; exit 2 ;;
   esac
 }
