@@ -405,6 +405,15 @@ result and is given only for reference.
      -
      -
      -
+   * - `top-relay-1 <top-relay-1.rst>`_
+     - top
+     - scratch layout of the changed RTL: the fused step's condition moved into a flop, worst path in the merge's framing
+     -
+     -
+     -
+     -
+     -
+     -
    * - `read-latency-sweep-3 <read-latency-sweep-3.rst>`_
      - RTL
      - check only: the same on the Release 2.0 read path; every carried length is read at the line rate, and no worst latency has grown
