@@ -475,7 +475,8 @@ closed.
        argument, that a lane joining in those cycles can only make the skip
        more likely, and that a lane leaving starts a drain.
      - sign-off bench run pacing (100-byte packets, a trailing lane, sink
-       stops), which fails on an RTL copy with the every-lane condition
+       stops), the second test of run backpressure,pacing at the top, which
+       fails on an RTL copy with the every-lane condition
      - fixed in specification and RTL
    * - R23
      - medium

@@ -378,6 +378,15 @@ result and is given only for reference.
      -
      -
      -
+   * - `bench-pairs-1 <bench-pairs-1.rst>`_
+     - RTL
+     - bench only: pacing and linerate as the second test of two top runs (backpressure,pacing and backlog,linerate), each failing on a deskew copy that its test kills, and the top's mutants (28 of 30, 19 of 20) and coverage
+     -
+     -
+     -
+     -
+     -
+     -
    * - `check_floorplan-bad-input <check_floorplan-bad-input.rst>`_
      - lane
      - check only
