@@ -539,7 +539,7 @@ closed.
        that sets it, with an assertion that it equals the reduction.
      - top layout of the change: clk_core setup +1.005 ns at global route,
        and no path through merge_ready or rd_pop among the worst; the worst
-       rd_pop path of the routed top has +1.23 ns (record release-5)
+       rd_pop path of the released top has +1.224 ns (record release-5)
      - fixed in RTL
    * - R28
      - medium

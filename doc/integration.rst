@@ -187,14 +187,13 @@ Hand-off
 
 ``make handoff`` writes the views of both levels from the final layouts into
 ``build/handoff``, one folder for each level (``lal_lane`` and ``lal_top``).
-The views of Release 1.2 were built by run make-signoff-5 in a clean
-checkout of commit 26634ff and are not committed. Their checksums are in
-run release-4. The top's views are those of the ECO'd top (layout ECO 1, a
-``GROUP`` write clears the framing error count). Its pins, pin order,
-outline, placement and clock tree are those of Release 1.1, which sign-off's
-frozen check confirms, and it adds 42 cells on free sites and 101 rerouted
-nets, so a chip that placed the top of Release 1.1 can take these views in
-its place. The lane is Release 1.1's, rebuilt unchanged.
+The views of Release 2.0 were built by run make-signoff-6 in a clean
+checkout of commit 6174aae and are not committed. Their checksums are in
+run release-5. The top was laid out again for the changed read path from the
+same outline, pins, pin order and floorplan rules as Release 1.1 and 1.2, so
+its abstract has the same size and pins, but its placement, clock tree and
+timing views are new and replace those of Release 1.2 as a whole. The lane
+is unchanged and was rebuilt from the same files.
 A chip places and times the top's views. The lane's views come with them,
 because the top's netlist and timing refer to the lane as a hardened block.
 
@@ -223,10 +222,10 @@ fast corners only.
      - Not checked
    * - layout
      - ``LEVEL/LEVEL.gds``
-     - The layout flow's final stage (``make final`` for the lane), and for
-       the top the ECO stage on the routed top of ``make top-layout``
-       (``make eco``), whose finish merges the lane's GDS.
-     - make-signoff-5 (Release 1.2), 26634ff
+     - The layout flow's final stage (``make final`` for the lane,
+       ``make top-layout`` for the top, whose finish merges the lane's
+       GDS).
+     - make-signoff-6 (Release 2.0), 6174aae
      - Metal density and fill, because sign-off's DRC did not check
        density. The inside of the kit's SRAMs, which LVS takes as black
        boxes.
@@ -235,15 +234,16 @@ fast corners only.
      - ``make views`` for the lane, with its edge rails as supply pins and a
        notch in the obstruction at each signal pin; ``make handoff`` for
        the top.
-     - make-signoff-5 (Release 1.2), 26634ff
+     - make-signoff-6 (Release 2.0), 6174aae
      - The top's abstract has not been placed in a chip. The lane's is the
        one that the top's own layout and sign-off used.
    * - netlist
      - ``LEVEL/LEVEL.v``
-     - Written from the final database by ``make final`` and ``make eco``.
+     - Written from the final database by ``make final`` and
+       ``make top-layout``.
        It contains the fill, decap and tap cells, and the top instantiates
        ``lal_lane`` four times.
-     - make-signoff-5 (Release 1.2), 26634ff
+     - make-signoff-6 (Release 2.0), 6174aae
      - The timing reports read the layout flow's netlist of the lane,
        which has the same 8,686 logic cells without the physical ones. The
        equivalence of the final netlists rests on sign-off's own run.
@@ -252,7 +252,7 @@ fast corners only.
      - One router session for each corner, which writes a timing model of
        the final database (``make views`` for the lane, ``make handoff``
        for the top).
-     - make-signoff-5 (Release 1.2), 26634ff
+     - make-signoff-6 (Release 2.0), 6174aae
      - Both models are written from the functional constraints alone, on
        the layout flow's nominal extraction rather than sign-off's
        extraction of the corner, so the shift mode has no model. The top's
@@ -267,7 +267,7 @@ fast corners only.
        sign-off has made none, the layout flow's nominal extraction is
        handed off instead, with a comment as its first line and the word
        NOMINAL in ``SOURCES``.
-     - make-signoff-5 (Release 1.2), 26634ff
+     - make-signoff-6 (Release 2.0), 6174aae
      - The kit's extraction rules are nominal only. Sign-off makes the slow
        and fast corners from them by scaling the capacitance by 1.12 and
        0.88, so no corner is extracted from rules of its own.
@@ -277,7 +277,7 @@ fast corners only.
        database and written again with every helper resolved, so that each
        port budget counts from a named reference pin of the final clock
        tree and the chip needs no sign-off installation.
-     - make-signoff-5 (Release 1.2), 26634ff
+     - make-signoff-6 (Release 2.0), 6174aae
      - The reference pins hold only for this netlist. The written
        constraints have not been read back in a chip-level session.
    * - timing
@@ -287,7 +287,7 @@ fast corners only.
        slack of each clock group to the session's worst setup, hold,
        recovery and removal paths in full, and fails where a worst path
        does not match the session's own table.
-     - make-signoff-5 (Release 1.2), 26634ff
+     - make-signoff-6 (Release 2.0), 6174aae
      - The typical corner is not timed. The top as a chip sees it, with the
        lanes as Liberty models, is timed by ``make flat-reports`` but is
        not handed off. The SRAMs are timed on the kit's Liberty models,
@@ -299,8 +299,8 @@ inside, and add the lane's own bounds and hold cuts between its clocks,
 which the flat session reads from the lane's constraints of the same mode.
 
 The restart test on the final netlists is recorded in run
-restart-netlist-1, and its seeds on the layouts of Release 1.2 in run
-release-4. The reset tree of every domain, with its insertion and
+restart-netlist-1, and its seeds on the layouts of Release 2.0 in run
+release-5. The reset tree of every domain, with its insertion and
 its worst recovery and removal slack at both corners and in both modes, is
 given in the Reset report, which ``make reset-report`` writes with the run
 and commit of the layouts it was made from.

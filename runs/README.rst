@@ -288,6 +288,15 @@ result and is given only for reference.
      - not read
      - 0 (sign-off DRC), LVS passes
      - lane as before, top 481,787 um2 of its own cells
+   * - `release-5 <release-5.rst>`_
+     - both
+     - Release 2.0: whole make signoff (make-signoff-6) from a clean checkout of commit 6174aae, the top laid out again on the changed read path: SIGNOFF PASS at both levels and every project check passes; then the release bars pass on both levels
+     - lane +1.186, top +0.728
+     - 0
+     - +0.093 (top, fast corner)
+     - not read
+     - 0 (sign-off DRC), LVS passes
+     - lane as before, top 479,521 um2 of its own cells
    * - `restart-netlist-1 <restart-netlist-1.rst>`_
      - flat
      - check only: four-state restart run on the final netlists, three seeds and 83 more runs
