@@ -40,9 +40,11 @@ The specification's Throughput section now derives, from the entry format,
 the ordered sets and one bus beat a cycle, which back-to-back lengths the
 bus can carry at the line rate: from 15 data bytes in 64b/66b at
 5.15625 Gbaud and from 6 in 8b/10b at 2.5 Gbaud. Every such length must be
-carried with `pkt_ready` high and no overflow, restart or lost byte, and
-every one is (run read-latency-sweep-3): the group reads 587 and 235 entries
-per 1,000 cycles, as the links deliver. Shorter packets need more than one
+carried with `pkt_ready` high and no overflow, restart or lost byte. Every
+length tested is (run read-latency-sweep-3: each length from 15 to 130 data
+bytes and 150, 190, 255 and 300 in 64b/66b, each from 6 to 40 and 64, 94,
+200 and 300 in 8b/10b, and random lengths up to 300 bytes by band): the
+group reads 587 and 235 entries per 1,000 cycles, as the links deliver. Shorter packets need more than one
 beat a cycle, fill the buffers and restart the lanes, as before. No worst
 latency grew, and the six-cycle bound still holds from 94 data bytes.
 
