@@ -188,7 +188,9 @@ groups on both levels, the lane's layout flow through global placement with
 the flow's own checks, the early sign-off run on both levels, the floorplan
 check on both levels, the equivalence proof of the placed lane against its
 RTL, and a subset of the join sweep at 5.15625 Gbaud. It passed 9 of 9 steps
-on a clean clone of commit 6174aae (Release 2.0) in 17 minutes 30 seconds.
+on clean clones of commit 6174aae (Release 2.0, 17 minutes 30 seconds) and
+of commit cc38765 (14 minutes 29 seconds), after which only records and
+documents changed.
 Other targets:
 
 | Target | What it does |
