@@ -30,59 +30,7 @@ if [ ${#mutants[@]} -eq 0 ]; then
   mutants=(merge-emit busy-emit)
 fi
 
-status=0
-for mutant in rtl "${mutants[@]}"; do
-  scratch=build/mutants/$mutant
-  rm -rf "$scratch"
-  mkdir -p "$scratch"
-  sed -e "$(edit_of "$mutant")" $source_file > "$scratch/lal_rotator.sv"
-
-  difference=$(diff $source_file "$scratch/lal_rotator.sv" || true)
-  changed=$(grep -c '^>' <<< "$difference" || true)
-  if [ "$changed" -ne $([ "$mutant" = rtl ] && echo 0 || echo 1) ]; then
-    echo "$mutant: the edit changes $changed lines of $source_file" >&2
-    exit 2
-  fi
-  if [ "$mutant" = rtl ]; then
-    echo "rtl: the rotator as written"
-  else
-    echo "$mutant: line ${difference%%c*}"
-    grep '^[<>]' <<< "$difference" | sed 's/^/  /'
-  fi
-
-  python3 - "$scratch" <<'EOF'
-import json, sys
-scratch = sys.argv[1]
-design = json.load(open("designs/lal_top.json"))
-design["files"] = [scratch + "/lal_rotator.sv" if f == "rtl/top/lal_rotator.sv" else f for f in design["files"]]
-json.dump(design, open(scratch + "/lal_top.json", "w"), indent=2)
-EOF
-
-  make --no-print-directory bench-seeds BENCH="$scratch" BENCH_DESIGN="../$scratch/lal_top" \
-    BENCH_SEEDS="$seeds" BENCH_SEED_TESTS="$tests" BENCH_JOBS="$jobs" > "$scratch/make.log" 2>&1 || true
-  grep -h ': \(PASS\|FAIL\)' "$scratch"/seeds/*.verdict | sed 's/^/  /'
-
-  if [ "$mutant" = rtl ]; then
-    continue
-  fi
-  killed=0
-  for verdict in "$scratch"/seeds/*.verdict; do
-    if grep -q ': FAIL' "$verdict"; then
-      log=${verdict%.verdict}.log
-      if ! grep -q -E 'BENCH FAIL|assertion failed' "$log"; then
-        echo "$mutant: $(basename "$log") failed without a bench failure or an assertion" >&2
-        exit 2
-      fi
-      if grep -q ': PASS' "build/mutants/rtl/seeds/$(basename "$verdict")"; then
-        killed=$((killed + 1))
-      fi
-    fi
-  done
-  if [ $killed -gt 0 ]; then
-    echo "$mutant: killed ($killed runs that pass on the RTL fail)"
-  else
-    echo "$mutant: survives"
-    status=1
-  fi
-done
-exit $status
+label="the rotator"
+scratch_prefix=
+source scripts/mutant_runs.sh
+run_mutants "${mutants[@]}"
