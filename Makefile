@@ -163,7 +163,7 @@ $(LANE)/place/floorplan.pass: $(call content,$(LANE)/place/lal_lane.def scripts/
 # checks of every landing; every step runs, also after one has failed
 SIGNOFF := signoff
 CI_STEPS := ci-lane-bench ci-top-bench ci-join-phase ci-lane-place ci-lane-early ci-top-early ci-lane-floorplan \
-  ci-top-floorplan ci-lane-equiv
+  ci-top-floorplan ci-lane-equiv ci-model-check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -191,6 +191,11 @@ ci-top-floorplan:
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory $(TOP)/place/floorplan.pass
 ci-lane-equiv: $(LANE)/equiv/pass
+
+# the reference model's self-check, and the same check seen to fail on a changed line model
+ci-model-check:
+	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory model-check-bad
 
 # the top's early run, on its synthesised netlist unless its own make
 # include names a placed DEF in TOP_EARLY_INPUT

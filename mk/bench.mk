@@ -144,3 +144,28 @@ $(BENCH)/trace/band%.log: FORCE
 	( $(call simulate,$(BENCH)/trace/files.f,lal_trace_tb,$@,+test=latency +seed=1 +coding=$(BENCH_TRACE_CODING) \
 	  +min_length=$$shortest +max_length=$$longest +measure=$(BENCH_TRACE_MEASURE) \
 	  +trace_from=$(BENCH_TRACE_FROM) +trace_to=$(BENCH_TRACE_TO)) ) > /dev/null || true
+
+# the reference model's self-check: known 8b/10b code words, code and stream properties, the scrambler,
+# lane round trips through the line model and the scoreboard's own cases; it passes when its last line
+# is MODEL CHECK PASS. model-check-bad runs it on a copy of the line model with the 5b/6b code of D.1
+# changed, and passes only when the self-check then fails.
+MODEL_CHECK ?= build/model-check
+MODEL_CHECK_FILES = tb/lal_line.sv tb/lal_model.sv tb/lal_model_check.sv
+
+.PHONY: model-check model-check-bad
+model-check:
+	mkdir -p $(MODEL_CHECK)
+	$(call sim_list,$(MODEL_CHECK)/files.f,$(abspath $(MODEL_CHECK_FILES)),$(abspath tb),rtl)
+	$(call simulate,$(MODEL_CHECK)/files.f,lal_model_check,$(MODEL_CHECK)/run.log,)
+	test "$$(tail -n 1 $(MODEL_CHECK)/run.log)" = "MODEL CHECK PASS" || { tail -n 20 $(MODEL_CHECK)/run.log; exit 1; }
+	@echo "model check: $$(tail -n 1 $(MODEL_CHECK)/run.log)"
+
+model-check-bad:
+	rm -rf $(MODEL_CHECK)/bad
+	mkdir -p $(MODEL_CHECK)/bad
+	sed 's/5'"'"'d1: return 6'"'"'b011101;/5'"'"'d1: return 6'"'"'b011110;/' tb/lal_line.sv > $(MODEL_CHECK)/bad/lal_line.sv
+	! cmp -s tb/lal_line.sv $(MODEL_CHECK)/bad/lal_line.sv
+	$(call sim_list,$(MODEL_CHECK)/bad/files.f,$(abspath $(MODEL_CHECK)/bad/lal_line.sv tb/lal_model.sv tb/lal_model_check.sv),$(abspath tb),rtl)
+	rc=0; ( $(call simulate,$(MODEL_CHECK)/bad/files.f,lal_model_check,$(MODEL_CHECK)/bad/run.log,) ) > /dev/null || rc=$$?; \
+	last=$$(tail -n 1 $(MODEL_CHECK)/bad/run.log); echo "model check on the changed line model: exit $$rc, $$last"; \
+	case "$$last" in "MODEL CHECK FAIL"*) ;; *) exit 1 ;; esac

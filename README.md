@@ -187,10 +187,12 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 groups on both levels, the lane's layout flow through global placement with
 the flow's own checks, the early sign-off run on both levels, the floorplan
 check on both levels, the equivalence proof of the placed lane against its
-RTL, and a subset of the join sweep at 5.15625 Gbaud. It passed 9 of 9 steps
-on clean clones of commit 6174aae (Release 2.0, 17 minutes 30 seconds) and
-of commit cc38765 (14 minutes 29 seconds), after which only records and
-documents changed.
+RTL, a subset of the join sweep at 5.15625 Gbaud, and the reference
+model's self-check (`make model-check`, under a second), which must pass on
+the model and fail on a copy of the line model with one 5b/6b code changed
+(`make model-check-bad`). Before that last step was added it passed 9 of 9
+steps on clean clones of commit 6174aae (Release 2.0, 17 minutes 30 seconds)
+and of commit cc38765 (14 minutes 29 seconds).
 Other targets:
 
 | Target | What it does |
