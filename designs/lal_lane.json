@@ -4,6 +4,7 @@
     "rtl/common/lal_pkg.sv",
     "rtl/common/lal_sync.sv",
     "rtl/common/lal_reset_sync.sv",
+    "rtl/common/lal_clock_gate.sv",
     "rtl/lane/lal_block_decoder.sv",
     "rtl/lane/lal_block_lock.sv",
     "rtl/lane/lal_byte_packer.sv",

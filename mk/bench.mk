@@ -10,7 +10,7 @@ BENCH_DESIGN ?= lal_top
 BENCH_TB ?= tb
 BENCH_SOURCES =
 BENCH_FILES = $(abspath $(call design_key,$(BENCH_DESIGN),["files"]) $(call design_key,$(BENCH_DESIGN),["bench"]["files"])) \
-  $(BENCH_SRAM_MODELS)
+  $(BENCH_SRAM_MODELS) $(CELL_MODELS)
 
 # a seed passes when the run exits cleanly and its last line is BENCH PASS. The lane writer's overrun
 # assertion fires in the first nanosecond, before rst_n falls, on flops that are still unknown: such

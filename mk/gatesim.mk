@@ -45,7 +45,7 @@ gatesim-reset:
 
 gatesim-reset-rtl:
 	mkdir -p $(GATESIM)/reset-rtl
-	$(call sim_list,$(GATESIM)/reset-rtl/files.f,$(abspath $(GATESIM_RESET_RTL) $(GATESIM_BENCH)/lal_line.sv $(GATESIM_BENCH)/gate/reset_tb.sv) $(SRAM_MODELS),,rtl)
+	$(call sim_list,$(GATESIM)/reset-rtl/files.f,$(abspath $(GATESIM_RESET_RTL) $(GATESIM_BENCH)/lal_line.sv $(GATESIM_BENCH)/gate/reset_tb.sv) $(SRAM_MODELS) $(CELL_MODELS),,rtl)
 	$(call simulate,$(GATESIM)/reset-rtl/files.f,reset_tb,$(GATESIM)/reset-rtl/run.log,$(GATESIM_RESET_PLUSARGS))
 	sed -n '/^rst_n released/,$$p' $(GATESIM)/reset-rtl/run.log
 	grep -q '^four-state reset: PASS' $(GATESIM)/reset-rtl/run.log

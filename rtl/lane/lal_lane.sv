@@ -97,6 +97,7 @@ module lal_lane (
     .clk_core               (clk_core),
     .rst_n                  (rst_n),
     .test_mode              (test_mode),
+    .scan_en                (scan_en),
     .seq_rx_reset           (seq_rx_reset),
     .rx_lock                (rx_lock),
     .cfg_coding             (cfg_coding),

@@ -5,6 +5,7 @@ module lal_lane_control
   input  logic       clk_core,
   input  logic       rst_n,
   input  logic       test_mode,
+  input  logic       scan_en,
   input  logic       seq_rx_reset,
   input  logic       rx_lock,
   input  logic       cfg_coding,
@@ -64,12 +65,21 @@ module lal_lane_control
   );
 
   // applied configuration, loaded only while the receive side is held in reset
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  logic config_clk;
+
+  lal_clock_gate u_config_gate (
+    .clk         (clk_core),
+    .enable      (seq_rx_reset),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       applied_coding_q <= CODING_8B10B;
       applied_protocol_q <= PROTOCOL_FC;
       applied_rate_q <= 2'd0;
-    end else if (seq_rx_reset) begin
+    end else begin
       applied_coding_q <= cfg_coding;
       applied_protocol_q <= cfg_protocol;
       applied_rate_q <= cfg_rate;
