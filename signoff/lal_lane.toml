@@ -86,3 +86,9 @@ reason = "receive status flags and Gray-coded counts into clk_core"
 scheme = "static"
 from = ["u_control.applied_*"]
 reason = "the applied configuration loads only while seq_rx_reset holds the receive side in reset and stays fixed from the release on"
+
+# power on the workload at sign-off's default corner and mode, from the clock gating plan
+# (specification, section Power); Release 2.0 gave 23.43 mW
+[[goal]]
+figure = "power_mw"
+max = 21.0
