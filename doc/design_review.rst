@@ -18,7 +18,14 @@ model of the readers, pacing, merge, rotator and output stage that the review
 wrote for itself and that stay outside the project. Four more cases of that
 review were worked through and cleared: the step counts of the plan, a fused
 step against a window that waits for its end byte, absent lanes and framing
-errors, and the drains after leaves, forming, discards and holds. The bench
+errors, and the drains after leaves, forming, discards and holds. Rows R29
+to R37 came from a review of the clock gating plan (section Clock gating of
+the specification, as first written), made from the requirements and the
+specification alone, without the RTL. The review also worked through and
+cleared a lane clock stop at any phase, the receive reset's assertion and
+release with the valid-flag enables, hold at the enables, scan shift with
+one chain for each clock root, the enables of the register block, the read
+path's stages, the SRAM enables and clocks, and the power sums. The bench
 runs cited for rows R8 and R11 to R20 at commit 95c643c used the bench
 already brought to the new join rule, before that change was committed at
 e9402f1. Fixes are written into the
@@ -555,3 +562,113 @@ closed.
        fired, and every beat over 6 cycles had pkt_ready low after its read,
        which puts it outside the bound
      - cleared on the bench
+   * - R29
+     - high
+     - The plan gated the rotator window's pending bit with the window's data
+       under "a step that emits". If that bit were the window's occupancy, a
+       window taken by the output in a cycle with no emitting step would keep
+       it set, and the output would take the same beat twice.
+     - The plan now lists each gated register's full load condition. The
+       window's pending bit loads only on an emitting step in Release 2.0,
+       so it is gated with the data; ``window_valid`` stays on the free
+       clock, as do the output skid's valid, pending and end flags, which
+       also load on a release.
+     - lock-step bench against Release 2.0 under every sign-off test, and the
+       equivalence proof of the rotator's netlist against its Release 2.0
+       RTL
+     - fixed in plan
+   * - R30
+     - high
+     - The Units and pipeline table said the ordered-set detector maps both
+       codings, so gating it with the 8b/10b path would stop every align
+       entry in a 64b/66b lane and no group would form.
+     - The table was wrong: the detector serves 8b/10b only, and the block
+       decoder maps 64b/66b ordered sets. The table is corrected, and every
+       output of the two paths (entries, errors, aligned status) is selected
+       by the applied coding.
+     - workload and codings runs of the sign-off bench, lock-step bench
+     - fixed in plan
+   * - R31
+     - medium
+     - The applied coding and the fall of ``seq_rx_reset`` leave the same
+       clk_core edge. If the first rxclk edge falls just after the reset's
+       recovery time, ``rx_coding_q`` could take the old coding at the
+       second edge, which releases the reset, and the first edge out of
+       reset would clock the wrong path.
+     - Each path enable is its coding or ``rx_up_q`` low, so both paths are
+       clocked at the first edge out of reset, as in Release 2.0, and
+       ``rx_coding_q`` takes its last value at that edge, a full period
+       after the coding settled (the crossing is bounded to 7.5 ns). An RTL
+       assertion checks ``rx_coding_q`` against the applied coding while
+       ``rx_up_q`` is 1. The interface specification now names
+       ``rx_coding_q`` as the only flop without a reset.
+     - RTL assertion over the restart, codings and rejoin runs; lock-step
+       bench
+     - fixed in plan
+   * - R32
+     - medium
+     - A gate is clocked ahead of its flops by its own delay and the tree
+       below it, about 1 ns with two or three levels, while the plan quoted
+       D-pin slacks of +1.21 ns (output main register) and +1.26 ns (reader
+       slots) as the room for the enables.
+     - Gates drive at most 64 flops (two tree levels); the enable path loses
+       the hold multiplexer and the select's fan-out, which the D path had;
+       the main register's enable becomes a condition of flops (R33). The
+       enable slack at every gate is read after the clock tree.
+     - gating slack in sign-off at both corners; the clock tree records of
+       the layout runs
+     - fixed in plan
+   * - R33
+     - medium
+     - The main register's enable held ``pkt_ready``, which would then reach
+       a clock gate clocked about 1 ns before the port registers, against
+       its 4.0 ns input budget and the interface rule that ``pkt_ready``
+       reaches only flops.
+     - The enable is ``skid_valid_q`` or ``window_valid``, both flops, which
+       contain both load conditions; the register keeps its Release 2.0
+       load logic behind the gate, so ``pkt_ready`` still reaches only
+       flops.
+     - sign-off's port budgets and port-register clock checks; lock-step
+       bench
+     - fixed in plan
+   * - R34
+     - medium
+     - One enable for a reader's four slots would load slots 0, 1 and 3 when
+       an entry arrives for slot 2 with no pop, if the slots had no hold
+       logic behind the gate.
+     - Each slot has its own enable (an arriving entry landing in it, or
+       ``head_pop``, with ``active``) on two gates of 36 flops, and keeps
+       its shift-or-keep selection.
+     - backlog and backpressure runs, lock-step bench, equivalence proof of
+       the reader
+     - fixed in plan
+   * - R35
+     - medium
+     - The plan claimed that every register holds its Release 2.0 value, but
+       the unused coding path now stays at reset, and no run compared the
+       two releases.
+     - The claim is restated for outputs and for registers whenever they
+       are read. A lock-step bench runs the Release 2.0 and 2.1 RTL side by
+       side under every sign-off test and compares the top's outputs and
+       each lane's read port in every cycle, and each gated top unit's
+       netlist is proved equal to its Release 2.0 RTL.
+     - make bench-lockstep; the unit proofs
+     - fixed in plan
+   * - R36
+     - low
+     - The register block's clk_core counters (about 272 flops, 2.0 mW) stay
+       free and its hclk registers were already gated, so the planned
+       1.5 mW saving there cannot come.
+     - Saving recomputed to about 0.5 mW; the top's own cells come to about
+       36 mW, and both targets still hold (about 106 mW in all).
+     - sign-off power run
+     - fixed in plan
+   * - R37
+     - low
+     - The Units and pipeline section still said the lane holds one clock
+       gate and that no receive-side enable is gated, and gates that
+       synthesis infers were neither listed nor bound by the plan's rules.
+     - The section now points to Clock gating; synthesis infers no gates,
+       so every gate is an RTL instance in the plan's tables.
+     - synthesis report: gate count against the RTL instances
+     - fixed in plan

@@ -1062,7 +1062,10 @@ synchronizers release two clk_core edges after ``rst_n`` rises.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-Every flop has an asynchronous reset, so asserting a reset needs no clock.
+Every flop but the lane's ``rx_coding_q`` has an asynchronous reset, so
+asserting a reset needs no clock. ``rx_coding_q`` loads the applied coding
+in every ``rxclk`` cycle of a receive reset and is read only after its
+release.
 The minimum lengths cover the synchronizers and handshakes that must see a
 reset before it ends.
 
