@@ -21,9 +21,7 @@ set_design_rules -same_polarity -keep_tap_names
 set_register_policy keep
 set_keep_registers
 
-# Clock gates with a test enable, but none on an enable that reads an
-# asynchronous reset: sign-off allows a reset to reach no clock gate.
-set_clock_gating -cells [setting SYNTH_CLOCK_GATE] -min_bits 4 -not_by_async_resets
+# every clock gate is an instance in the RTL, so none is inferred here
 
 # hardened blocks stay boxes, linked to their own views where given
 if { [info exists ::env(SYNTH_BLACKBOXES)] } {

@@ -23,11 +23,10 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAMS),$(SRAM_D
 # holder, the platform's barred flop and the scan flops, which the layout
 # flow swaps in itself
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
-SYNTH_CLOCK_GATE = sg13g2_slgcp_1
 
 # $(call synthesize,LEVEL,FILES,SDC[,OUT]): OUT defaults to build/LEVEL/synth
 synthesize = env SYNTH_TOP=$(1) SYNTH_OUT=$(or $(4),build/$(1)/synth) SYNTH_THREADS=$(TOOL_THREADS) \
-  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   SYNTH_LIBS="$(SLOW_LIBS) $(SYNTH_EXTRA_LIBS_$(1))" SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   SYNTH_LEFS="$(CELL_LEFS) $(SYNTH_EXTRA_LEFS_$(1))" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
   SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_SDC_DIR=/opt/signoff \
