@@ -113,4 +113,24 @@ reset-report: $(FLAT_RESETS)
 	  --out $(RESET_REPORT) $^
 
 flat-reports: flat-timing flat-clocks reset-report
+
+# each clock gate of a routed level at the slow corner: its place, the clock pins behind it, the arrival at
+# its clock pin and at those pins, and the insertion that the gate and its own tree add
+CLOCK_GATES ?= build/clock-gates
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+CLOCK_GATES_ODB_lane ?= $(LANE_RESULTS)/6_final.odb
+CLOCK_GATES_ODB_top ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_GATES_LIBS_lane = $(SLOW_LIBS)
+CLOCK_GATES_LIBS_top = $(SLOW_LIBS) $(LANE_VIEWS)/lal_lane_slow.lib
+
+.PHONY: clock-gates
+clock-gates: $(CLOCK_GATES)/lane.tsv $(CLOCK_GATES)/top.tsv
+
+$(CLOCK_GATES)/%.tsv: flow/reports/clock_gates.tcl FORCE
+	mkdir -p $(@D)
+	REPORT_LIBS="$(CLOCK_GATES_LIBS_$*)" REPORT_ODB=$(CLOCK_GATES_ODB_$*) REPORT_SDC=$(basename $(CLOCK_GATES_ODB_$*)).sdc \
+	  REPORT_SPEF=$(basename $(CLOCK_GATES_ODB_$*)).spef REPORT_GATE_CELL=$(CLOCK_GATE_CELL) REPORT_OUT=$@.part \
+	  $(call layout_script,flow/reports/clock_gates.tcl) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	mv $@.part $@
+	tail -n 1 $(@D)/$*.log
 endif
