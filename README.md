@@ -200,6 +200,7 @@ Other targets:
 | `make signoff` | rebuilds both levels from a clean checkout to GDS, runs the sign-off command on `lal_lane` and `lal_top` and then every project check below on the final layouts (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make gatesim` | scan shift through every chain and the four-state reset simulation, on the final netlists |
 | `make layout-checks` | read-latency register stages on the final netlists, utilization and channel widths |
+| `make clock-gates` | each clock gate of the routed lane and top at the slow corner: its place, the clock pins behind it and the insertion it adds (`build/clock-gates/`) |
 | `make flat-reports` | flat timing across the hierarchy, clock insertion and skew, and the reset report |
 | `make restart-netlist` | the four-state restart run on the final netlists, three seeds (also in `make signoff`) |
 | `make bench-latency` | throughput and read latency by length band, back-to-back packets, both codings (run read-latency-sweep-3); `BENCH_LATENCY_BANDS`, `BENCH_LATENCY_PLUSARGS` and `BENCH_LATENCY_MEASURE` give other bands, a dropping sink or lane skew |
