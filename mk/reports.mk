@@ -133,4 +133,13 @@ $(CLOCK_GATES)/%.tsv: flow/reports/clock_gates.tcl FORCE
 	  $(call layout_script,flow/reports/clock_gates.tcl) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	mv $@.part $@
 	tail -n 1 $(@D)/$*.log
+
+# power by unit of a sign-off run that included the power check, read from the run's own netlist and activity
+POWER_RUN ?= build/signoff/lal_lane
+POWER_BREAKDOWN_FLAGS ?=
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) --netlist $(POWER_RUN)/layout/final.v \
+	  --activity $(POWER_RUN)/activity/activity.tcl $(POWER_BREAKDOWN_FLAGS)
 endif
