@@ -441,6 +441,15 @@ result and is given only for reference.
      -
      -
      -
+   * - `power-breakdown-1 <power-breakdown-1.rst>`_
+     - lane and top
+     - measurement only: sign-off's power of the Release 2.0 layouts by unit (lane 23.428 mW, top's own cells 44.847 mW), the SRAMs from their Liberty (11.97 mW a lane against sign-off's 7.26 mW), and what clock gating can give
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cell counts
 -----------
