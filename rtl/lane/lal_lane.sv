@@ -42,6 +42,8 @@ module lal_lane (
   logic        rx_rst_n;
   logic        coding;
   logic        protocol;
+  logic        enable_8b10b;
+  logic        enable_64b66b;
 
   logic [39:0] word_q;
   logic [39:0] word_prev_q;
@@ -113,6 +115,8 @@ module lal_lane (
     .rx_rst_n               (rx_rst_n),
     .coding                 (coding),
     .protocol               (protocol),
+    .enable_8b10b           (enable_8b10b),
+    .enable_64b66b          (enable_64b66b),
     .sts_rx_up              (sts_rx_up),
     .sts_rx_toggle          (sts_rx_toggle),
     .sts_rx_lock            (sts_rx_lock),

@@ -21,6 +21,8 @@ module lal_lane_control
   output logic       rx_rst_n,
   output logic       coding,
   output logic       protocol,
+  output logic       enable_8b10b,
+  output logic       enable_64b66b,
   output logic       sts_rx_up,
   output logic       sts_rx_toggle,
   output logic       sts_rx_lock,
@@ -36,6 +38,7 @@ module lal_lane_control
   logic       applied_coding_q;
   logic       applied_protocol_q;
   logic [1:0] applied_rate_q;
+  logic       rx_coding_q;
   logic       rx_up_q;
   logic       rx_toggle_q;
   logic       aligned_q;
@@ -92,6 +95,21 @@ module lal_lane_control
   assign sts_coding = applied_coding_q;
   assign sts_protocol = applied_protocol_q;
   assign sts_rate = applied_rate_q;
+
+  // coding in rxclk for the path enables
+  // This flop has no reset, because it must load while the receive reset holds every other rxclk flop.
+  // It takes its last value at the first edge out of reset, a full period after the coding settled.
+  always_ff @(posedge rxclk) begin
+    if (!rx_up_q) begin
+      rx_coding_q <= applied_coding_q;
+    end
+  end
+
+  rx_coding_applied : assert property (@(posedge rxclk) disable iff (!rx_rst_n) !rx_up_q || rx_coding_q == applied_coding_q);
+
+  // both paths run at the first edge out of reset, then only the one of the coding
+  assign enable_8b10b = rx_coding_q == CODING_8B10B || !rx_up_q;
+  assign enable_64b66b = rx_coding_q == CODING_64B66B || !rx_up_q;
 
   // receive side activity
   always_ff @(posedge rxclk or negedge rx_rst_n) begin
