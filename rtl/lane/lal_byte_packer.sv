@@ -3,6 +3,8 @@ module lal_byte_packer
 (
   input  logic        rxclk,
   input  logic        rx_rst_n,
+  input  logic        enable,
+  input  logic        scan_en,
   input  logic [31:0] byte_q,
   input  logic [3:0]  byte_control_q,
   input  logic [3:0]  keep_q,
@@ -44,6 +46,23 @@ module lal_byte_packer
   logic       second_valid;
   logic [8:0] next_entry [8];
   logic [2:0] next_fill;
+  logic       early_clk;
+  logic       second_clk;
+
+  // path clocks: the early stage, four slices of the open and first entries, and the second entry with the flags
+  lal_clock_gate u_early_gate (
+    .clk         (rxclk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (early_clk)
+  );
+
+  lal_clock_gate u_second_gate (
+    .clk         (rxclk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
 
   // bytes ahead of an align set move to the front, skipped bytes drop out
   always_comb begin
@@ -77,7 +96,7 @@ module lal_byte_packer
     end
   end
 
-  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+  always_ff @(posedge early_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       for (int s = 0; s < 4; s++) begin
         early_q[s] <= '0;
@@ -139,24 +158,48 @@ module lal_byte_packer
     end
   end
 
-  always_ff @(posedge rxclk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
-      for (int i = 0; i < 8; i++) begin
-        entry_q[i] <= '0;
+  // open and first entries, two bytes a slice
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    logic       slice_clk;
+    logic [8:0] open_q [2];
+    logic [8:0] first_q [2];
+
+    lal_clock_gate u_gate (
+      .clk         (rxclk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk or negedge rx_rst_n) begin
+      if (!rx_rst_n) begin
+        for (int k = 0; k < 2; k++) begin
+          open_q[k] <= '0;
+          first_q[k] <= '0;
+        end
+      end else begin
+        for (int k = 0; k < 2; k++) begin
+          open_q[k] <= next_entry[2 * s + k];
+          first_q[k] <= first_item[2 * s + k];
+        end
       end
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_byte
+      assign entry_q[2 * s + k] = open_q[k];
+      assign first_data_q[16 * s + 8 * k +: 8] = first_q[k][7:0];
+      assign first_control_q[2 * s + k] = first_q[k][8];
+    end
+  end
+
+  always_ff @(posedge second_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
       fill_q <= 3'd0;
       first_valid_q <= 1'b0;
-      first_data_q <= '0;
-      first_control_q <= '0;
       second_valid_q <= 1'b0;
       second_data_q <= '0;
       second_control_q <= '0;
     end else begin
-      for (int i = 0; i < 8; i++) begin
-        entry_q[i] <= next_entry[i];
-        first_data_q[8 * i +: 8] <= first_item[i][7:0];
-        first_control_q[i] <= first_item[i][8];
-      end
       for (int i = 0; i < 3; i++) begin
         second_data_q[8 * i +: 8] <= second_item[i][7:0];
         second_control_q[i] <= second_item[i][8];

@@ -1,6 +1,8 @@
 module lal_comma_align (
   input  logic        rxclk,
   input  logic        rx_rst_n,
+  input  logic        enable,
+  input  logic        scan_en,
   input  logic [8:0]  word_head_q,
   input  logic [39:0] word_prev_q,
   input  logic [8:0]  word_prev_head_q,
@@ -19,12 +21,21 @@ module lal_comma_align (
   logic        found;
   logic [9:0]  offset_q;
   logic [39:0] extracted;
+  logic        path_clk;
+
+  // path clock, with the words held at zero while it is off
+  lal_clock_gate u_gate (
+    .clk         (rxclk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (path_clk)
+  );
 
   // a symbol may start at any bit of the older word and run into the newer one
-  assign search_window = {word_head_q, word_prev_q};
+  assign search_window = {word_head_q, word_prev_q} & {49{enable}};
 
   // the same bits one cycle later, when the offset found in them is ready
-  assign extract_window = {word_prev_head_q, word_prev2_q};
+  assign extract_window = {word_prev_head_q, word_prev2_q} & {49{enable}};
 
   // comma search, abcdeif = 0011111 or 1100000
   always_comb begin
@@ -46,7 +57,7 @@ module lal_comma_align (
 
   assign found = |hit;
 
-  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+  always_ff @(posedge path_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       offset_q <= '0;
       aligned_q <= 1'b0;
@@ -66,7 +77,7 @@ module lal_comma_align (
     end
   end
 
-  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+  always_ff @(posedge path_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       symbols_q <= '0;
       symbols_valid_q <= 1'b0;

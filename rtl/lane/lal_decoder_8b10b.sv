@@ -1,6 +1,8 @@
 module lal_decoder_8b10b (
   input  logic        rxclk,
   input  logic        rx_rst_n,
+  input  logic        enable,
+  input  logic        scan_en,
   input  logic [39:0] symbols_q,
   input  logic        symbols_valid_q,
   output logic [31:0] value_q,
@@ -34,6 +36,23 @@ module lal_decoder_8b10b (
   logic [4:0]  disparity;
   logic [3:0]  disparity_error;
   logic        disparity_positive_q;
+  logic        table_clk;
+  logic        output_clk;
+
+  // path clocks, one for the table lookups and one for the valid flag and the output stage
+  lal_clock_gate u_table_gate (
+    .clk         (rxclk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  lal_clock_gate u_output_gate (
+    .clk         (rxclk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
 
   // table lookup of each symbol
   for (genvar j = 0; j < 4; j++) begin : g_symbol
@@ -51,7 +70,7 @@ module lal_decoder_8b10b (
     );
   end
 
-  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+  always_ff @(posedge table_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       table_value_q <= '0;
       table_control_q <= '0;
@@ -62,7 +81,6 @@ module lal_decoder_8b10b (
       sets_negative_6b_q <= '0;
       sets_positive_4b_q <= '0;
       sets_negative_4b_q <= '0;
-      table_valid_q <= 1'b0;
     end else begin
       table_value_q <= {value[3], value[2], value[1], value[0]};
       table_control_q <= control;
@@ -73,6 +91,13 @@ module lal_decoder_8b10b (
       sets_negative_6b_q <= sets_negative_6b;
       sets_positive_4b_q <= sets_positive_4b;
       sets_negative_4b_q <= sets_negative_4b;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      table_valid_q <= 1'b0;
+    end else begin
       table_valid_q <= symbols_valid_q;
     end
   end
@@ -89,7 +114,7 @@ module lal_decoder_8b10b (
   end
 
   // disparity stays negative until the first comma, then follows the received symbols
-  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+  always_ff @(posedge output_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       disparity_positive_q <= 1'b0;
       value_q <= '0;

@@ -143,6 +143,8 @@ module lal_lane (
   lal_comma_align u_comma_align (
     .rxclk            (rxclk),
     .rx_rst_n         (rx_rst_n),
+    .enable           (enable_8b10b),
+    .scan_en          (scan_en),
     .word_head_q      (word_q[8:0]),
     .word_prev_q      (word_prev_q),
     .word_prev_head_q (word_prev_q[8:0]),
@@ -155,6 +157,8 @@ module lal_lane (
   lal_decoder_8b10b u_decoder (
     .rxclk             (rxclk),
     .rx_rst_n          (rx_rst_n),
+    .enable            (enable_8b10b),
+    .scan_en           (scan_en),
     .symbols_q         (symbols_q),
     .symbols_valid_q   (symbols_valid_q),
     .value_q           (decoded_value_q),
@@ -167,6 +171,8 @@ module lal_lane (
   lal_set_detector u_set_detector (
     .rxclk             (rxclk),
     .rx_rst_n          (rx_rst_n),
+    .enable            (enable_8b10b),
+    .scan_en           (scan_en),
     .protocol          (protocol),
     .value_q           (decoded_value_q),
     .control_q         (decoded_control_q),
@@ -182,6 +188,8 @@ module lal_lane (
   lal_byte_packer u_packer (
     .rxclk            (rxclk),
     .rx_rst_n         (rx_rst_n),
+    .enable           (enable_8b10b),
+    .scan_en          (scan_en),
     .byte_q           (set_byte_q),
     .byte_control_q   (set_control_q),
     .keep_q           (set_keep_q),

@@ -3,6 +3,8 @@ module lal_set_detector
 (
   input  logic        rxclk,
   input  logic        rx_rst_n,
+  input  logic        enable,
+  input  logic        scan_en,
   input  logic        protocol,
   input  logic [31:0] value_q,
   input  logic [3:0]  control_q,
@@ -46,9 +48,26 @@ module lal_set_detector
   logic [7:0]  mapped_byte [4];
   logic [3:0]  mapped_control;
   logic [1:0]  next_carry_count;
+  logic        held_clk;
+  logic        output_clk;
+
+  // path clocks, one for the held word and one for the mapped bytes
+  lal_clock_gate u_held_gate (
+    .clk         (rxclk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  lal_clock_gate u_output_gate (
+    .clk         (rxclk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
 
   // a set that starts at the last symbol needs the first symbol of the next word
-  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+  always_ff @(posedge held_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       held_value_q <= '0;
       held_control_q <= '0;
@@ -125,7 +144,7 @@ module lal_set_detector
     end
   end
 
-  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+  always_ff @(posedge output_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       carry_count_q <= 2'd0;
       carry_align_q <= 1'b0;
