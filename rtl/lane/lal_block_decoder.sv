@@ -3,6 +3,7 @@ module lal_block_decoder
 (
   input  logic        rxclk,
   input  logic        rx_rst_n,
+  input  logic        scan_en,
   input  logic [63:0] payload_q,
   input  logic [1:0]  header_q,
   input  logic        payload_valid_q,
@@ -36,6 +37,23 @@ module lal_block_decoder
   logic        bad_block;
   logic [63:0] data;
   logic [7:0]  control;
+  logic        data_clk;
+  logic        control_clk;
+
+  // entry clocks, open with a payload
+  lal_clock_gate u_data_gate (
+    .clk         (rxclk),
+    .enable      (payload_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  lal_clock_gate u_control_gate (
+    .clk         (rxclk),
+    .enable      (payload_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -110,16 +128,26 @@ module lal_block_decoder
   always_ff @(posedge rxclk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       entry_valid_q <= 1'b0;
-      entry_data_q <= '0;
-      entry_control_q <= '0;
       code_error_q <= 1'b0;
     end else begin
       entry_valid_q <= payload_valid_q && block_locked_q && !skip;
-      if (payload_valid_q) begin
-        entry_data_q <= data;
-        entry_control_q <= control;
-      end
       code_error_q <= payload_valid_q && block_locked_q && bad_block;
+    end
+  end
+
+  always_ff @(posedge data_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      entry_data_q <= '0;
+    end else begin
+      entry_data_q <= data;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      entry_control_q <= '0;
+    end else begin
+      entry_control_q <= control;
     end
   end
 

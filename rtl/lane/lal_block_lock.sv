@@ -1,6 +1,7 @@
 module lal_block_lock (
   input  logic       rxclk,
   input  logic       rx_rst_n,
+  input  logic       scan_en,
   input  logic [1:0] header,
   input  logic       block_valid_q,
   output logic       slip,
@@ -12,6 +13,15 @@ module lal_block_lock (
   logic [5:0] block_count_q;
   logic [3:0] invalid_count_q;
   logic       lose_lock;
+  logic       block_clk;
+
+  // every register here loads only with a block
+  lal_clock_gate u_gate (
+    .clk         (rxclk),
+    .enable      (block_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
 
   // sync header 01 or 10
   assign header_valid = header[0] ^ header[1];
@@ -19,13 +29,13 @@ module lal_block_lock (
   assign slip = block_valid_q && !header_valid && (!locked_q || lose_lock);
 
   // lock after 64 valid headers in a row, and lose it at 16 invalid headers in a window of 64 blocks
-  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+  always_ff @(posedge block_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       locked_q <= 1'b0;
       block_count_q <= 6'd0;
       invalid_count_q <= 4'd0;
       block_locked_q <= 1'b0;
-    end else if (block_valid_q) begin
+    end else begin
       block_locked_q <= locked_q;
       if (!locked_q) begin
         if (!header_valid) begin

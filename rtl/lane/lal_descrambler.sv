@@ -1,6 +1,7 @@
 module lal_descrambler (
   input  logic        rxclk,
   input  logic        rx_rst_n,
+  input  logic        scan_en,
   input  logic [65:0] block_q,
   input  logic        block_valid_q,
   output logic [63:0] payload_q,
@@ -11,6 +12,23 @@ module lal_descrambler (
   logic [57:0]  history_q;
   logic [121:0] stream;
   logic [63:0]  descrambled;
+  logic         history_clk;
+  logic         payload_clk;
+
+  // block clocks, one for the history and header and one for the payload
+  lal_clock_gate u_history_gate (
+    .clk         (rxclk),
+    .enable      (block_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  lal_clock_gate u_payload_gate (
+    .clk         (rxclk),
+    .enable      (block_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
 
   // received bits: the last 58 of the previous block, then this block's payload
   assign stream = {block_q[65:2], history_q};
@@ -21,18 +39,28 @@ module lal_descrambler (
     end
   end
 
-  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+  always_ff @(posedge history_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       history_q <= '0;
-      payload_q <= '0;
       header_q <= 2'b00;
+    end else begin
+      history_q <= block_q[65:8];
+      header_q <= block_q[1:0];
+    end
+  end
+
+  always_ff @(posedge payload_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      payload_q <= '0;
+    end else begin
+      payload_q <= descrambled;
+    end
+  end
+
+  always_ff @(posedge rxclk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
       payload_valid_q <= 1'b0;
     end else begin
-      if (block_valid_q) begin
-        history_q <= block_q[65:8];
-        payload_q <= descrambled;
-        header_q <= block_q[1:0];
-      end
       payload_valid_q <= block_valid_q;
     end
   end

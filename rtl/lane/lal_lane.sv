@@ -206,6 +206,8 @@ module lal_lane (
   lal_gearbox u_gearbox (
     .rxclk         (rxclk),
     .rx_rst_n      (rx_rst_n),
+    .enable        (enable_64b66b),
+    .scan_en       (scan_en),
     .word_q        (word_q),
     .word_prev_q   (word_prev_q),
     .word_prev2_q  (word_prev2_q),
@@ -217,6 +219,7 @@ module lal_lane (
   lal_block_lock u_block_lock (
     .rxclk          (rxclk),
     .rx_rst_n       (rx_rst_n),
+    .scan_en        (scan_en),
     .header         (block_q[1:0]),
     .block_valid_q  (block_valid_q),
     .slip           (slip),
@@ -227,6 +230,7 @@ module lal_lane (
   lal_descrambler u_descrambler (
     .rxclk           (rxclk),
     .rx_rst_n        (rx_rst_n),
+    .scan_en         (scan_en),
     .block_q         (block_q),
     .block_valid_q   (block_valid_q),
     .payload_q       (payload_q),
@@ -237,6 +241,7 @@ module lal_lane (
   lal_block_decoder u_block_decoder (
     .rxclk           (rxclk),
     .rx_rst_n        (rx_rst_n),
+    .scan_en         (scan_en),
     .payload_q       (payload_q),
     .header_q        (header_q),
     .payload_valid_q (payload_valid_q),
