@@ -256,6 +256,7 @@ module lal_lane (
   lal_writer u_writer (
     .rxclk            (rxclk),
     .rx_rst_n         (rx_rst_n),
+    .scan_en          (scan_en),
     .coding           (coding),
     .first_valid_q    (first_valid_q),
     .first_data_q     (first_data_q),

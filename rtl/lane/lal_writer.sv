@@ -3,6 +3,7 @@ module lal_writer
 (
   input  logic        rxclk,
   input  logic        rx_rst_n,
+  input  logic        scan_en,
   input  logic        coding,
   input  logic        first_valid_q,
   input  logic [63:0] first_data_q,
@@ -34,6 +35,16 @@ module lal_writer
   logic [8:0]  write_pointer_q;
   logic        full;
   logic        write;
+  logic [63:0] pending_data_q;
+  logic [7:0]  pending_control_q;
+  logic [63:0] write_bytes_q;
+  logic [15:0] write_flags_q;
+  logic        pending_load;
+  logic        write_load;
+  logic        pending_data_clk;
+  logic        pending_control_clk;
+  logic        write_bytes_clk;
+  logic        write_flags_clk;
 
   // one entry a block, or up to two packed entries in a cycle
   assign arriving_valid = coding == CODING_64B66B ? block_valid_q : first_valid_q;
@@ -44,21 +55,62 @@ module lal_writer
   assign head_valid = pending_valid_q || arriving_valid;
   assign head = pending_valid_q ? pending_q : arriving;
 
+  // The gate enables take both codings' valid flags instead of the applied coding, which is a clk_core
+  // signal. The unused path stays at reset, so each enable equals its load condition, as asserted below.
+  assign pending_load = pending_valid_q ? first_valid_q || block_valid_q : second_valid_q;
+
+  lal_clock_gate u_pending_data_gate (
+    .clk         (rxclk),
+    .enable      (pending_load),
+    .test_enable (scan_en),
+    .gated_clk   (pending_data_clk)
+  );
+
+  lal_clock_gate u_pending_control_gate (
+    .clk         (rxclk),
+    .enable      (pending_load),
+    .test_enable (scan_en),
+    .gated_clk   (pending_control_clk)
+  );
+
   always_ff @(posedge rxclk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       pending_valid_q <= 1'b0;
-      pending_q <= '0;
     end else begin
       pending_slot_overrun : assert (!(pending_valid_q && arriving_valid && following_valid));
       if (pending_valid_q) begin
         pending_valid_q <= arriving_valid;
-        pending_q <= arriving;
       end else begin
         pending_valid_q <= following_valid;
-        pending_q <= {5'b11111, second_control_q, {5{CODE_PAD}}, second_data_q};
       end
     end
   end
+
+  // the pending entry is read only while pending_valid_q is set, so it loads only when that flag will be set
+  always_ff @(posedge pending_data_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      pending_data_q <= '0;
+    end else if (pending_valid_q) begin
+      pending_data_q <= arriving[63:0];
+    end else begin
+      pending_data_q <= {{5{CODE_PAD}}, second_data_q};
+    end
+  end
+
+  always_ff @(posedge pending_control_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      pending_control_q <= '0;
+    end else if (pending_valid_q) begin
+      pending_control_q <= arriving[71:64];
+    end else begin
+      pending_control_q <= {5'b11111, second_control_q};
+    end
+  end
+
+  assign pending_q = {pending_control_q, pending_data_q};
+
+  pending_load_exact : assert property (@(posedge rxclk) disable iff (!rx_rst_n)
+                                        pending_load == (pending_valid_q ? arriving_valid : following_valid));
 
   // even parity over each data byte and its control flag
   always_comb begin
@@ -77,13 +129,30 @@ module lal_writer
   assign full = write_pointer_q[8] != read_pointer_q[8] && write_pointer_q[7:0] == read_pointer_q[7:0];
   assign write = head_valid && !full;
 
+  assign write_load = (pending_valid_q || first_valid_q || block_valid_q) && !full;
+
+  lal_clock_gate u_write_bytes_gate (
+    .clk         (rxclk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_bytes_clk)
+  );
+
+  lal_clock_gate u_write_flags_gate (
+    .clk         (rxclk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_flags_clk)
+  );
+
+  write_load_exact : assert property (@(posedge rxclk) disable iff (!rx_rst_n) write_load == write);
+
   always_ff @(posedge rxclk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       read_pointer_q <= '0;
       write_pointer_q <= '0;
       write_enable_q <= 1'b0;
       write_address_q <= '0;
-      write_data_q <= '0;
       write_gray_q <= '0;
       overflow_q <= 1'b0;
     end else begin
@@ -91,12 +160,30 @@ module lal_writer
       write_enable_q <= write;
       if (write) begin
         write_address_q <= write_pointer_q[7:0];
-        write_data_q <= {head_parity, head};
         write_pointer_q <= write_pointer_q + 9'd1;
       end
       write_gray_q <= write_pointer_q ^ (write_pointer_q >> 1);
       overflow_q <= head_valid && full;
     end
   end
+
+  // SRAM write data
+  always_ff @(posedge write_bytes_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      write_bytes_q <= '0;
+    end else begin
+      write_bytes_q <= head[63:0];
+    end
+  end
+
+  always_ff @(posedge write_flags_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      write_flags_q <= '0;
+    end else begin
+      write_flags_q <= {head_parity, head[71:64]};
+    end
+  end
+
+  assign write_data_q = {write_flags_q, write_bytes_q};
 
 endmodule
