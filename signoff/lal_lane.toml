@@ -85,10 +85,17 @@ reason = "receive status flags and Gray-coded counts into clk_core"
 [[crossing]]
 scheme = "static"
 from = ["u_control.applied_*"]
-reason = "the applied configuration loads only while seq_rx_reset holds the receive side in reset and stays fixed from the release on"
+reason = "the applied configuration loads only while seq_rx_reset holds the receive side in reset and stays fixed from the release on; its rxclk copy rx_coding_q loads it while rx_up_q is low, last at the first edge out of reset, a full rxclk period after it settled, and is read by the path clock gates only together with rx_up_q"
 
 # power on the workload at sign-off's default corner and mode, from the clock gating plan
 # (specification, section Power); Release 2.0 gave 23.43 mW
 [[goal]]
 figure = "power_mw"
 max = 21.0
+
+# the writer's pending entry is on a clock gate that opens only when the pending flag will be set; with the flag
+# already set that needs an entry arriving in the cycle after two packed entries, which the packer cannot give
+[[coverage.exclude]]
+module = "lal_writer"
+text = ["end else if (pending_valid_q) begin"]
+reason = "the gated pending entry loads an arriving entry only while an entry is pending, that is in the cycle after the byte packer made two entries; the packer then holds at most 7 bytes and no align set follows at once, so no entry can arrive (by reasoning, no proof; Release 2.0 took this branch in every pending cycle and loaded an entry that nothing read)"
