@@ -169,3 +169,81 @@ model-check-bad:
 	rc=0; ( $(call simulate,$(MODEL_CHECK)/bad/files.f,lal_model_check,$(MODEL_CHECK)/bad/run.log,) ) > /dev/null || rc=$$?; \
 	last=$$(tail -n 1 $(MODEL_CHECK)/bad/run.log); echo "model check on the changed line model: exit $$rc, $$last"; \
 	case "$$last" in "MODEL CHECK FAIL"*) ;; *) exit 1 ;; esac
+
+# Lock-step bench: the sign-off bench drives tb/lal_lockstep.sv as lal_top, which runs the current RTL (prefix
+# now_) and the RTL of Release 2.0 (prefix r20_, from its commit) side by side and stops at the first edge where a
+# top output or a lane port differs. Every entry of lal_top's bench list runs with each seed. A run passes when
+# the bench passes and the lock-step finds no difference; the two verdicts are printed apart.
+LOCKSTEP ?= build/lockstep
+LOCKSTEP_RELEASE ?= 6174aae
+LOCKSTEP_SEEDS ?= 1 2 3
+LOCKSTEP_JOBS ?= 4
+LOCKSTEP_RUNS = $(call design_key,lal_top,["bench"]["plusargs"])
+LOCKSTEP_TESTS = $(patsubst +test=%,%,$(LOCKSTEP_RUNS))
+LOCKSTEP_FILES = $(abspath tb/lal_lockstep.sv $(call design_key,lal_top,["bench"]["files"])) $(BENCH_SRAM_MODELS) $(CELL_MODELS)
+
+# $(call lockstep_copy,DIR,PREFIX[,COMMIT]): the renamed RTL in DIR and its file list in DIR.list
+lockstep_copy = rm -rf $(1) && $(PYTHON) scripts/lockstep_copy.py $(if $(3),--commit $(3)) --prefix $(2) --out $(1) > $(1).list
+
+# $(call lockstep_verdict,LOG,LABEL): the lock-step verdict, then the bench's on the log without the lock-step lines
+define lockstep_verdict
+if grep -q '^LOCKSTEP DIFF' $(1); then lockstep="FAIL ($$(grep -m 1 '^LOCKSTEP DIFF' $(1) | cut -c 15-))"; \
+elif grep -q '^LOCKSTEP PASS' $(1); then lockstep="PASS ($$(grep -m 1 '^LOCKSTEP PASS' $(1) | cut -c 16-))"; \
+else lockstep="FAIL (no lock-step summary)"; fi; \
+grep -v '^LOCKSTEP' $(1) > $(1:.log=.bench); \
+bench=$$($(call bench_verdict,$(1:.log=.bench),bench)); \
+if grep -q '^LOCKSTEP DIFF' $(1); then bench="bench: stopped at the difference"; fi; \
+echo "$(2): lock-step $$lockstep; $$bench"
+endef
+
+$(LOCKSTEP)/files.f: FORCE
+	mkdir -p $(@D)
+	$(call lockstep_copy,$(LOCKSTEP)/release,r20_,$(LOCKSTEP_RELEASE))
+	$(call lockstep_copy,$(LOCKSTEP)/current,now_)
+	$(call sim_list,$@,$$(cat $(LOCKSTEP)/current.list $(LOCKSTEP)/release.list) $(LOCKSTEP_FILES),$(abspath tb),rtl)
+
+.PHONY: bench-lockstep bench-lockstep-bad
+bench-lockstep: $(LOCKSTEP)/files.f
+	test -z "$(filter-out +test=%,$(LOCKSTEP_RUNS))" || { echo "bench list entries other than +test=: $(filter-out +test=%,$(LOCKSTEP_RUNS))"; exit 1; }
+	rm -rf $(LOCKSTEP)/runs
+	mkdir -p $(LOCKSTEP)/runs
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(LOCKSTEP_JOBS) TOOL_THREADS=1 \
+	  $(foreach test,$(LOCKSTEP_TESTS),$(foreach seed,$(LOCKSTEP_SEEDS),$(LOCKSTEP)/runs/$(test)-$(seed).verdict)); \
+	echo "wall time $$(( $$(date +%s) - start )) s for the $(words $(LOCKSTEP_TESTS)) entries of the bench list with seeds $(LOCKSTEP_SEEDS), $(LOCKSTEP_JOBS) jobs of 1 thread"; \
+	verdicts=$$(cat $(LOCKSTEP)/runs/*.verdict); \
+	runs=$$(grep -c . <<< "$$verdicts" || true); \
+	same=$$(grep -c 'lock-step PASS' <<< "$$verdicts" || true); \
+	benches=$$(grep -c '; bench: PASS' <<< "$$verdicts" || true); \
+	passed=$$(grep -c 'lock-step PASS.*; bench: PASS' <<< "$$verdicts" || true); \
+	echo "lock-step: $$same of $$runs runs without a difference"; \
+	echo "bench: $$benches of $$runs runs pass"; \
+	echo "both: $$passed of $$runs runs pass"; \
+	grep -v 'lock-step PASS.*; bench: PASS' <<< "$$verdicts" | sed 's/^/failed: /' || true; \
+	test $$runs -eq $$(( $(words $(LOCKSTEP_TESTS)) * $(words $(LOCKSTEP_SEEDS)) )) && test $$passed -eq $$runs
+
+$(LOCKSTEP)/runs/%.verdict:
+	@test=$(firstword $(subst -, ,$*)); seed=$(lastword $(subst -, ,$*)); \
+	rc=0; ( $(call simulate,$(LOCKSTEP)/files.f,lal_tb,$(LOCKSTEP)/runs/$*.log,+test=$$test +seed=$$seed) ) > /dev/null || rc=$$?; \
+	$(call lockstep_verdict,$(LOCKSTEP)/runs/$*.log,$$test seed $$seed) | tee $@
+
+# A bad input: one sed edit of the renamed current RTL, run under one test. It passes only when the lock-step
+# reports a difference. The default holds the gate of a lane's applied configuration open.
+LOCKSTEP_BAD_FILE ?= rtl/lane/lal_lane_control.sv
+LOCKSTEP_BAD_EDIT ?= s/\.enable      (seq_rx_reset),/.enable      (1'b1),/
+LOCKSTEP_BAD_TEST ?= registers
+LOCKSTEP_BAD_SEED ?= 1
+
+bench-lockstep-bad: $(LOCKSTEP)/files.f
+	rm -rf $(LOCKSTEP)/bad
+	mkdir -p $(LOCKSTEP)/bad
+	$(call lockstep_copy,$(LOCKSTEP)/bad/current,now_)
+	sed -i -e "$(LOCKSTEP_BAD_EDIT)" $(LOCKSTEP)/bad/current/$(LOCKSTEP_BAD_FILE)
+	test "$$(diff $(LOCKSTEP)/current/$(LOCKSTEP_BAD_FILE) $(LOCKSTEP)/bad/current/$(LOCKSTEP_BAD_FILE) | grep -c '^>')" -eq 1
+	diff $(LOCKSTEP)/current/$(LOCKSTEP_BAD_FILE) $(LOCKSTEP)/bad/current/$(LOCKSTEP_BAD_FILE) || true
+	$(call sim_list,$(LOCKSTEP)/bad/files.f,$$(cat $(LOCKSTEP)/bad/current.list $(LOCKSTEP)/release.list) $(LOCKSTEP_FILES),$(abspath tb),rtl)
+	@test="$(LOCKSTEP_BAD_TEST)"; seed=$(LOCKSTEP_BAD_SEED); \
+	rc=0; ( $(call simulate,$(LOCKSTEP)/bad/files.f,lal_tb,$(LOCKSTEP)/bad/run.log,+test=$$test +seed=$$seed) ) > /dev/null || rc=$$?; \
+	label="$$test seed $$seed on the changed copy"; \
+	$(call lockstep_verdict,$(LOCKSTEP)/bad/run.log,$$label) | tee $(LOCKSTEP)/bad/verdict; \
+	grep -q 'lock-step FAIL (.* is .*, Release 2.0 has ' $(LOCKSTEP)/bad/verdict
