@@ -235,7 +235,8 @@ module lal_top #(
 
   final begin
     if (differences != 0) begin
-      $display("LOCKSTEP FAIL: %0d signals differ at the first differing edge", differences);
+      $display("LOCKSTEP FAIL: %0d %s at the first differing edge", differences,
+               differences == 1 ? "signal differs" : "signals differ");
     end else if (compared_core == 0 || compared_bus == 0) begin
       $display("LOCKSTEP FAIL: nothing compared (%0d clk_core and %0d hclk edges)", compared_core, compared_bus);
     end else begin
