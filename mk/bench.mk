@@ -173,7 +173,7 @@ model-check-bad:
 # Lock-step bench: the sign-off bench drives tb/lal_lockstep.sv as lal_top, which runs the current RTL (prefix
 # now_) and the RTL of Release 2.0 (prefix r20_, from its commit) side by side and stops at the first edge where a
 # top output or a lane port differs. Every entry of lal_top's bench list runs with each seed. A run passes when
-# the bench passes and the lock-step finds no difference; the two verdicts are printed apart.
+# the bench passes and the lock-step finds no difference, and the two verdicts are printed apart.
 LOCKSTEP ?= build/lockstep
 LOCKSTEP_RELEASE ?= 6174aae
 LOCKSTEP_SEEDS ?= 1 2 3

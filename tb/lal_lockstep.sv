@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// one compared signal: the values sampled ahead of the edge, X and Z compared as values
+// one compared signal, sampled ahead of the edge, with X and Z compared as values
 `define LOCKSTEP_CHECK(NAME, NOW, R20) \
   if ($sampled(NOW) !== $sampled(R20)) begin \
     differ(where, NAME, $bits(NOW), $sformatf("%h", $sampled(NOW)), $sformatf("%h", $sampled(R20))); \
