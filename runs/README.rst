@@ -444,6 +444,9 @@ result and is given only for reference.
    * - `power-breakdown-1 <power-breakdown-1.rst>`_
      - lane and top
      - measurement only: sign-off's power of the Release 2.0 layouts by unit (lane 23.428 mW, top's own cells 44.847 mW), the SRAMs from their Liberty (11.97 mW a lane against sign-off's 7.26 mW), and what clock gating can give
+   * - `lockstep-1 <lockstep-1.rst>`_
+     - RTL
+     - bench only: the RTL with the applied configuration's clock gate against Release 2.0 in lock-step under the top's twelve bench runs, seeds 1 to 3: no difference in 36 runs; backpressure,pacing seed 3 fails the bench in both copies (the listed read_latency miss); five bad inputs each stopped at their first difference
      -
      -
      -

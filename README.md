@@ -205,6 +205,7 @@ Other targets:
 | `make restart-netlist` | the four-state restart run on the final netlists, three seeds (also in `make signoff`) |
 | `make bench-latency` | throughput and read latency by length band, back-to-back packets, both codings (run read-latency-sweep-3); `BENCH_LATENCY_BANDS`, `BENCH_LATENCY_PLUSARGS` and `BENCH_LATENCY_MEASURE` give other bands, a dropping sink or lane skew |
 | `make bench-seeds`, `bench-join-phase`, `bench-trace` | tests over many seeds (restart, rejoin and join by default), the full join sweep, and a cycle-by-cycle trace of the read path (outside CI) |
+| `make bench-lockstep`, `bench-lockstep-bad` | the current RTL and Release 2.0 side by side under every run of the top's bench list with seeds 1 to 3, stopped at the first clock edge where a top output or a lane port differs (run lockstep-1, outside CI). A run passes when the bench passes and no difference is found. `bench-lockstep-bad` passes only when the lock-step reports a difference on a copy with one edit |
 | `scripts/rotator_mutants.sh`, `scripts/deskew_mutants.sh` | hand-made mutants of the rotator and the read skip, run through the bench on a scratch copy |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, constraints per mode and timing reports of both levels in `build/handoff` |
 | `make model` | runs the Murphi models of the reset handshake and the deskew pipeline (outside CI) |
