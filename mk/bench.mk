@@ -176,6 +176,8 @@ model-check-bad:
 # the bench passes and the lock-step finds no difference, and the two verdicts are printed apart.
 LOCKSTEP ?= build/lockstep
 LOCKSTEP_RELEASE ?= 6174aae
+# the current copy comes from the work tree, or from this commit when it is set
+LOCKSTEP_CURRENT ?=
 LOCKSTEP_SEEDS ?= 1 2 3
 LOCKSTEP_JOBS ?= 4
 LOCKSTEP_RUNS = $(call design_key,lal_top,["bench"]["plusargs"])
@@ -199,7 +201,7 @@ endef
 $(LOCKSTEP)/files.f: FORCE
 	mkdir -p $(@D)
 	$(call lockstep_copy,$(LOCKSTEP)/release,r20_,$(LOCKSTEP_RELEASE))
-	$(call lockstep_copy,$(LOCKSTEP)/current,now_)
+	$(call lockstep_copy,$(LOCKSTEP)/current,now_,$(LOCKSTEP_CURRENT))
 	$(call sim_list,$@,$$(cat $(LOCKSTEP)/current.list $(LOCKSTEP)/release.list) $(LOCKSTEP_FILES),$(abspath tb),rtl)
 
 .PHONY: bench-lockstep bench-lockstep-bad
@@ -237,7 +239,7 @@ LOCKSTEP_BAD_SEED ?= 1
 bench-lockstep-bad: $(LOCKSTEP)/files.f
 	rm -rf $(LOCKSTEP)/bad
 	mkdir -p $(LOCKSTEP)/bad
-	$(call lockstep_copy,$(LOCKSTEP)/bad/current,now_)
+	$(call lockstep_copy,$(LOCKSTEP)/bad/current,now_,$(LOCKSTEP_CURRENT))
 	sed -i -e "$(LOCKSTEP_BAD_EDIT)" $(LOCKSTEP)/bad/current/$(LOCKSTEP_BAD_FILE)
 	test "$$(diff $(LOCKSTEP)/current/$(LOCKSTEP_BAD_FILE) $(LOCKSTEP)/bad/current/$(LOCKSTEP_BAD_FILE) | grep -c '^>')" -eq 1
 	diff $(LOCKSTEP)/current/$(LOCKSTEP_BAD_FILE) $(LOCKSTEP)/bad/current/$(LOCKSTEP_BAD_FILE) || true
