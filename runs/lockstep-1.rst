@@ -72,10 +72,10 @@ Runs
 ----
 
 ``taskset -c 0-3 make bench-lockstep`` on commit 9283f9e, whose RTL, bench,
-probe and make files were those of the work tree. Every entry of the bench list ran with seeds 1 to 3, 36 runs in four
-jobs of one simulation thread and one build thread. The simulator still
-used about 2.7 cores for each run (274% on a rotator run), so the whole
-make was pinned to four cores.
+probe and make files were those of the work tree. Every entry of the bench
+list ran with seeds 1 to 3, 36 runs in four jobs of one simulation thread
+and one build thread. The simulator still used about 2.7 cores for each run
+(274% on a rotator run), so the whole make was pinned to four cores.
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +171,21 @@ same time and passes the other 35.
      - 1.50 s and 0.89 s
    * - ``backlog,linerate`` seed 1 on one core
      - 7.25 s and 3.59 s
+
+The lane's gated paths
+----------------------
+
+The lane's 8b/10b and 64b/66b paths and the writer's data registers were put
+on clock gates in later commits. ``LOCKSTEP_CURRENT`` takes the current copy
+from a commit instead of the work tree, so the same probe ran on commit
+123dc67 (``make bench-lockstep LOCKSTEP_CURRENT=123dc67``, pinned to four
+cores as above). The first attempt stopped at its 36th run, backlog,linerate
+seed 3, when the disk filled (``grep: write error: No space left on
+device``), and that run was repeated alone. All 36 runs show no difference,
+and the bench verdicts are those of the table above, with
+backpressure,pacing seed 3 failing on ``read_latency`` in both copies. The
+default bad input also stops registers seed 1 there, at the same edge and
+signal. No wall time is given for this set, because of the repeated run.
 
 Bad inputs
 ----------
