@@ -71,7 +71,7 @@ falling edge ahead of it now reports the difference first.
 Runs
 ----
 
-``taskset -c 0-3 make bench-lockstep`` on commit 9283f9e, whose RTL, bench,
+``taskset -c 0-3 make bench-lockstep`` on commit 30222ac, whose RTL, bench,
 probe and make files were those of the work tree. Every entry of the bench
 list ran with seeds 1 to 3, 36 runs in four jobs of one simulation thread
 and one build thread. The simulator still used about 2.7 cores for each run
@@ -137,7 +137,7 @@ Over the 36 runs, 3,644,182 ``clk_core`` edges (1,822,091 cycles),
 2,739,684 ``hclk`` edges and 10,129,814 ``rxclk`` edges were compared
 without a difference. The target's closing lines::
 
-   wall time 46 s for the 12 entries of the bench list with seeds 1 2 3, 4 jobs of 1 thread
+   wall time 54 s for the 12 entries of the bench list with seeds 1 2 3, 4 jobs of 1 thread
    lock-step: 36 of 36 runs without a difference
    bench: 35 of 36 runs pass
    both: 35 of 36 runs pass
@@ -162,7 +162,7 @@ same time and passes the other 35.
    * - Set (four cores)
      - Wall time
    * - ``make bench-lockstep``, 36 runs
-     - 46 s (51 and 52 s in two earlier runs of the same probe)
+     - 54 s (46 to 52 s in three earlier runs with the same verdicts)
    * - ``make bench-seeds``, the same 36 runs on the current RTL alone
      - 23 s
    * - ``rotator`` seed 1 on one core, lock-step and alone
