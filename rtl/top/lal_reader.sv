@@ -3,6 +3,7 @@ module lal_reader
 (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        rd_pop,
   output logic        pop_late_q,
   input  logic [79:0] rd_data,
@@ -72,15 +73,44 @@ module lal_reader
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        slot_q[i] <= '0;
-      end
     end else if (!active) begin
       count_q <= '0;
     end else begin
       count_q <= count_q + {2'd0, push} - {2'd0, head_pop};
-      for (int i = 0; i < DEPTH; i++) begin
-        slot_q[i] <= head_pop ? shifted[i] : kept[i];
+    end
+  end
+
+  // slot clocks. A slot changes when an arriving entry lands in it or on a pop, which shifts it down.
+  // The last slot has no slot above it, so only an arriving entry changes it.
+  logic [DEPTH-1:0] slot_load;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      slot_load[i] = active && ((push && count_q == 3'(i)) || head_pop);
+    end
+    slot_load[DEPTH-1] = push && count_q - {2'd0, head_pop} == 3'(DEPTH - 1);
+  end
+
+  // two gates a slot, each with half of its bits
+  localparam int HALF = 36;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic slot_clk;
+
+      lal_clock_gate u_slot_gate (
+        .clk         (clk_core),
+        .enable      (slot_load[i]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_q[i][HALF * half +: HALF] <= '0;
+        end else begin
+          slot_q[i][HALF * half +: HALF] <= head_pop ? shifted[i][HALF * half +: HALF] : kept[i][HALF * half +: HALF];
+        end
       end
     end
   end

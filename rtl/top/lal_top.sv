@@ -385,6 +385,7 @@ module lal_top #(
   lal_reader u_reader0 (
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .rd_pop          (rd_pop[0]),
     .pop_late_q      (rd_pop_late[0]),
     .rd_data         (rd_data[79:0]),
@@ -416,6 +417,7 @@ module lal_top #(
   lal_reader u_reader1 (
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .rd_pop          (rd_pop[1]),
     .pop_late_q      (rd_pop_late[1]),
     .rd_data         (rd_data[159:80]),
@@ -447,6 +449,7 @@ module lal_top #(
   lal_reader u_reader2 (
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .rd_pop          (rd_pop[2]),
     .pop_late_q      (rd_pop_late[2]),
     .rd_data         (rd_data[239:160]),
@@ -478,6 +481,7 @@ module lal_top #(
   lal_reader u_reader3 (
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .rd_pop          (rd_pop[3]),
     .pop_late_q      (rd_pop_late[3]),
     .rd_data         (rd_data[319:240]),
