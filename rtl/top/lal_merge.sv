@@ -3,6 +3,7 @@ module lal_merge
 (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [255:0] head_data,
   input  logic [31:0]  head_ctrl,
   input  logic [3:0]   group_mask,
@@ -128,29 +129,88 @@ module lal_merge
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      last_q <= LAST_OTHER;
       merge_valid <= 1'b0;
-      merge_data <= '0;
-      merge_present <= '0;
-      merge_is_data <= '0;
-      merge_close <= '0;
-      merge_start <= '0;
-      merge_before_ctrl <= '0;
       ev_framing_error <= 1'b0;
     end else begin
       merge_valid <= group_pop || (merge_valid && !merge_ready);
       ev_framing_error <= group_pop && |faults;
-      if (group_pop) begin
-        last_q <= last_type;
-        for (int j = 0; j < 32; j++) begin
-          merge_data[8 * j +: 8] <= byte_value[j];
+    end
+  end
+
+  // merge register, clocked only on a group pop
+  for (genvar slice = 0; slice < 4; slice++) begin : g_data
+    logic data_clk;
+
+    lal_clock_gate u_data_gate (
+      .clk         (clk_core),
+      .enable      (group_pop),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        merge_data[64 * slice +: 64] <= '0;
+      end else begin
+        for (int j = 0; j < 8; j++) begin
+          merge_data[64 * slice + 8 * j +: 8] <= byte_value[8 * slice + j];
         end
-        merge_present <= present;
-        merge_is_data <= is_data;
-        merge_close <= closes;
-        merge_start <= opens;
-        merge_before_ctrl <= ~ctrl_seen;
       end
+    end
+  end
+
+  logic byte_clk;
+  logic frame_clk;
+  logic control_clk;
+
+  lal_clock_gate u_byte_gate (
+    .clk         (clk_core),
+    .enable      (group_pop),
+    .test_enable (scan_en),
+    .gated_clk   (byte_clk)
+  );
+
+  lal_clock_gate u_frame_gate (
+    .clk         (clk_core),
+    .enable      (group_pop),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  lal_clock_gate u_control_gate (
+    .clk         (clk_core),
+    .enable      (group_pop),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge byte_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_present <= '0;
+      merge_is_data <= '0;
+    end else begin
+      merge_present <= present;
+      merge_is_data <= is_data;
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_close <= '0;
+      merge_start <= '0;
+    end else begin
+      merge_close <= closes;
+      merge_start <= opens;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_before_ctrl <= '0;
+      last_q <= LAST_OTHER;
+    end else begin
+      merge_before_ctrl <= ~ctrl_seen;
+      last_q <= last_type;
     end
   end
 

@@ -553,6 +553,7 @@ module lal_top #(
   lal_merge u_merge (
     .clk_core          (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .head_data         (head_data),
     .head_ctrl         (head_ctrl),
     .group_mask        (pop_mask),
