@@ -3,6 +3,7 @@ module lal_rotator #(
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         merge_valid,
   input  logic [255:0] merge_data,
   input  logic [31:0]  merge_present,
@@ -240,11 +241,6 @@ module lal_rotator #(
       start_mask_q <= '1;
       base_mask_q <= '1;
       live_q <= '1;
-      prev_data_q <= '0;
-      prev_is_data_q <= '0;
-      prev_ctrl_q <= '0;
-      prev_close_q <= '0;
-      prev_start_q <= '0;
     end else if (step) begin
       busy_q <= next_busy;
       if (opens) begin
@@ -259,13 +255,63 @@ module lal_rotator #(
         first_q <= first_q && !emit;
         live_q <= '1;
       end
-      if (merge_take) begin
-        prev_data_q <= merge_data;
-        prev_is_data_q <= merge_is_data;
-        prev_ctrl_q <= merge_ctrl;
-        prev_close_q <= merge_close;
-        prev_start_q <= merge_start;
+    end
+  end
+
+  // previous beat, clocked only when the step takes the merge register (every such step is a step)
+  for (genvar slice = 0; slice < 4; slice++) begin : g_prev
+    logic prev_clk;
+
+    lal_clock_gate u_prev_gate (
+      .clk         (clk_core),
+      .enable      (merge_take),
+      .test_enable (scan_en),
+      .gated_clk   (prev_clk)
+    );
+
+    always_ff @(posedge prev_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prev_data_q[64 * slice +: 64] <= '0;
+      end else begin
+        prev_data_q[64 * slice +: 64] <= merge_data[64 * slice +: 64];
       end
+    end
+  end
+
+  logic prev_kind_clk;
+  logic prev_frame_clk;
+
+  lal_clock_gate u_prev_kind_gate (
+    .clk         (clk_core),
+    .enable      (merge_take),
+    .test_enable (scan_en),
+    .gated_clk   (prev_kind_clk)
+  );
+
+  lal_clock_gate u_prev_frame_gate (
+    .clk         (clk_core),
+    .enable      (merge_take),
+    .test_enable (scan_en),
+    .gated_clk   (prev_frame_clk)
+  );
+
+  always_ff @(posedge prev_kind_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_is_data_q <= '0;
+      prev_ctrl_q <= '0;
+    end else begin
+      prev_is_data_q <= merge_is_data;
+      prev_ctrl_q <= merge_ctrl;
+    end
+  end
+
+  always_ff @(posedge prev_frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_close_q <= '0;
+      prev_start_q <= '0;
+    end else begin
+      prev_close_q <= merge_close;
+      prev_start_q <= merge_start;
     end
   end
 
@@ -286,23 +332,57 @@ module lal_rotator #(
   end
 
   // rotator register
+  logic window_load;
+
+  assign window_load = (!window_valid || window_ready) && step && emit;
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
-      window_data <= '0;
+    end else if (!window_valid || window_ready) begin
+      window_valid <= step && emit;
+    end
+  end
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_window
+    logic window_clk;
+
+    lal_clock_gate u_window_gate (
+      .clk         (clk_core),
+      .enable      (window_load),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_data[64 * slice +: 64] <= '0;
+      end else begin
+        window_data[64 * slice +: 64] <= shifted_data[64 * slice +: 64];
+      end
+    end
+  end
+
+  logic window_flag_clk;
+
+  lal_clock_gate u_window_flag_gate (
+    .clk         (clk_core),
+    .enable      (window_load),
+    .test_enable (scan_en),
+    .gated_clk   (window_flag_clk)
+  );
+
+  always_ff @(posedge window_flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_be <= '0;
       window_sop <= 1'b0;
       window_eop <= 1'b0;
       window_pending <= 1'b0;
-    end else if (!window_valid || window_ready) begin
-      window_valid <= step && emit;
-      if (step && emit) begin
-        window_data <= shifted_data[255:0];
-        window_be <= shifted_be[31:0] & landing_mask;
-        window_sop <= first_q;
-        window_eop <= emit_eop;
-        window_pending <= emit_pending;
-      end
+    end else begin
+      window_be <= shifted_be[31:0] & landing_mask;
+      window_sop <= first_q;
+      window_eop <= emit_eop;
+      window_pending <= emit_pending;
     end
   end
 

@@ -579,6 +579,7 @@ module lal_top #(
   ) u_rotator (
     .clk_core          (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .merge_valid       (merge_valid),
     .merge_data        (merge_data),
     .merge_present     (merge_present),
