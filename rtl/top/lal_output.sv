@@ -1,6 +1,7 @@
 module lal_output (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         window_valid,
   input  logic [255:0] window_data,
   input  logic [31:0]  window_be,
@@ -72,20 +73,8 @@ module lal_output (
     if (!rst_n) begin
       pkt_valid <= 1'b0;
       main_parked_q <= 1'b0;
-      pkt_data <= '0;
-      pkt_be <= '0;
-      pkt_sop <= 1'b0;
       pkt_eop <= 1'b0;
     end else begin
-      if (load_skid) begin
-        pkt_data <= skid_data_q;
-        pkt_be <= skid_be_q;
-        pkt_sop <= skid_sop_q;
-      end else if (load_window) begin
-        pkt_data <= window_data;
-        pkt_be <= window_be;
-        pkt_sop <= window_sop;
-      end
       if (load_skid || load_window || !main_free) begin
         pkt_valid <= !(source_pending && !release_now);
         main_parked_q <= source_pending && !release_now;
@@ -97,20 +86,102 @@ module lal_output (
     end
   end
 
+  // main register data. Its gate opens whenever a skid entry or a window is there, which holds both load
+  // conditions, and the load choice stays at the flops so that pkt_ready never reaches a gate.
+  logic main_load;
+
+  assign main_load = skid_valid_q || window_valid;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_main
+    logic main_clk;
+
+    lal_clock_gate u_main_gate (
+      .clk         (clk_core),
+      .enable      (main_load),
+      .test_enable (scan_en),
+      .gated_clk   (main_clk)
+    );
+
+    always_ff @(posedge main_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pkt_data[64 * slice +: 64] <= '0;
+      end else if (load_skid) begin
+        pkt_data[64 * slice +: 64] <= skid_data_q[64 * slice +: 64];
+      end else if (load_window) begin
+        pkt_data[64 * slice +: 64] <= window_data[64 * slice +: 64];
+      end
+    end
+  end
+
+  logic main_flag_clk;
+
+  lal_clock_gate u_main_flag_gate (
+    .clk         (clk_core),
+    .enable      (main_load),
+    .test_enable (scan_en),
+    .gated_clk   (main_flag_clk)
+  );
+
+  always_ff @(posedge main_flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pkt_be <= '0;
+      pkt_sop <= 1'b0;
+    end else if (load_skid) begin
+      pkt_be <= skid_be_q;
+      pkt_sop <= skid_sop_q;
+    end else if (load_window) begin
+      pkt_be <= window_be;
+      pkt_sop <= window_sop;
+    end
+  end
+
+  // skid data, clocked only on a take
+  for (genvar slice = 0; slice < 4; slice++) begin : g_skid
+    logic skid_clk;
+
+    lal_clock_gate u_skid_gate (
+      .clk         (clk_core),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        skid_data_q[64 * slice +: 64] <= '0;
+      end else begin
+        skid_data_q[64 * slice +: 64] <= window_data[64 * slice +: 64];
+      end
+    end
+  end
+
+  logic skid_flag_clk;
+
+  lal_clock_gate u_skid_flag_gate (
+    .clk         (clk_core),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (skid_flag_clk)
+  );
+
+  always_ff @(posedge skid_flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_be_q <= '0;
+      skid_sop_q <= 1'b0;
+    end else begin
+      skid_be_q <= window_be;
+      skid_sop_q <= window_sop;
+    end
+  end
+
   // the skid entry copies every window it could have to hold, so that pkt_ready reaches only its valid flag
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid_q <= 1'b0;
       skid_pending_q <= 1'b0;
-      skid_data_q <= '0;
-      skid_be_q <= '0;
-      skid_sop_q <= 1'b0;
       skid_eop_q <= 1'b0;
     end else begin
       if (take) begin
-        skid_data_q <= window_data;
-        skid_be_q <= window_be;
-        skid_sop_q <= window_sop;
         skid_pending_q <= window_pending && !release_now;
         skid_eop_q <= window_eop || (window_pending && release_now && release_eop);
       end else if (skid_valid_q && skid_pending_q && release_now) begin

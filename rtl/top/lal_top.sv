@@ -607,6 +607,7 @@ module lal_top #(
   lal_output u_output (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .window_valid   (window_valid),
     .window_data    (window_data),
     .window_be      (window_be),
