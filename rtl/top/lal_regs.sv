@@ -19,6 +19,7 @@ module lal_regs #(
   input  logic         clk_core,
   input  logic         core_rst_n,
   input  logic         rst_n,
+  input  logic         scan_en,
   output logic [3:0]   cfg_enable,
   output logic [3:0]   cfg_coding,
   output logic [3:0]   cfg_protocol,
@@ -213,8 +214,6 @@ module lal_regs #(
       phase_q <= PHASE_IDLE;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
-      address_q <= '0;
-      write_q <= 1'b0;
       local_write_q <= 1'b0;
       local_read_q <= 1'b0;
       confirm_q <= '0;
@@ -225,16 +224,33 @@ module lal_regs #(
       if (phase_open) begin
         local_write_q <= transfer && transfer_legal && !transfer_core && hwrite;
         local_read_q <= transfer && transfer_legal && !transfer_core && !hwrite;
-        if (transfer) begin
-          address_q <= haddr[11:2];
-          write_q <= hwrite;
-        end
       end
       if (phase_q == PHASE_CONFIRM) begin
         confirm_q <= confirm_q + 2'd1;
       end else begin
         confirm_q <= '0;
       end
+    end
+  end
+
+  // address phase registers. The transfer comes from the bus inputs, so the gate opens on the open
+  // phase alone and the transfer still chooses the load at the flops.
+  logic address_clk;
+
+  lal_clock_gate u_address_gate (
+    .clk         (hclk),
+    .enable      (phase_open),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      address_q <= '0;
+      write_q <= 1'b0;
+    end else if (transfer) begin
+      address_q <= haddr[11:2];
+      write_q <= hwrite;
     end
   end
 
@@ -258,18 +274,47 @@ module lal_regs #(
   always_ff @(posedge hclk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
       access_request_q <= 1'b0;
+    end else if (start_access) begin
+      access_request_q <= 1'b1;
+    end else if (phase_q == PHASE_REQUEST && phase_next != PHASE_REQUEST) begin
+      access_request_q <= 1'b0;
+    end
+  end
+
+  // the start of an access also reads the write data (a command of 0), so its gate opens for the
+  // whole start phase and the start still chooses the load at the flops
+  logic operation_clk;
+
+  lal_clock_gate u_operation_gate (
+    .clk         (hclk),
+    .enable      (phase_q == PHASE_START),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
       access_operation_q <= '0;
+    end else if (start_access) begin
+      access_operation_q <= {write_q, core_word, registered_lane};
+    end
+  end
+
+  // read data
+  logic read_data_clk;
+
+  lal_clock_gate u_read_data_gate (
+    .clk         (hclk),
+    .enable      (take_snapshot),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
       read_data_q <= '0;
     end else begin
-      if (start_access) begin
-        access_request_q <= 1'b1;
-        access_operation_q <= {write_q, core_word, registered_lane};
-      end else if (phase_q == PHASE_REQUEST && phase_next != PHASE_REQUEST) begin
-        access_request_q <= 1'b0;
-      end
-      if (take_snapshot) begin
-        read_data_q <= snapshot;
-      end
+      read_data_q <= snapshot;
     end
   end
 
@@ -280,25 +325,52 @@ module lal_regs #(
   logic [13:0] irq_clear;
   logic [13:0] irq_set;
   logic write_config;
+  logic write_irq_enable;
+  logic config_clk;
+  logic irq_enable_clk;
 
   assign write_config = local_write_q && registered_lane_space && registered_word == WORD_LANE_CFG;
+  assign write_irq_enable = local_write_q && registered_global && registered_word == WORD_IRQ_ENABLE;
   assign irq_clear = (local_write_q && registered_global && registered_word == WORD_IRQ_STATUS) ? hwdata[13:0] : 14'd0;
 
   always_ff @(posedge hclk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
-      lane_config_q <= '0;
-      irq_enable_q <= '0;
       irq_status_q <= '0;
       irq <= 1'b0;
     end else begin
-      if (write_config) begin
-        lane_config_q[5*registered_lane +: 5] <= {hwdata[5:4], hwdata[2:0]};
-      end
-      if (local_write_q && registered_global && registered_word == WORD_IRQ_ENABLE) begin
-        irq_enable_q <= hwdata[13:0];
-      end
       irq_status_q <= (irq_status_q & ~irq_clear) | irq_set;
       irq <= (irq_status_q & irq_enable_q) != '0;
+    end
+  end
+
+  // one gate for the four lanes' configuration, with the lane chosen at the flops
+  lal_clock_gate u_config_gate (
+    .clk         (hclk),
+    .enable      (write_config),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      lane_config_q <= '0;
+    end else begin
+      lane_config_q[5*registered_lane +: 5] <= {hwdata[5:4], hwdata[2:0]};
+    end
+  end
+
+  lal_clock_gate u_irq_enable_gate (
+    .clk         (hclk),
+    .enable      (write_irq_enable),
+    .test_enable (scan_en),
+    .gated_clk   (irq_enable_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      irq_enable_q <= '0;
+    end else begin
+      irq_enable_q <= hwdata[13:0];
     end
   end
 
@@ -346,15 +418,30 @@ module lal_regs #(
     if (!bus_rst_n) begin
       config_dirty_q <= 1'b1;
       config_request_q <= 1'b0;
-      config_transfer_q <= '0;
     end else begin
       config_dirty_q <= (config_dirty_q && !config_load) || write_config || !core_up;
       if (config_load) begin
         config_request_q <= 1'b1;
-        config_transfer_q <= lane_config_q;
       end else if (config_acknowledge_sync) begin
         config_request_q <= 1'b0;
       end
+    end
+  end
+
+  logic config_transfer_clk;
+
+  lal_clock_gate u_config_transfer_gate (
+    .clk         (hclk),
+    .enable      (config_load),
+    .test_enable (scan_en),
+    .gated_clk   (config_transfer_clk)
+  );
+
+  always_ff @(posedge config_transfer_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      config_transfer_q <= '0;
+    end else begin
+      config_transfer_q <= lane_config_q;
     end
   end
 
@@ -385,6 +472,7 @@ module lal_regs #(
   lal_regs_core u_core (
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
     .access_request(access_request_q),
     .access_operation(access_operation_q),
     .access_acknowledge(access_acknowledge),

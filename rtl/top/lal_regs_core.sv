@@ -1,6 +1,7 @@
 module lal_regs_core (
   input  logic         clk_core,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // register access from the bus side
   input  logic         access_request,
@@ -74,13 +75,26 @@ module lal_regs_core (
     if (!core_rst_n) begin
       access_seen_q <= 1'b0;
       access_act_q <= 1'b0;
-      operation_q <= '0;
     end else begin
       access_seen_q <= access_request_sync;
       access_act_q <= access_start;
-      if (access_start) begin
-        operation_q <= access_operation;
-      end
+    end
+  end
+
+  logic operation_clk;
+
+  lal_clock_gate u_operation_gate (
+    .clk         (clk_core),
+    .enable      (access_start),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      operation_q <= '0;
+    end else begin
+      operation_q <= access_operation;
     end
   end
 
@@ -252,10 +266,19 @@ module lal_regs_core (
     endcase
   end
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  logic snapshot_clk;
+
+  lal_clock_gate u_snapshot_gate (
+    .clk         (clk_core),
+    .enable      (access_act_q && !operation_write),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       snapshot <= '0;
-    end else if (access_act_q && !operation_write) begin
+    end else begin
       snapshot <= read_word;
     end
   end
@@ -271,15 +294,28 @@ module lal_regs_core (
     .q(config_request_sync)
   );
 
+  logic config_clk;
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       config_acknowledge <= 1'b0;
-      config_q <= '0;
     end else begin
       config_acknowledge <= config_request_sync;
-      if (config_request_sync && !config_acknowledge) begin
-        config_q <= config_transfer;
-      end
+    end
+  end
+
+  lal_clock_gate u_config_gate (
+    .clk         (clk_core),
+    .enable      (config_request_sync && !config_acknowledge),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      config_q <= '0;
+    end else begin
+      config_q <= config_transfer;
     end
   end
 
@@ -311,12 +347,10 @@ module lal_regs_core (
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       event_pending_q <= '0;
-      event_transfer <= '0;
       event_request <= 1'b0;
     end else begin
       if (event_load) begin
         event_pending_q <= event_pulses;
-        event_transfer <= event_pending_q;
         event_request <= 1'b1;
       end else begin
         event_pending_q <= event_pending_q | event_pulses;
@@ -324,6 +358,23 @@ module lal_regs_core (
           event_request <= 1'b0;
         end
       end
+    end
+  end
+
+  logic event_clk;
+
+  lal_clock_gate u_event_gate (
+    .clk         (clk_core),
+    .enable      (event_load),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_transfer <= '0;
+    end else begin
+      event_transfer <= event_pending_q;
     end
   end
 

@@ -354,6 +354,7 @@ module lal_top #(
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .cfg_enable       (cfg_enable),
     .cfg_coding       (cfg_coding),
     .cfg_protocol     (cfg_protocol),
