@@ -50,6 +50,11 @@ check_layout_log = ! grep -H -E '^\[WARNING STA-[0-9]+\] .*(not found\.|does not
 # with several clocks (so no check of glitches or crossings) and scan held off
 prove_placed = EQUIV_LIBS="$(SLOW_LIBS)" $(TOOLS_DIR)/prove_placed.sh $(1) $(3) "$(2)" "$(4)"
 
+# $(call prove_unit,UNIT,SYNTH_DIR,BASE,RTL,CLOCKS): a unit's netlist against
+# the same files at commit BASE, with scan held off and clock gates taken as
+# enables; with several clocks, no check of glitches or crossings
+prove_unit = EQUIV_LIBS="$(SLOW_LIBS)" $(TOOLS_DIR)/prove_unit.sh $(1) $(2) $(3) "$(4)" "$(5)"
+
 # $(call sim_list,LIST,FILES,INCLUDE_DIRS,KIND): file list of the simulator;
 # KIND netlist runs the cell models without their specify blocks, and the
 # SRAM models are always taken in their functional form
