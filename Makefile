@@ -262,3 +262,4 @@ utilisation:
 	  --lane-lef $(UTILISATION_LANE_LEF) | tee $(LAYOUT_CHECKS)/utilisation.txt
 
 include mk/reports.mk
+include mk/units.mk
