@@ -207,7 +207,9 @@ module lal_regs #(
   end
 
   assign start_access = phase_q == PHASE_START && phase_next == PHASE_REQUEST;
-  assign take_snapshot = phase_q == PHASE_REQUEST && phase_next == PHASE_CONFIRM;
+  // the same condition as the step from request to confirm, formed from flops alone because it opens a
+  // clock gate, which no bus input may reach
+  assign take_snapshot = phase_q == PHASE_REQUEST && core_up && access_acknowledge_sync;
 
   always_ff @(posedge hclk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
