@@ -20,11 +20,11 @@ SKIPPED_PINS = ("SCD", "SCE", "RESET_B", "SET_B")
 # stage table rows by the names the RTL gives their registers; E5 is found from the bus ports
 STAGES = (
     ("E1", re.compile(r"^u_lane\d/u_read_port\.rd_data\[")),
-    ("E2", re.compile(r"^u_reader\d\.slot_q\[0\]\[")),
+    ("E2", re.compile(r"^u_reader\d\.g_slot\[0\]\.g_half\[\d\]\.slot_half_q\[")),
     ("E3", re.compile(r"^u_merge\.merge_")),
     ("E4", re.compile(r"^u_rotator\.window_")),
 )
-WAITING = re.compile(r"^u_reader\d\.slot_q\[[1-9]\]\[|^u_output\.skid_")
+WAITING = re.compile(r"^u_reader\d\.g_slot\[[1-9]\]\.g_half\[\d\]\.slot_half_q\[|^u_output\.skid_")
 RANK = {"E1": 1, "E2": 2, "E3": 3, "E4": 4, "E5": 5}
 BOUND = 6
 ALLOWED = {

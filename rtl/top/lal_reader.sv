@@ -96,7 +96,8 @@ module lal_reader
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     for (genvar half = 0; half < 2; half++) begin : g_half
-      logic slot_clk;
+      logic            slot_clk;
+      logic [HALF-1:0] slot_half_q;
 
       lal_clock_gate u_slot_gate (
         .clk         (clk_core),
@@ -107,11 +108,13 @@ module lal_reader
 
       always_ff @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
-          slot_q[i][HALF * half +: HALF] <= '0;
+          slot_half_q <= '0;
         end else begin
-          slot_q[i][HALF * half +: HALF] <= head_pop ? shifted[i][HALF * half +: HALF] : kept[i][HALF * half +: HALF];
+          slot_half_q <= head_pop ? shifted[i][HALF * half +: HALF] : kept[i][HALF * half +: HALF];
         end
       end
+
+      assign slot_q[i][HALF * half +: HALF] = slot_half_q;
     end
   end
 
