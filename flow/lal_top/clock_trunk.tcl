@@ -111,6 +111,42 @@ foreach pin $sinks {
   $pin connect $net
 }
 
+# Clock gates hang one level above the taps. The tree builder would clock a gate like a register below its
+# tap and then add the gate and its own tree on top, about 1.1 ns late, so each group of up to eight gates
+# gets a feed buffer from the net ahead of the tap's last leg buffer, placed among its gates.
+set gate_feeds {}
+dict for {lane tap_net} $tap_nets {
+  set gates {}
+  foreach pin [$tap_net getITerms] {
+    if {[[[$pin getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend gates [list $pin {*}[point $pin]]
+    }
+  }
+  if {[llength $gates] == 0} {
+    continue
+  }
+  set upstream ""
+  foreach pin [$tap_net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set upstream [[[$pin getInst] findITerm A] getNet]
+    }
+  }
+  set gates [lsort -real -index 1 $gates]
+  for {set first 0} {$first < [llength $gates]} {incr first 8} {
+    set group [lrange $gates $first [expr {$first + 7}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex $gate 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex $gate 2}]] / [llength $group]}]
+    set feed [trunk_buffer clk_core_gate_feed_${lane}_[expr {$first / 8}] $upstream $x $y]
+    foreach gate $group {
+      set pin [lindex $gate 0]
+      $pin disconnect
+      $pin connect $feed
+    }
+    lappend gate_feeds $feed
+  }
+}
+utl::info FLW 913 "clock gate feeds: [llength $gate_feeds]"
+
 set ::clock_tap_nets [dict values $tap_nets]
 foreach net $::clock_tap_nets {
   utl::info FLW 911 "[$net getName]: [expr {[llength [$net getITerms]] - 1}] sinks"

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $::env(LAL_TOP_FLOW)/test_ports.tcl
+source $::env(LAL_TOP_FLOW)/gate_balance.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -67,7 +67,7 @@ $(TOP)/place/timing.txt: $(call content,$(TOP_RESULTS)/3_place.odb flow/lal_top/
 	cat $@
 
 # clock tree, routing and the final views of the top, which make signoff builds
-TOP_CTS_FILES := flow/lal_top/config.mk flow/lal_top/clock_tree.tcl flow/lal_top/clock_trunk.tcl flow/lal_top/cts.tcl
+TOP_CTS_FILES := flow/lal_top/config.mk flow/lal_top/clock_tree.tcl flow/lal_top/clock_trunk.tcl flow/lal_top/cts.tcl flow/lal_top/gate_balance.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(call content,$(TOP_RESULTS)/3_place.odb $(TOP_CTS_FILES))
 	$(call layout,lal_top,do-cts)
