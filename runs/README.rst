@@ -444,6 +444,12 @@ result and is given only for reference.
    * - `power-breakdown-1 <power-breakdown-1.rst>`_
      - lane and top
      - measurement only: sign-off's power of the Release 2.0 layouts by unit (lane 23.428 mW, top's own cells 44.847 mW), the SRAMs from their Liberty (11.97 mW a lane against sign-off's 7.26 mW), and what clock gating can give
+     -
+     -
+     -
+     -
+     -
+     -
    * - `lockstep-1 <lockstep-1.rst>`_
      - RTL
      - bench only: the RTL with the applied configuration's clock gate against Release 2.0 in lock-step under the top's twelve bench runs, seeds 1 to 3: no difference in 36 runs; backpressure,pacing seed 3 fails the bench in both copies (the listed read_latency miss); five bad inputs each stopped at their first difference
@@ -453,6 +459,15 @@ result and is given only for reference.
      -
      -
      -
+   * - `top-gating-1 <top-gating-1.rst>`_
+     - top
+     - routed, three runs of the clock tree step with the gates: gates as tap registers (port-register skew 0.662 ns, fails), feeds one level above the taps (skew 0.971 ns, fails), feeds and balancing (skew 0.280 ns, flat 0.334 ns)
+     - +0.568 (third run)
+     - 0
+     - +0.056 (fast)
+     - not read
+     - not run
+     - as placed
 
 Cell counts
 -----------
