@@ -187,6 +187,24 @@ backpressure,pacing seed 3 failing on ``read_latency`` in both copies. The
 default bad input also stops registers seed 1 there, at the same edge and
 signal. No wall time is given for this set, because of the repeated run.
 
+The whole gated RTL
+-------------------
+
+The same target on commit 13c7086, whose RTL is that of the release run
+make-signoff-7 (the lane's 23 gates, the top's 70, the readers' half slots
+as registers of their own), run pinned to three cores:
+
+::
+
+   lock-step: 36 of 36 runs without a difference
+   bench: 35 of 36 runs pass
+   failed: backpressure,pacing seed 3: lock-step PASS (no difference at 76470 clk_core,
+   57490 hclk and 294448 rxclk edges); bench: FAIL (... lal_output.sv:239: [ProcAssertFail] ...)
+
+Every run compared the same number of edges as on Release 2.0 alone, and
+the one bench failure is the listed ``read_latency`` miss, at the same
+instant in both copies.
+
 Bad inputs
 ----------
 
