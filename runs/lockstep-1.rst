@@ -201,9 +201,8 @@ as registers of their own), run pinned to three cores:
    failed: backpressure,pacing seed 3: lock-step PASS (no difference at 76470 clk_core,
    57490 hclk and 294448 rxclk edges); bench: FAIL (... lal_output.sv:239: [ProcAssertFail] ...)
 
-Every run compared the same number of edges as on Release 2.0 alone, and
-the one bench failure is the listed ``read_latency`` miss, at the same
-instant in both copies.
+The one bench failure is the listed ``read_latency`` miss, which fires in
+both copies at the same instant.
 
 Bad inputs
 ----------
