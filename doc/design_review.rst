@@ -576,7 +576,7 @@ closed.
      - lock-step bench against Release 2.0 under every sign-off test, and the
        equivalence proof of the rotator's netlist against its Release 2.0
        RTL
-     - fixed in plan
+     - fixed in RTL: lock-step 36 of 36 without a difference (run lockstep-1), the rotator proved equal to its Release 2.0 RTL (make prove-units)
    * - R30
      - high
      - The Units and pipeline table said the ordered-set detector maps both
@@ -587,7 +587,7 @@ closed.
        output of the two paths (entries, errors, aligned status) is selected
        by the applied coding.
      - workload and codings runs of the sign-off bench, lock-step bench
-     - fixed in plan
+     - fixed in plan: the workload and codings runs pass at both levels (run make-signoff-7)
    * - R31
      - medium
      - The applied coding and the fall of ``seq_rx_reset`` leave the same
@@ -604,7 +604,7 @@ closed.
        ``rx_coding_q`` as the only flop without a reset.
      - RTL assertion over the restart, codings and rejoin runs; lock-step
        bench
-     - fixed in plan
+     - fixed in RTL (commit a6075dd); the race itself cannot arise in zero-delay simulation, listed as bench-coding-race
    * - R32
      - medium
      - A gate is clocked ahead of its flops by its own delay and the tree
@@ -617,7 +617,7 @@ closed.
        enable slack at every gate is read after the clock tree.
      - gating slack in sign-off at both corners; the clock tree records of
        the layout runs
-     - fixed in plan
+     - fixed in RTL and flow: gating slack in run make-signoff-7, gate feeds and balancing in run top-gating-1
    * - R33
      - medium
      - The main register's enable held ``pkt_ready``, which would then reach
@@ -630,7 +630,7 @@ closed.
        flops.
      - sign-off's port budgets and port-register clock checks; lock-step
        bench
-     - fixed in plan
+     - fixed in RTL (commit b864d2b); sign-off's port budgets and clocks checks pass (run make-signoff-7)
    * - R34
      - medium
      - One enable for a reader's four slots would load slots 0, 1 and 3 when
@@ -641,7 +641,7 @@ closed.
        its shift-or-keep selection.
      - backlog and backpressure runs, lock-step bench, equivalence proof of
        the reader
-     - fixed in plan
+     - fixed in RTL (commit 29fd6f4); the reader proved equal to its Release 2.0 RTL
    * - R35
      - medium
      - The plan claimed that every register holds its Release 2.0 value, but
@@ -653,7 +653,7 @@ closed.
        each lane's read port in every cycle, and each gated top unit's
        netlist is proved equal to its Release 2.0 RTL.
      - make bench-lockstep; the unit proofs
-     - fixed in plan
+     - done: run lockstep-1 and make prove-units (five units, each EQUIVALENT)
    * - R36
      - low
      - The register block's clk_core counters (about 272 flops, 2.0 mW) stay
@@ -662,7 +662,7 @@ closed.
      - Saving recomputed to about 0.5 mW; the top's own cells come to about
        36 mW, and both targets still hold (about 106 mW in all).
      - sign-off power run
-     - fixed in plan
+     - fixed in plan; measured 37.9 mW for the top's own cells (run top-gating-1)
    * - R37
      - low
      - The Units and pipeline section still said the lane holds one clock
@@ -671,4 +671,4 @@ closed.
      - The section now points to Clock gating; synthesis infers no gates,
        so every gate is an RTL instance in the plan's tables.
      - synthesis report: gate count against the RTL instances
-     - fixed in plan
+     - fixed in RTL and synthesis: 23 gates a lane and 70 at the top, all RTL instances (make clock-gates)
