@@ -54,6 +54,15 @@ each lane clock up to 2.7 ns. The port budgets count from the mean clock
 arrival at the block's registers, so the insertion is not taken from them,
 and the chip timing uses the block's Liberty view, which includes it.
 
+From Release 2.1 most datapath registers sit behind clock gates: 23 in each
+lane (the unused coding path, the stages behind the gearbox, the writer's
+data) and 70 at the top (the readers' slots, the merge register, the
+rotator's previous beat and window, the output skid and main register, the
+register block). Every gate is the kit's latch gate with a test enable, and
+the gated registers are balanced with the free ones inside the block, so the
+chip sees the same clock pins, insertion limits and port budgets as before.
+The power on the workload is in the README and run release-6.
+
 .. list-table::
    :header-rows: 1
 
@@ -187,13 +196,13 @@ Hand-off
 
 ``make handoff`` writes the views of both levels from the final layouts into
 ``build/handoff``, one folder for each level (``lal_lane`` and ``lal_top``).
-The views of Release 2.0 were built by run make-signoff-6 in a clean
-checkout of commit 6174aae and are not committed. Their checksums are in
-run release-5. The top was laid out again for the changed read path from the
-same outline, pins, pin order and floorplan rules as Release 1.1 and 1.2, so
-its abstract has the same size and pins, but its placement, clock tree and
-timing views are new and replace those of Release 1.2 as a whole. The lane
-is unchanged and was rebuilt from the same files.
+The views of Release 2.1 were built by run make-signoff-7 in a clean
+checkout of commit 9273bf5 and are not committed. Their checksums are in
+run release-6. Both levels were laid out again with the clock gates in
+their RTL, from the same outlines, pins, pin order and floorplan rules as
+Release 2.0, so the abstracts have the same size and pins, but the
+netlists, clock trees and timing views are new and replace those of
+Release 2.0 as a whole.
 A chip places and times the top's views. The lane's views come with them,
 because the top's netlist and timing refer to the lane as a hardened block.
 
@@ -225,7 +234,7 @@ fast corners only.
      - The layout flow's final stage (``make final`` for the lane,
        ``make top-layout`` for the top, whose finish merges the lane's
        GDS).
-     - make-signoff-6 (Release 2.0), 6174aae
+     - make-signoff-7 (Release 2.1), 9273bf5
      - Metal density and fill, because sign-off's DRC did not check
        density. The inside of the kit's SRAMs, which LVS takes as black
        boxes.
@@ -234,7 +243,7 @@ fast corners only.
      - ``make views`` for the lane, with its edge rails as supply pins and a
        notch in the obstruction at each signal pin; ``make handoff`` for
        the top.
-     - make-signoff-6 (Release 2.0), 6174aae
+     - make-signoff-7 (Release 2.1), 9273bf5
      - The top's abstract has not been placed in a chip. The lane's is the
        one that the top's own layout and sign-off used.
    * - netlist
@@ -243,16 +252,16 @@ fast corners only.
        ``make top-layout``.
        It contains the fill, decap and tap cells, and the top instantiates
        ``lal_lane`` four times.
-     - make-signoff-6 (Release 2.0), 6174aae
+     - make-signoff-7 (Release 2.1), 9273bf5
      - The timing reports read the layout flow's netlist of the lane,
-       which has the same 8,686 logic cells without the physical ones. The
+       which has the same 8,496 logic cells without the physical ones. The
        equivalence of the final netlists rests on sign-off's own run.
    * - Liberty
      - ``LEVEL/LEVEL_CORNER.lib``
      - One router session for each corner, which writes a timing model of
        the final database (``make views`` for the lane, ``make handoff``
        for the top).
-     - make-signoff-6 (Release 2.0), 6174aae
+     - make-signoff-7 (Release 2.1), 9273bf5
      - Both models are written from the functional constraints alone, on
        the layout flow's nominal extraction rather than sign-off's
        extraction of the corner, so the shift mode has no model. The top's
@@ -267,7 +276,7 @@ fast corners only.
        sign-off has made none, the layout flow's nominal extraction is
        handed off instead, with a comment as its first line and the word
        NOMINAL in ``SOURCES``.
-     - make-signoff-6 (Release 2.0), 6174aae
+     - make-signoff-7 (Release 2.1), 9273bf5
      - The kit's extraction rules are nominal only. Sign-off makes the slow
        and fast corners from them by scaling the capacitance by 1.12 and
        0.88, so no corner is extracted from rules of its own.
@@ -277,7 +286,7 @@ fast corners only.
        database and written again with every helper resolved, so that each
        port budget counts from a named reference pin of the final clock
        tree and the chip needs no sign-off installation.
-     - make-signoff-6 (Release 2.0), 6174aae
+     - make-signoff-7 (Release 2.1), 9273bf5
      - The reference pins hold only for this netlist. The written
        constraints have not been read back in a chip-level session.
    * - timing
@@ -287,7 +296,7 @@ fast corners only.
        slack of each clock group to the session's worst setup, hold,
        recovery and removal paths in full, and fails where a worst path
        does not match the session's own table.
-     - make-signoff-6 (Release 2.0), 6174aae
+     - make-signoff-7 (Release 2.1), 9273bf5
      - The typical corner is not timed. The top as a chip sees it, with the
        lanes as Liberty models, is timed by ``make flat-reports`` but is
        not handed off. The SRAMs are timed on the kit's Liberty models,
