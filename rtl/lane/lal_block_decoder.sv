@@ -4,6 +4,7 @@ module lal_block_decoder
   input  logic        rxclk,
   input  logic        rx_rst_n,
   input  logic        scan_en,
+  input  logic        starting,
   input  logic [63:0] payload_q,
   input  logic [1:0]  header_q,
   input  logic        payload_valid_q,
@@ -43,14 +44,14 @@ module lal_block_decoder
   // entry clocks, open with a payload
   lal_clock_gate u_data_gate (
     .clk         (rxclk),
-    .enable      (payload_valid_q),
+    .enable      (payload_valid_q || starting),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   lal_clock_gate u_control_gate (
     .clk         (rxclk),
-    .enable      (payload_valid_q),
+    .enable      (payload_valid_q || starting),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -138,7 +139,7 @@ module lal_block_decoder
   always_ff @(posedge data_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       entry_data_q <= '0;
-    end else begin
+    end else if (payload_valid_q) begin
       entry_data_q <= data;
     end
   end
@@ -146,7 +147,7 @@ module lal_block_decoder
   always_ff @(posedge control_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       entry_control_q <= '0;
-    end else begin
+    end else if (payload_valid_q) begin
       entry_control_q <= control;
     end
   end

@@ -2,6 +2,7 @@ module lal_block_lock (
   input  logic       rxclk,
   input  logic       rx_rst_n,
   input  logic       scan_en,
+  input  logic       starting,
   input  logic [1:0] header,
   input  logic       block_valid_q,
   output logic       slip,
@@ -18,7 +19,7 @@ module lal_block_lock (
   // every register here loads only with a block
   lal_clock_gate u_gate (
     .clk         (rxclk),
-    .enable      (block_valid_q),
+    .enable      (block_valid_q || starting),
     .test_enable (scan_en),
     .gated_clk   (block_clk)
   );
@@ -35,7 +36,7 @@ module lal_block_lock (
       block_count_q <= 6'd0;
       invalid_count_q <= 4'd0;
       block_locked_q <= 1'b0;
-    end else begin
+    end else if (block_valid_q) begin
       block_locked_q <= locked_q;
       if (!locked_q) begin
         if (!header_valid) begin

@@ -2,6 +2,7 @@ module lal_descrambler (
   input  logic        rxclk,
   input  logic        rx_rst_n,
   input  logic        scan_en,
+  input  logic        starting,
   input  logic [65:0] block_q,
   input  logic        block_valid_q,
   output logic [63:0] payload_q,
@@ -18,14 +19,14 @@ module lal_descrambler (
   // block clocks, one for the history and header and one for the payload
   lal_clock_gate u_history_gate (
     .clk         (rxclk),
-    .enable      (block_valid_q),
+    .enable      (block_valid_q || starting),
     .test_enable (scan_en),
     .gated_clk   (history_clk)
   );
 
   lal_clock_gate u_payload_gate (
     .clk         (rxclk),
-    .enable      (block_valid_q),
+    .enable      (block_valid_q || starting),
     .test_enable (scan_en),
     .gated_clk   (payload_clk)
   );
@@ -43,7 +44,7 @@ module lal_descrambler (
     if (!rx_rst_n) begin
       history_q <= '0;
       header_q <= 2'b00;
-    end else begin
+    end else if (block_valid_q) begin
       history_q <= block_q[65:8];
       header_q <= block_q[1:0];
     end
@@ -52,7 +53,7 @@ module lal_descrambler (
   always_ff @(posedge payload_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       payload_q <= '0;
-    end else begin
+    end else if (block_valid_q) begin
       payload_q <= descrambled;
     end
   end

@@ -44,6 +44,7 @@ module lal_lane (
   logic        protocol;
   logic        enable_8b10b;
   logic        enable_64b66b;
+  logic        starting;
 
   logic [39:0] word_q;
   logic [39:0] word_prev_q;
@@ -117,6 +118,7 @@ module lal_lane (
     .protocol               (protocol),
     .enable_8b10b           (enable_8b10b),
     .enable_64b66b          (enable_64b66b),
+    .starting               (starting),
     .sts_rx_up              (sts_rx_up),
     .sts_rx_toggle          (sts_rx_toggle),
     .sts_rx_lock            (sts_rx_lock),
@@ -220,6 +222,7 @@ module lal_lane (
     .rxclk          (rxclk),
     .rx_rst_n       (rx_rst_n),
     .scan_en        (scan_en),
+    .starting       (starting),
     .header         (block_q[1:0]),
     .block_valid_q  (block_valid_q),
     .slip           (slip),
@@ -231,6 +234,7 @@ module lal_lane (
     .rxclk           (rxclk),
     .rx_rst_n        (rx_rst_n),
     .scan_en         (scan_en),
+    .starting        (starting),
     .block_q         (block_q),
     .block_valid_q   (block_valid_q),
     .payload_q       (payload_q),
@@ -242,6 +246,7 @@ module lal_lane (
     .rxclk           (rxclk),
     .rx_rst_n        (rx_rst_n),
     .scan_en         (scan_en),
+    .starting        (starting),
     .payload_q       (payload_q),
     .header_q        (header_q),
     .payload_valid_q (payload_valid_q),
@@ -256,7 +261,9 @@ module lal_lane (
   lal_writer u_writer (
     .rxclk            (rxclk),
     .rx_rst_n         (rx_rst_n),
+    .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .starting         (starting),
     .coding           (coding),
     .first_valid_q    (first_valid_q),
     .first_data_q     (first_data_q),

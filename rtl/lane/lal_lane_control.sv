@@ -23,6 +23,7 @@ module lal_lane_control
   output logic       protocol,
   output logic       enable_8b10b,
   output logic       enable_64b66b,
+  output logic       starting,
   output logic       sts_rx_up,
   output logic       sts_rx_toggle,
   output logic       sts_rx_lock,
@@ -105,11 +106,16 @@ module lal_lane_control
     end
   end
 
-  rx_coding_applied : assert property (@(posedge rxclk) disable iff (!rx_rst_n) !rx_up_q || rx_coding_q == applied_coding_q);
+  rx_coding_applied : assert property (@(posedge rxclk) disable iff (!rx_rst_n || !rst_n) !rx_up_q || rx_coding_q == applied_coding_q);
 
   // both paths run at the first edge out of reset, then only the one of the coding
   assign enable_8b10b = rx_coding_q == CODING_8B10B || !rx_up_q;
   assign enable_64b66b = rx_coding_q == CODING_64B66B || !rx_up_q;
+
+  // Every receive-side gate also opens from the reset until the first edge after it, so that its flops take
+  // the reset at a clock edge even where the reset net gives them no edge of its own (a simulation from a
+  // random start whose reset is already low).
+  assign starting = !rx_up_q;
 
   // receive side activity
   always_ff @(posedge rxclk or negedge rx_rst_n) begin

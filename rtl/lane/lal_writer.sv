@@ -3,7 +3,9 @@ module lal_writer
 (
   input  logic        rxclk,
   input  logic        rx_rst_n,
+  input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        starting,
   input  logic        coding,
   input  logic        first_valid_q,
   input  logic [63:0] first_data_q,
@@ -61,14 +63,14 @@ module lal_writer
 
   lal_clock_gate u_pending_data_gate (
     .clk         (rxclk),
-    .enable      (pending_load),
+    .enable      (pending_load || starting),
     .test_enable (scan_en),
     .gated_clk   (pending_data_clk)
   );
 
   lal_clock_gate u_pending_control_gate (
     .clk         (rxclk),
-    .enable      (pending_load),
+    .enable      (pending_load || starting),
     .test_enable (scan_en),
     .gated_clk   (pending_control_clk)
   );
@@ -109,7 +111,8 @@ module lal_writer
 
   assign pending_q = {pending_control_q, pending_data_q};
 
-  pending_load_exact : assert property (@(posedge rxclk) disable iff (!rx_rst_n)
+  // the checks wait for the core reset as well, because the receive reset has no known level before it
+  pending_load_exact : assert property (@(posedge rxclk) disable iff (!rx_rst_n || !rst_n)
                                         pending_load == (pending_valid_q ? arriving_valid : following_valid));
 
   // even parity over each data byte and its control flag
@@ -133,19 +136,19 @@ module lal_writer
 
   lal_clock_gate u_write_bytes_gate (
     .clk         (rxclk),
-    .enable      (write_load),
+    .enable      (write_load || starting),
     .test_enable (scan_en),
     .gated_clk   (write_bytes_clk)
   );
 
   lal_clock_gate u_write_flags_gate (
     .clk         (rxclk),
-    .enable      (write_load),
+    .enable      (write_load || starting),
     .test_enable (scan_en),
     .gated_clk   (write_flags_clk)
   );
 
-  write_load_exact : assert property (@(posedge rxclk) disable iff (!rx_rst_n) write_load == write);
+  write_load_exact : assert property (@(posedge rxclk) disable iff (!rx_rst_n || !rst_n) write_load == write);
 
   always_ff @(posedge rxclk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
@@ -171,7 +174,7 @@ module lal_writer
   always_ff @(posedge write_bytes_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       write_bytes_q <= '0;
-    end else begin
+    end else if (write) begin
       write_bytes_q <= head[63:0];
     end
   end
@@ -179,7 +182,7 @@ module lal_writer
   always_ff @(posedge write_flags_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       write_flags_q <= '0;
-    end else begin
+    end else if (write) begin
       write_flags_q <= {head_parity, head[71:64]};
     end
   end

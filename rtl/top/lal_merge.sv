@@ -207,9 +207,17 @@ module lal_merge
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_before_ctrl <= '0;
-      last_q <= LAST_OTHER;
     end else begin
       merge_before_ctrl <= ~ctrl_seen;
+    end
+  end
+
+  // The framing state carries from beat to beat, so it stays on the free clock, where it takes the reset at
+  // every edge even if the reset gives it no edge of its own.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      last_q <= LAST_OTHER;
+    end else if (group_pop) begin
       last_q <= last_type;
     end
   end

@@ -71,6 +71,19 @@ module lal_regs_core (
 
   assign access_start = access_request_sync & ~access_seen_q;
 
+  // The gates below also open from the reset until the first edge after it, so that their flops take the
+  // reset at a clock edge even where the reset net gives them no edge of its own (a simulation from a random
+  // start whose reset is already low). Each register keeps its own load condition behind its gate.
+  logic running_q;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      running_q <= 1'b0;
+    end else begin
+      running_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       access_seen_q <= 1'b0;
@@ -85,7 +98,7 @@ module lal_regs_core (
 
   lal_clock_gate u_operation_gate (
     .clk         (clk_core),
-    .enable      (access_start),
+    .enable      (access_start || !running_q),
     .test_enable (scan_en),
     .gated_clk   (operation_clk)
   );
@@ -93,7 +106,7 @@ module lal_regs_core (
   always_ff @(posedge operation_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       operation_q <= '0;
-    end else begin
+    end else if (access_start) begin
       operation_q <= access_operation;
     end
   end
@@ -270,7 +283,7 @@ module lal_regs_core (
 
   lal_clock_gate u_snapshot_gate (
     .clk         (clk_core),
-    .enable      (access_act_q && !operation_write),
+    .enable      (access_act_q && !operation_write || !running_q),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
@@ -278,7 +291,7 @@ module lal_regs_core (
   always_ff @(posedge snapshot_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       snapshot <= '0;
-    end else begin
+    end else if (access_act_q && !operation_write) begin
       snapshot <= read_word;
     end
   end
@@ -306,7 +319,7 @@ module lal_regs_core (
 
   lal_clock_gate u_config_gate (
     .clk         (clk_core),
-    .enable      (config_request_sync && !config_acknowledge),
+    .enable      (config_request_sync && !config_acknowledge || !running_q),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -314,7 +327,7 @@ module lal_regs_core (
   always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       config_q <= '0;
-    end else begin
+    end else if (config_request_sync && !config_acknowledge) begin
       config_q <= config_transfer;
     end
   end
@@ -365,7 +378,7 @@ module lal_regs_core (
 
   lal_clock_gate u_event_gate (
     .clk         (clk_core),
-    .enable      (event_load),
+    .enable      (event_load || !running_q),
     .test_enable (scan_en),
     .gated_clk   (event_clk)
   );
@@ -373,7 +386,7 @@ module lal_regs_core (
   always_ff @(posedge event_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       event_transfer <= '0;
-    end else begin
+    end else if (event_load) begin
       event_transfer <= event_pending_q;
     end
   end
