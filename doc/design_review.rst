@@ -21,7 +21,9 @@ step against a window that waits for its end byte, absent lanes and framing
 errors, and the drains after leaves, forming, discards and holds. Rows R29
 to R37 came from a review of the clock gating plan (section Clock gating of
 the specification, as first written), made from the requirements and the
-specification alone, without the RTL. The review also worked through and
+specification alone, without the RTL. Row R38 is a fault that sign-off's
+gate-level simulation found in the first release run of the gated design.
+The review also worked through and
 cleared a lane clock stop at any phase, the receive reset's assertion and
 release with the valid-flag enables, hold at the enables, scan shift with
 one chain for each clock root, the enables of the register block, the read
@@ -672,3 +674,22 @@ closed.
        so every gate is an RTL instance in the plan's tables.
      - synthesis report: gate count against the RTL instances
      - fixed in RTL and synthesis: 23 gates a lane and 70 at the top, all RTL instances (make clock-gates)
+   * - R38
+     - high
+     - Sign-off simulates the netlists from random start states. Where the
+       receive reset net starts low, it gives the lane's flops no reset
+       edge, and a flop behind a gate that stays shut through the reset
+       sees no clock edge either, so it keeps its random state. The block
+       lock, gated by block valid, kept a random lock state, and lane 1
+       counted 31 code errors after the workload; the RTL's gating
+       assertions also judged random states before the resets had spread.
+       All 24 gate-level runs of the top failed.
+     - The lane's receive-side gates also open while ``rx_up_q`` is low,
+       and the register block's ``clk_core`` gates while a running flag is
+       low, with their registers' load conditions kept behind the gates;
+       the merge's framing state stays on the free clock; the gating
+       assertions wait for the core reset too.
+     - the top's bench list from three random starts in the simulator's
+       two-state mode (36 runs, which failed before the fix and pass
+       after); sign-off's gate-level simulation in run make-signoff-7
+     - fixed in RTL (commit e936d5e)
