@@ -66,3 +66,8 @@ sim_list = { $(if $(filter netlist,$(4)),echo -nospecify;) echo +define+FUNCTION
 SIM_SEED ?= 1
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) $(4) > $(3) 2>&1 \
   || { tail -40 $(3); exit 1; }
+
+# $(call simulate_random_start,LIST,TOP,LOG,PLUSARGS,START,MODULE): one run in two states, every register and
+# memory of MODULE starting from random values drawn with START
+simulate_random_start = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads 1 --build-threads $(TOOL_THREADS) \
+  --two-state=random:$(5) --two-state-module $(6) $(4) > $(3) 2>&1
