@@ -249,3 +249,24 @@ bench-lockstep-bad: $(LOCKSTEP)/files.f
 	label="$$test seed $$seed on the changed copy"; \
 	$(call lockstep_verdict,$(LOCKSTEP)/bad/run.log,$$label) | tee $(LOCKSTEP)/bad/verdict; \
 	grep -q 'lock-step FAIL (.* is .*, Release 2.0 has ' $(LOCKSTEP)/bad/verdict
+
+# the top's bench list from random starts of the design in two states, as sign-off starts its netlist runs; a run
+# passes when it exits cleanly with BENCH PASS as its last line and no failed assertion or BENCH FAIL
+RANDOM_START ?= build/random-start
+RANDOM_STARTS ?= 1 2 3
+RANDOM_START_TESTS ?= workload restart resets codings backpressure,pacing errors registers rotator framing rejoin join backlog,linerate
+RANDOM_START_JOBS ?= 6
+
+.PHONY: bench-random-start
+bench-random-start:
+	rm -rf $(RANDOM_START)
+	mkdir -p $(RANDOM_START)
+	$(call sim_list,$(RANDOM_START)/files.f,$(BENCH_FILES),$(abspath $(BENCH_TB)),rtl)
+	@for test in $(RANDOM_START_TESTS); do for start in $(RANDOM_STARTS); do echo "$$test $$start"; done; done \
+	  | xargs -P $(RANDOM_START_JOBS) -n 2 sh -c '$(call simulate_random_start,$(RANDOM_START)/files.f,lal_tb,$(RANDOM_START)/$$0.$$1.log,+test=$$0,$$1,$(BENCH_DESIGN)); echo $$? > $(RANDOM_START)/$$0.$$1.rc'
+	@failed=0; for test in $(RANDOM_START_TESTS); do for start in $(RANDOM_STARTS); do \
+	  log=$(RANDOM_START)/$$test.$$start.log; rc=$$(cat $(RANDOM_START)/$$test.$$start.rc); \
+	  if [ "$$rc" = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'ProcAssertFail\|BENCH FAIL' $$log; then \
+	    echo "$$test random start $$start: PASS"; \
+	  else failed=$$((failed + 1)); echo "$$test random start $$start: FAIL ($$(grep -m 1 'ProcAssertFail\|BENCH FAIL\|rror' $$log))"; fi; \
+	done; done; echo "random starts: $$failed failed"; test $$failed -eq 0
