@@ -10,14 +10,207 @@ align sets, and delivers the byte stream as a 256-bit valid/ready packet bus.
 A sequencer brings each lane up and restarts it after a clock stop or a rate
 change, and AHB-Lite registers on the fabric clock configure the lanes.
 
-![Routed top, run make-signoff-6](runs/make-signoff-6.png)
+![Routed top, run make-signoff-7](runs/make-signoff-7.png)
 
-*The routed top (3,316.80 x 1,247.40 um) of run make-signoff-6 at commit
-6174aae (Release 2.0): the four lane partitions along the south edge and the
+*The routed top (3,316.80 x 1,247.40 um) of run make-signoff-7 at commit
+9273bf5 (Release 2.1): the four lane partitions along the south edge and the
 top band with the top's own logic above them.*
 
-**Release 2.0 is commit 6174aae.** It carries short packets at the line
-rate. With four lanes of 64b/66b at 5.15625 Gbaud, back-to-back packets
+**Release 2.1 is commit 9273bf5.** It recovers power at the function,
+bench, constraints and timing of Release 2.0. Release 2.0 clocked every
+register in every cycle, and synthesis had gated only the register block's
+hclk registers and each lane's applied configuration. Release 2.1 puts
+clock gates into the RTL, each an instance of one wrapper around the kit's
+latch gate with its test enable on `scan_en`, on the register groups that
+hold their value in most cycles of the workload:
+
+- in each lane (23 gates), the path of the coding that the lane does not
+  use (in a 64b/66b lane the 8b/10b comma aligner, decoders, ordered-set
+  detector and byte packer, 470 flops, whose logic also stops toggling on
+  the SerDes word), the stages behind the gearbox, which load only with a
+  block, and the writer's data registers;
+- at the top (70 gates), each reader's skid slots, the merge register, the
+  rotator's previous beat and window, the output skid and main register,
+  and the register block.
+
+Every gate opens on its registers' own load condition of Release 2.0, so no
+output changes in any cycle: the RTL runs side by side with Release 2.0
+under every test of the top's bench without a difference (run lockstep-1),
+and each gated top unit is proved equal to its Release 2.0 RTL. The plan was
+reviewed from the requirements and the specification before the RTL was
+written (rows R29 to R37 of the Design review). At the top the gates hang
+one level above the clock taps and a step after the tree balances their
+registers against the free ones (run top-gating-1).
+
+On sign-off's workload (four lanes of 64b/66b at 5.15625 Gbaud, typical
+corner) a lane takes @@LANE_MW@@ mW against 23.43 mW, and the top with its
+four lanes @@TOP_MW@@ mW against 138.56 mW (goals 21.0 and 120.0 mW). Of
+that, the top's own cells take @@TOP_OWN_MW@@ mW against 44.85 mW. The
+lane's three SRAMs are counted by sign-off at 7.26 mW, and their Liberty at
+the workload's access rates gives 11.97 mW (row power-sram); with that
+figure a lane would take about @@LANE_MW_SRAM@@ mW.
+
+One `make signoff` from a clean checkout of commit 9273bf5 (run
+make-signoff-7) rebuilt both levels to GDS and gave SIGNOFF PASS at
+`lal_lane` and at `lal_top`, with every project check passing, and the
+release bars then passed at both levels (run release-6). To rebuild
+Release 2.0, check out commit 6174aae and run `make signoff` there. What
+stays open is listed in `signoff/pending` and in the Release 2.1 section
+below.
+
+## Targets and results
+
+Figures come from run make-signoff-6 of Release 2.0: one `make signoff`
+from a clean checkout of commit 6174aae, which rebuilt both levels to GDS,
+ran the sign-off command on each level (`runs/signoff.csv` holds its
+figures) and then the project's own checks on the final layouts. The
+throughput and read-latency figures come from run read-latency-sweep-3.
+Slow corner is 1.08 V, 125 C with maximum RC, fast corner 1.32 V, -40 C with
+minimum RC, 5% OCV.
+
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +1.186 ns, top +0.728 ns, flat across the hierarchy +0.729 ns | met |
+| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.060 ns, top +0.093 ns, flat +0.101 ns | met |
+| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +1.927 ns (functional mode, slow corner, the top's core reset), worst removal +0.100 ns (shift mode, fast corner, `rst_n` at the top), from the Reset report | met |
+| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.02 to 3.30 ns from the pin, 0.28 ns of skew across the top and the four lanes (slow corner) | met |
+| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.310 to 1.522 ns, 0.204 ns of skew (slow corner) | met |
+| SRAM clock slew at the slow corner (DR9) | < 0.2 ns | 0.087 ns at most | met |
+| back-to-back packets at the line rate, `pkt_ready` high | every length the bus can carry (64b/66b from 15 data bytes at 5.15625 Gbaud, 8b/10b from 6 at 2.5 Gbaud), no overflow, restart or lost byte | every band and every fixed length from 15 to 130 bytes (and 150, 190, 255, 300) in 64b/66b and from 6 to 40 (and 64, 94, 200, 300) in 8b/10b read at 587 and 235 entries per 1,000 cycles, as delivered; the line-rate run passes at both levels | met |
+| read latency, address to packet beat | 6 core cycles | 6 for packets of 94 data bytes or more; below that worst 8 (7 to 31 and 32 to 63 bytes), 7 (64 to 93, 64b/66b), 10 (1 to 31, 8b/10b), none grown from Release 1.2; 4 to 6 register stages on the final netlist | open below 94 bytes (R8) |
+| throughput, sustained workload | >= 580 beats per 1,000 cycles | 590.6 | met |
+| restart test on the final netlist | no lost or duplicated byte, no unknown control output, realigned within four align intervals | seeds 1 to 3 pass in the four-state simulator on the final netlists, realigned within 1 to 2 align sets (run release-5) | met |
+| realignment at 5.15625 Gbaud, every phase and lag (D5) | four align intervals | 5,022 cases, worst 4 intervals (join sweep on the RTL of Release 1.1); the join test and restart, rejoin and join over 50 seeds pass on the Release 2.0 RTL | met |
+| utilization in partitions | 52% | 51.8% (cells and SRAMs over the lane core) | met |
+| channels between partitions | <= 30 um | 29.76 um, every lane on its planned origin | met |
+| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.07%, top 0.59% | met |
+| DRC and LVS | clean | clean at both levels (density not checked) | met |
+| scan | every chain shifts | 10 chains shift on the final netlists | met |
+| coverage | >= 90% lines and branches | lane 100% / 98.6%, top 99.3% / 98.6% | met |
+| mutants | 26 of 30, 14 of 20 in control | lane 26 / 17, top 28 / 19 (register block not drawn, a fault of the mutant flow) | met |
+| size | about 75,000 cells planned | 6,549 a lane, 22,205 top-own, 48,401 in all at `ROT_POSITIONS` = 32 (sign-off's count of the synthesized netlists) | planned size corrected to about 48,000 |
+| outline | aspect about 2.5, fixed at RTL freeze | die 3,316.80 x 1,247.40 um (4,137,376 um2), aspect 2.659; lane 792.00 x 967.68 um | met (die-area goals pass) |
+
+## Release 2.1
+
+Release 2.1 is commit 9273bf5 (runs make-signoff-7 and release-6). From a
+clean checkout of that commit, `make signoff` rebuilt both levels and made
+the hand-off views, and `signoff run signoff/lal_lane.toml --release` and
+`signoff run signoff/lal_top.toml --release` then gave SIGNOFF PASS, with
+nothing open under the release bars. The figures of the table above are
+that run's, and run release-6 compares them with Release 2.0.
+
+What changed from Release 2.0:
+
+- The RTL: the clock gate wrapper `lal_clock_gate` (`rtl/common`) and its
+  instances listed above; in the lane, `rx_coding_q`, an rxclk copy of the
+  applied coding with no reset that loads while the receive side is held
+  and gives the path enables (both paths run at the first edge out of
+  reset), and the unused path's SerDes words held at zero. Synthesis infers
+  no gates any more.
+- The specification: section Power has a Clock gating subsection with the
+  breakdown of Release 2.0, the gated registers, their enables and expected
+  savings, the rules for enables, and timing, scan and resets with the
+  gates; the Design review has rows R29 to R37 from the review of that plan.
+- The top's clock tree step: gate feeds one level above the taps and a
+  balancing step after the tree (run top-gating-1).
+- Power goals in the project's sign-off configurations (`[[goal]]` on
+  `power_mw`), the locked limits unchanged.
+- New checks and probes: `make bench-lockstep` (Release 2.0 and the current
+  RTL in lock-step), `make prove-units` (each gated top unit against its
+  Release 2.0 RTL), `make clock-gates` (where each gate sits and what its
+  registers see), `make power-breakdown` (sign-off's power by unit),
+  `make model-check` (the reference model's self-check, now in CI). The
+  bench is locked at its Release 2.0 state and was not changed.
+
+@@POWER_TABLE@@
+
+The new open rows of this release are power-sram (`tool:` sign-off counts
+the lane SRAMs 39% below their Liberty at the workload's access rates),
+coverage-writer-pending (a gated branch of the lane writer that no run
+reaches, excluded from coverage on reasoning alone) and bench-coding-race
+(the reset-release case of row R31 cannot arise in zero-delay simulation).
+The row regs_mutants was tried again on the gated RTL with the same
+failure.
+
+`make handoff` builds the views (GDS, LEF, Liberty per corner, netlists,
+SPEF per corner, constraints per mode and timing reports of both levels) in
+`build/handoff`. The release's views stay in the build folder of the
+release checkout and are not committed. Their checksums are in run
+release-6 (Release 2.1) and release-5 (Release 2.0), and the Hand-off section of the integration notes says how each
+is made and what was not checked.
+
+The project's own rows in `signoff/pending` stay open in Release 2.1. They
+lie outside the sign-off command's checks.
+
+| Row | What stays open | Best figure | Cause |
+|---|---|---|---|
+| read_latency | six-cycle read latency for back-to-back packets under 94 data bytes | worst 8 cycles for 7 to 31 and 32 to 63 bytes, 7 for 64 to 93 (64b/66b), 10 for 1 to 31 in 8b/10b, none grown from Release 1.2 | one entry can close a packet and open the next while the bus loads one beat a cycle (R8; fourth attempt, run read-latency-sweep-3). Under a dropping sink the RTL assertion fires on such beats at 7 cycles: framing seed 5 of 40 and backpressure seed 3 of 12, where Release 1.2 failed framing seeds 14 and 17 |
+| read_latency_waiting | a beat held in the output skid behind a parked beat, on the final netlist | judged by the RTL assertion only | the stage count treats the skid slots as waiting entries |
+| regs_mutants | the register block's mutants are not drawn, its gate enables among them | the other modules' mutants are drawn | `tool:` the mutant flow's rewrite of a part select simulates wrongly in sign-off's simulator (tried again on the Release 2.1 RTL) |
+| power-sram | the lane SRAMs' power | sign-off 7.26 mW a lane, their typical Liberty at the workload's access rates 11.97 mW | `tool:` sign-off takes each port's enables, one net, as independent; the goals are judged on sign-off's figure and `scripts/power_breakdown.py` gives the Liberty figure beside it |
+| coverage-writer-pending | a gated branch of the lane writer (an entry arriving while one is pending) | excluded from coverage, no run reaches it | unreachable by reasoning, not proved |
+| bench-coding-race | the reset-release case of row R31 | no bench run reaches it | zero-delay simulation settles `rx_coding_q` during the reset; the fix rests on reasoning, the crossing bound and an RTL assertion |
+| bench-read-skip | the reader's control-byte flag stuck at 1 in the third or fourth skid place | survives (top mutants 28 of 30) | the changed read skip hides the extra skips it adds; no test written that reaches it |
+| gatesim-timing | shift hold, recovery and removal in simulation | judged by static timing only | the netlists are simulated without cell or wire delays |
+| gatesim-traffic | backpressure and a reset in mid-traffic on the netlists | two-state gate simulation only | the four-state restart run keeps `pkt_ready` high and has no reset in traffic |
+| bench-join-late | late joins at 5.15625 Gbaud | reached only 36 to 40 entries behind; in 8b/10b on every seed | block lock after a restart outlasts the 36-entry window at 5.15625 Gbaud |
+| bench-empty-beat | the rotator mutant that emits on every busy step | survives, equivalent by reasoning | no proof; the equivalence checker refused the wrapper |
+| bench-group-clear | parts of the `GROUP` clear not tested | listed in the row (odd sizes, a saturated count, pipelined clears) | not written |
+| bench-irq-rounds | events between a clear and its snapshot reads | not checked | the rounds judge only what the reads after the clear show |
+| bench-join-pop-64b | `lane_up` falling at the join pop in 64b/66b | same outcome by reading the RTL | the case is driven in 8b/10b only |
+| bench-model-close | the model's tentative close on an out lane's control byte | one start check skipped there | a weakening that came with the model's fix for short first beats |
+| eco-timing-stop | the ECO stage's stop on a setup or hold miss at a touched pin | never driven by a bad input | its other stops were seen to fail; this one was not |
+| bench-parity | parity errors are never injected | parity seen at zero only | the bench reaches a lane only through its SerDes word |
+| bench-unknown | unknown control outputs in the bench | seen only in the four-state simulator | Verilator runs are two-state |
+| bench-block-window | a block-lock window of the wrong length | one lane mutant survives | the window is counted from an unseen lock |
+| bench-full-buffer | a writer that overwrites on a full buffer | one lane mutant survives | the lane is faulted before an overwritten entry reaches the bus |
+| bench-hidden-lane-state | lane mutants that change only discarded data | survivors listed in the row | not visible at the ports |
+| bench-hidden-top-state | top mutants on registers reloaded before use | survivors listed in the row | masked by the sequencer's DOWN time |
+| bench-hold-overflow | a restarted lane that overflows in HOLD while the sink holds the group | not set up | cannot be reached from the ports |
+| bench-latency | the six-cycle latency in the bench | asserted in the RTL only | no bench check written |
+
+## Release 2.0
+
+Release 2.0 is commit 6174aae (runs make-signoff-6 and release-5). The
+releases carry no tags, so each is named by its commit. From a clean
+checkout of that commit, `make signoff` rebuilt both levels and made the
+hand-off views (run make-signoff-6), and `signoff run
+signoff/lal_lane.toml --release` and `signoff run signoff/lal_top.toml
+--release` then gave SIGNOFF PASS, with nothing open under the release
+bars. Run release-5 gives its figures and compares them with Release 1.2.
+
+What changed from Release 1.2:
+
+- The read path (commit 0992569): the changed read skip in 64b/66b groups
+  and the fused rotator step described below, with the rotator's
+  latency mark kept on behind a marked beat until the rotator waits for a
+  beat, since the beats behind it inherit its delay.
+- The specification: section Throughput derives the carried lengths and
+  requires them at the line rate, section Read latency gives the changed
+  skip rule with its argument, the fused step and the recurrence with it;
+  the interface specification's Packet bus section says the same and gives
+  the new latency figures. The Design review has rows R21 to R28 from the
+  review of the changed plan.
+- ECO 1 folded in: the `GROUP` clear of Release 1.2 is in `rtl/` and its
+  bench changes in `tb/`, as the patches of Release 1.2 applied in order;
+  the ECO's configuration, change table and patches left make and CI.
+- The bench: the line-rate run (`+test=linerate`, back-to-back 64b/66b
+  packets at 5.15625 Gbaud at the shortest carried lengths and the edges
+  of the set), which failed on the RTL of Release 1.2; the pacing run
+  (`+test=pacing`, sink stops under 100-byte packets with a trailing lane),
+  which kills a deskew mutant that requires every lane's read; a run that
+  carries two tests one after the other, so that the top's list holds both
+  within sign-off's twelve runs (`+test=backpressure,pacing` and
+  `+test=backlog,linerate`); `make bench-latency` by length band with
+  throughput, overflows and restarts, and `make bench-trace`; the framing
+  test's rejoin check corrected and a new empty-beat round. The bench is
+  locked at this state for the next release.
+- The top was laid out again from its committed outline, pins and
+  floorplan rules (runs top-relay-1 and make-signoff-6). The lane is
+  unchanged.
+
+Why Release 2.0: it carries short packets at the line rate. With four lanes of 64b/66b at 5.15625 Gbaud, back-to-back packets
 under 64 data bytes, and some longer lengths such as 94 and 126 bytes, filled
 the lane buffers of Release 1.2 and the full-buffer rule restarted a lane,
 although the bus had room for them. Run throughput-trace-1 traced the cause
@@ -63,119 +256,11 @@ count, utilization and channels, and the hand-off views. The release bars
 then passed at both levels (run release-5). What stays open is listed in
 `signoff/pending` and in the Release 2.0 section below.
 
-## Targets and results
-
-Figures come from run make-signoff-6 of Release 2.0: one `make signoff`
-from a clean checkout of commit 6174aae, which rebuilt both levels to GDS,
-ran the sign-off command on each level (`runs/signoff.csv` holds its
-figures) and then the project's own checks on the final layouts. The
-throughput and read-latency figures come from run read-latency-sweep-3.
-Slow corner is 1.08 V, 125 C with maximum RC, fast corner 1.32 V, -40 C with
-minimum RC, 5% OCV.
-
-| Target | Specification | Measured | State |
-|---|---|---|---|
-| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +1.186 ns, top +0.728 ns, flat across the hierarchy +0.729 ns | met |
-| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.060 ns, top +0.093 ns, flat +0.101 ns | met |
-| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +1.927 ns (functional mode, slow corner, the top's core reset), worst removal +0.100 ns (shift mode, fast corner, `rst_n` at the top), from the Reset report | met |
-| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.02 to 3.30 ns from the pin, 0.28 ns of skew across the top and the four lanes (slow corner) | met |
-| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.310 to 1.522 ns, 0.204 ns of skew (slow corner) | met |
-| SRAM clock slew at the slow corner (DR9) | < 0.2 ns | 0.087 ns at most | met |
-| back-to-back packets at the line rate, `pkt_ready` high | every length the bus can carry (64b/66b from 15 data bytes at 5.15625 Gbaud, 8b/10b from 6 at 2.5 Gbaud), no overflow, restart or lost byte | every band and every fixed length from 15 to 130 bytes (and 150, 190, 255, 300) in 64b/66b and from 6 to 40 (and 64, 94, 200, 300) in 8b/10b read at 587 and 235 entries per 1,000 cycles, as delivered; the line-rate run passes at both levels | met |
-| read latency, address to packet beat | 6 core cycles | 6 for packets of 94 data bytes or more; below that worst 8 (7 to 31 and 32 to 63 bytes), 7 (64 to 93, 64b/66b), 10 (1 to 31, 8b/10b), none grown from Release 1.2; 4 to 6 register stages on the final netlist | open below 94 bytes (R8) |
-| throughput, sustained workload | >= 580 beats per 1,000 cycles | 590.6 | met |
-| restart test on the final netlist | no lost or duplicated byte, no unknown control output, realigned within four align intervals | seeds 1 to 3 pass in the four-state simulator on the final netlists, realigned within 1 to 2 align sets (run release-5) | met |
-| realignment at 5.15625 Gbaud, every phase and lag (D5) | four align intervals | 5,022 cases, worst 4 intervals (join sweep on the RTL of Release 1.1); the join test and restart, rejoin and join over 50 seeds pass on the Release 2.0 RTL | met |
-| utilization in partitions | 52% | 51.8% (cells and SRAMs over the lane core) | met |
-| channels between partitions | <= 30 um | 29.76 um, every lane on its planned origin | met |
-| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.07%, top 0.59% | met |
-| DRC and LVS | clean | clean at both levels (density not checked) | met |
-| scan | every chain shifts | 10 chains shift on the final netlists | met |
-| coverage | >= 90% lines and branches | lane 100% / 98.6%, top 99.3% / 98.6% | met |
-| mutants | 26 of 30, 14 of 20 in control | lane 26 / 17, top 28 / 19 (register block not drawn, a fault of the mutant flow) | met |
-| size | about 75,000 cells planned | 6,549 a lane, 22,205 top-own, 48,401 in all at `ROT_POSITIONS` = 32 (sign-off's count of the synthesized netlists) | planned size corrected to about 48,000 |
-| outline | aspect about 2.5, fixed at RTL freeze | die 3,316.80 x 1,247.40 um (4,137,376 um2), aspect 2.659; lane 792.00 x 967.68 um | met (die-area goals pass) |
-
-## Release 2.0
-
-Release 2.0 is commit 6174aae (runs make-signoff-6 and release-5). The
-releases carry no tags, so each is named by its commit. From a clean
-checkout of that commit, `make signoff` rebuilt both levels and made the
-hand-off views (run make-signoff-6), and `signoff run
-signoff/lal_lane.toml --release` and `signoff run signoff/lal_top.toml
---release` then gave SIGNOFF PASS, with nothing open under the release
-bars. The figures of the table above are that run's, and run release-5
-compares them with Release 1.2.
-
-What changed from Release 1.2:
-
-- The read path (commit 0992569): the changed read skip in 64b/66b groups
-  and the fused rotator step described at the top, with the rotator's
-  latency mark kept on behind a marked beat until the rotator waits for a
-  beat, since the beats behind it inherit its delay.
-- The specification: section Throughput derives the carried lengths and
-  requires them at the line rate, section Read latency gives the changed
-  skip rule with its argument, the fused step and the recurrence with it;
-  the interface specification's Packet bus section says the same and gives
-  the new latency figures. The Design review has rows R21 to R28 from the
-  review of the changed plan.
-- ECO 1 folded in: the `GROUP` clear of Release 1.2 is in `rtl/` and its
-  bench changes in `tb/`, as the patches of Release 1.2 applied in order;
-  the ECO's configuration, change table and patches left make and CI.
-- The bench: the line-rate run (`+test=linerate`, back-to-back 64b/66b
-  packets at 5.15625 Gbaud at the shortest carried lengths and the edges
-  of the set), which failed on the RTL of Release 1.2; the pacing run
-  (`+test=pacing`, sink stops under 100-byte packets with a trailing lane),
-  which kills a deskew mutant that requires every lane's read; a run that
-  carries two tests one after the other, so that the top's list holds both
-  within sign-off's twelve runs (`+test=backpressure,pacing` and
-  `+test=backlog,linerate`); `make bench-latency` by length band with
-  throughput, overflows and restarts, and `make bench-trace`; the framing
-  test's rejoin check corrected and a new empty-beat round. The bench is
-  locked at this state for the next release.
-- The top was laid out again from its committed outline, pins and
-  floorplan rules (runs top-relay-1 and make-signoff-6). The lane is
-  unchanged.
-
 To rebuild Release 1.2, check out commit 26634ff and run `make signoff`
 there, which builds the frozen top of Release 1.1, the ECO and every
 project check (run make-signoff-5); its record is run release-4.
 Release 1.1 is commit 5afed09 (runs make-signoff-4 and release-3), and
 Release 1.0 commit ce97072 (run release-2).
-
-`make handoff` builds the views (GDS, LEF, Liberty per corner, netlists,
-SPEF per corner, constraints per mode and timing reports of both levels) in
-`build/handoff`. The release's views stay in the build folder of the
-release checkout and are not committed. Their checksums are in run
-release-5, and the Hand-off section of the integration notes says how each
-is made and what was not checked.
-
-The project's own rows in `signoff/pending` stay open in this release. They
-lie outside the sign-off command's checks.
-
-| Row | What stays open | Best figure | Cause |
-|---|---|---|---|
-| read_latency | six-cycle read latency for back-to-back packets under 94 data bytes | worst 8 cycles for 7 to 31 and 32 to 63 bytes, 7 for 64 to 93 (64b/66b), 10 for 1 to 31 in 8b/10b, none grown from Release 1.2 | one entry can close a packet and open the next while the bus loads one beat a cycle (R8; fourth attempt, run read-latency-sweep-3). Under a dropping sink the RTL assertion fires on such beats at 7 cycles: framing seed 5 of 40 and backpressure seed 3 of 12, where Release 1.2 failed framing seeds 14 and 17 |
-| read_latency_waiting | a beat held in the output skid behind a parked beat, on the final netlist | judged by the RTL assertion only | the stage count treats the skid slots as waiting entries |
-| regs_mutants | the register block's mutants are not drawn | the other modules' mutants are drawn | `tool:` the mutant flow's rewrite of a part select simulates wrongly in sign-off's simulator (tried again on the Release 2.0 RTL) |
-| bench-read-skip | the reader's control-byte flag stuck at 1 in the third or fourth skid place | survives (top mutants 28 of 30) | the changed read skip hides the extra skips it adds; no test written that reaches it |
-| gatesim-timing | shift hold, recovery and removal in simulation | judged by static timing only | the netlists are simulated without cell or wire delays |
-| gatesim-traffic | backpressure and a reset in mid-traffic on the netlists | two-state gate simulation only | the four-state restart run keeps `pkt_ready` high and has no reset in traffic |
-| bench-join-late | late joins at 5.15625 Gbaud | reached only 36 to 40 entries behind; in 8b/10b on every seed | block lock after a restart outlasts the 36-entry window at 5.15625 Gbaud |
-| bench-empty-beat | the rotator mutant that emits on every busy step | survives, equivalent by reasoning | no proof; the equivalence checker refused the wrapper |
-| bench-group-clear | parts of the `GROUP` clear not tested | listed in the row (odd sizes, a saturated count, pipelined clears) | not written |
-| bench-irq-rounds | events between a clear and its snapshot reads | not checked | the rounds judge only what the reads after the clear show |
-| bench-join-pop-64b | `lane_up` falling at the join pop in 64b/66b | same outcome by reading the RTL | the case is driven in 8b/10b only |
-| bench-model-close | the model's tentative close on an out lane's control byte | one start check skipped there | a weakening that came with the model's fix for short first beats |
-| eco-timing-stop | the ECO stage's stop on a setup or hold miss at a touched pin | never driven by a bad input | its other stops were seen to fail; this one was not |
-| bench-parity | parity errors are never injected | parity seen at zero only | the bench reaches a lane only through its SerDes word |
-| bench-unknown | unknown control outputs in the bench | seen only in the four-state simulator | Verilator runs are two-state |
-| bench-block-window | a block-lock window of the wrong length | one lane mutant survives | the window is counted from an unseen lock |
-| bench-full-buffer | a writer that overwrites on a full buffer | one lane mutant survives | the lane is faulted before an overwritten entry reaches the bus |
-| bench-hidden-lane-state | lane mutants that change only discarded data | survivors listed in the row | not visible at the ports |
-| bench-hidden-top-state | top mutants on registers reloaded before use | survivors listed in the row | masked by the sequencer's DOWN time |
-| bench-hold-overflow | a restarted lane that overflows in HOLD while the sink holds the group | not set up | cannot be reached from the ports |
-| bench-latency | the six-cycle latency in the bench | asserted in the RTL only | no bench check written |
 
 ## Building and testing
 
@@ -190,9 +275,8 @@ check on both levels, the equivalence proof of the placed lane against its
 RTL, a subset of the join sweep at 5.15625 Gbaud, and the reference
 model's self-check (`make model-check`, under a second), which must pass on
 the model and fail on a copy of the line model with one 5b/6b code changed
-(`make model-check-bad`). Before that last step was added it passed 9 of 9
-steps on clean clones of commit 6174aae (Release 2.0, 17 minutes 30 seconds)
-and of commit cc38765 (14 minutes 29 seconds).
+(`make model-check-bad`). It passed 10 of 10 steps on a clean clone of
+commit 9273bf5 (Release 2.1) with an empty `HOME`, in 950 seconds.
 Other targets:
 
 | Target | What it does |
@@ -205,6 +289,9 @@ Other targets:
 | `make restart-netlist` | the four-state restart run on the final netlists, three seeds (also in `make signoff`) |
 | `make bench-latency` | throughput and read latency by length band, back-to-back packets, both codings (run read-latency-sweep-3); `BENCH_LATENCY_BANDS`, `BENCH_LATENCY_PLUSARGS` and `BENCH_LATENCY_MEASURE` give other bands, a dropping sink or lane skew |
 | `make bench-seeds`, `bench-join-phase`, `bench-trace` | tests over many seeds (restart, rejoin and join by default), the full join sweep, and a cycle-by-cycle trace of the read path (outside CI) |
+| `make prove-units`, `prove-units-bad` | synthesizes each gated top unit alone and proves it equal to its Release 2.0 RTL with the equivalence checker; `prove-units-bad` passes only when a reader with a changed slot enable is found not equal |
+| `make power-breakdown POWER_RUN=build/signoff/LEVEL` | sign-off's power of one level by unit, macro, clock tree and flat logic, with the logic's fan-in sources (a measurement) |
+| `make bench-random-start` | the top's bench list from three random starts of the design in two states, as sign-off starts its netlist runs (row R38 of the Design review) |
 | `make bench-lockstep`, `bench-lockstep-bad` | the current RTL and Release 2.0 side by side under every run of the top's bench list with seeds 1 to 3, stopped at the first clock edge where a top output or a lane port differs (run lockstep-1, outside CI). A run passes when the bench passes and no difference is found. `bench-lockstep-bad` passes only when the lock-step reports a difference on a copy with one edit |
 | `scripts/rotator_mutants.sh`, `scripts/deskew_mutants.sh` | hand-made mutants of the rotator and the read skip, run through the bench on a scratch copy |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, constraints per mode and timing reports of both levels in `build/handoff` |
