@@ -190,9 +190,11 @@ signal. No wall time is given for this set, because of the repeated run.
 The whole gated RTL
 -------------------
 
-The same target on commit 13c7086, whose RTL is that of the release run
-make-signoff-7 (the lane's 23 gates, the top's 70, the readers' half slots
-as registers of their own), run pinned to three cores:
+The same target on commit 13c7086 (the lane's 23 gates, the top's 70, the
+readers' half slots as registers of their own), and again on commit
+4498adf, whose RTL is that of the release run make-signoff-7 (the gates
+that also open through the reset, row R38 of the Design review), each run
+pinned to three cores, gave the same lines:
 
 ::
 
