@@ -27,6 +27,8 @@ FLAT_SDC_flat_shift = $(FLAT_SDC_top_shift)
 FLAT_CLOCK_LIMITS ?= clk_core=5.1,0.7 rxclk*=2.7,0.5
 FLAT_SRAM_SLEW ?= 0.2
 RESET_REPORT ?= doc/reset_report.rst
+# registers designed without a reset (specification, section Clock gating): their reset pins are tied off
+RESET_UNRESET := u_lane*/u_control.rx_coding_q*
 
 # every reset domain of the report: the top's and each lane's clk_core, each lane's rxclk and hclk
 RESET_DOMAINS := clk_core:top hclk:top $(foreach lane,0 1 2 3,clk_core:u_lane$(lane) rxclk$(lane):u_lane$(lane))
@@ -69,7 +71,8 @@ define flat_reset_rule
 $(FLAT)/resets/$(1)_$(2).tsv: $$(call flat_inputs_flat,$(2),$(1)) $$(FLAT_SDC_flat_$(1)) $(FLAT_SCRIPTS) flow/reports/resets.tcl
 	mkdir -p $$(@D)
 	$$(call flat_design,flat,$(2),$$(FLAT_SDC_flat_$(1)),$(1)) REPORT_OUT=$$@.part \
-	  $$(call layout_script,flow/reports/resets.tcl) > $$(@D)/$(1)_$(2).log 2>&1 || { tail -20 $$(@D)/$(1)_$(2).log; exit 1; }
+	  REPORT_UNRESET="$(RESET_UNRESET)" $$(call layout_script,flow/reports/resets.tcl) > $$(@D)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $$(@D)/$(1)_$(2).log; exit 1; }
 	mv $$@.part $$@
 endef
 

@@ -24,6 +24,41 @@ if { [llength $reset_pins] == 0 } {
   exit 1
 }
 
+# registers designed without a reset, named in REPORT_UNRESET, have their reset pin tied off and are left out;
+# each name must match such a register, and every other tied-off reset pin stays in and fails for lack of a check
+set unreset {}
+set kept {}
+set matched [dict create]
+foreach pin $reset_pins {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set listed ""
+  foreach pattern $::env(REPORT_UNRESET) {
+    if { [string match $pattern $cell] } {
+      set listed $pattern
+    }
+  }
+  if { $listed eq "" } {
+    lappend kept $pin
+    continue
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set tied [expr { [llength $drivers] == 1 && [string match *tie* [get_property [get_cells -of_objects $drivers] ref_name]] }]
+  if { !$tied } {
+    puts "ERROR: [get_full_name $pin] is listed as without a reset, but its reset pin is not tied off"
+    exit 1
+  }
+  dict set matched $listed 1
+  lappend unreset [get_full_name $pin]
+}
+foreach pattern $::env(REPORT_UNRESET) {
+  if { ![dict exists $matched $pattern] } {
+    puts "ERROR: no register without a reset matches $pattern"
+    exit 1
+  }
+}
+set reset_pins $kept
+puts "registers without a reset, left out: [llength $unreset] ([join $unreset {, }])"
+
 # worst recovery and removal path to each, read at once because the next search frees the paths
 set recovery [dict create]
 set removal [dict create]
