@@ -21,7 +21,7 @@ COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 FLOP = re.compile(r"^sg13g2_(s?df\w*|dl[hl]\w*)_\d+$")
 MACRO = re.compile(r"^RM_")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
-BUFFER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate4sd[123])_\d+$")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna|tap)\w*")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 OUTPUT_PIN = re.compile(r"^(X|Y|Q|Q_N|GCLK|L_HI|L_LO|[AB]_DOUT)$")
@@ -363,9 +363,19 @@ def main():
             expected_mw = figures["power_mw"]
         except (OSError, ValueError, KeyError) as error:
             fail(f"{report}: cannot read power_mw ({error})")
-        # a table cut at a line boundary still parses, so its sum must come back to the report's total
-        if abs(total_w * 1e3 - expected_mw) > 1e-3 * expected_mw:
-            fail(f"{table} sums to {total_w * 1e3:.4f} mW, report.json gives {expected_mw:.4f} mW")
+        # a table cut at a line boundary still parses, so its sum must come back to the report's total; a hard
+        # block that the table gives no power is counted by sign-off from the block's own run, inside the macro
+        # figure, so that share is taken off the total first
+        block_w = sum(sum(row[2:]) for row in rows if not row[1].startswith("sg13g2_") and not MACRO.match(row[1]))
+        macro_w = sum(sum(row[2:]) for row in rows if MACRO.match(row[1]))
+        blocks_from_runs_mw = 0.0
+        if any(not row[1].startswith("sg13g2_") and not MACRO.match(row[1]) for row in rows) and block_w == 0.0:
+            blocks_from_runs_mw = figures.get("macro_power_mw", 0.0) - macro_w * 1e3
+        if abs(total_w * 1e3 + blocks_from_runs_mw - expected_mw) > 1e-3 * expected_mw:
+            fail(f"{table} sums to {total_w * 1e3:.4f} mW, report.json gives {expected_mw:.4f} mW"
+                 + (f" with {blocks_from_runs_mw:.4f} mW of hard blocks from their own runs" if blocks_from_runs_mw else ""))
+        if blocks_from_runs_mw:
+            print(f"hard blocks: {blocks_from_runs_mw:.4f} mW counted by sign-off from their own runs, not in the table")
 
     groups = []
     for text in args.group:
