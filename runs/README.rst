@@ -297,6 +297,15 @@ result and is given only for reference.
      - not read
      - 0 (sign-off DRC), LVS passes
      - lane as before, top 479,521 um2 of its own cells
+   * - `release-6 <release-6.rst>`_
+     - both
+     - Release 2.1: whole make signoff (make-signoff-7) from a clean checkout of commit e936d5e, both levels with clock gates: SIGNOFF PASS at both levels, every project check passes but the reset report (four flops designed without a reset), which passes at c6806f8 on the same layouts; then the release bars pass on both levels. A first start on 9273bf5 was stopped after the top's gate-level simulation failed (row R38)
+     - lane +1.148, top +0.780
+     - 0
+     - +0.028 (top, fast corner)
+     - not read
+     - 0 (sign-off DRC), LVS passes
+     - lane 150,544 um2, top 501,910 um2 of its own cells
    * - `restart-netlist-1 <restart-netlist-1.rst>`_
      - flat
      - check only: four-state restart run on the final netlists, three seeds and 83 more runs

@@ -13,10 +13,10 @@ change, and AHB-Lite registers on the fabric clock configure the lanes.
 ![Routed top, run make-signoff-7](runs/make-signoff-7.png)
 
 *The routed top (3,316.80 x 1,247.40 um) of run make-signoff-7 at commit
-9273bf5 (Release 2.1): the four lane partitions along the south edge and the
+e936d5e (the design of Release 2.1): the four lane partitions along the south edge and the
 top band with the top's own logic above them.*
 
-**Release 2.1 is commit 9273bf5.** It recovers power at the function,
+**Release 2.1 is commit c6806f8.** It recovers power at the function,
 bench, constraints and timing of Release 2.0. Release 2.0 clocked every
 register in every cycle, and synthesis had gated only the register block's
 hclk registers and each lane's applied configuration. Release 2.1 puts
@@ -43,62 +43,74 @@ one level above the clock taps and a step after the tree balances their
 registers against the free ones (run top-gating-1).
 
 On sign-off's workload (four lanes of 64b/66b at 5.15625 Gbaud, typical
-corner) a lane takes @@LANE_MW@@ mW against 23.43 mW, and the top with its
-four lanes @@TOP_MW@@ mW against 138.56 mW (goals 21.0 and 120.0 mW). Of
-that, the top's own cells take @@TOP_OWN_MW@@ mW against 44.85 mW. The
+corner) a lane takes 16.75 mW against 23.43 mW, and the top with its
+four lanes 105.65 mW against 138.56 mW (goals 21.0 and 120.0 mW). Of
+that, the top's own cells take 38.64 mW against 44.85 mW. The
 lane's three SRAMs are counted by sign-off at 7.26 mW, and their Liberty at
 the workload's access rates gives 11.97 mW (row power-sram); with that
-figure a lane would take about @@LANE_MW_SRAM@@ mW.
+figure a lane would take about 21.5 mW.
 
-One `make signoff` from a clean checkout of commit 9273bf5 (run
+One `make signoff` from a clean checkout of commit e936d5e (run
 make-signoff-7) rebuilt both levels to GDS and gave SIGNOFF PASS at
-`lal_lane` and at `lal_top`, with every project check passing, and the
-release bars then passed at both levels (run release-6). To rebuild
+`lal_lane` and at `lal_top`. Every project check passed but the reset
+report, whose script counted the four `rx_coding_q` flops, designed without
+a reset, as reset pins with no recovery check; commit c6806f8 names such
+registers in its make rules, and the report then passed on the same
+layouts. Between the two commits only records, documents, that script and
+probe targets changed, so Release 2.1 is c6806f8 with the design of
+e936d5e. The release bars then passed at both levels (run release-6). To rebuild
 Release 2.0, check out commit 6174aae and run `make signoff` there. What
 stays open is listed in `signoff/pending` and in the Release 2.1 section
 below.
 
 ## Targets and results
 
-Figures come from run make-signoff-6 of Release 2.0: one `make signoff`
-from a clean checkout of commit 6174aae, which rebuilt both levels to GDS,
+Figures come from run make-signoff-7 of Release 2.1: one `make signoff`
+from a clean checkout of commit e936d5e, which rebuilt both levels to GDS,
 ran the sign-off command on each level (`runs/signoff.csv` holds its
 figures) and then the project's own checks on the final layouts. The
-throughput and read-latency figures come from run read-latency-sweep-3.
+throughput and read-latency figures come from run read-latency-sweep-3 on
+the read path of Release 2.0, which Release 2.1 keeps cycle for cycle (run
+lockstep-1).
 Slow corner is 1.08 V, 125 C with maximum RC, fast corner 1.32 V, -40 C with
 minimum RC, 5% OCV.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +1.186 ns, top +0.728 ns, flat across the hierarchy +0.729 ns | met |
-| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.060 ns, top +0.093 ns, flat +0.101 ns | met |
-| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +1.927 ns (functional mode, slow corner, the top's core reset), worst removal +0.100 ns (shift mode, fast corner, `rst_n` at the top), from the Reset report | met |
-| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.02 to 3.30 ns from the pin, 0.28 ns of skew across the top and the four lanes (slow corner) | met |
-| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.310 to 1.522 ns, 0.204 ns of skew (slow corner) | met |
-| SRAM clock slew at the slow corner (DR9) | < 0.2 ns | 0.087 ns at most | met |
+| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +1.148 ns, top +0.780 ns, flat across the hierarchy +0.376 ns | met |
+| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.045 ns, top +0.028 ns, flat +0.107 ns | met |
+| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +1.407 ns (functional mode, slow corner, the top's core reset), worst removal +0.133 ns (fast corner, `hresetn`), from the Reset report | met |
+| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.25 to 3.78 ns from the pin, 0.535 ns of skew across the top and the four lanes (slow corner), the clock gates included | met |
+| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 2.09 to 2.41 ns, 0.307 ns of skew (slow corner), the clock gates included | met |
+| SRAM clock slew at the slow corner (DR9) | < 0.2 ns | 0.080 ns at most | met |
 | back-to-back packets at the line rate, `pkt_ready` high | every length the bus can carry (64b/66b from 15 data bytes at 5.15625 Gbaud, 8b/10b from 6 at 2.5 Gbaud), no overflow, restart or lost byte | every band and every fixed length from 15 to 130 bytes (and 150, 190, 255, 300) in 64b/66b and from 6 to 40 (and 64, 94, 200, 300) in 8b/10b read at 587 and 235 entries per 1,000 cycles, as delivered; the line-rate run passes at both levels | met |
 | read latency, address to packet beat | 6 core cycles | 6 for packets of 94 data bytes or more; below that worst 8 (7 to 31 and 32 to 63 bytes), 7 (64 to 93, 64b/66b), 10 (1 to 31, 8b/10b), none grown from Release 1.2; 4 to 6 register stages on the final netlist | open below 94 bytes (R8) |
 | throughput, sustained workload | >= 580 beats per 1,000 cycles | 590.6 | met |
-| restart test on the final netlist | no lost or duplicated byte, no unknown control output, realigned within four align intervals | seeds 1 to 3 pass in the four-state simulator on the final netlists, realigned within 1 to 2 align sets (run release-5) | met |
-| realignment at 5.15625 Gbaud, every phase and lag (D5) | four align intervals | 5,022 cases, worst 4 intervals (join sweep on the RTL of Release 1.1); the join test and restart, rejoin and join over 50 seeds pass on the Release 2.0 RTL | met |
-| utilization in partitions | 52% | 51.8% (cells and SRAMs over the lane core) | met |
+| power on the workload, typical corner | lane at most 21.0 mW, top with its four lanes at most 120.0 mW (the project's goals) | lane 16.75 mW, top 105.65 mW (its own cells 38.64 mW); the SRAMs counted at sign-off's 7.26 mW a lane, 11.97 mW by their Liberty (row power-sram) | met |
+| restart test on the final netlist | no lost or duplicated byte, no unknown control output, realigned within four align intervals | seeds 1 to 3 pass in the four-state simulator on the final netlists (run release-6) | met |
+| realignment at 5.15625 Gbaud, every phase and lag (D5) | four align intervals | 5,022 cases, worst 4 intervals (join sweep on the RTL of Release 1.1); the join test and restart, rejoin and join over 50 seeds pass on the Release 2.1 RTL | met |
+| utilization in partitions | 52% | 52.3% (cells and SRAMs over the lane core; 51.8% in Release 2.0) | 0.3 points over the plan, row utilisation-lane |
 | channels between partitions | <= 30 um | 29.76 um, every lane on its planned origin | met |
-| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.07%, top 0.59% | met |
+| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.06%, top 0.65% | met |
 | DRC and LVS | clean | clean at both levels (density not checked) | met |
 | scan | every chain shifts | 10 chains shift on the final netlists | met |
-| coverage | >= 90% lines and branches | lane 100% / 98.6%, top 99.3% / 98.6% | met |
-| mutants | 26 of 30, 14 of 20 in control | lane 26 / 17, top 28 / 19 (register block not drawn, a fault of the mutant flow) | met |
-| size | about 75,000 cells planned | 6,549 a lane, 22,205 top-own, 48,401 in all at `ROT_POSITIONS` = 32 (sign-off's count of the synthesized netlists) | planned size corrected to about 48,000 |
+| coverage | >= 90% lines and branches | lane 100% / 98.8%, top 99.3% / 98.7% (one unreachable lane branch excluded, row coverage-writer-pending) | met |
+| mutants | 26 of 30, 14 of 20 in control | lane 26 / 19, top 29 / 19 (register block not drawn, a fault of the mutant flow) | met |
+| size | about 75,000 cells planned | 6,737 a lane, 19,988 top-own, 46,936 in all at `ROT_POSITIONS` = 32 (sign-off's count of the synthesized netlists) | planned size corrected to about 48,000 |
 | outline | aspect about 2.5, fixed at RTL freeze | die 3,316.80 x 1,247.40 um (4,137,376 um2), aspect 2.659; lane 792.00 x 967.68 um | met (die-area goals pass) |
 
 ## Release 2.1
 
-Release 2.1 is commit 9273bf5 (runs make-signoff-7 and release-6). From a
-clean checkout of that commit, `make signoff` rebuilt both levels and made
-the hand-off views, and `signoff run signoff/lal_lane.toml --release` and
-`signoff run signoff/lal_top.toml --release` then gave SIGNOFF PASS, with
-nothing open under the release bars. The figures of the table above are
-that run's, and run release-6 compares them with Release 2.0.
+Release 2.1 is commit c6806f8 (runs make-signoff-7 and release-6). From a
+clean checkout of commit e936d5e, whose RTL, constraints, layout scripts
+and sign-off configurations Release 2.1 keeps, `make signoff` rebuilt both
+levels and made the hand-off views, and `signoff run signoff/lal_lane.toml
+--release` and `signoff run signoff/lal_top.toml --release` then gave
+SIGNOFF PASS, with nothing open under the release bars. The reset report
+was run again at c6806f8 on the same layouts. The figures of the table
+above are that run's, and run release-6 compares them with Release 2.0. A
+first start of the run on commit 9273bf5 was stopped when sign-off's
+gate-level simulation of the top failed (row R38 of the Design review).
 
 What changed from Release 2.0:
 
@@ -123,7 +135,19 @@ What changed from Release 2.0:
   `make model-check` (the reference model's self-check, now in CI). The
   bench is locked at its Release 2.0 state and was not changed.
 
-@@POWER_TABLE@@
+Power on sign-off's workload (typical corner), Release 2.0 against 2.1:
+
+| Level | Release 2.0 | Release 2.1 | Registers | Clock tree | Other cells | SRAMs or lanes |
+|---|---|---|---|---|---|---|
+| lane | 23.43 mW | 16.75 mW | 10.00 to 5.13 | 2.91 to 2.30 | 3.26 to 2.07 | 7.26 to 7.27 |
+| top's own cells | 44.85 mW | 38.64 mW | 24.00 to 17.72 | 9.18 to 11.45 | 11.67 to 9.47 | none |
+| top with four lanes | 138.56 mW | 105.65 mW | | | | 93.71 to 67.01 |
+
+In a 64b/66b lane the 8b/10b path falls from 3.96 mW to 0.02 mW. At the top
+the gated registers fall from 22.7 to 16.4 mW, but the clock tree grows by
+2.3 mW (the gates' feeds, 246 balancing buffers and the trees behind 70
+gates), so the top's own cells stay above the plan's estimate of about
+36 mW; both goals are met (run release-6).
 
 The new open rows of this release are power-sram (`tool:` sign-off counts
 the lane SRAMs 39% below their Liberty at the workload's access rates),
@@ -150,6 +174,7 @@ lie outside the sign-off command's checks.
 | regs_mutants | the register block's mutants are not drawn, its gate enables among them | the other modules' mutants are drawn | `tool:` the mutant flow's rewrite of a part select simulates wrongly in sign-off's simulator (tried again on the Release 2.1 RTL) |
 | power-sram | the lane SRAMs' power | sign-off 7.26 mW a lane, their typical Liberty at the workload's access rates 11.97 mW | `tool:` sign-off takes each port's enables, one net, as independent; the goals are judged on sign-off's figure and `scripts/power_breakdown.py` gives the Liberty figure beside it |
 | coverage-writer-pending | a gated branch of the lane writer (an entry arriving while one is pending) | excluded from coverage, no run reaches it | unreachable by reasoning, not proved |
+| utilisation-lane | the lane's utilization | 52.3% against the planned 52% | the clock gates, the load logic kept behind the gates that open through the reset and the gated trees add about 3,500 um2 to the frozen core |
 | bench-coding-race | the reset-release case of row R31 | no bench run reaches it | zero-delay simulation settles `rx_coding_q` during the reset; the fix rests on reasoning, the crossing bound and an RTL assertion |
 | bench-read-skip | the reader's control-byte flag stuck at 1 in the third or fourth skid place | survives (top mutants 28 of 30) | the changed read skip hides the extra skips it adds; no test written that reaches it |
 | gatesim-timing | shift hold, recovery and removal in simulation | judged by static timing only | the netlists are simulated without cell or wire delays |
@@ -276,7 +301,8 @@ RTL, a subset of the join sweep at 5.15625 Gbaud, and the reference
 model's self-check (`make model-check`, under a second), which must pass on
 the model and fail on a copy of the line model with one 5b/6b code changed
 (`make model-check-bad`). It passed 10 of 10 steps on a clean clone of
-commit 9273bf5 (Release 2.1) with an empty `HOME`, in 950 seconds.
+commit e936d5e (the design of Release 2.1) with an empty `HOME`, in 1,034
+seconds.
 Other targets:
 
 | Target | What it does |
