@@ -33,8 +33,10 @@ hold their value in most cycles of the workload:
   rotator's previous beat and window, the output skid and main register,
   and the register block.
 
-Every gate opens on its registers' own load condition of Release 2.0, so no
-output changes in any cycle: the RTL runs side by side with Release 2.0
+Every gate opens on its registers' own load condition of Release 2.0 (the
+lane's receive-side gates and the register block's core-side gates also
+from the reset until the first edge after it, with the load conditions
+kept behind them, row R38), so no output changes in any cycle: the RTL runs side by side with Release 2.0
 under every test of the top's bench without a difference (run lockstep-1),
 and each gated top unit is proved equal to its Release 2.0 RTL. The plan was
 reviewed from the requirements and the specification before the RTL was
@@ -48,7 +50,8 @@ four lanes 105.65 mW against 138.56 mW (goals 21.0 and 120.0 mW). Of
 that, the top's own cells take 38.64 mW against 44.85 mW. The
 lane's three SRAMs are counted by sign-off at 7.26 mW, and their Liberty at
 the workload's access rates gives 11.97 mW (row power-sram); with that
-figure a lane would take about 21.5 mW.
+figure a lane would take about 21.5 mW, over its 21.0 mW goal, which the
+configuration judges on sign-off's figure.
 
 One `make signoff` from a clean checkout of commit e936d5e (run
 make-signoff-7) rebuilt both levels to GDS and gave SIGNOFF PASS at
