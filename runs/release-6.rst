@@ -265,6 +265,26 @@ take 38.6 mW, above the plan's estimate of about 36 mW, while the top with
 its four lanes meets its 120.0 mW goal with 14.3 mW to spare.
 
 
+Clock gates in the final layouts
+--------------------------------
+
+``make clock-gates`` on the layouts of make-signoff-7, slow corner, with the
+layout flow's nominal extraction:
+
+::
+
+   lane: 23 gates, 899 clock pins, at most 64 a gate; each gate and its own tree add 0.33 to 0.63 ns
+         (mean 0.46 ns); the gated registers are clocked 1.25 to 2.28 ns after the lane's clock pins
+   top:  70 gates (64 on clk_core, 6 on hclk), 2,994 clock pins, at most 64 a gate; each gate and its
+         own tree add 0.27 to 1.16 ns (mean 0.66 ns)
+
+The top's ``clk_core`` gates sit among their registers in the band, the
+register block's beside the AHB pins at the west end. The balancing step
+put 246 buffers and delay cells ahead of the 64 ``clk_core`` gates, which
+brought each gate's registers to within -0.08 to +0.02 ns of the free
+registers' mean (3.41 ns with placement parasitics); the routed figures are
+the clock report's above.
+
 Hand-off
 --------
 
