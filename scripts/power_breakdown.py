@@ -265,6 +265,10 @@ def unit_of(name):
     return head.split(".", 1)[0] if "." in head else None
 
 
+def is_hard_block(cell):
+    return not cell.startswith("sg13g2_") and not MACRO.match(cell)
+
+
 def kind_of(row, clock_tree, clock_gates):
     name, cell = row[0], row[1]
     if (name in clock_tree) if clock_tree is not None else name.startswith("clkbuf_"):
@@ -273,7 +277,7 @@ def kind_of(row, clock_tree, clock_gates):
         return "clock gate"
     if MACRO.match(cell):
         return "macro"
-    if not cell.startswith("sg13g2_"):
+    if is_hard_block(cell):
         return "block"
     if PHYSICAL.match(cell) or TIE.match(cell):
         return "physical"
@@ -366,10 +370,10 @@ def main():
         # a table cut at a line boundary still parses, so its sum must come back to the report's total; a hard
         # block that the table gives no power is counted by sign-off from the block's own run, inside the macro
         # figure, so that share is taken off the total first
-        block_w = sum(sum(row[2:]) for row in rows if not row[1].startswith("sg13g2_") and not MACRO.match(row[1]))
+        block_rows = [row for row in rows if is_hard_block(row[1])]
         macro_w = sum(sum(row[2:]) for row in rows if MACRO.match(row[1]))
         blocks_from_runs_mw = 0.0
-        if any(not row[1].startswith("sg13g2_") and not MACRO.match(row[1]) for row in rows) and block_w == 0.0:
+        if block_rows and sum(sum(row[2:]) for row in block_rows) == 0.0:
             blocks_from_runs_mw = figures.get("macro_power_mw", 0.0) - macro_w * 1e3
         if abs(total_w * 1e3 + blocks_from_runs_mw - expected_mw) > 1e-3 * expected_mw:
             fail(f"{table} sums to {total_w * 1e3:.4f} mW, report.json gives {expected_mw:.4f} mW"
