@@ -22,32 +22,9 @@ EQUIV_ODB=$odb EQUIV_NETLIST="$work/net/$level.v" \
   laypnr -threads 4 -no_splash -exit "$tools/equiv_netlist.tcl" > "$work/net.log" 2>&1 \
   || { tail -20 "$work/net.log"; exit 1; }
 
-list() { local out=""; for word in "$@"; do out="$out${out:+, }'$word'"; done; echo "[$out]"; }
-cat > "$work/job.yaml" <<JOB
-input_paths:
-  - ['ref/$level.v', 'ref/$level.v.boxes']
-  - ['net/$level.v', 'ref/$level.v.boxes']
-verilog_design1_top: '$level'
-verilog_design2_top: '$level'
-liberty_files: $(list $EQUIV_LIBS)
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: $(list $clocks)
-control_rule: off
-constants: {scan_en: 0}
-hints: ['hints']
-threads: 4
-budget_wall_s: 1800
-report_json: report.json
-log_file: eqcheck.log
-JOB
-
-cd "$work"
-set +e
-eqcheck --config job.yaml > run.log 2>&1
-status=$?
-set -e
-tail -5 run.log
+source "$tools/equiv_run.sh"
+status=0
+equiv_run "$work" "$level" "$clocks" off || status=$?
+tail -5 "$work/run.log"
 # only a proof passes; 1 is a difference and 2 no answer
 exit $status

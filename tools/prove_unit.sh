@@ -43,37 +43,13 @@ gatesyn ref --top "$unit" --threads 4 --ignore-assertions --unit-per-file \
   --findings "$work/ref/findings.txt" -o "$work/ref/$unit.v" $golden > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 1; }
 
-list() { local out=""; for word in "$@"; do out="$out${out:+, }'$word'"; done; echo "[$out]"; }
 control_rule=on
 if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
   control_rule=off
 fi
-cat > "$work/job.yaml" <<JOB
-input_paths:
-  - ['ref/$unit.v', 'ref/$unit.v.boxes']
-  - ['net/$unit.v', 'ref/$unit.v.boxes']
-verilog_design1_top: '$unit'
-verilog_design2_top: '$unit'
-liberty_files: $(list $EQUIV_LIBS)
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: $(list $clocks)
-clock_gates: as_enables
-control_rule: $control_rule
-constants: {scan_en: 0}
-hints: ['hints']
-threads: 4
-budget_wall_s: 1800
-report_json: report.json
-log_file: eqcheck.log
-JOB
-
-cd "$work"
-set +e
-eqcheck --config job.yaml > run.log 2>&1
-status=$?
-set -e
-grep -E 'Verdict' run.log || tail -5 run.log
+source "$(dirname "$(realpath "$0")")/equiv_run.sh"
+status=0
+equiv_run "$work" "$unit" "$clocks" "$control_rule" "clock_gates: as_enables" || status=$?
+grep -E 'Verdict' "$work/run.log" || tail -5 "$work/run.log"
 # only a proof passes; 1 is a difference and 2 no answer
 exit $status
