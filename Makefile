@@ -151,7 +151,7 @@ views: $(LANE_VIEWS)/lal_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)
 -include flow/lal_top/top.mk
 
 # equivalence of the placed lane with its RTL
-$(LANE)/equiv/pass: $(call content,$(LANE)/place/lal_lane.def $(RTL_lal_lane) tools/prove_placed.sh tools/equiv_netlist.tcl)
+$(LANE)/equiv/pass: $(call content,$(LANE)/place/lal_lane.def $(RTL_lal_lane) tools/prove_placed.sh tools/equiv_run.sh tools/equiv_netlist.tcl)
 	$(call prove_placed,lal_lane,$(RTL_lal_lane),$(LANE_RESULTS)/3_place.odb,clk_core rxclk)
 	touch $@
 
