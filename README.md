@@ -305,8 +305,9 @@ model's self-check (`make model-check`, under a second), which must pass on
 the model and fail on a copy of the line model with one 5b/6b code changed
 (`make model-check-bad`). It passed 10 of 10 steps on a clean clone of
 commit e936d5e (the design of Release 2.1) with an empty `HOME`, in 1,034
-seconds, and on a clean clone of commit 3fd9d0c, after the release's
-records, in 965 seconds.
+seconds, on a clean clone of commit 3fd9d0c, after the release's records,
+in 965 seconds, and on a clean clone of commit 25cc9b6, after the shared
+equivalence job script, in 952 seconds.
 Other targets:
 
 | Target | What it does |
