@@ -1,6 +1,9 @@
 module lal_descrambler (
   input  logic        rxclk,
   input  logic        rx_rst_n,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        rst_n,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        scan_en,
   input  logic        starting,
   input  logic [65:0] block_q,
@@ -40,11 +43,16 @@ module lal_descrambler (
     end
   end
 
+  // The registers load at every edge that their gates pass, also at the first edge out of reset, when the
+  // gearbox still holds its reset value and so every next value equals the reset value.
+  hold_unneeded : assert property (@(posedge rxclk) disable iff (!rx_rst_n || !rst_n)
+                                   starting && !block_valid_q |=> $stable({history_q, header_q, payload_q}));
+
   always_ff @(posedge history_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       history_q <= '0;
       header_q <= 2'b00;
-    end else if (block_valid_q) begin
+    end else begin
       history_q <= block_q[65:8];
       header_q <= block_q[1:0];
     end
@@ -53,7 +61,7 @@ module lal_descrambler (
   always_ff @(posedge payload_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       payload_q <= '0;
-    end else if (block_valid_q) begin
+    end else begin
       payload_q <= descrambled;
     end
   end

@@ -233,6 +233,7 @@ module lal_lane (
   lal_descrambler u_descrambler (
     .rxclk           (rxclk),
     .rx_rst_n        (rx_rst_n),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .starting        (starting),
     .block_q         (block_q),

@@ -170,11 +170,15 @@ module lal_writer
     end
   end
 
-  // SRAM write data
+  // SRAM write data, loaded at every edge that the gates pass; the first edge out of reset, the only one
+  // without a write, finds the entry registers at their reset value
+  write_hold_unneeded : assert property (@(posedge rxclk) disable iff (!rx_rst_n || !rst_n)
+                                         starting && !write |=> $stable({write_bytes_q, write_flags_q}));
+
   always_ff @(posedge write_bytes_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       write_bytes_q <= '0;
-    end else if (write) begin
+    end else begin
       write_bytes_q <= head[63:0];
     end
   end
@@ -182,7 +186,7 @@ module lal_writer
   always_ff @(posedge write_flags_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       write_flags_q <= '0;
-    end else if (write) begin
+    end else begin
       write_flags_q <= {head_parity, head[71:64]};
     end
   end
