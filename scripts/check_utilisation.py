@@ -22,6 +22,7 @@ PLACEMENT_TOLERANCE = 10
 UTILISATION_LIMIT = 60.0
 TARGET = 52.0
 SRAMS = ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist")
+SPARE_PREFIX = "spare_"
 KINDS = ("cell", "fill", "tap", "decap", "antenna", "macro")
 
 
@@ -151,6 +152,11 @@ def tally(layout, macros, keep=lambda component: True):
     return sums, counts
 
 
+def spare_masters(layout):
+    """Components of the spare groups, told by their instance names."""
+    return {id(component) for name, component in layout.components.items() if name.startswith(SPARE_PREFIX)}
+
+
 def check(arguments):
     misses = []
     notes = []
@@ -199,8 +205,13 @@ def check(arguments):
                      f"{area(sums['macro'], dbu)} um2, core {area(core, dbu)} um2, cells over core less macros "
                      f"{utilisation:.1f}%, cells and macros over core {planned:.1f}%"
                      f"{f' (target {TARGET:.0f}%)' if level == 'lal_lane' else ''}")
+        spares, spare_count = tally(layout, macros, lambda component, names=spare_masters(layout): id(component) in names)
+        notes.append(f"{level}: {spare_count['cell']} spare cells {area(spares['cell'], dbu)} um2, counted in the cells above")
         if level == "lal_lane" and utilisation > UTILISATION_LIMIT:
             misses.append(f"lal_lane: utilisation {utilisation:.1f}% is over {UTILISATION_LIMIT:.0f}%")
+        if level == "lal_lane" and planned > TARGET:
+            misses.append(f"lal_lane: cells and macros take {planned:.2f}% of the core, over the {TARGET:.1f}% of the "
+                          f"specification (section Lane size)")
 
     # lane boxes against the plan
     lanes = {name: component for name, component in top_layout.components.items() if component[0] == LANE}
