@@ -145,4 +145,36 @@ POWER_BREAKDOWN_FLAGS ?=
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) --netlist $(POWER_RUN)/layout/final.v \
 	  --activity $(POWER_RUN)/activity/activity.tcl $(POWER_BREAKDOWN_FLAGS)
+
+# standard-cell area of both levels by kind and by unit, final beside synthesized, and the lane's area by stage
+# database and stage log (a measurement)
+AREA ?= build/area-breakdown
+AREA_LANE_DEF ?= $(LANE)/lal_lane.def
+AREA_LANE_NETLIST ?= $(LANE)/lal_lane.v
+AREA_LANE_SYNTH ?= $(LANE)/synth/lal_lane.v
+AREA_LANE_RESULTS ?= $(LANE_RESULTS)
+AREA_LANE_LOGS ?= $(LANE_LOGS)
+AREA_TOP_DEF ?= $(TOP)/final/lal_top.def
+AREA_TOP_NETLIST ?= $(TOP)/final/lal_top.v
+AREA_TOP_SYNTH ?= $(TOP)/synth/lal_top.v
+AREA_LANE_LEF ?= $(LANE_VIEWS)/lal_lane.lef
+AREA_TIE_FANOUT ?= 8
+AREA_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
+  4_1_cts 5_1_grt 5_2_route 6_final
+
+.PHONY: area-breakdown
+area-breakdown: $(foreach stage,$(AREA_STAGES),$(AREA)/stages/$(stage).txt)
+	$(PYTHON) scripts/area_breakdown.py --label lane --def $(AREA_LANE_DEF) --netlist $(AREA_LANE_NETLIST) \
+	  --synth $(AREA_LANE_SYNTH) --tie-fanout $(AREA_TIE_FANOUT) --by-master > $(AREA)/lane.txt
+	$(PYTHON) scripts/area_breakdown.py --label top --def $(AREA_TOP_DEF) --netlist $(AREA_TOP_NETLIST) \
+	  --synth $(AREA_TOP_SYNTH) --macro-lef $(AREA_LANE_LEF) --tie-fanout $(AREA_TIE_FANOUT) --by-master > $(AREA)/top.txt
+	$(PYTHON) scripts/area_breakdown.py --logs $(AREA_LANE_LOGS) \
+	  $(foreach stage,$(AREA_STAGES),--stage $(stage)=$(AREA)/stages/$(stage).txt) > $(AREA)/lane-stages.txt
+	cat $(AREA)/lane-stages.txt
+
+$(AREA)/stages/%.txt: $(AREA_LANE_RESULTS)/%.odb flow/reports/stage_cells.tcl
+	mkdir -p $(@D)
+	REPORT_ODB=$< REPORT_OUT=$@.part $(call layout_script,flow/reports/stage_cells.tcl) > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+	mv $@.part $@
 endif
