@@ -478,6 +478,16 @@ result and is given only for reference.
      - not run
      - as placed
 
+   * - `area-breakdown-1 <area-breakdown-1.rst>`_
+     - lane and top
+     - measurement only: standard-cell area of the Release 2.1 layouts by kind and unit, synthesized beside final, Release 2.0 against 2.1 in the lane (+3,486 um2), the repair's share by stage, and what a plan could take back
+     -
+     -
+     -
+     -
+     -
+     - lane 150,534 um2 of cells (52.27%), top 501,910 um2
+
 Cell counts
 -----------
 

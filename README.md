@@ -322,6 +322,7 @@ Other targets:
 | `make bench-seeds`, `bench-join-phase`, `bench-trace` | tests over many seeds (restart, rejoin and join by default), the full join sweep, and a cycle-by-cycle trace of the read path (outside CI) |
 | `make prove-units`, `prove-units-bad` | synthesizes each gated top unit alone and proves it equal to its Release 2.0 RTL with the equivalence checker; `prove-units-bad` passes only when a reader with a changed slot enable is found not equal |
 | `make power-breakdown POWER_RUN=build/signoff/LEVEL` | sign-off's power of one level by unit, macro, clock tree and flat logic, with the logic's fan-in sources (a measurement) |
+| `make area-breakdown` | standard-cell area of both levels by kind and unit, the synthesized netlist beside the final one, and the lane's area by stage database and log (`build/area-breakdown/`, a measurement, run area-breakdown-1) |
 | `make bench-random-start` | the top's bench list from three random starts of the design in two states, as sign-off starts its netlist runs (row R38 of the Design review) |
 | `make bench-lockstep`, `bench-lockstep-bad` | the current RTL and Release 2.0 side by side under every run of the top's bench list with seeds 1 to 3, stopped at the first clock edge where a top output or a lane port differs (run lockstep-1, outside CI). A run passes when the bench passes and no difference is found. `bench-lockstep-bad` passes only when the lock-step reports a difference on a copy with one edit |
 | `scripts/rotator_mutants.sh`, `scripts/deskew_mutants.sh` | hand-made mutants of the rotator and the read skip, run through the bench on a scratch copy |
