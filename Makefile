@@ -54,7 +54,7 @@ LANE_FLOORPLAN_FILES := flow/lal_lane/config.mk flow/lal_lane/tracks.tcl flow/la
 LANE_PLACE_FILES := flow/lal_lane/config.mk flow/lal_lane/pins.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl \
   tools/check_constraints.tcl
 LANE_CTS_FILES := flow/lal_lane/config.mk flow/lal_lane/cts.tcl
-LANE_ROUTE_FILES := flow/lal_lane/config.mk
+LANE_ROUTE_FILES := flow/lal_lane/config.mk flow/lal_lane/grt_downsize.tcl
 
 $(LANE_RESULTS)/1_synth.odb: $(call content,$(LANE)/synth/lal_lane.v $(SDC_lal_lane) flow/lal_lane/config.mk)
 	mkdir -p $(LANE_RESULTS)

@@ -61,9 +61,17 @@ export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 150 -max_ske
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export LANE_SDC = $(SDC_FILE)
-# Hold is repaired with 0.15 ns in hand. Sign-off reads the fast corner
-# with minimum RC, and 0.1 ns left an SRAM data input 1 ps short there.
-export HOLD_SLACK_MARGIN = 0.15
+# Hold is repaired with 0.06 ns in hand at the registers and 0.15 ns at the
+# SRAM inputs: the clock's 0.05 ns of hold uncertainty becomes 0.14 ns at
+# the SRAM clock pins. Sign-off reads the fast corner with minimum RC, and
+# 0.1 ns left an SRAM data input 1 ps short there.
+export HOLD_SLACK_MARGIN = 0.06
+export LANE_SRAM_HOLD_UNCERTAINTY = 0.14
+
+# global routing: cells off the critical paths are sized down once the
+# repairs are done, with the routes' estimate
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_downsize.tcl
+export DOWNSIZE_SETUP_MARGIN = 0.3
 
 # routing and finish: fill cells alone, since decap cells put in after
 # detailed routing break the kit's Metal1 spacing rule (M1.b)
