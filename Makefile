@@ -52,6 +52,7 @@ LANE_FLOORPLAN_FILES := flow/lal_lane/config.mk flow/lal_lane/tracks.tcl flow/la
   flow/lal_lane/post_floorplan.tcl flow/lal_lane/macro_place.tcl flow/lal_lane/rows.tcl flow/lal_lane/pdn.tcl \
   flow/common/scan_swap.tcl flow/common/check_supplies.tcl tools/tools.mk
 LANE_PLACE_FILES := flow/lal_lane/config.mk flow/lal_lane/pins.tcl flow/common/scan_stitch.tcl flow/common/check_placed.tcl \
+  flow/common/spares.tcl scripts/spare_sites.py \
   tools/check_constraints.tcl
 LANE_CTS_FILES := flow/lal_lane/config.mk flow/lal_lane/cts.tcl
 LANE_ROUTE_FILES := flow/lal_lane/config.mk

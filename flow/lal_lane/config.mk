@@ -42,6 +42,7 @@ export POST_PDN_TCL = $(COMMON_DIR)/check_supplies.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/spares.tcl
 export SCAN_CHAIN_CLOCKS = rxclk clk_core
 export SCAN_SYNC_FIRST_STAGE = *meta_q*
 export SCAN_BAND_HEIGHT = 15.12
