@@ -209,7 +209,7 @@ model:
 
 # full rebuild of both levels, sign-off of each, and the project's own checks
 # on the final layouts, outside CI; every step runs, also after one has failed
-PROJECT_CHECKS := gatesim restart-netlist layout-checks flat-reports clock-gates handoff
+PROJECT_CHECKS := gatesim restart-netlist layout-checks flat-reports clock-gates spares-check handoff
 SIGNOFF_LEVELS := lal_lane lal_top
 SIGNOFF_RUN ?= make-signoff
 # --record after a change that moves the figures, to renew runs/signoff.csv
@@ -264,3 +264,4 @@ utilisation:
 
 include mk/reports.mk
 include mk/units.mk
+include mk/spares.mk
