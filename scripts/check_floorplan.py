@@ -28,6 +28,7 @@ ROUTING = ("Metal2", "Metal5")
 SUPPLY_LAYER = "TopMetal1"
 NOT_CELL_AREA = ("sg13g2_fill_", "sg13g2_decap_")
 SYNC_FIRST_STAGE = re.compile(r"meta_q")
+SPARE = re.compile(r"^spare_g\d+_[a-z]+\d+$")
 CHAIN_CLOCKS = ("rxclk", "clk_core")
 LANE_ORIGINS = (29.76, 851.52, 1673.28, 2495.04)
 LANE_Y = 7.56
@@ -203,7 +204,9 @@ def pending_items(path, name):
 def check_scan(netlist, chains, miss, notes):
     # scan chains
     flops = {name for name, (master, _pins) in netlist.cells.items() if master.startswith("sg13g2_sdf")}
-    plain = [name for name, (master, _pins) in netlist.cells.items() if re.match(r"sg13g2_df", master)]
+    # spare flops stay off the chains, their clock tied off
+    plain = [name for name, (master, _pins) in netlist.cells.items()
+             if re.match(r"sg13g2_df", master) and not SPARE.match(name)]
     if plain:
         miss("chains", f"{len(plain)} flops without scan, such as {plain[:3]}")
     on_chain = set()
@@ -252,7 +255,7 @@ def check_scan(netlist, chains, miss, notes):
     strays = [f"{cell}/{pin}" for cell, pin, inverted in enables if pin != "SCE" or inverted]
     if strays:
         miss("scan_enable", f"scan enable reaches other pins or arrives inverted: {strays[:3]}")
-    gates = sum(1 for master, _pins in netlist.cells.values() if master == "sg13g2_slgcp_1")
+    gates = sum(1 for name, (master, _pins) in netlist.cells.items() if master == "sg13g2_slgcp_1" and not SPARE.match(name))
     if reached != len(flops) + gates:
         miss("scan_enable", f"scan enable reaches {reached} test pins of {len(flops)} flops and {gates} clock gates")
     notes.append(f"scan enable: {reached} test pins over {len(netlist.tree_nets('scan_en'))} nets")

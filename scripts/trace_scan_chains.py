@@ -13,6 +13,7 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 PLAIN_STORAGE = re.compile(r"^sg13g2_(df|dl[hl])")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
+SPARE = re.compile(r"^spare_g\d+_[a-z]+\d+$")
 CLOCK_INDEX = {"clk_core": 0, "hclk": 1, "rxclk0": 2, "rxclk1": 3, "rxclk2": 4, "rxclk3": 5}
 TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|(\\\S+)|([A-Za-z_][\w$]*)|(\d+'[bBhHdDoO][\w]+)|(\d+)|([()\[\]{},;.:#=])",
                    re.S)
@@ -511,9 +512,10 @@ def scan_flops(design, module, prefix):
 
 
 def plain_storage(design, module, prefix):
+    """Flops and latches without scan; spare flops, whose clock is tied off, stay off the chains."""
     found = []
     for instance in design.modules[module].instances.values():
-        if PLAIN_STORAGE.match(instance.cell):
+        if PLAIN_STORAGE.match(instance.cell) and not SPARE.match(instance.name.lstrip("\\")):
             found.append(prefix + instance.name.lstrip("\\"))
         elif instance.cell in design.modules:
             found += plain_storage(design, instance.cell, prefix + instance.name.lstrip("\\") + ".")

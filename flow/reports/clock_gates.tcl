@@ -53,8 +53,13 @@ set out [open $::env(REPORT_OUT) w]
 puts $out [join {gate x_um y_um clock_pin_ns gated_clock_ns sinks sink_min_ns sink_mean_ns sink_max_ns added_ns} "\t"]
 set gates 0
 set gated_sinks 0
+set spare_gates 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne $gate_master } {
+    continue
+  }
+  if { [regexp {^spare_g[0-9]+_[a-z]+[0-9]+$} [$inst getName]] } {
+    incr spare_gates
     continue
   }
   incr gates
@@ -85,4 +90,4 @@ foreach inst [$block getInsts] {
     [format %.4f [tcl::mathfunc::max {*}$arrivals]] [format %.4f [expr { [mean $arrivals] - $at_pin }]]] "\t"]
 }
 close $out
-puts "clock gates: $gates, driving $gated_sinks clock pins"
+puts "clock gates: $gates, driving $gated_sinks clock pins; spare clock gates left out: $spare_gates"

@@ -25,13 +25,18 @@ if { [llength $reset_pins] == 0 } {
 }
 
 # registers designed without a reset, named in REPORT_UNRESET, have their reset pin tied off and are left out;
-# each name must match such a register, and every other tied-off reset pin stays in and fails for lack of a check
+# each name must match such a register, and every other tied-off reset pin stays in and fails for lack of a check.
+# spare flops (spare_g<N>_*) are left out on the same terms
 set unreset {}
 set kept {}
 set matched [dict create]
+set spares 0
 foreach pin $reset_pins {
   set cell [get_full_name [get_cells -of_objects $pin]]
   set listed ""
+  if { [regexp {(^|/)spare_g[0-9]+_[a-z]+[0-9]+$} $cell] } {
+    set listed spare
+  }
   foreach pattern $::env(REPORT_UNRESET) {
     if { [string match $pattern $cell] } {
       set listed $pattern
@@ -47,6 +52,10 @@ foreach pin $reset_pins {
     puts "ERROR: [get_full_name $pin] is listed as without a reset, but its reset pin is not tied off"
     exit 1
   }
+  if { $listed eq "spare" } {
+    incr spares
+    continue
+  }
   dict set matched $listed 1
   lappend unreset [get_full_name $pin]
 }
@@ -57,7 +66,7 @@ foreach pattern $::env(REPORT_UNRESET) {
   }
 }
 set reset_pins $kept
-puts "registers without a reset, left out: [llength $unreset] ([join $unreset {, }])"
+puts "registers without a reset, left out: [llength $unreset] ([join $unreset {, }]); spare flops, reset tied off: $spares"
 
 # worst recovery and removal path to each, read at once because the next search frees the paths
 set recovery [dict create]
