@@ -45,8 +45,17 @@ HANDOFF_SESSION_SPEF_lal_top = $(FLAT_TOP_SPEF_$(1)) $(FLAT_LANE_SPEF_$(1))
 HANDOFF_TIMING := $(foreach session,lane flat,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
   $(FLAT)/timing/$(session)_$(mode)_$(corner).tsv)))
 
+# spare cells of each final layout
+HANDOFF_SPARES_lal_lane = $(LANE)/lal_lane.spares.tsv
+HANDOFF_SPARES_lal_top = $(TOP)/final/lal_top.spares.tsv
+$(LANE)/lal_lane.spares.tsv: $(call content,$(LANE)/lal_lane.def scripts/spare_list.py)
+	$(PYTHON) scripts/spare_list.py --def $(call unstamp,$<) --out $@
+$(TOP)/final/lal_top.spares.tsv: $(call content,$(HANDOFF_TOP_DEF) scripts/spare_list.py)
+	$(PYTHON) scripts/spare_list.py --def $(call unstamp,$<) --out $@
+
 HANDOFF_LEVELS := lal_lane lal_top
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).gds $(level)/$(level).lef $(level)/$(level).v \
+  $(level)/$(level).spares.tsv \
   $(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(corner).lib $(level)/$(level).$(corner).spef) \
   $(foreach mode,$(FLAT_MODES),$(level)/$(level).$(mode).sdc \
     $(foreach corner,$(FLAT_CORNERS),$(level)/timing/$(level).$(mode).$(corner).rpt)))
@@ -88,7 +97,7 @@ handoff_timing = $(PYTHON) scripts/flat_reports.py handoff --design $(1) \
 .PHONY: handoff
 handoff: $(LANE_VIEWS)/lal_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/lal_lane_$(corner).lib) \
   $(TOP_VIEWS)/lal_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/lal_top_$(corner).lib) $(HANDOFF_TOP_DEF) \
-  $(HANDOFF_TIMING)
+  $(HANDOFF_TIMING) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SPARES_$(level)))
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF)/lal_lane/timing $(HANDOFF)/lal_top/timing $(HANDOFF_LOGS)
 	printf 'file\tmade from\tnote\n' > $(HANDOFF)/SOURCES
@@ -104,6 +113,10 @@ handoff: $(LANE_VIEWS)/lal_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEW
 	$(call handoff_copy,lal_top/lal_top.v,$(HANDOFF_TOP_NETLIST),$(HANDOFF_NOTE_NETLIST))
 	$(foreach corner,$(VIEW_CORNERS),\
 	  $(call handoff_copy,lal_top/lal_top_$(corner).lib,$(TOP_VIEWS)/lal_top_$(corner).lib,$(HANDOFF_NOTE_TOP_LIB));)
+
+# spare cells
+	$(foreach level,$(HANDOFF_LEVELS),\
+	  $(call handoff_copy,$(level)/$(level).spares.tsv,$(HANDOFF_SPARES_$(level)),spare list of the final DEF by scripts/spare_list.py);)
 
 # parasitics and constraints
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(call handoff_spef,$(level),$(corner));))
