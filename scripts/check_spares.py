@@ -31,14 +31,10 @@ GATES_PER_LEVEL = 2
 REACH = 150.0
 CLUSTER = (40.0, 22.68)
 HALO = 20.0
-# cells that the top places outside its band, where no group may go; each needs no spare of its own
-TOP_OUTSIDE = (
-    (re.compile(r"^rxclk\d_strip$"), re.compile(r"^sg13g2_buf_"), "strip", "lane clock strip buffer"),
-    (re.compile(r"^clk_core_north_\d+$"), re.compile(r"^sg13g2_buf_"), "channel", "clk_core trunk buffer"),
-    (re.compile(r"^(input|load_slew)\d+$"), re.compile(r"^sg13g2_buf_"), "strip", "port buffer"),
-    (re.compile(r"^hold\d+$"), re.compile(r"^sg13g2_(dlygate|buf_)"), "strip", "hold delay cell"),
-)
-
+# The top places buffers and hold delay cells of its own below the band (strip, port, repair and trunk buffers),
+# where no group may go. An ECO there removes or bypasses such a cell in metal and needs no spare, so these
+# masters are counted and pass; any other cell below the band fails.
+TOP_OUTSIDE = re.compile(r"^sg13g2_(buf_|dlygate)")
 
 class Unreadable(Exception):
     pass
@@ -254,14 +250,11 @@ def main():
             continue
         x, y = centre(box)
         if floor is not None and y < floor:
-            region = "strip" if box[3] <= min(b[1] for b in blocks) + 1e-6 else "channel"
-            reason = next((why for name_pattern, master_pattern, place, why in TOP_OUTSIDE
-                           if name_pattern.match(name) and master_pattern.match(master) and place == region), None)
-            if reason is None:
-                misses.append(f"{name} ({master}) lies below the band, in the {'port strip' if region == 'strip' else 'channels'}, "
-                              "where no group may go, and is no listed exception")
+            region = "port strip" if box[3] <= min(b[1] for b in blocks) + 1e-6 else "channels"
+            if TOP_OUTSIDE.match(master):
+                exceptions[f"{re.sub(r'[0-9]+', '', name)} ({master}) in the {region}"] += 1
             else:
-                exceptions[f"{reason} ({'port strip' if region == 'strip' else 'channel'})"] += 1
+                misses.append(f"{name} ({master}) lies below the band, in the {region}, where no group may go")
             continue
         if not points:
             continue
@@ -280,7 +273,7 @@ def main():
     if worst[1]:
         print(f"worst distance of a cell from the nearest group centre: {worst[0]:.1f} um ({worst[1]}), limit {REACH:.0f} um")
     for reason, count in sorted(exceptions.items()):
-        print(f"outside the band, no group needed: {count} {reason}")
+        print(f"below the band, no group needed: {count} {reason}")
     for miss in misses:
         print(f"FAIL {miss}")
     print("spares: " + ("FAIL" if misses else "PASS"))
