@@ -126,35 +126,50 @@ def main():
     density = numpy.zeros(len(centres))
     if cells:
         placed = numpy.array(cells)
-        for index, (x, y) in enumerate(centres):
-            near = (numpy.abs(placed[:, 0] - x) < DENSITY_WINDOW / 2) & (numpy.abs(placed[:, 1] - y) < DENSITY_WINDOW / 2)
-            density[index] = placed[near, 2].sum() / DENSITY_WINDOW ** 2
+        bin_size = DENSITY_WINDOW / 8
+        origin = centres.min(axis=0) - DENSITY_WINDOW
+        shape = numpy.ceil((centres.max(axis=0) - origin + DENSITY_WINDOW) / bin_size).astype(int) + 1
+        bins = numpy.zeros(shape)
+        index = numpy.floor((placed[:, :2] - origin) / bin_size).astype(int)
+        inside = (index >= 0).all(axis=1) & (index < shape).all(axis=1)
+        numpy.add.at(bins, (index[inside, 0], index[inside, 1]), placed[inside, 2])
+        total = numpy.zeros((shape[0] + 1, shape[1] + 1))
+        total[1:, 1:] = bins.cumsum(axis=0).cumsum(axis=1)
+        low = numpy.floor((centres - DENSITY_WINDOW / 2 - origin) / bin_size).astype(int)
+        high = low + 8
+        density = (total[high[:, 0], high[:, 1]] - total[low[:, 0], high[:, 1]] - total[high[:, 0], low[:, 1]]
+                   + total[low[:, 0], low[:, 1]]).clip(min=0) / DENSITY_WINDOW ** 2
 
     def reach(centre):
         return numpy.abs(points[:, 0] - centre[0]) + numpy.abs(points[:, 1] - centre[1]) <= args.radius
 
-    # greedy cover: most newly covered points, least dense among those near the best
+    # greedy cover: most newly covered points, least dense among those near the best; the gains only fall, so
+    # each pick takes off what its newly covered points gave the other candidates
+    def gains_of(chosen_points):
+        gains = numpy.zeros(len(centres), int)
+        for start in range(0, len(chosen_points), 512):
+            block = chosen_points[start:start + 512]
+            distance = (numpy.abs(centres[:, None, 0] - block[None, :, 0])
+                        + numpy.abs(centres[:, None, 1] - block[None, :, 1]))
+            gains += (distance <= args.radius).sum(axis=1)
+        return gains
+
     uncovered = numpy.ones(len(points), bool)
     free = numpy.ones(len(centres), bool)
+    gains = gains_of(points)
     chosen = []
     while uncovered.any():
-        open_points = points[uncovered]
-        gains = numpy.zeros(len(centres), int)
-        for start in range(0, len(centres), 256):
-            block = centres[start:start + 256]
-            distance = (numpy.abs(block[:, None, 0] - open_points[None, :, 0])
-                        + numpy.abs(block[:, None, 1] - open_points[None, :, 1]))
-            gains[start:start + 256] = (distance <= args.radius).sum(axis=1)
-        gains[~free] = 0
-        best = gains.max()
+        best = numpy.where(free, gains, 0).max()
         if best == 0:
             left = points[uncovered][0]
             print(f"spare_sites: point {left[0]:.2f} {left[1]:.2f} is out of reach of every site", file=sys.stderr)
             return 1
-        near_best = numpy.flatnonzero(gains >= NEAR_BEST * best)
+        near_best = numpy.flatnonzero(free & (gains >= NEAR_BEST * best))
         pick = near_best[numpy.argmin(density[near_best])]
         chosen.append(pick)
-        uncovered &= ~reach(centres[pick])
+        newly = uncovered & reach(centres[pick])
+        uncovered &= ~newly
+        gains -= gains_of(points[newly])
         # no two clusters on the same rows closer than a cluster width and a gap
         free &= ~((numpy.abs(centres[:, 0] - centres[pick, 0]) < args.width + GAP)
                   & (numpy.abs(centres[:, 1] - centres[pick, 1]) < 2 * ROW_PAIR))
