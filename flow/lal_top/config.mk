@@ -48,7 +48,7 @@ export SCAN_SYNC_FIRST_STAGE = *meta_q*
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(LAL_TOP_FLOW)/strip_clocks.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAL_TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LAL_TOP_FLOW)/place_repair.tcl
 
 # clock tree: the clk_core trunk and H-tree are placed by script, and the tree builder works below their taps

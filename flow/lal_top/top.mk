@@ -15,7 +15,7 @@ TOP_FLOORPLAN_FILES := flow/lal_top/config.mk flow/lal_top/tracks.tcl flow/lal_t
   flow/lal_top/floorplan.tcl flow/lal_top/test_ports.tcl flow/lal_top/lanes.tcl flow/lal_top/pins.tcl flow/lal_top/rows.tcl flow/lal_top/pdn.tcl \
   flow/common/scan_swap.tcl flow/common/check_supplies.tcl tools/tools.mk
 TOP_PLACE_FILES := flow/lal_top/config.mk flow/common/scan_stitch.tcl flow/lal_top/port_buffers.tcl flow/lal_top/strip_clocks.tcl flow/lal_top/place_repair.tcl flow/common/check_placed.tcl \
-  tools/check_constraints.tcl
+  flow/lal_top/post_global_place.tcl flow/common/spares.tcl scripts/spare_sites.py tools/check_constraints.tcl
 
 $(TOP_RESULTS)/1_synth.odb: $(call content,$(TOP)/synth/lal_top.v $(SDC_lal_top) flow/lal_top/config.mk $(TOP_LANE_VIEWS))
 	mkdir -p $(TOP_RESULTS)
