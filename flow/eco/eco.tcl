@@ -1,12 +1,15 @@
-# Functional ECO stage on a routed top, driven by a change table (ECO_TABLE). Each line of the table is
-#   gate NAME MASTER PIN=SIGNAL ...   a new cell, placed on free sites next to the logic it joins
-#   reconnect REGISTER D=SIGNAL       a register's D pin moved to another signal
-#   same SIGNAL SIGNAL                two names of one net
+# Functional ECO stage on a routed block (the lane or the top), driven by a change table (ECO_TABLE). Each
+# line of the table is
+#   gate NAME MASTER PIN=SIGNAL ...    a new cell, placed on free sites next to the logic it joins
+#   spare NAME INSTANCE PIN=SIGNAL ... a placed spare cell taken into use where it stands; its listed inputs
+#                                      leave their tie net, and an INSTANCE with * or ? takes the nearest
+#                                      free spare of that name
+#   reconnect REGISTER D=SIGNAL        a register's D pin moved to another signal
+#   same SIGNAL SIGNAL                 two names of one net
 # where a SIGNAL is port:NAME, q:REGISTER, qn:REGISTER, d:REGISTER (the D net of the routed layout) or a
-# new net named eco<N>_<name>. The stage adds and connects the cells, moves none, reroutes only the touched
-# nets in one router session, re-places the fill, and stops on a slew, load, fanout, placement or timing
-# miss at a touched pin. It was used for ECO 1 of Release 1.2 (record eco1-layout); no make target drives
-# it until the next change asked as an ECO gives it a table, its inputs and its own sign-off configuration.
+# new net named eco<N>_<name>. The stage connects the cells, moves none, reroutes only the touched nets in
+# one router session, and stops on a slew, load, fanout, placement or timing miss at a touched pin. A table
+# without gate lines is a metal-only ECO: then no cell may be added, removed or moved, fill included.
 set started [clock milliseconds]
 set report_lines {}
 proc note {line} {
@@ -14,7 +17,7 @@ proc note {line} {
   puts $line
 }
 
-# released top
+# released block
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $::env([string toupper $corner]_LIBS) {
@@ -38,6 +41,15 @@ proc fill_count {} {
   return $count
 }
 set released_fill [fill_count]
+
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+set released_cells [cell_places]
 
 # timing of the released layout
 proc endpoint_slacks {pins corner delay} {
@@ -71,6 +83,7 @@ proc timing_summary {label pins} {
 
 # change table
 set gates {}
+set spare_lines {}
 set reconnects {}
 set same_signals {}
 set table [open $::env(ECO_TABLE)]
@@ -80,7 +93,7 @@ while {[gets $table line] >= 0} {
   set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
   if {[llength $words] == 0} continue
   set kind [lindex $words 0]
-  if {$kind eq "gate" && [llength $words] >= 4} {
+  if {$kind in {gate spare} && [llength $words] >= 4} {
     set pins {}
     foreach word [lrange $words 3 end] {
       if {![regexp {^([^=]+)=(.+)$} $word -> pin signal]} {
@@ -88,7 +101,11 @@ while {[gets $table line] >= 0} {
       }
       lappend pins $pin $signal
     }
-    lappend gates [list [lindex $words 1] [lindex $words 2] $pins]
+    if {$kind eq "gate"} {
+      lappend gates [list [lindex $words 1] [lindex $words 2] $pins]
+    } else {
+      lappend spare_lines [list [lindex $words 1] [lindex $words 2] $pins]
+    }
   } elseif {$kind eq "reconnect" && [llength $words] == 3 && [regexp {^D=(.+)$} [lindex $words 2] -> signal]} {
     lappend reconnects [list [lindex $words 1] D $signal]
   } elseif {$kind eq "same" && [llength $words] == 3} {
@@ -190,6 +207,11 @@ foreach gate $gates {
     resolve $signal
   }
 }
+foreach line $spare_lines {
+  foreach {pin signal} [lindex $line 2] {
+    resolve $signal
+  }
+}
 foreach change $reconnects {
   register [lindex $change 0]
   resolve [lindex $change 2]
@@ -202,6 +224,124 @@ foreach pair $same_signals {
   if {[dict get $signal_nets $first] ne [dict get $signal_nets $second]} {
     error "ECO: $first and $second are different nets"
   }
+}
+
+# spares: free means every input on a tie net and the output open
+proc tie_net {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match *tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc spare_fault {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return "is not a spare"
+  }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      incr outputs
+      if {[$iterm getNet] ne "NULL"} {
+        return "is not a free spare: its output drives [[$iterm getNet] getName]"
+      }
+    } elseif {![tie_net [$iterm getNet]]} {
+      return "is not a free spare: pin [[$iterm getMTerm] getName] is not tied"
+    }
+  }
+  if {$outputs == 0} {
+    return "is not a spare: it has no output"
+  }
+  return ""
+}
+
+proc net_centers {net} {
+  lmap iterm [$net getITerms] { inst_center [$iterm getInst] }
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+# A spare named by a pattern is chosen next to what its line joins: the pins of the old nets, and for a new
+# net the registers moved onto it and the spares already chosen on it.
+set spare_uses {}
+set spare_taken {}
+foreach line $spare_lines {
+  lassign $line label name pins
+  set anchors {}
+  foreach {pin signal} $pins {
+    set net [dict get $signal_nets $signal]
+    if {$net ne ""} {
+      lappend anchors {*}[net_centers $net]
+      continue
+    }
+    foreach change $reconnects {
+      if {[lindex $change 2] eq $signal} { lappend anchors [inst_center [register [lindex $change 0]]] }
+    }
+    foreach use $spare_uses {
+      if {$signal in [dict values [lindex $use 2]]} { lappend anchors [inst_center [lindex $use 1]] }
+    }
+  }
+  if {[string first * $name] >= 0 || [string first ? $name] >= 0} {
+    if {[llength $anchors] == 0} {
+      error "ECO: spare $label joins nothing placed, so $name has no place to be chosen by"
+    }
+    lassign [centroid $anchors] tx ty
+    set inst ""
+    foreach candidate [$block getInsts] {
+      if {![string match $name [$candidate getName]] || $candidate in $spare_taken || [spare_fault $candidate] ne ""} continue
+      lassign [inst_center $candidate] x y
+      set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+      if {$inst eq "" || $distance < $best} {
+        set inst $candidate
+        set best $distance
+      }
+    }
+    if {$inst eq ""} {
+      error "ECO: spare $label: no free spare matches $name"
+    }
+  } else {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO: spare $label: no instance $name"
+    }
+    if {$inst in $spare_taken} {
+      error "ECO: spare $label: $name is already used by an earlier line"
+    }
+    set fault [spare_fault $inst]
+    if {$fault ne ""} {
+      error "ECO: spare $label: $name $fault"
+    }
+  }
+  set listed {}
+  foreach {pin signal} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getSigType] ne "SIGNAL" || $pin in $listed} {
+      error "ECO: spare $label: [$inst getName] ([[$inst getMaster] getName]) has no signal pin $pin, or it is listed twice"
+    }
+    lappend listed $pin
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "OUTPUT" && [[$iterm getMTerm] getName] ni $listed} {
+      error "ECO: spare $label: output [[$iterm getMTerm] getName] of [$inst getName] is not in the table"
+    }
+  }
+  lappend spare_taken $inst
+  lappend spare_uses [list $label $inst $pins]
 }
 
 # supply nets, as a register has them
@@ -268,6 +408,34 @@ foreach gate $gates {
   lappend new_insts $inst
 }
 
+# spares into use where they stand
+set touched [dict create]
+set spares_used {}
+foreach use $spare_uses {
+  lassign $use label inst pins
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  # A combinational spare is dont_touch, and the database refuses to reconnect such a cell. The mark is
+  # lifted for the change and set again, so that later repairs leave the used spare alone too.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set changes {}
+  foreach {pin signal} $pins {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect [dict get $signal_nets $signal]
+    lappend changes "$pin [expr {$old eq "NULL" ? "open" : [$old getName]}] -> $signal"
+  }
+  $inst setDoNotTouch $kept
+  lappend spares_used [format "%-20s %-18s %-16s %s" $label [$inst getName] [[$inst getMaster] getName] [join $changes ", "]]
+}
+
 # D pins onto the new logic
 set reconnected {}
 foreach change $reconnects {
@@ -292,9 +460,8 @@ foreach signal [dict keys $signal_nets] {
   }
 }
 
-# touched nets: every net of a new cell, the old D nets among them
-set touched [dict create]
-foreach inst $new_insts {
+# touched nets: every net of a new or used spare cell, the old D nets and tie nets among them
+foreach inst [concat $new_insts $spare_taken] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] eq "SIGNAL"} {
       dict set touched [[$iterm getNet] getName] [$iterm getNet]
@@ -421,10 +588,6 @@ proc legal_spot {width tx ty} {
 
 # target of each new cell: the centroid of the pins that it connects, with the other new cells where they
 # are expected to land
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 set anchors [dict create]
 set neighbours [dict create]
 foreach inst $new_insts {
@@ -447,15 +610,6 @@ foreach inst $new_insts {
   }
   dict set anchors $inst $fixed
   dict set neighbours $inst $linked
-}
-proc centroid {points} {
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
 }
 set targets [dict create]
 set all_anchors [concat {*}[dict values $anchors]]
@@ -570,8 +724,8 @@ dict for {name net} $touched {
   }
 }
 
-# The router's check counts the rails of fill cells that end on a lane's edge as shorts (510 on the released
-# layout), so the route runs without fill, as the flow's route stage does, and the fill goes back afterwards.
+# The router's check counts the rails of fill cells that end on a lane's edge as shorts (510 on the top of
+# Release 1.1), so the route runs without fill, as the flow's route stage does, and the fill goes back afterwards.
 set other_cells [expr {[llength [$block getInsts]] - [fill_count]}]
 set fill_before_route {}
 foreach inst [$block getInsts] {
@@ -607,9 +761,12 @@ set violations [violation_count $drc_report]
 detailed_route -check_only -output_drc $::env(ECO_REPORTS)/5_eco_drc_check.rpt
 set check_violations [violation_count $::env(ECO_REPORTS)/5_eco_drc_check.rpt]
 
+# a tie net whose last load left has nothing to route
 set unrouted {}
 dict for {name net} $touched {
-  if {[$net getWire] eq "NULL"} { lappend unrouted $name }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
 }
 set moved_nets {}
 foreach net [$block getNets] {
@@ -638,7 +795,7 @@ dict for {name net} $touched {
 }
 set worst_after [timing_summary after $endpoints]
 
-# fill again: the released fill cells where they stood, and fill in the gaps beside the new cells
+# fill again: the released fill cells where they stood, and fill in the gaps beside any new cells
 foreach fill $fill_before_route {
   lassign $fill name master x y orient status source
   set inst [odb::dbInst_create $block $master $name]
@@ -652,11 +809,32 @@ foreach fill $fill_before_route {
     }
   }
 }
-filler_placement $fill_masters
+set metal_only [expr {[llength $gates] == 0}]
+if {!$metal_only} {
+  filler_placement $fill_masters
+}
 set fill_after [fill_count]
 if {[llength [$block getInsts]] - $fill_after != $other_cells} {
   error "ECO: fill placement changed cells other than fill"
 }
+
+# cells against the released layout, fill included
+set final_cells [cell_places]
+set cells_added {}
+set cells_moved {}
+dict for {name place} $final_cells {
+  if {![dict exists $released_cells $name]} {
+    lappend cells_added $name
+  } elseif {[dict get $released_cells $name] ne $place} {
+    lappend cells_moved $name
+  }
+}
+set cells_removed {}
+foreach name [dict keys $released_cells] {
+  if {![dict exists $final_cells $name]} { lappend cells_removed $name }
+}
+set cell_faults [expr {$metal_only && [llength $cells_added] + [llength $cells_removed] + [llength $cells_moved] > 0}]
+
 set placement_report $::env(ECO_REPORTS)/5_eco_placement.rpt
 file delete $placement_report
 check_placement -verbose -report_file_name $placement_report
@@ -669,19 +847,36 @@ set cell_counts [dict create]
 foreach inst $new_insts {
   dict incr cell_counts [[$inst getMaster] getName]
 }
+if {$metal_only} {
+  note "metal-only ECO: no gate line, so no cell may be added, removed or moved, fill included"
+}
 note "cells added: [llength $new_insts]"
 dict for {cell count} $cell_counts {
   note [format "  %-18s %3d" $cell $count]
+}
+note "spares used: [llength $spares_used]"
+foreach line $spares_used {
+  note "  $line"
 }
 note "D pins reconnected: [llength $reconnected]"
 foreach line $reconnected {
   note "  $line"
 }
-note "fill cells removed under the new cells: $removed_fills"
-note "fill cells: $released_fill in the released layout, [llength $fill_before_route] put back after the route, which ran without them, $fill_after after filler_placement"
-note "cells placed:"
-foreach line $placed {
-  note "  $line"
+if {!$metal_only} {
+  note "fill cells removed under the new cells: $removed_fills"
+}
+note "fill cells: $released_fill in the released layout, [llength $fill_before_route] put back after the route, which ran without them, $fill_after at the end[expr {$metal_only ? "" : " of filler_placement"}]"
+note "cells against the released layout, fill included: [llength $cells_added] added, [llength $cells_removed] removed, [llength $cells_moved] moved or resized"
+foreach {kind names} [list added $cells_added removed $cells_removed moved $cells_moved] {
+  if {[llength $names]} {
+    note "  $kind: [lrange $names 0 19][expr {[llength $names] > 20 ? " ..." : ""}]"
+  }
+}
+if {!$metal_only} {
+  note "cells placed:"
+  foreach line $placed {
+    note "  $line"
+  }
 }
 note "nets rerouted: [dict size $touched]"
 foreach name [lsort [dict keys $touched]] {
@@ -701,6 +896,6 @@ puts $handle [join $report_lines \n]
 close $handle
 
 if {$violations || $check_violations || [llength $unrouted] || [llength $moved_nets] || [llength $limit_faults] ||
-    $placement_faults || $worst_after < 0} {
+    $placement_faults || $cell_faults || $worst_after < 0} {
   error "ECO: the changed layout has faults; see $::env(ECO_REPORTS)/eco.txt"
 }
