@@ -263,3 +263,4 @@ utilisation:
 
 include mk/reports.mk
 include mk/units.mk
+include mk/eco_trial.mk
