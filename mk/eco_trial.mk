@@ -40,6 +40,8 @@ $(ECO_TRIAL_RESULTS)/6_final.odb: $(call content,$(ECO_TRIAL_RESULTS)/6_1_fill.o
 .PHONY: eco-trial eco-trial-layout
 eco-trial-layout: $(ECO_TRIAL_RESULTS)/6_final.odb
 
+# timing of the start as well, for comparison
 eco-trial: eco-trial-layout
 	cat $(ECO_TRIAL_REPORTS)/eco.txt
+	$(SIGNOFF) run signoff/eco_trial_lane.toml -D layout=$(ECO_TRIAL)/base --only timing --out build/signoff/eco-trial-base
 	$(SIGNOFF) run signoff/eco_trial_lane.toml --only frozen,timing --out build/signoff/eco-trial

@@ -3,11 +3,14 @@ name = "eco-trial-lane"
 design = "designs/lal_lane.json"
 
 # make eco-trial copies the routed lane it starts from into build/eco-trial/base and writes the changed lane
-# as the flow variant eco-trial
+# as the flow variant eco-trial; -D layout=build/eco-trial/base times the start itself
+[vars]
+layout = "build/lal_lane/flow/results/ihp-sg13g2/lal_lane/eco-trial"
+
 [files]
 synth = "build/eco-trial/base/1_2_yosys.v"
-def = "build/lal_lane/flow/results/ihp-sg13g2/lal_lane/eco-trial/6_final.def"
-gds = "build/lal_lane/flow/results/ihp-sg13g2/lal_lane/eco-trial/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Below Metal1 sign-off reads one layer of the kit, Cont. GatPoly, the technology LEF's other layer under
 # Metal1, is not among its layers, and like the diffusion, wells and implants it is drawn only inside the
