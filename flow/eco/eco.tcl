@@ -418,8 +418,8 @@ foreach use $spare_uses {
       dict set touched [[$iterm getNet] getName] [$iterm getNet]
     }
   }
-  # A combinational spare is dont_touch, and the database refuses to reconnect such a cell. The mark is
-  # lifted for the change and set again, so that later repairs leave the used spare alone too.
+  # Combinational spares and tie nets are dont_touch, and the database refuses to reconnect their pins. The
+  # mark is lifted for the change and set again, so that later repairs leave them alone too.
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set changes {}
@@ -427,7 +427,10 @@ foreach use $spare_uses {
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
+      set tied [$old isDoNotTouch]
+      $old setDoNotTouch 0
       $iterm disconnect
+      $old setDoNotTouch $tied
     }
     $iterm connect [dict get $signal_nets $signal]
     lappend changes "$pin [expr {$old eq "NULL" ? "open" : [$old getName]}] -> $signal"
