@@ -1,5 +1,5 @@
 # worst and total negative slack by launch and capture clock at each corner, on the extracted wires of a
-# finished top; with TIMING_THROUGH also the worst paths through the cells that it names
+# finished block; with TIMING_THROUGH also the worst paths through the cells that it names
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $::env([string toupper $corner]_LIBS) {
