@@ -265,3 +265,4 @@ utilisation:
 include mk/reports.mk
 include mk/units.mk
 include mk/spares.mk
+include mk/eco_trial.mk
