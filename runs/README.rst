@@ -487,6 +487,15 @@ result and is given only for reference.
      -
      -
      - lane 150,534 um2 of cells (52.27%), top 501,910 um2
+   * - `lane-area-1 <lane-area-1.rst>`_
+     - lane
+     - three attempts on the lane's area for Release 2.2: shared SRAM tie cells (the router puts them back), placement without kept buffers (1,385 um2 more), hold paths of two gated register groups, hold margin by endpoint and downsizing (kept)
+     -
+     -
+     -
+     -
+     -
+     - 150,533 -> 146,302 um2 at global routing; candidate with spares 152,518 um2 (52.53%)
 
 Cell counts
 -----------
