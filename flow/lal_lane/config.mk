@@ -62,12 +62,14 @@ export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 150 -max_ske
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export LANE_SDC = $(SDC_FILE)
-# Hold is repaired with 0.06 ns in hand at the registers and 0.15 ns at the
-# SRAM inputs: the clock's 0.05 ns of hold uncertainty becomes 0.14 ns at
-# the SRAM clock pins. Sign-off reads the fast corner with minimum RC, and
-# 0.1 ns left an SRAM data input 1 ps short there.
+# Hold is repaired with 0.06 ns in hand between the lane's registers and
+# 0.15 ns at the SRAM inputs and the registers behind the input ports: the
+# clock's 0.05 ns of hold uncertainty becomes 0.14 ns at their clock pins.
+# Sign-off reads the fast corner with minimum RC, and 0.1 ns left an SRAM
+# data input 1 ps short there.
 export HOLD_SLACK_MARGIN = 0.06
-export LANE_SRAM_HOLD_UNCERTAINTY = 0.14
+export LANE_WIDE_HOLD_UNCERTAINTY = 0.14
+export LANE_DATA_INPUTS = rx_data* rx_lock cfg_* seq_* rd_pop
 
 # global routing: cells off the critical paths are sized down once the
 # repairs are done, with the routes' estimate
