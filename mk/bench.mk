@@ -171,11 +171,15 @@ model-check-bad:
 	case "$$last" in "MODEL CHECK FAIL"*) ;; *) exit 1 ;; esac
 
 # Lock-step bench: the sign-off bench drives tb/lal_lockstep.sv as lal_top, which runs the current RTL (prefix
-# now_) and the RTL of Release 2.0 (prefix r20_, from its commit) side by side and stops at the first edge where a
-# top output or a lane port differs. Every entry of lal_top's bench list runs with each seed. A run passes when
-# the bench passes and the lock-step finds no difference, and the two verdicts are printed apart.
+# now_) and the RTL of a reference release (LOCKSTEP_RELEASE, renamed with its name, r21_ for 2.1) side by side
+# and stops at the first edge where a top output or a lane port differs. Every entry of lal_top's bench list runs
+# with each seed. A run passes when the bench passes and the lock-step finds no difference, and the two verdicts
+# are printed apart.
 LOCKSTEP ?= build/lockstep
-LOCKSTEP_RELEASE ?= 6174aae
+LOCKSTEP_RELEASE ?= e936d5e
+LOCKSTEP_RELEASE_NAME ?= 2.1
+LOCKSTEP_PREFIX = r$(subst .,,$(LOCKSTEP_RELEASE_NAME))_
+LOCKSTEP_PLUSARGS = +lockstep_release=$(LOCKSTEP_RELEASE_NAME)
 # the current copy comes from the work tree, or from this commit when it is set
 LOCKSTEP_CURRENT ?=
 LOCKSTEP_SEEDS ?= 1 2 3
@@ -198,11 +202,15 @@ if grep -q '^LOCKSTEP DIFF' $(1); then bench="bench: stopped at the difference";
 echo "$(2): lock-step $$lockstep; $$bench"
 endef
 
+# $(call lockstep_list,LIST,CURRENT_DIR): the simulator's list of both copies, naming the reference's top
+lockstep_list = $(call sim_list,$(1),$$(cat $(2).list $(LOCKSTEP)/release.list) $(LOCKSTEP_FILES),$(abspath tb),rtl) && \
+  echo "+define+LOCKSTEP_REFERENCE_TOP=$(LOCKSTEP_PREFIX)lal_top" >> $(1)
+
 $(LOCKSTEP)/files.f: FORCE
 	mkdir -p $(@D)
-	$(call lockstep_copy,$(LOCKSTEP)/release,r20_,$(LOCKSTEP_RELEASE))
+	$(call lockstep_copy,$(LOCKSTEP)/release,$(LOCKSTEP_PREFIX),$(LOCKSTEP_RELEASE))
 	$(call lockstep_copy,$(LOCKSTEP)/current,now_,$(LOCKSTEP_CURRENT))
-	$(call sim_list,$@,$$(cat $(LOCKSTEP)/current.list $(LOCKSTEP)/release.list) $(LOCKSTEP_FILES),$(abspath tb),rtl)
+	$(call lockstep_list,$@,$(LOCKSTEP)/current)
 
 .PHONY: bench-lockstep bench-lockstep-bad
 bench-lockstep: $(LOCKSTEP)/files.f
@@ -226,7 +234,7 @@ bench-lockstep: $(LOCKSTEP)/files.f
 
 $(LOCKSTEP)/runs/%.verdict:
 	@test=$(firstword $(subst -, ,$*)); seed=$(lastword $(subst -, ,$*)); \
-	rc=0; ( $(call simulate,$(LOCKSTEP)/files.f,lal_tb,$(LOCKSTEP)/runs/$*.log,+test=$$test +seed=$$seed) ) > /dev/null || rc=$$?; \
+	rc=0; ( $(call simulate,$(LOCKSTEP)/files.f,lal_tb,$(LOCKSTEP)/runs/$*.log,+test=$$test +seed=$$seed $(LOCKSTEP_PLUSARGS)) ) > /dev/null || rc=$$?; \
 	$(call lockstep_verdict,$(LOCKSTEP)/runs/$*.log,$$test seed $$seed) | tee $@
 
 # A bad input: one sed edit of the renamed current RTL, run under one test. It passes only when the lock-step
@@ -243,12 +251,12 @@ bench-lockstep-bad: $(LOCKSTEP)/files.f
 	sed -i -e "$(LOCKSTEP_BAD_EDIT)" $(LOCKSTEP)/bad/current/$(LOCKSTEP_BAD_FILE)
 	test "$$(diff $(LOCKSTEP)/current/$(LOCKSTEP_BAD_FILE) $(LOCKSTEP)/bad/current/$(LOCKSTEP_BAD_FILE) | grep -c '^>')" -eq 1
 	diff $(LOCKSTEP)/current/$(LOCKSTEP_BAD_FILE) $(LOCKSTEP)/bad/current/$(LOCKSTEP_BAD_FILE) || true
-	$(call sim_list,$(LOCKSTEP)/bad/files.f,$$(cat $(LOCKSTEP)/bad/current.list $(LOCKSTEP)/release.list) $(LOCKSTEP_FILES),$(abspath tb),rtl)
+	$(call lockstep_list,$(LOCKSTEP)/bad/files.f,$(LOCKSTEP)/bad/current)
 	@test="$(LOCKSTEP_BAD_TEST)"; seed=$(LOCKSTEP_BAD_SEED); \
-	rc=0; ( $(call simulate,$(LOCKSTEP)/bad/files.f,lal_tb,$(LOCKSTEP)/bad/run.log,+test=$$test +seed=$$seed) ) > /dev/null || rc=$$?; \
+	rc=0; ( $(call simulate,$(LOCKSTEP)/bad/files.f,lal_tb,$(LOCKSTEP)/bad/run.log,+test=$$test +seed=$$seed $(LOCKSTEP_PLUSARGS)) ) > /dev/null || rc=$$?; \
 	label="$$test seed $$seed on the changed copy"; \
 	$(call lockstep_verdict,$(LOCKSTEP)/bad/run.log,$$label) | tee $(LOCKSTEP)/bad/verdict; \
-	grep -q 'lock-step FAIL (.* is .*, Release 2.0 has ' $(LOCKSTEP)/bad/verdict
+	grep -q 'lock-step FAIL (.* is .*, Release $(LOCKSTEP_RELEASE_NAME) has ' $(LOCKSTEP)/bad/verdict
 
 # the top's bench list from random starts of the design in two states, as sign-off starts its netlist runs; a run
 # passes when it exits cleanly with BENCH PASS as its last line and no failed assertion or BENCH FAIL

@@ -1,41 +1,42 @@
 `timescale 1ns / 1ps
 
 // one compared signal, sampled ahead of the edge, with X and Z compared as values
-`define LOCKSTEP_CHECK(NAME, NOW, R20) \
-  if ($sampled(NOW) !== $sampled(R20)) begin \
-    differ(where, NAME, $bits(NOW), $sformatf("%h", $sampled(NOW)), $sformatf("%h", $sampled(R20))); \
+`define LOCKSTEP_CHECK(NAME, NOW, REFERENCE) \
+  if ($sampled(NOW) !== $sampled(REFERENCE)) begin \
+    differ(where, NAME, $bits(NOW), $sformatf("%h", $sampled(NOW)), $sformatf("%h", $sampled(REFERENCE))); \
   end
 
 `define LOCKSTEP_LANE(LANE) \
-  `LOCKSTEP_CHECK(`"LANE.sts_rx_up`", u_now.LANE.sts_rx_up, u_r20.LANE.sts_rx_up) \
-  `LOCKSTEP_CHECK(`"LANE.sts_rx_toggle`", u_now.LANE.sts_rx_toggle, u_r20.LANE.sts_rx_toggle) \
-  `LOCKSTEP_CHECK(`"LANE.sts_rx_lock`", u_now.LANE.sts_rx_lock, u_r20.LANE.sts_rx_lock) \
-  `LOCKSTEP_CHECK(`"LANE.sts_aligned`", u_now.LANE.sts_aligned, u_r20.LANE.sts_aligned) \
-  `LOCKSTEP_CHECK(`"LANE.sts_coding`", u_now.LANE.sts_coding, u_r20.LANE.sts_coding) \
-  `LOCKSTEP_CHECK(`"LANE.sts_protocol`", u_now.LANE.sts_protocol, u_r20.LANE.sts_protocol) \
-  `LOCKSTEP_CHECK(`"LANE.sts_rate`", u_now.LANE.sts_rate, u_r20.LANE.sts_rate) \
-  `LOCKSTEP_CHECK(`"LANE.sts_code_errors`", u_now.LANE.sts_code_errors, u_r20.LANE.sts_code_errors) \
-  `LOCKSTEP_CHECK(`"LANE.sts_disp_errors`", u_now.LANE.sts_disp_errors, u_r20.LANE.sts_disp_errors) \
-  `LOCKSTEP_CHECK(`"LANE.sts_overflows`", u_now.LANE.sts_overflows, u_r20.LANE.sts_overflows) \
-  `LOCKSTEP_CHECK(`"LANE.rd_data`", u_now.LANE.rd_data, u_r20.LANE.rd_data) \
-  `LOCKSTEP_CHECK(`"LANE.rd_valid`", u_now.LANE.rd_valid, u_r20.LANE.rd_valid) \
-  `LOCKSTEP_CHECK(`"LANE.rd_count`", u_now.LANE.rd_count, u_r20.LANE.rd_count) \
-  `LOCKSTEP_CHECK(`"LANE.scan_out`", u_now.LANE.scan_out, u_r20.LANE.scan_out) \
-  `LOCKSTEP_CHECK(`"LANE.cfg_coding`", u_now.LANE.cfg_coding, u_r20.LANE.cfg_coding) \
-  `LOCKSTEP_CHECK(`"LANE.cfg_protocol`", u_now.LANE.cfg_protocol, u_r20.LANE.cfg_protocol) \
-  `LOCKSTEP_CHECK(`"LANE.cfg_rate`", u_now.LANE.cfg_rate, u_r20.LANE.cfg_rate) \
-  `LOCKSTEP_CHECK(`"LANE.seq_rx_reset`", u_now.LANE.seq_rx_reset, u_r20.LANE.seq_rx_reset) \
-  `LOCKSTEP_CHECK(`"LANE.seq_rd_clear`", u_now.LANE.seq_rd_clear, u_r20.LANE.seq_rd_clear) \
-  `LOCKSTEP_CHECK(`"LANE.rd_pop`", u_now.LANE.rd_pop, u_r20.LANE.rd_pop)
+  `LOCKSTEP_CHECK(`"LANE.sts_rx_up`", u_now.LANE.sts_rx_up, u_reference.LANE.sts_rx_up) \
+  `LOCKSTEP_CHECK(`"LANE.sts_rx_toggle`", u_now.LANE.sts_rx_toggle, u_reference.LANE.sts_rx_toggle) \
+  `LOCKSTEP_CHECK(`"LANE.sts_rx_lock`", u_now.LANE.sts_rx_lock, u_reference.LANE.sts_rx_lock) \
+  `LOCKSTEP_CHECK(`"LANE.sts_aligned`", u_now.LANE.sts_aligned, u_reference.LANE.sts_aligned) \
+  `LOCKSTEP_CHECK(`"LANE.sts_coding`", u_now.LANE.sts_coding, u_reference.LANE.sts_coding) \
+  `LOCKSTEP_CHECK(`"LANE.sts_protocol`", u_now.LANE.sts_protocol, u_reference.LANE.sts_protocol) \
+  `LOCKSTEP_CHECK(`"LANE.sts_rate`", u_now.LANE.sts_rate, u_reference.LANE.sts_rate) \
+  `LOCKSTEP_CHECK(`"LANE.sts_code_errors`", u_now.LANE.sts_code_errors, u_reference.LANE.sts_code_errors) \
+  `LOCKSTEP_CHECK(`"LANE.sts_disp_errors`", u_now.LANE.sts_disp_errors, u_reference.LANE.sts_disp_errors) \
+  `LOCKSTEP_CHECK(`"LANE.sts_overflows`", u_now.LANE.sts_overflows, u_reference.LANE.sts_overflows) \
+  `LOCKSTEP_CHECK(`"LANE.rd_data`", u_now.LANE.rd_data, u_reference.LANE.rd_data) \
+  `LOCKSTEP_CHECK(`"LANE.rd_valid`", u_now.LANE.rd_valid, u_reference.LANE.rd_valid) \
+  `LOCKSTEP_CHECK(`"LANE.rd_count`", u_now.LANE.rd_count, u_reference.LANE.rd_count) \
+  `LOCKSTEP_CHECK(`"LANE.scan_out`", u_now.LANE.scan_out, u_reference.LANE.scan_out) \
+  `LOCKSTEP_CHECK(`"LANE.cfg_coding`", u_now.LANE.cfg_coding, u_reference.LANE.cfg_coding) \
+  `LOCKSTEP_CHECK(`"LANE.cfg_protocol`", u_now.LANE.cfg_protocol, u_reference.LANE.cfg_protocol) \
+  `LOCKSTEP_CHECK(`"LANE.cfg_rate`", u_now.LANE.cfg_rate, u_reference.LANE.cfg_rate) \
+  `LOCKSTEP_CHECK(`"LANE.seq_rx_reset`", u_now.LANE.seq_rx_reset, u_reference.LANE.seq_rx_reset) \
+  `LOCKSTEP_CHECK(`"LANE.seq_rd_clear`", u_now.LANE.seq_rd_clear, u_reference.LANE.seq_rd_clear) \
+  `LOCKSTEP_CHECK(`"LANE.rd_pop`", u_now.LANE.rd_pop, u_reference.LANE.rd_pop)
 
 `define LOCKSTEP_BUS \
-  `LOCKSTEP_CHECK("hreadyout", hreadyout, r20_hreadyout) \
-  `LOCKSTEP_CHECK("hresp", hresp, r20_hresp) \
-  `LOCKSTEP_CHECK("hrdata", hrdata, r20_hrdata) \
-  `LOCKSTEP_CHECK("irq", irq, r20_irq)
+  `LOCKSTEP_CHECK("hreadyout", hreadyout, reference_hreadyout) \
+  `LOCKSTEP_CHECK("hresp", hresp, reference_hresp) \
+  `LOCKSTEP_CHECK("hrdata", hrdata, reference_hrdata) \
+  `LOCKSTEP_CHECK("irq", irq, reference_irq)
 
-// Stands in for lal_top under the bench: the current RTL (now_lal_top) drives the ports, Release 2.0
-// (r20_lal_top) runs beside it on the same inputs, and the run stops at the first edge where the two differ.
+// Stands in for lal_top under the bench: the current RTL (now_lal_top) drives the ports, the reference release
+// (LOCKSTEP_REFERENCE_TOP, its renamed copy) runs beside it on the same inputs, and the run stops at the first edge
+// where the two differ. The release's name comes from +lockstep_release for the messages.
 module lal_top #(
   parameter int ROT_POSITIONS = 32
 ) (
@@ -82,21 +83,21 @@ module lal_top #(
     .ROT_POSITIONS (ROT_POSITIONS)
   ) u_now (.*);
 
-  // release 2.0 outputs
-  logic         r20_pkt_valid;
-  logic [255:0] r20_pkt_data;
-  logic [31:0]  r20_pkt_be;
-  logic         r20_pkt_sop;
-  logic         r20_pkt_eop;
-  logic         r20_hreadyout;
-  logic         r20_hresp;
-  logic [31:0]  r20_hrdata;
-  logic         r20_irq;
-  logic [9:0]   r20_scan_out;
+  // reference outputs
+  logic         reference_pkt_valid;
+  logic [255:0] reference_pkt_data;
+  logic [31:0]  reference_pkt_be;
+  logic         reference_pkt_sop;
+  logic         reference_pkt_eop;
+  logic         reference_hreadyout;
+  logic         reference_hresp;
+  logic [31:0]  reference_hrdata;
+  logic         reference_irq;
+  logic [9:0]   reference_scan_out;
 
-  r20_lal_top #(
+  `LOCKSTEP_REFERENCE_TOP #(
     .ROT_POSITIONS (ROT_POSITIONS)
-  ) u_r20 (
+  ) u_reference (
     .clk_core  (clk_core),
     .rst_n     (rst_n),
     .rxclk0    (rxclk0),
@@ -111,11 +112,11 @@ module lal_top #(
     .rx_lock1  (rx_lock1),
     .rx_lock2  (rx_lock2),
     .rx_lock3  (rx_lock3),
-    .pkt_valid (r20_pkt_valid),
-    .pkt_data  (r20_pkt_data),
-    .pkt_be    (r20_pkt_be),
-    .pkt_sop   (r20_pkt_sop),
-    .pkt_eop   (r20_pkt_eop),
+    .pkt_valid (reference_pkt_valid),
+    .pkt_data  (reference_pkt_data),
+    .pkt_be    (reference_pkt_be),
+    .pkt_sop   (reference_pkt_sop),
+    .pkt_eop   (reference_pkt_eop),
     .pkt_ready (pkt_ready),
     .hclk      (hclk),
     .hresetn   (hresetn),
@@ -126,14 +127,14 @@ module lal_top #(
     .hsize     (hsize),
     .hwdata    (hwdata),
     .hready    (hready),
-    .hreadyout (r20_hreadyout),
-    .hresp     (r20_hresp),
-    .hrdata    (r20_hrdata),
-    .irq       (r20_irq),
+    .hreadyout (reference_hreadyout),
+    .hresp     (reference_hresp),
+    .hrdata    (reference_hrdata),
+    .irq       (reference_irq),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in),
-    .scan_out  (r20_scan_out)
+    .scan_out  (reference_scan_out)
   );
 
   // edge counts
@@ -158,14 +159,23 @@ module lal_top #(
     bus_armed = 1;
   end
 
-  function automatic void differ(string where, string name, int width, string now_value, string r20_value);
-    $display("LOCKSTEP DIFF %s: %s is %0d'h%s, Release 2.0 has %0d'h%s", where, name, width, now_value, width, r20_value);
+  string release_name;
+
+  initial begin
+    if (!$value$plusargs("lockstep_release=%s", release_name)) begin
+      $fatal(1, "lock-step: no +lockstep_release names the reference");
+    end
+  end
+
+  function automatic void differ(string where, string name, int width, string now_value, string reference_value);
+    $display("LOCKSTEP DIFF %s: %s is %0d'h%s, Release %s has %0d'h%s", where, name, width, now_value, release_name, width,
+             reference_value);
     differences++;
   endfunction
 
   function automatic void stop_on_difference();
     if (differences != 0) begin
-      $fatal(1, "lock-step: the current RTL and Release 2.0 differ");
+      $fatal(1, "lock-step: the current RTL and Release %s differ", release_name);
     end
   endfunction
 
@@ -178,12 +188,12 @@ module lal_top #(
     string where;
     if (core_armed) begin
       where = $sformatf("core cycle %0d %s (%0.3f ns)", core_cycles, clk_core ? "rising" : "falling", $realtime);
-      `LOCKSTEP_CHECK("pkt_valid", pkt_valid, r20_pkt_valid)
-      `LOCKSTEP_CHECK("pkt_data", pkt_data, r20_pkt_data)
-      `LOCKSTEP_CHECK("pkt_be", pkt_be, r20_pkt_be)
-      `LOCKSTEP_CHECK("pkt_sop", pkt_sop, r20_pkt_sop)
-      `LOCKSTEP_CHECK("pkt_eop", pkt_eop, r20_pkt_eop)
-      `LOCKSTEP_CHECK("scan_out", scan_out, r20_scan_out)
+      `LOCKSTEP_CHECK("pkt_valid", pkt_valid, reference_pkt_valid)
+      `LOCKSTEP_CHECK("pkt_data", pkt_data, reference_pkt_data)
+      `LOCKSTEP_CHECK("pkt_be", pkt_be, reference_pkt_be)
+      `LOCKSTEP_CHECK("pkt_sop", pkt_sop, reference_pkt_sop)
+      `LOCKSTEP_CHECK("pkt_eop", pkt_eop, reference_pkt_eop)
+      `LOCKSTEP_CHECK("scan_out", scan_out, reference_scan_out)
       `LOCKSTEP_BUS
       `LOCKSTEP_LANE(u_lane0)
       `LOCKSTEP_LANE(u_lane1)
