@@ -258,6 +258,37 @@ bench-lockstep-bad: $(LOCKSTEP)/files.f
 	$(call lockstep_verdict,$(LOCKSTEP)/bad/run.log,$$label) | tee $(LOCKSTEP)/bad/verdict; \
 	grep -q 'lock-step FAIL (.* is .*, Release $(LOCKSTEP_RELEASE_NAME) has ' $(LOCKSTEP)/bad/verdict
 
+# Bad inputs for the lane's hold assertions: one sed edit of the renamed current RTL makes a register change at
+# the first edge out of a receive reset, and one test runs under the lock-step bench. Each passes only when its
+# assertion fires in the current copy; the lock-step verdict is printed and not judged.
+HOLD_BAD_ASSERTIONS = hold_unneeded write_hold_unneeded
+HOLD_BAD_FILE_hold_unneeded = rtl/lane/lal_gearbox.sv
+HOLD_BAD_EDIT_hold_unneeded = s/block_high_q <= '0;/block_high_q <= '1;/
+HOLD_BAD_FILE_write_hold_unneeded = rtl/lane/lal_block_decoder.sv
+HOLD_BAD_EDIT_write_hold_unneeded = s/entry_data_q <= '0;/entry_data_q <= '1;/
+HOLD_BAD_TEST ?= workload
+HOLD_BAD_SEED ?= 1
+
+.PHONY: bench-hold-bad
+bench-hold-bad: $(LOCKSTEP)/files.f
+	rm -rf $(LOCKSTEP)/hold-bad
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j2 TOOL_THREADS=1 \
+	  $(foreach assertion,$(HOLD_BAD_ASSERTIONS),$(LOCKSTEP)/hold-bad/$(assertion).verdict)
+	test "$$(cat $(LOCKSTEP)/hold-bad/*.verdict | grep -c ': PASS')" -eq $(words $(HOLD_BAD_ASSERTIONS))
+
+$(LOCKSTEP)/hold-bad/%.verdict:
+	mkdir -p $(@D)/$*
+	$(call lockstep_copy,$(@D)/$*/current,now_,$(LOCKSTEP_CURRENT))
+	sed -i -e "$(HOLD_BAD_EDIT_$*)" $(@D)/$*/current/$(HOLD_BAD_FILE_$*)
+	test "$$(diff $(LOCKSTEP)/current/$(HOLD_BAD_FILE_$*) $(@D)/$*/current/$(HOLD_BAD_FILE_$*) | grep -c '^>')" -eq 1
+	$(call lockstep_list,$(@D)/$*/files.f,$(@D)/$*/current)
+	@rc=0; ( $(call simulate,$(@D)/$*/files.f,lal_tb,$(@D)/$*/run.log,+test=$(HOLD_BAD_TEST) +seed=$(HOLD_BAD_SEED) $(LOCKSTEP_PLUSARGS)) ) > /dev/null || rc=$$?; \
+	fired=$$(grep -c 'Scope: .*\.u_now\..*\.$*$$' $(@D)/$*/run.log || true); \
+	first=$$(grep -m 1 'Scope: .*\.u_now\..*\.$*$$' $(@D)/$*/run.log | sed 's/^ *//'); \
+	lockstep=$$(grep -m 1 -E '^LOCKSTEP (DIFF|PASS|FAIL)' $(@D)/$*/run.log || echo 'no lock-step line'); \
+	if [ $$fired -gt 0 ]; then status=PASS; else status=FAIL; fi; \
+	echo "$*: $$status, $(HOLD_BAD_TEST) seed $(HOLD_BAD_SEED) exit $$rc, $$fired failures$${first:+, first $$first}; $$lockstep" | tee $@
+
 # the top's bench list from random starts of the design in two states, as sign-off starts its netlist runs; a run
 # passes when it exits cleanly with BENCH PASS as its last line and no failed assertion or BENCH FAIL
 RANDOM_START ?= build/random-start
