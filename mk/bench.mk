@@ -284,7 +284,7 @@ $(LOCKSTEP)/hold-bad/%.verdict:
 	$(call lockstep_list,$(@D)/$*/files.f,$(@D)/$*/current)
 	@rc=0; ( $(call simulate,$(@D)/$*/files.f,lal_tb,$(@D)/$*/run.log,+test=$(HOLD_BAD_TEST) +seed=$(HOLD_BAD_SEED) $(LOCKSTEP_PLUSARGS)) ) > /dev/null || rc=$$?; \
 	fired=$$(grep -c 'Scope: .*\.u_now\..*\.$*$$' $(@D)/$*/run.log || true); \
-	first=$$(grep -m 1 'Scope: .*\.u_now\..*\.$*$$' $(@D)/$*/run.log | sed 's/^ *//'); \
+	first=$$(grep -m 1 'Scope: .*\.u_now\..*\.$*$$' $(@D)/$*/run.log | sed 's/^ *//' || true); \
 	lockstep=$$(grep -m 1 -E '^LOCKSTEP (DIFF|PASS|FAIL)' $(@D)/$*/run.log || echo 'no lock-step line'); \
 	if [ $$fired -gt 0 ]; then status=PASS; else status=FAIL; fi; \
 	echo "$*: $$status, $(HOLD_BAD_TEST) seed $(HOLD_BAD_SEED) exit $$rc, $$fired failures$${first:+, first $$first}; $$lockstep" | tee $@
