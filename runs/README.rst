@@ -477,6 +477,15 @@ result and is given only for reference.
      - not read
      - not run
      - as placed
+   * - `lockstep-2 <lockstep-2.rst>`_
+     - RTL
+     - bench and proofs: Release 2.2's lane without the hold paths behind the descrambler's and writer's gates against Release 2.1; no lock-step difference in 36 runs, 36 random starts pass, hold assertions fire on their bad inputs where the lock-step sees nothing, the five top units proved and the two lane units not, bench seeds and sign-off's bench, mutants and coverage as in Release 2.1
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cell counts
 -----------
