@@ -1,0 +1,3 @@
+[power]
+mode = "func"
+workload = "test=workload"
