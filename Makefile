@@ -261,5 +261,5 @@ utilisation:
 	$(PYTHON) scripts/check_utilisation.py --lane-def $(UTILISATION_LANE_DEF) --top-def $(UTILISATION_TOP_DEF) \
 	  --lane-lef $(UTILISATION_LANE_LEF) | tee $(LAYOUT_CHECKS)/utilisation.txt
 
-include mk/reports.mk
+include mk/reports.mk mk/power.mk
 include mk/units.mk
