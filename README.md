@@ -146,6 +146,8 @@ Power on sign-off's workload (typical corner), Release 2.0 against 2.1:
 | top's own cells | 44.85 mW | 38.64 mW | 24.00 to 17.72 | 9.18 to 11.45 | 11.67 to 9.47 | none |
 | top with four lanes | 138.56 mW | 105.65 mW | | | | 93.71 to 67.01 |
 
+A lane in 8b/10b at 2.5 Gbaud, where the gearbox is the gated part, takes 9.36 mW on the same layout, against 16.75 mW in 64b/66b (run power-8b10b-1, a measurement and not a goal). That run's period item fails, because the rotator test it is windowed on ends in 64b/66b, and it shows the block lock, descrambler and block decoder clocked in every cycle in 8b/10b.
+
 In a 64b/66b lane the 8b/10b path falls from 3.96 mW to 0.02 mW. At the top
 the gated registers fall from 22.7 to 16.4 mW, but the clock tree grows by
 2.3 mW (the gates' feeds, 246 balancing buffers and the trees behind 70
@@ -321,6 +323,7 @@ Other targets:
 | `make bench-latency` | throughput and read latency by length band, back-to-back packets, both codings (run read-latency-sweep-3); `BENCH_LATENCY_BANDS`, `BENCH_LATENCY_PLUSARGS` and `BENCH_LATENCY_MEASURE` give other bands, a dropping sink or lane skew |
 | `make bench-seeds`, `bench-join-phase`, `bench-trace` | tests over many seeds (restart, rejoin and join by default), the full join sweep, and a cycle-by-cycle trace of the read path (outside CI) |
 | `make prove-units`, `prove-units-bad` | synthesizes each gated top unit alone and proves it equal to its Release 2.0 RTL with the equivalence checker; `prove-units-bad` passes only when a reader with a changed slot enable is found not equal |
+| `make power-8b10b POWER_LAYOUT=DIR` | sign-off's power check on a lane layout in 8b/10b at 2.5 Gbaud and in 64b/66b (a measurement) |
 | `make power-breakdown POWER_RUN=build/signoff/LEVEL` | sign-off's power of one level by unit, macro, clock tree and flat logic, with the logic's fan-in sources (a measurement) |
 | `make bench-random-start` | the top's bench list from three random starts of the design in two states, as sign-off starts its netlist runs (row R38 of the Design review) |
 | `make bench-lockstep`, `bench-lockstep-bad` | the current RTL and Release 2.0 side by side under every run of the top's bench list with seeds 1 to 3, stopped at the first clock edge where a top output or a lane port differs (run lockstep-1, outside CI). A run passes when the bench passes and no difference is found. `bench-lockstep-bad` passes only when the lock-step reports a difference on a copy with one edit |
