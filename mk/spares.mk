@@ -28,10 +28,13 @@ spares-check:
 spares-check-bad:
 	mkdir -p $(SPARES)/bad
 	$(PYTHON) scripts/spare_bad_inputs.py --def $(SPARES_BAD_DEF) --missing-master $(SPARES)/bad/missing_master.def \
-	  --missing-group $(SPARES)/bad/missing_group.def
+	  --missing-group $(SPARES)/bad/missing_group.def --joined-ties $(SPARES)/bad/joined_ties.def
 	status=0; $(call check_spares,lane,$(SPARES)/bad/missing_master.def,$(SPARES)/bad/missing_master.txt) || status=$$?; \
 	  cat $(SPARES)/bad/missing_master.txt; test $$status -eq 1
 	grep -q '^FAIL group [0-9]*: 0 XOR2 (1 needed)$$' $(SPARES)/bad/missing_master.txt
 	status=0; $(call check_spares,lane,$(SPARES)/bad/missing_group.def,$(SPARES)/bad/missing_group.txt) || status=$$?; \
 	  cat $(SPARES)/bad/missing_group.txt; test $$status -eq 1
 	grep -q '^FAIL [0-9]* cells more than 150 um from the nearest group centre' $(SPARES)/bad/missing_group.txt
+	status=0; $(call check_spares,lane,$(SPARES)/bad/joined_ties.def,$(SPARES)/bad/joined_ties.txt) || status=$$?; \
+	  cat $(SPARES)/bad/joined_ties.txt; test $$status -eq 1
+	grep -q '^FAIL group [0-9]*: tie net spare_g[0-9]*_tielo0_net carries [0-9]* loads (at most 8)$$' $(SPARES)/bad/joined_ties.txt

@@ -21,12 +21,14 @@ MIX = (
     ("MUX2", re.compile(r"^sg13g2_mux2_\d+$"), 1),
     ("buffer of drive 2 or more", re.compile(r"^sg13g2_buf_(?:[2-9]|\d\d+)$"), 1),
     ("flop with asynchronous reset", re.compile(r"^sg13g2_dfrbpq?_\d+$"), 1),
-    ("tie low", re.compile(r"^sg13g2_tielo$"), 1),
-    ("tie high", re.compile(r"^sg13g2_tiehi$"), 1),
+    ("tie low", re.compile(r"^sg13g2_tielo$"), 2),
+    ("tie high", re.compile(r"^sg13g2_tiehi$"), 2),
 )
 CLOCK_GATE = re.compile(r"^sg13g2_slgcp_\d+$")
 TIE_PIN = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 RESET_PINS = ("RESET_B",)
+HELD_LOW = re.compile(r"^sg13g2_(dfrbpq?_\d+|slgcp_\d+)$")
+TIE_LOADS = 8
 GATES_PER_LEVEL = 2
 REACH = 150.0
 CLUSTER = (40.0, 22.68)
@@ -212,18 +214,23 @@ def main():
             if floor is not None and box[1] < floor - 1e-6:
                 misses.append(f"{label}: {name} lies below the band, in a channel or the port strip")
 
-        # tie-off: inputs on the group's own ties, the reset pin high, outputs open
-        ties = {TIE_PIN[master]: name for name, (master, _box) in cells.items() if master in TIE_PIN}
+        # tie-off: inputs on the group's own ties, at most eight on a tie, the reset pin high, the flop's and
+        # the clock gate's other inputs low, outputs open
         tie_nets = {}
-        for pin, name in ties.items():
-            net = layout.pin_net.get((name, pin))
+        for name, (master, _box) in cells.items():
+            if master not in TIE_PIN:
+                continue
+            net = layout.pin_net.get((name, TIE_PIN[master]))
             if net is None:
                 misses.append(f"{label}: tie {name} drives nothing")
                 continue
-            tie_nets[net] = pin
+            tie_nets[net] = "L_HI" if master == "sg13g2_tiehi" else "L_LO"
             strangers = [f"{i}/{p}" for i, p in layout.net_pins[net] if i not in cells]
             if strangers:
                 misses.append(f"{label}: tie net {net} reaches {strangers[:3]} outside the group")
+            loads = len(layout.net_pins[net]) - 1
+            if loads > TIE_LOADS:
+                misses.append(f"{label}: tie net {net} carries {loads} loads (at most {TIE_LOADS})")
         for name, (master, _box) in cells.items():
             for pin, direction in macros[master][4].items():
                 if master in TIE_PIN:
@@ -233,10 +240,16 @@ def main():
                     if net is not None:
                         misses.append(f"{label}: output {name}/{pin} is connected to {net}")
                     continue
-                wanted = "L_HI" if pin in RESET_PINS else "L_LO"
-                if net is None or tie_nets.get(net) != wanted:
-                    misses.append(f"{label}: input {name}/{pin} is on {net or 'no net'}, not on the group's "
-                                  f"{'tie high' if wanted == 'L_HI' else 'tie low'}")
+                if pin in RESET_PINS:
+                    wanted = ("L_HI",)
+                elif HELD_LOW.match(master):
+                    wanted = ("L_LO",)
+                else:
+                    wanted = ("L_LO", "L_HI")
+                if net is None or tie_nets.get(net) not in wanted:
+                    misses.append(f"{label}: input {name}/{pin} is on {net or 'no net'}, not on a "
+                                  f"{'tie high' if wanted == ('L_HI',) else 'tie low' if wanted == ('L_LO',) else 'tie'}"
+                                  f" of the group")
     if gates < GATES_PER_LEVEL:
         misses.append(f"{gates} spare clock gates ({GATES_PER_LEVEL} needed)")
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Two bad copies of a level's DEF for the spare check: one group without
-one of its cells, and one group taken out whole, the group that is the
-nearest to the most other cells. Prints what each copy lacks."""
+"""Three bad copies of a level's DEF for the spare check: one group without
+one of its cells, one group taken out whole (the group that is the nearest
+to the most other cells), and one group whose two tie-low nets are joined
+into one. Prints what each copy lacks."""
 
 import argparse
 import re
@@ -28,6 +29,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--missing-master", required=True, help="DEF without one cell of the first group")
     parser.add_argument("--missing-group", required=True, help="DEF without one whole group")
+    parser.add_argument("--joined-ties", required=True, help="DEF with the first group's tie-low nets joined")
     parser.add_argument("--kind", default="xor", help="kind of the cell taken out of the first group")
     args = parser.parse_args()
     with open(args.def_path) as handle:
@@ -41,6 +43,22 @@ def main():
     with open(args.missing_master, "w") as handle:
         handle.write(drop(text, [victim]))
     print(f"{args.missing_master}: without {victim}")
+
+    # the first group's second tie-low net merged into its first
+    keep, gone = f"spare_g{first}_tielo0_net", f"spare_g{first}_tielo1_net"
+    nets = {}
+    for name in (keep, gone):
+        match = re.search(r"^(\s*-\s+%s\b)(.*?);" % re.escape(name), text, re.M | re.S)
+        if not match:
+            raise SystemExit(f"spare_bad_inputs: no net {name}")
+        nets[name] = match
+    pins = nets[gone].group(2).split("+", 1)[0]
+    moved = [pin for pin in re.findall(r"\(\s*[A-Za-z_\\]\S*\s+\S+\s*\)", pins) if "tielo1 " not in pin]
+    joined = text.replace(nets[gone].group(0), f"{nets[gone].group(1)} ( spare_g{first}_tielo1 L_LO ) + USE SIGNAL ;")
+    joined = joined.replace(nets[keep].group(0), f"{nets[keep].group(1)} {' '.join(moved)}{nets[keep].group(2)};")
+    with open(args.joined_ties, "w") as handle:
+        handle.write(joined)
+    print(f"{args.joined_ties}: {len(moved)} loads of {gone} moved onto {keep}")
 
     # the group nearest to the most other cells
     centres = {}

@@ -18,6 +18,7 @@ set lower_row {
   flop sg13g2_dfrbpq_1
   mux sg13g2_mux2_1
   xor sg13g2_xor2_1
+  tiehi sg13g2_tiehi
 }
 set upper_row {
   nand sg13g2_nand2_1
@@ -31,6 +32,7 @@ set upper_row {
   buf sg13g2_buf_2
   tielo sg13g2_tielo
   tiehi sg13g2_tiehi
+  tielo sg13g2_tielo
 }
 set gate_master sg13g2_slgcp_1
 set gates_per_level 2
@@ -135,6 +137,23 @@ proc orient_of { row_orient } {
   return [expr { $row_orient eq "R0" ? "R0" : "MX" }]
 }
 
+# the least loaded tie of a level, or of either
+proc pick_tie { tie_nets loads_name value } {
+  upvar $loads_name loads
+  set best ""
+  dict for {net level} $tie_nets {
+    if { ($value eq "any" || $level eq $value) && [dict get $loads $net] < 8
+         && ($best eq "" || [dict get $loads $net] < [dict get $loads $best]) } {
+      set best $net
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 934 "spare group: no tie left for a $value input"
+  }
+  dict incr loads $best
+  return $best
+}
+
 set created 0
 set number 0
 foreach group $groups {
@@ -150,9 +169,9 @@ foreach group $groups {
   if { [lsearch $gate_groups [expr { $number - 1 }]] >= 0 } {
     lappend upper gate $gate_master
   }
+  array unset count
   foreach {cells_of_row row_y orient} [list $lower_row $y_low $low_orient $upper $y_high $high_orient] {
     set x $x0
-    array unset count
     foreach {kind master_name} $cells_of_row {
       set k [expr { [info exists count($kind)] ? $count($kind) : 0 }]
       set count($kind) [expr { $k + 1 }]
@@ -163,25 +182,46 @@ foreach group $groups {
     }
   }
 
-  # inputs to the group's own ties, the reset held off; outputs open
-  set low [odb::dbNet_create $block ${prefix}lo]
-  set high [odb::dbNet_create $block ${prefix}hi]
+  # Inputs go to the group's own ties, at most eight on a tie (the kit's fanout limit): the reset is held
+  # off, clocks, data and enables of the flop and the clock gate are held low, and the logic inputs take
+  # whichever tie has the fewest loads. Outputs stay open.
+  set tie_nets {}
   foreach inst $cells {
     set master_name [[$inst getMaster] getName]
+    if { $master_name ni {sg13g2_tielo sg13g2_tiehi} } {
+      continue
+    }
+    set net [odb::dbNet_create $block "[$inst getName]_net"]
     foreach pin [$inst getITerms] {
-      set mterm [$pin getMTerm]
-      set pin_name [$mterm getName]
-      if { [$mterm getSigType] in {POWER GROUND} } {
-        continue
-      }
-      if { $master_name eq "sg13g2_tielo" && $pin_name eq "L_LO" } {
-        $pin connect $low
-      } elseif { $master_name eq "sg13g2_tiehi" && $pin_name eq "L_HI" } {
-        $pin connect $high
-      } elseif { [$mterm getIoType] eq "INPUT" } {
-        $pin connect [expr { $pin_name eq "RESET_B" ? $high : $low }]
+      if { [[$pin getMTerm] getIoType] eq "OUTPUT" } {
+        $pin connect $net
       }
     }
+    dict set tie_nets $net [expr { $master_name eq "sg13g2_tielo" ? "low" : "high" }]
+  }
+  set loads [dict map {net value} $tie_nets { expr 0 }]
+  set free {}
+  foreach inst $cells {
+    set master_name [[$inst getMaster] getName]
+    if { $master_name in {sg13g2_tielo sg13g2_tiehi} } {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set mterm [$pin getMTerm]
+      if { [$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT" } {
+        continue
+      }
+      if { [$mterm getName] eq "RESET_B" } {
+        $pin connect [pick_tie $tie_nets loads high]
+      } elseif { $master_name in [list sg13g2_dfrbpq_1 $gate_master] } {
+        $pin connect [pick_tie $tie_nets loads low]
+      } else {
+        lappend free $pin
+      }
+    }
+  }
+  foreach pin $free {
+    $pin connect [pick_tie $tie_nets loads any]
   }
 
   # the flop stays free, since a dont_touch flop stops the tree builder
@@ -190,8 +230,9 @@ foreach group $groups {
       $inst setDoNotTouch 1
     }
   }
-  $low setDoNotTouch 1
-  $high setDoNotTouch 1
+  foreach net [dict keys $tie_nets] {
+    $net setDoNotTouch 1
+  }
 }
 
 global_connect
