@@ -1,9 +1,9 @@
 # Functional ECO stage on a routed block (the lane or the top), driven by a change table (ECO_TABLE). Each
 # line of the table is
 #   gate NAME MASTER PIN=SIGNAL ...    a new cell, placed on free sites next to the logic it joins
-#   spare NAME INSTANCE PIN=SIGNAL ... a placed spare cell taken into use where it stands; its listed inputs
-#                                      leave their tie net, and an INSTANCE with * or ? takes the nearest
-#                                      free spare of that name
+#   spare NAME INSTANCE PIN=SIGNAL ... a placed spare cell taken into use where it stands and renamed
+#                                      eco_NAME; its listed inputs leave their tie net, and an INSTANCE with
+#                                      * or ? takes the nearest free spare of that name
 #   reconnect REGISTER D=SIGNAL        a register's D pin moved to another signal
 #   same SIGNAL SIGNAL                 two names of one net
 # where a SIGNAL is port:NAME, q:REGISTER, qn:REGISTER, d:REGISTER (the D net of the routed layout) or a
@@ -340,6 +340,9 @@ foreach line $spare_lines {
       error "ECO: spare $label: output [[$iterm getMTerm] getName] of [$inst getName] is not in the table"
     }
   }
+  if {[$block findInst eco_$label] ne "NULL" || "eco_$label" in [lmap use $spare_uses {string cat eco_ [lindex $use 0]}]} {
+    error "ECO: spare $label: an instance eco_$label is already in the design or the table"
+  }
   lappend spare_taken $inst
   lappend spare_uses [list $label $inst $pins]
 }
@@ -411,6 +414,7 @@ foreach gate $gates {
 # spares into use where they stand
 set touched [dict create]
 set spares_used {}
+set renamed [dict create]
 foreach use $spare_uses {
   lassign $use label inst pins
   foreach iterm [$inst getITerms] {
@@ -436,7 +440,15 @@ foreach use $spare_uses {
     lappend changes "$pin [expr {$old eq "NULL" ? "open" : [$old getName]}] -> $signal"
   }
   $inst setDoNotTouch $kept
-  lappend spares_used [format "%-20s %-18s %-16s %s" $label [$inst getName] [[$inst getMaster] getName] [join $changes ", "]]
+
+  # a used spare carries function, so it loses the spare_ prefix by which scripts pass over idle spares
+  set spare_name [$inst getName]
+  if {![$inst rename eco_$label]} {
+    error "ECO: spare $label: $spare_name could not be renamed eco_$label"
+  }
+  dict set renamed eco_$label $spare_name
+  lappend spares_used [format "%-20s %-18s %-20s %-16s %s" $label $spare_name [$inst getName] \
+                         [[$inst getMaster] getName] [join $changes ", "]]
 }
 
 # D pins onto the new logic
@@ -826,6 +838,9 @@ set final_cells [cell_places]
 set cells_added {}
 set cells_moved {}
 dict for {name place} $final_cells {
+  if {[dict exists $renamed $name]} {
+    set name [dict get $renamed $name]
+  }
   if {![dict exists $released_cells $name]} {
     lappend cells_added $name
   } elseif {[dict get $released_cells $name] ne $place} {
@@ -833,8 +848,9 @@ dict for {name place} $final_cells {
   }
 }
 set cells_removed {}
+set spare_names [dict values $renamed]
 foreach name [dict keys $released_cells] {
-  if {![dict exists $final_cells $name]} { lappend cells_removed $name }
+  if {![dict exists $final_cells $name] && $name ni $spare_names} { lappend cells_removed $name }
 }
 set cell_faults [expr {$metal_only && [llength $cells_added] + [llength $cells_removed] + [llength $cells_moved] > 0}]
 
