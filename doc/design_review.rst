@@ -23,6 +23,11 @@ to R37 came from a review of the clock gating plan (section Clock gating of
 the specification, as first written), made from the requirements and the
 specification alone, without the RTL. Row R38 is a fault that sign-off's
 gate-level simulation found in the first release run of the gated design.
+Rows R39 to R50 came from a review of the plan for spare cells and lane area
+(section Spare cells and area of the specification, as first written), made
+from the requirements and the specification alone, without the RTL or the
+flow, except row R41, which sign-off's timing of the first candidate layout
+found.
 The review also worked through and
 cleared a lane clock stop at any phase, the receive reset's assertion and
 release with the valid-flag enables, hold at the enables, scan shift with
@@ -693,3 +698,151 @@ closed.
        two-state mode (36 runs, which failed before the fix and pass
        after); sign-off's gate-level simulation in run make-signoff-7
      - fixed in RTL (commit e936d5e)
+   * - R39
+     - high
+     - A spare group had about 25 tied inputs (28 with a clock gate) on one
+       tie-low and one tie-high cell, so a tie net carried 13 or more loads
+       against the kit's fanout limit of 8. The router warned on 64 of them
+       at the top (RSZ-9918) and left them, since they are dont_touch.
+     - Each group carries tie cells enough that no tie net has more than
+       eight loads. The spare check fails on a tie net over eight loads.
+     - make spares-check and spares-check-bad (a group with an overloaded
+       tie net fails); sign-off's electrical check in the release run
+     - fixed in flow (commit 3abf385)
+   * - R40
+     - high
+     - The 0.06 ns hold margin at register inputs was set from the 95th
+       percentile of the gap between the flow's hold estimate and sign-off's
+       extraction (0.04 ns); the tail (0.17 ns at a data input, 0.43 ns at a
+       scan input) was not accounted for, and a register in it could miss
+       hold at the fast corner in sign-off.
+     - The tail was looked up: the 46 register inputs whose gap exceeds
+       0.06 ns had 0.165 ns or more of estimated hold slack in Release 2.1,
+       so hold repair does not bring them down to the margin. The registers
+       behind the input ports keep the full margin (row R41). Sign-off times
+       hold at every endpoint; the second candidate lane held +0.054 ns.
+     - sign-off's slack check at both levels and the flat hold report in
+       the release run
+     - fixed in flow (commit 0038de4)
+   * - R41
+     - high
+     - Sign-off of the first candidate top: hold -1.21 ns at the slow corner
+       from ``rx_data3[4]`` into lane 3. The downsizing after global routing
+       had swapped the lane's hold delay cells on its SerDes inputs for
+       smaller ones, and the lower margin gave fewer of them, so the lane's
+       timing view asked 0.43 ns more hold at ``rx_data`` than in Release
+       2.1. The top's setup repair (1.0 ns margin) then took the hold
+       buffers off that path, and hold repair did not put them back.
+     - Hold and port buffers keep their size in the downsizing, which keeps
+       the hold margin, and the registers behind the lane's data input
+       ports keep 0.15 ns of hold margin, as in Release 2.1. The view's
+       hold at ``rx_data[4]`` came back to 1.42 ns (Release 2.1: 1.35 ns).
+     - sign-off's timing of the second candidate top: setup +0.699 ns,
+       hold +0.014 ns; the release run
+     - fixed in flow (commit 0038de4)
+   * - R42
+     - high
+     - An ECO's spare flop was to take its clock from "the nearest leaf
+       buffer of its clock". Leaves carry up to the kit's fanout of 8, so a
+       ninth load breaks the limit, and a register added to a gated group
+       but hung on a free leaf loads in every cycle, a change of function.
+     - The flop takes its clock from the clock net of the group it joins,
+       behind that group's gate, on a leaf net with fewer than eight loads.
+     - none: the ECO trial cuts two inverters into a D net and uses no flop
+     - fixed in specification
+   * - R43
+     - high
+     - A spare clock gate used by an ECO kept its test enable on the tie-low
+       net, so in scan shift its registers were clocked only when the
+       functional enable happened to be high, and their chain stopped.
+     - The gate takes ``scan_en`` on its test enable and its clock from a
+       leaf net of the free clock; at the top its insertion is not balanced
+       by the clock tree step, and the ECO is timed for it.
+     - none: no trial uses a spare clock gate
+     - fixed in specification
+   * - R44
+     - high
+     - The lane is left over 52.0% although sharing its 653 SRAM tie cells
+       at up to eight pins each would take back about 4,100 um2; the plan
+       rejected sharing for a router warning, yet tied its own spares the
+       same way.
+     - Not taken. The router gives every tied macro input its own tie cell
+       or a buffer, also at two or four pins a tie, and keeps shared ties
+       only under dont_touch with a warning that they hold too many pins or
+       too much wire. With row R39 no tie net of the spares draws that
+       warning either, so no layout keeps it. Row utilisation-lane stays
+       open.
+     - run lane-area-1 (attempt 1)
+     - not taken
+   * - R45
+     - high
+     - The rule that every standard cell lies within 150 um of a spare group
+       cannot hold for the top's cells below the band (SerDes port, strip and
+       hold buffers in the port strip, trunk and repair buffers in the west
+       channel), because no group may stand there. A hold fix on a SerDes
+       input after tape-out has no spare delay cell in reach.
+     - Recorded as row spares-below-band with the count of the release
+       layout. The spare check fails on any cell below the band other than a
+       buffer or a delay cell.
+     - make spares-check in the release run
+     - open (row spares-below-band)
+   * - R46
+     - medium
+     - The downsizing after global routing was not bounded: it could resize
+       clock tree cells (the SRAM clock slew of DR9), hold delay cells, and
+       cells on the gating checks' paths.
+     - Hold and port buffers are kept out of it, it keeps the hold margins,
+       and it runs after the last hold repair; the clock tree's cells were
+       compared before and after it and none changed. Gating checks are
+       timed by sign-off.
+     - clock tree cells of the lane compared between the tree and global
+       routing stages; sign-off's slack (gating included) and the flat clock
+       report (SRAM clock slew) in the release run
+     - fixed in flow (commit 0038de4)
+   * - R47
+     - medium
+     - The greedy cover gave 34 to 38 groups in the lane where an integer
+       program put the optimum near 21 to 23, about 1,600 to 2,100 um2 more
+       than needed.
+     - Tried: an integer program over the level's rows (scipy's milp)
+       found 30 groups in the lane against 34, stopped at its time limit
+       with a bound of 21, and its solve for the top band ran over ten
+       minutes, too long for a layout stage. The greedy cover stays.
+     - the lane's place stage with the integer program, outside the
+       release
+     - not taken
+   * - R48
+     - medium
+     - The no-function-change argument rests on simulation, and scan
+       capture does change: in a capture cycle with ``rx_up_q`` low and no
+       block valid, the descrambler's registers now load where Release 2.1
+       held them.
+     - Written down. Capture values come from the netlist itself, so test
+       patterns made for Release 2.2 expect the new values; in functional
+       mode the argument holds, and the lock-step runs and the assertions
+       cover it.
+     - lock-step bench against Release 2.1 (run lockstep-2), the assertions
+       ``hold_unneeded`` and ``write_hold_unneeded`` and their bad inputs
+     - accepted
+   * - R49
+     - medium
+     - A spare used by an ECO kept its ``spare_`` name, so every script that
+       skips spares by that prefix (reset report, scan trace, constraint and
+       spare checks) would skip a cell that carries function.
+     - The ECO stage renames a spare that it uses to the change table's
+       name.
+     - make eco-trial
+     - fixed in the ECO stage (commit b4072e6)
+   * - R50
+     - low
+     - The area budget mixed stages (150,534 um2 routed, 150,533 um2 at
+       global routing), compared the 3,749 um2 of hold paths with the
+       3,486 um2 that gating added (those paths existed in Release 2.0 as
+       well), gave only a global-routing figure for a target judged on the
+       routed layout, and left open whether the lane's own channels count as
+       channels and whether the spare clock gates are dont_touch.
+     - Figures are given at one stage each with the routed result of the
+       release run, and the channel and dont_touch questions are answered in
+       the section.
+     - the release record
+     - fixed in specification
