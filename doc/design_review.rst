@@ -700,9 +700,9 @@ closed.
      - fixed in RTL (commit e936d5e)
    * - R39
      - high
-     - A spare group had about 25 tied inputs (28 with a clock gate) on one
-       tie-low and one tie-high cell, so a tie net carried 13 or more loads
-       against the kit's fanout limit of 8. The router warned on 64 of them
+     - A spare group had 25 tied inputs (28 with a clock gate) on one
+       tie-low and one tie-high cell, so its tie-low net carried 24 to 27
+       loads against the kit's fanout limit of 8. The router warned on 64 of them
        at the top (RSZ-9918) and left them, since they are dont_touch.
      - Each group carries tie cells enough that no tie net has more than
        eight loads. The spare check fails on a tie net over eight loads.
@@ -804,10 +804,12 @@ closed.
      - The greedy cover gave 34 to 38 groups in the lane where an integer
        program put the optimum near 21 to 23, about 1,600 to 2,100 um2 more
        than needed.
-     - Tried: an integer program over the level's rows (scipy's milp)
-       found 30 groups in the lane against 34, stopped at its time limit
-       with a bound of 21, and its solve for the top band ran over ten
-       minutes, too long for a layout stage. The greedy cover stays.
+     - Tried: an integer program over the level's rows (scipy's milp,
+       solved in rounds on thinned points, with a greedy fill-in) found 30
+       groups in the lane against 34, with a lower bound of 21, stopped on
+       its time limit so that the answer could change with machine speed;
+       for the top band it ran 14 minutes and returned 478 groups. Neither
+       fits a layout stage, so the greedy cover stays.
      - the lane's place stage with the integer program, outside the
        release
      - not taken

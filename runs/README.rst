@@ -496,6 +496,24 @@ result and is given only for reference.
      -
      -
      - lane 150,534 um2 of cells (52.27%), top 501,910 um2
+   * - `eco-trial-1 <eco-trial-1.rst>`_
+     - lane
+     - ECO stage on the routed lane of the Release 2.2 release run, metal only: two spare inverters cut into one register's D net, renamed, rerouted on 5 nets; sign-off's frozen and timing groups pass
+     - setup +0.786 (unchanged)
+     - 0
+     - +0.034 (unchanged, shift, fast)
+     -
+     - router 0
+     - 0 cells added, removed or moved
+   * - `power-8b10b-1 <power-8b10b-1.rst>`_
+     - lane
+     - measurement only: sign-off's power check on the Release 2.1 lane in 8b/10b at 2.5 Gbaud (the rotator test windowed to its 8b/10b part) beside 64b/66b; the 8b/10b run's period item fails, since the test ends in 64b/66b
+     -
+     -
+     -
+     -
+     -
+     - 9.36 mW in 8b/10b, 16.75 mW in 64b/66b
    * - `lane-area-1 <lane-area-1.rst>`_
      - lane
      - three attempts on the lane's area for Release 2.2: shared SRAM tie cells (the router puts them back), placement without kept buffers (1,385 um2 more), hold paths of two gated register groups, hold margin by endpoint and downsizing (kept)

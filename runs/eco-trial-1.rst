@@ -12,13 +12,17 @@ report and GDS merge, and judged by sign-off's frozen and timing groups.
 Base
 ----
 
-The release candidate's lane was not yet built, so the trial ran on the
-routed lane of branch ``spares`` as it stood in that branch's build folder
-(branch head 6f73d7e, with further changes not yet committed there). That
-lane carries 36 spare groups, each with its own tie cells, and its
-``6_final.odb`` has the checksum a38808a708c5835c67d6ce3b7f92fdb6. The
-trial copies the four files into ``build/eco-trial/base``, which is also the
-start of the frozen check.
+The trial ran on the routed lane of the Release 2.2 release run
+(run make-signoff-8, a clean checkout of commit c346758): 34 spare groups,
+each with two tie-low and two tie-high cells, and a ``6_final.def`` equal
+byte for byte to the one of the candidate that was built before it from the
+same design. ``make eco-trial ECO_TRIAL_BASE=`` with that run's results
+folder copies its ``6_final.odb``, ``.sdc``, ``.def`` and ``1_2_yosys.v``
+into ``build/eco-trial/base`` (``6_final.odb`` checksum
+e13515363ac3cd0bf6a5f64d854c6f72), which is also the start of the frozen
+check. An earlier version of the stage was first tried on the lane of the
+spare cells' own branch (34 groups with one tie cell of each kind), with the
+same result.
 
 Change
 ------
@@ -46,29 +50,33 @@ fails if any cell, fill included, was added, removed or moved.
 Stage report
 ------------
 
-The pair came from group 10, whose inverters stand about 95 um east and
-42 um north of the register. The stage's report (``build/eco-trial/reports/eco.txt``),
-with slacks from the router's own extraction::
+The pair came from group 6. The stage renames each spare it takes into use
+to ``eco_`` and the line's name, so that no script takes it for an idle
+spare. The stage's report (``build/eco-trial/reports/eco.txt``), with
+slacks from the router's own extraction::
 
-   before slow max worst slack   1.190 in the design,   4.508 at the changed D pins
-   before fast min worst slack   0.098 in the design,   0.396 at the changed D pins
-   after  slow max worst slack   1.190 in the design,   4.161 at the changed D pins
-   after  fast min worst slack   0.098 in the design,   0.516 at the changed D pins
+   before slow max worst slack   0.837 in the design,   3.943 at the changed D pins
+   before fast min worst slack   0.043 in the design,   0.395 at the changed D pins
+   after  slow max worst slack   0.837 in the design,   3.779 at the changed D pins
+   after  fast min worst slack   0.043 in the design,   0.455 at the changed D pins
    metal-only ECO: no gate line, so no cell may be added, removed or moved, fill included
+   cells added: 0
    spares used: 2
-     trial_first   spare_g10_inv0  sg13g2_inv_1  A spare_g10_lo -> d:u_decoder.table_value_q[5], Y open -> eco_trial_middle
-     trial_second  spare_g10_inv1  sg13g2_inv_1  A spare_g10_lo -> eco_trial_middle, Y open -> eco_trial_d
+     trial_first   spare_g6_inv0  eco_trial_first   sg13g2_inv_1  A spare_g6_tiehi0_net -> d:u_decoder.table_value_q[5], Y open -> eco_trial_middle
+     trial_second  spare_g6_inv1  eco_trial_second  sg13g2_inv_1  A spare_g6_tielo0_net -> eco_trial_middle, Y open -> eco_trial_d
    D pins reconnected: 1
+   fill cells: 75558 in the released layout, 75558 put back after the route, which ran without them, 75558 at the end
    cells against the released layout, fill included: 0 added, 0 removed, 0 moved or resized
-   nets rerouted: 4
-     _04185_
+   nets rerouted: 5
+     _03903_
      eco_trial_d
      eco_trial_middle
-     spare_g10_lo
+     spare_g6_tiehi0_net
+     spare_g6_tielo0_net
    other nets whose wires the router changed: 0
    router violations: 0 at the end of the route, 0 on a check of the whole layout
    limit violations on touched nets: 0
-   wall time of the stage: 1.2 s
+   wall time of the stage: 1.5 s
 
 The layout part of the target, with the flow's report and GDS merge, took
 8 s on the development copy described below, about 3 s of it in the merge.
@@ -89,18 +97,20 @@ the implants are drawn only inside the cells, which ``base_layers`` holds.
 
 ``signoff run signoff/eco_trial_lane.toml --only frozen,timing --out build/signoff/eco-trial``::
 
-   PASS  frozen       5 of 5 items passed, 14 s
-   PASS  slack        42 of 42 items passed, 14 s
-   PASS  electrical   19 of 19 items passed, 14 s
-   PASS  clocks       16 of 16 items passed, 24 s
-   PASS  constrained  19 of 19 items passed, 24 s
-   PASS  sdc          23 of 23 items passed, 24 s
-   PASS  exceptions   3 of 3 items passed, 24 s
-   figures: period_ns=7.518 setup_slack_ns=1.1906 hold_slack_ns=0.031063 ...
+   PASS  slack        42 of 42 items passed, 16 s
+   PASS  electrical   19 of 19 items passed, 16 s
+   PASS  frozen       5 of 5 items passed, 16 s
+   PASS  clocks       16 of 16 items passed, 25 s
+   PASS  constrained  19 of 19 items passed, 25 s
+   PASS  sdc          23 of 23 items passed, 26 s
+   PASS  exceptions   3 of 3 items passed, 26 s
+   figures: period_ns=7.518 setup_slack_ns=0.7859 hold_slack_ns=0.033829 ...
    SIGNOFF PARTIAL eco-trial-lane (not signed off): 9 passed; not run: ...
 
-The frozen items each read "0 changes", and the figures give cells_added,
-cells_removed, cells_resized and cells_moved 0 and nets_rerouted 4. The
+The frozen items (base layers, ports, pins, outline, layer Cont) each read
+"0 changes". Its figures count two cells removed and two added, with none
+moved or resized: the two spares renamed by the stage, same masters in the
+same places. nets_rerouted is 5. The
 same configuration timed the start with ``-D layout=build/eco-trial/base``
 (``--out build/signoff/eco-trial-base``). The worst slacks, in ns, do not
 move, because the register lies off the critical paths:
@@ -114,27 +124,28 @@ move, because the register lies off the critical paths:
      - Hold, start
      - Hold, trial
    * - func, slow
-     - +1.191
-     - +1.191
-     - +0.273
-     - +0.273
+     - +0.786
+     - +0.786
+     - +0.236
+     - +0.236
    * - func, typical
-     - +2.530
-     - +2.530
-     - +0.214
-     - +0.214
+     - +2.294
+     - +2.294
+     - +0.134
+     - +0.134
    * - func, fast
-     - +3.027
-     - +3.027
-     - +0.089
-     - +0.089
+     - +2.977
+     - +2.977
+     - +0.069
+     - +0.069
    * - shift, fast
-     - +7.198
-     - +7.198
-     - +0.031
-     - +0.031
+     - +7.169
+     - +7.169
+     - +0.034
+     - +0.034
 
-Further checks ran on the same result, each with its own output folder. In
+On the lane of the spare cells' branch, further checks ran on the trial's
+result, each with its own output folder (not repeated on the release lane). In
 ``--only routing,antenna,equiv`` the routing and antenna checks passed, and
 the equivalence check proved the changed netlist equal to the synthesized
 one in 4 s (scan_en held at 0). In ``--only drc,lvs`` the kit's DRC deck
@@ -144,7 +155,7 @@ DRC without the density rules.
 Development and bad inputs
 --------------------------
 
-Until branch ``spares`` had a routed lane, the stage was developed on a
+Until the spare cells had a routed lane, the stage was developed on a
 scratch copy of the Release 2.1 lane, to which a script that is not part of
 the project added two groups of tied spares (tie cells, two inverters and
 two NAND2s each), routed them and wrote the database and DEF. The trial
@@ -169,24 +180,22 @@ On that copy the stage was seen to stop on each bad input:
    * - one cell moved by a site during the route (a wrapper around the router call)
      - ``1 moved or resized``, the stage fails
 
-On the lane of branch ``spares`` a table that cuts four spare inverters of
+On the spare branch's lane a table that cuts four spare inverters of
 distant groups (1, 31, 2 and 34) into the D net of ``u_read_port.rd_data[21]``,
 the lane's worst setup endpoint at +1.190 ns, made the stage fail on timing
 alone: ``after slow max worst slack -2.653 in the design, -2.653 at the
 changed D pins``, with no router, limit, placement or cell fault. Its hold
 stop has still not been driven by a bad input.
 
-With the tie nets made dont_touch, as the spare groups of branch ``spares``
+With the tie nets made dont_touch, as the spare groups
 are, the first version stopped on ODB-0372 (no pin may leave a dont_touch
 net). The stage now lifts the mark for the change and sets it again.
 
 Not run
 -------
 
-- The trial has not run on the release candidate's lane, which was not yet
-  built. ``make eco-trial ECO_TRIAL_BASE=`` with its results folder repeats
-  the stage and the frozen and timing runs there. The routing, antenna,
-  equivalence, DRC and LVS runs above are not part of the target.
+- The routing, antenna, equivalence, DRC and LVS runs above are not part
+  of the target and ran on the earlier lane only.
 - Sign-off's function groups (bench, gate simulation), structure, crossings,
   placement, grid, power and drop were not run on the result, and the top
   was not laid out with the changed lane.
