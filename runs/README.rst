@@ -297,6 +297,15 @@ result and is given only for reference.
      - not read
      - 0 (sign-off DRC), LVS passes
      - lane as before, top 479,521 um2 of its own cells
+   * - `release-7 <release-7.rst>`_
+     - lane and top
+     - Release 2.2: whole make signoff (make-signoff-8) from a clean checkout of commit c346758, both levels with spare cells and the lane's area taken back: SIGNOFF PASS at both levels, every project check passes but the utilization check (52.67% against 52.0%, row utilisation-lane); then the release bars pass on both levels
+     - lane +0.786, top +0.860, flat +0.163
+     - 0
+     - lane +0.034, top +0.097, flat +0.086
+     - 0
+     - clean
+     - lane 153,598 um2 of cells (6,107 of spares), top 506,876 um2 (10,375 of spares)
    * - `release-6 <release-6.rst>`_
      - both
      - Release 2.1: whole make signoff (make-signoff-7) from a clean checkout of commit e936d5e, both levels with clock gates: SIGNOFF PASS at both levels, every project check passes but the reset report (four flops designed without a reset), which passes at c6806f8 on the same layouts; then the release bars pass on both levels. A first start on 9273bf5 was stopped after the top's gate-level simulation failed (row R38)

@@ -10,97 +10,182 @@ align sets, and delivers the byte stream as a 256-bit valid/ready packet bus.
 A sequencer brings each lane up and restarts it after a clock stop or a rate
 change, and AHB-Lite registers on the fabric clock configure the lanes.
 
-![Routed top, run make-signoff-7](runs/make-signoff-7.png)
+![Routed top, run make-signoff-8](runs/make-signoff-8.png)
 
-*The routed top (3,316.80 x 1,247.40 um) of run make-signoff-7 at commit
-e936d5e (the design of Release 2.1): the four lane partitions along the south edge and the
-top band with the top's own logic above them.*
+*The routed top (3,316.80 x 1,247.40 um) of run make-signoff-8 at commit
+c346758 (Release 2.2): the four lane partitions along the south edge and
+the top band with the top's own logic and its spare groups above them.*
 
-**Release 2.1 is commit c6806f8.** It recovers power at the function,
-bench, constraints and timing of Release 2.0. Release 2.0 clocked every
-register in every cycle, and synthesis had gated only the register block's
-hclk registers and each lane's applied configuration. Release 2.1 puts
-clock gates into the RTL, each an instance of one wrapper around the kit's
-latch gate with its test enable on `scan_en`, on the register groups that
-hold their value in most cycles of the workload:
+**Release 2.2 is commit c346758.** It gives both levels spare cells for
+metal-only ECOs and takes lane area back, at the function, bench,
+constraints and timing of Release 2.1. Each lane holds 34 spare groups and
+the top band 58, each group two NAND2, two NOR2, two inverters, an AOI21,
+an OAI21, an XOR2, a MUX2, a buffer of drive 2, a D flop with asynchronous
+reset and its own tie cells, and each level two spare clock gates; no
+standard cell of a lane or of the band lies more than 150 um from a group
+(specification, section Spare cells and area). The ECO stage takes a change
+table line that names a spare in place of a new cell, and a trial on the
+routed lane of the release run changed one register's input with two spare
+inverters and metal alone, which sign-off's frozen and timing checks passed
+(run eco-trial-1).
 
-- in each lane (23 gates), the path of the coding that the lane does not
-  use (in a 64b/66b lane the 8b/10b comma aligner, decoders, ordered-set
-  detector and byte packer, 470 flops, whose logic also stops toggling on
-  the SerDes word), the stages behind the gearbox, which load only with a
-  block, and the writer's data registers;
-- at the top (70 gates), each reader's skid slots, the merge register, the
-  rotator's previous beat and window, the output skid and main register,
-  and the register block.
+The lane's area was taken back at its causes (runs area-breakdown-1 and
+lane-area-1): the hold paths of the descrambler's and the writer's data
+registers, which sit behind gates that open only on their load condition
+and at the first edge out of reset, a hold margin by endpoint class, and
+downsizing after global routing took the lane from 150,533 to 146,302 um2
+of cells at global routing. With its 6,107 um2 of spares the routed lane
+holds 153,598 um2, 52.67% of its core with the SRAMs, over the
+52.0% of the plan (row utilisation-lane: the spares at the required reach
+and one tie cell for every tied SRAM input bound it); the top band is
+54.8% used. No output changes: the RTL runs in lock-step with
+Release 2.1 under the top's bench list without a difference (run
+lockstep-2).
 
-Every gate opens on its registers' own load condition of Release 2.0 (the
-lane's receive-side gates and the register block's core-side gates also
-from the reset until the first edge after it, with the load conditions
-kept behind them, row R38), so no output changes in any cycle: the RTL runs side by side with Release 2.0
-under every test of the top's bench without a difference (run lockstep-1),
-and each gated top unit is proved equal to its Release 2.0 RTL. The plan was
-reviewed from the requirements and the specification before the RTL was
-written (rows R29 to R37 of the Design review). At the top the gates hang
-one level above the clock taps and a step after the tree balances their
-registers against the free ones (run top-gating-1).
-
-On sign-off's workload (four lanes of 64b/66b at 5.15625 Gbaud, typical
-corner) a lane takes 16.75 mW against 23.43 mW, and the top with its
-four lanes 105.65 mW against 138.56 mW (goals 21.0 and 120.0 mW). Of
-that, the top's own cells take 38.64 mW against 44.85 mW. The
-lane's three SRAMs are counted by sign-off at 7.26 mW, and their Liberty at
-the workload's access rates gives 11.97 mW (row power-sram); with that
-figure a lane would take about 21.5 mW, over its 21.0 mW goal, which the
-configuration judges on sign-off's figure.
-
-One `make signoff` from a clean checkout of commit e936d5e (run
-make-signoff-7) rebuilt both levels to GDS and gave SIGNOFF PASS at
-`lal_lane` and at `lal_top`. Every project check passed but the reset
-report, whose script counted the four `rx_coding_q` flops, designed without
-a reset, as reset pins with no recovery check; commit c6806f8 names such
-registers in its make rules, and the report then passed on the same
-layouts. Between the two commits only records, documents, that script and
-probe targets changed, so Release 2.1 is c6806f8 with the design of
-e936d5e. The release bars then passed at both levels (run release-6). To rebuild
-Release 2.0, check out commit 6174aae and run `make signoff` there. What
-stays open is listed in `signoff/pending` and in the Release 2.1 section
-below.
+One `make signoff` from a clean checkout of commit c346758 (run
+make-signoff-8) rebuilt both levels to GDS and gave SIGNOFF PASS at
+`lal_lane` and at `lal_top`. Every project check passed but the
+utilization check, which fails above the plan's 52.0%, and the release bars
+then passed at both levels (run release-7). A lane takes 16.81 mW on
+sign-off's workload (64b/66b at 5.15625 Gbaud) and the top with its four
+lanes 105.48 mW; a lane in 8b/10b at 2.5 Gbaud takes 9.36 mW on the
+Release 2.1 layout (run power-8b10b-1, a measurement). To rebuild Release
+2.1, check out commit c6806f8 and run `make signoff` there. What stays open
+is listed in `signoff/pending` and in the Release 2.2 section below.
 
 ## Targets and results
 
-Figures come from run make-signoff-7 of Release 2.1: one `make signoff`
-from a clean checkout of commit e936d5e, which rebuilt both levels to GDS,
+Figures come from run make-signoff-8 of Release 2.2: one `make signoff`
+from a clean checkout of commit c346758, which rebuilt both levels to GDS,
 ran the sign-off command on each level (`runs/signoff.csv` holds its
 figures) and then the project's own checks on the final layouts. The
 throughput and read-latency figures come from run read-latency-sweep-3 on
-the read path of Release 2.0, which Release 2.1 keeps cycle for cycle (run
-lockstep-1).
+the read path of Release 2.0, which Releases 2.1 and 2.2 keep cycle for
+cycle (runs lockstep-1 and lockstep-2).
 Slow corner is 1.08 V, 125 C with maximum RC, fast corner 1.32 V, -40 C with
 minimum RC, 5% OCV.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +1.148 ns, top +0.780 ns, flat across the hierarchy +0.376 ns | met |
-| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.045 ns, top +0.028 ns, flat +0.107 ns | met |
-| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +1.407 ns (functional mode, slow corner, the top's core reset), worst removal +0.133 ns (fast corner, `hresetn`), from the Reset report | met |
-| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.25 to 3.78 ns from the pin, 0.535 ns of skew across the top and the four lanes (slow corner), the clock gates included | met |
-| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 2.09 to 2.41 ns, 0.307 ns of skew (slow corner), the clock gates included | met |
-| SRAM clock slew at the slow corner (DR9) | < 0.2 ns | 0.080 ns at most | met |
+| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +0.786 ns, top +0.860 ns, flat across the hierarchy +0.163 ns | met |
+| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.034 ns, top +0.097 ns, flat +0.086 ns | met |
+| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +2.228 ns (functional mode, slow corner, the top's core reset), worst removal +0.166 ns (fast corner, `hresetn`), from the Reset report | met |
+| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.19 to 3.77 ns from the pin, 0.578 ns of skew across the top and the four lanes (slow corner), the clock gates included | met |
+| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 2.18 to 2.43 ns, 0.247 ns of skew (slow corner), the clock gates included | met |
+| SRAM clock slew at the slow corner (DR9) | < 0.2 ns | 0.079 ns at most | met |
 | back-to-back packets at the line rate, `pkt_ready` high | every length the bus can carry (64b/66b from 15 data bytes at 5.15625 Gbaud, 8b/10b from 6 at 2.5 Gbaud), no overflow, restart or lost byte | every band and every fixed length from 15 to 130 bytes (and 150, 190, 255, 300) in 64b/66b and from 6 to 40 (and 64, 94, 200, 300) in 8b/10b read at 587 and 235 entries per 1,000 cycles, as delivered; the line-rate run passes at both levels | met |
 | read latency, address to packet beat | 6 core cycles | 6 for packets of 94 data bytes or more; below that worst 8 (7 to 31 and 32 to 63 bytes), 7 (64 to 93, 64b/66b), 10 (1 to 31, 8b/10b), none grown from Release 1.2; 4 to 6 register stages on the final netlist | open below 94 bytes (R8) |
 | throughput, sustained workload | >= 580 beats per 1,000 cycles | 590.6 | met |
-| power on the workload, typical corner | lane at most 21.0 mW, top with its four lanes at most 120.0 mW (the project's goals) | lane 16.75 mW, top 105.65 mW (its own cells 38.64 mW); the SRAMs counted at sign-off's 7.26 mW a lane, 11.97 mW by their Liberty (row power-sram) | met |
-| restart test on the final netlist | no lost or duplicated byte, no unknown control output, realigned within four align intervals | seeds 1 to 3 pass in the four-state simulator on the final netlists (run release-6) | met |
-| realignment at 5.15625 Gbaud, every phase and lag (D5) | four align intervals | 5,022 cases, worst 4 intervals (join sweep on the RTL of Release 1.1); the join test and restart, rejoin and join over 50 seeds pass on the Release 2.1 RTL | met |
-| utilization in partitions | 52% | 52.3% (cells and SRAMs over the lane core; 51.8% in Release 2.0) | 0.3 points over the plan, row utilisation-lane |
+| power on the workload, typical corner | lane at most 21.0 mW, top with its four lanes at most 120.0 mW (the project's goals) | lane 16.81 mW, top 105.48 mW (its own cells 38.24 mW); the SRAMs counted at sign-off's 7.26 mW a lane, 11.97 mW by their Liberty (row power-sram); a lane in 8b/10b at 2.5 Gbaud 9.36 mW on the Release 2.1 layout (run power-8b10b-1, a measurement) | met |
+| restart test on the final netlist | no lost or duplicated byte, no unknown control output, realigned within four align intervals | seeds 1 to 3 pass in the four-state simulator on the final netlists (run release-7) | met |
+| realignment at 5.15625 Gbaud, every phase and lag (D5) | four align intervals | 5,022 cases, worst 4 intervals (join sweep on the RTL of Release 1.1); the join test and restart, rejoin and join over 50 seeds pass on the Release 2.2 RTL | met |
+| utilization in partitions | 52% | 52.67% with the spare cells (51.87% without them; 52.27% in Release 2.1, 51.81% in Release 2.0) | 0.67 points over the plan, row utilisation-lane |
+| spare cells for metal-only ECOs (the project's plan) | every standard cell within 150 um of a group | lane 34 groups (6,107 um2), worst cell 141.8 um; top band 58 groups (10,375 um2), worst 142.6 um; the 818 top cells below the band out of reach | met in the lane and the band, row spares-below-band |
 | channels between partitions | <= 30 um | 29.76 um, every lane on its planned origin | met |
-| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.06%, top 0.65% | met |
+| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.055%, top 0.69% | met |
 | DRC and LVS | clean | clean at both levels (density not checked) | met |
 | scan | every chain shifts | 10 chains shift on the final netlists | met |
-| coverage | >= 90% lines and branches | lane 100% / 98.8%, top 99.3% / 98.7% (one unreachable lane branch excluded, row coverage-writer-pending) | met |
+| coverage | >= 90% lines and branches | lane 100% / 98.76%, top 99.35% / 98.71% (one unreachable lane branch excluded, row coverage-writer-pending; 0.02 points under Release 2.1, row coverage-branches) | met |
 | mutants | 26 of 30, 14 of 20 in control | lane 26 / 19, top 29 / 19 (register block not drawn, a fault of the mutant flow) | met |
-| size | about 75,000 cells planned | 6,737 a lane, 19,988 top-own, 46,936 in all at `ROT_POSITIONS` = 32 (sign-off's count of the synthesized netlists) | planned size corrected to about 48,000 |
+| size | about 75,000 cells planned | 6,357 a lane, 19,985 top-own, 45,413 in all at `ROT_POSITIONS` = 32 (sign-off's count of the synthesized netlists) | planned size corrected to about 48,000 |
 | outline | aspect about 2.5, fixed at RTL freeze | die 3,316.80 x 1,247.40 um (4,137,376 um2), aspect 2.659; lane 792.00 x 967.68 um | met (die-area goals pass) |
+
+## Release 2.2
+
+Release 2.2 is commit c346758 (runs make-signoff-8 and release-7). From a
+clean checkout of that commit, `make signoff` rebuilt both levels and made
+the hand-off views, and `signoff run signoff/lal_lane.toml --release` and
+`signoff run signoff/lal_top.toml --release` then gave SIGNOFF PASS, with
+nothing open under the release bars. Later commits change records,
+documents and the pending list only. The figures of the table above are
+that run's, and run release-7 compares them with Release 2.1.
+
+What changed from Release 2.1:
+
+- Spare cells in both levels: 34 groups in each lane and 58 in the top
+  band, placed FIRM after global placement at sites from a greedy cover of
+  the rows, each group with four tie cells (at most eight loads a tie), and
+  two spare clock gates a level. `make spares-check` holds each level to the
+  mix, the tie-off and the reach (`make spares-check-bad` shows it failing
+  on a group without its XOR2, a lane without its busiest group and a group
+  with its tie-low nets joined), and `make handoff` writes each level's
+  spare list. The spare flops stay off the scan chains and the clock tree.
+- The ECO stage (`flow/eco/eco.tcl`) runs on the lane as well, takes a
+  change table line that names a spare, renames the spare it uses, and
+  fails on any cell added, removed or moved in a metal-only change;
+  `make eco-trial` runs the trial of run eco-trial-1 with its scratch
+  sign-off configuration (`[frozen]` on the base layers).
+- The lane's RTL: the descrambler's and the writer's data registers load at
+  every edge that their gates pass, without hold paths, with two assertions
+  (`make bench-hold-bad` shows each firing on a bad input). The lock-step
+  against Release 2.1 shows no difference in 36 runs, the random-start runs
+  pass, and the five top units are proved equal to Release 2.1; the two
+  changed lane units are not provable by the equivalence checker (row
+  units-lane-unproved).
+- The lane's flow: a hold margin by endpoint class and downsizing after
+  global routing (run lane-area-1); the rows R39 to R50 of the Design review
+  came from a review of the plan, and row R41 from sign-off's timing of the
+  first candidate.
+- Measurements: `make area-breakdown` (run area-breakdown-1) and
+  `make power-8b10b` (run power-8b10b-1). A lane in 8b/10b at 2.5 Gbaud,
+  where the gearbox is the gated part, takes 9.36 mW on the Release 2.1
+  layout against 16.75 mW in 64b/66b; that run's period item fails, because
+  the rotator test it is windowed on ends in 64b/66b, and it shows the block
+  lock, descrambler and block decoder clocked in every cycle in 8b/10b (row
+  power-8b10b-block-path).
+
+| Figure | Release 2.1 | Release 2.2 |
+|---|---|---|
+| lane utilization (52.0% planned) | 52.27% | 52.67% with 6,107 um2 of spares, 51.87% without |
+| spares, lane / top band | none | 34 groups (546 cells) / 58 groups (930 cells), two spare clock gates a level |
+| lane cells by kind (um2): registers, clock tree, hold buffers, repair, ties, hold paths, other logic | 80,928, 5,416, 2,867, 9,730, 4,739, 3,400, 41,543 | 82,582, 6,535, 3,186, 8,408, 5,734, 1,481, 43,714 (spares included) |
+| power, lane / top with four lanes | 16.75 / 105.65 mW | 16.81 / 105.48 mW |
+| setup, lane / top / flat | +1.148 / +0.780 / +0.376 ns | +0.786 / +0.860 / +0.163 ns |
+| hold, lane / top / flat | +0.045 / +0.028 / +0.107 ns | +0.034 / +0.097 / +0.086 ns |
+
+The new open rows of this release are utilisation-lane (rewritten with the
+three attempts and the best figure), spares-below-band (818 top cells below
+the band out of reach of a group, where none may stand), units-lane-unproved,
+coverage-branches (branch coverage 0.02 points under Release 2.1 at both
+levels, the same three branches uncovered) and power-8b10b-block-path. The
+`tool:` rows regs_mutants and power-sram were tried again on Release 2.2 with
+the same result. The release's views stay in the build folder of the release
+checkout and are not committed; their checksums are in run release-7.
+
+The project's own rows in `signoff/pending` stay open in Release 2.2. They
+lie outside the sign-off command's checks.
+
+| Row | What stays open | Best figure | Cause |
+|---|---|---|---|
+| read_latency | six-cycle read latency for back-to-back packets under 94 data bytes | worst 8 cycles for 7 to 31 and 32 to 63 bytes, 7 for 64 to 93 (64b/66b), 10 for 1 to 31 in 8b/10b, none grown from Release 1.2 | one entry can close a packet and open the next while the bus loads one beat a cycle (R8; fourth attempt, run read-latency-sweep-3). Under a dropping sink the RTL assertion fires on such beats at 7 cycles: framing seed 5 of 40 and backpressure seed 3 of 12, where Release 1.2 failed framing seeds 14 and 17 |
+| read_latency_waiting | a beat held in the output skid behind a parked beat, on the final netlist | judged by the RTL assertion only | the stage count treats the skid slots as waiting entries |
+| regs_mutants | the register block's mutants are not drawn, its gate enables among them | the other modules' mutants are drawn | `tool:` the mutant flow's rewrite of a part select simulates wrongly in sign-off's simulator (tried again on the Release 2.2 RTL) |
+| power-sram | the lane SRAMs' power | sign-off 7.26 mW a lane, their typical Liberty at the workload's access rates 11.97 mW | `tool:` sign-off takes each port's enables, one net, as independent; the goals are judged on sign-off's figure and `scripts/power_breakdown.py` gives the Liberty figure beside it |
+| coverage-writer-pending | a gated branch of the lane writer (an entry arriving while one is pending) | excluded from coverage, no run reaches it | unreachable by reasoning, not proved |
+| utilisation-lane | the lane's utilization | 52.67% with the spares, 51.87% without, against the planned 52.0% | three attempts (run lane-area-1); the spares at the required reach (6,107 um2) and one tie cell for every tied SRAM input (4,739 um2) bound it in the frozen core |
+| spares-below-band | spare reach for the top's cells below the band | 818 buffers and delay cells in the port strip and the west channel, out of reach | no group may stand in the port strip or a channel (R45) |
+| units-lane-unproved | the descrambler and writer against Release 2.1 | lock-step without a difference, two assertions seen to fire on bad inputs | the equivalence checker finds differences only in unreachable states and gives no answer from the reset |
+| coverage-branches | branch coverage at or above Release 2.1 | lane 98.76% (98.78%), top 98.71% (98.72%) | four covered branches left with the hold paths; the same three stay uncovered |
+| power-8b10b-block-path | the block path's gates in an 8b/10b lane | open in every cycle, 0.57 mW of idle registers (run power-8b10b-1) | `block_valid_q` keeps its value when the gearbox's gates shut; not fixed |
+| bench-coding-race | the reset-release case of row R31 | no bench run reaches it | zero-delay simulation settles `rx_coding_q` during the reset; the fix rests on reasoning, the crossing bound and an RTL assertion |
+| bench-read-skip | the reader's control-byte flag stuck at 1 in the third or fourth skid place | survives (top mutants 28 of 30) | the changed read skip hides the extra skips it adds; no test written that reaches it |
+| gatesim-timing | shift hold, recovery and removal in simulation | judged by static timing only | the netlists are simulated without cell or wire delays |
+| gatesim-traffic | backpressure and a reset in mid-traffic on the netlists | two-state gate simulation only | the four-state restart run keeps `pkt_ready` high and has no reset in traffic |
+| bench-join-late | late joins at 5.15625 Gbaud | reached only 36 to 40 entries behind; in 8b/10b on every seed | block lock after a restart outlasts the 36-entry window at 5.15625 Gbaud |
+| bench-empty-beat | the rotator mutant that emits on every busy step | survives, equivalent by reasoning | no proof; the equivalence checker refused the wrapper |
+| bench-group-clear | parts of the `GROUP` clear not tested | listed in the row (odd sizes, a saturated count, pipelined clears) | not written |
+| bench-irq-rounds | events between a clear and its snapshot reads | not checked | the rounds judge only what the reads after the clear show |
+| bench-join-pop-64b | `lane_up` falling at the join pop in 64b/66b | same outcome by reading the RTL | the case is driven in 8b/10b only |
+| bench-model-close | the model's tentative close on an out lane's control byte | one start check skipped there | a weakening that came with the model's fix for short first beats |
+| eco-timing-stop | the ECO stage's stop on a hold miss at a touched pin | never driven by a bad input | its setup stop and other stops were seen to fail (run eco-trial-1); this one was not |
+| bench-parity | parity errors are never injected | parity seen at zero only | the bench reaches a lane only through its SerDes word |
+| bench-unknown | unknown control outputs in the bench | seen only in the four-state simulator | Verilator runs are two-state |
+| bench-block-window | a block-lock window of the wrong length | one lane mutant survives | the window is counted from an unseen lock |
+| bench-full-buffer | a writer that overwrites on a full buffer | one lane mutant survives | the lane is faulted before an overwritten entry reaches the bus |
+| bench-hidden-lane-state | lane mutants that change only discarded data | survivors listed in the row | not visible at the ports |
+| bench-hidden-top-state | top mutants on registers reloaded before use | survivors listed in the row | masked by the sequencer's DOWN time |
+| bench-hold-overflow | a restarted lane that overflows in HOLD while the sink holds the group | not set up | cannot be reached from the ports |
+| bench-latency | the six-cycle latency in the bench | asserted in the RTL only | no bench check written |
 
 ## Release 2.1
 
@@ -110,8 +195,8 @@ and sign-off configurations Release 2.1 keeps, `make signoff` rebuilt both
 levels and made the hand-off views, and `signoff run signoff/lal_lane.toml
 --release` and `signoff run signoff/lal_top.toml --release` then gave
 SIGNOFF PASS, with nothing open under the release bars. The reset report
-was run again at c6806f8 on the same layouts. The figures of the table
-above are that run's, and run release-6 compares them with Release 2.0. A
+was run again at c6806f8 on the same layouts. Run release-6 gives that
+run's figures against Release 2.0. A
 first start of the run on commit 9273bf5 was stopped when sign-off's
 gate-level simulation of the top failed (row R38 of the Design review).
 
@@ -146,8 +231,6 @@ Power on sign-off's workload (typical corner), Release 2.0 against 2.1:
 | top's own cells | 44.85 mW | 38.64 mW | 24.00 to 17.72 | 9.18 to 11.45 | 11.67 to 9.47 | none |
 | top with four lanes | 138.56 mW | 105.65 mW | | | | 93.71 to 67.01 |
 
-A lane in 8b/10b at 2.5 Gbaud, where the gearbox is the gated part, takes 9.36 mW on the same layout, against 16.75 mW in 64b/66b (run power-8b10b-1, a measurement and not a goal). That run's period item fails, because the rotator test it is windowed on ends in 64b/66b, and it shows the block lock, descrambler and block decoder clocked in every cycle in 8b/10b.
-
 In a 64b/66b lane the 8b/10b path falls from 3.96 mW to 0.02 mW. At the top
 the gated registers fall from 22.7 to 16.4 mW, but the clock tree grows by
 2.3 mW (the gates' feeds, 246 balancing buffers and the trees behind 70
@@ -168,37 +251,6 @@ SPEF per corner, constraints per mode and timing reports of both levels) in
 release checkout and are not committed. Their checksums are in run
 release-6 (Release 2.1) and release-5 (Release 2.0), and the Hand-off section of the integration notes says how each
 is made and what was not checked.
-
-The project's own rows in `signoff/pending` stay open in Release 2.1. They
-lie outside the sign-off command's checks.
-
-| Row | What stays open | Best figure | Cause |
-|---|---|---|---|
-| read_latency | six-cycle read latency for back-to-back packets under 94 data bytes | worst 8 cycles for 7 to 31 and 32 to 63 bytes, 7 for 64 to 93 (64b/66b), 10 for 1 to 31 in 8b/10b, none grown from Release 1.2 | one entry can close a packet and open the next while the bus loads one beat a cycle (R8; fourth attempt, run read-latency-sweep-3). Under a dropping sink the RTL assertion fires on such beats at 7 cycles: framing seed 5 of 40 and backpressure seed 3 of 12, where Release 1.2 failed framing seeds 14 and 17 |
-| read_latency_waiting | a beat held in the output skid behind a parked beat, on the final netlist | judged by the RTL assertion only | the stage count treats the skid slots as waiting entries |
-| regs_mutants | the register block's mutants are not drawn, its gate enables among them | the other modules' mutants are drawn | `tool:` the mutant flow's rewrite of a part select simulates wrongly in sign-off's simulator (tried again on the Release 2.1 RTL) |
-| power-sram | the lane SRAMs' power | sign-off 7.26 mW a lane, their typical Liberty at the workload's access rates 11.97 mW | `tool:` sign-off takes each port's enables, one net, as independent; the goals are judged on sign-off's figure and `scripts/power_breakdown.py` gives the Liberty figure beside it |
-| coverage-writer-pending | a gated branch of the lane writer (an entry arriving while one is pending) | excluded from coverage, no run reaches it | unreachable by reasoning, not proved |
-| utilisation-lane | the lane's utilization | 52.3% against the planned 52% | the clock gates, the load logic kept behind the gates that open through the reset and the gated trees add about 3,500 um2 to the frozen core |
-| bench-coding-race | the reset-release case of row R31 | no bench run reaches it | zero-delay simulation settles `rx_coding_q` during the reset; the fix rests on reasoning, the crossing bound and an RTL assertion |
-| bench-read-skip | the reader's control-byte flag stuck at 1 in the third or fourth skid place | survives (top mutants 28 of 30) | the changed read skip hides the extra skips it adds; no test written that reaches it |
-| gatesim-timing | shift hold, recovery and removal in simulation | judged by static timing only | the netlists are simulated without cell or wire delays |
-| gatesim-traffic | backpressure and a reset in mid-traffic on the netlists | two-state gate simulation only | the four-state restart run keeps `pkt_ready` high and has no reset in traffic |
-| bench-join-late | late joins at 5.15625 Gbaud | reached only 36 to 40 entries behind; in 8b/10b on every seed | block lock after a restart outlasts the 36-entry window at 5.15625 Gbaud |
-| bench-empty-beat | the rotator mutant that emits on every busy step | survives, equivalent by reasoning | no proof; the equivalence checker refused the wrapper |
-| bench-group-clear | parts of the `GROUP` clear not tested | listed in the row (odd sizes, a saturated count, pipelined clears) | not written |
-| bench-irq-rounds | events between a clear and its snapshot reads | not checked | the rounds judge only what the reads after the clear show |
-| bench-join-pop-64b | `lane_up` falling at the join pop in 64b/66b | same outcome by reading the RTL | the case is driven in 8b/10b only |
-| bench-model-close | the model's tentative close on an out lane's control byte | one start check skipped there | a weakening that came with the model's fix for short first beats |
-| eco-timing-stop | the ECO stage's stop on a setup or hold miss at a touched pin | never driven by a bad input | its other stops were seen to fail; this one was not |
-| bench-parity | parity errors are never injected | parity seen at zero only | the bench reaches a lane only through its SerDes word |
-| bench-unknown | unknown control outputs in the bench | seen only in the four-state simulator | Verilator runs are two-state |
-| bench-block-window | a block-lock window of the wrong length | one lane mutant survives | the window is counted from an unseen lock |
-| bench-full-buffer | a writer that overwrites on a full buffer | one lane mutant survives | the lane is faulted before an overwritten entry reaches the bus |
-| bench-hidden-lane-state | lane mutants that change only discarded data | survivors listed in the row | not visible at the ports |
-| bench-hidden-top-state | top mutants on registers reloaded before use | survivors listed in the row | masked by the sequencer's DOWN time |
-| bench-hold-overflow | a restarted lane that overflows in HOLD while the sink holds the group | not set up | cannot be reached from the ports |
-| bench-latency | the six-cycle latency in the bench | asserted in the RTL only | no bench check written |
 
 ## Release 2.0
 
@@ -306,10 +358,8 @@ RTL, a subset of the join sweep at 5.15625 Gbaud, and the reference
 model's self-check (`make model-check`, under a second), which must pass on
 the model and fail on a copy of the line model with one 5b/6b code changed
 (`make model-check-bad`). It passed 10 of 10 steps on a clean clone of
-commit e936d5e (the design of Release 2.1) with an empty `HOME`, in 1,034
-seconds, on a clean clone of commit 3fd9d0c, after the release's records,
-in 965 seconds, and on a clean clone of commit 25cc9b6, after the shared
-equivalence job script, in 952 seconds.
+commit c346758 (the design of Release 2.2) with an empty `HOME`, in 1,095
+seconds, while the release run used the same machine.
 Other targets:
 
 | Target | What it does |
@@ -322,12 +372,15 @@ Other targets:
 | `make restart-netlist` | the four-state restart run on the final netlists, three seeds (also in `make signoff`) |
 | `make bench-latency` | throughput and read latency by length band, back-to-back packets, both codings (run read-latency-sweep-3); `BENCH_LATENCY_BANDS`, `BENCH_LATENCY_PLUSARGS` and `BENCH_LATENCY_MEASURE` give other bands, a dropping sink or lane skew |
 | `make bench-seeds`, `bench-join-phase`, `bench-trace` | tests over many seeds (restart, rejoin and join by default), the full join sweep, and a cycle-by-cycle trace of the read path (outside CI) |
-| `make prove-units`, `prove-units-bad` | synthesizes each gated top unit alone and proves it equal to its Release 2.0 RTL with the equivalence checker; `prove-units-bad` passes only when a reader with a changed slot enable is found not equal |
+| `make prove-units`, `prove-units-bad` | synthesizes each gated top unit alone and proves it equal to its Release 2.1 RTL with the equivalence checker; `prove-units-bad` passes only when a reader with a changed slot enable is found not equal |
+| `make bench-hold-bad` | the two assertions of the lane's hold-path change (`hold_unneeded`, `write_hold_unneeded`), each seen to fire on a renamed copy with one register's reset value changed |
+| `make spares-check`, `spares-check-bad` | each level's spare groups against their mix, tie-off and reach on the final DEFs (also in `make signoff`); the bad copies must fail |
+| `make eco-trial ECO_TRIAL_BASE=DIR` | the ECO stage on a copy of a routed lane with the spare-cell change table of run eco-trial-1, then sign-off's frozen and timing groups on the result |
 | `make power-8b10b POWER_LAYOUT=DIR` | sign-off's power check on a lane layout in 8b/10b at 2.5 Gbaud and in 64b/66b (a measurement) |
 | `make power-breakdown POWER_RUN=build/signoff/LEVEL` | sign-off's power of one level by unit, macro, clock tree and flat logic, with the logic's fan-in sources (a measurement) |
 | `make area-breakdown` | standard-cell area of both levels by kind and unit, the synthesized netlist beside the final one, and the lane's area by stage database and log (`build/area-breakdown/`, a measurement, run area-breakdown-1) |
 | `make bench-random-start` | the top's bench list from three random starts of the design in two states, as sign-off starts its netlist runs (row R38 of the Design review) |
-| `make bench-lockstep`, `bench-lockstep-bad` | the current RTL and Release 2.0 side by side under every run of the top's bench list with seeds 1 to 3, stopped at the first clock edge where a top output or a lane port differs (run lockstep-1, outside CI). A run passes when the bench passes and no difference is found. `bench-lockstep-bad` passes only when the lock-step reports a difference on a copy with one edit |
+| `make bench-lockstep`, `bench-lockstep-bad` | the current RTL and Release 2.1 (`LOCKSTEP_RELEASE`) side by side under every run of the top's bench list with seeds 1 to 3, stopped at the first clock edge where a top output or a lane port differs (run lockstep-2, outside CI). A run passes when the bench passes and no difference is found. `bench-lockstep-bad` passes only when the lock-step reports a difference on a copy with one edit |
 | `scripts/rotator_mutants.sh`, `scripts/deskew_mutants.sh` | hand-made mutants of the rotator and the read skip, run through the bench on a scratch copy |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, constraints per mode and timing reports of both levels in `build/handoff` |
 | `make model` | runs the Murphi models of the reset handshake and the deskew pipeline (outside CI) |
@@ -337,7 +390,8 @@ Other targets:
 
 A stage is redone only when the content of one of its inputs changes.
 `build/` is a link to a folder outside the checkout. The ECO stage
-(`flow/eco/eco.tcl`) has no target until the next change asked as an ECO.
+(`flow/eco/eco.tcl`) is driven by `make eco-trial` and by the next change
+asked as an ECO.
 
 ## What the project needs
 
