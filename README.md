@@ -358,8 +358,9 @@ RTL, a subset of the join sweep at 5.15625 Gbaud, and the reference
 model's self-check (`make model-check`, under a second), which must pass on
 the model and fail on a copy of the line model with one 5b/6b code changed
 (`make model-check-bad`). It passed 10 of 10 steps on a clean clone of
-commit c346758 (the design of Release 2.2) with an empty `HOME`, in 1,095
-seconds, while the release run used the same machine.
+commit c346758 (Release 2.2) with an empty `HOME`, in 1,095 seconds, while
+the release run used the same machine, and on a clean clone of commit
+d821046, after the release's records, in 980 seconds.
 Other targets:
 
 | Target | What it does |
