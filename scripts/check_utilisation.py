@@ -138,23 +138,18 @@ def area(value, dbu):
     return f"{value / dbu / dbu:,.0f}"
 
 
-def tally(layout, macros, keep=lambda component: True):
+def tally(layout, macros, keep=lambda name, component: True):
     sums = dict.fromkeys(KINDS, 0)
     counts = dict.fromkeys(KINDS, 0)
     for name, component in layout.components.items():
         if component[0] not in macros:
             raise Unreadable(f"{layout.path}: no LEF for {component[0]} ({name})")
-        if not keep(component):
+        if not keep(name, component):
             continue
         width, height, category = macros[component[0]]
         sums[category] += width * height
         counts[category] += 1
     return sums, counts
-
-
-def spare_masters(layout):
-    """Components of the spare groups, told by their instance names."""
-    return {id(component) for name, component in layout.components.items() if name.startswith(SPARE_PREFIX)}
 
 
 def check(arguments):
@@ -205,7 +200,7 @@ def check(arguments):
                      f"{area(sums['macro'], dbu)} um2, core {area(core, dbu)} um2, cells over core less macros "
                      f"{utilisation:.1f}%, cells and macros over core {planned:.1f}%"
                      f"{f' (target {TARGET:.0f}%)' if level == 'lal_lane' else ''}")
-        spares, spare_count = tally(layout, macros, lambda component, names=spare_masters(layout): id(component) in names)
+        spares, spare_count = tally(layout, macros, lambda name, _component: name.startswith(SPARE_PREFIX))
         notes.append(f"{level}: {spare_count['cell']} spare cells {area(spares['cell'], dbu)} um2, counted in the cells above")
         if level == "lal_lane" and utilisation > UTILISATION_LIMIT:
             misses.append(f"lal_lane: utilisation {utilisation:.1f}% is over {UTILISATION_LIMIT:.0f}%")
@@ -249,7 +244,7 @@ def check(arguments):
 
     # band above the lanes
     band_area = (top_layout.die[2] - top_layout.die[0]) * (plan["band_top"] - plan["band_bottom"])
-    band_sums, band_counts = tally(top_layout, macros, lambda component: component[0] != LANE and
+    band_sums, band_counts = tally(top_layout, macros, lambda _name, component: component[0] != LANE and
                                    box(component, macros)[1] >= plan["band_bottom"] and
                                    box(component, macros)[3] <= plan["band_top"])
     band = (band_sums, band_counts, band_area, 100.0 * band_sums["cell"] / band_area)
