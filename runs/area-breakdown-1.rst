@@ -548,9 +548,9 @@ nothing to share.
 How it was made
 ---------------
 
-In a worktree of this branch, with the Release 2.1 build of commit e936d5e
+In a checkout of the project, with the Release 2.1 build of commit e936d5e
 in ``B`` and a clone at commit 6174aae built with ``make final`` in
-``R`` (``/var/cache/r20-area``)::
+``R``::
 
    make area-breakdown AREA=build/area-breakdown/rel21 \
      AREA_LANE_DEF=$B/lal_lane/lal_lane.def AREA_LANE_NETLIST=$B/lal_lane/lal_lane.v \

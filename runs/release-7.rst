@@ -34,6 +34,18 @@ What changed
 Runs
 ----
 
+Two candidates were laid out and timed with sign-off's timing groups before
+the release run, in the project's own build folder. The first failed hold at
+the top by 1.21 ns at the slow corner from ``rx_data3[4]`` into lane 3: the
+downsizing had shrunk the lane's hold delay cells on its SerDes inputs, and
+the top's setup repair then took the top's hold buffers off that path (row
+R41). With hold and port buffers kept out of the downsizing and the
+registers behind the lane's data inputs at the full hold margin (commit
+0038de4), the second candidate timed at setup +0.688/+0.699 ns and hold
++0.054/+0.014 ns (lane/top). The spare groups then got four tie cells each
+(commit 3abf385), and the third candidate, the design of the release run,
+timed at +0.786/+0.860 ns and +0.034/+0.097 ns.
+
 On a clean clone of commit c346758 beside the project's own folder, with
 ``build/`` linked to an empty folder and an empty ``HOME``,
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RUN=make-signoff-8`` rebuilt
