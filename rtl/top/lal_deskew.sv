@@ -7,6 +7,7 @@ module lal_deskew
   input  logic [3:0]  sts_coding,
   input  logic [7:0]  sts_rate,
   input  logic [15:0] sts_overflows,
+  input  logic [3:0]  sts_aligned,
   input  logic [3:0]  head_valid,
   input  logic [3:0]  head_align,
   input  logic [15:0] beat_held,
@@ -52,6 +53,10 @@ module lal_deskew
   logic [3:0] overflows_q [4];
   logic [3:0] dropped_q;
   logic [3:0] full_count_q;
+  logic [3:0] aligned_q;
+  logic [3:0] aligned_up_q;
+  logic [3:0] lost_q;
+  logic [8:0] stale_q [4];
   logic [6:0] set_distance_q;
   logic [6:0] set_distance_prev_q;
   logic [5:0] discard_q [4];
@@ -78,6 +83,9 @@ module lal_deskew
   logic [3:0] active;
   logic       any_discarding;
   logic [3:0] full;
+  logic [3:0] lock_lost;
+  logic [3:0] relocked;
+  logic [3:0] purging;
   logic [3:0] same_config;
   logic [3:0] holder_pop;
   logic       members;
@@ -120,6 +128,9 @@ module lal_deskew
   logic [3:0] next_discard;
   logic [5:0] next_discard_count [4];
   logic [3:0] next_discarding;
+  logic [3:0] next_lost;
+  logic [8:0] next_stale [4];
+  logic [3:0] next_purging;
   logic [3:0] next_active;
   logic [3:0] next_valid;
   logic [3:0] next_align;
@@ -171,6 +182,17 @@ module lal_deskew
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       full[lane] = reader_active[lane] && (full_count_q[lane] || dropped_q[lane]);
+    end
+  end
+
+  // A lane whose lock falls while it is up writes nothing until it relocks. It goes to ACQUIRE and discards every
+  // entry, align entries too, and at the relock as many again as it then holds. A relock takes at least 64 blocks,
+  // so by then every entry written before the loss is in its count.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lock_lost[lane] = lane_up[lane] && aligned_up_q[lane] && !aligned_q[lane];
+      relocked[lane] = lost_q[lane] && aligned_q[lane];
+      purging[lane] = lost_q[lane] || stale_q[lane] != 9'd0;
     end
   end
 
@@ -251,7 +273,7 @@ module lal_deskew
   end
 
   // forming: the lowest-numbered holder's configuration wins
-  assign holders = in_hold & ~full;
+  assign holders = in_hold & ~full & ~lock_lost;
 
   always_comb begin
     winner_coding = 1'b0;
@@ -268,7 +290,8 @@ module lal_deskew
   end
 
   assign winners = holders & winner_config;
-  assign forms = !members && |winners && (!(|(in_acquire & winner_config)) || |(large_q & winners));
+  assign forms = !members && |winners
+                 && (!(|(in_acquire & winner_config & ~purging & ~lock_lost)) || |(large_q & winners));
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -285,7 +308,7 @@ module lal_deskew
         next_state[lane] = DESKEW_OFF;
       end else if (state_q[lane] == DESKEW_OFF) begin
         next_state[lane] = DESKEW_ACQUIRE;
-      end else if (full[lane] || faulted_q[lane]) begin
+      end else if (full[lane] || faulted_q[lane] || lock_lost[lane]) begin
         next_state[lane] = DESKEW_ACQUIRE;
       end else if (in_group[lane]) begin
         if (leaves[lane]) begin
@@ -304,7 +327,7 @@ module lal_deskew
         end else if (takes[lane]) begin
           next_state[lane] = DESKEW_GROUP;
         end
-      end else if (head_valid[lane] && head_align[lane] && !head_pop[lane]) begin
+      end else if (head_valid[lane] && head_align[lane] && !head_pop[lane] && !purging[lane]) begin
         next_state[lane] = DESKEW_HOLD;
       end
     end
@@ -324,6 +347,29 @@ module lal_deskew
       end
       next_discarding[lane] = next_discard_count[lane] != 6'd0;
     end
+  end
+
+  // entries to discard after a relock, from a count up to two pops old that can only overstate them
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      next_lost[lane] = lane_up[lane] && (lost_q[lane] || lock_lost[lane]) && !relocked[lane];
+      if (!lane_up[lane]) begin
+        next_stale[lane] = 9'd0;
+      end else if (relocked[lane]) begin
+        next_stale[lane] = entry_count[9 * lane +: 9];
+      end else if (stale_q[lane] != 9'd0) begin
+        next_stale[lane] = stale_q[lane] - {8'd0, head_pop[lane]};
+      end else begin
+        next_stale[lane] = 9'd0;
+      end
+      next_purging[lane] = next_lost[lane] || next_stale[lane] != 9'd0;
+    end
+  end
+
+  // a lane out of lock must write nothing, or the count taken at its relock would miss entries from before the loss
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lost
+    lost_lane_silent : assert property (@(posedge clk_core) disable iff (!rst_n)
+      !(lost_q[lane] && $past(lost_q[lane], 16) && entry_count[9 * lane +: 9] > $past(entry_count[9 * lane +: 9])));
   end
 
   // requests for the next cycle, from the next states and the readers' next heads
@@ -347,7 +393,8 @@ module lal_deskew
   always_comb begin
     next_waits = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (next_acquire[lane] && sts_coding[lane] == next_coding && sts_rate[2 * lane +: 2] == next_rate) begin
+      if (next_acquire[lane] && !next_purging[lane] && sts_coding[lane] == next_coding
+          && sts_rate[2 * lane +: 2] == next_rate) begin
         next_waits = 1'b1;
       end
     end
@@ -355,7 +402,7 @@ module lal_deskew
   end
 
   assign next_group_request = next_ready && (!next_any_align || (next_all_align && !next_waits));
-  assign next_request = (next_acquire & next_valid & (~next_align | next_discard)) | (next_discarding & next_valid);
+  assign next_request = (next_acquire & next_valid & (~next_align | next_discard | next_purging)) | (next_discarding & next_valid);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,8 +410,12 @@ module lal_deskew
         state_q[lane] <= DESKEW_OFF;
         overflows_q[lane] <= '0;
         discard_q[lane] <= '0;
+        stale_q[lane] <= '0;
       end
       faulted_q <= '0;
+      aligned_q <= '0;
+      aligned_up_q <= '0;
+      lost_q <= '0;
       dropped_q <= '0;
       full_count_q <= '0;
       request_q <= '0;
@@ -385,8 +436,12 @@ module lal_deskew
         overflows_q[lane] <= sts_overflows[4 * lane +: 4];
         dropped_q[lane] <= sts_overflows[4 * lane +: 4] != overflows_q[lane];
         discard_q[lane] <= next_discard_count[lane];
+        stale_q[lane] <= next_stale[lane];
       end
       full_count_q <= buffer_full;
+      aligned_q <= sts_aligned;
+      aligned_up_q <= aligned_q & lane_up;
+      lost_q <= next_lost;
       request_q <= next_request;
       group_request_q <= next_group_request;
       set_request_q <= next_group_request && next_all_align;
@@ -403,7 +458,7 @@ module lal_deskew
       // a fault is raised once, and the sequencer takes the lane down
       faulted_q <= (faulted_q | full) & reader_active;
       deskew_fault <= full & ~faulted_q & lane_up;
-      ev_align_loss <= (full & ~faulted_q & lane_up) | leaves;
+      ev_align_loss <= (full & ~faulted_q & lane_up) | leaves | lock_lost;
       ev_joined <= (joins | late_join | takes) & next_group;
       ev_group_formed <= forms;
     end

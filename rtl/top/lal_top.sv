@@ -519,6 +519,7 @@ module lal_top #(
     .sts_coding      (sts_coding),
     .sts_rate        (sts_rate),
     .sts_overflows   (sts_overflows),
+    .sts_aligned     (sts_aligned),
     .head_valid      (head_valid),
     .head_align      (head_align),
     .beat_held       (beat_held),
