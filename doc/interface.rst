@@ -756,7 +756,7 @@ IRQ_STATUS and IRQ_ENABLE
    * - [7:4]
      - lane N joined the group, by a join or in forming
    * - [11:8]
-     - lane N lost alignment (full buffer or set mismatch)
+     - lane N lost alignment (full buffer, set mismatch or lost block lock)
    * - [12]
      - a group was formed
    * - [13]
@@ -895,9 +895,11 @@ LANE_ERRORS and LANE_EVENTS
      - [31:24]
      - overflows (entries dropped on a full buffer)
 
-Every counter saturates at its largest value. A write of any value clears
-every counter of the register. The counters live on clk_core and are reset
-by ``rst_n``. While a lane is DOWN the core side takes no count from that
+An alignment loss is counted once for each full buffer, each alignment check
+that the lane fails, and each fall of its block lock while it is up
+(Hauerite-LAL specification, section Deskew). Every counter saturates at its
+largest value. A write of any value clears every counter of the register.
+The counters live on clk_core and are reset by ``rst_n``. While a lane is DOWN the core side takes no count from that
 lane's Gray counts, and it starts again from zero at release, because the
 receive reset clears the lane's counts at once and a synchronizer could catch
 them part way.
