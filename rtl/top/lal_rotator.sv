@@ -418,7 +418,8 @@ module lal_rotator #(
   end
 
   // two beats that each need a second step, closer than the bound allows, or a beat that needs a third.
-  // The beats behind such a beat inherit its delay until the rotator waits for a beat.
+  // The beats behind a marked beat inherit its delay until the rotator waits for a beat, whether the rotator
+  // or a pkt_ready low cycle marked it, so behind_q follows latency_exempt.
   assign double_miss = (merge_step && next_busy && since_double_q != 2'd2) || (busy_step && !fuse && next_busy);
   assign latency_miss = double_miss || behind_q;
 
@@ -426,7 +427,7 @@ module lal_rotator #(
     if (!rst_n) begin
       behind_q <= 1'b0;
     end else begin
-      behind_q <= double_miss || (behind_q && (busy_q || merge_valid));
+      behind_q <= latency_exempt && (busy_q || merge_valid);
     end
   end
 
