@@ -496,8 +496,22 @@ module lal_deskew
   assign read_skip = (|boundary && reads_close) || (ready && !group_pop) || leaving || any_discarding || drain_q ? active : 4'd0;
 
   // beats still in the readers are not judged by the latency assertion when the group holds with every
-  // head ready, when a member leaves, or while a late joiner discards
-  assign group_disturbed = (ready && merge_free && !group_pop) || leaving || any_discarding;
+  // head ready, when a member leaves, or while a late joiner discards. Entries read later queue behind the
+  // beats delayed there while the group has a complete beat or the merge register is held, so the mark
+  // stays on until neither is left.
+  logic disturbed_now;
+  logic disturbed_q;
+
+  assign disturbed_now = (ready && merge_free && !group_pop) || leaving || any_discarding;
+  assign group_disturbed = disturbed_now || disturbed_q;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      disturbed_q <= 1'b0;
+    end else begin
+      disturbed_q <= group_disturbed && (ready || !merge_free);
+    end
+  end
 
   heads_present : assert property (@(posedge clk_core) !group_pop || &(head_valid | ~active));
   no_pop_while_discarding : assert property (@(posedge clk_core) !(group_pop && any_discarding));
