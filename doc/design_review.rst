@@ -561,14 +561,20 @@ closed.
        packets, lane skew of about 21 entries and pkt_ready low for one cycle
        in every 8 to 39, on Release 1.2 and on the change alike. A one-cycle
        hold starts no drain, and a beat read just after the exempt cycle can
-       inherit a cycle of delay. The model may leave out some of the RTL's
-       exemptions.
-     - none needed: the model lacked an exemption of the RTL
-     - run pacing-probes-1: 108 runs with one low cycle in every 5 to 40,
-       94 to 128-byte packets and 20 entries of skew; the assertion never
-       fired, and every beat over 6 cycles had pkt_ready low after its read,
-       which puts it outside the bound
-     - cleared on the bench
+       inherit a cycle of delay. On Release 2.2 the RTL assertion fires on
+       such beats under a sink that holds pkt_ready low on a random 25% of
+       cycles (94 to 300-byte packets) or 15% (65 to 93 bytes).
+     - The mark of a pkt_ready low cycle stays on until the rotator has no
+       beat to step, and the group's mark until the group has no complete
+       beat and the merge register is free, as the table of beats outside
+       the bound in section Read latency of the specification gives.
+     - make bench-latency with +ready_percent=75 (94 to 300 bytes) and 85
+       (65 to 93 bytes), seeds 1 to 6, 120,000 cycles, ``ROT_POSITIONS`` 32
+       and 8 (the latter on a copy of the top with that default): no firing,
+       where Release 2.2 fired in 20 of the 24 runs. A copy with one more
+       register stage in front of the output skid fires over 300 times in
+       each of these runs while the sink drops pkt_ready
+     - fixed in RTL
    * - R29
      - high
      - The plan gated the rotator window's pending bit with the window's data
