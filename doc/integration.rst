@@ -128,10 +128,11 @@ A rate change proceeds as follows:
 
 A configuration write reaches the core side about 4 ``clk_core`` cycles
 after its data phase, or up to 12 while another transfer is in flight, and it
-is applied if it arrives before the lane's release. If it arrives later, the lane comes up
-with the old values, cannot join the group, is restarted when its buffer
-fills, and then takes the new values. Disabling the lane first, as above,
-avoids that delay.
+is applied if it arrives before the lane's release. If it arrives later, the
+lane keeps the old values until its next restart, which software can make
+with ``LANE_CMD``. Until then it is not grouped with lanes of the new coding
+or rate, and it can form a group of its own that leaves them out. Disabling
+the lane first, as above, avoids that.
 
 Software bring-up
 -----------------
