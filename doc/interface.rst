@@ -439,8 +439,10 @@ written.
 Four decoders follow, one per symbol of the word. Running disparity is held
 negative until the word that holds the first comma, so a first comma of
 positive disparity reports one disparity error. After every symbol, an
-invalid one included, the running disparity follows the ones count of each
-sub-block. A symbol that is not a valid 10-bit code is a code error, and a
+invalid one included, each sub-block sets the running disparity as in
+IEEE 802.3, clause 36: positive after more ones or after 000111 or 0011,
+negative after more zeros or after 111000 or 1100, and unchanged otherwise.
+A symbol that is not a valid 10-bit code is a code error, and a
 valid symbol of the wrong disparity is a disparity error. A code error is
 never also a disparity error. Either error turns the byte into
 ``CODE_ERROR`` and counts one.
