@@ -151,8 +151,8 @@ Software bring-up
    bring-up, if wanted.
 
 Status and counter reads, restart commands and counter clears take 9 to 10
-wait states while the core clock domain is reached, and more while a
-previous one is still finishing. Packets are delivered on the bus from the moment the group
+wait states while the core clock domain is reached, also back to back, and
+one more in the first hclk cycle after ``hresetn`` rises. Packets are delivered on the bus from the moment the group
 has formed.
 
 Interrupts

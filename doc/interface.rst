@@ -647,8 +647,10 @@ word addresses read 0 and ignore writes, with OKAY and no wait state.
      - ERROR
 
 Reads, commands and clears that need the core side pass a four-phase
-handshake in each direction. They take more than 10 wait states while a
-previous handshake is still finishing, so a master waits for ``hreadyout``.
+handshake in each direction. At the rated clocks the handshake of a previous
+access has finished when the next one starts, also right behind it, so every
+such access takes 9 to 10 wait states, or 10 to 11 when its address phase
+falls in the first hclk cycle after ``hresetn`` rises.
 The bus side answers three hclk cycles after the clk_core snapshot arrives,
 so a core reset that races the capture gives ERROR rather than corrupt data.
 An access issued while the core side is seen in reset gets the two-cycle
