@@ -770,7 +770,12 @@ A status bit is set by its event and cleared by writing 1 to it. Writing 0
 leaves it. ``IRQ_ENABLE`` has the same bits. ``irq`` is the OR of
 ``IRQ_STATUS & IRQ_ENABLE``, registered on hclk, so it follows a change of
 either register one hclk cycle later. Events are made on clk_core and reach
-``IRQ_STATUS`` a few hclk cycles later. Events of one bit that arrive before
+``IRQ_STATUS`` within 2 clk_core and 3 hclk cycles of the clk_core edge that
+makes them, or one round of the event handshake later while the events of an
+earlier edge are still crossing. A round crosses twice to hclk and twice
+back, each crossing in 3 edges of the receiving clock, which is 10 to 12
+clk_core cycles at the rated clocks. A synchronizer that takes a third edge
+adds one cycle of its clock. Events of one bit that arrive before
 the bit is cleared leave it set once. An event on its way to hclk when
 ``hresetn`` asserts is delivered again after the reset, and events waiting
 on the core side when the configuration is reloaded after ``rst_n`` are lost
