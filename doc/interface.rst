@@ -987,8 +987,9 @@ Requests that meet
        ``hresetn`` it is done once its request has reached the core side
        (from about the fourth hclk cycle of the access), and the access gets
        no response. With ``rst_n`` the access ends with ERROR after some wait
-       states, or with OKAY when ``rst_n`` asserts in its last two hclk
-       cycles, by which time it has acted.
+       states, or with OKAY when ``rst_n`` asserts in its last three hclk
+       cycles, or four when the hclk synchronizer of ``rst_n`` takes a third
+       edge, by which time it has acted.
      - fixed (resets test, reset in flight)
 
 Resets
