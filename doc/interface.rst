@@ -944,8 +944,9 @@ Requests that meet
      - fixed
    * - a status read in the cycle the status changes
      - the old or the new value. Every field of one register comes from one
-       snapshot edge. Two registers read one after the other come from
-       different edges.
+       snapshot edge. The deskew state and the occupancy follow the sequencer
+       state by one clk_core cycle. Two registers read one after the other
+       come from different edges.
      - fixed
    * - a write of 1 to an ``IRQ_STATUS`` bit in the hclk cycle its event
        arrives
