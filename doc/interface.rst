@@ -439,8 +439,10 @@ written.
 Four decoders follow, one per symbol of the word. Running disparity is held
 negative until the word that holds the first comma, so a first comma of
 positive disparity reports one disparity error. After every symbol, an
-invalid one included, the running disparity follows the ones count of each
-sub-block. A symbol that is not a valid 10-bit code is a code error, and a
+invalid one included, each sub-block sets the running disparity as in
+IEEE 802.3, clause 36: positive after more ones or after 000111 or 0011,
+negative after more zeros or after 111000 or 1100, and unchanged otherwise.
+A symbol that is not a valid 10-bit code is a code error, and a
 valid symbol of the wrong disparity is a disparity error. A code error is
 never also a disparity error. Either error turns the byte into
 ``CODE_ERROR`` and counts one.
@@ -645,8 +647,10 @@ word addresses read 0 and ignore writes, with OKAY and no wait state.
      - ERROR
 
 Reads, commands and clears that need the core side pass a four-phase
-handshake in each direction. They take more than 10 wait states while a
-previous handshake is still finishing, so a master waits for ``hreadyout``.
+handshake in each direction. At the rated clocks the handshake of a previous
+access has finished when the next one starts, also right behind it, so every
+such access takes 9 to 10 wait states, or 10 to 11 when its address phase
+falls in the first hclk cycle after ``hresetn`` rises.
 The bus side answers three hclk cycles after the clk_core snapshot arrives,
 so a core reset that races the capture gives ERROR rather than corrupt data.
 An access issued while the core side is seen in reset gets the two-cycle
@@ -766,7 +770,12 @@ A status bit is set by its event and cleared by writing 1 to it. Writing 0
 leaves it. ``IRQ_ENABLE`` has the same bits. ``irq`` is the OR of
 ``IRQ_STATUS & IRQ_ENABLE``, registered on hclk, so it follows a change of
 either register one hclk cycle later. Events are made on clk_core and reach
-``IRQ_STATUS`` a few hclk cycles later. Events of one bit that arrive before
+``IRQ_STATUS`` within 2 clk_core and 3 hclk cycles of the clk_core edge that
+makes them, or one round of the event handshake later while the events of an
+earlier edge are still crossing. A round crosses twice to hclk and twice
+back, each crossing in 3 edges of the receiving clock, which is 10 to 12
+clk_core cycles at the rated clocks. A synchronizer that takes a third edge
+adds one cycle of its clock. Events of one bit that arrive before
 the bit is cleared leave it set once. An event on its way to hclk when
 ``hresetn`` asserts is delivered again after the reset, and events waiting
 on the core side when the configuration is reloaded after ``rst_n`` are lost
@@ -937,8 +946,9 @@ Requests that meet
      - fixed
    * - a status read in the cycle the status changes
      - the old or the new value. Every field of one register comes from one
-       snapshot edge. Two registers read one after the other come from
-       different edges.
+       snapshot edge. The deskew state and the occupancy follow the sequencer
+       state by one clk_core cycle. Two registers read one after the other
+       come from different edges.
      - fixed
    * - a write of 1 to an ``IRQ_STATUS`` bit in the hclk cycle its event
        arrives
@@ -980,8 +990,9 @@ Requests that meet
        ``hresetn`` it is done once its request has reached the core side
        (from about the fourth hclk cycle of the access), and the access gets
        no response. With ``rst_n`` the access ends with ERROR after some wait
-       states, or with OKAY when ``rst_n`` asserts in its last two hclk
-       cycles, by which time it has acted.
+       states, or with OKAY when ``rst_n`` asserts in its last three hclk
+       cycles, or four when the hclk synchronizer of ``rst_n`` takes a third
+       edge, by which time it has acted.
      - fixed (resets test, reset in flight)
 
 Resets
