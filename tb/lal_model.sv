@@ -22,7 +22,8 @@ package lal_model_pkg;
     FAULT_TYPE_IDLE,
     FAULT_LOCK,
     FAULT_ALIGN_SET,
-    FAULT_HEADER_SKIP
+    FAULT_HEADER_SKIP,
+    FAULT_LOCK_BURST
   } lane_fault_t;
 
   // planned lengths of packets with no data byte: a start followed by the gap, or at once by the next start
@@ -121,6 +122,7 @@ package lal_model_pkg;
     // lane faults
     lane_fault_t fault_queue[4][$];
     int lock_left[4];
+    int lock_burst;
     bit last_idle[4];
     int code_faults[4];
     int disparity_faults[4];
@@ -192,6 +194,7 @@ package lal_model_pkg;
       data_bytes = 0;
       hold_entries = -1;
       packet_faults = 0;
+      lock_burst = 31;
       entry_byte = 0;
       merged_data = '0;
       merged_control = '0;
@@ -753,6 +756,15 @@ package lal_model_pkg;
               applied = 1;
             end
           end
+          // every block of the burst, whatever it carries; the test keeps sets out of it
+          FAULT_LOCK_BURST: begin
+            if (lock_left[lane] == 0) begin
+              lock_left[lane] = lock_burst;
+            end
+            unit.header = lock_left[lane] % 2 ? 2'b11 : 2'b00;
+            lock_left[lane]--;
+            applied = 1;
+          end
           FAULT_ALIGN_SET, FAULT_HEADER_SKIP: begin
           end
           default: begin
@@ -761,7 +773,7 @@ package lal_model_pkg;
         endcase
       end
       if (applied) begin
-        if (fault_queue[lane][0] != FAULT_LOCK || lock_left[lane] == 0) begin
+        if (!(fault_queue[lane][0] inside {FAULT_LOCK, FAULT_LOCK_BURST}) || lock_left[lane] == 0) begin
           void'(fault_queue[lane].pop_front());
         end
         code_faults[lane]++;

@@ -1,0 +1,222 @@
+  // +lostlock_survey prints each miss of a burst and goes on to the next, for a survey of an RTL that fails
+  bit lostlock_survey = 0;
+  int lostlock_misses = 0;
+  int lostlock_bursts = 0;
+
+  function automatic void lostlock_check(bit ok, string text);
+    if (ok) begin
+      return;
+    end
+    if (!lostlock_survey) begin
+      fail(text);
+      return;
+    end
+    lostlock_misses++;
+    $display("LOSTLOCK MISS burst %0d at %0.1f ns: %s", lostlock_bursts, $realtime, text);
+  endfunction
+
+  // Bad sync headers on every block of a burst on one lane, started phase entries after an align set and ended well
+  // before the next. The lane must leave the group once LANE_STATUS shows its lock lost, and the bench allows 40 core
+  // cycles for that, the time of three status reads. The other lanes stay UP and in GROUP throughout and must not fill:
+  // with the faulty lane out, the group holds only for the group wait, which ends once its count exceeds 36.
+  task automatic lostlock_burst(lal_link link, int lane);
+    int code_before [4];
+    int restarts_before [4];
+    int losses_before [4];
+    int overflows_before [4];
+    int code_errors;
+    int disparity_errors;
+    int restarts;
+    int losses;
+    int parity_errors;
+    int overflows;
+    logic [31:0] status [4];
+    logic [31:0] value;
+    int phase;
+    int most;
+    int sets;
+    longint sent;
+    longint lost;
+    longint relocked;
+    longint rejoined;
+    longint grouped_unlocked;
+    bit left;
+    int own_restarts;
+
+    for (int other = 0; other < 4; other++) begin
+      read_counts(other, code_before[other], disparity_errors, restarts_before[other], losses_before[other], parity_errors,
+                  overflows_before[other]);
+    end
+    reg_write(REG_IRQ_STATUS, 32'h3FFF);
+
+    // sets 128 to 260 entries apart, and no set inside the burst
+    next_set(link);
+    link.align_spacing = rng.range(128, 260);
+    phase = rng.range(4, link.align_spacing - link.lock_burst - 16);
+    while (link.entries_since_align < phase) begin
+      cycles(1);
+    end
+    scoreboard.allow_leave(lane);
+    scoreboard.forbid_leave(lane);
+    link.fault_queue[lane].push_back(FAULT_LOCK_BURST);
+    sent = core_cycles;
+
+    // loss, relock and rejoin, with the other lanes watched all along
+    lost = -1;
+    relocked = -1;
+    rejoined = -1;
+    grouped_unlocked = 0;
+    left = 0;
+    most = 0;
+    sets = -1;
+    while (rejoined < 0) begin
+      reg_read(lane_status(lane), status[lane]);
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane) begin
+          reg_read(lane_status(other), status[other]);
+          most = status[other][24:16] > most ? status[other][24:16] : most;
+          lostlock_check(status[other][1:0] == SEQ_UP && status[other][5:4] == DESKEW_GROUP,
+                         $sformatf("lane %0d left UP or GROUP while lane %0d lost its lock (LANE_STATUS %08h)", other, lane,
+                                   status[other]));
+          lostlock_check(status[other][24:16] <= 128,
+                         $sformatf("lane %0d holds %0d entries while lane %0d lost its lock", other, status[other][24:16],
+                                   lane));
+        end
+      end
+      reg_read(REG_GROUP, value);
+      left |= !value[lane];
+
+      if (lost < 0 && !status[lane][9]) begin
+        lost = core_cycles;
+      end
+      if (lost >= 0 && relocked < 0) begin
+        if (status[lane][9]) begin
+          relocked = core_cycles;
+          sets = align_sets(link);
+        end else if (status[lane][5:4] == DESKEW_GROUP) begin
+          grouped_unlocked = core_cycles - lost;
+          lostlock_check(core_cycles - lost <= 40,
+                         $sformatf("lane %0d is still in the group %0d cycles after LANE_STATUS showed its lock lost (%08h)",
+                                   lane, core_cycles - lost, status[lane]));
+        end
+      end
+      if (relocked >= 0 && value[3:0] == 4'hF) begin
+        rejoined = core_cycles;
+      end
+
+      if (lost < 0 && core_cycles - sent > 600) begin
+        fail($sformatf("lane %0d shows no loss of lock %0d cycles after its burst (LANE_STATUS %08h)", lane,
+                       core_cycles - sent, status[lane]));
+      end
+      if (relocked < 0 && core_cycles - sent > 4000) begin
+        fail($sformatf("lane %0d has not relocked %0d cycles after its burst (LANE_STATUS %08h)", lane, core_cycles - sent,
+                       status[lane]));
+      end
+      if (relocked >= 0 && align_sets(link) - sets > 4) begin
+        lostlock_check(0, $sformatf("lane %0d not back in the group %0d align sets after its relock (GROUP %08h)", lane,
+                                    align_sets(link) - sets, value));
+        break;
+      end
+    end
+    lostlock_check(left, $sformatf("lane %0d lost its lock and never left the group", lane));
+
+    // a lane that rejoined out of place fails the alignment check at a later set
+    wait_sets(link, 2);
+    cycles(100);
+
+    // Counts: one alignment loss on the faulty lane, nothing on the others. Every bad header while locked counts a code
+    // error, at least 16 before the lock is lost; a restart of the faulty lane, which is not judged, can drop the last
+    // ones in flight, because the core side takes no count from a lane that is DOWN.
+    for (int other = 0; other < 4; other++) begin
+      read_counts(other, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      if (other == lane) begin
+        own_restarts = restarts - restarts_before[other];
+        lostlock_check(code_errors - code_before[other] >= (own_restarts == 0 ? 16 : 1) &&
+                       code_errors - code_before[other] <= 31 &&
+                       losses == losses_before[other] + 1 && overflows == overflows_before[other] && parity_errors == 0,
+                       $sformatf("lane %0d after its lock loss: %0d code errors (16 to 31 expected), %0d alignment losses (one expected), %0d overflows, %0d parity errors",
+                                 lane, code_errors - code_before[other], losses - losses_before[other],
+                                 overflows - overflows_before[other], parity_errors));
+      end else begin
+        lostlock_check(code_errors == code_before[other] && restarts == restarts_before[other] &&
+                       losses == losses_before[other] && overflows == overflows_before[other] && parity_errors == 0,
+                       $sformatf("lane %0d while lane %0d lost its lock: %0d code errors, %0d restarts, %0d alignment losses, %0d overflows, %0d parity errors",
+                                 other, lane, code_errors - code_before[other], restarts - restarts_before[other],
+                                 losses - losses_before[other], overflows - overflows_before[other], parity_errors));
+      end
+    end
+
+    // the faulty lane lost alignment and joined again; a down event of its own is not judged
+    reg_read(REG_IRQ_STATUS, value);
+    lostlock_check(value[11:8] == 4'(1 << lane) && value[7:4] == 4'(1 << lane) && (value[3:0] & ~4'(1 << lane)) == 0 &&
+                   !value[12] && (link.traffic || !value[13]),
+                   $sformatf("lane %0d lost its lock: IRQ_STATUS %08h", lane, value));
+
+    $display("LOSTLOCK burst %0d lane %0d, %0d entries after a set of spacing %0d%s: lock lost %0d cycles after the burst was sent, relocked %0d later, in the group again %0d later, %0d restarts of its own; in GROUP for %0d cycles after the loss was seen; other lanes held at most %0d entries; IRQ_STATUS %08h",
+             lostlock_bursts, lane, phase, link.align_spacing, link.traffic ? " with traffic" : "", lost - sent,
+             relocked - lost, rejoined < 0 ? -1 : rejoined - relocked, own_restarts, grouped_unlocked, most, value);
+    lostlock_bursts++;
+  endtask
+
+  task automatic test_lostlock();
+    lal_link link;
+    int filler [4];
+    int order [4];
+    int rounds;
+    int trailing;
+    watchdog_ns = 900000.0;
+    lostlock_survey = $test$plusargs("lostlock_survey");
+    lostlock_misses = 0;
+    lostlock_bursts = 0;
+    if (!$value$plusargs("lostlock_rounds=%d", rounds)) begin
+      rounds = 3;
+    end
+    power_on(20 * core_period, 60.0);
+    read_params();
+
+    // Four 64b/66b lanes at 5.15625 Gbaud in one group, first on an idle link. One lane trails by 24 to 27 entries,
+    // so the others already hold that many when it stops writing.
+    link = traffic_link("lostlock", 1, 0, 3, 64, 400, 128);
+    link.traffic = 0;
+    trailing = rng.range(0, 3);
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 3) + (lane == trailing ? 24 : 0);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    cycles(400);
+    clear_counts();
+
+    for (int round = 0; round < rounds; round++) begin
+      shuffle(order);
+      foreach (order[k]) begin
+        lostlock_burst(link, order[k]);
+      end
+    end
+
+    // With packets, which the faulty lane's absence cuts by the framing rules. The bus must show that lane's bytes
+    // missing while it is out, and the scoreboard then holds its rejoin to an align set.
+    note("packet traffic");
+    link.traffic = 1;
+    wait_packets(4, 8000);
+    shuffle(order);
+    foreach (order[k]) begin
+      int leaves;
+      int joins;
+      leaves = link.leaves[order[k]];
+      joins = link.joins[order[k]];
+      lostlock_burst(link, order[k]);
+      wait_packets(4, 8000);
+      lostlock_check(link.leaves[order[k]] > leaves && link.joins[order[k]] - joins == link.leaves[order[k]] - leaves,
+                     $sformatf("lane %0d lost its lock under traffic: its bytes went missing %0d times and came back %0d times",
+                               order[k], link.leaves[order[k]] - leaves, link.joins[order[k]] - joins));
+    end
+    drain(link, 300);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (link.delivered_bytes[lane] == 0) begin
+        fail($sformatf("lostlock: lane %0d delivered no byte", lane));
+      end
+    end
+    if (lostlock_misses > 0) begin
+      fail($sformatf("lostlock: %0d misses in %0d bursts", lostlock_misses, lostlock_bursts));
+    end
+  endtask
