@@ -113,6 +113,37 @@ $(BENCH)/latency/band%.verdict:
 	  +coding=$$coding +min_length=$$shortest +max_length=$$longest +measure=$(BENCH_LATENCY_MEASURE) $(BENCH_LATENCY_PLUSARGS)) ) > /dev/null || rc=$$?; \
 	$(call bench_verdict,$(BENCH)/latency/band$*.log,latency coding $$coding lengths $$shortest to $$longest) | tee $@
 
+# the sinkdrop test in its long form: back-to-back 64b/66b packets under a sink low on a random share of cycles,
+# SINKDROP_CYCLES of 94 to 300 data bytes (25% low) and half as many of 65 to 93 (15% low), for every seed and every
+# ROT_POSITIONS of the list. A value other than 32 runs a copy of lal_top with that default. Poppy goes on after a
+# failed assertion, so a run that fires still ends with its bench verdict, and the verdict line counts the firings.
+SINKDROP_SEEDS ?= 1 2 3 4 5 6
+SINKDROP_CYCLES ?= 120000
+SINKDROP_POSITIONS ?= 32 8
+
+$(BENCH)/sinkdrop/rot%/files.f: FORCE
+	mkdir -p $(@D)
+	sed 's/parameter int ROT_POSITIONS = 32/parameter int ROT_POSITIONS = $*/' rtl/top/lal_top.sv > $(@D)/lal_top.sv
+	grep -q 'parameter int ROT_POSITIONS = $*$$' $(@D)/lal_top.sv
+	$(call sim_list,$@,$(subst $(abspath rtl/top/lal_top.sv),$(abspath $(@D)/lal_top.sv),$(BENCH_FILES)),$(abspath $(BENCH_TB)),rtl)
+
+.PHONY: bench-sinkdrop
+bench-sinkdrop: $(foreach positions,$(SINKDROP_POSITIONS),$(BENCH)/sinkdrop/rot$(positions)/files.f)
+	rm -f $(BENCH)/sinkdrop/rot*/*.verdict
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(BENCH_JOBS) TOOL_THREADS=1 \
+	  $(foreach positions,$(SINKDROP_POSITIONS),$(foreach seed,$(SINKDROP_SEEDS),$(BENCH)/sinkdrop/rot$(positions)/$(seed).verdict)); \
+	echo "wall time $$(( $$(date +%s) - start )) s, $(BENCH_JOBS) jobs of 1 thread"; \
+	! grep -q ': FAIL' $(BENCH)/sinkdrop/rot*/*.verdict
+
+$(BENCH)/sinkdrop/rot%.verdict:
+	@positions=$(*D); seed=$(*F); log=$(@:.verdict=.log); \
+	rc=0; ( $(call simulate,$(@D)/files.f,lal_tb,$$log,+test=sinkdrop +seed=$$seed +sinkdrop_cycles=$(SINKDROP_CYCLES)) ) > /dev/null || rc=$$?; \
+	fired=$$(grep -c 'Scope: .*\.read_latency$$' $$log || true); \
+	first=$$(grep -m 1 'Scope: .*\.read_latency$$' $$log | awk '{ print $$2 / 1000 " ns" }'); \
+	verdict=$$($(call bench_verdict,$$log,sinkdrop ROT_POSITIONS $$positions seed $$seed)); \
+	echo "$$verdict; read_latency fired $$fired times$${first:+, first at $$first}" | tee $@
+
 # cycle trace of the read path on the trace top: back-to-back packets at the fastest rate of the coding
 # (1 for 64b/66b, 0 for 8b/10b), one run for each band SHORTEST:LONGEST of data bytes. Every cycle from
 # BENCH_TRACE_FROM to BENCH_TRACE_TO is printed, and the counts cover the measured cycles up to the first lane

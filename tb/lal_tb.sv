@@ -849,6 +849,7 @@ module lal_tb;
   `include "lal_tests.svh"
   `include "lal_tests_pacing.svh"
   `include "lal_tests_lostlock.svh"
+  `include "lal_tests_sinkdrop.svh"
 
   function automatic void bench_objects();
     rng = new(seed);
@@ -923,6 +924,7 @@ module lal_tb;
       "linerate": test_linerate();
       "pacing": test_pacing();
       "lostlock": test_lostlock();
+      "sinkdrop": test_sinkdrop();
 
       // Two tests in one run, each from power-up, to keep within the twelve runs that sign-off allows. Each pair is
       // written out, because a loop round the tests takes the simulator's C++ build from minutes to over half an hour.

@@ -372,6 +372,7 @@ Other targets:
 | `make flat-reports` | flat timing across the hierarchy, clock insertion and skew, and the reset report |
 | `make restart-netlist` | the four-state restart run on the final netlists, three seeds (also in `make signoff`) |
 | `make bench-latency` | throughput and read latency by length band, back-to-back packets, both codings (run read-latency-sweep-3); `BENCH_LATENCY_BANDS`, `BENCH_LATENCY_PLUSARGS` and `BENCH_LATENCY_MEASURE` give other bands, a dropping sink or lane skew |
+| `make bench-sinkdrop` | the sinkdrop test in its long form: 120,000 cycles of 94 to 300-byte packets (25% of cycles without `pkt_ready`) and 60,000 of 65 to 93-byte packets (15%), seeds 1 to 6, at `ROT_POSITIONS` 32 and 8 (`SINKDROP_SEEDS`, `SINKDROP_CYCLES`, `SINKDROP_POSITIONS`; outside CI) |
 | `make bench-seeds`, `bench-join-phase`, `bench-trace` | tests over many seeds (restart, rejoin and join by default), the full join sweep, and a cycle-by-cycle trace of the read path (outside CI) |
 | `make prove-units`, `prove-units-bad` | synthesizes each gated top unit alone and proves it equal to its Release 2.1 RTL with the equivalence checker; `prove-units-bad` passes only when a reader with a changed slot enable is found not equal |
 | `make bench-hold-bad` | the two assertions of the lane's hold-path change (`hold_unneeded`, `write_hold_unneeded`), each seen to fire on a renamed copy with one register's reset value changed |
