@@ -42,6 +42,7 @@
     longint grouped_unlocked;
     bit left;
     int own_restarts;
+    string traffic_note;
 
     for (int other = 0; other < 4; other++) begin
       read_counts(other, code_before[other], disparity_errors, restarts_before[other], losses_before[other], parity_errors,
@@ -152,8 +153,9 @@
                    !value[12] && (link.traffic || !value[13]),
                    $sformatf("lane %0d lost its lock: IRQ_STATUS %08h", lane, value));
 
+    traffic_note = link.traffic ? " with traffic" : "";
     $display("LOSTLOCK burst %0d lane %0d, %0d entries after a set of spacing %0d%s: lock lost %0d cycles after the burst was sent, relocked %0d later, in the group again %0d later, %0d restarts of its own; in GROUP for %0d cycles after the loss was seen; other lanes held at most %0d entries; IRQ_STATUS %08h",
-             lostlock_bursts, lane, phase, link.align_spacing, link.traffic ? " with traffic" : "", lost - sent,
+             lostlock_bursts, lane, phase, link.align_spacing, traffic_note, lost - sent,
              relocked - lost, rejoined < 0 ? -1 : rejoined - relocked, own_restarts, grouped_unlocked, most, value);
     lostlock_bursts++;
   endtask
