@@ -97,9 +97,9 @@
       "+test=resets",
       "+test=codings",
       "+test=backpressure,pacing",
-      "+test=errors",
+      "+test=errors,lostlock",
       "+test=registers",
-      "+test=rotator",
+      "+test=rotator,sinkdrop",
       "+test=framing",
       "+test=rejoin",
       "+test=join",

@@ -940,6 +940,18 @@ module lal_tb;
         next_test("linerate");
         test_linerate();
       end
+      "errors,lostlock": begin
+        test_name = "errors";
+        test_errors();
+        next_test("lostlock");
+        test_lostlock();
+      end
+      "rotator,sinkdrop": begin
+        test_name = "rotator";
+        test_rotator();
+        next_test("sinkdrop");
+        test_sinkdrop();
+      end
       default: fail($sformatf("no test named %s", test_name));
     endcase
     summary();
