@@ -848,6 +848,8 @@ module lal_tb;
 
   `include "lal_tests.svh"
   `include "lal_tests_pacing.svh"
+  `include "lal_tests_lostlock.svh"
+  `include "lal_tests_sinkdrop.svh"
 
   function automatic void bench_objects();
     rng = new(seed);
@@ -921,6 +923,8 @@ module lal_tb;
       "backlog": test_backlog();
       "linerate": test_linerate();
       "pacing": test_pacing();
+      "lostlock": test_lostlock();
+      "sinkdrop": test_sinkdrop();
 
       // Two tests in one run, each from power-up, to keep within the twelve runs that sign-off allows. Each pair is
       // written out, because a loop round the tests takes the simulator's C++ build from minutes to over half an hour.
@@ -935,6 +939,18 @@ module lal_tb;
         test_backlog();
         next_test("linerate");
         test_linerate();
+      end
+      "errors,lostlock": begin
+        test_name = "errors";
+        test_errors();
+        next_test("lostlock");
+        test_lostlock();
+      end
+      "rotator,sinkdrop": begin
+        test_name = "rotator";
+        test_rotator();
+        next_test("sinkdrop");
+        test_sinkdrop();
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase
