@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=restart",
       "+test=resets",
-      "+test=codings",
+      "+test=codings,startclean",
       "+test=backpressure",
       "+test=errors",
       "+test=registers",

@@ -95,7 +95,7 @@
       "+test=workload",
       "+test=restart",
       "+test=resets",
-      "+test=codings",
+      "+test=codings,startclean",
       "+test=backpressure,pacing",
       "+test=errors",
       "+test=registers",

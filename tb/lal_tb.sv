@@ -848,6 +848,7 @@ module lal_tb;
 
   `include "lal_tests.svh"
   `include "lal_tests_pacing.svh"
+  `include "lal_tests_startclean.svh"
 
   function automatic void bench_objects();
     rng = new(seed);
@@ -935,6 +936,12 @@ module lal_tb;
         test_backlog();
         next_test("linerate");
         test_linerate();
+      end
+      "codings,startclean": begin
+        test_name = "codings";
+        test_codings();
+        next_test("startclean");
+        test_startclean();
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase
