@@ -93,7 +93,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=restart",
+      "+test=restart,busreset",
       "+test=resets",
       "+test=codings,startclean",
       "+test=backpressure,pacing",

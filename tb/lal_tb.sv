@@ -849,6 +849,7 @@ module lal_tb;
   `include "lal_tests.svh"
   `include "lal_tests_pacing.svh"
   `include "lal_tests_startclean.svh"
+  `include "lal_tests_busreset.svh"
 
   function automatic void bench_objects();
     rng = new(seed);
@@ -942,6 +943,12 @@ module lal_tb;
         test_codings();
         next_test("startclean");
         test_startclean();
+      end
+      "restart,busreset": begin
+        test_name = "restart";
+        test_restart();
+        next_test("busreset");
+        test_busreset();
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase
