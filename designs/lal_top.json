@@ -93,9 +93,9 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=restart",
+      "+test=restart,busreset",
       "+test=resets",
-      "+test=codings",
+      "+test=codings,startclean",
       "+test=backpressure,pacing",
       "+test=errors,lostlock",
       "+test=registers",

@@ -850,6 +850,8 @@ module lal_tb;
   `include "lal_tests_pacing.svh"
   `include "lal_tests_lostlock.svh"
   `include "lal_tests_sinkdrop.svh"
+  `include "lal_tests_startclean.svh"
+  `include "lal_tests_busreset.svh"
 
   function automatic void bench_objects();
     rng = new(seed);
@@ -951,6 +953,18 @@ module lal_tb;
         test_rotator();
         next_test("sinkdrop");
         test_sinkdrop();
+      end
+      "codings,startclean": begin
+        test_name = "codings";
+        test_codings();
+        next_test("startclean");
+        test_startclean();
+      end
+      "restart,busreset": begin
+        test_name = "restart";
+        test_restart();
+        next_test("busreset");
+        test_busreset();
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase
