@@ -433,8 +433,10 @@ current word. The symbol boundary moves to every comma found, and when one
 word holds commas at several offsets the earliest sets it. A move of the
 boundary can corrupt one symbol. Nothing is written and no error is counted
 before the first comma after reset, and ``sts_aligned`` is set once a comma
-has been seen. The bytes of the comma's word that come before the comma are
-written.
+has been seen. A comma is taken only when every bit of it was received after
+the receive reset's release, so one that begins in the word before the first
+word taken is not seen. The bytes of the comma's word that come before the
+comma are written.
 
 Four decoders follow, one per symbol of the word. Running disparity is held
 negative until the word that holds the first comma, so a first comma of

@@ -3,6 +3,7 @@ module lal_comma_align (
   input  logic        rx_rst_n,
   input  logic        enable,
   input  logic        scan_en,
+  input  logic        starting,
   input  logic [8:0]  word_head_q,
   input  logic [39:0] word_prev_q,
   input  logic [8:0]  word_prev_head_q,
@@ -19,6 +20,7 @@ module lal_comma_align (
   logic [39:0] first;
   logic [9:0]  first_offset;
   logic        found;
+  logic        window_received_q;
   logic [9:0]  offset_q;
   logic [39:0] extracted;
   logic        path_clk;
@@ -55,7 +57,17 @@ module lal_comma_align (
     end
   end
 
-  assign found = |hit;
+  // The older word holds its reset value until the second edge after the release, and a comma found
+  // across it would set a boundary in bits never received, so the search counts only from that edge.
+  always_ff @(posedge path_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      window_received_q <= 1'b0;
+    end else begin
+      window_received_q <= !starting;
+    end
+  end
+
+  assign found = |hit && window_received_q;
 
   always_ff @(posedge path_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
@@ -69,7 +81,7 @@ module lal_comma_align (
     end
   end
 
-  // extraction at the one-hot offset
+  // extraction at the one-hot offset, from the words searched one edge before
   always_comb begin
     extracted = '0;
     for (int k = 0; k < 10; k++) begin

@@ -44,10 +44,12 @@ module lal_gearbox (
   assign next_start = (extract ? start_q + 7'd26 : start_q - 7'd40) + {6'd0, slip};
   assign shifted = 66'(window >> start_q[5:0]);
 
-  // a block taken in the cycle of a slip still has the old boundary and is dropped
+  // The window holds reset values until the third edge after the release, so start_q starts three words
+  // on, and the first block, taken at the fourth edge, begins at bit 0 of the first word received. A block
+  // taken in the cycle of a slip still has the old boundary and is dropped.
   always_ff @(posedge low_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      start_q <= 7'd0;
+      start_q <= 7'd120;
       block_low_q <= '0;
       block_valid_q <= 1'b0;
     end else begin

@@ -147,6 +147,7 @@ module lal_lane (
     .rx_rst_n         (rx_rst_n),
     .enable           (enable_8b10b),
     .scan_en          (scan_en),
+    .starting         (starting),
     .word_head_q      (word_q[8:0]),
     .word_prev_q      (word_prev_q),
     .word_prev_head_q (word_prev_q[8:0]),
