@@ -977,11 +977,12 @@ Requests that meet
    * - a command or clear (``LANE_CMD``, ``LANE_ERRORS``, ``LANE_EVENTS``,
        ``GROUP``) in flight when ``hresetn`` or ``rst_n`` asserts
      - done once or not at all, and no counter is left partly cleared. With
-       ``hresetn`` it is done once its request has reached the core side
-       (from about the fourth hclk cycle of the access), and the access gets
-       no response. With ``rst_n`` the access ends with ERROR after some wait
-       states, or with OKAY when ``rst_n`` asserts in its last two hclk
-       cycles, by which time it has acted.
+       ``hresetn`` it is done once if its request has reached the core side
+       (from about the fourth hclk cycle of the access) and not at all
+       otherwise. It never becomes another command or acts on another lane,
+       and the access gets no response. With ``rst_n`` the access ends with
+       ERROR after some wait states, or with OKAY when ``rst_n`` asserts in
+       its last two hclk cycles, by which time it has acted.
      - fixed (resets test, reset in flight)
 
 Resets

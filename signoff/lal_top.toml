@@ -92,7 +92,7 @@ reason = "request and acknowledge of the four-phase handshakes between hclk and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_operation_q", "u_regs.config_transfer_q", "u_regs.u_core.snapshot", "u_regs.u_core.event_transfer"]
-reason = "words held stable while their handshake is open; the far side loads them only after the synchronized request or acknowledge"
+reason = "the far side loads each word only after the synchronized request or acknowledge; the access operation, configuration and event words have no reset and are held stable while their handshake is open, and the snapshot is held too until rst_n clears it, when a read whose capture meets that reset ends with ERROR"
 
 [[allow]]
 what = "unread_input"

@@ -294,10 +294,9 @@ module lal_regs #(
     .gated_clk   (operation_clk)
   );
 
-  always_ff @(posedge operation_clk or negedge bus_rst_n) begin
-    if (!bus_rst_n) begin
-      access_operation_q <= '0;
-    end else if (start_access) begin
+  // No reset, because hresetn can assert while the core side samples the word. It is loaded with every request.
+  always_ff @(posedge operation_clk) begin
+    if (start_access) begin
       access_operation_q <= {write_q, core_word, registered_lane};
     end
   end
@@ -439,12 +438,9 @@ module lal_regs #(
     .gated_clk   (config_transfer_clk)
   );
 
-  always_ff @(posedge config_transfer_clk or negedge bus_rst_n) begin
-    if (!bus_rst_n) begin
-      config_transfer_q <= '0;
-    end else begin
-      config_transfer_q <= lane_config_q;
-    end
+  // no reset, as for the access operation
+  always_ff @(posedge config_transfer_clk) begin
+    config_transfer_q <= lane_config_q;
   end
 
   // events from the core side

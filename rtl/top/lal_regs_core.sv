@@ -383,10 +383,9 @@ module lal_regs_core (
     .gated_clk   (event_clk)
   );
 
-  always_ff @(posedge event_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      event_transfer <= '0;
-    end else if (event_load) begin
+  // No reset, because rst_n can assert while the bus side samples the word. It is loaded with every request.
+  always_ff @(posedge event_clk) begin
+    if (event_load) begin
       event_transfer <= event_pending_q;
     end
   end
