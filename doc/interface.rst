@@ -779,9 +779,11 @@ back, each crossing in 3 edges of the receiving clock, which is 10 to 12
 clk_core cycles at the rated clocks. A synchronizer that takes a third edge
 adds one cycle of its clock. Events of one bit that arrive before
 the bit is cleared leave it set once. An event on its way to hclk when
-``hresetn`` asserts is delivered again after the reset, and events waiting
-on the core side when the configuration is reloaded after ``rst_n`` are lost
-(see Resets). No other event is lost on the way: every event made after a
+``hresetn`` asserts is delivered again after the reset. When ``rst_n``
+asserts, an event whose request has reached hclk is delivered and one whose
+request has not is lost, and events waiting on the core side when the
+configuration is reloaded after ``rst_n`` are lost (see Resets). No other
+event is lost on the way: every event made after a
 write of 1 to its bit sets that bit again (the bench's errors test, IRQ
 rounds). The counters in ``LANE_EVENTS`` and ``GROUP`` give the numbers.
 

@@ -29,8 +29,6 @@ FLAT_SRAM_SLEW ?= 0.2
 RESET_REPORT ?= doc/reset_report.rst
 # registers designed without a reset (specification, section Clock gating): their reset pins are tied off
 RESET_UNRESET := u_lane*/u_control.rx_coding_q*
-# the register block's handshake words, designed without a reset (specification, section Clocks)
-RESET_UNRESET += u_regs.access_operation_q* u_regs.config_transfer_q* u_regs.u_core.event_transfer*
 
 # every reset domain of the report: the top's and each lane's clk_core, each lane's rxclk and hclk
 RESET_DOMAINS := clk_core:top hclk:top $(foreach lane,0 1 2 3,clk_core:u_lane$(lane) rxclk$(lane):u_lane$(lane))

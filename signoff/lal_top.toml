@@ -82,7 +82,14 @@ reason = "test_mode bypasses every reset synchronizer in shift, so rst_n drives 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset port; the top releases it through its own reset synchronizer, and the register block samples it through a two-flop synchronizer on hclk to see the core in reset"
+reason = "core reset port; the top releases it through its own reset synchronizer, and the register block samples it through a two-flop synchronizer on hclk to see the core in reset and takes it through a reset synchronizer on hclk to clear the words that the core side reads"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_regs.u_core.u_event_reset.meta_q", "u_regs.u_core.u_event_reset.sync_q"]
+modes = ["func"]
+reason = "fabric reset port; the register block's core side takes it through a reset synchronizer on clk_core to clear the event word, which the bus side reads, and is otherwise not reset by it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -92,7 +99,7 @@ reason = "request and acknowledge of the four-phase handshakes between hclk and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_operation_q", "u_regs.config_transfer_q", "u_regs.u_core.snapshot", "u_regs.u_core.event_transfer"]
-reason = "the far side loads each word only after the synchronized request or acknowledge; the access operation, configuration and event words have no reset and are held stable while their handshake is open, and the snapshot is held too until rst_n clears it, when a read whose capture meets that reset ends with ERROR"
+reason = "the far side loads each word only after the synchronized request or acknowledge, and each word is held stable while its handshake is open: the access operation and configuration words are cleared only by the core reset and the event word only by hresetn, each the reset of the side that reads it, and the snapshot is held until rst_n clears it, when a read whose capture meets that reset ends with ERROR"
 
 [[allow]]
 what = "unread_input"

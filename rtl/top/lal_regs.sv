@@ -20,6 +20,7 @@ module lal_regs #(
   input  logic         core_rst_n,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         test_mode,
   output logic [3:0]   cfg_enable,
   output logic [3:0]   cfg_coding,
   output logic [3:0]   cfg_protocol,
@@ -294,9 +295,22 @@ module lal_regs #(
     .gated_clk   (operation_clk)
   );
 
-  // No reset, because hresetn can assert while the core side samples the word. It is loaded with every request.
-  always_ff @(posedge operation_clk) begin
-    if (start_access) begin
+  // The words that the core side reads are cleared by the core reset, taken into hclk, and not by hresetn,
+  // which can assert while the core side samples one. The core side's own reset stops its sampling.
+  logic word_rst_n;
+
+  lal_reset_sync u_word_reset (
+    .clk        (hclk),
+    .arst_n     (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (bus_rst_n),
+    .rst_n_out  (word_rst_n)
+  );
+
+  always_ff @(posedge operation_clk or negedge word_rst_n) begin
+    if (!word_rst_n) begin
+      access_operation_q <= '0;
+    end else if (start_access) begin
       access_operation_q <= {write_q, core_word, registered_lane};
     end
   end
@@ -438,9 +452,13 @@ module lal_regs #(
     .gated_clk   (config_transfer_clk)
   );
 
-  // no reset, as for the access operation
-  always_ff @(posedge config_transfer_clk) begin
-    config_transfer_q <= lane_config_q;
+  // cleared by the core reset, as the access operation
+  always_ff @(posedge config_transfer_clk or negedge word_rst_n) begin
+    if (!word_rst_n) begin
+      config_transfer_q <= '0;
+    end else begin
+      config_transfer_q <= lane_config_q;
+    end
   end
 
   // events from the core side
@@ -470,7 +488,9 @@ module lal_regs #(
   lal_regs_core u_core (
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
+    .hresetn(hresetn),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .access_request(access_request_q),
     .access_operation(access_operation_q),
     .access_acknowledge(access_acknowledge),

@@ -1,7 +1,9 @@
 module lal_regs_core (
   input  logic         clk_core,
   input  logic         core_rst_n,
+  input  logic         hresetn,
   input  logic         scan_en,
+  input  logic         test_mode,
 
   // register access from the bus side
   input  logic         access_request,
@@ -383,9 +385,22 @@ module lal_regs_core (
     .gated_clk   (event_clk)
   );
 
-  // No reset, because rst_n can assert while the bus side samples the word. It is loaded with every request.
-  always_ff @(posedge event_clk) begin
-    if (event_load) begin
+  // The event word is cleared by hresetn, taken into clk_core, and not by the core reset, which can assert
+  // while the bus side samples it. The bus side's own reset stops its sampling.
+  logic event_rst_n;
+
+  lal_reset_sync u_event_reset (
+    .clk        (clk_core),
+    .arst_n     (hresetn),
+    .test_mode  (test_mode),
+    .test_rst_n (core_rst_n),
+    .rst_n_out  (event_rst_n)
+  );
+
+  always_ff @(posedge event_clk or negedge event_rst_n) begin
+    if (!event_rst_n) begin
+      event_transfer <= '0;
+    end else if (event_load) begin
       event_transfer <= event_pending_q;
     end
   end

@@ -355,6 +355,7 @@ module lal_top #(
     .core_rst_n       (core_rst_n),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .cfg_enable       (cfg_enable),
     .cfg_coding       (cfg_coding),
     .cfg_protocol     (cfg_protocol),
