@@ -160,6 +160,172 @@
     lostlock_bursts++;
   endtask
 
+  // A relock that finds entries from before the loss. The sink holds pkt_ready low from 120 to 136 entries before an
+  // align set, so the set stays in every buffer, and the link then sends skip sets alone while a one-bit slip of the
+  // line costs the lane its lock. The slip made at the loss finds the block boundary again, so the lane relocks after
+  // 64 blocks, having discarded one entry a cycle, fewer than it held. The other lanes write nothing meanwhile, so the
+  // count windows alone would let the lane hold the old set and join at it.
+  task automatic lostlock_stale(lal_link link, int lane);
+    int code_before [4];
+    int restarts_before [4];
+    int losses_before [4];
+    int overflows_before [4];
+    int code_errors;
+    int disparity_errors;
+    int restarts;
+    int losses;
+    int parity_errors;
+    int overflows;
+    logic [31:0] status [4];
+    logic [31:0] value;
+    int ahead;
+    int after_set;
+    int held_step;
+    int slipped_unit;
+    int lost_unit;
+    int lost_held;
+    int out_held;
+    int relock_held;
+    logic [1:0] relock_state;
+    int from_set;
+    int most;
+    int sets;
+    int leaves;
+    int joins;
+    longint slipped;
+    longint lost;
+    longint relocked;
+    longint rejoined;
+
+    for (int other = 0; other < 4; other++) begin
+      read_counts(other, code_before[other], disparity_errors, restarts_before[other], losses_before[other], parity_errors,
+                  overflows_before[other]);
+    end
+    reg_write(REG_IRQ_STATUS, 32'h3FFF);
+    leaves = link.leaves[lane];
+    joins = link.joins[lane];
+
+    // sink low 120 to 136 entries before a set
+    next_set(link);
+    link.align_spacing = rng.range(200, 240);
+    ahead = rng.range(120, 136);
+    while (link.entries_since_align < link.align_spacing - ahead) begin
+      cycles(1);
+    end
+    ready_low = 1;
+    next_set(link);
+    link.align_spacing = 128;
+
+    // skip sets alone from the first gap after the set, then the slip
+    link.hold_entries = 0;
+    while (!link.between_packets()) begin
+      cycles(1);
+    end
+    held_step = link.steps;
+    after_set = link.entries_since_align;
+    while (link.next_unit(lane) <= held_step + 2) begin
+      cycles(1);
+    end
+    scoreboard.allow_leave(lane);
+    scoreboard.forbid_leave(lane);
+    link.join_rule[lane] = JOIN_AT_SET;
+    transmitter[lane].serializer.push(66'd0, 1);
+    slipped_unit = link.next_unit(lane);
+    slipped = core_cycles;
+
+    // loss and relock, read from the lane alone so that its occupancy is seen soon after the relock
+    lost = -1;
+    relocked = -1;
+    out_held = -1;
+    while (relocked < 0) begin
+      reg_read(lane_status(lane), status[lane]);
+      if (lost < 0 && !status[lane][9]) begin
+        lost = core_cycles;
+        lost_unit = link.next_unit(lane);
+        lost_held = status[lane][24:16];
+      end else if (lost >= 0 && status[lane][9]) begin
+        relocked = core_cycles;
+        relock_held = status[lane][24:16];
+        relock_state = status[lane][5:4];
+      end else if (lost >= 0) begin
+        out_held = status[lane][24:16];
+        lostlock_check(status[lane][5:4] == DESKEW_ACQUIRE,
+                       $sformatf("lane %0d is out of lock but not in ACQUIRE (LANE_STATUS %08h)", lane, status[lane]));
+      end
+      if (lost < 0 && core_cycles - slipped > 1000) begin
+        fail($sformatf("lane %0d shows no loss of lock %0d cycles after a one-bit slip (LANE_STATUS %08h)", lane,
+                       core_cycles - slipped, status[lane]));
+      end
+      if (relocked < 0 && core_cycles - slipped > 2000) begin
+        fail($sformatf("lane %0d has not relocked %0d cycles after a one-bit slip (LANE_STATUS %08h)", lane,
+                       core_cycles - slipped, status[lane]));
+      end
+    end
+    sets = align_sets(link);
+    ready_low = 0;
+    link.hold_entries = -1;
+
+    // the set and every entry after it are at most this many, so a larger occupancy holds entries from before the set
+    from_set = 1 + after_set + lost_unit - slipped_unit;
+    lostlock_check(relock_held > from_set && relock_state == DESKEW_ACQUIRE,
+                   $sformatf("lane %0d at its relock: %0d entries held, %0d at most from the set on, deskew state %0d", lane,
+                             relock_held, from_set, relock_state));
+
+    // back in the group at a set, the other lanes in GROUP and short of full all along
+    rejoined = -1;
+    most = 0;
+    while (rejoined < 0) begin
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane) begin
+          reg_read(lane_status(other), status[other]);
+          most = status[other][24:16] > most ? status[other][24:16] : most;
+          lostlock_check(status[other][1:0] == SEQ_UP && status[other][5:4] == DESKEW_GROUP && status[other][24:16] < 256,
+                         $sformatf("lane %0d left UP or GROUP or filled while lane %0d relocked (LANE_STATUS %08h)", other,
+                                   lane, status[other]));
+        end
+      end
+      reg_read(REG_GROUP, value);
+      if (value[3:0] == 4'hF) begin
+        rejoined = core_cycles;
+      end
+      if (align_sets(link) - sets > 4) begin
+        lostlock_check(0, $sformatf("lane %0d not back in the group %0d align sets after its relock (GROUP %08h)", lane,
+                                    align_sets(link) - sets, value));
+        break;
+      end
+    end
+    wait_sets(link, 2);
+    cycles(100);
+
+    // one alignment loss on the lane, nothing else anywhere
+    for (int other = 0; other < 4; other++) begin
+      read_counts(other, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+      if (other == lane) begin
+        lostlock_check(code_errors - code_before[other] >= 16 && restarts == restarts_before[other] &&
+                       losses == losses_before[other] + 1 && overflows == overflows_before[other] && parity_errors == 0,
+                       $sformatf("lane %0d after its slip: %0d code errors (16 or more expected), %0d restarts, %0d alignment losses (one expected), %0d overflows, %0d parity errors",
+                                 lane, code_errors - code_before[other], restarts - restarts_before[other],
+                                 losses - losses_before[other], overflows - overflows_before[other], parity_errors));
+      end else begin
+        lostlock_check(code_errors == code_before[other] && restarts == restarts_before[other] &&
+                       losses == losses_before[other] && overflows == overflows_before[other] && parity_errors == 0,
+                       $sformatf("lane %0d while lane %0d slipped: %0d code errors, %0d restarts, %0d alignment losses, %0d overflows, %0d parity errors",
+                                 other, lane, code_errors - code_before[other], restarts - restarts_before[other],
+                                 losses - losses_before[other], overflows - overflows_before[other], parity_errors));
+      end
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    lostlock_check(value[11:8] == 4'(1 << lane) && value[7:4] == 4'(1 << lane) && value[3:0] == 0 && !value[12],
+                   $sformatf("lane %0d slipped: IRQ_STATUS %08h", lane, value));
+    lostlock_check(link.leaves[lane] - leaves == 1 && link.joins[lane] - joins == 1,
+                   $sformatf("lane %0d slipped: its bytes went missing %0d times and came back %0d times", lane,
+                             link.leaves[lane] - leaves, link.joins[lane] - joins));
+
+    $display("LOSTLOCK STALE lane %0d, sink low %0d entries before a set, skip sets from %0d entries after it: lock lost %0d cycles after the slip holding %0d entries, %0d held while out, relocked %0d cycles after the loss holding %0d entries (at most %0d from the set on), in the group again %0d later; other lanes held at most %0d entries; IRQ_STATUS %08h",
+             lane, ahead, after_set, lost - slipped, lost_held, out_held, relocked - lost, relock_held, from_set,
+             rejoined < 0 ? -1 : rejoined - relocked, most, value);
+  endtask
+
   task automatic test_lostlock();
     lal_link link;
     int filler [4];
@@ -212,6 +378,10 @@
                      $sformatf("lane %0d lost its lock under traffic: its bytes went missing %0d times and came back %0d times",
                                order[k], link.leaves[order[k]] - leaves, link.joins[order[k]] - joins));
     end
+
+    // a relock that finds entries from before the loss, on the trailing lane and on one other
+    lostlock_stale(link, trailing);
+    lostlock_stale(link, (trailing + rng.range(1, 3)) % 4);
     drain(link, 300);
     for (int lane = 0; lane < 4; lane++) begin
       if (link.delivered_bytes[lane] == 0) begin
