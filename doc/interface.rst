@@ -433,8 +433,10 @@ current word. The symbol boundary moves to every comma found, and when one
 word holds commas at several offsets the earliest sets it. A move of the
 boundary can corrupt one symbol. Nothing is written and no error is counted
 before the first comma after reset, and ``sts_aligned`` is set once a comma
-has been seen. The bytes of the comma's word that come before the comma are
-written.
+has been seen. A comma is taken only when every bit of it was received after
+the receive reset's release, so one that begins in the word before the first
+word taken is not seen. The bytes of the comma's word that come before the
+comma are written.
 
 Four decoders follow, one per symbol of the word. Running disparity is held
 negative until the word that holds the first comma, so a first comma of
@@ -987,12 +989,13 @@ Requests that meet
    * - a command or clear (``LANE_CMD``, ``LANE_ERRORS``, ``LANE_EVENTS``,
        ``GROUP``) in flight when ``hresetn`` or ``rst_n`` asserts
      - done once or not at all, and no counter is left partly cleared. With
-       ``hresetn`` it is done once its request has reached the core side
-       (from about the fourth hclk cycle of the access), and the access gets
-       no response. With ``rst_n`` the access ends with ERROR after some wait
-       states, or with OKAY when ``rst_n`` asserts in its last three hclk
-       cycles, or four when the hclk synchronizer of ``rst_n`` takes a third
-       edge, by which time it has acted.
+       ``hresetn`` it is done once if its request has reached the core side
+       (from about the fourth hclk cycle of the access) and not at all
+       otherwise. It never becomes another command or acts on another lane,
+       and the access gets no response. With ``rst_n`` the access ends with
+       ERROR after some wait states, or with OKAY when ``rst_n`` asserts in
+       its last three hclk cycles, or four when the hclk synchronizer of
+       ``rst_n`` takes a third edge, by which time it has acted.
      - fixed (resets test, reset in flight)
 
 Resets
