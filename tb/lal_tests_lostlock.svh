@@ -379,9 +379,11 @@
                                order[k], link.leaves[order[k]] - leaves, link.joins[order[k]] - joins));
     end
 
-    // a relock that finds entries from before the loss, on the trailing lane and on one other
-    lostlock_stale(link, trailing);
-    lostlock_stale(link, (trailing + rng.range(1, 3)) % 4);
+    // a relock that finds entries from before the loss, on every lane
+    shuffle(order);
+    foreach (order[k]) begin
+      lostlock_stale(link, order[k]);
+    end
     drain(link, 300);
     for (int lane = 0; lane < 4; lane++) begin
       if (link.delivered_bytes[lane] == 0) begin
