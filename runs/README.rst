@@ -297,6 +297,24 @@ result and is given only for reference.
      - not read
      - 0 (sign-off DRC), LVS passes
      - lane as before, top 479,521 um2 of its own cells
+   * - `release-8 <release-8.rst>`_
+     - lane and top
+     - Release 2.3: whole make signoff (make-signoff-9) from a clean checkout of commit eafa8c0, both levels with the four RTL faults of Release 2.2 mended: SIGNOFF PASS at both levels, every project check passes but the utilization check (52.53% against 52.0%, row utilisation-lane); then the release bars pass on both levels
+     - lane +0.986, top +0.546, flat +0.545
+     - 0
+     - lane +0.094, top +0.102, flat +0.101
+     - 0
+     - clean
+     - lane 152,540 um2 of cells (6,285 of spares), top 520,862 um2 (10,375 of spares)
+   * - `rtl-faults-1 <rtl-faults-1.rst>`_
+     - RTL and trial layouts
+     - the four RTL faults of Release 2.2, their probes and tests before and after the mends, and the trial layouts that found the scan input hold miss and the unreset handshake words
+     -
+     -
+     -
+     -
+     -
+     -
    * - `release-7 <release-7.rst>`_
      - lane and top
      - Release 2.2: whole make signoff (make-signoff-8) from a clean checkout of commit c346758, both levels with spare cells and the lane's area taken back: SIGNOFF PASS at both levels, every project check passes but the utilization check (52.67% against 52.0%, row utilisation-lane); then the release bars pass on both levels

@@ -10,85 +10,197 @@ align sets, and delivers the byte stream as a 256-bit valid/ready packet bus.
 A sequencer brings each lane up and restarts it after a clock stop or a rate
 change, and AHB-Lite registers on the fabric clock configure the lanes.
 
-![Routed top, run make-signoff-8](runs/make-signoff-8.png)
+![Routed top, run make-signoff-9](runs/make-signoff-9.png)
 
-*The routed top (3,316.80 x 1,247.40 um) of run make-signoff-8 at commit
-c346758 (Release 2.2): the four lane partitions along the south edge and
+*The routed top (3,316.80 x 1,247.40 um) of run make-signoff-9 at commit
+eafa8c0 (Release 2.3): the four lane partitions along the south edge and
 the top band with the top's own logic and its spare groups above them.*
 
-**Release 2.2 is commit c346758.** It gives both levels spare cells for
-metal-only ECOs and takes lane area back, at the function, bench,
-constraints and timing of Release 2.1. Each lane holds 34 spare groups and
-the top band 58, each group two NAND2, two NOR2, two inverters, an AOI21,
-an OAI21, an XOR2, a MUX2, a buffer of drive 2, a D flop with asynchronous
-reset and its own tie cells, and each level two spare clock gates; no
-standard cell of a lane or of the band lies more than 150 um from a group
-(specification, section Spare cells and area). The ECO stage takes a change
-table line that names a spare in place of a new cell, and a trial on the
-routed lane of the release run changed one register's input with two spare
-inverters and metal alone, which sign-off's frozen and timing checks passed
-(run eco-trial-1).
+**Release 2.3 is commit eafa8c0.** It mends four faults of the Release 2.2
+RTL at their causes and lays both levels out again from their committed
+floorplans. A 64b/66b lane that lost its block lock held the group until
+the other lanes could overflow, and its entries were then delivered at
+wrong stream positions; it now leaves the group with one alignment loss and
+rejoins at an align set after it relocks. An 8b/10b lane counted three code
+errors at some starts on a clean link, because its comma search read the
+reset value of the previous word; the comma aligner and the 64b/66b gearbox
+now read received words only. The read-latency assertion fired on legal
+runs under a sink that drops `pkt_ready`; the mark of a delayed beat now
+carries to the beats queued behind it. A fabric reset in mid-access could
+change the operation word that the core side was sampling; each handshake
+word is now cleared only by the reset of the side that reads it. Each fault
+has a bench test that fails on the Release 2.2 RTL (run rtl-faults-1).
 
-The lane's area was taken back at its causes (runs area-breakdown-1 and
-lane-area-1): the hold paths of the descrambler's and the writer's data
-registers, which sit behind gates that open only on their load condition
-and at the first edge out of reset, a hold margin by endpoint class, and
-downsizing after global routing took the lane from 150,533 to 146,302 um2
-of cells at global routing. With its 6,107 um2 of spares the routed lane
-holds 153,598 um2, 52.67% of its core with the SRAMs, over the
-52.0% of the plan (row utilisation-lane: the spares at the required reach
-and one tie cell for every tied SRAM input bound it); the top band is
-54.8% used. No output changes: the RTL runs in lock-step with
-Release 2.1 under the top's bench list without a difference (run
-lockstep-2).
-
-One `make signoff` from a clean checkout of commit c346758 (run
-make-signoff-8) rebuilt both levels to GDS and gave SIGNOFF PASS at
+One `make signoff` from a clean checkout of commit eafa8c0 (run
+make-signoff-9) rebuilt both levels to GDS and gave SIGNOFF PASS at
 `lal_lane` and at `lal_top`. Every project check passed but the
-utilization check, which fails above the plan's 52.0%, and the release bars
-then passed at both levels (run release-7). A lane takes 16.81 mW on
-sign-off's workload (64b/66b at 5.15625 Gbaud) and the top with its four
-lanes 105.48 mW; a lane in 8b/10b at 2.5 Gbaud takes 9.36 mW on the
-Release 2.1 layout (run power-8b10b-1, a measurement). To rebuild Release
-2.1, check out commit c6806f8 and run `make signoff` there. What stays open
-is listed in `signoff/pending` and in the Release 2.2 section below.
+utilization check, which fails above the plan's 52.0% (52.53%, row
+utilisation-lane), and the release bars then passed at both levels (run
+release-8). The power goals are missed on the project's own count of the
+SRAMs: with the lane SRAMs at their Liberty figure a lane takes 21.28 mW
+against 21.0 mW and the top with its four lanes 123.60 mW against
+120.0 mW (row power-goals). The sign-off command, which counts the SRAMs
+at 7.21 mW a lane where their Liberty gives 11.92 mW (row power-sram),
+reads 16.57 and 104.76 mW and passes its goals. To rebuild Release 2.2,
+check out commit c346758 and run `make signoff` there. What stays open is
+listed in `signoff/pending` and in the Release 2.3 section below.
 
 ## Targets and results
 
-Figures come from run make-signoff-8 of Release 2.2: one `make signoff`
-from a clean checkout of commit c346758, which rebuilt both levels to GDS,
+Figures come from run make-signoff-9 of Release 2.3: one `make signoff`
+from a clean checkout of commit eafa8c0, which rebuilt both levels to GDS,
 ran the sign-off command on each level (`runs/signoff.csv` holds its
 figures) and then the project's own checks on the final layouts. The
 throughput and read-latency figures come from run read-latency-sweep-3 on
-the read path of Release 2.0, which Releases 2.1 and 2.2 keep cycle for
-cycle (runs lockstep-1 and lockstep-2).
+the read path of Release 2.0; `make bench-latency` on the Release 2.3 RTL
+gave the same worst latencies and the same counts of beats over six cycles
+in every band (run release-8).
 Slow corner is 1.08 V, 125 C with maximum RC, fast corner 1.32 V, -40 C with
 minimum RC, 5% OCV.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +0.786 ns, top +0.860 ns, flat across the hierarchy +0.163 ns | met |
-| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.034 ns, top +0.097 ns, flat +0.086 ns | met |
-| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +2.228 ns (functional mode, slow corner, the top's core reset), worst removal +0.166 ns (fast corner, `hresetn`), from the Reset report | met |
-| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.19 to 3.77 ns from the pin, 0.578 ns of skew across the top and the four lanes (slow corner), the clock gates included | met |
-| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 2.18 to 2.43 ns, 0.247 ns of skew (slow corner), the clock gates included | met |
-| SRAM clock slew at the slow corner (DR9) | < 0.2 ns | 0.079 ns at most | met |
+| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +0.986 ns, top +0.546 ns, flat across the hierarchy +0.545 ns | met |
+| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.094 ns, top +0.102 ns, flat +0.101 ns | met |
+| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +1.082 ns (functional mode, slow corner, `hresetn` into the event word's reset synchronizer), worst removal +0.152 ns (fast corner, `hresetn`), from the Reset report | met |
+| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.31 to 3.72 ns from the pin, 0.409 ns of skew across the top and the four lanes (slow corner), the clock gates included | met |
+| `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.81 to 2.06 ns, 0.250 ns of skew (slow corner), the clock gates included | met |
+| SRAM clock slew at the slow corner (DR9) | < 0.2 ns | 0.086 ns at most | met |
 | back-to-back packets at the line rate, `pkt_ready` high | every length the bus can carry (64b/66b from 15 data bytes at 5.15625 Gbaud, 8b/10b from 6 at 2.5 Gbaud), no overflow, restart or lost byte | every band and every fixed length from 15 to 130 bytes (and 150, 190, 255, 300) in 64b/66b and from 6 to 40 (and 64, 94, 200, 300) in 8b/10b read at 587 and 235 entries per 1,000 cycles, as delivered; the line-rate run passes at both levels | met |
-| read latency, address to packet beat | 6 core cycles | 6 for packets of 94 data bytes or more; below that worst 8 (7 to 31 and 32 to 63 bytes), 7 (64 to 93, 64b/66b), 10 (1 to 31, 8b/10b), none grown from Release 1.2; 4 to 6 register stages on the final netlist | open below 94 bytes (R8) |
+| read latency, address to packet beat | 6 core cycles | 6 for packets of 94 data bytes or more; below that worst 8 (7 to 31 and 32 to 63 bytes), 7 (64 to 93, 64b/66b), 10 (1 to 31, 8b/10b), none grown from Release 1.2; 4 to 6 register stages on the final netlist; under a sink that drops `pkt_ready` the assertion judges only the beats the pipeline alone decides (test sinkdrop) | open below 94 bytes (R8) |
 | throughput, sustained workload | >= 580 beats per 1,000 cycles | 590.6 | met |
-| power on the workload, typical corner | lane at most 21.0 mW, top with its four lanes at most 120.0 mW (the project's goals) | lane 16.81 mW, top 105.48 mW (its own cells 38.24 mW); the SRAMs counted at sign-off's 7.26 mW a lane, 11.97 mW by their Liberty (row power-sram); a lane in 8b/10b at 2.5 Gbaud 9.36 mW on the Release 2.1 layout (run power-8b10b-1, a measurement) | met |
-| restart test on the final netlist | no lost or duplicated byte, no unknown control output, realigned within four align intervals | seeds 1 to 3 pass in the four-state simulator on the final netlists (run release-7) | met |
-| realignment at 5.15625 Gbaud, every phase and lag (D5) | four align intervals | 5,022 cases, worst 4 intervals (join sweep on the RTL of Release 1.1); the join test and restart, rejoin and join over 50 seeds pass on the Release 2.2 RTL | met |
-| utilization in partitions | 52% | 52.67% with the spare cells (51.87% without them; 52.27% in Release 2.1, 51.81% in Release 2.0) | 0.67 points over the plan, row utilisation-lane |
-| spare cells for metal-only ECOs (the project's plan) | every standard cell within 150 um of a group | lane 34 groups (6,107 um2), worst cell 141.8 um; top band 58 groups (10,375 um2), worst 142.6 um; the 818 top cells below the band out of reach | met in the lane and the band, row spares-below-band |
+| power on the workload, typical corner | lane at most 21.0 mW, top with its four lanes at most 120.0 mW (the project's goals) | with the lane SRAMs at their Liberty figure (11.92 mW a lane): lane 21.28 mW, top 123.60 mW; sign-off, which counts them at 7.21 mW (row power-sram): lane 16.57 mW, top 104.76 mW (its own cells 38.48 mW); a lane in 8b/10b at 2.5 Gbaud 8.59 mW (a measurement) | missed, row power-goals |
+| restart test on the final netlist | no lost or duplicated byte, no unknown control output, realigned within four align intervals | seeds 1 to 3 pass in the four-state simulator on the final netlists (run release-8) | met |
+| realignment at 5.15625 Gbaud, every phase and lag (D5) | four align intervals | 5,022 cases, worst 4 intervals (join sweep on the RTL of Release 1.1); the join test, the CI subset of the sweep and restart, rejoin and join over 50 seeds pass on the Release 2.3 RTL | met |
+| a lane that loses its lock (interface specification, Resets) | the other lanes lose nothing | test lostlock: 16 bursts and four relocks behind a stopped sink a run, no overflow, restart or misplaced byte on the lanes that keep running | met |
+| utilization in partitions | 52% | 52.53% with the spare cells (51.71% without them; 52.67% in Release 2.2) | 0.53 points over the plan, row utilisation-lane |
+| spare cells for metal-only ECOs (the project's plan) | every standard cell within 150 um of a group | lane 35 groups (6,285 um2), worst cell 140.3 um; top band 58 groups (10,375 um2), worst 140.9 um; the 658 top cells below the band out of reach | met in the lane and the band, row spares-below-band |
 | channels between partitions | <= 30 um | 29.76 um, every lane on its planned origin | met |
-| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.055%, top 0.69% | met |
+| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.059%, top 0.59% | met |
 | DRC and LVS | clean | clean at both levels (density not checked) | met |
 | scan | every chain shifts | 10 chains shift on the final netlists | met |
-| coverage | >= 90% lines and branches | lane 100% / 98.76%, top 99.35% / 98.71% (one unreachable lane branch excluded, row coverage-writer-pending; 0.02 points under Release 2.1, row coverage-branches) | met |
-| mutants | 26 of 30, 14 of 20 in control | lane 26 / 19, top 29 / 19 (register block not drawn, a fault of the mutant flow) | met |
-| size | about 75,000 cells planned | 6,357 a lane, 19,985 top-own, 45,413 in all at `ROT_POSITIONS` = 32 (sign-off's count of the synthesized netlists) | planned size corrected to about 48,000 |
+| coverage | >= 90% lines and branches | lane 100% / 98.77%, top 99.36% / 98.73% (one unreachable lane branch excluded, row coverage-writer-pending; the lane 0.01 points under Release 2.1, row coverage-branches) | met |
+| mutants | 26 of 30, 14 of 20 in control | lane 27 / 19, top 29 / 19 (register block not drawn, a fault of the mutant flow) | met |
+| size | about 75,000 cells planned | 6,301 a lane, 20,204 top-own, 45,408 in all at `ROT_POSITIONS` = 32 (sign-off's count of the synthesized netlists) | planned size corrected to about 48,000 |
 | outline | aspect about 2.5, fixed at RTL freeze | die 3,316.80 x 1,247.40 um (4,137,376 um2), aspect 2.659; lane 792.00 x 967.68 um | met (die-area goals pass) |
+
+## Release 2.3
+
+Release 2.3 is commit eafa8c0 (runs make-signoff-9 and release-8). From a
+clean checkout of that commit, `make signoff` rebuilt both levels and made
+the hand-off views, and `signoff run signoff/lal_lane.toml --release` and
+`signoff run signoff/lal_top.toml --release` then gave SIGNOFF PASS, with
+nothing open under the release bars. Later commits change records,
+documents, the reset report's generator and the pending list only. The
+figures of the table above are that run's.
+
+What changed from Release 2.2:
+
+- A 64b/66b lane that loses its block lock leaves the group. Deskew takes
+  each lane's `sts_aligned`, sends a holder or member whose lock falls to
+  ACQUIRE two core cycles later with one alignment loss, discards its
+  entries until the relock and then as many as it holds at the relock, and
+  the group no longer waits for it (specification, Deskew, Lost lock).
+  Before, the group popped nothing until the lane relocked, the other
+  buffers could fill, and the lane's entries, short by the blocks it had
+  lost, were delivered at wrong stream positions.
+- An 8b/10b lane accepts a comma only from the second `rxclk` edge after its
+  receive reset, when the searched words hold received bits, and the
+  64b/66b gearbox takes its first block from the first word received. A
+  start whose first word began inside a K28.5 had counted three code errors
+  from the reset value. In an 8b/10b lane the block path's gates now stay
+  shut, which closes row power-8b10b-block-path.
+- The read-latency assertion leaves out the beats queued behind beats that
+  a `pkt_ready` low cycle or a hold of the group delayed, until the rotator
+  waits for a beat, as the specification's table of beats outside the bound
+  says. Under a sink that drops `pkt_ready` it had fired on legal runs. The
+  marks reach no synthesized logic.
+- Each handshake word of the register block is cleared by the reset of the
+  side that reads it, through a reset synchronizer: the access operation
+  and the configuration word by `rst_n`, the event word by `hresetn`. A
+  fabric reset in mid-access had cleared the operation word while the core
+  side sampled it, so a clear became a `GROUP` read with zero delays and
+  could become another command in silicon.
+- The top's flow gives the scan inputs of the lanes' rxclk chains three held
+  delay cells, since sign-off read one of them 2 ps short of hold at the
+  fast corner on a trial layout of this RTL.
+- The bench: tests lostlock, sinkdrop, startclean and busreset, each run as
+  the second test of an existing entry (sign-off takes at most twelve runs),
+  and `make bench-sinkdrop` for the long form of sinkdrop. Each fails on the
+  Release 2.2 RTL (run rtl-faults-1). The bench's open rows stand in
+  `signoff/pending` with the rest, since the sign-off command reads one list
+  and stops when both `tb/pending` and `signoff/pending` exist.
+
+Scripts of earlier releases that this layout no longer needs stay in the
+tree outside the build and CI, and run at commit c346758 (Release 2.2):
+`make eco-trial`, whose change table names cells of that release's lane,
+`make prove-units` and `make bench-lockstep`, whose references the mends
+now differ from by design.
+
+| Figure | Release 2.2 | Release 2.3 |
+|---|---|---|
+| setup, lane / top / flat | +0.786 / +0.860 / +0.163 ns | +0.986 / +0.546 / +0.545 ns |
+| hold, lane / top / flat | +0.034 / +0.097 / +0.086 ns | +0.094 / +0.102 / +0.101 ns |
+| worst recovery / removal | +2.228 / +0.166 ns | +1.082 / +0.152 ns |
+| lane utilization (52.0% planned) | 52.67% | 52.53% |
+| spare groups, lane / top band | 34 / 58 | 35 / 58 |
+| power (sign-off), lane / top with four lanes | 16.81 / 105.48 mW | 16.57 / 104.76 mW |
+| lane in 8b/10b at 2.5 Gbaud | 9.36 mW (Release 2.1 layout) | 8.59 mW |
+| synthesized cells, lane / top | 6,357 / 19,985 | 6,301 / 20,204 |
+| mutants, lane / top (all, control) | 26, 19 / 29, 19 | 27, 19 / 29, 19 |
+| coverage, lane / top (lines, branches) | 100%, 98.76% / 99.35%, 98.71% | 100%, 98.77% / 99.36%, 98.73% |
+
+The new open rows of this release are power-goals (the goals missed on the
+project's own SRAM figure) and the rows of what the new tests leave
+unjudged (bench-lostlock, bench-sinkdrop, bench-startclean,
+bench-busreset-window, bench-busreset-commands, bench-busreset-config) and
+bench-resets-window. Row power-8b10b-block-path is closed, and row
+read_latency no longer lists the two seeds whose firings the dropping sink
+caused. The `tool:` rows regs_mutants and power-sram were tried again on
+Release 2.3 with the same result.
+
+The project's own rows in `signoff/pending` stay open in Release 2.3. They
+lie outside the sign-off command's checks.
+
+| Row | What stays open | Best figure | Cause |
+|---|---|---|---|
+| power-goals | the power goals on the project's own count of the lane SRAMs | lane 21.28 mW (goal 21.0), top with four lanes 123.60 mW (goal 120.0), with the SRAMs at 11.92 mW a lane | the SRAMs' energy follows the entry rate, every entry written and read once; no change of this release was made to meet the goals |
+| read_latency | six-cycle read latency for back-to-back packets under 94 data bytes | worst 8 cycles for 7 to 31 and 32 to 63 bytes, 7 for 64 to 93 (64b/66b), 10 for 1 to 31 in 8b/10b, none grown from Release 1.2 | one entry can close a packet and open the next while the bus loads one beat a cycle (R8; fourth attempt, run read-latency-sweep-3) |
+| read_latency_waiting | a beat held in the output skid behind a parked beat, on the final netlist | judged by the RTL assertion only | the stage count treats the skid slots as waiting entries |
+| regs_mutants | the register block's mutants are not drawn, its gate enables among them | the other modules' mutants are drawn | `tool:` the mutant flow's rewrite of a part select simulates wrongly in sign-off's simulator (tried again on the Release 2.3 RTL) |
+| power-sram | the lane SRAMs' power | sign-off 7.21 mW a lane, their typical Liberty at the workload's access rates 11.92 mW | `tool:` sign-off takes each port's enables, one net, as independent; `scripts/power_breakdown.py` gives the Liberty figure beside it |
+| power-8b10b-workload | an 8b/10b workload for power | 8.59 mW a lane at 2.5 Gbaud, measured on the rotator test | sign-off's workload runs 64b/66b only, and the 8b/10b run fails its period item |
+| coverage-writer-pending | a gated branch of the lane writer (an entry arriving while one is pending) | excluded from coverage, no run reaches it | unreachable by reasoning, not proved |
+| utilisation-lane | the lane's utilization | 52.53% with the spares, 51.71% without, against the planned 52.0% | three attempts (run lane-area-1); the spares at the required reach (6,285 um2) and one tie cell for every tied SRAM input bound it in the frozen core |
+| spares-below-band | spare reach for the top's cells below the band | 658 buffers and delay cells in the port strip and the west channel, out of reach | no group may stand in the port strip or a channel (R45) |
+| units-lane-unproved | the descrambler and writer against Release 2.1 | lock-step without a difference in Release 2.2, two assertions seen to fire on bad inputs | the equivalence checker finds differences only in unreachable states and gives no answer from the reset |
+| coverage-branches | branch coverage at or above Release 2.1 | lane 98.77% (98.78%), top 98.73% (98.72%) | four covered lane branches left with the hold paths of Release 2.2; the same three stay uncovered |
+| bench-lostlock | what the lostlock test leaves unjudged | leave time by a 40-cycle allowance, occupancy at its status reads, no framing prediction | the ports show deskew's reaction only through status reads |
+| bench-sinkdrop | latency under a dropping sink in the bench | judged by the RTL assertion only | no bench latency check; the CI form fired on Release 2.2 on one seed |
+| bench-startclean | one disparity error at a start | passed | a first comma of positive disparity counts one, and the ports do not show which word came first |
+| bench-busreset-window | a clear met by `hresetn` in the access's third hclk cycle | both outcomes pass | the ports do not show the edge at which the request enters the synchronizer |
+| bench-busreset-commands | a partly changed operation word | never arises in zero-delay simulation | seen to fail only on scratch copies |
+| bench-busreset-config | a coding, protocol or rate bit changed in the core copy during `hresetn` | not seen | the copy returns to its reset value before any restart applies it |
+| bench-resets-window | an OKAY met by `rst_n` four cycles before the end | accepted | the resets test's window is one cycle wider than the specification's |
+| bench-coding-race | the reset-release case of row R31 | no bench run reaches it | zero-delay simulation settles `rx_coding_q` during the reset; the fix rests on reasoning, the crossing bound and an RTL assertion |
+| bench-read-skip | the reader's control-byte flag stuck at 1 in the third or fourth skid place | survives (top mutants 29 of 30) | the changed read skip hides the extra skips it adds; no test written that reaches it |
+| gatesim-timing | shift hold, recovery and removal in simulation | judged by static timing only | the netlists are simulated without cell or wire delays |
+| gatesim-traffic | backpressure and a reset in mid-traffic on the netlists | two-state gate simulation only | the four-state restart run keeps `pkt_ready` high and has no reset in traffic |
+| bench-join-late | late joins at 5.15625 Gbaud | reached only 36 to 40 entries behind; in 8b/10b on every seed | block lock after a restart outlasts the 36-entry window at 5.15625 Gbaud |
+| bench-empty-beat | the rotator mutant that emits on every busy step | survives, equivalent by reasoning | no proof; the equivalence checker refused the wrapper |
+| bench-group-clear | parts of the `GROUP` clear not tested | listed in the row (odd sizes, a saturated count, pipelined clears) | not written |
+| bench-irq-rounds | events between a clear and its snapshot reads | not checked | the rounds judge only what the reads after the clear show |
+| bench-join-pop-64b | `lane_up` falling at the join pop in 64b/66b | same outcome by reading the RTL | the case is driven in 8b/10b only |
+| bench-model-close | the model's tentative close on an out lane's control byte | one start check skipped there | a weakening that came with the model's fix for short first beats |
+| eco-timing-stop | the ECO stage's stop on a hold miss at a touched pin | never driven by a bad input | its setup stop and other stops were seen to fail (run eco-trial-1); this one was not |
+| bench-parity | parity errors are never injected | parity seen at zero only | the bench reaches a lane only through its SerDes word |
+| bench-unknown | unknown control outputs in the bench | seen only in the four-state simulator | Verilator runs are two-state |
+| bench-block-window | a block-lock window of the wrong length | one lane mutant survives | the window is counted from an unseen lock |
+| bench-full-buffer | a writer that overwrites on a full buffer | one lane mutant survives | the lane is faulted before an overwritten entry reaches the bus |
+| bench-hidden-lane-state | lane mutants that change only discarded data | survivors listed in the row | not visible at the ports |
+| bench-hidden-top-state | top mutants on registers reloaded before use | survivors listed in the row | masked by the sequencer's DOWN time |
+| bench-hold-overflow | a restarted lane that overflows in HOLD while the sink holds the group | not set up | cannot be reached from the ports |
+| bench-latency | the six-cycle latency in the bench | asserted in the RTL only | no bench check written |
 
 ## Release 2.2
 
@@ -97,8 +209,8 @@ clean checkout of that commit, `make signoff` rebuilt both levels and made
 the hand-off views, and `signoff run signoff/lal_lane.toml --release` and
 `signoff run signoff/lal_top.toml --release` then gave SIGNOFF PASS, with
 nothing open under the release bars. Later commits change records,
-documents and the pending list only. The figures of the table above are
-that run's, and run release-7 compares them with Release 2.1.
+documents and the pending list only. Run release-7 gives that run's
+figures and compares them with Release 2.1.
 
 What changed from Release 2.1:
 
@@ -151,41 +263,6 @@ levels, the same three branches uncovered) and power-8b10b-block-path. The
 `tool:` rows regs_mutants and power-sram were tried again on Release 2.2 with
 the same result. The release's views stay in the build folder of the release
 checkout and are not committed; their checksums are in run release-7.
-
-The project's own rows in `signoff/pending` stay open in Release 2.2. They
-lie outside the sign-off command's checks.
-
-| Row | What stays open | Best figure | Cause |
-|---|---|---|---|
-| read_latency | six-cycle read latency for back-to-back packets under 94 data bytes | worst 8 cycles for 7 to 31 and 32 to 63 bytes, 7 for 64 to 93 (64b/66b), 10 for 1 to 31 in 8b/10b, none grown from Release 1.2 | one entry can close a packet and open the next while the bus loads one beat a cycle (R8; fourth attempt, run read-latency-sweep-3). Under a dropping sink the RTL assertion fires on such beats at 7 cycles: framing seed 5 of 40 and backpressure seed 3 of 12, where Release 1.2 failed framing seeds 14 and 17 |
-| read_latency_waiting | a beat held in the output skid behind a parked beat, on the final netlist | judged by the RTL assertion only | the stage count treats the skid slots as waiting entries |
-| regs_mutants | the register block's mutants are not drawn, its gate enables among them | the other modules' mutants are drawn | `tool:` the mutant flow's rewrite of a part select simulates wrongly in sign-off's simulator (tried again on the Release 2.2 RTL) |
-| power-sram | the lane SRAMs' power | sign-off 7.26 mW a lane, their typical Liberty at the workload's access rates 11.97 mW | `tool:` sign-off takes each port's enables, one net, as independent; the goals are judged on sign-off's figure and `scripts/power_breakdown.py` gives the Liberty figure beside it |
-| coverage-writer-pending | a gated branch of the lane writer (an entry arriving while one is pending) | excluded from coverage, no run reaches it | unreachable by reasoning, not proved |
-| utilisation-lane | the lane's utilization | 52.67% with the spares, 51.87% without, against the planned 52.0% | three attempts (run lane-area-1); the spares at the required reach (6,107 um2) and one tie cell for every tied SRAM input (4,739 um2) bound it in the frozen core |
-| spares-below-band | spare reach for the top's cells below the band | 818 buffers and delay cells in the port strip and the west channel, out of reach | no group may stand in the port strip or a channel (R45) |
-| units-lane-unproved | the descrambler and writer against Release 2.1 | lock-step without a difference, two assertions seen to fire on bad inputs | the equivalence checker finds differences only in unreachable states and gives no answer from the reset |
-| coverage-branches | branch coverage at or above Release 2.1 | lane 98.76% (98.78%), top 98.71% (98.72%) | four covered branches left with the hold paths; the same three stay uncovered |
-| power-8b10b-block-path | the block path's gates in an 8b/10b lane | open in every cycle, 0.57 mW of idle registers (run power-8b10b-1) | `block_valid_q` keeps its value when the gearbox's gates shut; not fixed |
-| bench-coding-race | the reset-release case of row R31 | no bench run reaches it | zero-delay simulation settles `rx_coding_q` during the reset; the fix rests on reasoning, the crossing bound and an RTL assertion |
-| bench-read-skip | the reader's control-byte flag stuck at 1 in the third or fourth skid place | survives (top mutants 28 of 30) | the changed read skip hides the extra skips it adds; no test written that reaches it |
-| gatesim-timing | shift hold, recovery and removal in simulation | judged by static timing only | the netlists are simulated without cell or wire delays |
-| gatesim-traffic | backpressure and a reset in mid-traffic on the netlists | two-state gate simulation only | the four-state restart run keeps `pkt_ready` high and has no reset in traffic |
-| bench-join-late | late joins at 5.15625 Gbaud | reached only 36 to 40 entries behind; in 8b/10b on every seed | block lock after a restart outlasts the 36-entry window at 5.15625 Gbaud |
-| bench-empty-beat | the rotator mutant that emits on every busy step | survives, equivalent by reasoning | no proof; the equivalence checker refused the wrapper |
-| bench-group-clear | parts of the `GROUP` clear not tested | listed in the row (odd sizes, a saturated count, pipelined clears) | not written |
-| bench-irq-rounds | events between a clear and its snapshot reads | not checked | the rounds judge only what the reads after the clear show |
-| bench-join-pop-64b | `lane_up` falling at the join pop in 64b/66b | same outcome by reading the RTL | the case is driven in 8b/10b only |
-| bench-model-close | the model's tentative close on an out lane's control byte | one start check skipped there | a weakening that came with the model's fix for short first beats |
-| eco-timing-stop | the ECO stage's stop on a hold miss at a touched pin | never driven by a bad input | its setup stop and other stops were seen to fail (run eco-trial-1); this one was not |
-| bench-parity | parity errors are never injected | parity seen at zero only | the bench reaches a lane only through its SerDes word |
-| bench-unknown | unknown control outputs in the bench | seen only in the four-state simulator | Verilator runs are two-state |
-| bench-block-window | a block-lock window of the wrong length | one lane mutant survives | the window is counted from an unseen lock |
-| bench-full-buffer | a writer that overwrites on a full buffer | one lane mutant survives | the lane is faulted before an overwritten entry reaches the bus |
-| bench-hidden-lane-state | lane mutants that change only discarded data | survivors listed in the row | not visible at the ports |
-| bench-hidden-top-state | top mutants on registers reloaded before use | survivors listed in the row | masked by the sequencer's DOWN time |
-| bench-hold-overflow | a restarted lane that overflows in HOLD while the sink holds the group | not set up | cannot be reached from the ports |
-| bench-latency | the six-cycle latency in the bench | asserted in the RTL only | no bench check written |
 
 ## Release 2.1
 
@@ -374,15 +451,15 @@ Other targets:
 | `make bench-latency` | throughput and read latency by length band, back-to-back packets, both codings (run read-latency-sweep-3); `BENCH_LATENCY_BANDS`, `BENCH_LATENCY_PLUSARGS` and `BENCH_LATENCY_MEASURE` give other bands, a dropping sink or lane skew |
 | `make bench-sinkdrop` | the sinkdrop test in its long form: 120,000 cycles of 94 to 300-byte packets (25% of cycles without `pkt_ready`) and 60,000 of 65 to 93-byte packets (15%), seeds 1 to 6, at `ROT_POSITIONS` 32 and 8 (`SINKDROP_SEEDS`, `SINKDROP_CYCLES`, `SINKDROP_POSITIONS`; outside CI) |
 | `make bench-seeds`, `bench-join-phase`, `bench-trace` | tests over many seeds (restart, rejoin and join by default), the full join sweep, and a cycle-by-cycle trace of the read path (outside CI) |
-| `make prove-units`, `prove-units-bad` | synthesizes each gated top unit alone and proves it equal to its Release 2.1 RTL with the equivalence checker; `prove-units-bad` passes only when a reader with a changed slot enable is found not equal |
-| `make bench-hold-bad` | the two assertions of the lane's hold-path change (`hold_unneeded`, `write_hold_unneeded`), each seen to fire on a renamed copy with one register's reset value changed |
+| `make prove-units`, `prove-units-bad` | synthesizes each gated top unit alone and proves it equal to its Release 2.1 RTL with the equivalence checker; `prove-units-bad` passes only when a reader with a changed slot enable is found not equal. A check of Release 2.2, run at commit c346758: since Release 2.3 the rotator's latency mark differs by design, and the unit is found not equal |
+| `make bench-hold-bad` | the two assertions of the lane's hold-path change (`hold_unneeded`, `write_hold_unneeded`), each seen to fire on a renamed copy with one register's reset value changed (still passes on the Release 2.3 RTL, where the lock-step difference at the lane start follows the firing) |
 | `make spares-check`, `spares-check-bad` | each level's spare groups against their mix, tie-off and reach on the final DEFs (also in `make signoff`); the bad copies must fail |
-| `make eco-trial ECO_TRIAL_BASE=DIR` | the ECO stage on a copy of a routed lane with the spare-cell change table of run eco-trial-1, then sign-off's frozen and timing groups on the result |
+| `make eco-trial ECO_TRIAL_BASE=DIR` | the ECO stage on a copy of a routed lane with the spare-cell change table of run eco-trial-1, then sign-off's frozen and timing groups on the result. Its table names cells of the Release 2.2 lane, so it runs at commit c346758 on that release's routed lane |
 | `make power-8b10b POWER_LAYOUT=DIR` | sign-off's power check on a lane layout in 8b/10b at 2.5 Gbaud and in 64b/66b (a measurement) |
 | `make power-breakdown POWER_RUN=build/signoff/LEVEL` | sign-off's power of one level by unit, macro, clock tree and flat logic, with the logic's fan-in sources (a measurement) |
 | `make area-breakdown` | standard-cell area of both levels by kind and unit, the synthesized netlist beside the final one, and the lane's area by stage database and log (`build/area-breakdown/`, a measurement, run area-breakdown-1) |
 | `make bench-random-start` | the top's bench list from three random starts of the design in two states, as sign-off starts its netlist runs (row R38 of the Design review) |
-| `make bench-lockstep`, `bench-lockstep-bad` | the current RTL and Release 2.1 (`LOCKSTEP_RELEASE`) side by side under every run of the top's bench list with seeds 1 to 3, stopped at the first clock edge where a top output or a lane port differs (run lockstep-2, outside CI). A run passes when the bench passes and no difference is found. `bench-lockstep-bad` passes only when the lock-step reports a difference on a copy with one edit |
+| `make bench-lockstep`, `bench-lockstep-bad` | the current RTL and Release 2.1 (`LOCKSTEP_RELEASE`) side by side under every run of the top's bench list with seeds 1 to 3, stopped at the first clock edge where a top output or a lane port differs (run lockstep-2, outside CI). A run passes when the bench passes and no difference is found. `bench-lockstep-bad` passes only when the lock-step reports a difference on a copy with one edit. A check of Release 2.2's unchanged function, run at commit c346758: the RTL of Release 2.3 differs at every lane start and every lost lock by design |
 | `scripts/rotator_mutants.sh`, `scripts/deskew_mutants.sh` | hand-made mutants of the rotator and the read skip, run through the bench on a scratch copy |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, constraints per mode and timing reports of both levels in `build/handoff` |
 | `make model` | runs the Murphi models of the reset handshake and the deskew pipeline (outside CI) |
