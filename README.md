@@ -435,9 +435,13 @@ RTL, a subset of the join sweep at 5.15625 Gbaud, and the reference
 model's self-check (`make model-check`, under a second), which must pass on
 the model and fail on a copy of the line model with one 5b/6b code changed
 (`make model-check-bad`). It passed 10 of 10 steps on a clean clone of
-commit c346758 (Release 2.2) with an empty `HOME`, in 1,095 seconds, while
+commit eafa8c0 (Release 2.3) with an empty `HOME`, in 1,526 seconds, while
 the release run used the same machine, and on a clean clone of commit
-d821046, after the release's records, in 980 seconds.
+2f43bf6, after the release's pending rows, in 1,511 seconds. That is over
+the 20 minutes that CI aims at: the sign-off command's bench step, which
+builds the bench with its four new tests, took 546 to 569 seconds at each
+level, and it noted that the top's runs took 41 s together, over the 40 s it
+asks for. Release 2.2's CI took 980 to 1,095 seconds.
 Other targets:
 
 | Target | What it does |
