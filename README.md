@@ -165,6 +165,7 @@ lie outside the sign-off command's checks.
 | Row | What stays open | Best figure | Cause |
 |---|---|---|---|
 | power-goals | the power goals on the project's own count of the lane SRAMs | lane 21.28 mW (goal 21.0), top with four lanes 123.60 mW (goal 120.0), with the SRAMs at 11.92 mW a lane | the SRAMs' energy follows the entry rate, every entry written and read once; no change of this release was made to meet the goals |
+| ci-time | CI within 20 minutes | 1,511 s on an idle machine | the bench with its four new tests takes 546 to 569 s a level in the sign-off command's groups |
 | read_latency | six-cycle read latency for back-to-back packets under 94 data bytes | worst 8 cycles for 7 to 31 and 32 to 63 bytes, 7 for 64 to 93 (64b/66b), 10 for 1 to 31 in 8b/10b, none grown from Release 1.2 | one entry can close a packet and open the next while the bus loads one beat a cycle (R8; fourth attempt, run read-latency-sweep-3) |
 | read_latency_waiting | a beat held in the output skid behind a parked beat, on the final netlist | judged by the RTL assertion only | the stage count treats the skid slots as waiting entries |
 | regs_mutants | the register block's mutants are not drawn, its gate enables among them | the other modules' mutants are drawn | `tool:` the mutant flow's rewrite of a part select simulates wrongly in sign-off's simulator (tried again on the Release 2.3 RTL) |
