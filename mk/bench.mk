@@ -115,7 +115,7 @@ $(BENCH)/latency/band%.verdict:
 
 # the sinkdrop test in its long form: back-to-back 64b/66b packets under a sink low on a random share of cycles,
 # SINKDROP_CYCLES of 94 to 300 data bytes (25% low) and half as many of 65 to 93 (15% low), for every seed and every
-# ROT_POSITIONS of the list. A value other than 32 runs a copy of lal_top with that default. Poppy goes on after a
+# ROT_POSITIONS of the list. A value other than 32 runs a copy of lal_top with that default. The simulator goes on after a
 # failed assertion, so a run that fires still ends with its bench verdict, and the verdict line counts the firings.
 SINKDROP_SEEDS ?= 1 2 3 4 5 6
 SINKDROP_CYCLES ?= 120000
