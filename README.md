@@ -182,7 +182,7 @@ lie outside the sign-off command's checks.
 | bench-busreset-window | a clear met by `hresetn` in the access's third hclk cycle | both outcomes pass | the ports do not show the edge at which the request enters the synchronizer |
 | bench-busreset-commands | a partly changed operation word | never arises in zero-delay simulation | seen to fail only on scratch copies |
 | bench-busreset-config | a coding, protocol or rate bit changed in the core copy during `hresetn` | not seen | the copy returns to its reset value before any restart applies it |
-| bench-resets-window | an OKAY met by `rst_n` four cycles before the end | accepted | the resets test's window is one cycle wider than the specification's |
+| bench-resets-window | an OKAY met by `rst_n` four cycles before the end | accepted | the specification allows four cycles only when the synchronizer takes a third edge, which zero-delay simulation never does |
 | bench-coding-race | the reset-release case of row R31 | no bench run reaches it | zero-delay simulation settles `rx_coding_q` during the reset; the fix rests on reasoning, the crossing bound and an RTL assertion |
 | bench-read-skip | the reader's control-byte flag stuck at 1 in the third or fourth skid place | survives (top mutants 29 of 30) | the changed read skip hides the extra skips it adds; no test written that reaches it |
 | gatesim-timing | shift hold, recovery and removal in simulation | judged by static timing only | the netlists are simulated without cell or wire delays |
