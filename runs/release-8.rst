@@ -2,8 +2,8 @@ release-8: Release 2.3, four RTL faults mended, signed off and released
 =======================================================================
 
 Release 2.3 is commit eafa8c0, on which the release run was made; later
-commits change records, documents, the reset report's generator and the
-pending list only. It mends four faults of the Release 2.2 RTL at their
+commits change records, documents, the reset report's generator, a
+comment in the bench's make rules and the pending list only. It mends four faults of the Release 2.2 RTL at their
 causes (run rtl-faults-1): a 64b/66b lane that lost its block lock held the
 group, an 8b/10b start counted code errors from the reset value of the
 previous word, the read-latency assertion fired under a sink that drops

@@ -91,7 +91,8 @@ clean checkout of that commit, `make signoff` rebuilt both levels and made
 the hand-off views, and `signoff run signoff/lal_lane.toml --release` and
 `signoff run signoff/lal_top.toml --release` then gave SIGNOFF PASS, with
 nothing open under the release bars. Later commits change records,
-documents, the reset report's generator and the pending list only. The
+documents, the reset report's generator, a comment in the bench's make
+rules and the pending list only. The
 figures of the table above are that run's.
 
 What changed from Release 2.2:
