@@ -94,7 +94,7 @@
     "plusargs": [
       "+test=workload",
       "+test=restart,busreset",
-      "+test=resets",
+      "+test=resets,irqreset",
       "+test=codings,startclean",
       "+test=backpressure,pacing",
       "+test=errors,lostlock",

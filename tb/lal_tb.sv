@@ -852,6 +852,7 @@ module lal_tb;
   `include "lal_tests_sinkdrop.svh"
   `include "lal_tests_startclean.svh"
   `include "lal_tests_busreset.svh"
+  `include "lal_tests_irqreset.svh"
 
   function automatic void bench_objects();
     rng = new(seed);
@@ -927,6 +928,7 @@ module lal_tb;
       "pacing": test_pacing();
       "lostlock": test_lostlock();
       "sinkdrop": test_sinkdrop();
+      "irqreset": test_irqreset();
 
       // Two tests in one run, each from power-up, to keep within the twelve runs that sign-off allows. Each pair is
       // written out, because a loop round the tests takes the simulator's C++ build from minutes to over half an hour.
@@ -965,6 +967,12 @@ module lal_tb;
         test_restart();
         next_test("busreset");
         test_busreset();
+      end
+      "resets,irqreset": begin
+        test_name = "resets";
+        test_resets();
+        next_test("irqreset");
+        test_irqreset();
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase

@@ -1,0 +1,269 @@
+  // +irqreset_survey prints each miss and goes on to the next trial, for a survey of an RTL that fails
+  bit irqreset_survey = 0;
+  int irqreset_misses = 0;
+  int irqreset_trials = 0;
+  string irqreset_first_miss = "";
+  realtime irq_rise_time = -1.0;
+
+  always @(posedge irq) begin
+    irq_rise_time = $realtime;
+  end
+
+  function automatic void irqreset_check(bit ok, string text);
+    if (ok) begin
+      return;
+    end
+    if (!irqreset_survey) begin
+      fail(text);
+      return;
+    end
+    irqreset_misses++;
+    if (irqreset_first_miss == "") begin
+      irqreset_first_miss = text;
+    end
+    $display("IRQRESET MISS at %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic irq_wait_rise(realtime from, real limit, string what);
+    while (irq_rise_time < from) begin
+      if ($realtime - from > limit) begin
+        fail($sformatf("%s: irq has not risen %0.0f ns after %0.1f ns", what, limit, from));
+      end
+      @(posedge hclk);
+    end
+  endtask
+
+  // 31 bad sync headers pushed at an hclk edge, a few entries after an align set so that the next set comes well after
+  // the burst
+  task automatic irq_burst(lal_link link, int lane, output realtime launched);
+    reg_write(REG_IRQ_STATUS, 32'h3FFF);
+    reg_write(REG_IRQ_ENABLE, 32'(1 << (8 + lane)));
+    next_set(link);
+    while (link.entries_since_align < rng.range(4, 40)) begin
+      cycles(1);
+    end
+    @(posedge hclk);
+    launched = $realtime;
+    irq_rise_time = -1.0;
+    link.fault_queue[lane].push_back(FAULT_LOCK_BURST);
+  endtask
+
+  task automatic irq_burst_reference(lal_link link, int lane, output real rise);
+    realtime launched;
+    irq_burst(link, lane, launched);
+    irq_wait_rise(launched, 3000.0, $sformatf("lane %0d's burst with no reset", lane));
+    rise = irq_rise_time - launched;
+    wait_group(4'hF, link, 20000);
+  endtask
+
+  // hresetn falls lead hclk cycles and fraction ns before the reference rise, for 4 to 5 cycles. After the release the
+  // lanes are disabled and taken down. IRQ_STATUS must then hold the four lane-down bits and the lane's alignment loss,
+  // which may be missing only when the loss was not counted (the lane went down first) or irq showed it before the fall.
+  task automatic irq_bus_reset(lal_link link, int lane, real rise, int lead, real fraction, output string outcome);
+    string what;
+    realtime launched;
+    realtime fall;
+    bit shown;
+    bit counted;
+    int losses_before;
+    int code_errors;
+    int disparity_errors;
+    int restarts;
+    int losses;
+    int parity_errors;
+    int overflows;
+    logic [31:0] value;
+    logic [31:0] allowed;
+    logic [31:0] expected;
+
+    read_counts(lane, code_errors, disparity_errors, restarts, losses_before, parity_errors, overflows);
+    irq_burst(link, lane, launched);
+
+    // the reset
+    fall = launched + rise - 10.0 * lead - fraction;
+    #(fall - $realtime);
+    shown = irq === 1'b1;
+    hresetn = 1'b0;
+    irq_enable_shadow = '0;
+    #40.0;
+    @(posedge hclk);
+    #0.5;
+    hresetn = 1'b1;
+    hcycles(3);
+
+    // judged once the disable has taken every lane down
+    for (int other = 0; other < 4; other++) begin
+      wait_sequencer(other, SEQ_DOWN, 400);
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    read_counts(lane, code_errors, disparity_errors, restarts, losses, parity_errors, overflows);
+    counted = losses != losses_before;
+    allowed = 32'h0000_000F | (counted ? 32'(1 << (8 + lane)) : 32'd0);
+    expected = 32'h0000_000F | (counted && !shown ? 32'(1 << (8 + lane)) : 32'd0);
+    what = $sformatf("lane %0d, hresetn %0d.%0d hclk cycles before the earliest reference rise (%0.1f ns after the burst)%s%s",
+                     lane, lead, int'(fraction), rise, counted ? "" : ", no alignment loss counted",
+                     shown ? ", irq showed the event before the reset" : "");
+    irqreset_trials++;
+    irqreset_check((value & expected) == expected && (value & ~allowed) == 0 && losses - losses_before <= 1,
+                   $sformatf("%s: IRQ_STATUS %08h after the reset, expected %08h; %0d alignment losses counted", what, value,
+                             expected, losses - losses_before));
+    outcome = $sformatf(" %0d:%s", lead, !counted ? "none" : shown ? "shown" : value[8 + lane] ? "kept" : "lost");
+
+    // the group again
+    for (int other = 0; other < 4; other++) begin
+      reg_write(lane_cfg(other), cfg_value(link, 1));
+    end
+    wait_group(4'hF, link, 20000);
+  endtask
+
+  // an hclk edge that clk_core follows phase ns later, within 40 ps
+  task automatic irq_core_phase(real phase);
+    real next_rise;
+    for (int count = 0; count < 8000; count++) begin
+      @(posedge hclk);
+      next_rise = core_rise + core_period * $ceil(($realtime - core_rise) / core_period);
+      if (next_rise <= $realtime + 0.001) begin
+        next_rise += core_period;
+      end
+      if (next_rise - $realtime > phase - 0.04 && next_rise - $realtime < phase + 0.04) begin
+        return;
+      end
+    end
+    fail($sformatf("no hclk edge found with clk_core %0.3f ns behind", phase));
+  endtask
+
+  // The lane's rx_lock falls 0.5 ns after a clk_core edge that follows an hclk edge by phase ns, so its lane-down event
+  // is made at the same clk_core edge and crosses at the same hclk edges every time. A burst's alignment loss cannot be
+  // placed so: a burst across a block-lock window boundary loses the lock up to 15 blocks later, and the lane clock
+  // drifts against the other two, so the irq rise of a burst moves by up to 15 hclk cycles from one to the next.
+  task automatic irq_lock_drop(int lane, real phase, output realtime launched);
+    reg_write(REG_IRQ_STATUS, 32'h3FFF);
+    reg_write(REG_IRQ_ENABLE, 32'(1 << lane));
+    cycles(20);
+    irq_core_phase(phase);
+    launched = $realtime;
+    irq_rise_time = -1.0;
+    #(phase + 0.5);
+    rx_lock[lane] = 1'b0;
+  endtask
+
+  task automatic irq_lock_back(lal_link link, int lane);
+    cycles(40);
+    rx_lock[lane] = 1'b1;
+    wait_group(4'hF, link, 20000);
+  endtask
+
+  // An event reaches IRQ_STATUS within 2 clk_core and 3 hclk cycles: two hclk edges take its request through the
+  // synchronizer and the third loads IRQ_STATUS, which irq shows one cycle later. rst_n falls fraction ns before that
+  // third edge, found one cycle before the reference rise, when the request has reached hclk, so the event must be
+  // delivered. IRQ_STATUS keeps its value through rst_n, and a reset entry into DOWN makes no lane-down event.
+  task automatic irq_core_reset(lal_link link, int lane, real phase, real rise, real fraction, output string outcome);
+    string what;
+    realtime launched;
+    realtime fall;
+    logic [31:0] value;
+    irq_lock_drop(lane, phase, launched);
+    fall = launched + rise - 10.0 - fraction;
+    #(fall - $realtime);
+
+    // rst_n at its minimum length
+    rst_n = 1'b0;
+    scoreboard.abort();
+    #(8 * core_period + 0.5);
+    rst_n = 1'b1;
+    hcycles(4);
+    reg_read(REG_IRQ_STATUS, value);
+    what = $sformatf("lane %0d down, rst_n %0.1f ns before the hclk edge at which the reference sets IRQ_STATUS", lane,
+                     fraction);
+    irqreset_trials++;
+    irqreset_check(irq_rise_time > fall && value == 32'(1 << lane),
+                   $sformatf("%s: irq %s, IRQ_STATUS %08h, expected %08h", what,
+                             irq_rise_time > fall ? $sformatf("rose %0.1f ns after the drop", irq_rise_time - launched) :
+                             "did not rise", value, 32'(1 << lane)));
+    outcome = $sformatf(" %0.1f:%s", fraction,
+                        irq_rise_time > fall ? $sformatf("rise at %0.1f", irq_rise_time - launched) : "lost");
+    irq_lock_back(link, lane);
+  endtask
+
+  task automatic test_irqreset();
+    lal_link link;
+    int filler [4];
+    int lanes [2];
+    int leads[$];
+    real rise;
+    real reference;
+    real phase;
+    realtime launched;
+    string outcome;
+    string outcomes;
+    watchdog_ns = 1000000.0;
+    irqreset_survey = $test$plusargs("irqreset_survey");
+    irqreset_misses = 0;
+    irqreset_trials = 0;
+    irqreset_first_miss = "";
+    lanes = '{1, 3};
+    // +irqreset_sweep takes every lead from 3 to 21 cycles
+    if ($test$plusargs("irqreset_sweep")) begin
+      for (int lead = 3; lead <= 21; lead++) begin
+        leads.push_back(lead);
+      end
+    end else begin
+      leads = '{3, 4, 5, 6, 7, 8, 10, 13};
+    end
+    power_on(20 * core_period, 60.0);
+    read_params();
+
+    // four 64b/66b lanes at 5.15625 Gbaud in one group on an idle link
+    link = traffic_link("irqreset", 1, 0, 3, 64, 400, 128);
+    link.traffic = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = rng.range(0, 3);
+    end
+    bring_up(link, 4'hF, filler, 8000);
+    cycles(400);
+    for (int lane = 0; lane < 4; lane++) begin
+      scoreboard.allow_leave(lane);
+    end
+
+    // Leads of 3 to 8 cycles put the fall after the loss or during its crossing, or the loss inside the reset, and
+    // 10 and 13 put the loss just after the release. From about 15 cycles on the lanes are disabled before the loss.
+    note("hresetn across alignment-loss events");
+    foreach (lanes[i]) begin
+      // earliest of two reference bursts
+      rise = 1.0e9;
+      for (int burst = 0; burst < 2; burst++) begin
+        irq_burst_reference(link, lanes[i], reference);
+        rise = reference < rise ? reference : rise;
+      end
+      outcomes = "";
+      foreach (leads[k]) begin
+        irq_bus_reset(link, lanes[i], rise, leads[k], rng.range(1, 9), outcome);
+        outcomes = {outcomes, outcome};
+      end
+      $display("IRQRESET lane %0d, earliest rise %0.1f ns after the burst, hresetn cycles before it:%s", lanes[i], rise,
+               outcomes);
+    end
+
+    note("rst_n after lane-down events have reached hclk");
+    foreach (lanes[i]) begin
+      // one reference drop, then two trials at its phase
+      phase = 0.5 + rng.range(0, 60) / 10.0;
+      irq_lock_drop(lanes[i], phase, launched);
+      irq_wait_rise(launched, 2000.0, $sformatf("lane %0d's rx_lock fall with no reset", lanes[i]));
+      rise = irq_rise_time - launched;
+      irq_lock_back(link, lanes[i]);
+      outcomes = "";
+      for (int trial = 0; trial < 2; trial++) begin
+        irq_core_reset(link, lanes[i], phase, rise, 1.5 + 5.0 * trial + rng.range(0, 20) / 10.0, outcome);
+        outcomes = {outcomes, outcome};
+      end
+      $display("IRQRESET lane %0d down, clk_core %0.1f ns after hclk, rise %0.1f ns after it, rst_n ns before the set edge:%s",
+               lanes[i], phase, rise, outcomes);
+    end
+
+    $display("IRQRESET %0d misses in %0d trials", irqreset_misses, irqreset_trials);
+    if (irqreset_misses > 0) begin
+      fail($sformatf("irqreset: %0d misses in %0d trials, first: %s", irqreset_misses, irqreset_trials,
+                     irqreset_first_miss));
+    end
+  endtask
