@@ -356,8 +356,25 @@ module lal_regs_core (
     .q(event_acknowledge_sync)
   );
 
+  // The event word is cleared only while both resets are asserted, and released into clk_core. The core side keeps
+  // making and loading events through hresetn alone, and the bus side takes an open request again after it, so
+  // hresetn must not clear a loaded word; rst_n alone must not change it while the bus side can still sample it.
+  // No word is loaded until the release, so events that come before it wait in the pending set.
+  logic event_arst_n;
+  logic event_rst_n;
+
+  assign event_arst_n = core_rst_n | hresetn;
+
+  lal_reset_sync u_event_reset (
+    .clk        (clk_core),
+    .arst_n     (event_arst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (core_rst_n),
+    .rst_n_out  (event_rst_n)
+  );
+
   // events that arrive while a transfer is open wait in the pending set, so none is lost
-  assign event_load = !event_request && !event_acknowledge_sync && event_pending_q != '0;
+  assign event_load = event_rst_n && !event_request && !event_acknowledge_sync && event_pending_q != '0;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -383,18 +400,6 @@ module lal_regs_core (
     .enable      (event_load || !running_q),
     .test_enable (scan_en),
     .gated_clk   (event_clk)
-  );
-
-  // The event word is cleared by hresetn, taken into clk_core, and not by the core reset, which can assert
-  // while the bus side samples it. The bus side's own reset stops its sampling.
-  logic event_rst_n;
-
-  lal_reset_sync u_event_reset (
-    .clk        (clk_core),
-    .arst_n     (hresetn),
-    .test_mode  (test_mode),
-    .test_rst_n (core_rst_n),
-    .rst_n_out  (event_rst_n)
   );
 
   always_ff @(posedge event_clk or negedge event_rst_n) begin
