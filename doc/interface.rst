@@ -779,12 +779,12 @@ back, each crossing in 3 edges of the receiving clock, which is 10 to 12
 clk_core cycles at the rated clocks. A synchronizer that takes a third edge
 adds one cycle of its clock. Events of one bit that arrive before
 the bit is cleared leave it set once. An event on its way to hclk when
-``hresetn`` asserts is delivered again after the reset. When ``rst_n``
-asserts, an event whose request has reached hclk is delivered and one whose
-request has not is lost, and events waiting on the core side when the
-configuration is reloaded after ``rst_n`` are lost (see Resets). No other
-event is lost on the way: every event made after a
-write of 1 to its bit sets that bit again (the bench's errors test, IRQ
+``hresetn`` asserts, or made while it is low, is delivered after the reset.
+When ``rst_n`` asserts, an event whose request has reached hclk is delivered
+and one whose request has not is lost, and events waiting on the core side
+when the configuration is reloaded after ``rst_n`` are lost (see Resets). No
+other event is lost on the way: every event made after a write of 1 to its
+bit sets that bit again (the bench's errors test, IRQ
 rounds). The counters in ``LANE_EVENTS`` and ``GROUP`` give the numbers.
 
 GROUP
@@ -999,6 +999,18 @@ Requests that meet
        its last three hclk cycles, or four when the hclk synchronizer of
        ``rst_n`` takes a third edge, by which time it has acted.
      - fixed (resets test, reset in flight)
+   * - an interrupt event crossing to hclk when ``hresetn`` asserts, or made
+       on clk_core while it is low
+     - set in ``IRQ_STATUS`` after the release, with the lane-down bits of
+       the disable that follows. The event word keeps the events of an open
+       request through ``hresetn``, and the bus side takes the request again
+       after the release.
+     - fixed (irqreset test, fabric reset rounds)
+   * - an interrupt event whose request has reached hclk when ``rst_n``
+       asserts
+     - set in ``IRQ_STATUS``, because ``rst_n`` alone leaves the event word
+       unchanged. Events still waiting on the core side are lost.
+     - fixed (irqreset test, core reset rounds)
 
 Resets
 ------
@@ -1007,7 +1019,8 @@ Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` alone
-   Every clk_core flop at both levels resets at once. Every sequencer goes to
+   Every clk_core flop at both levels but the register block's event word
+   resets at once. Every sequencer goes to
    DOWN and asserts ``seq_rx_reset`` and ``seq_rd_clear``, so every lane's
    receive side is reset asynchronously and every read side is cleared. The
    group empties, the beat on the bus is withdrawn (``pkt_valid`` 0), and the
@@ -1028,7 +1041,8 @@ Reset of one domain alone
    the core copy returns to the reset values, so every lane is disabled and
    taken down, which counts a restart and sets the lane-down bits, while
    ``irq`` stays low because ``IRQ_ENABLE`` is 0. An event on its way to hclk
-   when ``hresetn`` asserted is delivered again after the reset.
+   when ``hresetn`` asserted, or made while it was low, is delivered after
+   the reset.
 
 Lane receive reset alone
    The sequencer takes one lane DOWN. Every rxclk flop of that lane resets

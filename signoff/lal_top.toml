@@ -89,7 +89,7 @@ scheme = "reset"
 from = ["hresetn"]
 to = ["u_regs.u_core.u_event_reset.meta_q", "u_regs.u_core.u_event_reset.sync_q"]
 modes = ["func"]
-reason = "fabric reset port; the register block's core side takes it through a reset synchronizer on clk_core to clear the event word, which the bus side reads, and is otherwise not reset by it"
+reason = "fabric reset port; the register block's core side takes it, joined with the core reset so that it acts only while both are asserted, through a reset synchronizer on clk_core that clears the event word, which the bus side reads, and is otherwise not reset by it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -99,7 +99,7 @@ reason = "request and acknowledge of the four-phase handshakes between hclk and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_operation_q", "u_regs.config_transfer_q", "u_regs.u_core.snapshot", "u_regs.u_core.event_transfer"]
-reason = "the far side loads each word only after the synchronized request or acknowledge, and each word is held stable while its handshake is open: the access operation and configuration words are cleared only by the core reset and the event word only by hresetn, each the reset of the side that reads it, and the snapshot is held until rst_n clears it, when a read whose capture meets that reset ends with ERROR"
+reason = "the far side loads each word only after the synchronized request or acknowledge, and each word is held stable while its handshake is open: the access operation and configuration words are cleared only by the core reset, the reset of the side that reads them, the event word only while both resets are asserted, so that neither reset alone changes it, and the snapshot is held until rst_n clears it, when a read whose capture meets that reset ends with ERROR"
 
 [[allow]]
 what = "unread_input"
