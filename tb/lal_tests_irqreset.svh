@@ -48,12 +48,19 @@
     link.fault_queue[lane].push_back(FAULT_LOCK_BURST);
   endtask
 
-  task automatic irq_burst_reference(lal_link link, int lane, output real rise);
+  // the rise with no reset, and the code errors of the burst: 16 when the lock fell at the 16th bad header, more when
+  // the burst began late in a block-lock window and the lock fell in the next one
+  task automatic irq_burst_reference(lal_link link, int lane, output real rise, output int counted);
     realtime launched;
+    logic [31:0] earlier;
+    logic [31:0] later;
+    reg_read(lane_errors(lane), earlier);
     irq_burst(link, lane, launched);
     irq_wait_rise(launched, 3000.0, $sformatf("lane %0d's burst with no reset", lane));
     rise = irq_rise_time - launched;
     wait_group(4'hF, link, 20000);
+    reg_read(lane_errors(lane), later);
+    counted = later[15:0] - earlier[15:0];
   endtask
 
   // hresetn falls lead hclk cycles and fraction ns before the reference rise, for 4 to 5 cycles. After the release the
@@ -132,6 +139,20 @@
     fail($sformatf("no hclk edge found with clk_core %0.3f ns behind", phase));
   endtask
 
+  // no clk_core edge of the next 20 within 0.25 ns of an hclk edge, so that a phase found within 40 ps orders the
+  // edges of the event's crossing as its reference did
+  function automatic bit irq_phase_clear(real phase);
+    real offset;
+    for (int edge_index = 0; edge_index < 20; edge_index++) begin
+      offset = phase + core_period * edge_index;
+      offset = offset - 10.0 * $floor(offset / 10.0);
+      if (offset < 0.25 || offset > 9.75) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   // The lane's rx_lock falls 0.5 ns after a clk_core edge that follows an hclk edge by phase ns, so its lane-down event
   // is made at the same clk_core edge and crosses at the same hclk edges every time. A burst's alignment loss cannot be
   // placed so: a burst across a block-lock window boundary loses the lock up to 15 blocks later, and the lane clock
@@ -176,10 +197,11 @@
     what = $sformatf("lane %0d down, rst_n %0.1f ns before the hclk edge at which the reference sets IRQ_STATUS", lane,
                      fraction);
     irqreset_trials++;
-    irqreset_check(irq_rise_time > fall && value == 32'(1 << lane),
-                   $sformatf("%s: irq %s, IRQ_STATUS %08h, expected %08h", what,
-                             irq_rise_time > fall ? $sformatf("rose %0.1f ns after the drop", irq_rise_time - launched) :
-                             "did not rise", value, 32'(1 << lane)));
+    irqreset_check(irq_rise_time > fall && irq_rise_time - launched - rise < 0.01 &&
+                   irq_rise_time - launched - rise > -0.01 && value == 32'(1 << lane),
+                   $sformatf("%s: irq %s, IRQ_STATUS %08h, expected a rise %0.1f ns after the hclk edge of the drop and %08h", what,
+                             irq_rise_time > fall ? $sformatf("rose %0.1f ns after the hclk edge of the drop", irq_rise_time - launched) :
+                             "did not rise", value, rise, 32'(1 << lane)));
     outcome = $sformatf(" %0.1f:%s", fraction,
                         irq_rise_time > fall ? $sformatf("rise at %0.1f", irq_rise_time - launched) : "lost");
     irq_lock_back(link, lane);
@@ -192,6 +214,8 @@
     int leads[$];
     real rise;
     real reference;
+    int code_errors;
+    string references;
     real phase;
     realtime launched;
     string outcome;
@@ -229,25 +253,30 @@
     // 10 and 13 put the loss just after the release. From about 15 cycles on the lanes are disabled before the loss.
     note("hresetn across alignment-loss events");
     foreach (lanes[i]) begin
-      // earliest of two reference bursts
+      // Reference bursts until one loses the lock at its 16th bad header, four at most, and the earliest rise among
+      // them. A later loss in the reference would move every fall later by as many blocks.
+      code_errors = 0;
       rise = 1.0e9;
-      for (int burst = 0; burst < 2; burst++) begin
-        irq_burst_reference(link, lanes[i], reference);
+      references = "";
+      for (int burst = 0; burst < 4 && code_errors != 16; burst++) begin
+        irq_burst_reference(link, lanes[i], reference, code_errors);
         rise = reference < rise ? reference : rise;
+        references = {references, $sformatf(" %0.1f ns (%0d code errors)", reference, code_errors)};
       end
       outcomes = "";
       foreach (leads[k]) begin
         irq_bus_reset(link, lanes[i], rise, leads[k], rng.range(1, 9), outcome);
         outcomes = {outcomes, outcome};
       end
-      $display("IRQRESET lane %0d, earliest rise %0.1f ns after the burst, hresetn cycles before it:%s", lanes[i], rise,
-               outcomes);
+      $display("IRQRESET lane %0d, references%s, hresetn cycles before the earliest:%s", lanes[i], references, outcomes);
     end
 
     note("rst_n after lane-down events have reached hclk");
     foreach (lanes[i]) begin
       // one reference drop, then two trials at its phase
-      phase = 0.5 + rng.range(0, 60) / 10.0;
+      do begin
+        phase = 0.5 + rng.range(0, 60) / 10.0;
+      end while (!irq_phase_clear(phase));
       irq_lock_drop(lanes[i], phase, launched);
       irq_wait_rise(launched, 2000.0, $sformatf("lane %0d's rx_lock fall with no reset", lanes[i]));
       rise = irq_rise_time - launched;
