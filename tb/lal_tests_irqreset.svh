@@ -107,14 +107,25 @@
     counted = losses != losses_before;
     allowed = 32'h0000_000F | (counted ? 32'(1 << (8 + lane)) : 32'd0);
     expected = 32'h0000_000F | (counted && !shown ? 32'(1 << (8 + lane)) : 32'd0);
-    what = $sformatf("lane %0d, hresetn %0d.%0d hclk cycles before the earliest reference rise (%0.1f ns after the burst)%s%s",
-                     lane, lead, int'(fraction), rise, counted ? "" : ", no alignment loss counted",
-                     shown ? ", irq showed the event before the reset" : "");
+    what = $sformatf("lane %0d, hresetn %0d.%0d hclk cycles before the earliest reference rise (%0.1f ns after the burst)",
+                     lane, lead, int'(fraction), rise);
+    if (!counted) begin
+      what = {what, ", no alignment loss counted"};
+    end
+    if (shown) begin
+      what = {what, ", irq showed the event before the reset"};
+    end
     irqreset_trials++;
     irqreset_check((value & expected) == expected && (value & ~allowed) == 0 && losses - losses_before <= 1,
                    $sformatf("%s: IRQ_STATUS %08h after the reset, expected %08h; %0d alignment losses counted", what, value,
                              expected, losses - losses_before));
-    outcome = $sformatf(" %0d:%s", lead, !counted ? "none" : shown ? "shown" : value[8 + lane] ? "kept" : "lost");
+    if (!counted) begin
+      outcome = $sformatf(" %0d:none", lead);
+    end else if (shown) begin
+      outcome = $sformatf(" %0d:shown", lead);
+    end else begin
+      outcome = $sformatf(" %0d:%s", lead, value[8 + lane] ? "kept" : "lost");
+    end
 
     // the group again
     for (int other = 0; other < 4; other++) begin
@@ -180,6 +191,7 @@
   // delivered. IRQ_STATUS keeps its value through rst_n, and a reset entry into DOWN makes no lane-down event.
   task automatic irq_core_reset(lal_link link, int lane, real phase, real rise, real fraction, output string outcome);
     string what;
+    string seen;
     realtime launched;
     realtime fall;
     logic [31:0] value;
@@ -197,13 +209,17 @@
     what = $sformatf("lane %0d down, rst_n %0.1f ns before the hclk edge at which the reference sets IRQ_STATUS", lane,
                      fraction);
     irqreset_trials++;
+    if (irq_rise_time > fall) begin
+      seen = $sformatf("rose %0.1f ns after the hclk edge of the drop", irq_rise_time - launched);
+      outcome = $sformatf(" %0.1f:rise at %0.1f", fraction, irq_rise_time - launched);
+    end else begin
+      seen = "did not rise after the hclk edge of the drop";
+      outcome = $sformatf(" %0.1f:lost", fraction);
+    end
     irqreset_check(irq_rise_time > fall && irq_rise_time - launched - rise < 0.01 &&
                    irq_rise_time - launched - rise > -0.01 && value == 32'(1 << lane),
-                   $sformatf("%s: irq %s, IRQ_STATUS %08h, expected a rise %0.1f ns after the hclk edge of the drop and %08h", what,
-                             irq_rise_time > fall ? $sformatf("rose %0.1f ns after the hclk edge of the drop", irq_rise_time - launched) :
-                             "did not rise", value, rise, 32'(1 << lane)));
-    outcome = $sformatf(" %0.1f:%s", fraction,
-                        irq_rise_time > fall ? $sformatf("rise at %0.1f", irq_rise_time - launched) : "lost");
+                   $sformatf("%s: irq %s, IRQ_STATUS %08h, expected a rise %0.1f ns after that edge and %08h", what, seen,
+                             value, rise, 32'(1 << lane)));
     irq_lock_back(link, lane);
   endtask
 
