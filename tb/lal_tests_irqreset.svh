@@ -36,10 +36,12 @@
   // 31 bad sync headers pushed at an hclk edge, a few entries after an align set so that the next set comes well after
   // the burst
   task automatic irq_burst(lal_link link, int lane, output realtime launched);
+    int after_set;
     reg_write(REG_IRQ_STATUS, 32'h3FFF);
     reg_write(REG_IRQ_ENABLE, 32'(1 << (8 + lane)));
+    after_set = rng.range(4, 40);
     next_set(link);
-    while (link.entries_since_align < rng.range(4, 40)) begin
+    while (link.entries_since_align < after_set) begin
       cycles(1);
     end
     @(posedge hclk);
@@ -63,12 +65,15 @@
     counted = later[15:0] - earlier[15:0];
   endtask
 
-  // hresetn falls lead hclk cycles and fraction ns before the reference rise, for 4 to 5 cycles. After the release the
-  // lanes are disabled and taken down. IRQ_STATUS must then hold the four lane-down bits and the lane's alignment loss,
-  // which may be missing only when the loss was not counted (the lane went down first) or irq showed it before the fall.
-  task automatic irq_bus_reset(lal_link link, int lane, real rise, int lead, real fraction, output string outcome);
+  // hresetn falls just after the hclk edge lead cycles before the reference rise, for 4 to 5 cycles. After the release
+  // the lanes are disabled and taken down. IRQ_STATUS must then hold the four lane-down bits and the lane's alignment
+  // loss, which may be missing only when the loss was not counted (the lane went down first) or irq showed it before
+  // the fall.
+  task automatic irq_bus_reset(lal_link link, int lane, real rise, int lead, output string outcome);
     string what;
     realtime launched;
+    realtime edge_time;
+    realtime next_core;
     realtime fall;
     bit shown;
     bit counted;
@@ -86,8 +91,15 @@
     read_counts(lane, code_errors, disparity_errors, restarts, losses_before, parity_errors, overflows);
     irq_burst(link, lane, launched);
 
-    // the reset
-    fall = launched + rise - 10.0 * lead - fraction;
+    // irq follows IRQ_STATUS one cycle later, so at an arbitrary fall it would hide an event taken at the edge before.
+    // hresetn falls just after the edge instead, before the next clk_core edge: irq then shows whatever IRQ_STATUS took
+    // before that edge, and an event taken at the edge is still unacknowledged on the core side.
+    edge_time = launched + rise - 10.0 * lead;
+    next_core = core_rise + core_period * $ceil((edge_time - core_rise) / core_period);
+    if (next_core <= edge_time) begin
+      next_core += core_period;
+    end
+    fall = edge_time + (next_core - edge_time < 0.1 ? (next_core - edge_time) / 2.0 : 0.05);
     #(fall - $realtime);
     shown = irq === 1'b1;
     hresetn = 1'b0;
@@ -107,8 +119,8 @@
     counted = losses != losses_before;
     allowed = 32'h0000_000F | (counted ? 32'(1 << (8 + lane)) : 32'd0);
     expected = 32'h0000_000F | (counted && !shown ? 32'(1 << (8 + lane)) : 32'd0);
-    what = $sformatf("lane %0d, hresetn %0d.%0d hclk cycles before the earliest reference rise (%0.1f ns after the burst)",
-                     lane, lead, int'(fraction), rise);
+    what = $sformatf("lane %0d, hresetn %0.3f ns after the hclk edge %0d cycles before the earliest reference rise (%0.1f ns after the burst)",
+                     lane, fall - edge_time, lead, rise);
     if (!counted) begin
       what = {what, ", no alignment loss counted"};
     end
@@ -265,8 +277,8 @@
       scoreboard.allow_leave(lane);
     end
 
-    // Leads of 3 to 8 cycles put the fall after the loss or during its crossing, or the loss inside the reset, and
-    // 10 and 13 put the loss just after the release. From about 15 cycles on the lanes are disabled before the loss.
+    // Leads of 3 to 10 cycles put the fall after the loss, during its crossing or before it with the loss inside the
+    // reset, and 13 puts the loss just after the release. From about 15 on the lanes are disabled before the loss.
     note("hresetn across alignment-loss events");
     foreach (lanes[i]) begin
       // Reference bursts until one loses the lock at its 16th bad header, four at most, and the earliest rise among
@@ -281,7 +293,7 @@
       end
       outcomes = "";
       foreach (leads[k]) begin
-        irq_bus_reset(link, lanes[i], rise, leads[k], rng.range(1, 9), outcome);
+        irq_bus_reset(link, lanes[i], rise, leads[k], outcome);
         outcomes = {outcomes, outcome};
       end
       $display("IRQRESET lane %0d, references%s, hresetn cycles before the earliest:%s", lanes[i], references, outcomes);
