@@ -324,7 +324,7 @@ $(LOCKSTEP)/hold-bad/%.verdict:
 # passes when it exits cleanly with BENCH PASS as its last line and no failed assertion or BENCH FAIL
 RANDOM_START ?= build/random-start
 RANDOM_STARTS ?= 1 2 3
-RANDOM_START_TESTS ?= workload restart,busreset resets codings,startclean backpressure,pacing errors,lostlock registers rotator,sinkdrop framing rejoin join backlog,linerate
+RANDOM_START_TESTS ?= workload restart,busreset resets,irqreset codings,startclean backpressure,pacing errors,lostlock registers rotator,sinkdrop framing rejoin join backlog,linerate
 RANDOM_START_JOBS ?= 6
 
 .PHONY: bench-random-start
