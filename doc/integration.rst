@@ -197,12 +197,13 @@ Hand-off
 
 ``make handoff`` writes the views of both levels from the final layouts into
 ``build/handoff``, one folder for each level (``lal_lane`` and ``lal_top``).
-The views of Release 2.3 were built by run make-signoff-9 in a clean
-checkout of commit eafa8c0 and are not committed. Their checksums are in
-run release-8. Both levels were laid out again from the same outlines,
-pins, pin order and floorplan rules as Release 2.2, so the abstracts have
-the same size and pins, but the netlists, clock trees, spare places and
-timing views are new and replace those of Release 2.2 as a whole. A chip
+The views of Release 2.4 were built by run make-signoff-10 in a clean
+checkout of commit 40adbed and are not committed. Their checksums are in
+run release-9. The top was laid out again from the same outline, pins, pin
+order and floorplan rules as Release 2.3, so its abstract has the same size
+and pins, but its netlist, clock tree, spare places and timing views are
+new and replace those of Release 2.3 as a whole. The lane's netlist,
+abstract, timing views and spare list are those of Release 2.3. A chip
 places and times the top's views. The lane's views come with them, because
 the top's netlist and timing refer to the lane as a hardened block.
 
@@ -234,7 +235,7 @@ fast corners only.
      - The layout flow's final stage (``make final`` for the lane,
        ``make top-layout`` for the top, whose finish merges the lane's
        GDS).
-     - make-signoff-9 (Release 2.3), eafa8c0
+     - make-signoff-10 (Release 2.4), 40adbed
      - Metal density and fill, because sign-off's DRC did not check
        density. The inside of the kit's SRAMs, which LVS takes as black
        boxes.
@@ -243,7 +244,7 @@ fast corners only.
      - ``make views`` for the lane, with its edge rails as supply pins and a
        notch in the obstruction at each signal pin; ``make handoff`` for
        the top.
-     - make-signoff-9 (Release 2.3), eafa8c0
+     - make-signoff-10 (Release 2.4), 40adbed
      - The top's abstract has not been placed in a chip. The lane's is the
        one that the top's own layout and sign-off used.
    * - netlist
@@ -252,7 +253,7 @@ fast corners only.
        ``make top-layout``.
        It contains the fill, decap and tap cells, and the top instantiates
        ``lal_lane`` four times.
-     - make-signoff-9 (Release 2.3), eafa8c0
+     - make-signoff-10 (Release 2.4), 40adbed
      - The timing reports read the layout flow's netlist of the lane,
        which has the same 9,079 cells without the fill and antenna cells. The
        equivalence of the final netlists rests on sign-off's own run.
@@ -261,7 +262,7 @@ fast corners only.
      - One router session for each corner, which writes a timing model of
        the final database (``make views`` for the lane, ``make handoff``
        for the top).
-     - make-signoff-9 (Release 2.3), eafa8c0
+     - make-signoff-10 (Release 2.4), 40adbed
      - Both models are written from the functional constraints alone, on
        the layout flow's nominal extraction rather than sign-off's
        extraction of the corner, so the shift mode has no model. The top's
@@ -276,7 +277,7 @@ fast corners only.
        sign-off has made none, the layout flow's nominal extraction is
        handed off instead, with a comment as its first line and the word
        NOMINAL in ``SOURCES``.
-     - make-signoff-9 (Release 2.3), eafa8c0
+     - make-signoff-10 (Release 2.4), 40adbed
      - The kit's extraction rules are nominal only. Sign-off makes the slow
        and fast corners from them by scaling the capacitance by 1.12 and
        0.88, so no corner is extracted from rules of its own.
@@ -286,14 +287,14 @@ fast corners only.
        database and written again with every helper resolved, so that each
        port budget counts from a named reference pin of the final clock
        tree and the chip needs no sign-off installation.
-     - make-signoff-9 (Release 2.3), eafa8c0
+     - make-signoff-10 (Release 2.4), 40adbed
      - The reference pins hold only for this netlist. The written
        constraints have not been read back in a chip-level session.
    * - spare list
      - ``LEVEL/LEVEL.spares.tsv``
      - ``scripts/spare_list.py`` on the final DEF: every spare cell with its
        master, place (um) and group.
-     - make-signoff-9 (Release 2.3), eafa8c0
+     - make-signoff-10 (Release 2.4), 40adbed
      - The list names the spares of the released layout; an ECO that uses
        one renames it, so a later layout's list is made again.
    * - timing
@@ -303,7 +304,7 @@ fast corners only.
        slack of each clock group to the session's worst setup, hold,
        recovery and removal paths in full, and fails where a worst path
        does not match the session's own table.
-     - make-signoff-9 (Release 2.3), eafa8c0
+     - make-signoff-10 (Release 2.4), 40adbed
      - The typical corner is not timed. The top as a chip sees it, with the
        lanes as Liberty models, is timed by ``make flat-reports`` but is
        not handed off. The SRAMs are timed on the kit's Liberty models,
