@@ -297,6 +297,24 @@ result and is given only for reference.
      - not read
      - 0 (sign-off DRC), LVS passes
      - lane as before, top 479,521 um2 of its own cells
+   * - `release-9 <release-9.rst>`_
+     - lane and top
+     - Release 2.4: whole make signoff (make-signoff-10) from a clean checkout of commit 40adbed, the top laid out again with the register block's event word mended: SIGNOFF PASS at both levels, every project check passes but the utilization check (52.53% against 52.0%, row utilisation-lane); then the release bars pass on both levels
+     - lane +0.986, top +0.742, flat +0.684
+     - 0
+     - lane +0.094, top +0.094, flat +0.094
+     - 0
+     - clean
+     - lane as before, top 516,957 um2 of cells (sign-off's figure)
+   * - `irq-reset-1 <irq-reset-1.rst>`_
+     - RTL and a trial top
+     - interrupt events lost across hresetn in Release 2.3, the mend of the event word's reset, the irqreset test before and after, and a trial top timed with sign-off's timing, slack and crossing groups
+     - top +0.742
+     -
+     - top +0.094
+     -
+     -
+     -
    * - `release-8 <release-8.rst>`_
      - lane and top
      - Release 2.3: whole make signoff (make-signoff-9) from a clean checkout of commit eafa8c0, both levels with the four RTL faults of Release 2.2 mended: SIGNOFF PASS at both levels, every project check passes but the utilization check (52.53% against 52.0%, row utilisation-lane); then the release bars pass on both levels

@@ -14,16 +14,16 @@ lal_lane,synth_cells,6301
 lal_lane,timed_endpoints,8197
 lal_lane,wire_length_um,505067
 lal_top,bench_beats_per_kcycle,590.6
-lal_top,cell_area_um2,520873
+lal_top,cell_area_um2,516957
 lal_top,core_area_um2,4.13738e+06
 lal_top,die_area_um2,4.13738e+06
-lal_top,excepted_endpoints,288
+lal_top,excepted_endpoints,290
 lal_top,exceptions,17
-lal_top,hold_slack_ns,0.102039
+lal_top,hold_slack_ns,0.094088
 lal_top,max_delays_ns,7.5
 lal_top,period_ns,7.518
-lal_top,power_mw,104.763
-lal_top,setup_slack_ns,0.546429
-lal_top,synth_cells,20204
-lal_top,timed_endpoints,24157
-lal_top,wire_length_um,2.06692e+06
+lal_top,power_mw,103.594
+lal_top,setup_slack_ns,0.741823
+lal_top,synth_cells,20308
+lal_top,timed_endpoints,24164
+lal_top,wire_length_um,1.9941e+06
