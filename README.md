@@ -10,79 +10,178 @@ align sets, and delivers the byte stream as a 256-bit valid/ready packet bus.
 A sequencer brings each lane up and restarts it after a clock stop or a rate
 change, and AHB-Lite registers on the fabric clock configure the lanes.
 
-![Routed top, run make-signoff-9](runs/make-signoff-9.png)
+![Routed top, run make-signoff-10](runs/make-signoff-10.png)
 
-*The routed top (3,316.80 x 1,247.40 um) of run make-signoff-9 at commit
-eafa8c0 (Release 2.3): the four lane partitions along the south edge and
+*The routed top (3,316.80 x 1,247.40 um) of run make-signoff-10 at commit
+40adbed (Release 2.4): the four lane partitions along the south edge and
 the top band with the top's own logic and its spare groups above them.*
 
-**Release 2.3 is commit eafa8c0.** It mends four faults of the Release 2.2
-RTL at their causes and lays both levels out again from their committed
-floorplans. A 64b/66b lane that lost its block lock held the group until
-the other lanes could overflow, and its entries were then delivered at
-wrong stream positions; it now leaves the group with one alignment loss and
-rejoins at an align set after it relocks. An 8b/10b lane counted three code
-errors at some starts on a clean link, because its comma search read the
-reset value of the previous word; the comma aligner and the 64b/66b gearbox
-now read received words only. The read-latency assertion fired on legal
-runs under a sink that drops `pkt_ready`; the mark of a delayed beat now
-carries to the beats queued behind it. A fabric reset in mid-access could
-change the operation word that the core side was sampling; each handshake
-word is now cleared only by the reset of the side that reads it. Each fault
-has a bench test that fails on the Release 2.2 RTL (run rtl-faults-1).
+**Release 2.4 is commit 40adbed.** It mends one fault of the Release 2.3
+register block at its cause and lays the top out again from its committed
+floorplan; the lane's RTL and layout are unchanged. Interrupt events that a
+fabric reset (`hresetn`) met were lost. Release 2.3 cleared the event word,
+which carries events from the core side to `IRQ_STATUS`, by `hresetn`,
+while the core side went on loading events into it and opening requests
+during the reset. The word is now cleared only while both resets are
+asserted, so `hresetn` alone keeps the events of an open request and those
+made during the reset, and `rst_n` alone still leaves the word unchanged
+while the bus side may sample it. The bench's new test irqreset fails on
+the Release 2.3 RTL and passes now (run irq-reset-1).
 
-One `make signoff` from a clean checkout of commit eafa8c0 (run
-make-signoff-9) rebuilt both levels to GDS and gave SIGNOFF PASS at
+One `make signoff` from a clean checkout of commit 40adbed (run
+make-signoff-10) rebuilt both levels to GDS and gave SIGNOFF PASS at
 `lal_lane` and at `lal_top`. Every project check passed but the
 utilization check, which fails above the plan's 52.0% (52.53%, row
 utilisation-lane), and the release bars then passed at both levels (run
-release-8). The power goals are missed on the project's own count of the
+release-9). The power goals are missed on the project's own count of the
 SRAMs: with the lane SRAMs at their Liberty figure a lane takes 21.28 mW
-against 21.0 mW and the top with its four lanes 123.60 mW against
+against 21.0 mW and the top with its four lanes 122.43 mW against
 120.0 mW (row power-goals). The sign-off command, which counts the SRAMs
 at 7.21 mW a lane where their Liberty gives 11.92 mW (row power-sram),
-reads 16.57 and 104.76 mW and passes its goals. To rebuild Release 2.2,
-check out commit c346758 and run `make signoff` there. What stays open is
-listed in `signoff/pending` and in the Release 2.3 section below.
+reads 16.57 and 103.59 mW and passes its goals. To rebuild Release 2.3,
+check out commit eafa8c0 and run `make signoff` there. What stays open is
+listed in `signoff/pending` and in the Release 2.4 section below.
 
 ## Targets and results
 
-Figures come from run make-signoff-9 of Release 2.3: one `make signoff`
-from a clean checkout of commit eafa8c0, which rebuilt both levels to GDS,
+Figures come from run make-signoff-10 of Release 2.4: one `make signoff`
+from a clean checkout of commit 40adbed, which rebuilt both levels to GDS,
 ran the sign-off command on each level (`runs/signoff.csv` holds its
 figures) and then the project's own checks on the final layouts. The
 throughput and read-latency figures come from run read-latency-sweep-3 on
 the read path of Release 2.0; `make bench-latency` on the Release 2.3 RTL
 gave the same worst latencies and the same counts of beats over six cycles
-in every band (run release-8).
+in every band (run release-8). It was not run on Release 2.4, whose change
+does not reach the read path.
 Slow corner is 1.08 V, 125 C with maximum RC, fast corner 1.32 V, -40 C with
 minimum RC, 5% OCV.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +0.986 ns, top +0.546 ns, flat across the hierarchy +0.545 ns | met |
-| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.094 ns, top +0.102 ns, flat +0.101 ns | met |
-| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +1.082 ns (functional mode, slow corner, `hresetn` into the event word's reset synchronizer), worst removal +0.152 ns (fast corner, `hresetn`), from the Reset report | met |
-| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.31 to 3.72 ns from the pin, 0.409 ns of skew across the top and the four lanes (slow corner), the clock gates included | met |
+| `clk_core` 133 MHz (7.518 ns), `rxclk` 7.758 ns, `hclk` 10 ns, setup at the slow corner | slack >= 0 | lane +0.986 ns, top +0.742 ns, flat across the hierarchy +0.684 ns | met |
+| hold at both corners, 50 ps uncertainty | slack >= 0 | lane +0.094 ns, top +0.094 ns, flat +0.094 ns | met |
+| recovery and removal, both corners, both modes | slack >= 0 | flat: worst recovery +1.138 ns (functional mode, slow corner, `hresetn` into the event word's reset synchronizer), worst removal +0.102 ns (shift mode, fast corner, `rst_n` as the tester's reset; functional mode +0.144 ns, `hresetn`), from the Reset report | met |
+| `clk_core` insertion and skew across partitions | 5.1 ns, 0.7 ns | 3.35 to 3.71 ns from the pin, 0.362 ns of skew across the top and the four lanes (slow corner), the clock gates included | met |
 | `rxclk` insertion and skew | 2.7 ns, 0.5 ns | 1.81 to 2.06 ns, 0.250 ns of skew (slow corner), the clock gates included | met |
 | SRAM clock slew at the slow corner (DR9) | < 0.2 ns | 0.086 ns at most | met |
 | back-to-back packets at the line rate, `pkt_ready` high | every length the bus can carry (64b/66b from 15 data bytes at 5.15625 Gbaud, 8b/10b from 6 at 2.5 Gbaud), no overflow, restart or lost byte | every band and every fixed length from 15 to 130 bytes (and 150, 190, 255, 300) in 64b/66b and from 6 to 40 (and 64, 94, 200, 300) in 8b/10b read at 587 and 235 entries per 1,000 cycles, as delivered; the line-rate run passes at both levels | met |
 | read latency, address to packet beat | 6 core cycles | 6 for packets of 94 data bytes or more; below that worst 8 (7 to 31 and 32 to 63 bytes), 7 (64 to 93, 64b/66b), 10 (1 to 31, 8b/10b), none grown from Release 1.2; 4 to 6 register stages on the final netlist; under a sink that drops `pkt_ready` the assertion judges only the beats the pipeline alone decides (test sinkdrop) | open below 94 bytes (R8) |
 | throughput, sustained workload | >= 580 beats per 1,000 cycles | 590.6 | met |
-| power on the workload, typical corner | lane at most 21.0 mW, top with its four lanes at most 120.0 mW (the project's goals) | with the lane SRAMs at their Liberty figure (11.92 mW a lane): lane 21.28 mW, top 123.60 mW; sign-off, which counts them at 7.21 mW (row power-sram): lane 16.57 mW, top 104.76 mW (its own cells 38.48 mW); a lane in 8b/10b at 2.5 Gbaud 8.59 mW (a measurement) | missed, row power-goals |
-| restart test on the final netlist | no lost or duplicated byte, no unknown control output, realigned within four align intervals | seeds 1 to 3 pass in the four-state simulator on the final netlists (run release-8) | met |
-| realignment at 5.15625 Gbaud, every phase and lag (D5) | four align intervals | 5,022 cases, worst 4 intervals (join sweep on the RTL of Release 1.1); the join test, the CI subset of the sweep and restart, rejoin and join over 50 seeds pass on the Release 2.3 RTL | met |
+| power on the workload, typical corner | lane at most 21.0 mW, top with its four lanes at most 120.0 mW (the project's goals) | with the lane SRAMs at their Liberty figure (11.92 mW a lane): lane 21.28 mW, top 122.43 mW; sign-off, which counts them at 7.21 mW (row power-sram): lane 16.57 mW, top 103.59 mW (its own cells 37.31 mW); a lane in 8b/10b at 2.5 Gbaud 8.59 mW (a measurement on the Release 2.3 lane, which Release 2.4 keeps) | missed, row power-goals |
+| restart test on the final netlist | no lost or duplicated byte, no unknown control output, realigned within four align intervals | seeds 1 to 3 pass in the four-state simulator on the final netlists (run release-9) | met |
+| realignment at 5.15625 Gbaud, every phase and lag (D5) | four align intervals | 5,022 cases, worst 4 intervals (join sweep on the RTL of Release 1.1); the join test and the CI subset of the sweep pass on the Release 2.4 RTL, and restart, rejoin and join passed over 50 seeds on the Release 2.3 RTL, whose lanes and read path Release 2.4 keeps | met |
 | a lane that loses its lock (interface specification, Resets) | the other lanes lose nothing | test lostlock: 16 bursts and four relocks behind a stopped sink a run, no overflow, restart or misplaced byte on the lanes that keep running | met |
 | utilization in partitions | 52% | 52.53% with the spare cells (51.71% without them; 52.67% in Release 2.2) | 0.53 points over the plan, row utilisation-lane |
-| spare cells for metal-only ECOs (the project's plan) | every standard cell within 150 um of a group | lane 35 groups (6,285 um2), worst cell 140.3 um; top band 58 groups (10,375 um2), worst 140.9 um; the 658 top cells below the band out of reach | met in the lane and the band, row spares-below-band |
+| spare cells for metal-only ECOs (the project's plan) | every standard cell within 150 um of a group | lane 35 groups (6,285 um2), worst cell 140.3 um; top band 58 groups (10,375 um2), worst 140.3 um; the 659 top cells below the band out of reach | met in the lane and the band, row spares-below-band |
 | channels between partitions | <= 30 um | 29.76 um, every lane on its planned origin | met |
-| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.059%, top 0.59% | met |
+| static IR drop, fed from the stripe ends at the top | 2.0% lane, 1.0% top | lane 0.059%, top 0.62% | met |
 | DRC and LVS | clean | clean at both levels (density not checked) | met |
 | scan | every chain shifts | 10 chains shift on the final netlists | met |
 | coverage | >= 90% lines and branches | lane 100% / 98.77%, top 99.36% / 98.73% (one unreachable lane branch excluded, row coverage-writer-pending; the lane 0.01 points under Release 2.1, row coverage-branches) | met |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 / 19, top 29 / 19 (register block not drawn, a fault of the mutant flow) | met |
-| size | about 75,000 cells planned | 6,301 a lane, 20,204 top-own, 45,408 in all at `ROT_POSITIONS` = 32 (sign-off's count of the synthesized netlists) | planned size corrected to about 48,000 |
+| size | about 75,000 cells planned | 6,301 a lane, 20,308 top-own, 45,512 in all at `ROT_POSITIONS` = 32 (sign-off's count of the synthesized netlists) | planned size corrected to about 48,000 |
 | outline | aspect about 2.5, fixed at RTL freeze | die 3,316.80 x 1,247.40 um (4,137,376 um2), aspect 2.659; lane 792.00 x 967.68 um | met (die-area goals pass) |
+
+## Release 2.4
+
+Release 2.4 is commit 40adbed (runs make-signoff-10 and release-9). From a
+clean checkout of that commit, `make signoff` rebuilt both levels and made
+the hand-off views, and `signoff run signoff/lal_lane.toml --release` and
+`signoff run signoff/lal_top.toml --release` then gave SIGNOFF PASS, with
+nothing open under the release bars. Later commits change records,
+documents, the reset report and its generator's text, and the pending list
+only. The figures of the table above are that run's.
+
+What changed from Release 2.3:
+
+- The register block's event word is cleared only while both resets are
+  asserted. Its reset synchronizer on `clk_core` takes the OR of the core
+  reset and `hresetn`, and no word is loaded before the synchronizer
+  releases, so events that come earlier wait in the pending set. Release
+  2.3 cleared the word by `hresetn` alone while the request and the pending
+  set stayed on the core reset, so a word loaded during the reset, or
+  cleared with its request open, reached `IRQ_STATUS` as 0 (in 10 to 14 of
+  the test's 20 trials).
+- The bench: test irqreset, the second test of the resets run. `hresetn`
+  falls 3 to 13 hclk cycles before the `irq` rise of a reference burst of
+  invalid sync headers on lane 1 or 3, and `rst_n` falls in the last hclk
+  cycle before a lane-down event sets `IRQ_STATUS`. Its `rst_n` rounds pass
+  on Release 2.3 and fail on a scratch copy whose event word is cleared by
+  the core reset.
+- Documents: the specification's paragraph on handshake words and its
+  resets table, the interface specification's Resets and `IRQ_STATUS`
+  text and two rows of its Requests table, the crossing waiver's reason and
+  the reset report.
+
+The lane's RTL, constraints and flow are those of Release 2.3, and its
+layout came out the same (sign-off's lane figures equal those of
+make-signoff-9). Scripts of earlier releases that this layout no longer
+needs stay in the tree outside the build and CI, and run at commit c346758
+(Release 2.2): `make eco-trial`, `make prove-units` and
+`make bench-lockstep`.
+
+| Figure | Release 2.3 | Release 2.4 |
+|---|---|---|
+| setup, lane / top / flat | +0.986 / +0.546 / +0.545 ns | +0.986 / +0.742 / +0.684 ns |
+| hold, lane / top / flat | +0.094 / +0.102 / +0.101 ns | +0.094 / +0.094 / +0.094 ns |
+| worst recovery / removal, both modes | +1.082 / +0.152 ns | +1.138 / +0.102 ns |
+| `clk_core` insertion and skew, flat | 3.31 to 3.72 ns, 0.409 ns | 3.35 to 3.71 ns, 0.362 ns |
+| top cell area | 520,873 um2 | 516,957 um2 |
+| power (sign-off), lane / top with four lanes | 16.57 / 104.76 mW | 16.57 / 103.59 mW |
+| IR drop, lane / top | 0.059% / 0.59% | 0.059% / 0.62% |
+| synthesized cells, lane / top | 6,301 / 20,204 | 6,301 / 20,308 |
+| mutants, lane / top (all, control) | 27, 19 / 29, 19 | 27, 19 / 29, 19 |
+| coverage, lane / top (lines, branches) | 100%, 98.77% / 99.36%, 98.73% | 100%, 98.77% / 99.36%, 98.73% |
+
+The new open row of this release is bench-irqreset. The `tool:` rows
+regs_mutants and power-sram were tried again on Release 2.4 with the same
+result.
+
+The project's own rows in `signoff/pending` stay open in Release 2.4. They
+lie outside the sign-off command's checks.
+
+| Row | What stays open | Best figure | Cause |
+|---|---|---|---|
+| power-goals | the power goals on the project's own count of the lane SRAMs | lane 21.28 mW (goal 21.0), top with four lanes 122.43 mW (goal 120.0), with the SRAMs at 11.92 mW a lane | the SRAMs' energy follows the entry rate, every entry written and read once; no change of this release was made to meet the goals |
+| ci-time | CI within 20 minutes | 1,511 s on an idle machine | the bench with its four new tests takes 546 to 569 s a level in the sign-off command's groups |
+| read_latency | six-cycle read latency for back-to-back packets under 94 data bytes | worst 8 cycles for 7 to 31 and 32 to 63 bytes, 7 for 64 to 93 (64b/66b), 10 for 1 to 31 in 8b/10b, none grown from Release 1.2 | one entry can close a packet and open the next while the bus loads one beat a cycle (R8; fourth attempt, run read-latency-sweep-3) |
+| read_latency_waiting | a beat held in the output skid behind a parked beat, on the final netlist | judged by the RTL assertion only | the stage count treats the skid slots as waiting entries |
+| regs_mutants | the register block's mutants are not drawn, its gate enables among them | the other modules' mutants are drawn | `tool:` the mutant flow's rewrite of a part select simulates wrongly in sign-off's simulator (tried again on the Release 2.4 RTL, run regs-mutants-24) |
+| power-sram | the lane SRAMs' power | sign-off 7.21 mW a lane, their typical Liberty at the workload's access rates 11.92 mW | `tool:` sign-off takes each port's enables, one net, as independent; `scripts/power_breakdown.py` gives the Liberty figure beside it |
+| power-8b10b-workload | an 8b/10b workload for power | 8.59 mW a lane at 2.5 Gbaud, measured on the rotator test | sign-off's workload runs 64b/66b only, and the 8b/10b run fails its period item |
+| coverage-writer-pending | a gated branch of the lane writer (an entry arriving while one is pending) | excluded from coverage, no run reaches it | unreachable by reasoning, not proved |
+| utilisation-lane | the lane's utilization | 52.53% with the spares, 51.71% without, against the planned 52.0% | three attempts (run lane-area-1); the spares at the required reach (6,285 um2) and one tie cell for every tied SRAM input bound it in the frozen core |
+| spares-below-band | spare reach for the top's cells below the band | 659 buffers and delay cells in the port strip and the west channel, out of reach | no group may stand in the port strip or a channel (R45) |
+| units-lane-unproved | the descrambler and writer against Release 2.1 | lock-step without a difference in Release 2.2, two assertions seen to fire on bad inputs | the equivalence checker finds differences only in unreachable states and gives no answer from the reset |
+| coverage-branches | branch coverage at or above Release 2.1 | lane 98.77% (98.78%), top 98.73% (98.72%) | four covered lane branches left with the hold paths of Release 2.2; the same three stay uncovered |
+| bench-lostlock | what the lostlock test leaves unjudged | leave time by a 40-cycle allowance, occupancy at its status reads, no framing prediction | the ports show deskew's reaction only through status reads |
+| bench-sinkdrop | latency under a dropping sink in the bench | judged by the RTL assertion only | no bench latency check; the CI form fired on Release 2.2 on one seed |
+| bench-startclean | one disparity error at a start | passed | a first comma of positive disparity counts one, and the ports do not show which word came first |
+| bench-busreset-window | a clear met by `hresetn` in the access's third hclk cycle | both outcomes pass | the ports do not show the edge at which the request enters the synchronizer |
+| bench-busreset-commands | a partly changed operation word | never arises in zero-delay simulation | seen to fail only on scratch copies |
+| bench-busreset-config | a coding, protocol or rate bit changed in the core copy during `hresetn` | not seen | the copy returns to its reset value before any restart applies it |
+| bench-resets-window | an OKAY met by `rst_n` four cycles before the end | accepted | the specification allows four cycles only when the synchronizer takes a third edge, which zero-delay simulation never does |
+| bench-irqreset | what the irqreset test leaves unjudged | 8 `hresetn` leads on two lanes, seed 1 in sign-off; the `rst_n` rounds judge the last hclk cycle only | the ports do not tell an event crossing at the fall from one made during the reset, and "reached hclk" has no sharper definition |
+| bench-coding-race | the reset-release case of row R31 | no bench run reaches it | zero-delay simulation settles `rx_coding_q` during the reset; the fix rests on reasoning, the crossing bound and an RTL assertion |
+| bench-read-skip | the reader's control-byte flag stuck at 1 in the third or fourth skid place | survives (top mutants 29 of 30) | the changed read skip hides the extra skips it adds; no test written that reaches it |
+| gatesim-timing | shift hold, recovery and removal in simulation | judged by static timing only | the netlists are simulated without cell or wire delays |
+| gatesim-traffic | backpressure and a reset in mid-traffic on the netlists | two-state gate simulation only | the four-state restart run keeps `pkt_ready` high and has no reset in traffic |
+| bench-join-late | late joins at 5.15625 Gbaud | reached only 36 to 40 entries behind; in 8b/10b on every seed | block lock after a restart outlasts the 36-entry window at 5.15625 Gbaud |
+| bench-empty-beat | the rotator mutant that emits on every busy step | survives, equivalent by reasoning | no proof; the equivalence checker refused the wrapper |
+| bench-group-clear | parts of the `GROUP` clear not tested | listed in the row (odd sizes, a saturated count, pipelined clears) | not written |
+| bench-irq-rounds | events between a clear and its snapshot reads | not checked | the rounds judge only what the reads after the clear show |
+| bench-join-pop-64b | `lane_up` falling at the join pop in 64b/66b | same outcome by reading the RTL | the case is driven in 8b/10b only |
+| bench-model-close | the model's tentative close on an out lane's control byte | one start check skipped there | a weakening that came with the model's fix for short first beats |
+| eco-timing-stop | the ECO stage's stop on a hold miss at a touched pin | never driven by a bad input | its setup stop and other stops were seen to fail (run eco-trial-1); this one was not |
+| bench-parity | parity errors are never injected | parity seen at zero only | the bench reaches a lane only through its SerDes word |
+| bench-unknown | unknown control outputs in the bench | seen only in the four-state simulator | Verilator runs are two-state |
+| bench-block-window | a block-lock window of the wrong length | one lane mutant survives | the window is counted from an unseen lock |
+| bench-full-buffer | a writer that overwrites on a full buffer | one lane mutant survives | the lane is faulted before an overwritten entry reaches the bus |
+| bench-hidden-lane-state | lane mutants that change only discarded data | survivors listed in the row | not visible at the ports |
+| bench-hidden-top-state | top mutants on registers reloaded before use | survivors listed in the row | masked by the sequencer's DOWN time |
+| bench-hold-overflow | a restarted lane that overflows in HOLD while the sink holds the group | not set up | cannot be reached from the ports |
+| bench-latency | the six-cycle latency in the bench | asserted in the RTL only | no bench check written |
+
 
 ## Release 2.3
 
@@ -118,7 +217,8 @@ What changed from Release 2.2:
   marks reach no synthesized logic.
 - Each handshake word of the register block is cleared by the reset of the
   side that reads it, through a reset synchronizer: the access operation
-  and the configuration word by `rst_n`, the event word by `hresetn`. A
+  and the configuration word by `rst_n`, the event word by `hresetn`
+  (changed in Release 2.4, whose section gives the fault). A
   fabric reset in mid-access had cleared the operation word while the core
   side sampled it, so a clear became a `GROUP` read with zero delays and
   could become another command in silicon.
@@ -160,49 +260,8 @@ read_latency no longer lists the two seeds whose firings the dropping sink
 caused. The `tool:` rows regs_mutants and power-sram were tried again on
 Release 2.3 with the same result.
 
-The project's own rows in `signoff/pending` stay open in Release 2.3. They
-lie outside the sign-off command's checks.
-
-| Row | What stays open | Best figure | Cause |
-|---|---|---|---|
-| power-goals | the power goals on the project's own count of the lane SRAMs | lane 21.28 mW (goal 21.0), top with four lanes 123.60 mW (goal 120.0), with the SRAMs at 11.92 mW a lane | the SRAMs' energy follows the entry rate, every entry written and read once; no change of this release was made to meet the goals |
-| ci-time | CI within 20 minutes | 1,511 s on an idle machine | the bench with its four new tests takes 546 to 569 s a level in the sign-off command's groups |
-| read_latency | six-cycle read latency for back-to-back packets under 94 data bytes | worst 8 cycles for 7 to 31 and 32 to 63 bytes, 7 for 64 to 93 (64b/66b), 10 for 1 to 31 in 8b/10b, none grown from Release 1.2 | one entry can close a packet and open the next while the bus loads one beat a cycle (R8; fourth attempt, run read-latency-sweep-3) |
-| read_latency_waiting | a beat held in the output skid behind a parked beat, on the final netlist | judged by the RTL assertion only | the stage count treats the skid slots as waiting entries |
-| regs_mutants | the register block's mutants are not drawn, its gate enables among them | the other modules' mutants are drawn | `tool:` the mutant flow's rewrite of a part select simulates wrongly in sign-off's simulator (tried again on the Release 2.3 RTL) |
-| power-sram | the lane SRAMs' power | sign-off 7.21 mW a lane, their typical Liberty at the workload's access rates 11.92 mW | `tool:` sign-off takes each port's enables, one net, as independent; `scripts/power_breakdown.py` gives the Liberty figure beside it |
-| power-8b10b-workload | an 8b/10b workload for power | 8.59 mW a lane at 2.5 Gbaud, measured on the rotator test | sign-off's workload runs 64b/66b only, and the 8b/10b run fails its period item |
-| coverage-writer-pending | a gated branch of the lane writer (an entry arriving while one is pending) | excluded from coverage, no run reaches it | unreachable by reasoning, not proved |
-| utilisation-lane | the lane's utilization | 52.53% with the spares, 51.71% without, against the planned 52.0% | three attempts (run lane-area-1); the spares at the required reach (6,285 um2) and one tie cell for every tied SRAM input bound it in the frozen core |
-| spares-below-band | spare reach for the top's cells below the band | 658 buffers and delay cells in the port strip and the west channel, out of reach | no group may stand in the port strip or a channel (R45) |
-| units-lane-unproved | the descrambler and writer against Release 2.1 | lock-step without a difference in Release 2.2, two assertions seen to fire on bad inputs | the equivalence checker finds differences only in unreachable states and gives no answer from the reset |
-| coverage-branches | branch coverage at or above Release 2.1 | lane 98.77% (98.78%), top 98.73% (98.72%) | four covered lane branches left with the hold paths of Release 2.2; the same three stay uncovered |
-| bench-lostlock | what the lostlock test leaves unjudged | leave time by a 40-cycle allowance, occupancy at its status reads, no framing prediction | the ports show deskew's reaction only through status reads |
-| bench-sinkdrop | latency under a dropping sink in the bench | judged by the RTL assertion only | no bench latency check; the CI form fired on Release 2.2 on one seed |
-| bench-startclean | one disparity error at a start | passed | a first comma of positive disparity counts one, and the ports do not show which word came first |
-| bench-busreset-window | a clear met by `hresetn` in the access's third hclk cycle | both outcomes pass | the ports do not show the edge at which the request enters the synchronizer |
-| bench-busreset-commands | a partly changed operation word | never arises in zero-delay simulation | seen to fail only on scratch copies |
-| bench-busreset-config | a coding, protocol or rate bit changed in the core copy during `hresetn` | not seen | the copy returns to its reset value before any restart applies it |
-| bench-resets-window | an OKAY met by `rst_n` four cycles before the end | accepted | the specification allows four cycles only when the synchronizer takes a third edge, which zero-delay simulation never does |
-| bench-coding-race | the reset-release case of row R31 | no bench run reaches it | zero-delay simulation settles `rx_coding_q` during the reset; the fix rests on reasoning, the crossing bound and an RTL assertion |
-| bench-read-skip | the reader's control-byte flag stuck at 1 in the third or fourth skid place | survives (top mutants 29 of 30) | the changed read skip hides the extra skips it adds; no test written that reaches it |
-| gatesim-timing | shift hold, recovery and removal in simulation | judged by static timing only | the netlists are simulated without cell or wire delays |
-| gatesim-traffic | backpressure and a reset in mid-traffic on the netlists | two-state gate simulation only | the four-state restart run keeps `pkt_ready` high and has no reset in traffic |
-| bench-join-late | late joins at 5.15625 Gbaud | reached only 36 to 40 entries behind; in 8b/10b on every seed | block lock after a restart outlasts the 36-entry window at 5.15625 Gbaud |
-| bench-empty-beat | the rotator mutant that emits on every busy step | survives, equivalent by reasoning | no proof; the equivalence checker refused the wrapper |
-| bench-group-clear | parts of the `GROUP` clear not tested | listed in the row (odd sizes, a saturated count, pipelined clears) | not written |
-| bench-irq-rounds | events between a clear and its snapshot reads | not checked | the rounds judge only what the reads after the clear show |
-| bench-join-pop-64b | `lane_up` falling at the join pop in 64b/66b | same outcome by reading the RTL | the case is driven in 8b/10b only |
-| bench-model-close | the model's tentative close on an out lane's control byte | one start check skipped there | a weakening that came with the model's fix for short first beats |
-| eco-timing-stop | the ECO stage's stop on a hold miss at a touched pin | never driven by a bad input | its setup stop and other stops were seen to fail (run eco-trial-1); this one was not |
-| bench-parity | parity errors are never injected | parity seen at zero only | the bench reaches a lane only through its SerDes word |
-| bench-unknown | unknown control outputs in the bench | seen only in the four-state simulator | Verilator runs are two-state |
-| bench-block-window | a block-lock window of the wrong length | one lane mutant survives | the window is counted from an unseen lock |
-| bench-full-buffer | a writer that overwrites on a full buffer | one lane mutant survives | the lane is faulted before an overwritten entry reaches the bus |
-| bench-hidden-lane-state | lane mutants that change only discarded data | survivors listed in the row | not visible at the ports |
-| bench-hidden-top-state | top mutants on registers reloaded before use | survivors listed in the row | masked by the sequencer's DOWN time |
-| bench-hold-overflow | a restarted lane that overflows in HOLD while the sink holds the group | not set up | cannot be reached from the ports |
-| bench-latency | the six-cycle latency in the bench | asserted in the RTL only | no bench check written |
+Its open rows are those of the Release 2.4 section less bench-irqreset,
+with the figures of run make-signoff-9.
 
 ## Release 2.2
 
