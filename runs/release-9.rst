@@ -58,6 +58,11 @@ top's release run noted that the kit's extra DRC rules are not run for a
 release of over 10,000 cells; its run in make-signoff-10 ran them on the
 same GDS, with no violation.
 
+``make ci`` passed 10 of 10 steps on a clean clone of commit 40adbed with
+an empty ``HOME`` (1,619 s, beside the release run) and of commit 7b73dcf,
+after this record's first commit (1,622 s, machine otherwise idle). Both are
+over the 20 minutes that CI aims at (row ci-time).
+
 The one failed project check is the utilization check, which fails by
 design above the specification's 52.0% (row utilisation-lane), as in
 Release 2.3: the lane is the same. ``lock`` compared the locked limits and

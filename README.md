@@ -143,7 +143,7 @@ lie outside the sign-off command's checks.
 | Row | What stays open | Best figure | Cause |
 |---|---|---|---|
 | power-goals | the power goals on the project's own count of the lane SRAMs | lane 21.28 mW (goal 21.0), top with four lanes 122.43 mW (goal 120.0), with the SRAMs at 11.92 mW a lane | the SRAMs' energy follows the entry rate, every entry written and read once; no change of this release was made to meet the goals |
-| ci-time | CI within 20 minutes | 1,511 s on an idle machine | the bench with its four new tests takes 546 to 569 s a level in the sign-off command's groups |
+| ci-time | CI within 20 minutes | 1,622 s on an idle machine | the bench with its five newest tests takes 619 to 632 s a level in the sign-off command's groups |
 | read_latency | six-cycle read latency for back-to-back packets under 94 data bytes | worst 8 cycles for 7 to 31 and 32 to 63 bytes, 7 for 64 to 93 (64b/66b), 10 for 1 to 31 in 8b/10b, none grown from Release 1.2 | one entry can close a packet and open the next while the bus loads one beat a cycle (R8; fourth attempt, run read-latency-sweep-3) |
 | read_latency_waiting | a beat held in the output skid behind a parked beat, on the final netlist | judged by the RTL assertion only | the stage count treats the skid slots as waiting entries |
 | regs_mutants | the register block's mutants are not drawn, its gate enables among them | the other modules' mutants are drawn | `tool:` the mutant flow's rewrite of a part select simulates wrongly in sign-off's simulator (tried again on the Release 2.4 RTL, run regs-mutants-24) |
@@ -496,13 +496,13 @@ RTL, a subset of the join sweep at 5.15625 Gbaud, and the reference
 model's self-check (`make model-check`, under a second), which must pass on
 the model and fail on a copy of the line model with one 5b/6b code changed
 (`make model-check-bad`). It passed 10 of 10 steps on a clean clone of
-commit eafa8c0 (Release 2.3) with an empty `HOME`, in 1,526 seconds, while
+commit 40adbed (Release 2.4) with an empty `HOME`, in 1,619 seconds, while
 the release run used the same machine, and on a clean clone of commit
-2f43bf6, after the release's pending rows, in 1,511 seconds. That is over
-the 20 minutes that CI aims at: the sign-off command's bench step, which
-builds the bench with its four new tests, took 546 to 569 seconds at each
-level, and it noted that the top's runs took 41 s together, over the 40 s it
-asks for. Release 2.2's CI took 980 to 1,095 seconds.
+7b73dcf, after the release's records, in 1,622 seconds with the machine
+otherwise idle. That is over the 20 minutes that CI aims at: the sign-off
+command's bench step, which builds the bench with its five newest tests,
+took 619 to 632 seconds at each level (row ci-time). Release 2.3's CI took
+1,511 to 1,526 seconds.
 Other targets:
 
 | Target | What it does |
