@@ -133,7 +133,7 @@ needs stay in the tree outside the build and CI, and run at commit c346758
 | mutants, lane / top (all, control) | 27, 19 / 29, 19 | 27, 19 / 29, 19 |
 | coverage, lane / top (lines, branches) | 100%, 98.77% / 99.36%, 98.73% | 100%, 98.77% / 99.36%, 98.73% |
 
-The new open row of this release is bench-irqreset. The `tool:` rows
+The new open rows of this release are bench-irqreset and bench-verdict-line. The `tool:` rows
 regs_mutants and power-sram were tried again on Release 2.4 with the same
 result.
 
@@ -162,6 +162,7 @@ lie outside the sign-off command's checks.
 | bench-busreset-config | a coding, protocol or rate bit changed in the core copy during `hresetn` | not seen | the copy returns to its reset value before any restart applies it |
 | bench-resets-window | an OKAY met by `rst_n` four cycles before the end | accepted | the specification allows four cycles only when the synchronizer takes a third edge, which zero-delay simulation never does |
 | bench-irqreset | what the irqreset test leaves unjudged | 8 `hresetn` leads on two lanes, seed 1 in sign-off; the `rst_n` rounds judge the last hclk cycle only | the ports do not tell an event crossing at the fall from one made during the reset, and "reached hclk" has no sharper definition |
+| bench-verdict-line | the first failing line that the bench make rules print | may name a status line (`LANE_ERRORS`) instead of BENCH FAIL | the rules take the first line that matches ERROR; the verdict itself is right |
 | bench-coding-race | the reset-release case of row R31 | no bench run reaches it | zero-delay simulation settles `rx_coding_q` during the reset; the fix rests on reasoning, the crossing bound and an RTL assertion |
 | bench-read-skip | the reader's control-byte flag stuck at 1 in the third or fourth skid place | survives (top mutants 29 of 30) | the changed read skip hides the extra skips it adds; no test written that reaches it |
 | gatesim-timing | shift hold, recovery and removal in simulation | judged by static timing only | the netlists are simulated without cell or wire delays |
