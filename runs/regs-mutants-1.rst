@@ -123,3 +123,18 @@ that ``make eco-src`` builds at commit 9bbc801). The patch does not touch the
 So the ECO's own lines in ``lal_regs`` get no mutant either (those in
 ``lal_regs_core``, a module of its own, are drawn from as before); the
 bench's GROUP-clear checks, each seen to fail on the frozen RTL, stand in. The keep entry and the row stay.
+
+Tried again on Release 2.4
+--------------------------
+
+On the Release 2.4 RTL (commit cb409ce, whose change lies in
+``lal_regs_core``), the run was made with the keep entry taken out of a
+scratch copy of ``signoff/lal_top.toml`` (``--only mutants``, sign-off
+1.6d, run regs-mutants-24, not committed). It ended the same way after
+487 s::
+
+   ERROR mutants      0 of 1 items passed, 487 s
+   error run: with no mutant on, run test=workload of lal_tb does not pass on the RTL as Yosys reads it:
+   BENCH FAIL: the group is 1 (GROUP 00330311) after 8000 cycles, expected f of workload
+
+The keep entry and the row stay.
